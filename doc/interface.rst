@@ -197,8 +197,14 @@ loaded from K = (K_1 .. K_128) and IV = (IV_1 .. IV_128), where K_i is bit
    (s_1 .. s_93)    = (K_1 .. K_93)
    (s_94 .. s_177)  = (IV_1 .. IV_84)
    (s_178 .. s_288) = (IV_85 .. IV_128, 1 x 66, 0)
-   (K*_127 .. K*_0)  = (K_1 .. K_128)
-   (IV*_127 .. IV*_0) = (IV_1 .. IV_128)
+   (K*_0 .. K*_127)  = (K_1 .. K_128)
+   (IV*_0 .. IV*_127) = (IV_1 .. IV_128)
+
+K* and IV* are loaded as the designers' "Reference code of the KREYVIUM
+stream cipher" loads them, with K*_0 = K_1, so that a key generated in
+software with that code gives the same masks. The paper's text writes the
+two registers in the opposite order; the round function, the taps and the
+state load are the same in both.
 
 Each round computes
 
