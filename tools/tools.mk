@@ -1,0 +1,89 @@
+# Tool commands and synthesis rules
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+LEC ?= eqcheck
+PYTHON ?= python3
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIBRARY_DIR := $(PLATFORM_DIR)/lib/NLDM
+CELLS_DIR := build/cells
+SYNTH_DIR := build/synth
+EQCHECK_DIR := build/eqcheck
+VIEWS_DIR := $(SYNTH_DIR)/views
+DONT_USE_TCL := $(CELLS_DIR)/dont_use.tcl
+RTL_SOURCES := $(wildcard rtl/*.sv)
+GROUP_ROWS_TRIALS := 2 3 4
+
+PARTITION_MACROS := $(LIBRARY_DIR)/fakeregfile_128x64.lib
+TOP_MACROS := $(LIBRARY_DIR)/fakeram7_2048x39.lib
+
+.PRECIOUS: $(SYNTH_DIR)/%/files.txt
+
+.PHONY: synth synth-partition synth-top synth-rows equivalence equivalence-partition equivalence-top
+
+synth: synth-partition synth-top
+synth-partition: $(SYNTH_DIR)/kse_partition/synth.v
+synth-top: $(SYNTH_DIR)/assens_kse/synth.v
+synth-rows: $(foreach rows,$(GROUP_ROWS_TRIALS),$(SYNTH_DIR)/rows$(rows)/synth.v)
+equivalence: equivalence-partition equivalence-top
+equivalence-partition: $(EQCHECK_DIR)/kse_partition/pass
+equivalence-top: $(EQCHECK_DIR)/assens_kse/pass
+
+# Approved cells
+$(DONT_USE_TCL): scripts/cell_list.py
+	$(PYTHON) scripts/cell_list.py derive --out $(CELLS_DIR)
+
+# Scan flops that gatesyn can map
+$(VIEWS_DIR)/done: tools/scan_flop_view.py
+	$(PYTHON) tools/scan_flop_view.py $(VIEWS_DIR) $(wildcard $(LIBRARY_DIR)/asap7sc7p5t_SEQ_*VT_SS_nldm_*.lib)
+	touch $@
+
+# Source lists from the design descriptions
+$(SYNTH_DIR)/%/files.txt: designs/%.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+# Run one synthesis: level, source list, SDC, then extra words
+define run_synth
+	$(SYNTH) tools/synth.tcl top $(1) out $(@D) files $(2) sdc $(3) views $(VIEWS_DIR) \
+	  cells $(DONT_USE_TCL) $(4) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|synth:' $(@D)/synth.log
+	cp $(3) $(@D)/synth.sdc
+endef
+
+SYNTH_INPUTS := $(RTL_SOURCES) tools/synth.tcl $(DONT_USE_TCL) $(VIEWS_DIR)/done
+
+# Partition at 943 ps
+$(SYNTH_DIR)/kse_partition/synth.v: $(SYNTH_DIR)/kse_partition/files.txt constraints/kse_partition.func.sdc $(SYNTH_INPUTS)
+	$(call run_synth,kse_partition,$<,constraints/kse_partition.func.sdc,$(addprefix macro ,$(PARTITION_MACROS)))
+
+# Top with the partition as a black box
+$(SYNTH_DIR)/assens_kse/synth.v: $(SYNTH_DIR)/assens_kse/files.txt constraints/assens_kse.func.sdc $(SYNTH_INPUTS)
+	$(call run_synth,assens_kse,$<,constraints/assens_kse.func.sdc,$(addprefix macro ,$(TOP_MACROS)) blackbox kse_partition)
+
+# Partition at other group depths, from a copy of the package
+$(SYNTH_DIR)/rows%/files.txt: $(SYNTH_DIR)/kse_partition/files.txt rtl/kse_pkg.sv
+	mkdir -p $(@D)
+	sed 's/\(localparam int GROUP_ROWS = \)[0-9]*;/\1$*;/' rtl/kse_pkg.sv > $(@D)/kse_pkg.sv
+	grep -q 'GROUP_ROWS = $*;' $(@D)/kse_pkg.sv
+	sed 's|^rtl/kse_pkg.sv$$|$(@D)/kse_pkg.sv|' $< > $@
+
+$(SYNTH_DIR)/rows%/synth.v: $(SYNTH_DIR)/rows%/files.txt constraints/kse_partition.func.sdc $(SYNTH_INPUTS)
+	$(call run_synth,kse_partition,$<,constraints/kse_partition.func.sdc,$(addprefix macro ,$(PARTITION_MACROS)))
+
+# Partition netlist against its RTL
+$(EQCHECK_DIR)/kse_partition/pass: $(SYNTH_DIR)/kse_partition/synth.v tools/equivalence.sh
+	rm -f $@
+	LEC='$(LEC)' SYNTH='$(SYNTH)' LIBRARY_DIR='$(LIBRARY_DIR)' \
+	  bash tools/equivalence.sh kse_partition $(SYNTH_DIR)/kse_partition $(EQCHECK_DIR)/kse_partition $(PARTITION_MACROS)
+	touch $@
+
+# Top netlist against its RTL, with the partition as a black box
+$(EQCHECK_DIR)/assens_kse/pass: $(SYNTH_DIR)/assens_kse/synth.v tools/equivalence.sh
+	rm -f $@
+	LEC='$(LEC)' SYNTH='$(SYNTH)' LIBRARY_DIR='$(LIBRARY_DIR)' \
+	  bash tools/equivalence.sh assens_kse $(SYNTH_DIR)/assens_kse $(EQCHECK_DIR)/assens_kse $(TOP_MACROS) --blackbox kse_partition
+	touch $@
