@@ -1,0 +1,87 @@
+{
+  "top": "kse_partition",
+  "files": [
+    "rtl/kse_pkg.sv",
+    "rtl/kse_sync.sv",
+    "rtl/kse_reset_sync.sv",
+    "rtl/kse_clock_gate.sv",
+    "rtl/kse_expander.sv",
+    "rtl/kse_mac_lane.sv",
+    "rtl/kse_coeff_adder.sv",
+    "rtl/kse_acc_ctrl.sv",
+    "rtl/kse_acc_ram.sv",
+    "rtl/kse_ring_part.sv",
+    "rtl/kse_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "assens_kse_tb",
+    "files": [
+      "rtl/kse_secded_pkg.sv",
+      "rtl/kse_ct_ingress.sv",
+      "rtl/kse_ibuf_ram.sv",
+      "rtl/kse_digit_unit.sv",
+      "rtl/kse_group_issue.sv",
+      "rtl/kse_body_mac.sv",
+      "rtl/kse_result_mux.sv",
+      "rtl/kse_control.sv",
+      "rtl/kse_ring_top.sv",
+      "rtl/assens_kse.sv",
+      "tb/assens_kse_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload +case=sustained"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/kse_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/kse_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_group_cycles",
+    "claimed": 96
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

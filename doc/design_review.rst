@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second review of the plan added the
+cases S1 to S4. Each row gives the failing case, its severity, the fix now in
+the design, and the test or run that covers it. Bench runs are named by their
+``+test`` plusarg (``designs/assens_kse.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ring reset 10 us into a long key switch clears the enable, and the
+       host rewrites n, l, key and IVs; the core captures the new values
+       mid-run and never meets its new last group. A core reset during a key
+       write captures a half-written key. The top's enable, one hop ahead,
+       overtakes the last key bytes bound for partition 3.
+     - high
+     - Every ring node has its own EN, and its configuration registers
+       accept writes only while EN is clear. The top captures n and l only
+       when idle; the partitions load keys only on the top's load strobe.
+     - bench run ``r1``
+   * - R2
+     - n = 256, l = 4: a core reset after 100 body beats leaves 156 in
+       flight, and every later result is 100 rows off without a flag.
+     - high
+     - After a core reset, a capture or a missing ``s_body_tlast`` the body
+       path discards through the next ``s_body_tlast``; the result is
+       flagged, and no result beat leaves before the body MAC has finished.
+     - bench run ``r2``
+   * - R3
+     - At about 3 W/mm2 in the partitions, bumps 50 um apart per rail drop
+       about 2.4% at the top alone, over its 1.6% share.
+     - high
+     - Micro-bumps alternate on a 25 um grid (35 um per rail), and the M8
+       and M9 mesh is sized from the power of the first synthesis.
+     - power estimate in ``runs/``; sign-off ``ir`` at both levels
+   * - R4
+     - After the register file's 218 ps clock-to-output, derated to 240 ps,
+       about 580 ps remain, against 585 to 635 ps for bank select, a 3:2 row
+       and a 32-bit adder.
+     - medium
+     - The read data is registered as its own stage R; a word is reused only
+       after 96 cycles.
+     - placed timing at SS; sign-off ``slack``
+   * - R5
+     - ``ring_rst_n`` released just before an edge: the top node acts two
+       cycles later and the partitions three, so a write sent at once loses
+       its header and address bytes.
+     - medium
+     - ``ring_in_ready`` stays low until every ring node is out of reset.
+     - bench run ``r5``
+   * - R6
+     - n = 0 or l = 0 gives no groups and the result mux waits forever;
+       n = 3,000 wraps the address; at n = 2,048 the word b wraps onto
+       coefficient 0.
+     - medium
+     - n is limited to 1 to 2,048 and l to 1 to 4 at capture (CFG_ERR
+       otherwise), and b is held in a register beside each buffer.
+     - bench run ``r6``
+   * - R7
+     - Key, IV0 and IV1 are 384 ring flops, so one ring chain per partition
+       exceeds 400 flops.
+     - low
+     - Two ring chains per partition.
+     - scan check and shift simulation
+   * - R8
+     - The plan said no lockup element is approved, yet ``SDFL*`` is.
+     - low
+     - Statement corrected; chains never mix clocks, so none is used.
+     - scan check
+   * - R9
+     - The planned die leaves about 6% of growth in partition height.
+     - note
+     - The top outline is derived from the partition's measured outline
+       after the first synthesis.
+     - floorplan check
+   * - S1
+     - C1 runs and C2 is loaded under key K1. The host reconfigures the
+       partitions to K2 while C1 runs; when C1 ends, each partition is
+       between key switches, loads K2, and C2 is switched with K2 masks
+       without a flag. A ring reset followed by reconfiguration fails alike.
+     - high
+     - The partitions load keys only on the strobe that the top sends when
+       it captures a configuration, and the top captures only when it holds
+       no ciphertext that it has taken and not finished.
+     - bench run ``review``, case (a)
+   * - S2
+     - After a key change with the same n and l, the fabric completes a K1
+       body packet that it had started, and the first K2 key switch uses K1
+       bodies without a flag.
+     - high
+     - Every capture empties the body path and discards through the next
+       ``s_body_tlast``; while stopped and idle the top takes and discards
+       body beats.
+     - bench run ``review``, case (b)
+   * - S3
+     - A body framing error at n = 2,048 discards up to 2,048 beats while the
+       next key switch issues groups gated only by ``grp_ready``; digits are
+       lost. A result stalled on its last beat lets a third key switch start
+       while two body results wait.
+     - high
+     - A group issues only when the body MAC can store its digits, a first
+       group only when the body MAC can take a new key switch, and the
+       partitions hold their state between groups.
+     - bench runs ``review``, case (c), and ``backpressure``
+   * - S4
+     - A core reset clears the held status bus while the ring domain, whose
+       synchronized request is still high, captures it; the host reads a
+       count that never existed.
+     - medium
+     - The held bus is reset-free; after a reset the core loads it again
+       only once the synchronized acknowledge is low.
+     - bench run ``review``, case (d)

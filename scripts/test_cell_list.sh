@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Cell list script test
+
+set -u
+cd "$(dirname "$0")/.."
+
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+
+# Check one run's exit code and one line of its output
+expect() {
+  local name=$1 code=$2 line=$3
+  shift 3
+  echo "test_cell_list: $name"
+  "$@" >"$work/$name.log" 2>&1
+  local got=$?
+  if [[ $got -eq $code ]] && grep -qF -- "$line" "$work/$name.log"; then
+    echo "test_cell_list: $name passed (exit $got)"
+    passed=$((passed + 1))
+  else
+    echo "test_cell_list: $name FAILED (exit $got, expected $code and '$line')"
+    cat "$work/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Derive the list from the installed library
+expect derive 0 "approved" python3 scripts/cell_list.py derive --out "$work/cells"
+for file in approved.txt dont_use.txt dont_use.tcl cells.tsv; do
+  expect "written_$file" 0 "$file" ls "$work/cells/$file"
+done
+
+# Check the rules on a few cells
+for cell in AOI211x1_ASAP7_75t_R AOI322xp5_ASAP7_75t_SL FAx1_ASAP7_75t_L MAJx2_ASAP7_75t_R \
+    DFFHQNx1_ASAP7_75t_R INVxp67_ASAP7_75t_R; do
+  expect "barred_$cell" 0 "$cell" grep -x "$cell" "$work/cells/dont_use.txt"
+done
+for cell in AOI21x1_ASAP7_75t_R NAND2x1p5_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFLx2_ASAP7_75t_L \
+    ICGx1_ASAP7_75t_R AO221x1_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_SL \
+    TIELOx1_ASAP7_75t_R; do
+  expect "approved_$cell" 0 "$cell" grep -x "$cell" "$work/cells/approved.txt"
+done
+
+# Report hand-written netlists
+cells=(--cells "$work/cells/cells.tsv")
+expect report_bad 1 "CELL LIST FAIL" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_bad.v --level bad "${cells[@]}"
+expect report_bad_names 1 "FAx1_ASAP7_75t_L" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_bad.v --level bad "${cells[@]}"
+expect report_slvt 1 "is over 28%" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_slvt.v --level slvt "${cells[@]}"
+expect report_unknown_macro 1 "fakeregfile_128x64 (not in the library)" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_good.v --level good "${cells[@]}"
+expect report_good 0 "CELL LIST PASS" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_good.v --level good \
+  --macro fakeregfile_128x64 "${cells[@]}"
+expect report_missing 2 "no netlist" \
+  python3 scripts/cell_list.py report tests/cases/missing.v --level none "${cells[@]}"
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
