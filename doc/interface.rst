@@ -300,15 +300,17 @@ between bytes are allowed.
    * - 6
      - DONE
      - set by the node that carried out the access
-   * - 5
-     - REFUSED
-     - set with DONE when the node did not carry out the access
-   * - 4:3
+   * - 5:3
      -
      - passed on unchanged
    * - 2:0
      - HOP
      - 0 for the top node, 1 to 4 for partitions 0 to 3
+
+The address byte holds the register address in bits 6:0, and bit 7
+(REFUSED) must be sent clear. Each node passes a byte on before it has seen
+the next one, so a node marks a refused access in the address byte, not in
+the header.
 
 A node that receives a header with DONE clear and HOP 0 carries out the
 access and sets DONE; with DONE clear and HOP above 0 it passes the header on
@@ -318,10 +320,11 @@ nothing.
 
 A read returns the register's value in the data byte; the data byte that you
 send is ignored. A write puts the data byte into the register and returns the
-packet with the data byte as sent. A write is refused (REFUSED set, nothing
-written) when it names a read-only or unknown address, or a configuration
-register while its node's EN bit is set. A read of an unknown address returns
-0 with REFUSED set. The output stage of the top changes nothing.
+packet with the data byte as sent. A write is refused (REFUSED set in the
+returned address byte, nothing written) when it names a read-only or unknown
+address, or a configuration register while its node's EN bit is set. A read
+of an unknown address returns 0 with REFUSED set. The output stage of the
+top changes nothing.
 
 Top node registers (HOP 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -40,10 +40,8 @@ Partition pipeline
    * - K
      - expander state update, keystream register
    * - M
-     - Booth selection and carry-save tree, sum and carry registers; read
-       address to the active bank
-   * - R
-     - accumulator read data register
+     - Booth selection and carry-save tree, sum and carry registers; the
+       active bank's read data register (R), whose address was issued in K
    * - A
      - 3:2 row and carry-propagate add, write data register
    * - W

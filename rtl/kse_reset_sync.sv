@@ -9,11 +9,14 @@ module kse_reset_sync #(
   output logic rst_out_n
 );
 
-  logic [STAGES-1:0] stage;
+  logic stage [STAGES];
 
   // Sample the port reset as data, because scan flops have no asynchronous reset
   always_ff @(posedge clk) begin
-    stage <= {stage[STAGES-2:0], rst_in_n};
+    stage[0] <= rst_in_n;
+    for (int i = 1; i < STAGES; i++) begin
+      stage[i] <= stage[i-1];
+    end
   end
 
   // Take the port in test mode so that the tester controls every reset
