@@ -1,0 +1,215 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST_FILE)
+link_design $design
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+apply_dont_use $::env(DONT_USE_FILE)
+
+set block [ord::get_db_block]
+set tech [$block getTech]
+set units [$block getDbUnitsPerMicron]
+
+# find the partitions and input buffers
+set partitions {}
+set buffers {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $partition_master} {
+    lappend partitions $inst
+  } elseif {[$master getName] eq $buffer_master} {
+    lappend buffers $inst
+  } else {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  }
+}
+set by_name {apply {{x y} {string compare [$x getName] [$y getName]}}}
+set partitions [lsort -command $by_name $partitions]
+set buffers [lsort -command $by_name $buffers]
+if {[llength $partitions] != 4 || [llength $buffers] != 2} {
+  error "expected 4 $partition_master and 2 $buffer_master, found [llength $partitions] and [llength $buffers]"
+}
+set partition_width [expr {[[[lindex $partitions 0] getMaster] getWidth] / double($units)}]
+set partition_height [expr {[[[lindex $partitions 0] getMaster] getHeight] / double($units)}]
+set buffer_width [expr {[[[lindex $buffers 0] getMaster] getWidth] / double($units)}]
+set buffer_height [expr {[[[lindex $buffers 0] getMaster] getHeight] / double($units)}]
+puts [format "netlist: cell area %.1f um2, partition %.3f x %.3f um, buffer %.3f x %.3f um" \
+  $cell_area $partition_width $partition_height $buffer_width $buffer_height]
+
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site_object [$lib findSite $site]] ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {[$site_object getWidth] / double($units)}]
+set row_height [expr {[$site_object getHeight] / double($units)}]
+
+# stack the partitions
+# The upper ones stand a whole number of alignment steps above the lower ones, a step being the least
+# length that holds whole rows and whole M4 pitches. The channel is what is left under the limit.
+set row_units [$site_object getHeight]
+set pitch_units [[$tech findLayer M4] getPitch]
+set step_units $row_units
+while {$step_units % $pitch_units} {
+  incr step_units $row_units
+}
+set step [expr {$step_units / double($units)}]
+set upper_offset [expr {$step * floor(($partition_height + $channel_limit) / $step)}]
+set channel [expr {$upper_offset - $partition_height}]
+if {$channel < 0} {
+  error "no channel of at most $channel_limit um keeps the upper partitions on the alignment step of $step um"
+}
+set core_height [expr {$upper_offset + $partition_height}]
+
+# size the spine
+# It holds both buffers with a routing gap to each partition and the centre column between them, and rows
+# enough for the top's own cells at the spine utilization. The centre column's rows are at least row_least
+# wide, so that they keep their taps.
+set buffer_span [expr {$buffer_height + 2 * $macro_halo_y}]
+set spine_fixed [expr {2 * $buffer_gap + 2 * $buffer_width + 4 * $macro_halo_x}]
+set spine_width [expr {($cell_area / $spine_utilization + $spine_fixed * $buffer_span) / $core_height}]
+set spine_width [expr {max($spine_width, $spine_fixed + $row_least)}]
+set spine_width [expr {2 * $site_width * ceil($spine_width / 2 / $site_width)}]
+set m $die_margin
+set die_width [expr {2 * $m + 2 * $partition_width + $spine_width}]
+set die_height [expr {2 * $m + $core_height}]
+puts [format "outline: die %.3f x %.3f um, spine %.3f um, channel %.3f um" $die_width $die_height $spine_width $channel]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# place the partitions with their ports towards the spine
+# In name order they go south-west, north-west, north-east and south-east, and the east ones are mirrored.
+set east [expr {$die_width - $m - $partition_width}]
+set upper [expr {$m + $upper_offset}]
+set places [list [list $m $m R0] [list $m $upper R0] [list $east $upper MY] [list $east $m MY]]
+foreach inst $partitions place $places {
+  lassign $place x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# stand the buffers in the spine with their pins towards the centre column
+# The first in name order goes west, mirrored.
+set spine_left [expr {$m + $partition_width}]
+set spine_right [expr {$spine_left + $spine_width}]
+set buffer_bottom [expr {$m + $row_height * round(($core_height - $buffer_height) / 2 / $row_height)}]
+set west_x [expr {$site_width * round(($spine_left + $buffer_gap) / $site_width)}]
+set east_x [expr {$site_width * round(($spine_right - $buffer_gap - $buffer_width) / $site_width)}]
+place_macro -macro_name [[lindex $buffers 0] getName] -location [list $west_x $buffer_bottom] -orientation MY -exact
+place_macro -macro_name [[lindex $buffers 1] getName] -location [list $east_x $buffer_bottom] -orientation R0 -exact
+foreach inst $buffers {
+  $inst setPlacementStatus FIRM
+}
+
+# cut rows and place taps
+# Row pieces under row_least between a macro and its neighbour get no tap, so they are dropped.
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $row_least
+
+# place the ports on the spine's north and south edges
+foreach {edge groups} [list top $north_groups bottom $south_groups] {
+  set count 0
+  foreach group $groups {
+    incr count [llength [get_ports $group]]
+  }
+  set start $spine_left
+  foreach group $groups {
+    set ports [lsort -dictionary [lmap port [get_ports $group] {get_full_name $port}]]
+    set length [expr {$spine_width * [llength $ports] / $count}]
+    set_io_pin_constraint -pin_names $ports -region $edge:[format %.3f $start]-[format %.3f [expr {$start + $length}]]
+    set start [expr {$start + $length}]
+  }
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# connect the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# build the grid from the rails to the bump layer
+# The deck's via spacing needs the cut pitches on M6-M7 and M8-M9.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $strap_width_m8 -pitch $strap_pitch_m8 -offset 3.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $strap_width_m9 -pitch $strap_pitch_m9 -offset 1.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# join the partitions' M6 pins to the M7 straps
+define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# join the buffers' M4 rails straight to the M7 straps
+# Stacked vias leave M5 and M6 over the buffers to the signals that cross them.
+define_pdn_grid -name buffers -macro -cells $buffer_master -voltage_domains CORE \
+  -halo [list [expr {$macro_halo_x / 2}] [expr {$macro_halo_y / 2}]]
+add_pdn_connect -grid buffers -layers {M4 M7} -cut_pitch 0.078
+pdngen
+
+# write the bump sites as sign-off's supply sources
+# VDD and VSS alternate on the bump grid, and each bump feeds the M9 straps of its net under its pad.
+set columns [expr {int(floor(($die_width - $bump_pad) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $bump_pad) / $bump_pitch)) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+set m9 [$tech findLayer M9]
+set sources [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $m9} {
+        lappend straps [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  dict set strap_boxes $net_name $straps
+}
+set bump_count 0
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set x [expr {$first_x + $column * $bump_pitch}]
+    set y [expr {$first_y + $row * $bump_pitch}]
+    set fed 0
+    foreach box [dict get $strap_boxes $net_name] {
+      lassign $box x_min x_max y_min y_max
+      set centre [expr {($x_min + $x_max) / 2.0 / $units}]
+      if {abs($centre - $x) <= $bump_pad / 2 && $y * $units >= $y_min && $y * $units <= $y_max} {
+        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre $y]
+        incr fed
+      }
+    }
+    if {!$fed} {
+      error [format "bump %s at (%.3f, %.3f) has no M9 strap under its pad" $net_name $x $y]
+    }
+    incr bump_count
+  }
+}
+set bump_file $::env(RESULTS_DIR)/bumps.toml
+set channel_file [open $bump_file w]
+puts $channel_file "# Bump sites of $design: $bump_count bumps on a $bump_pitch um grid, $bump_pad um pads"
+puts $channel_file "# Generated by flow/assens_kse/floorplan.tcl from the built grid; do not edit"
+puts $channel_file "\[power\]"
+foreach net_name {VDD VSS} {
+  puts $channel_file "sources.$net_name = \[\n  [join [dict get $sources $net_name] ",\n  "],\n\]"
+}
+close $channel_file
+puts "bumps: $bump_count sites, [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points in $bump_file"
+
+write_stage floorplan

@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+"""Floorplan check test"""
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+CHECK = Path(__file__).with_name("check_floorplan.py")
+
+
+def component_line(text, master, index=0):
+    lines = re.findall(rf"^ *- \S+ {master} \+ \w+ \( -?\d+ -?\d+ \) \w+ ;$", text, re.M)
+    if len(lines) <= index:
+        sys.exit(f"test: no placed {master} in the DEF")
+    return sorted(lines)[index]
+
+
+def move_component(text, master, index, dx, dy):
+    line = component_line(text, master, index)
+    x, y = (int(value) for value in re.search(r"\( (-?\d+) (-?\d+) \)", line).groups())
+    return text.replace(line, line.replace(f"( {x} {y} )", f"( {x + dx} {y + dy} )"))
+
+
+def turn_component(text, master, index, orientation):
+    line = component_line(text, master, index)
+    return text.replace(line, re.sub(r"\) \w+ ;$", f") {orientation} ;", line))
+
+
+def move_pin(text, name, edge):
+    """Put a pin on another edge of the die, keeping its shape."""
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    match = re.search(rf"(- {re.escape(name)} \+ NET .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) \w+ ;)", text, re.S)
+    if not match:
+        sys.exit(f"test: no pin {name} in the DEF")
+    x, y = {"north": ((die[0] + die[2]) // 2, die[3]), "south": ((die[0] + die[2]) // 2, die[1])}[edge]
+    return text[:match.start()] + f"{match[1]}{x} {y}{match[4]}" + text[match.end():]
+
+
+def run(level, def_file, settings, lefs):
+    command = [sys.executable, str(CHECK), level, str(def_file), "--settings", settings, "--lef", *lefs]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flow-dir", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+    flow = Path(args.flow_dir)
+    work = flow / "check_test"
+    work.mkdir(parents=True, exist_ok=True)
+
+    partition = (flow / "kse_partition" / "place.def").read_text()
+    top = (flow / "assens_kse" / "place.def").read_text()
+    accumulator, partition_block, buffer = "fakeregfile_128x64", "kse_partition", "fakeram7_2048x39"
+    cases = [
+        ("kse_partition", "placed partition", partition, None),
+        ("kse_partition", "accumulator off the west edge", move_component(partition, accumulator, 0, 5000, 0), "west edge"),
+        ("kse_partition", "accumulator pins facing west", turn_component(partition, accumulator, 1, "N"), "orientation"),
+        ("kse_partition", "grp_valid on the north edge", move_pin(partition, "grp_valid", "north"), "pin side"),
+        ("assens_kse", "placed top", top, None),
+        ("assens_kse", "north-east partition not mirrored", turn_component(top, partition_block, 2, "N"), "orientation"),
+        ("assens_kse", "south-west partition 4 um lower", move_component(top, partition_block, 0, 0, -4000), "channel"),
+        ("assens_kse", "west buffer not mirrored", turn_component(top, buffer, 0, "N"), "buffer"),
+        ("assens_kse", "s_ct_tvalid on the south edge", move_pin(top, "s_ct_tvalid", "south"), "pin sides"),
+    ]
+
+    cases.append(("kse_partition", "missing DEF", None, "missing"))
+
+    passed = failed = 0
+    for number, (level, name, text, expected) in enumerate(cases):
+        def_file = work / f"case{number}.def"
+        def_file.unlink(missing_ok=True)
+        if text is not None:
+            def_file.write_text(text)
+        code, output = run(level, def_file, f"flow/{level}/setup.tcl", args.lef)
+        if expected is None:
+            good = code == 0
+            seen = "passes" if good else "fails"
+        else:
+            lines = [line for line in output.splitlines() if line.startswith(f"FAIL {expected}")]
+            good = code == 1 and bool(lines)
+            seen = lines[0] if lines else f"exit {code}, no 'FAIL {expected}'"
+        print(f"{'ok  ' if good else 'BAD '} {level}: {name}: {seen}")
+        passed += good
+        failed += not good
+        if not good:
+            print(output)
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
