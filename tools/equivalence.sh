@@ -30,7 +30,7 @@ work=$(realpath "$work_link")
 root=$(pwd)
 rm -rf "$work/reference" "$work/netlist" "$work/stages"
 mkdir -p "$work/reference" "$work/netlist"
-echo "equivalence: $level in $work"
+echo "equivalence: $level, ${NETLIST:-$synth/synth.v}, in $work"
 
 # Collect the real libraries, scan flops with their SE and SI pins
 libraries=()
@@ -63,7 +63,7 @@ fi
 echo "equivalence: golden_x $golden_x"
 
 # Copy the netlist and the stages below the work folder
-cp "$synth/synth.v" "$work/netlist/synth.v"
+cp "${NETLIST:-$synth/synth.v}" "$work/netlist/synth.v"
 cp -r "$synth/stages" "$work/stages"
 
 # Write the job

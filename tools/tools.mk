@@ -87,3 +87,13 @@ $(EQCHECK_DIR)/assens_kse/pass: $(SYNTH_DIR)/assens_kse/synth.v tools/equivalenc
 	LEC='$(LEC)' SYNTH='$(SYNTH)' LIBRARY_DIR='$(LIBRARY_DIR)' \
 	  bash tools/equivalence.sh assens_kse $(SYNTH_DIR)/assens_kse $(EQCHECK_DIR)/assens_kse $(TOP_MACROS) --blackbox kse_partition
 	touch $@
+
+# Simulator command for the unit benches
+SIM_RUN ?= $(SIM) sim --threads 4
+
+# Placed partition netlist against its RTL
+$(EQCHECK_DIR)/kse_partition_placed/pass: build/ci/kse_partition/placed.v $(SYNTH_DIR)/kse_partition/synth.v tools/equivalence.sh
+	rm -f $@
+	NETLIST=$< LEC='$(LEC)' SYNTH='$(SYNTH)' LIBRARY_DIR='$(LIBRARY_DIR)' \
+	  bash tools/equivalence.sh kse_partition $(SYNTH_DIR)/kse_partition $(EQCHECK_DIR)/kse_partition_placed $(PARTITION_MACROS)
+	touch $@
