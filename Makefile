@@ -36,3 +36,35 @@ function:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
 	done
+
+# Partition unit benches
+unit:
+	SIMULATOR='$(SIM_RUN)' bash tests/unit/run.sh
+
+# Checks on the placed partition: constraints, macros, supplies, then equivalence
+PLACED_ENV := PNR='$(PNR)' PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=4 \
+  ADDITIONAL_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef ADDITIONAL_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+build/ci/kse_partition/placed.v: build/flow/kse_partition/place.odb constraints/kse_partition.func.sdc scripts/check_placed.tcl scripts/check_placed.sh
+	$(PLACED_ENV) bash scripts/check_placed.sh $< constraints/kse_partition.func.sdc $@
+
+.PHONY: placed-check placed-check-test placed-equivalence placed-cells
+placed-check: build/ci/kse_partition/placed.v
+
+placed-check-test: build/flow/kse_partition/place.odb
+	$(PLACED_ENV) bash scripts/test_check_placed.sh $< constraints/kse_partition.func.sdc build/ci/test_placed
+
+placed-equivalence: $(EQCHECK_DIR)/kse_partition_placed/pass
+
+placed-cells: build/ci/kse_partition/placed.v
+	$(PYTHON) scripts/cell_list.py report $< --level kse_partition --macro fakeregfile_128x64
+
+# Sign-off's early checks on each placed level
+early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early build/flow/$$level/place.def --out build/signoff/$$level.early || exit 1; \
+	done
+
+# Everything that CI runs
+test: model-test cells-test unit function flow-place placed-check placed-check-test placed-equivalence placed-cells flow-check flow-check-test early
+	@echo "test: all checks passed"
