@@ -66,5 +66,5 @@ early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def
 	done
 
 # Everything that CI runs
-test: model-test cells-test unit function flow-place placed-check placed-check-test placed-equivalence placed-cells flow-check flow-check-test early
+test: model-test cells-test unit function flow-place flow-scan placed-check placed-check-test placed-equivalence placed-cells flow-check flow-check-test flow-check-scan flow-check-scan-test early
 	@echo "test: all checks passed"

@@ -4,6 +4,7 @@ FLOW_DIR ?= build/flow
 FLOW_NUM_CORES ?= 4
 FLOW_CELL_LIST ?= build/cells/dont_use.txt
 FLOW_PICTURE_PYTHON ?= $(PYTHON_EXE)
+FLOW_GDS_PYTHON ?= $(PYTHON_EXE)
 FLOW_PICTURE_WIDTH ?= 600
 
 FLOW_LEVELS := kse_partition assens_kse
@@ -16,8 +17,10 @@ FLOW_NETLIST_kse_partition ?= build/synth/kse_partition/synth.v
 FLOW_SDC_kse_partition ?= constraints/kse_partition.func.sdc
 FLOW_LEFS_kse_partition := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 FLOW_LIBS_kse_partition := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+FLOW_SHIFT_SDC_kse_partition ?= constraints/kse_partition.shift.sdc
 FLOW_CORNERS := SS TT FF
-FLOW_VIEWS_kse_partition := $(FLOW_DIR)/kse_partition/kse_partition.lef
+FLOW_REPAIR_CORNERS := SS FF
+FLOW_VIEWS_kse_partition :=
 FLOW_PICTURE_LAYERS_kse_partition := OUTLINE M4.PIN M6
 
 # top inputs, with the partition as a block
@@ -33,8 +36,9 @@ define flow_stage
 	@mkdir -p $(FLOW_DIR)/$(1)
 	@echo "flow: $(1) $(2) at $(3), log in $(FLOW_DIR)/$(1)/$(2)$(4).log"
 	@test -n "$(PNR)" -a -n "$(PLATFORM_DIR)" || { echo "flow: PNR or PLATFORM_DIR is not set (tools/tools.mk)"; exit 1; }
-	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_NUM_CORES) RESULTS_DIR=$(FLOW_DIR)/$(1) CORNER=$(3) \
-	  NETLIST_FILE=$(FLOW_NETLIST_$(1)) SDC_FILE=$(FLOW_SDC_$(1)) DONT_USE_FILE=$(FLOW_CELL_LIST) \
+	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_NUM_CORES) RESULTS_DIR=$(FLOW_DIR)/$(1) CORNER="$(3)" \
+	  NETLIST_FILE=$(FLOW_NETLIST_$(1)) SDC_FILE=$(FLOW_SDC_$(1)) SHIFT_SDC_FILE=$(FLOW_SHIFT_SDC_$(1)) \
+	  DONT_USE_FILE=$(FLOW_CELL_LIST) \
 	  ADDITIONAL_LEFS="$(FLOW_LEFS_$(1))" ADDITIONAL_LIBS="$(FLOW_LIBS_$(1))" \
 	  $(PNR) -exit flow/$(1)/$(2).tcl > $(FLOW_DIR)/$(1)/$(2)$(4).log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/$(1)/$(2)$(4).log; echo "flow: $(1) $(2) failed"; exit 1; }
@@ -64,18 +68,70 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# partition timing views, one session a corner
-$(FLOW_DIR)/kse_partition/kse_partition_%.lib: $(FLOW_DIR)/kse_partition/place.odb flow/kse_partition/views.tcl \
-    flow/kse_partition/setup.tcl $(FLOW_LIB) $(FLOW_SDC_kse_partition)
+# partition back end: scan chains, clock tree, routing, fill, GDS and views
+PARTITION_DIR := $(FLOW_DIR)/kse_partition
+PARTITION_INPUTS := flow/kse_partition/setup.tcl $(FLOW_LIB) $(FLOW_CELL_LIST) $(FLOW_SDC_kse_partition)
+PARTITION_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(PARTITION_DIR)/scan.odb $(PARTITION_DIR)/scan.def $(PARTITION_DIR)/chains.txt &: $(PARTITION_DIR)/place.odb \
+    flow/kse_partition/scan.tcl $(PARTITION_INPUTS)
+	$(call flow_stage,kse_partition,scan,SS)
+
+$(PARTITION_DIR)/cts.odb $(PARTITION_DIR)/cts.def &: $(PARTITION_DIR)/scan.odb flow/kse_partition/cts.tcl \
+    $(PARTITION_INPUTS) $(FLOW_SHIFT_SDC_kse_partition)
+	$(call flow_stage,kse_partition,cts,$(FLOW_REPAIR_CORNERS))
+
+$(PARTITION_DIR)/route.odb $(PARTITION_DIR)/route.def &: $(PARTITION_DIR)/cts.odb flow/kse_partition/route.tcl \
+    $(PARTITION_INPUTS) $(FLOW_SHIFT_SDC_kse_partition)
+	$(call flow_stage,kse_partition,route,$(FLOW_REPAIR_CORNERS))
+
+$(PARTITION_DIR)/final.odb $(PARTITION_DIR)/final.def $(PARTITION_DIR)/final.v $(PARTITION_DIR)/kse_partition.lef &: \
+    $(PARTITION_DIR)/route.odb flow/kse_partition/final.tcl $(PARTITION_INPUTS) $(FLOW_SHIFT_SDC_kse_partition)
+	$(call flow_stage,kse_partition,final,$(FLOW_REPAIR_CORNERS))
+
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.def flow/lib/gds.py
+	@echo "flow: kse_partition gds, log in $(PARTITION_DIR)/gds.log"
+	$(FLOW_GDS_PYTHON) flow/lib/gds.py --def $< --out $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_kse_partition) --gds $(PARTITION_GDS) --allow-empty 'fake.*' \
+	  > $(PARTITION_DIR)/gds.log 2>&1 || { tail -n 20 $(PARTITION_DIR)/gds.log; exit 1; }
+	@tail -n 3 $(PARTITION_DIR)/gds.log
+
+# partition timing views and parasitics, one session a corner
+$(PARTITION_DIR)/kse_partition_%.lib $(PARTITION_DIR)/kse_partition_%.spef: $(PARTITION_DIR)/final.odb \
+    flow/kse_partition/views.tcl $(PARTITION_INPUTS)
 	$(call flow_stage,kse_partition,views,$*,_$*)
+
+$(PARTITION_DIR)/routed.png: $(PARTITION_DIR)/final.def flow/lib/picture.py
+	QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_PYTHON) flow/lib/picture.py --def $< --out $@ \
+	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_kse_partition) --layers OUTLINE M4.PIN M6 --width $(FLOW_PICTURE_WIDTH)
+
+.PHONY: flow-scan flow-cts flow-route flow-final flow-gds flow-views flow-partition flow-check-scan flow-check-scan-test
+
+flow-scan: $(PARTITION_DIR)/scan.odb
+flow-cts: $(PARTITION_DIR)/cts.odb
+flow-route: $(PARTITION_DIR)/route.odb
+flow-final: $(PARTITION_DIR)/final.odb
+flow-gds: $(PARTITION_DIR)/final.gds
+flow-views: $(foreach corner,$(FLOW_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).lib)
+flow-partition: flow-gds flow-views
+
+# scan chains against a stitched layout, the final one unless another is named
+FLOW_SCAN_DEF ?= $(PARTITION_DIR)/final.def
+
+flow-check-scan: $(PARTITION_DIR)/chains.txt $(FLOW_SCAN_DEF)
+	$(PYTHON) scripts/check_scan.py $(PARTITION_DIR)/chains.txt $(FLOW_SCAN_DEF) --settings flow/kse_partition/setup.tcl \
+	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_kse_partition)
+
+flow-check-scan-test: $(PARTITION_DIR)/chains.txt $(FLOW_SCAN_DEF)
+	$(PYTHON) scripts/check_scan_test.py --chains $(PARTITION_DIR)/chains.txt --def $(FLOW_SCAN_DEF) \
+	  --work $(PARTITION_DIR)/check_scan_test --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_kse_partition)
 
 .PHONY: flow-floorplan flow-place flow-pictures flow-images flow-check flow-check-test \
   $(addprefix flow-check-,$(FLOW_LEVELS))
 
 flow-floorplan: $(foreach level,$(FLOW_LEVELS),$(FLOW_DIR)/$(level)/floorplan.odb)
 
-flow-place: $(foreach level,$(FLOW_LEVELS),$(FLOW_DIR)/$(level)/place.odb) \
-  $(foreach corner,$(FLOW_CORNERS),$(FLOW_DIR)/kse_partition/kse_partition_$(corner).lib)
+flow-place: $(foreach level,$(FLOW_LEVELS),$(FLOW_DIR)/$(level)/place.odb)
 
 flow-pictures: $(foreach level,$(FLOW_LEVELS),$(FLOW_DIR)/$(level)/placed.png)
 

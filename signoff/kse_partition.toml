@@ -10,6 +10,23 @@ gds = "build/flow/kse_partition/final.gds"
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# The partition is tested where it stands, in the top's bench
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.group_ready", "u_ctrl.loaded", "u_ring.enable"]
+reason = "status to the ring node and the node's enable to the core, each through kse_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_config[*].value"]
+to = ["g_coeff[*].u_expander.iv_held", "g_coeff[*].u_expander.key_held", "g_coeff[*].u_expander.state"]
+gated_by = ["u_enable_sync.stage[1]"]
+reason = "key and IVs are held while the node's enable is set, and captured after its synchronized edge"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kse_partition.func.sdc"]

@@ -67,11 +67,37 @@ set macro_height [expr {[[[lindex $accumulators 0] getMaster] getHeight] / doubl
 set macro_width [expr {[[[lindex $accumulators 0] getMaster] getWidth] / double($units)}]
 set stack_height [expr {[llength $accumulators] * $macro_height}]
 set stack_bottom [expr {$m + $row_height * round(($core_height - $stack_height) / 2 / $row_height)}]
-set y $stack_bottom
+
+# put the accumulators' pins on their layer's tracks
+# The pins run east-west on a horizontal layer, and the router reaches only those that lie on a track, so the
+# stack moves to the nearest track step. The halo keeps the rows clear, so it need not start on a row.
+set master [[lindex $accumulators 0] getMaster]
+set offsets {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set layer [$shape getTechLayer]
+      lappend offsets [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    }
+  }
+}
+lassign [[$block findTrackGrid $layer] getGridPatternY 0] track_origin track_count track_pitch
+set bottom [expr {round($stack_bottom * $units)}]
+set shift [expr {($bottom + [lindex $offsets 0] - $track_origin) % $track_pitch}]
+set bottom [expr {$shift > $track_pitch / 2 ? $bottom + $track_pitch - $shift : $bottom - $shift}]
+set y $bottom
 foreach inst $accumulators {
-  place_macro -macro_name [$inst getName] -location [list $m $y] -orientation MY -exact
+  foreach offset $offsets {
+    if {($y + $offset - $track_origin) % $track_pitch} {
+      error "[$inst getName] has a pin off the [$layer getName] tracks at [expr {$y + $offset}]"
+    }
+  }
+  place_macro -macro_name [$inst getName] -location [list $m [expr {$y / double($units)}]] -orientation MY -exact
   $inst setPlacementStatus FIRM
-  set y [expr {$y + $macro_height}]
+  set y [expr {$y + [$master getHeight]}]
 }
 
 # cut rows and place taps

@@ -21,6 +21,3 @@ check_stage $untimed_excused {}
 
 write_stage place
 report_stage place
-
-# write the abstract for the top
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef

@@ -3,6 +3,7 @@
 set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
 source $flow_lib/platform.tcl
 source $flow_lib/stage.tcl
+source $flow_lib/scan.tcl
 
 set design kse_partition
 set accumulator_master fakeregfile_128x64
@@ -34,6 +35,30 @@ set supply_pin_layer M6
 set place_density 0.66
 set untimed_excused {}
 
+# scan
+# Chains 0 to 8 take the core clock's registers and 9 and 10 the ring clock's. Each strip of a chain is
+# walked in bands of four rows.
+set scan_chains {clk {0 1 2 3 4 5 6 7 8} ring_clk {9 10}}
+set scan_max_length 400
+set scan_band_rows 4
+
+# clock tree
+# Sign-off holds clock pins to 60 ps of slew at the typical corner; the tree aims at 45 ps at the slow one so
+# that routing leaves it under 60 there too. Registers at the ports must stay within 47 ps (5 % of the period)
+# of the mean arrival.
+set cts_layer M5
+set cts_max_slew 45
+set cts_max_skew 30
+set accumulator_clock_pins {rclk wclk}
+
+# timing repair
+set hold_margin 5
+
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# fill
+# Fillers carry only the rails, and each threshold flavour has its own, to match the implant of its
+# neighbours. Decaps have M1 inside, which wires routed over the gaps could touch.
+set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $::env(RESULTS_DIR)/place.odb
+read_db $::env(RESULTS_DIR)/final.odb
 
 # read the constraints without port drivers
 # write_timing_model counts the clock port's driver into every arc, so the views are written without them.
@@ -13,8 +13,16 @@ set view_sdc $::env(RESULTS_DIR)/views_$::env(CORNER).sdc
 set channel [open $view_sdc w]
 puts $channel $constraints
 close $channel
+set ::clock_tree_built 1
 read_sdc $view_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# extract this corner's parasitics
+set spef $::env(RESULTS_DIR)/${design}_$::env(CORNER).spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+report_worst_slack -max
+report_worst_slack -min
 
 write_timing_model -library_name ${design}_$::env(CORNER) $::env(RESULTS_DIR)/${design}_$::env(CORNER).lib

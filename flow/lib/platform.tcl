@@ -1,6 +1,6 @@
 # Platform and cell list
 
-proc read_platform {corner} {
+proc read_platform {corners} {
   set platform $::env(PLATFORM_DIR)
   set_thread_count $::env(NUM_CORES)
 
@@ -13,16 +13,37 @@ proc read_platform {corner} {
     read_lef $lef
   }
 
-  # read one corner's cells and the macros' only view
-  foreach flavour {RVT LVT SLVT} {
-    foreach name [list INVBUF_${flavour}_${corner}_nldm_220122.lib.gz SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
-                    AO_${flavour}_${corner}_nldm_211120.lib.gz OA_${flavour}_${corner}_nldm_211120.lib.gz \
-                    SEQ_${flavour}_${corner}_nldm_220123.lib] {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
-    }
+  # read each corner's cells and the macros' only view
+  # With several corners, the macros' typical view serves at each of them.
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib $::env(ADDITIONAL_LIBS) {
-    read_liberty $lib
+  foreach corner $corners {
+    set files {}
+    foreach flavour {RVT LVT SLVT} {
+      foreach name [list INVBUF_${flavour}_${corner}_nldm_220122.lib.gz SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
+                      AO_${flavour}_${corner}_nldm_211120.lib.gz OA_${flavour}_${corner}_nldm_211120.lib.gz \
+                      SEQ_${flavour}_${corner}_nldm_220123.lib] {
+        lappend files $platform/lib/NLDM/asap7sc7p5t_$name
+      }
+    }
+    lappend files {*}$::env(ADDITIONAL_LIBS)
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
+    set ::platform_libraries($corner) $files
+  }
+}
+
+# Time a second mode at every corner, beside the first mode's scenes
+proc add_mode_scenes {mode sdc_file} {
+  read_sdc -mode $mode $sdc_file
+  foreach corner [array names ::platform_libraries] {
+    define_scene ${mode}_$corner -mode $mode -liberty $::platform_libraries($corner)
   }
 }
 

@@ -14,11 +14,16 @@ proc report_stage {stage} {
   set die [$block getDieArea]
   set core [$block getCoreArea]
 
-  # sum cell and macro areas
+  # sum cell and macro areas, fill aside
   set cell_area 0.0
   set macro_area 0.0
+  set fill_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      incr fill_count
+      continue
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
@@ -33,10 +38,17 @@ proc report_stage {stage} {
   puts $channel [format "die %.3f x %.3f um, core %.3f x %.3f um" \
     [expr {[$die dx] / double($units)}] [expr {[$die dy] / double($units)}] \
     [expr {[$core dx] / double($units)}] [expr {[$core dy] / double($units)}]]
-  puts $channel [format "instances %d, cell area %.1f um2, macro area %.1f um2, utilization %.2f %%" \
-    [llength [$block getInsts]] $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  puts $channel [format "instances %d and %d fillers, cell area %.1f um2, macro area %.1f um2, utilization %.2f %%" \
+    [expr {[llength [$block getInsts]] - $fill_count}] $fill_count $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
   puts $channel [format "worst slack %.1f ps, tns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $channel [format "worst hold slack %.1f ps, tns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  if {[get_property [lindex [all_clocks] 0] is_propagated]} {
+    set slews [lmap pin [get_pins -hierarchical * -filter "is_clock == 1"] {list [get_property $pin slew_max] [get_full_name $pin]}]
+    set worst [lindex [lsort -real -decreasing -index 0 $slews] 0]
+    puts $channel [format "worst clock pin slew %.1f ps at %s, over %d clock pins" {*}$worst [llength $slews]]
+  }
   close $channel
 
   # report the worst paths over all groups
@@ -46,6 +58,22 @@ proc report_stage {stage} {
   set channel [open $report]
   puts [read $channel]
   close $channel
+}
+
+# Report the clock latency at macro clock pins against the mean at the registers
+proc report_macro_clocks {master pins} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    foreach name $pins {
+      set pin [get_pins [$inst getName]/$name]
+      set clock [get_name [lindex [get_property $pin clocks] 0]]
+      set means [lmap scene [sta::scenes] {format "%s %.1f" [$scene name] [mean_clock_arrival $clock [$scene name]]}]
+      puts [format "clock: %s latency %.1f to %.1f ps; registers' mean %s" [get_full_name $pin] \
+        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [join $means ", "]]
+    }
+  }
 }
 
 # Stop on an untimed endpoint, but for those the level excuses, or on a supply that is not joined to its grid.

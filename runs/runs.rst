@@ -1,0 +1,79 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is in ps. Rows up to the
+clock tree are the flow's own estimates, rows of a sign-off run are its
+figures (setup at SS, hold at FF, extracted parasitics). The accumulators
+have only a typical view, so every slack that touches them is an estimate.
+Area is the standard-cell area in um2, without fill (and, in sign-off
+rows, without taps). DRC counts the router's checker and the kit's deck,
+without the markers that stock blocks also show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Id
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - partition placement, before the back end
+     - part-place-1
+     - placement
+     - +118.7
+     - 0
+     - not timed, ideal clocks
+     - not routed
+     - not routed
+     - 2,428.3
+   * - partition clock tree, shift constraints only
+     - part-cts-1
+     - clock tree
+     - -149.0
+     - not recorded
+     - +7.8
+     - not routed
+     - not routed
+     - 2,524.0
+   * - partition routing, accumulators off the M4 tracks
+     - part-route-1
+     - global route; detailed route stopped
+     - +56.3
+     - 0
+     - +10.5
+     - 0
+     - not routed
+     - not recorded
+   * - partition first sign-off
+     - part-signoff-1
+     - GDS and views, sign-off
+     - +75.8
+     - 0
+     - +10.7
+     - 0
+     - 0; the router's checker could not run
+     - 2,500.2
+   * - partition second sign-off
+     - part-signoff-2
+     - GDS and views, sign-off
+     - +48.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 2,485.0
+   * - partition third sign-off
+     - part-signoff-3
+     - GDS and views, sign-off
+     - +36.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,502.5
+
+The run record "Partition first pass" describes the partition rows.
