@@ -453,8 +453,9 @@ Configuration
 
 You configure the block in this order:
 
-1. Clear the top's EN, and wait until STATUS.BUSY is clear if the new
-   configuration must not wait for running key switches.
+1. Clear the top's EN, and wait until STATUS.BUSY is clear. Until then
+   the fabric must go on sending the old configuration's body packet, since
+   the ciphertexts already taken still use it.
 2. For each partition, clear EN, write KEY, IV0 and IV1, and set EN.
 3. Write N_LO, N_HI, LEVELS and ECC_TEST, and set the top's EN.
 
@@ -523,11 +524,13 @@ Errors
      - result flagged, CT_FRAME_ERRORS + 1; after a missing last, beats are
        discarded up to and including the next ``s_ct_tlast``
    * - single-bit ECC error
-     - a word read from an input buffer (or b) has one bit in error
-     - corrected, ECC_CORRECTED + 1 per word
+     - a word read from an input buffer (or b) for its key switch has one
+       bit in error
+     - corrected, ECC_CORRECTED + 1 per word, counted when the word is read
    * - uncorrectable ECC error
-     - a word has two bits in error
-     - result flagged, ECC_UNCORRECTABLE + 1 per word
+     - a word read for its key switch has two bits in error
+     - result flagged, ECC_UNCORRECTABLE + 1 per word, counted when the
+       word is read
    * - body framing
      - ``s_body_tlast`` on a beat before beat ceil(R/4) - 1, or missing on
        that beat
@@ -540,18 +543,25 @@ Errors
      - CFG_ERR set, no ciphertext taken
 
 A flagged ciphertext still gives a result of 385 beats, and the results that
-follow are correct.
+follow are correct. The ECC counters leave out the words of a ciphertext
+with a framing error, since some of them were never written.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at their ports and are
-synchronized inside. Each must be held low for at least 8 ``ring_clk``
-periods (80 ns), which covers the synchronizers, the registered distribution
-to the partitions and the status handshake between the clocks. While a
-domain is in reset no port of it takes a transfer: ``s_ct_tready``,
-``s_body_tready`` and ``m_res_tvalid`` are low during a core reset, and
-``ring_in_ready`` and ``ring_out_valid`` are low during a ring reset.
+synchronized inside, so each acts on its domain from the fifth rising edge
+of its clock after the port falls and is released at the fifth rising edge
+after the port rises. The partitions see each reset one more cycle later.
+Each reset must be held low for at least 8 ``ring_clk`` periods (80 ns),
+which covers the synchronizers, the registered distribution to the
+partitions and the status handshake between the clocks. While a domain is
+in reset no port of it takes a transfer: from the fifth edge after
+``rst_n`` falls until it has been released, ``s_ct_tready``,
+``s_body_tready`` and ``m_res_tvalid`` are low, and likewise
+``ring_in_ready`` and ``ring_out_valid`` for ``ring_rst_n``. A transfer
+taken in the edges before the reset acts is lost with the rest of the
+domain's state.
 
 A core reset alone clears all core state. Ciphertexts taken and results not
 yet sent are lost, and a result under way stops without its last beat. The
