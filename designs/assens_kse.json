@@ -78,7 +78,8 @@
   "model": "model/kse_model.py",
   "macros": [
     "fakeram7_2048x39",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "kse_partition"
   ],
   "platform": "asap7",
   "flow": {
