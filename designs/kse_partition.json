@@ -61,7 +61,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload +case=sustained"
+      "+test=smoke +case=smoke",
+      "+test=random +case=rand_a +seed=1",
+      "+test=random2 +case=rand_b +seed=2",
+      "+test=workload +case=sustained",
+      "+test=backpressure +case=smoke +seed=3",
+      "+test=errors +case=errors +seed=4",
+      "+test=resets +case=smoke +seed=5",
+      "+test=r1 +case=cfg_a +seed=6",
+      "+test=r2 +case=rand_a +seed=7",
+      "+test=r5 +case=smoke +seed=8",
+      "+test=r6 +case=n2048 +seed=9",
+      "+test=review +case=cfg_a +seed=10"
     ]
   },
   "spec": "doc/interface.rst",
