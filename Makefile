@@ -5,6 +5,7 @@ SHELL := /bin/bash
 LEVELS := kse_partition assens_kse
 
 include tools/tools.mk
+include tools/verify.mk
 -include flow/flow.mk
 
 .PHONY: help cases model-test cells-test bench function early test signoff
@@ -60,7 +61,8 @@ placed-cells: build/ci/kse_partition/placed.v
 	$(PYTHON) scripts/cell_list.py report $< --level kse_partition --macro fakeregfile_128x64
 
 # Sign-off's early checks on each placed level
-early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def
+early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def \
+    $(foreach corner,SS TT FF,build/flow/kse_partition/kse_partition_$(corner).lib)
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --early build/flow/$$level/place.def --out build/signoff/$$level.early || exit 1; \
 	done
@@ -68,3 +70,30 @@ early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def
 # Everything that CI runs
 test: model-test cells-test unit function flow-place flow-scan placed-check placed-check-test placed-equivalence placed-cells flow-check flow-check-test flow-check-scan flow-check-scan-test early
 	@echo "test: all checks passed"
+
+# Own checks: scan shift, reset in four states, power estimate
+.PHONY: scan-shift scan-shift-test reset-x reset-x-test power-estimate power-estimate-test
+PARTITION_FINAL := build/flow/kse_partition/final.v build/flow/kse_partition/chains.txt
+PARTITION_SPEF := $(foreach corner,TT SS,build/flow/kse_partition/kse_partition_$(corner).spef)
+
+scan-shift: scan-shift-kse_partition scan-shift-assens_kse
+
+scan-shift-assens_kse: $(PARTITION_FINAL)
+
+scan-shift-kse_partition scan-shift-assens_kse: scan-shift-%: build/flow/%/final.v build/flow/%/chains.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_shift.sh $*
+
+scan-shift-test: $(PARTITION_FINAL)
+	PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_shift_test.sh
+
+reset-x:
+	$(RESET_X_ENV) bash scripts/check_reset_x.sh
+
+reset-x-test:
+	$(RESET_X_ENV) bash scripts/check_reset_x_test.sh
+
+power-estimate: $(PARTITION_FINAL) $(PARTITION_SPEF)
+	$(POWER_ENV) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/power_estimate.sh
+
+power-estimate-test: $(PARTITION_FINAL) $(PARTITION_SPEF)
+	$(POWER_ENV) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/power_estimate_test.sh

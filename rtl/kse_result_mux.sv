@@ -191,6 +191,15 @@ module kse_result_mux (
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       m_res_tdata <= queue_head[63:0];
+    end
+  end
+
+  // Reset the control bits so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_res_tlast <= 1'b0;
+      m_res_tuser <= 1'b0;
+    end else if (queue_pop) begin
       m_res_tlast <= queue_head[64];
       m_res_tuser <= queue_head[65];
     end
