@@ -30,12 +30,12 @@ cells-test:
 
 # Testbench in the simulator, every run
 bench:
-	bash tests/run_bench.sh
+	SIMULATOR='$(SIM_RUN)' RANDOM_START='$(RESET_X_RANDOM_START)' bash tests/run_bench.sh
 
-# Sign-off's function checks on the RTL, one level at a time
+# Sign-off's function checks and mutants on the RTL, one level at a time
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 4 --out build/signoff/$$level.function || exit 1; \
 	done
 
 # Partition unit benches
@@ -68,7 +68,7 @@ early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def \
 	done
 
 # Everything that CI runs
-test: model-test cells-test unit function flow-place flow-scan placed-check placed-check-test placed-equivalence placed-cells flow-check flow-check-test flow-check-scan flow-check-scan-test early
+test: model-test cells-test unit reset-x reset-x-test function flow-place flow-scan placed-check placed-check-test placed-equivalence placed-cells flow-check flow-check-test flow-check-scan flow-check-scan-test early
 	@echo "test: all checks passed"
 
 # Own checks: scan shift, reset in four states, power estimate

@@ -55,6 +55,7 @@ module assens_kse_tb;
   localparam int RNG_BODY = 1;
   localparam int RNG_READY = 2;
   localparam int RNG_TEST = 3;
+  localparam int RNG_RING = 4;
 
   // Ports
   logic clk = 1'b0;
@@ -123,7 +124,7 @@ module assens_kse_tb;
   realtime ring_phase_ns = 3.0;
   realtime watchdog_ns = 400000.0;
   int error_count = 0;
-  int unsigned rng_state [4] = '{1, 2, 3, 4};
+  int unsigned rng_state [5] = '{1, 2, 3, 4, 5};
 
   // Case data, two slots
   string case_name [2] = '{"", ""};
@@ -151,17 +152,40 @@ module assens_kse_tb;
   int core_reset_count = 0;
   int ring_reset_count = 0;
 
-  // Count the edges that each reset has been low; a reset acts on the fifth
+  // Count the edges of each reset's low time and of the time since it rose;
+  // a reset acts from the fifth edge after the fall to the fifth after the rise
   int core_reset_edges = 0;
+  int core_release_edges = 0;
   int ring_reset_edges = 0;
+  int ring_release_edges = 0;
 
   always @(posedge clk) begin
-    core_reset_edges <= (rst_n === 1'b0) ? core_reset_edges + 1 : 0;
+    if (rst_n !== 1'b1) begin
+      core_reset_edges <= core_release_edges > 0 ? 1 : core_reset_edges + 1;
+      core_release_edges <= 0;
+    end else if (core_release_edges < 1000) begin
+      core_release_edges <= core_release_edges + 1;
+    end
   end
 
   always @(posedge ring_clk) begin
-    ring_reset_edges <= (ring_rst_n === 1'b0) ? ring_reset_edges + 1 : 0;
+    if (ring_rst_n !== 1'b1) begin
+      ring_reset_edges <= ring_release_edges > 0 ? 1 : ring_reset_edges + 1;
+      ring_release_edges <= 0;
+    end else if (ring_release_edges < 1000) begin
+      ring_release_edges <= ring_release_edges + 1;
+    end
   end
+
+  // A count of edges since the rise still above 0 with the port low means the
+  // current low time has had no edge yet
+  function automatic bit core_in_reset();
+    return core_reset_edges >= 5 && (rst_n !== 1'b1 ? core_release_edges == 0 : core_release_edges < 5);
+  endfunction
+
+  function automatic bit ring_in_reset();
+    return ring_reset_edges >= 5 && (ring_rst_n !== 1'b1 ? ring_release_edges == 0 : ring_release_edges < 5);
+  endfunction
 
   // Ciphertext stream
   typedef struct {
@@ -178,7 +202,6 @@ module assens_kse_tb;
   bit ct_hold = 1'b0;
   int ct_gap_pct = 0;
   int ct_jobs_finished = 0;
-  int ct_jobs_dropped = 0;
   longint ct_last_take_cycle = -10;
   longint ct_first_take_cycle = -1;
 
@@ -199,7 +222,6 @@ module assens_kse_tb;
   int body_align_chunk = 0;
   bit body_align_known = 1'b0;
   int ks_since_align = 0;
-  longint body_first_take_cycle = -1;
 
   // Result stream
   typedef struct {
@@ -217,14 +239,11 @@ module assens_kse_tb;
   int results_good = 0;
   int results_flagged = 0;
   longint result_start_cycles [$];
-  longint last_result_end_cycle = 0;
   int ready_low_pct = 0;
-  bit ready_force_low = 1'b0;
   int ready_stall_result = -1;
   int ready_stall_beat = -1;
   int ready_stall_cycles = 0;
   bit ready_stall_done = 1'b0;
-  longint res_first_take_cycle = -1;
 
   // Expected status, cleared by a core reset
   int model_ct_frame_errors = 0;
@@ -255,14 +274,13 @@ module assens_kse_tb;
   logic [7:0] ring_rx [$];
   int ring_reply [int];
   int ring_next_id = 0;
-  bit ring_hold = 1'b0;
+  int ring_gap_pct = 0;
   bit ring_ready_wait = 1'b0;
   bit ring_ready_up = 1'b0;
   longint ring_release_cycle = 0;
   longint ring_first_take_cycle = -1;
   int ring_ready_delay = -1;
 
-  // Reporting
   // Pick a string; a ?: of two literals pads the shorter one
   function automatic string choose(bit condition, string when_true, string when_false);
     if (condition) begin
@@ -407,7 +425,8 @@ module assens_kse_tb;
     case_n[slot] = n;
     case_l[slot] = l;
     case_k[slot] = int'(config_word(slot, 3));
-    if (n < 1 || n > 2048 || l < 1 || l > 4 || case_k[slot] < 1 || case_k[slot] > MAX_RESULTS) begin
+    if (n < 1 || n > 2048 || l < 1 || l > 4 || case_k[slot] < 1 || case_k[slot] > MAX_RESULTS
+        || case_k[slot] * ((n + 2) / 2) > MAX_CT_BEATS) begin
       fail($sformatf("case %s: n %0d, l %0d, K %0d out of range", name, n, l, case_k[slot]));
       finish_bench();
     end
@@ -574,7 +593,6 @@ module assens_kse_tb;
           note($sformatf("ciphertext %s[%0d] cut by the core reset at beat %0d",
                          case_name[job.slot], job.index, ct_beat));
           ct_busy = 1'b0;
-          ct_jobs_dropped++;
           offered = 1'b0;
         end
       end
@@ -596,6 +614,11 @@ module assens_kse_tb;
             s_ct_tdata = {32'hF111_E500 | 32'(ct_beat), 32'h0BAD_0000 | 32'(ct_beat)};
           end else begin
             s_ct_tdata = ct_word(job.slot, job.index, ct_beat);
+
+            // Fill the unused upper half of the last beat, which must be ignored
+            if (case_n[job.slot] % 2 == 0 && ct_beat == case_ct_beats[job.slot] - 1) begin
+              s_ct_tdata[63:32] = draw(RNG_CT);
+            end
           end
         end
       end
@@ -604,6 +627,12 @@ module assens_kse_tb;
       if (rst_n !== 1'b1) begin
         s_ct_tvalid = 1'b0;
       end
+
+      // Put noise on data and last between beats, where they mean nothing
+      if (!s_ct_tvalid) begin
+        s_ct_tdata = {draw(RNG_CT), draw(RNG_CT)};
+        s_ct_tlast = draw(RNG_CT) % 2;
+      end
       #(clk_low_ns / 2);
       sample_mark = core_reset_count;
       take = s_ct_tvalid === 1'b1 && s_ct_tready === 1'b1 && rst_n === 1'b1;
@@ -611,7 +640,7 @@ module assens_kse_tb;
         if ($isunknown(s_ct_tready)) begin
           fail("s_ct_tready unknown");
         end
-        if (rst_n === 1'b0 && core_reset_edges >= 5 && s_ct_tready !== 1'b0) begin
+        if (core_in_reset() && s_ct_tready !== 1'b0) begin
           fail("s_ct_tready high during a core reset");
           take = 1'b0;
         end
@@ -637,9 +666,6 @@ module assens_kse_tb;
         take = 1'b0;
       end
       if (take) begin
-        if (body_first_take_cycle < 0) begin
-          body_first_take_cycle = core_cycle;
-        end
         if (s_body_tlast) begin
           if (body_error_kind.exists(body_chunk)) begin
             model_body_frame_errors = saturate(model_body_frame_errors + 1);
@@ -668,8 +694,21 @@ module assens_kse_tb;
           kind = body_error_kind.exists(body_chunk) ? body_error_kind[body_chunk] : BODY_GOOD;
           beats = case_body_beats[slot] + (kind == BODY_LATE ? 1 : 0) - (kind == BODY_EARLY ? 1 : 0);
           s_body_tdata = body_beat < case_body_beats[slot] ? body_word(slot, body_beat) : ~body_word(slot, 0);
+
+          // Fill the bodies past the last row, which must be ignored
+          if (body_beat == case_body_beats[slot] - 1) begin
+            for (int q = case_rows[slot] % 4; q > 0 && q < 4; q++) begin
+              s_body_tdata[32 * q +: 32] = draw(RNG_BODY);
+            end
+          end
           s_body_tlast = body_beat == beats - 1;
         end
+      end
+
+      // Put noise on data and last between beats, where they mean nothing
+      if (!s_body_tvalid) begin
+        s_body_tdata = {draw(RNG_BODY), draw(RNG_BODY), draw(RNG_BODY), draw(RNG_BODY)};
+        s_body_tlast = draw(RNG_BODY) % 2;
       end
       #(clk_low_ns / 2);
       sample_mark = core_reset_count;
@@ -678,7 +717,7 @@ module assens_kse_tb;
         if ($isunknown(s_body_tready)) begin
           fail("s_body_tready unknown");
         end
-        if (rst_n === 1'b0 && core_reset_edges >= 5 && s_body_tready !== 1'b0) begin
+        if (core_in_reset() && s_body_tready !== 1'b0) begin
           fail("s_body_tready high during a core reset");
           take = 1'b0;
         end
@@ -733,7 +772,6 @@ module assens_kse_tb;
       model_results = (model_results + 1) % 256;
       ecc_counted(current_result);
       model_change_ns = $realtime;
-      last_result_end_cycle = core_cycle;
       note($sformatf("result %0d done: %s[%0d]%s", results_done, case_name[current_result.slot],
                      current_result.index, choose(current_result.flagged, ", flagged", "")));
     end
@@ -758,9 +796,6 @@ module assens_kse_tb;
         take = 1'b0;
       end
       if (take) begin
-        if (res_first_take_cycle < 0) begin
-          res_first_take_cycle = core_cycle;
-        end
         check_result_beat(data, last, user);
       end
 
@@ -775,7 +810,7 @@ module assens_kse_tb;
         stall_left--;
         ready = 1'b0;
       end else begin
-        ready = !ready_force_low && !chance(RNG_READY, ready_low_pct);
+        ready = !chance(RNG_READY, ready_low_pct);
       end
       @(negedge clk);
       m_res_tready = ready;
@@ -784,7 +819,7 @@ module assens_kse_tb;
         if ($isunknown(m_res_tvalid)) begin
           fail("m_res_tvalid unknown");
         end
-        if (rst_n === 1'b0 && core_reset_edges >= 5 && m_res_tvalid !== 1'b0) begin
+        if (core_in_reset() && m_res_tvalid !== 1'b0) begin
           fail("m_res_tvalid high during a core reset");
         end
         if (stalled && rst_n === 1'b1 && reset_mark == core_reset_count) begin
@@ -811,7 +846,7 @@ module assens_kse_tb;
     if (hop <= 4) begin
       return {header[7], 1'b1, header[5:3], 3'd0};
     end
-    return {header[7], 2'b00, header[4:3], 3'(hop - 5)};
+    return {header[7], 1'b0, header[5:3], 3'(hop - 5)};
   endfunction
 
   // Queue an access; expect_value is the read data to check, or -1
@@ -819,7 +854,7 @@ module assens_kse_tb;
     ring_access_t access;
     access.id = ring_next_id;
     ring_next_id++;
-    access.header = {write, 2'b00, 2'(access.id), 3'(hop)};
+    access.header = {write, 1'b0, 3'(draw(RNG_RING)), 3'(hop)};
     access.address = 8'(address);
     access.data = write ? 8'(data) : 8'(draw(RNG_TEST));
     access.reply_header = reply_header(access.header, refused);
@@ -932,11 +967,9 @@ module assens_kse_tb;
         ring_receive(value);
       end
       @(negedge ring_clk);
-      if (ring_tx.size() > 0 && !ring_hold) begin
-        ring_in_valid = 1'b1;
-        ring_in_data = ring_tx[0];
-      end else begin
-        ring_in_valid = 1'b0;
+      if (!(ring_in_valid && !take && ring_tx.size() > 0)) begin
+        ring_in_valid = ring_tx.size() > 0 && !chance(RNG_RING, ring_gap_pct);
+        ring_in_data = ring_in_valid ? ring_tx[0] : 8'(draw(RNG_RING));
       end
       #(RING_PERIOD_NS / 4);
       sample_mark = ring_reset_count;
@@ -958,7 +991,7 @@ module assens_kse_tb;
         if ($isunknown(ring_in_ready) || $isunknown(ring_out_valid)) begin
           fail("ring_in_ready or ring_out_valid unknown");
         end
-        if (ring_rst_n === 1'b0 && ring_reset_edges >= 5) begin
+        if (ring_in_reset()) begin
           if (ring_in_ready !== 1'b0) begin
             fail("ring_in_ready high during a ring reset");
             take = 1'b0;
@@ -989,14 +1022,13 @@ module assens_kse_tb;
     body_align_known = 1'b0;
     ks_since_align = 0;
     ct_first_take_cycle = -1;
-    body_first_take_cycle = -1;
-    res_first_take_cycle = -1;
   endtask
 
   task automatic ring_reset_begin();
     ring_rst_n = 1'b0;
     ring_reset_count++;
     ring_tx.delete();
+    ring_in_valid = 1'b0;
     ring_tx_cycle.delete();
     ring_rx.delete();
     ring_pending.delete();
@@ -1012,1219 +1044,1264 @@ module assens_kse_tb;
     ring_ready_delay = -1;
   endtask
 
-  task automatic core_reset(realtime length = RESET_NS);
-    note($sformatf("core reset for %0.1f ns", length));
-    core_reset_begin();
-    #(length);
-    rst_n = 1'b1;
-  endtask
+  // Steps of the runs; a class keeps each body compiled once, where tasks would be inlined at every call
+  class steps;
 
-  task automatic ring_reset(realtime length = RESET_NS);
-    note($sformatf("ring reset for %0.1f ns", length));
-    ring_reset_begin();
-    #(length);
-    ring_reset_end();
-  endtask
+    static task automatic core_reset(realtime length = RESET_NS);
+      note($sformatf("core reset for %0.1f ns", length));
+      core_reset_begin();
+      #(length);
+      rst_n = 1'b1;
+    endtask
 
-  task automatic both_reset(realtime length = RESET_NS);
-    note($sformatf("core and ring reset for %0.1f ns", length));
-    core_reset_begin();
-    ring_reset_begin();
-    #(length);
-    rst_n = 1'b1;
-    ring_reset_end();
-  endtask
+    static task automatic ring_reset(realtime length = RESET_NS);
+      note($sformatf("ring reset for %0.1f ns", length));
+      ring_reset_begin();
+      #(length);
+      ring_reset_end();
+    endtask
 
-  // Wait for ring_in_ready after a ring reset and check its delay
-  task automatic wait_ring_ready();
-    int waited;
-    waited = 0;
-    while (ring_ready_wait) begin
-      @(posedge ring_clk);
-      waited++;
-      if (waited > 40) begin
-        fail("ring_in_ready never rose after the ring reset");
-        ring_ready_wait = 1'b0;
-        return;
+    static task automatic both_reset(realtime length = RESET_NS);
+      note($sformatf("core and ring reset for %0.1f ns", length));
+      core_reset_begin();
+      ring_reset_begin();
+      #(length);
+      rst_n = 1'b1;
+      ring_reset_end();
+    endtask
+
+    // Wait for ring_in_ready after a ring reset and check its delay
+    static task automatic wait_ring_ready();
+      int waited;
+      waited = 0;
+      while (ring_ready_wait) begin
+        @(posedge ring_clk);
+        waited++;
+        if (waited > 40) begin
+          fail("ring_in_ready never rose after the ring reset");
+          ring_ready_wait = 1'b0;
+          return;
+        end
       end
-    end
-    if (ring_ready_delay > 17) begin
-      fail($sformatf("ring_in_ready rose %0d ring cycles after the reset ended, limit 16", ring_ready_delay - 1));
-    end else begin
-      note($sformatf("ring_in_ready up %0d ring cycles after the reset ended", ring_ready_delay - 1));
-    end
-  endtask
-
-  // Status reads
-  task automatic settle_status();
-    while ($realtime < model_change_ns + 20 * RING_PERIOD_NS) begin
-      @(posedge ring_clk);
-    end
-  endtask
-
-  task automatic wait_status(int hop, int mask, int value, int timeout_ring = 400);
-    int status;
-    int waited;
-    waited = 0;
-    forever begin
-      ring_read(hop, ADDR_STATUS, status);
-      if ((status & mask) == value) begin
-        return;
-      end
-      if (waited > timeout_ring) begin
-        fail($sformatf("hop %0d STATUS %02h, waited for %02h under mask %02h", hop, status, value, mask));
-        return;
-      end
-      wait_ring(4);
-      waited += 10;
-    end
-  endtask
-
-  // The count per ciphertext is n or n + 1, depending on whether b counts as a buffer word
-  task automatic check_ecc_count(int address, int value, int words_n, int words_n1);
-    string name;
-    bit match_n;
-    bit match_n1;
-    int pending_n;
-    int pending_n1;
-    name = choose(address == ADDR_ECC_CORRECTED, "ECC_CORRECTED", "ECC_UNCORRECTABLE");
-
-    // Words of key switches still under way may or may not have been read yet
-    pending_n = 0;
-    pending_n1 = 0;
-    foreach (expected[i]) begin
-      if ((address == ADDR_ECC_CORRECTED && expected[i].ecc_kind inside {1, 2})
-          || (address != ADDR_ECC_CORRECTED && expected[i].ecc_kind == 3)) begin
-        pending_n += case_n[expected[i].slot];
-        pending_n1 += case_n[expected[i].slot] + 1;
-      end
-    end
-    if (result_active && ((address == ADDR_ECC_CORRECTED && current_result.ecc_kind inside {1, 2})
-                          || (address != ADDR_ECC_CORRECTED && current_result.ecc_kind == 3))) begin
-      pending_n += case_n[current_result.slot];
-      pending_n1 += case_n[current_result.slot] + 1;
-    end
-    if (pending_n1 > 0) begin
-      if (value < saturate(words_n) || value > saturate(words_n1 + pending_n1)) begin
-        fail($sformatf("%s %0d, expected %0d to %0d with key switches under way", name, value,
-                       saturate(words_n), saturate(words_n1 + pending_n1)));
-      end
-      return;
-    end
-    match_n = value == saturate(words_n);
-    match_n1 = value == saturate(words_n1);
-    if (!match_n && !match_n1) begin
-      fail($sformatf("%s %0d, expected %0d (b counted) or %0d (b not counted)", name, value,
-                     saturate(words_n1), saturate(words_n)));
-    end else if (match_n != match_n1) begin
-      if (ecc_words_seen == (match_n1 ? 0 : 1)) begin
-        fail($sformatf("%s %0d: b counted in one check but not in another", name, value));
-      end
-      if (ecc_words_seen < 0) begin
-        note($sformatf("%s counts %s", name, choose(match_n1, "n + 1 words a ciphertext (b included)",
-                                                    "n words a ciphertext (b not included)")));
-      end
-      ecc_words_seen = match_n1 ? 1 : 0;
-    end
-  endtask
-
-  task automatic check_counters();
-    int value;
-    settle_status();
-    ring_check(TOP, ADDR_CT_FRAME_ERRORS, model_ct_frame_errors);
-    ring_check(TOP, ADDR_BODY_FRAME_ERRORS, model_body_frame_errors);
-    ring_check(TOP, ADDR_RESULTS, model_results);
-    ring_read(TOP, ADDR_ECC_CORRECTED, value);
-    check_ecc_count(ADDR_ECC_CORRECTED, value, model_ecc_words_n, model_ecc_words_n1);
-    ring_read(TOP, ADDR_ECC_UNCORRECTABLE, value);
-    check_ecc_count(ADDR_ECC_UNCORRECTABLE, value, model_ecc_uncorr_n, model_ecc_uncorr_n1);
-    ring_sync();
-    note($sformatf("counters: ct framing %0d, body framing %0d, results %0d", model_ct_frame_errors,
-                   model_body_frame_errors, model_results));
-  endtask
-
-  // Ciphertexts and results
-  task automatic send(int slot, int index, int kind = CT_GOOD, int beats = 0);
-    ct_job_t job;
-    job.slot = slot;
-    job.index = index;
-    job.kind = kind;
-    if (beats > 0) begin
-      job.beats = beats;
-    end else if (kind == CT_EARLY) begin
-      job.beats = case_ct_beats[slot] - 1;
-    end else begin
-      job.beats = case_ct_beats[slot];
-    end
-    ct_jobs.push_back(job);
-  endtask
-
-  task automatic send_all(int slot);
-    for (int index = 0; index < case_k[slot]; index++) begin
-      send(slot, index);
-    end
-  endtask
-
-  task automatic wait_taken(int count, int timeout_cycles = 200000);
-    int waited;
-    waited = 0;
-    while (ct_jobs_finished < count) begin
-      @(posedge clk);
-      waited++;
-      if (waited > timeout_cycles) begin
-        fail($sformatf("only %0d of %0d ciphertexts taken", ct_jobs_finished, count));
-        return;
-      end
-    end
-  endtask
-
-  task automatic wait_results(int count, int timeout_cycles = 400000);
-    int waited;
-    waited = 0;
-    while (results_done < count) begin
-      @(posedge clk);
-      waited++;
-      if (waited > timeout_cycles) begin
-        fail($sformatf("only %0d of %0d results arrived", results_done, count));
-        return;
-      end
-    end
-  endtask
-
-  task automatic drain(int timeout_cycles = 400000);
-    int waited;
-    waited = 0;
-    while (ct_jobs.size() > 0 || ct_busy || expected.size() > 0 || result_active) begin
-      @(posedge clk);
-      waited++;
-      if (waited > timeout_cycles) begin
-        fail($sformatf("drain: %0d ciphertexts queued, %0d results outstanding",
-                       ct_jobs.size() + ct_busy, expected.size()));
-        return;
-      end
-    end
-  endtask
-
-  // Check that no ciphertext is taken for a while
-  task automatic expect_no_ct_taken(int cycles);
-    int previous;
-    previous = ct_beats_taken;
-    if (ct_jobs.size() == 0 && !ct_busy) begin
-      fail("expect_no_ct_taken needs a ciphertext offered");
-    end
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(posedge clk);
-      if (ct_beats_taken != previous) begin
-        fail("a ciphertext beat was taken while the top was stopped");
-        return;
-      end
-    end
-  endtask
-
-  // Wait until every ciphertext taken has given its result; offered ones may stay
-  task automatic wait_quiet(int timeout_cycles = 400000);
-    int waited;
-    waited = 0;
-    while ((ct_busy && ct_beat > 0) || expected.size() > 0 || result_active) begin
-      @(posedge clk);
-      waited++;
-      if (waited > timeout_cycles) begin
-        fail($sformatf("quiet: %0d results outstanding", expected.size()));
-        return;
-      end
-    end
-  endtask
-
-  task automatic wait_body_at(int chunk, int beat, int timeout_cycles = 200000);
-    int waited;
-    waited = 0;
-    while (!(body_chunk == chunk && body_beat == beat)) begin
-      @(posedge clk);
-      waited++;
-      if (waited > timeout_cycles) begin
-        fail($sformatf("body stream never reached beat %0d of packet %0d", beat, chunk));
-        return;
-      end
-    end
-  endtask
-
-  // Body stream control
-  task automatic body_pause_boundary();
-    int waited;
-    body_pause = 1'b1;
-    waited = 0;
-    while (!body_paused) begin
-      @(posedge clk);
-      waited++;
-      if (waited > 100000) begin
-        fail($sformatf("body packet never finished (beat %0d of packet %0d)", body_beat, body_chunk));
-        return;
-      end
-    end
-  endtask
-
-  task automatic body_resume();
-    body_pause = 1'b0;
-    body_paused = 1'b0;
-    body_run = 1'b1;
-  endtask
-
-  // Partition keys, in the order the configuration needs
-  task automatic write_partitions(int slot);
-    for (int partition = 0; partition < 4; partition++) begin
-      ring_write(partition + 1, ADDR_CTRL, 0);
-      for (int b = 0; b < 16; b++) begin
-        ring_write(partition + 1, ADDR_KEY + b, key_byte(slot, partition, 0, b));
-      end
-      for (int b = 0; b < 16; b++) begin
-        ring_write(partition + 1, ADDR_IV0 + b, key_byte(slot, partition, 1, b));
-      end
-      for (int b = 0; b < 16; b++) begin
-        ring_write(partition + 1, ADDR_IV1 + b, key_byte(slot, partition, 2, b));
-      end
-      ring_write(partition + 1, ADDR_CTRL, 1);
-    end
-  endtask
-
-  task automatic read_back_partitions(int slot);
-    for (int partition = 0; partition < 4; partition++) begin
-      ring_check(partition + 1, ADDR_CTRL, 1);
-      for (int b = 0; b < 16; b++) begin
-        ring_check(partition + 1, ADDR_KEY + b, key_byte(slot, partition, 0, b));
-        ring_check(partition + 1, ADDR_IV0 + b, key_byte(slot, partition, 1, b));
-        ring_check(partition + 1, ADDR_IV1 + b, key_byte(slot, partition, 2, b));
-      end
-    end
-    ring_sync();
-  endtask
-
-  task automatic write_top(int n, int l, int ecc);
-    ring_write(TOP, ADDR_N_LO, n & 'hFF);
-    ring_write(TOP, ADDR_N_HI, (n >> 8) & 'hF);
-    ring_write(TOP, ADDR_LEVELS, l);
-    ring_write(TOP, ADDR_ECC_TEST, ecc);
-  endtask
-
-  // Stop the top and wait until every ciphertext it took has left
-  task automatic stop_top();
-    ring_write(TOP, ADDR_CTRL, 0);
-    ring_sync();
-    wait_ring(4);
-    wait_quiet();
-    model_change_ns = $realtime;
-    settle_status();
-    wait_status(TOP, STATUS_RUN | STATUS_BUSY, 0);
-  endtask
-
-  // Set the top's EN with the body stream paused on a packet boundary, so
-  // that the packet after the capture's discard is known
-  task automatic start_top(int slot, int ecc);
-    ring_write(TOP, ADDR_CTRL, 1);
-    wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_RUN);
-    wait_ring(20);
-    for (int partition = 0; partition < 4; partition++) begin
-      wait_status(partition + 1, PART_READY | PART_LOADED, PART_READY | PART_LOADED);
-    end
-    body_slot_old = body_slot_new;
-    body_slot_new = slot;
-    body_switch_chunk = body_chunk;
-    body_align_chunk = body_chunk + 1;
-    body_align_known = 1'b1;
-    ks_since_align = 0;
-    ecc_test_active = ecc;
-    body_resume();
-  endtask
-
-  task automatic configure(int slot, int ecc = 0, bit keys = 1'b1);
-    note($sformatf("configure %s, ECC_TEST %0d%s", case_name[slot], ecc, choose(keys, "", ", keys kept")));
-    stop_top();
-    body_pause_boundary();
-    if (keys) begin
-      write_partitions(slot);
-    end
-    write_top(case_n[slot], case_l[slot], ecc);
-    start_top(slot, ecc);
-  endtask
-
-  // An out-of-range n or l sets CFG_ERR and takes no ciphertext
-  task automatic configure_bad(int n, int l);
-    note($sformatf("configure n %0d, l %0d: out of range", n, l));
-    stop_top();
-    body_pause_boundary();
-    write_top(n, l, 0);
-    ring_write(TOP, ADDR_CTRL, 1);
-    wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_CFG_ERR);
-    ring_check(TOP, ADDR_N_LO, n & 'hFF);
-    ring_check(TOP, ADDR_N_HI, (n >> 8) & 'hF);
-    ring_check(TOP, ADDR_LEVELS, l & 7);
-    body_resume();
-    if (ct_jobs.size() == 0 && !ct_busy) begin
-      send(0, 0);
-    end
-    expect_no_ct_taken(1500);
-    wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_CFG_ERR);
-  endtask
-
-  // Reset and first accesses
-  task automatic startup();
-    note($sformatf("test %s, case %s, seed %0d, clk %0.3f ns, ring phase %0.3f ns",
-                   test_name, primary_case, seed, clk_period_ns, ring_phase_ns));
-    wait_ring(12);
-    judge_core = 1'b1;
-    judge_ring = 1'b1;
-    wait_ring(8);
-    #(1.3);
-    rst_n = 1'b1;
-    ring_reset_end();
-    wait_ring_ready();
-    ring_check(TOP, ADDR_ID, TOP_ID);
-    ring_check(TOP, ADDR_CTRL, 0);
-    ring_check(TOP, ADDR_STATUS, 0);
-    for (int partition = 0; partition < 4; partition++) begin
-      ring_check(partition + 1, ADDR_CTRL, 0);
-    end
-    ring_sync();
-  endtask
-
-  task automatic check_reset_values();
-    note("register reset values");
-    for (int address = ADDR_CTRL; address <= ADDR_ECC_TEST; address++) begin
-      ring_check(TOP, address, 0);
-    end
-    for (int address = ADDR_CT_FRAME_ERRORS; address <= ADDR_RESULTS; address++) begin
-      ring_check(TOP, address, 0);
-    end
-    ring_check(TOP, ADDR_ID, TOP_ID);
-    for (int partition = 0; partition < 4; partition++) begin
-      ring_check(partition + 1, ADDR_CTRL, 0);
-      ring_check(partition + 1, ADDR_STATUS, 0);
-      for (int address = ADDR_KEY; address < ADDR_IV1 + 16; address += 5) begin
-        ring_check(partition + 1, address, 0);
-      end
-    end
-    ring_sync();
-  endtask
-
-  task automatic check_register_access();
-    note("register widths, unknown addresses, refused writes, unaddressed packets");
-
-    // Write every bit of the narrow registers
-    ring_write(TOP, ADDR_N_HI, 'hF5);
-    ring_check(TOP, ADDR_N_HI, 'h05);
-    ring_write(TOP, ADDR_LEVELS, 'hFE);
-    ring_check(TOP, ADDR_LEVELS, 'h06);
-    ring_write(TOP, ADDR_N_LO, 'hA5);
-    ring_check(TOP, ADDR_N_LO, 'hA5);
-    ring_write(TOP, ADDR_CTRL, 'hFE);
-    ring_check(TOP, ADDR_CTRL, 'h00);
-    ring_write(3, ADDR_CTRL, 'hFE);
-    ring_check(3, ADDR_CTRL, 'h00);
-
-    // Read-only and unknown addresses are refused
-    ring_write(TOP, ADDR_STATUS, 'hFF, 1'b1);
-    ring_write(TOP, ADDR_RESULTS, 'h12, 1'b1);
-    ring_write(TOP, ADDR_ID, 'h00, 1'b1);
-    ring_write(TOP, 'h06, 'h77, 1'b1);
-    ring_write(TOP, 'h40, 'h77, 1'b1);
-    ring_write(2, ADDR_STATUS, 'hFF, 1'b1);
-    ring_write(4, 'h0F, 'h77, 1'b1);
-    ring_check(TOP, ADDR_ID, TOP_ID);
-    ring_check(TOP, ADDR_STATUS, 0);
-    ring_check(TOP, ADDR_RESULTS, 0);
-    ring_check(2, ADDR_STATUS, 0);
-    ring_check(TOP, 'h06, 0, 1'b1);
-    ring_check(TOP, 'h0D, 0, 1'b1);
-    ring_check(TOP, 'h40, 0, 1'b1);
-    ring_check(TOP, 'hFF, 0, 1'b1);
-    ring_check(1, 'h02, 0, 1'b1);
-    ring_check(4, 'h0F, 0, 1'b1);
-    ring_check(4, 'h40, 0, 1'b1);
-
-    // Packets for hops 5 to 7 come back undone
-    for (int hop = 5; hop < 8; hop++) begin
-      ring_write(hop, ADDR_N_LO, 'h3C);
-      void'(ring_post(1'b0, hop, ADDR_ID, 0, 1'b0, -1));
-    end
-    ring_check(TOP, ADDR_N_LO, 'hA5);
-
-    // Restore the reset values
-    write_top(0, 0, 0);
-    ring_sync();
-  endtask
-
-  // Runs
-  task automatic test_smoke();
-    load_case(0, primary_case);
-    startup();
-    check_reset_values();
-    check_register_access();
-    configure(0);
-    read_back_partitions(0);
-    ring_check(TOP, ADDR_N_LO, case_n[0] & 'hFF);
-    ring_check(TOP, ADDR_N_HI, case_n[0] >> 8);
-    ring_check(TOP, ADDR_LEVELS, case_l[0]);
-    ring_check(TOP, ADDR_CTRL, 1);
-    send_all(0);
-    drain();
-    check_counters();
-    wait_status(TOP, STATUS_RUN | STATUS_BUSY | STATUS_CFG_ERR, STATUS_RUN);
-    for (int index = case_k[0] - 1; index >= 0; index--) begin
-      send(0, index);
-    end
-    drain();
-    check_counters();
-  endtask
-
-  task automatic set_gaps(int ct_pct, int body_pct, int ready_pct);
-    ct_gap_pct = ct_pct;
-    body_gap_pct = body_pct;
-    ready_low_pct = ready_pct;
-    note($sformatf("gaps: ciphertext %0d%%, body %0d%%, result ready low %0d%%", ct_pct, body_pct, ready_pct));
-  endtask
-
-  task automatic send_shuffled(int slot, int rounds);
-    for (int round = 0; round < rounds; round++) begin
-      for (int count = 0; count < case_k[slot]; count++) begin
-        send(slot, pick(RNG_TEST, 0, case_k[slot] - 1));
-      end
-    end
-  endtask
-
-  task automatic test_random();
-    load_case(0, primary_case);
-    startup();
-    configure(0);
-    set_gaps(pick(RNG_TEST, 20, 60), pick(RNG_TEST, 20, 60), pick(RNG_TEST, 20, 60));
-    send_shuffled(0, 2);
-    drain();
-    set_gaps(pick(RNG_TEST, 60, 90), pick(RNG_TEST, 0, 30), pick(RNG_TEST, 70, 90));
-    send_shuffled(0, 1);
-    drain();
-    check_counters();
-  endtask
-
-  task automatic test_random2();
-    load_case(0, primary_case);
-    load_case(1, "rand_c");
-    startup();
-    configure(0);
-    set_gaps(pick(RNG_TEST, 10, 50), pick(RNG_TEST, 10, 50), pick(RNG_TEST, 10, 50));
-    send_shuffled(0, 2);
-    drain();
-    configure(1);
-    send_shuffled(1, 2);
-    drain();
-    check_counters();
-    load_case(0, "edge");
-    configure(0);
-    set_gaps(pick(RNG_TEST, 0, 40), pick(RNG_TEST, 0, 40), pick(RNG_TEST, 0, 40));
-    send_shuffled(0, 2);
-    drain();
-    set_gaps(0, 0, 0);
-    send_all(0);
-    drain();
-    check_counters();
-  endtask
-
-  task automatic test_workload();
-    real mean;
-    longint total;
-    int intervals;
-    load_case(0, primary_case);
-    startup();
-    configure(0);
-    note("sustained key switches, no gaps, m_res_tready high");
-    send_all(0);
-    drain();
-    check_counters();
-    intervals = result_start_cycles.size() - 1;
-    if (intervals < 1) begin
-      fail("workload needs at least two results");
-      return;
-    end
-    total = 0;
-    for (int index = 1; index <= intervals; index++) begin
-      note($sformatf("key switch %0d started its result %0d cycles after the one before", index,
-                     result_start_cycles[index] - result_start_cycles[index - 1]));
-      total += result_start_cycles[index] - result_start_cycles[index - 1];
-    end
-    mean = real'(total) / intervals / case_groups[0];
-    $display("FIGURE group_cycles %0.2f", mean);
-    if (mean > 96.0) begin
-      fail($sformatf("%0.4f cycles a group, limit 96", mean));
-    end
-  endtask
-
-  task automatic test_backpressure();
-    int status;
-    load_case(0, primary_case);
-    startup();
-    configure(0);
-    note("long stall in result 0, random ready after");
-    ready_stall_result = 0;
-    ready_stall_beat = 200;
-    ready_stall_cycles = 3000;
-    ready_stall_done = 1'b0;
-    for (int round = 0; round < 2; round++) begin
-      send_all(0);
-    end
-    wait_results(1);
-    wait_status(TOP, STATUS_BUSY, STATUS_BUSY);
-    drain();
-    note("stall on beat 384 for 6000 cycles");
-    ready_low_pct = 50;
-    ready_stall_result = results_done + 1;
-    ready_stall_beat = RESULT_BEATS - 1;
-    ready_stall_cycles = 6000;
-    ready_stall_done = 1'b0;
-    for (int round = 0; round < 3; round++) begin
-      send_all(0);
-    end
-    wait_results(ready_stall_result);
-    wait_core(3000);
-    ring_read(TOP, ADDR_STATUS, status);
-    if ((status & STATUS_BUSY) == 0) begin
-      fail("STATUS.BUSY clear while a result is held back");
-    end
-    drain();
-    note("ready mostly low, bursts");
-    ready_low_pct = 85;
-    set_gaps(30, 30, 85);
-    send_shuffled(0, 2);
-    drain();
-    check_counters();
-  endtask
-
-  task automatic test_errors();
-    int value;
-    load_case(0, primary_case);
-    startup();
-    configure(0);
-    set_gaps(20, 20, 20);
-
-    // Ciphertext framing
-    note("ciphertext framing: last early, at beat 0, and missing");
-    send(0, 0);
-    send(0, 1, CT_EARLY);
-    send(0, 2);
-    if (case_ct_beats[0] > 2) begin
-      send(0, 3, CT_EARLY, 1);
-    end
-    send(0, 3);
-    send(0, 4, CT_MISSING);
-    send(0, 0, CT_FILLER, 3);
-    send(0, 5);
-    send(0, 1);
-    drain();
-    check_counters();
-
-    // Single errors are corrected
-    note("single ECC errors");
-    configure(0, 1, 1'b0);
-    send_all(0);
-    drain();
-    check_counters();
-    configure(0, 2, 1'b0);
-    send(0, 2);
-    drain();
-    check_counters();
-
-    // Double errors flag the result
-    note("double ECC errors");
-    configure(0, 3, 1'b0);
-    send(0, 0);
-    send(0, 3);
-    drain();
-    check_counters();
-
-    // Body framing: packets 1 and 3 after the capture's discard
-    note("body framing: last one beat early, then one beat late");
-    configure(0, 0, 1'b0);
-    body_error_kind[body_align_chunk + 1] = BODY_EARLY;
-    body_error_kind[body_align_chunk + 3] = BODY_LATE;
-    for (int index = 0; index < 6; index++) begin
-      send(0, index);
-    end
-    drain();
-    check_counters();
-
-    // Out-of-range n and l
-    set_gaps(0, 0, 0);
-    configure_bad(0, case_l[0]);
-    configure_bad(2049, case_l[0]);
-    configure_bad(case_n[0], 0);
-    configure_bad(case_n[0], 5);
-    note("valid configuration again");
-    configure(0, 0, 1'b0);
-    drain();
-
-    // Configuration writes while EN is set
-    note("configuration writes while EN is set");
-    ring_write(TOP, ADDR_N_LO, case_n[0] ^ 'h5A, 1'b1);
-    ring_write(TOP, ADDR_LEVELS, 2, 1'b1);
-    ring_write(TOP, ADDR_ECC_TEST, 3, 1'b1);
-    ring_write(2, ADDR_KEY + 7, key_byte(0, 1, 0, 7) ^ 'hFF, 1'b1);
-    ring_write(4, ADDR_IV1 + 15, key_byte(0, 3, 2, 15) ^ 'h01, 1'b1);
-    ring_check(TOP, ADDR_N_LO, case_n[0] & 'hFF);
-    ring_check(TOP, ADDR_LEVELS, case_l[0]);
-    ring_check(TOP, ADDR_ECC_TEST, 0);
-    ring_check(2, ADDR_KEY + 7, key_byte(0, 1, 0, 7));
-    ring_check(4, ADDR_IV1 + 15, key_byte(0, 3, 2, 15));
-    ring_sync();
-    send(0, 5);
-    send(0, 2);
-    drain();
-    check_counters();
-    wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR | STATUS_BUSY, STATUS_RUN);
-  endtask
-
-  // Core reset in mid traffic, with the next accesses offered during it
-  task automatic core_reset_mid_traffic(int slot, int at_beat);
-    int status;
-    note($sformatf("core reset during result beat %0d", at_beat));
-    while (!(result_active && result_beat >= at_beat)) begin
-      @(posedge clk);
-    end
-    #(0.1);
-    send(slot, 0);
-    send(slot, case_k[slot] - 1);
-    core_reset();
-    wait_core(4);
-    if (ct_first_take_cycle >= 0) begin
-      note($sformatf("first ciphertext beat after the reset on clk %0d", ct_first_take_cycle));
-    end
-    wait_ring(20);
-    ring_check(TOP, ADDR_RESULTS, 0);
-    ring_check(TOP, ADDR_CT_FRAME_ERRORS, 0);
-    ring_check(TOP, ADDR_CTRL, 1);
-    ring_read(TOP, ADDR_STATUS, status);
-    if ((status & (STATUS_RUN | STATUS_CFG_ERR)) != STATUS_RUN) begin
-      fail($sformatf("STATUS %02h after a core reset with EN set: RUN expected", status));
-    end
-    drain();
-    check_counters();
-  endtask
-
-  // Ring reset in mid key switch: the core finishes what it took, takes nothing new
-  task automatic ring_reset_mid_traffic(int slot);
-    int first;
-    note("ring reset in mid key switch, with accesses in flight");
-    first = results_done;
-    send(slot, 0);
-    send(slot, case_k[slot] - 1);
-    wait_taken(ct_jobs_finished + 2);
-    wait_core(200);
-    for (int count = 0; count < 6; count++) begin
-      ring_check(TOP, ADDR_N_LO, case_n[slot] & 'hFF);
-    end
-    wait_ring(5);
-    ring_reset_begin();
-    ring_check(TOP, ADDR_CTRL, 0);
-    ring_check(TOP, ADDR_N_LO, 0);
-    ring_check(1, ADDR_KEY, 0);
-    #(RESET_NS);
-    ring_reset_end();
-    wait_ring_ready();
-    note($sformatf("first ring byte taken %0d ring cycles after the reset", ring_first_take_cycle - ring_release_cycle));
-    ring_sync();
-    wait_results(first + 2);
-    send(slot, 1);
-    expect_no_ct_taken(3000);
-    check_counters();
-    wait_status(TOP, STATUS_RUN | STATUS_BUSY, 0);
-    configure(slot);
-    drain();
-  endtask
-
-  task automatic both_reset_mid_traffic(int slot);
-    note("core and ring reset in mid traffic");
-    send(slot, 0);
-    send(slot, 1 % case_k[slot]);
-    wait_taken(ct_jobs_finished + 1);
-    wait_core(300);
-    @(posedge ring_clk);
-    #(0.2);
-    ring_reset_begin();
-    ring_check(TOP, ADDR_ID, TOP_ID);
-    ring_check(TOP, ADDR_CTRL, 0);
-    send(slot, 0);
-    core_reset_begin();
-    #(RESET_NS);
-    rst_n = 1'b1;
-    ring_reset_end();
-    wait_ring_ready();
-    ring_sync();
-    check_reset_values();
-    expect_no_ct_taken(500);
-    configure(slot);
-    drain();
-    check_counters();
-  endtask
-
-  // Sweep a reset's start across the status transfer that follows a result's last beat
-  task automatic reset_sweep(int slot, bit ring, int steps, int step_cycles);
-    int previous;
-    int offset;
-    int value;
-    for (int step = 0; step < steps; step++) begin
-      offset = step * step_cycles;
-      send(slot, 0);
-      send(slot, case_k[slot] - 1);
-      wait_results(results_done + 1);
-      previous = model_results;
-      wait_core(offset);
-      #(0.1);
-      note($sformatf("%s reset %0d clk cycles after RESULTS went to %0d", choose(ring, "ring", "core"), offset, previous));
-      if (ring) begin
-        ring_reset();
-        wait_ring_ready();
-        ring_check(TOP, ADDR_CTRL, 0);
-        ring_sync();
-        wait_results(results_done + 1);
-        settle_status();
-        ring_check(TOP, ADDR_RESULTS, model_results);
-        ring_sync();
-        configure(slot);
+      if (ring_ready_delay > 17) begin
+        fail($sformatf("ring_in_ready rose %0d ring cycles after the reset ended, limit 16", ring_ready_delay - 1));
       end else begin
-        fork
-          core_reset();
-          for (int count = 0; count < 6; count++) begin
-            ring_read(TOP, ADDR_RESULTS, value);
-            if (value != 0 && value != previous && value != (previous + 255) % 256) begin
-              fail($sformatf("RESULTS read %0d around a core reset, expected %0d, %0d or 0", value,
-                             (previous + 255) % 256, previous));
-            end
-          end
-        join
-        wait_ring(20);
-        ring_check(TOP, ADDR_RESULTS, 0);
-        drain();
-        check_counters();
+        note($sformatf("ring_in_ready up %0d ring cycles after the reset ended", ring_ready_delay - 1));
       end
-    end
-  endtask
+    endtask
 
-  task automatic test_resets();
-    load_case(0, primary_case);
-    startup();
-    configure(0);
-    set_gaps(10, 10, 10);
+    // A read returns the core's value of at most 16 ring cycles earlier and
+    // samples it two edges after its header is taken, so post it 15 cycles
+    // after a change, which leaves the core a ring cycle to update its count
+    static task automatic settle_status();
+      while ($realtime < model_change_ns + 15 * RING_PERIOD_NS) begin
+        @(posedge ring_clk);
+      end
+    endtask
 
-    // Give the counters something to lose
-    send(0, 0, CT_EARLY);
-    for (int round = 0; round < 2; round++) begin
-      send_all(0);
-    end
-    wait_results(2);
-    core_reset_mid_traffic(0, 100);
-    send_all(0);
-    send_all(0);
-    wait_results(results_done + 1);
-    core_reset_mid_traffic(0, 380);
-    ring_reset_mid_traffic(0);
-    both_reset_mid_traffic(0);
-    set_gaps(0, 0, 0);
-    reset_sweep(0, 1'b0, 12, 7);
-    reset_sweep(0, 1'b1, 4, 23);
-    send_all(0);
-    drain();
-    check_counters();
-  endtask
+    static task automatic wait_status(int hop, int mask, int value, int timeout_ring = 400);
+      int status;
+      int waited;
+      waited = 0;
+      forever begin
+        ring_read(hop, ADDR_STATUS, status);
+        if ((status & mask) == value) begin
+          return;
+        end
+        if (waited > timeout_ring) begin
+          fail($sformatf("hop %0d STATUS %02h, waited for %02h under mask %02h", hop, status, value, mask));
+          return;
+        end
+        wait_ring(4);
+        waited += 10;
+      end
+    endtask
 
-  // Stall the body stream in the middle of the first packet not yet sent
-  // that far, and return how many key switches come before the stalled one
-  function automatic int stall_next_packet(int slot);
-    body_stall_beat = case_body_beats[slot] / 2;
-    body_stall_chunk = body_beat < body_stall_beat ? body_chunk : body_chunk + 1;
-    if (body_align_known && body_stall_chunk < body_align_chunk + ks_since_align) begin
-      body_stall_chunk = body_align_chunk + ks_since_align;
-    end
-    return body_stall_chunk - (body_align_chunk + ks_since_align);
-  endfunction
+    // The count per ciphertext is n or n + 1, depending on whether b counts as a buffer word
+    static task automatic check_ecc_count(int address, int value, int words_n, int words_n1);
+      string name;
+      bit match_n;
+      bit match_n1;
+      int pending_n;
+      int pending_n1;
+      name = choose(address == ADDR_ECC_CORRECTED, "ECC_CORRECTED", "ECC_UNCORRECTABLE");
 
-  task automatic release_body();
-    body_stall_chunk = -1;
-    body_stall_beat = -1;
-    body_hold = 1'b0;
-  endtask
+      // Words of key switches still under way may or may not have been read yet
+      pending_n = 0;
+      pending_n1 = 0;
+      foreach (expected[i]) begin
+        if ((address == ADDR_ECC_CORRECTED && expected[i].ecc_kind inside {1, 2})
+            || (address != ADDR_ECC_CORRECTED && expected[i].ecc_kind == 3)) begin
+          pending_n += case_n[expected[i].slot];
+          pending_n1 += case_n[expected[i].slot] + 1;
+        end
+      end
+      if (result_active && ((address == ADDR_ECC_CORRECTED && current_result.ecc_kind inside {1, 2})
+                            || (address != ADDR_ECC_CORRECTED && current_result.ecc_kind == 3))) begin
+        pending_n += case_n[current_result.slot];
+        pending_n1 += case_n[current_result.slot] + 1;
+      end
+      if (pending_n1 > 0) begin
+        if (value < saturate(words_n) || value > saturate(words_n1 + pending_n1)) begin
+          fail($sformatf("%s %0d, expected %0d to %0d with key switches under way", name, value,
+                         saturate(words_n), saturate(words_n1 + pending_n1)));
+        end
+        return;
+      end
+      match_n = value == saturate(words_n);
+      match_n1 = value == saturate(words_n1);
+      if (!match_n && !match_n1) begin
+        fail($sformatf("%s %0d, expected %0d (b counted) or %0d (b not counted)", name, value,
+                       saturate(words_n1), saturate(words_n)));
+      end else if (match_n != match_n1) begin
+        if (ecc_words_seen == (match_n1 ? 0 : 1)) begin
+          fail($sformatf("%s %0d: b counted in one check but not in another", name, value));
+        end
+        if (ecc_words_seen < 0) begin
+          note($sformatf("%s counts %s", name, choose(match_n1, "n + 1 words a ciphertext (b included)",
+                                                      "n words a ciphertext (b not included)")));
+        end
+        ecc_words_seen = match_n1 ? 1 : 0;
+      end
+    endtask
 
-  // Reconfigure to slot_b while C1 of slot_a runs and C2 waits loaded
-  task automatic reconfigure_under_way(int slot_a, int slot_b, bit use_ring_reset);
-    int first;
-    int align;
-    note($sformatf("C1 running, C2 loaded under %s; %s, then %s written and enabled", case_name[slot_a],
-                   choose(use_ring_reset, "ring reset", "EN cleared"), case_name[slot_b]));
-    if (!body_align_known) begin
-      fail("reconfigure_under_way needs a known body alignment");
-    end
-    first = stall_next_packet(slot_a);
-    for (int index = first; index > 0; index--) begin
-      send(slot_a, index % case_k[slot_a]);
-    end
-    wait_taken(ct_jobs_finished + first);
-    wait_quiet();
-    first = results_done;
-    align = body_stall_chunk;
-    send(slot_a, 0);
-    send(slot_a, 1);
-    wait_taken(ct_jobs_finished + 2);
-    if (use_ring_reset) begin
-      @(posedge ring_clk);
-      #(0.3);
-      ring_reset();
-      wait_ring_ready();
-    end else begin
+    static task automatic check_counters();
+      int value;
+      settle_status();
+      ring_check(TOP, ADDR_CT_FRAME_ERRORS, model_ct_frame_errors);
+      ring_check(TOP, ADDR_BODY_FRAME_ERRORS, model_body_frame_errors);
+      ring_check(TOP, ADDR_RESULTS, model_results);
+      ring_read(TOP, ADDR_ECC_CORRECTED, value);
+      check_ecc_count(ADDR_ECC_CORRECTED, value, model_ecc_words_n, model_ecc_words_n1);
+      ring_read(TOP, ADDR_ECC_UNCORRECTABLE, value);
+      check_ecc_count(ADDR_ECC_UNCORRECTABLE, value, model_ecc_uncorr_n, model_ecc_uncorr_n1);
+      ring_sync();
+      note($sformatf("counters: ct framing %0d, body framing %0d, results %0d", model_ct_frame_errors,
+                     model_body_frame_errors, model_results));
+    endtask
+
+    // Ciphertexts and results
+    static task automatic send(int slot, int index, int kind = CT_GOOD, int beats = 0);
+      ct_job_t job;
+      job.slot = slot;
+      job.index = index;
+      job.kind = kind;
+      if (beats > 0) begin
+        job.beats = beats;
+      end else if (kind == CT_EARLY) begin
+        job.beats = case_ct_beats[slot] - 1;
+      end else begin
+        job.beats = case_ct_beats[slot];
+      end
+      ct_jobs.push_back(job);
+    endtask
+
+    static task automatic send_all(int slot);
+      for (int index = 0; index < case_k[slot]; index++) begin
+        send(slot, index);
+      end
+    endtask
+
+    static task automatic wait_taken(int count, int timeout_cycles = 200000);
+      int waited;
+      waited = 0;
+      while (ct_jobs_finished < count) begin
+        @(posedge clk);
+        waited++;
+        if (waited > timeout_cycles) begin
+          fail($sformatf("only %0d of %0d ciphertexts taken", ct_jobs_finished, count));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic wait_results(int count, int timeout_cycles = 400000);
+      int waited;
+      waited = 0;
+      while (results_done < count) begin
+        @(posedge clk);
+        waited++;
+        if (waited > timeout_cycles) begin
+          fail($sformatf("only %0d of %0d results arrived", results_done, count));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic drain(int timeout_cycles = 400000);
+      int waited;
+      waited = 0;
+      while (ct_jobs.size() > 0 || ct_busy || expected.size() > 0 || result_active) begin
+        @(posedge clk);
+        waited++;
+        if (waited > timeout_cycles) begin
+          fail($sformatf("drain: %0d ciphertexts queued, %0d results outstanding",
+                         ct_jobs.size() + ct_busy, expected.size()));
+          return;
+        end
+      end
+    endtask
+
+    // Check that no ciphertext is taken for a while
+    static task automatic expect_no_ct_taken(int cycles);
+      int previous;
+      previous = ct_beats_taken;
+      if (ct_jobs.size() == 0 && !ct_busy) begin
+        fail("expect_no_ct_taken needs a ciphertext offered");
+      end
+      for (int cycle = 0; cycle < cycles; cycle++) begin
+        @(posedge clk);
+        if (ct_beats_taken != previous) begin
+          fail("a ciphertext beat was taken while the top was stopped");
+          return;
+        end
+      end
+    endtask
+
+    // Wait until every ciphertext taken has given its result; offered ones may stay
+    static task automatic wait_quiet(int timeout_cycles = 400000);
+      int waited;
+      waited = 0;
+      while ((ct_busy && ct_beat > 0) || expected.size() > 0 || result_active) begin
+        @(posedge clk);
+        waited++;
+        if (waited > timeout_cycles) begin
+          fail($sformatf("quiet: %0d results outstanding", expected.size()));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic wait_body_at(int chunk, int beat, int timeout_cycles = 200000);
+      int waited;
+      waited = 0;
+      while (!(body_chunk == chunk && body_beat == beat)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > timeout_cycles) begin
+          fail($sformatf("body stream never reached beat %0d of packet %0d", beat, chunk));
+          return;
+        end
+      end
+    endtask
+
+    // Body stream control
+    static task automatic body_pause_boundary();
+      int waited;
+      body_pause = 1'b1;
+      waited = 0;
+      while (!body_paused) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 100000) begin
+          fail($sformatf("body packet never finished (beat %0d of packet %0d)", body_beat, body_chunk));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic body_resume();
+      body_pause = 1'b0;
+      body_paused = 1'b0;
+      body_run = 1'b1;
+    endtask
+
+    // Partition keys, in the order the configuration needs
+    static task automatic write_partitions(int slot);
+      for (int partition = 0; partition < 4; partition++) begin
+        ring_write(partition + 1, ADDR_CTRL, 0);
+        for (int b = 0; b < 16; b++) begin
+          ring_write(partition + 1, ADDR_KEY + b, key_byte(slot, partition, 0, b));
+        end
+        for (int b = 0; b < 16; b++) begin
+          ring_write(partition + 1, ADDR_IV0 + b, key_byte(slot, partition, 1, b));
+        end
+        for (int b = 0; b < 16; b++) begin
+          ring_write(partition + 1, ADDR_IV1 + b, key_byte(slot, partition, 2, b));
+        end
+        ring_write(partition + 1, ADDR_CTRL, 1);
+      end
+    endtask
+
+    static task automatic read_back_partitions(int slot);
+      for (int partition = 0; partition < 4; partition++) begin
+        ring_check(partition + 1, ADDR_CTRL, 1);
+        for (int b = 0; b < 16; b++) begin
+          ring_check(partition + 1, ADDR_KEY + b, key_byte(slot, partition, 0, b));
+          ring_check(partition + 1, ADDR_IV0 + b, key_byte(slot, partition, 1, b));
+          ring_check(partition + 1, ADDR_IV1 + b, key_byte(slot, partition, 2, b));
+        end
+      end
+      ring_sync();
+    endtask
+
+    static task automatic write_top(int n, int l, int ecc);
+      ring_write(TOP, ADDR_N_LO, n & 'hFF);
+      ring_write(TOP, ADDR_N_HI, (n >> 8) & 'hF);
+      ring_write(TOP, ADDR_LEVELS, l);
+      ring_write(TOP, ADDR_ECC_TEST, ecc);
+    endtask
+
+    // Stop the top and wait until every ciphertext it took has left
+    static task automatic stop_top();
       ring_write(TOP, ADDR_CTRL, 0);
-    end
-    write_partitions(slot_b);
-    write_top(case_n[slot_b], case_l[slot_b], 0);
-    ring_write(TOP, ADDR_CTRL, 1);
-    ring_sync();
-    if (results_done != first) begin
-      fail("C1 finished before the reconfiguration was written");
-    end
+      ring_sync();
+      wait_ring(4);
+      wait_quiet();
+      model_change_ns = $realtime;
+      settle_status();
+      wait_status(TOP, STATUS_RUN | STATUS_BUSY, 0);
+    endtask
 
-    // Later packets carry the new bodies; the capture discards one of them
-    body_slot_old = slot_a;
-    body_slot_new = slot_b;
-    body_switch_chunk = align + 2;
-    body_align_known = 1'b0;
-    for (int index = 0; index < case_k[slot_b]; index++) begin
-      send(slot_b, index);
-    end
-    wait_core(500);
-    release_body();
-    wait_results(first + 2);
-    drain();
-    wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_RUN);
-    ecc_test_active = 0;
-  endtask
-
-  task automatic test_r1();
-    int previous;
-    load_case(0, primary_case);
-    load_case(1, "cfg_b");
-    startup();
-    configure(0);
-    set_gaps(10, 10, 10);
-
-    // Writes while enabled are refused
-    note("configuration writes while enabled");
-    send_all(0);
-    wait_taken(1);
-    ring_write(TOP, ADDR_N_LO, 'h99, 1'b1);
-    ring_write(TOP, ADDR_N_HI, 'h07, 1'b1);
-    ring_write(1, ADDR_KEY, key_byte(0, 0, 0, 0) ^ 'h10, 1'b1);
-    ring_write(3, ADDR_IV0 + 9, key_byte(0, 2, 1, 9) ^ 'h80, 1'b1);
-    ring_check(TOP, ADDR_N_LO, case_n[0] & 'hFF);
-    ring_check(TOP, ADDR_N_HI, case_n[0] >> 8);
-    ring_check(1, ADDR_KEY, key_byte(0, 0, 0, 0));
-    ring_check(3, ADDR_IV0 + 9, key_byte(0, 2, 1, 9));
-    ring_sync();
-    wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_RUN);
-    drain();
-
-    // Ring reset in mid key switch, then cfg_b
-    set_gaps(0, 0, 0);
-    reconfigure_under_way(0, 1, 1'b1);
-
-    // Core reset during a key write: a half-written key must not be loaded
-    note("core reset while partition 2 is rewritten, top enabled");
-    configure(0);
-    send(0, 0);
-    drain();
-    ring_write(3, ADDR_CTRL, 0);
-    for (int b = 0; b < 8; b++) begin
-      ring_write(3, ADDR_KEY + b, key_byte(1, 2, 0, b));
-    end
-    for (int b = 0; b < 12; b++) begin
-      ring_write(3, ADDR_IV0 + b, key_byte(1, 2, 1, b));
-    end
-    wait_ring(14);
-    core_reset();
-    send(0, 1);
-    send(0, 0);
-    previous = results_done;
-    ring_sync();
-    wait_ring(30);
-    wait_status(3, PART_READY, 0);
-    for (int b = 0; b < 16; b++) begin
-      ring_write(3, ADDR_KEY + b, key_byte(0, 2, 0, b));
-      ring_write(3, ADDR_IV0 + b, key_byte(0, 2, 1, b));
-    end
-    ring_sync();
-    if (results_done != previous || result_active) begin
-      fail("a key switch finished while partition 2 waited for EN");
-    end
-    ring_write(3, ADDR_CTRL, 1);
-    ring_sync();
-    drain();
-    check_counters();
-
-    // Same with the top stopped, ending on cfg_b
-    note("core reset during a full reconfiguration to cfg_b");
-    stop_top();
-    body_pause_boundary();
-    for (int partition = 0; partition < 4; partition++) begin
-      ring_write(partition + 1, ADDR_CTRL, 0);
-      for (int b = 0; b < 16; b++) begin
-        ring_write(partition + 1, ADDR_KEY + b, key_byte(1, partition, 0, b));
+    // Set the top's EN with the body stream paused on a packet boundary, so
+    // that the packet after the capture's discard is known
+    static task automatic start_top(int slot, int ecc);
+      ring_write(TOP, ADDR_CTRL, 1);
+      wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_RUN);
+      wait_ring(20);
+      for (int partition = 0; partition < 4; partition++) begin
+        wait_status(partition + 1, PART_READY | PART_LOADED, PART_READY | PART_LOADED);
       end
-      if (partition == 1) begin
-        wait_ring(30);
-        core_reset();
-      end
-      for (int b = 0; b < 16; b++) begin
-        ring_write(partition + 1, ADDR_IV0 + b, key_byte(1, partition, 1, b));
-        ring_write(partition + 1, ADDR_IV1 + b, key_byte(1, partition, 2, b));
-      end
-      ring_write(partition + 1, ADDR_CTRL, 1);
-    end
-    write_top(case_n[1], case_l[1], 0);
-    start_top(1, 0);
-    send_all(1);
-    drain();
-    check_counters();
-  endtask
+      body_slot_old = body_slot_new;
+      body_slot_new = slot;
+      body_switch_chunk = body_chunk;
+      body_align_chunk = body_chunk + 1;
+      body_align_known = 1'b1;
+      ks_since_align = 0;
+      ecc_test_active = ecc;
+      body_resume();
+    endtask
 
-  task automatic test_r2();
-    load_case(0, primary_case);
-    startup();
-    configure(0);
-    set_gaps(20, 20, 20);
+    static task automatic configure(int slot, int ecc = 0, bit keys = 1'b1);
+      note($sformatf("configure %s, ECC_TEST %0d%s", case_name[slot], ecc, choose(keys, "", ", keys kept")));
+      stop_top();
+      body_pause_boundary();
+      if (keys) begin
+        write_partitions(slot);
+      end
+      write_top(case_n[slot], case_l[slot], ecc);
+      start_top(slot, ecc);
+    endtask
 
-    // Core reset with the body stream inside a packet
-    for (int step = 0; step < 3; step++) begin
-      send_all(0);
-      wait_taken(ct_jobs_finished + 1);
-      wait_body_at(body_chunk + 1, 3 + step * (case_body_beats[0] / 3));
-      note($sformatf("core reset at body beat %0d of %0d", body_beat, case_body_beats[0]));
-      #(0.1);
-      core_reset();
+    // An out-of-range n or l sets CFG_ERR and takes no ciphertext
+    static task automatic configure_bad(int n, int l);
+      note($sformatf("configure n %0d, l %0d: out of range", n, l));
+      stop_top();
+      body_pause_boundary();
+      write_top(n, l, 0);
+      ring_write(TOP, ADDR_CTRL, 1);
+      wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_CFG_ERR);
+      ring_check(TOP, ADDR_N_LO, n & 'hFF);
+      ring_check(TOP, ADDR_N_HI, (n >> 8) & 'hF);
+      ring_check(TOP, ADDR_LEVELS, l & 7);
+      body_resume();
+      if (ct_jobs.size() == 0 && !ct_busy) begin
+        send(0, 0);
+      end
+      expect_no_ct_taken(1500);
+      wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_CFG_ERR);
+    endtask
+
+    // Reset and first accesses
+    static task automatic startup();
+      note($sformatf("test %s, case %s, seed %0d, clk %0.3f ns, ring phase %0.3f ns",
+                     test_name, primary_case, seed, clk_period_ns, ring_phase_ns));
+      wait_ring(12);
+      judge_core = 1'b1;
+      judge_ring = 1'b1;
+      wait_ring(8);
+      #(1.3);
+      rst_n = 1'b1;
+      ring_reset_end();
+      wait_ring_ready();
+      ring_check(TOP, ADDR_ID, TOP_ID);
+      ring_check(TOP, ADDR_CTRL, 0);
+      ring_check(TOP, ADDR_STATUS, 0);
+      for (int partition = 0; partition < 4; partition++) begin
+        ring_check(partition + 1, ADDR_CTRL, 0);
+      end
+      ring_sync();
+    endtask
+
+    static task automatic check_reset_values();
+      note("register reset values");
+      for (int address = ADDR_CTRL; address <= ADDR_ECC_TEST; address++) begin
+        ring_check(TOP, address, 0);
+      end
+      for (int address = ADDR_CT_FRAME_ERRORS; address <= ADDR_RESULTS; address++) begin
+        ring_check(TOP, address, 0);
+      end
+      ring_check(TOP, ADDR_ID, TOP_ID);
+      for (int partition = 0; partition < 4; partition++) begin
+        ring_check(partition + 1, ADDR_CTRL, 0);
+        ring_check(partition + 1, ADDR_STATUS, 0);
+        for (int address = ADDR_KEY; address < ADDR_IV1 + 16; address += 5) begin
+          ring_check(partition + 1, address, 0);
+        end
+      end
+      ring_sync();
+    endtask
+
+    static task automatic check_register_access();
+      note("register widths, unknown addresses, refused writes, unaddressed packets");
+
+      // Write every bit of the narrow registers
+      ring_write(TOP, ADDR_N_HI, 'hF5);
+      ring_check(TOP, ADDR_N_HI, 'h05);
+      ring_write(TOP, ADDR_LEVELS, 'hFE);
+      ring_check(TOP, ADDR_LEVELS, 'h06);
+      ring_write(TOP, ADDR_N_LO, 'hA5);
+      ring_check(TOP, ADDR_N_LO, 'hA5);
+      ring_write(TOP, ADDR_CTRL, 'hFE);
+      ring_check(TOP, ADDR_CTRL, 'h00);
+      ring_write(3, ADDR_CTRL, 'hFE);
+      ring_check(3, ADDR_CTRL, 'h00);
+
+      // Read-only and unknown addresses are refused
+      ring_write(TOP, ADDR_STATUS, 'hFF, 1'b1);
+      ring_write(TOP, ADDR_RESULTS, 'h12, 1'b1);
+      ring_write(TOP, ADDR_ID, 'h00, 1'b1);
+      ring_write(TOP, 'h06, 'h77, 1'b1);
+      ring_write(TOP, 'h40, 'h77, 1'b1);
+      ring_write(2, ADDR_STATUS, 'hFF, 1'b1);
+      ring_write(4, 'h0F, 'h77, 1'b1);
+      ring_check(TOP, ADDR_ID, TOP_ID);
+      ring_check(TOP, ADDR_STATUS, 0);
+      ring_check(TOP, ADDR_RESULTS, 0);
+      ring_check(2, ADDR_STATUS, 0);
+      ring_check(TOP, 'h06, 0, 1'b1);
+      ring_check(TOP, 'h0D, 0, 1'b1);
+      ring_check(TOP, 'h40, 0, 1'b1);
+      ring_check(TOP, 'h7F, 0, 1'b1);
+      ring_check(1, 'h02, 0, 1'b1);
+      ring_check(4, 'h0F, 0, 1'b1);
+      ring_check(4, 'h40, 0, 1'b1);
+
+      // Packets for hops 5 to 7 come back undone
+      for (int hop = 5; hop < 8; hop++) begin
+        ring_write(hop, ADDR_N_LO, 'h3C);
+        void'(ring_post(1'b0, hop, ADDR_ID, 0, 1'b0, -1));
+      end
+      ring_check(TOP, ADDR_N_LO, 'hA5);
+
+      // Restore the reset values
+      write_top(0, 0, 0);
+      ring_sync();
+    endtask
+
+    // Runs
+    static task automatic test_smoke();
+      load_case(0, primary_case);
+      startup();
+      check_reset_values();
+      check_register_access();
+      configure(0);
+      read_back_partitions(0);
+      ring_check(TOP, ADDR_N_LO, case_n[0] & 'hFF);
+      ring_check(TOP, ADDR_N_HI, case_n[0] >> 8);
+      ring_check(TOP, ADDR_LEVELS, case_l[0]);
+      ring_check(TOP, ADDR_CTRL, 1);
       send_all(0);
       drain();
       check_counters();
-    end
+      wait_status(TOP, STATUS_RUN | STATUS_BUSY | STATUS_CFG_ERR, STATUS_RUN);
+      for (int index = case_k[0] - 1; index >= 0; index--) begin
+        send(0, index);
+      end
+      drain();
+      check_counters();
+    endtask
 
-    // Body framing, each followed by good results
-    configure(0);
-    body_error_kind[body_align_chunk + 1] = BODY_EARLY;
-    body_error_kind[body_align_chunk + 2] = BODY_LATE;
-    body_error_kind[body_align_chunk + 5] = BODY_LATE;
-    body_error_kind[body_align_chunk + 6] = BODY_EARLY;
-    send_shuffled(0, 3);
-    drain();
-    check_counters();
-  endtask
+    static task automatic set_gaps(int ct_pct, int body_pct, int ready_pct);
+      ct_gap_pct = ct_pct;
+      body_gap_pct = body_pct;
+      ready_low_pct = ready_pct;
+      ring_gap_pct = ct_pct;
+      note($sformatf("gaps: ciphertext and ring %0d%%, body %0d%%, result ready low %0d%%", ct_pct, body_pct,
+                     ready_pct));
+    endtask
 
-  // First ring accesses right after a ring reset, at several release phases
-  task automatic test_r5();
-    realtime phases [6] = '{0.02, 0.5, 2.5, 5.0, 9.5, 9.98};
-    load_case(0, primary_case);
-    startup();
-    for (int step = 0; step < 12; step++) begin
-      bit both;
+    static task automatic send_shuffled(int slot, int rounds);
+      for (int round = 0; round < rounds; round++) begin
+        for (int count = 0; count < case_k[slot]; count++) begin
+          send(slot, pick(RNG_TEST, 0, case_k[slot] - 1));
+        end
+      end
+    endtask
+
+    static task automatic test_random();
+      load_case(0, primary_case);
+      startup();
+      configure(0);
+      set_gaps(pick(RNG_TEST, 20, 60), pick(RNG_TEST, 20, 60), pick(RNG_TEST, 20, 60));
+      send_shuffled(0, 2);
+      drain();
+      set_gaps(pick(RNG_TEST, 60, 90), pick(RNG_TEST, 0, 30), pick(RNG_TEST, 70, 90));
+      send_shuffled(0, 1);
+      drain();
+      check_counters();
+    endtask
+
+    static task automatic test_random2();
+      load_case(0, primary_case);
+      load_case(1, "rand_c");
+      startup();
+      configure(0);
+      set_gaps(pick(RNG_TEST, 10, 50), pick(RNG_TEST, 10, 50), pick(RNG_TEST, 10, 50));
+      send_shuffled(0, 2);
+      drain();
+      configure(1);
+      send_shuffled(1, 2);
+      drain();
+      check_counters();
+      load_case(0, "edge");
+      configure(0);
+      set_gaps(pick(RNG_TEST, 0, 40), pick(RNG_TEST, 0, 40), pick(RNG_TEST, 0, 40));
+      send_shuffled(0, 2);
+      drain();
+      set_gaps(0, 0, 0);
+      send_all(0);
+      drain();
+      check_counters();
+    endtask
+
+    static task automatic test_workload();
+      real mean;
+      longint total;
+      int intervals;
+      load_case(0, primary_case);
+      startup();
+      configure(0);
+      note("sustained key switches, no gaps, m_res_tready high");
+      send_all(0);
+      drain();
+      check_counters();
+      intervals = result_start_cycles.size() - 1;
+      if (intervals < 1) begin
+        fail("workload needs at least two results");
+        return;
+      end
+      total = 0;
+      for (int index = 1; index <= intervals; index++) begin
+        note($sformatf("key switch %0d started its result %0d cycles after the one before", index,
+                       result_start_cycles[index] - result_start_cycles[index - 1]));
+        total += result_start_cycles[index] - result_start_cycles[index - 1];
+      end
+      mean = real'(total) / intervals / case_groups[0];
+      $display("FIGURE group_cycles %0.2f", mean);
+      if (mean > 96.0) begin
+        fail($sformatf("%0.4f cycles a group, limit 96", mean));
+      end
+    endtask
+
+    static task automatic test_backpressure();
+      int status;
+      load_case(0, primary_case);
+      startup();
+      configure(0);
+      note("long stall in result 0, random ready after");
+      ready_stall_result = 0;
+      ready_stall_beat = 200;
+      ready_stall_cycles = 3000;
+      ready_stall_done = 1'b0;
+      for (int round = 0; round < 2; round++) begin
+        send_all(0);
+      end
+      wait_results(1);
+      wait_status(TOP, STATUS_BUSY, STATUS_BUSY);
+      drain();
+      note("stall on beat 384 for 6000 cycles");
+      ready_low_pct = 50;
+      ready_stall_result = results_done + 1;
+      ready_stall_beat = RESULT_BEATS - 1;
+      ready_stall_cycles = 6000;
+      ready_stall_done = 1'b0;
+      for (int round = 0; round < 3; round++) begin
+        send_all(0);
+      end
+      wait_results(ready_stall_result);
+      wait_core(3000);
+      ring_read(TOP, ADDR_STATUS, status);
+      if ((status & STATUS_BUSY) == 0) begin
+        fail("STATUS.BUSY clear while a result is held back");
+      end
+      drain();
+      note("ready mostly low, bursts");
+      ready_low_pct = 85;
+      set_gaps(30, 30, 85);
+      send_shuffled(0, 2);
+      drain();
+      check_counters();
+    endtask
+
+    static task automatic test_errors();
       int value;
-      both = step % 2 == 1;
+      load_case(0, primary_case);
+      startup();
+      configure(0);
+      set_gaps(20, 20, 20);
+
+      // Ciphertext framing
+      note("ciphertext framing: last early, at beat 0, and missing");
+      send(0, 0);
+      send(0, 1, CT_EARLY);
+      send(0, 2);
+      if (case_ct_beats[0] > 2) begin
+        send(0, 3, CT_EARLY, 1);
+      end
+      send(0, 3);
+      send(0, 4, CT_MISSING);
+      send(0, 0, CT_FILLER, 3);
+      send(0, 5);
+      send(0, 1);
+      drain();
+      check_counters();
+
+      // Single errors are corrected
+      note("single ECC errors");
+      configure(0, 1, 1'b0);
+      send_all(0);
+      drain();
+      check_counters();
+      configure(0, 2, 1'b0);
+      send(0, 2);
+      drain();
+      check_counters();
+
+      // Run ECC_CORRECTED into its saturation at 255
+      for (int index = 0; 7 * case_n[0] + index * case_n[0] <= 300; index++) begin
+        send(0, index % case_k[0]);
+      end
+      drain();
+      check_counters();
+
+      // Double errors flag the result
+      note("double ECC errors");
+      configure(0, 3, 1'b0);
+      send(0, 0);
+      send(0, 3);
+      drain();
+      check_counters();
+
+      // Body framing: packets 1 and 3 after the capture's discard
+      note("body framing: last one beat early, then one beat late");
+      configure(0, 0, 1'b0);
+      body_error_kind[body_align_chunk + 1] = BODY_EARLY;
+      body_error_kind[body_align_chunk + 3] = BODY_LATE;
+      for (int index = 0; index < 6; index++) begin
+        send(0, index);
+      end
+      drain();
+      check_counters();
+
+      // Out-of-range n and l
+      set_gaps(0, 0, 0);
+      configure_bad(0, case_l[0]);
+      configure_bad(2049, case_l[0]);
+      configure_bad(case_n[0], 0);
+      configure_bad(case_n[0], 5);
+      note("valid configuration again");
+      configure(0, 0, 1'b0);
+      drain();
+
+      // Configuration writes while EN is set
+      note("configuration writes while EN is set");
+      ring_write(TOP, ADDR_N_LO, case_n[0] ^ 'h5A, 1'b1);
+      ring_write(TOP, ADDR_LEVELS, 2, 1'b1);
+      ring_write(TOP, ADDR_ECC_TEST, 3, 1'b1);
+      ring_write(2, ADDR_KEY + 7, key_byte(0, 1, 0, 7) ^ 'hFF, 1'b1);
+      ring_write(4, ADDR_IV1 + 15, key_byte(0, 3, 2, 15) ^ 'h01, 1'b1);
+      ring_check(TOP, ADDR_N_LO, case_n[0] & 'hFF);
+      ring_check(TOP, ADDR_LEVELS, case_l[0]);
+      ring_check(TOP, ADDR_ECC_TEST, 0);
+      ring_check(2, ADDR_KEY + 7, key_byte(0, 1, 0, 7));
+      ring_check(4, ADDR_IV1 + 15, key_byte(0, 3, 2, 15));
+      ring_sync();
+      send(0, 5);
+      send(0, 2);
+      drain();
+      check_counters();
+      wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR | STATUS_BUSY, STATUS_RUN);
+    endtask
+
+    // Core reset in mid traffic, with the next accesses offered during it
+    static task automatic core_reset_mid_traffic(int slot, int at_beat);
+      int status;
+      note($sformatf("core reset during result beat %0d", at_beat));
+      while (!(result_active && result_beat >= at_beat)) begin
+        @(posedge clk);
+      end
+      #(0.1);
+      send(slot, 0);
+      send(slot, case_k[slot] - 1);
+      core_reset();
+      wait_core(4);
+      if (ct_first_take_cycle >= 0) begin
+        note($sformatf("first ciphertext beat after the reset on clk %0d", ct_first_take_cycle));
+      end
+      wait_ring(20);
+      ring_check(TOP, ADDR_RESULTS, 0);
+      ring_check(TOP, ADDR_CT_FRAME_ERRORS, 0);
+      ring_check(TOP, ADDR_CTRL, 1);
+      ring_read(TOP, ADDR_STATUS, status);
+      if ((status & (STATUS_RUN | STATUS_CFG_ERR)) != STATUS_RUN) begin
+        fail($sformatf("STATUS %02h after a core reset with EN set: RUN expected", status));
+      end
+      drain();
+      check_counters();
+    endtask
+
+    // Ring reset in mid key switch: the core finishes what it took, takes nothing new
+    static task automatic ring_reset_mid_traffic(int slot);
+      int first;
+      note("ring reset in mid key switch, with accesses in flight");
+      first = results_done;
+      send(slot, 0);
+      send(slot, case_k[slot] - 1);
+      wait_taken(ct_jobs_finished + 2);
+      wait_core(200);
+      for (int count = 0; count < 6; count++) begin
+        ring_check(TOP, ADDR_N_LO, case_n[slot] & 'hFF);
+      end
+      wait_ring(5);
+      ring_reset_begin();
+      ring_check(TOP, ADDR_CTRL, 0);
+      ring_check(TOP, ADDR_N_LO, 0);
+      ring_check(1, ADDR_KEY, 0);
+      #(RESET_NS);
+      ring_reset_end();
+      wait_ring_ready();
+      note($sformatf("first ring byte taken %0d ring cycles after the reset", ring_first_take_cycle - ring_release_cycle));
+      ring_sync();
+      wait_results(first + 2);
+      send(slot, 1);
+      expect_no_ct_taken(3000);
+      check_counters();
+      wait_status(TOP, STATUS_RUN | STATUS_BUSY, 0);
+      configure(slot);
+      drain();
+    endtask
+
+    static task automatic both_reset_mid_traffic(int slot);
+      note("core and ring reset in mid traffic");
+      send(slot, 0);
+      send(slot, 1 % case_k[slot]);
+      wait_taken(ct_jobs_finished + 1);
+      wait_core(300);
       @(posedge ring_clk);
       #(0.2);
-      note($sformatf("%s, released %0.2f ns after a ring edge", choose(both, "ring and core reset", "ring reset"),
-                     phases[step / 2]));
       ring_reset_begin();
-      if (both) begin
-        core_reset_begin();
-      end
-      value = pick(RNG_TEST, 1, 254);
-      ring_write(TOP, ADDR_N_LO, value);
-      ring_write(4, ADDR_KEY + 15, value ^ 'hFF);
-      ring_check(TOP, ADDR_N_LO, value);
-      ring_check(4, ADDR_KEY + 15, value ^ 'hFF);
       ring_check(TOP, ADDR_ID, TOP_ID);
-      #(RESET_NS - 0.2);
-      @(posedge ring_clk);
-      #(phases[step / 2]);
-      if (both) begin
-        rst_n = 1'b1;
-      end
+      ring_check(TOP, ADDR_CTRL, 0);
+      send(slot, 0);
+      core_reset_begin();
+      #(RESET_NS);
+      rst_n = 1'b1;
       ring_reset_end();
       wait_ring_ready();
       ring_sync();
-      note($sformatf("first byte taken on ring edge %0d after the release", ring_first_take_cycle - ring_release_cycle));
-    end
-    configure(0);
-    set_gaps(10, 10, 10);
-    send_all(0);
-    drain();
-    check_counters();
-
-    // A ciphertext offered through a core reset goes in on the first ready edge
-    for (int step = 0; step < 3; step++) begin
-      ct_hold = 1'b1;
-      send(0, step % case_k[0]);
-      @(posedge clk);
-      #(0.1);
-      core_reset_begin();
-      ct_hold = 1'b0;
-      #(RESET_NS + step * 3.1);
-      rst_n = 1'b1;
-      note("core reset ended with a ciphertext offered");
-      wait_taken(ct_jobs_finished + 1);
-      note($sformatf("first ciphertext beat taken on clk %0d", ct_first_take_cycle));
-      drain();
-    end
-    check_counters();
-
-    // The same through both resets, then a configuration
-    note("both resets with a ciphertext offered and ring accesses queued");
-    ct_hold = 1'b1;
-    send(0, 0);
-    @(posedge ring_clk);
-    #(0.4);
-    core_reset_begin();
-    ring_reset_begin();
-    ct_hold = 1'b0;
-    ring_check(TOP, ADDR_ID, TOP_ID);
-    ring_check(TOP, ADDR_CTRL, 0);
-    #(RESET_NS);
-    rst_n = 1'b1;
-    ring_reset_end();
-    wait_ring_ready();
-    ring_sync();
-    expect_no_ct_taken(300);
-    configure(0);
-    drain();
-    check_counters();
-  endtask
-
-  task automatic test_r6();
-    load_case(0, primary_case);
-    startup();
-
-    // Out-of-range n and l, with a ciphertext offered throughout
-    configure_bad(0, 1);
-    configure_bad(2049, 1);
-    configure_bad(2048, 0);
-    configure_bad(2048, 5);
-
-    // A long body stall with the next ciphertext loaded, then a body framing error
-    note("n = 2048: body stall in mid key switch with the next ciphertext loaded, then a framing error");
-    configure(0);
-    if (stall_next_packet(0) != 0) begin
-      fail("n2048: the body stream ran ahead of the first key switch");
-    end
-    body_error_kind[body_stall_chunk + 1] = BODY_EARLY;
-    ring_check(TOP, ADDR_N_LO, case_n[0] & 'hFF);
-    ring_check(TOP, ADDR_N_HI, case_n[0] >> 8);
-    send(0, 0);
-    send(0, 0);
-    wait_taken(2);
-    wait_body_at(body_stall_chunk, body_stall_beat);
-    wait_core(4000);
-    release_body();
-    drain();
-    check_counters();
-  endtask
-
-  // A status read during a core reset gives the old value or zero, never a mixture
-  task automatic status_read_under_reset(int slot, int steps, int step_cycles);
-    int old_results;
-    int old_ecc;
-    int value;
-    configure(slot, 1, 1'b0);
-    for (int step = 0; step < steps; step++) begin
-      ready_stall_result = results_done + 2;
-      ready_stall_beat = RESULT_BEATS - 1;
-      ready_stall_cycles = 150;
-      ready_stall_done = 1'b0;
-      send(slot, 0);
-      send(slot, 1 % case_k[slot]);
-      send(slot, 0);
-      wait_results(results_done + 2);
-      settle_status();
-      ring_read(TOP, ADDR_ECC_CORRECTED, old_ecc);
-      check_ecc_count(ADDR_ECC_CORRECTED, old_ecc, model_ecc_words_n, model_ecc_words_n1);
-      old_results = model_results;
-      while (!ready_stall_done) begin
-        @(posedge clk);
-      end
-      wait_core(150 + step * step_cycles);
-      #(0.1);
-      note($sformatf("core reset %0d clk cycles after RESULTS went to %0d, ECC_CORRECTED at %0d",
-                     step * step_cycles, (old_results + 1) % 256, old_ecc));
-      fork
-        core_reset();
-        for (int count = 0; count < 5; count++) begin
-          ring_read(TOP, ADDR_RESULTS, value);
-          if (value != 0 && value != old_results && value != (old_results + 1) % 256) begin
-            fail($sformatf("RESULTS read %02h, expected %02h, %02h or 0", value, old_results,
-                           (old_results + 1) % 256));
-          end
-          ring_read(TOP, ADDR_ECC_CORRECTED, value);
-          if (value != 0 && value != old_ecc) begin
-            fail($sformatf("ECC_CORRECTED read %02h, expected %02h or 0", value, old_ecc));
-          end
-        end
-      join
+      check_reset_values();
+      expect_no_ct_taken(500);
+      configure(slot);
       drain();
       check_counters();
-    end
-  endtask
+    endtask
 
-  task automatic test_review();
-    int first;
-    load_case(0, primary_case);
-    load_case(1, "cfg_b");
-    startup();
-    configure(0);
+    // Sweep a reset's start across the status transfer that follows a result's last beat
+    static task automatic reset_sweep(int slot, bit ring, int steps, int step_cycles);
+      int previous;
+      int offset;
+      int value;
+      for (int step = 0; step < steps; step++) begin
+        offset = step * step_cycles;
+        send(slot, 0);
+        send(slot, case_k[slot] - 1);
+        wait_results(results_done + 1);
+        previous = model_results;
+        wait_core(offset);
+        #(0.1);
+        note($sformatf("%s reset %0d clk cycles after RESULTS went to %0d", choose(ring, "ring", "core"), offset, previous));
+        if (ring) begin
+          ring_reset();
+          wait_ring_ready();
+          ring_check(TOP, ADDR_CTRL, 0);
+          ring_sync();
+          wait_results(results_done + 1);
+          settle_status();
+          ring_check(TOP, ADDR_RESULTS, model_results);
+          ring_sync();
+          configure(slot);
+        end else begin
+          fork
+            core_reset();
+            for (int count = 0; count < 6; count++) begin
+              ring_read(TOP, ADDR_RESULTS, value);
+              if (value != 0 && value != previous && value != (previous + 255) % 256) begin
+                fail($sformatf("RESULTS read %0d around a core reset, expected %0d, %0d or 0", value,
+                               (previous + 255) % 256, previous));
+              end
+            end
+          join
+          wait_ring(20);
+          ring_check(TOP, ADDR_RESULTS, 0);
+          drain();
+          check_counters();
+        end
+      end
+    endtask
 
-    // (a) reconfiguration written while C1 runs and C2 waits
-    reconfigure_under_way(0, 1, 1'b0);
-    configure(0);
-    reconfigure_under_way(0, 1, 1'b1);
+    // Sweep a core reset across the capture that follows the top's EN, from
+    // the edge that took the EN write's data byte: the EN crossing, the load
+    // strobe, the key initialization and the RUN status transfer
+    static task automatic capture_sweep(int slot, int steps, int step_cycles);
+      int previous;
+      for (int step = 0; step < steps; step++) begin
+        stop_top();
+        body_pause_boundary();
+        ring_write(TOP, ADDR_CTRL, 1);
+        while (ring_tx.size() > 0) begin
+          @(posedge clk);
+        end
+        wait_core(step * step_cycles);
+        #(0.1);
+        note($sformatf("core reset %0d clk cycles after the EN write reached the ring", step * step_cycles));
+        core_reset();
+        ring_sync();
+        previous = results_done;
+        start_top(slot, ecc_test_active);
+        send(slot, step % case_k[slot]);
+        drain();
+        if (results_done != previous + 1) begin
+          fail("no result after a core reset during the capture");
+        end
+      end
+      check_counters();
+    endtask
 
-    // (b) new bodies from row 0 after a key change
-    note("body stream stalled inside a packet when the last cfg_a key switch ends");
-    configure(0);
-    set_gaps(10, 10, 0);
-    send_all(0);
-    wait_taken(ct_jobs_finished + case_k[0]);
-    wait_results(results_done + case_k[0] - 1);
-    while (!result_active) begin
-      @(posedge clk);
-    end
-    body_hold = 1'b1;
-    wait_core(2);
-    note($sformatf("body stream held at beat %0d of packet %0d", body_beat, body_chunk));
-    ring_write(TOP, ADDR_CTRL, 0);
-    write_partitions(1);
-    write_top(case_n[1], case_l[1], 0);
-    ring_sync();
-    body_hold = 1'b0;
-    drain();
-    body_pause_boundary();
-    start_top(1, 0);
-    send_all(1);
-    send_all(1);
-    drain();
-    check_counters();
+    static task automatic test_resets();
+      load_case(0, primary_case);
+      startup();
+      configure(0);
+      set_gaps(10, 10, 10);
 
-    // (c) long body stall with the next ciphertext loaded, framing error after
-    note("long body stall in mid key switch, next ciphertext loaded, then a body framing error");
-    first = stall_next_packet(1);
-    body_error_kind[body_stall_chunk + 1] = BODY_LATE;
-    for (int index = 0; index < first + 3; index++) begin
-      send(1, index % case_k[1]);
-    end
-    wait_taken(ct_jobs_finished + first + 2);
-    wait_body_at(body_stall_chunk, body_stall_beat);
-    wait_core(3000);
-    release_body();
-    drain();
-    check_counters();
+      // Give the counters something to lose
+      send(0, 0, CT_EARLY);
+      for (int round = 0; round < 2; round++) begin
+        send_all(0);
+      end
+      wait_results(2);
+      core_reset_mid_traffic(0, 100);
+      send_all(0);
+      send_all(0);
+      wait_results(results_done + 1);
+      core_reset_mid_traffic(0, 380);
+      ring_reset_mid_traffic(0);
+      both_reset_mid_traffic(0);
+      set_gaps(0, 0, 0);
+      reset_sweep(0, 1'b0, 23, 4);
+      reset_sweep(0, 1'b1, 8, 10);
+      capture_sweep(0, 21, 3);
+      send_all(0);
+      drain();
+      check_counters();
+    endtask
 
-    // (d) status read under a core reset
-    status_read_under_reset(1, 6, 12);
-  endtask
+    // Stall the body stream in the middle of the first packet not yet sent
+    // that far, and return how many key switches come before the stalled one
+    static function automatic int stall_next_packet(int slot);
+      body_stall_beat = case_body_beats[slot] / 2;
+      body_stall_chunk = body_beat < body_stall_beat ? body_chunk : body_chunk + 1;
+      if (body_align_known && body_stall_chunk < body_align_chunk + ks_since_align) begin
+        body_stall_chunk = body_align_chunk + ks_since_align;
+      end
+      return body_stall_chunk - (body_align_chunk + ks_since_align);
+    endfunction
+
+    static task automatic release_body();
+      body_stall_chunk = -1;
+      body_stall_beat = -1;
+      body_hold = 1'b0;
+    endtask
+
+    // Reconfigure to slot_b while C1 of slot_a runs and C2 waits loaded
+    static task automatic reconfigure_under_way(int slot_a, int slot_b, bit use_ring_reset);
+      int first;
+      int align;
+      note($sformatf("C1 running, C2 loaded under %s; %s, then %s written and enabled", case_name[slot_a],
+                     choose(use_ring_reset, "ring reset", "EN cleared"), case_name[slot_b]));
+      if (!body_align_known) begin
+        fail("reconfigure_under_way needs a known body alignment");
+      end
+      first = stall_next_packet(slot_a);
+      for (int index = first; index > 0; index--) begin
+        send(slot_a, index % case_k[slot_a]);
+      end
+      wait_taken(ct_jobs_finished + first);
+      wait_quiet();
+      first = results_done;
+      align = body_stall_chunk;
+      send(slot_a, 0);
+      send(slot_a, 1);
+      wait_taken(ct_jobs_finished + 2);
+      if (use_ring_reset) begin
+        @(posedge ring_clk);
+        #(0.3);
+        ring_reset();
+        wait_ring_ready();
+      end else begin
+        ring_write(TOP, ADDR_CTRL, 0);
+      end
+      write_partitions(slot_b);
+      write_top(case_n[slot_b], case_l[slot_b], 0);
+      ring_write(TOP, ADDR_CTRL, 1);
+      ring_sync();
+      if (results_done != first) begin
+        fail("C1 finished before the reconfiguration was written");
+      end
+
+      // Later packets carry the new bodies; the capture discards one of them
+      body_slot_old = slot_a;
+      body_slot_new = slot_b;
+      body_switch_chunk = align + 2;
+      body_align_known = 1'b0;
+      for (int index = 0; index < case_k[slot_b]; index++) begin
+        send(slot_b, index);
+      end
+      wait_core(500);
+      release_body();
+      wait_results(first + 2);
+      drain();
+      wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_RUN);
+      ecc_test_active = 0;
+    endtask
+
+    static task automatic test_r1();
+      int previous;
+      load_case(0, primary_case);
+      load_case(1, "cfg_b");
+      startup();
+      configure(0);
+      set_gaps(10, 10, 10);
+
+      // Writes while enabled are refused
+      note("configuration writes while enabled");
+      send_all(0);
+      wait_taken(1);
+      ring_write(TOP, ADDR_N_LO, 'h99, 1'b1);
+      ring_write(TOP, ADDR_N_HI, 'h07, 1'b1);
+      ring_write(1, ADDR_KEY, key_byte(0, 0, 0, 0) ^ 'h10, 1'b1);
+      ring_write(3, ADDR_IV0 + 9, key_byte(0, 2, 1, 9) ^ 'h80, 1'b1);
+      ring_check(TOP, ADDR_N_LO, case_n[0] & 'hFF);
+      ring_check(TOP, ADDR_N_HI, case_n[0] >> 8);
+      ring_check(1, ADDR_KEY, key_byte(0, 0, 0, 0));
+      ring_check(3, ADDR_IV0 + 9, key_byte(0, 2, 1, 9));
+      ring_sync();
+      wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_RUN);
+      drain();
+
+      // Ring reset in mid key switch, then cfg_b
+      set_gaps(0, 0, 0);
+      reconfigure_under_way(0, 1, 1'b1);
+
+      // Core reset during a key write: a half-written key must not be loaded
+      note("core reset while partition 2 is rewritten, top enabled");
+      configure(0);
+      send(0, 0);
+      drain();
+      ring_write(3, ADDR_CTRL, 0);
+      for (int b = 0; b < 8; b++) begin
+        ring_write(3, ADDR_KEY + b, key_byte(1, 2, 0, b));
+      end
+      for (int b = 0; b < 12; b++) begin
+        ring_write(3, ADDR_IV0 + b, key_byte(1, 2, 1, b));
+      end
+      wait_ring(14);
+      core_reset();
+      send(0, 1);
+      send(0, 0);
+      previous = results_done;
+      ring_sync();
+      wait_ring(30);
+      wait_status(3, PART_READY, 0);
+      for (int b = 0; b < 16; b++) begin
+        ring_write(3, ADDR_KEY + b, key_byte(0, 2, 0, b));
+        ring_write(3, ADDR_IV0 + b, key_byte(0, 2, 1, b));
+      end
+      ring_sync();
+      if (results_done != previous || result_active) begin
+        fail("a key switch finished while partition 2 waited for EN");
+      end
+      ring_write(3, ADDR_CTRL, 1);
+      ring_sync();
+      drain();
+      check_counters();
+
+      // Same with the top stopped, ending on cfg_b
+      note("core reset during a full reconfiguration to cfg_b");
+      stop_top();
+      body_pause_boundary();
+      for (int partition = 0; partition < 4; partition++) begin
+        ring_write(partition + 1, ADDR_CTRL, 0);
+        for (int b = 0; b < 16; b++) begin
+          ring_write(partition + 1, ADDR_KEY + b, key_byte(1, partition, 0, b));
+        end
+        if (partition == 1) begin
+          wait_ring(30);
+          core_reset();
+        end
+        for (int b = 0; b < 16; b++) begin
+          ring_write(partition + 1, ADDR_IV0 + b, key_byte(1, partition, 1, b));
+          ring_write(partition + 1, ADDR_IV1 + b, key_byte(1, partition, 2, b));
+        end
+        ring_write(partition + 1, ADDR_CTRL, 1);
+      end
+      write_top(case_n[1], case_l[1], 0);
+      start_top(1, 0);
+      send_all(1);
+      drain();
+      check_counters();
+    endtask
+
+    static task automatic test_r2();
+      load_case(0, primary_case);
+      startup();
+      configure(0);
+      set_gaps(20, 20, 20);
+
+      // Core reset with the body stream inside a packet
+      for (int step = 0; step < 3; step++) begin
+        send_all(0);
+        wait_taken(ct_jobs_finished + 1);
+        wait_body_at(body_chunk + 1, 3 + step * (case_body_beats[0] / 3));
+        note($sformatf("core reset at body beat %0d of %0d", body_beat, case_body_beats[0]));
+        #(0.1);
+        core_reset();
+        send_all(0);
+        drain();
+        check_counters();
+      end
+
+      // Body framing, each followed by good results
+      configure(0);
+      body_error_kind[body_align_chunk + 1] = BODY_EARLY;
+      body_error_kind[body_align_chunk + 2] = BODY_LATE;
+      body_error_kind[body_align_chunk + 5] = BODY_LATE;
+      body_error_kind[body_align_chunk + 6] = BODY_EARLY;
+      send_shuffled(0, 3);
+      drain();
+      check_counters();
+    endtask
+
+    // First ring accesses right after a ring reset, at several release phases
+    static task automatic test_r5();
+      realtime phases [6] = '{0.02, 0.5, 2.5, 5.0, 9.5, 9.98};
+      load_case(0, primary_case);
+      startup();
+      for (int step = 0; step < 12; step++) begin
+        bit both;
+        int value;
+        both = step % 2 == 1;
+        @(posedge ring_clk);
+        #(0.2);
+        note($sformatf("%s, released %0.2f ns after a ring edge", choose(both, "ring and core reset", "ring reset"),
+                       phases[step / 2]));
+        ring_reset_begin();
+        if (both) begin
+          core_reset_begin();
+        end
+        value = pick(RNG_TEST, 1, 254);
+        ring_write(TOP, ADDR_N_LO, value);
+        ring_write(4, ADDR_KEY + 15, value ^ 'hFF);
+        ring_check(TOP, ADDR_N_LO, value);
+        ring_check(4, ADDR_KEY + 15, value ^ 'hFF);
+        ring_check(TOP, ADDR_ID, TOP_ID);
+        #(RESET_NS - 0.2);
+        @(posedge ring_clk);
+        #(phases[step / 2]);
+        if (both) begin
+          rst_n = 1'b1;
+        end
+        ring_reset_end();
+        wait_ring_ready();
+        ring_sync();
+        note($sformatf("first byte taken on ring edge %0d after the release", ring_first_take_cycle - ring_release_cycle));
+      end
+      configure(0);
+      set_gaps(10, 10, 10);
+      send_all(0);
+      drain();
+      check_counters();
+
+      // A ciphertext offered from the end of a core reset goes in on the first ready edge
+      for (int step = 0; step < 3; step++) begin
+        ct_hold = 1'b1;
+        send(0, step % case_k[0]);
+        @(posedge clk);
+        #(0.1);
+        core_reset_begin();
+        ct_hold = 1'b0;
+        #(RESET_NS + step * 3.1);
+        rst_n = 1'b1;
+        note("core reset ended with a ciphertext offered");
+        wait_taken(ct_jobs_finished + 1);
+        note($sformatf("first ciphertext beat taken on clk %0d", ct_first_take_cycle));
+        drain();
+      end
+      check_counters();
+
+      // The same through both resets, then a configuration
+      note("both resets with a ciphertext offered and ring accesses queued");
+      ct_hold = 1'b1;
+      send(0, 0);
+      @(posedge ring_clk);
+      #(0.4);
+      core_reset_begin();
+      ring_reset_begin();
+      ct_hold = 1'b0;
+      ring_check(TOP, ADDR_ID, TOP_ID);
+      ring_check(TOP, ADDR_CTRL, 0);
+      #(RESET_NS);
+      rst_n = 1'b1;
+      ring_reset_end();
+      wait_ring_ready();
+      ring_sync();
+      expect_no_ct_taken(300);
+      configure(0);
+      drain();
+      check_counters();
+    endtask
+
+    static task automatic test_r6();
+      load_case(0, primary_case);
+      startup();
+
+      // Out-of-range n and l, with a ciphertext offered throughout
+      configure_bad(0, 1);
+      configure_bad(2049, 1);
+      configure_bad(2048, 0);
+      configure_bad(2048, 5);
+
+      // A long body stall with the next ciphertext loaded, then a body framing error
+      note("n = 2048: body stall in mid key switch with the next ciphertext loaded, then a framing error");
+      configure(0);
+      if (stall_next_packet(0) != 0) begin
+        fail("n2048: the body stream ran ahead of the first key switch");
+      end
+      body_error_kind[body_stall_chunk + 1] = BODY_EARLY;
+      ring_check(TOP, ADDR_N_LO, case_n[0] & 'hFF);
+      ring_check(TOP, ADDR_N_HI, case_n[0] >> 8);
+      send(0, 0);
+      send(0, 0);
+      wait_taken(2);
+      wait_body_at(body_stall_chunk, body_stall_beat);
+      wait_core(4000);
+      release_body();
+      drain();
+      check_counters();
+    endtask
+
+    // A status read during a core reset gives the old value or zero, never a mixture
+    static task automatic status_read_under_reset(int slot, int steps, int step_cycles);
+      int old_results;
+      int old_ecc;
+      int value;
+      configure(slot, 1, 1'b0);
+      for (int step = 0; step < steps; step++) begin
+        ready_stall_result = results_done + 2;
+        ready_stall_beat = RESULT_BEATS - 1;
+        ready_stall_cycles = 150;
+        ready_stall_done = 1'b0;
+        send(slot, 0);
+        send(slot, 1 % case_k[slot]);
+        send(slot, 0);
+        wait_results(results_done + 2);
+        settle_status();
+        ring_read(TOP, ADDR_ECC_CORRECTED, old_ecc);
+        check_ecc_count(ADDR_ECC_CORRECTED, old_ecc, model_ecc_words_n, model_ecc_words_n1);
+        old_results = model_results;
+        while (!ready_stall_done) begin
+          @(posedge clk);
+        end
+        wait_core(150 + step * step_cycles);
+        #(0.1);
+        note($sformatf("core reset %0d clk cycles after RESULTS went to %0d, ECC_CORRECTED at %0d",
+                       step * step_cycles, (old_results + 1) % 256, old_ecc));
+        fork
+          core_reset();
+          for (int count = 0; count < 5; count++) begin
+            ring_read(TOP, ADDR_RESULTS, value);
+            if (value != 0 && value != old_results && value != (old_results + 1) % 256) begin
+              fail($sformatf("RESULTS read %02h, expected %02h, %02h or 0", value, old_results,
+                             (old_results + 1) % 256));
+            end
+            ring_read(TOP, ADDR_ECC_CORRECTED, value);
+            if (value != 0 && value != old_ecc) begin
+              fail($sformatf("ECC_CORRECTED read %02h, expected %02h or 0", value, old_ecc));
+            end
+          end
+        join
+        drain();
+        check_counters();
+      end
+    endtask
+
+    static task automatic test_review();
+      int first;
+      load_case(0, primary_case);
+      load_case(1, "cfg_b");
+      startup();
+      configure(0);
+
+      // (a) reconfiguration written while C1 runs and C2 waits
+      reconfigure_under_way(0, 1, 1'b0);
+      configure(0);
+      reconfigure_under_way(0, 1, 1'b1);
+
+      // (b) new bodies from row 0 after a key change
+      note("body stream stalled inside a packet when the last cfg_a key switch ends");
+      configure(0);
+      set_gaps(10, 10, 0);
+      send_all(0);
+      wait_taken(ct_jobs_finished + case_k[0]);
+      wait_results(results_done + case_k[0] - 1);
+      while (!result_active) begin
+        @(posedge clk);
+      end
+      body_hold = 1'b1;
+      wait_core(2);
+      note($sformatf("body stream held at beat %0d of packet %0d", body_beat, body_chunk));
+      ring_write(TOP, ADDR_CTRL, 0);
+      write_partitions(1);
+      write_top(case_n[1], case_l[1], 0);
+      ring_sync();
+      body_hold = 1'b0;
+      drain();
+      body_pause_boundary();
+      start_top(1, 0);
+      send_all(1);
+      send_all(1);
+      drain();
+      check_counters();
+
+      // (c) long body stall with the next ciphertext loaded, framing error after
+      note("long body stall in mid key switch, next ciphertext loaded, then a body framing error");
+      first = stall_next_packet(1);
+      body_error_kind[body_stall_chunk + 1] = BODY_LATE;
+      for (int index = 0; index < first + 3; index++) begin
+        send(1, index % case_k[1]);
+      end
+      wait_taken(ct_jobs_finished + first + 2);
+      wait_body_at(body_stall_chunk, body_stall_beat);
+      wait_core(3000);
+      release_body();
+      drain();
+      check_counters();
+
+      // (d) status read under a core reset
+      status_read_under_reset(1, 6, 12);
+    endtask
+
+  endclass
 
   // Main sequence
   initial begin : main
@@ -2239,7 +2316,7 @@ module assens_kse_tb;
     clk_high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
     clk_low_ns = clk_period_ns - clk_high_ns;
     ring_phase_ns = 3.0 + real'((seed * 389) % 943) / 1000.0;
-    for (int stream = 0; stream < 4; stream++) begin
+    for (int stream = 0; stream < 5; stream++) begin
       rng_state[stream] = (seed + 1) * 32'h9E37_79B9 + stream * 32'h7F4A_7C15 + 1;
     end
     fork
@@ -2261,18 +2338,18 @@ module assens_kse_tb;
       end
     join_none
     case (test_name)
-      "smoke": test_smoke();
-      "random": test_random();
-      "random2": test_random2();
-      "workload": test_workload();
-      "backpressure": test_backpressure();
-      "errors": test_errors();
-      "resets": test_resets();
-      "r1": test_r1();
-      "r2": test_r2();
-      "r5": test_r5();
-      "r6": test_r6();
-      "review": test_review();
+      "smoke": steps::test_smoke();
+      "random": steps::test_random();
+      "random2": steps::test_random2();
+      "workload": steps::test_workload();
+      "backpressure": steps::test_backpressure();
+      "errors": steps::test_errors();
+      "resets": steps::test_resets();
+      "r1": steps::test_r1();
+      "r2": steps::test_r2();
+      "r5": steps::test_r5();
+      "r6": steps::test_r6();
+      "review": steps::test_review();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
