@@ -97,3 +97,13 @@ power-estimate: $(PARTITION_FINAL) $(PARTITION_SPEF)
 
 power-estimate-test: $(PARTITION_FINAL) $(PARTITION_SPEF)
 	$(POWER_ENV) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/power_estimate_test.sh
+
+# Full sign-off: every level from the sources to GDS, partition first, then the own checks
+.PHONY: signoff
+signoff: flow-partition flow-top
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 || status=1; \
+	done; \
+	$(MAKE) scan-shift reset-x flow-check flow-check-scan power-estimate || status=1; \
+	exit $$status

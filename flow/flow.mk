@@ -8,7 +8,7 @@ FLOW_GDS_PYTHON ?= $(PYTHON_EXE)
 FLOW_PICTURE_WIDTH ?= 600
 
 FLOW_LEVELS := kse_partition assens_kse
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+FLOW_LIB := $(filter-out flow/lib/top_%,$(wildcard flow/lib/*.tcl))
 FLOW_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
@@ -27,9 +27,10 @@ FLOW_PICTURE_LAYERS_kse_partition := OUTLINE M4.PIN M6
 FLOW_NETLIST_assens_kse ?= build/synth/assens_kse/synth.v
 FLOW_SDC_assens_kse ?= constraints/assens_kse.func.sdc
 FLOW_LEFS_assens_kse := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(FLOW_DIR)/kse_partition/kse_partition.lef
-FLOW_LIBS_assens_kse := $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(FLOW_DIR)/kse_partition/kse_partition_SS.lib
+FLOW_LIBS_assens_kse := $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+FLOW_SHIFT_SDC_assens_kse ?= constraints/assens_kse.shift.sdc
 FLOW_VIEWS_assens_kse :=
-FLOW_PICTURE_LAYERS_assens_kse := OUTLINE M5.PIN M7.PIN
+FLOW_PICTURE_LAYERS_assens_kse := OUTLINE M5.PIN
 
 # run one stage of one level at one corner, with its log beside its results
 define flow_stage
@@ -142,3 +143,68 @@ flow-check: $(addprefix flow-check-,$(FLOW_LEVELS))
 flow-check-test: $(FLOW_DIR)/kse_partition/place.def $(FLOW_DIR)/assens_kse/place.def
 	$(PYTHON) scripts/check_floorplan_test.py --flow-dir $(FLOW_DIR) --lef $(FLOW_CELL_LEFS) \
 	  $(FLOW_LEFS_kse_partition) $(FLOW_LEFS_assens_kse)
+
+# top back end: scan chains, clock tree, routing, fill and GDS, on the partition's abstract and views
+TOP_DIR := $(FLOW_DIR)/assens_kse
+TOP_LIB := $(wildcard flow/lib/top_*.tcl)
+TOP_INPUTS := flow/assens_kse/setup.tcl $(FLOW_LIB) $(TOP_LIB) $(FLOW_CELL_LIST) $(FLOW_SDC_assens_kse)
+TOP_REPAIR_INPUTS := $(TOP_INPUTS) $(FLOW_SHIFT_SDC_assens_kse) \
+  $(foreach corner,$(FLOW_REPAIR_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).lib)
+
+# the top reads the partition's view of each corner from beside its abstract, and procs of its own
+$(TOP_DIR)/floorplan.odb $(TOP_DIR)/place.odb: $(PARTITION_DIR)/kse_partition_SS.lib $(TOP_LIB)
+
+$(TOP_DIR)/scan.odb $(TOP_DIR)/scan.def $(TOP_DIR)/chains.txt &: $(TOP_DIR)/place.odb flow/assens_kse/scan.tcl \
+    $(TOP_INPUTS)
+	$(call flow_stage,assens_kse,scan,SS)
+
+$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/scan.odb flow/assens_kse/cts.tcl $(TOP_REPAIR_INPUTS)
+	$(call flow_stage,assens_kse,cts,$(FLOW_REPAIR_CORNERS))
+
+$(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/cts.odb flow/assens_kse/route.tcl $(TOP_REPAIR_INPUTS)
+	$(call flow_stage,assens_kse,route,$(FLOW_REPAIR_CORNERS))
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/route.odb \
+    flow/assens_kse/final.tcl $(TOP_REPAIR_INPUTS)
+	$(call flow_stage,assens_kse,final,$(FLOW_REPAIR_CORNERS))
+
+# hand-off parasitics, one file a corner
+# The kit has one set of extraction rules, so every corner takes the final stage's extraction.
+$(foreach corner,$(FLOW_CORNERS),$(TOP_DIR)/assens_kse_$(corner).spef): $(TOP_DIR)/assens_kse_%.spef: $(TOP_DIR)/final.spef
+	cp $< $@
+
+# merge the top's cells with the partition's layout, one child cell for all four instances
+$(TOP_DIR)/cells.gds: $(PARTITION_DIR)/final.gds flow/assens_kse/gds_cells.py
+	$(FLOW_GDS_PYTHON) flow/assens_kse/gds_cells.py --out $@ --gds $(PARTITION_GDS) $(PARTITION_DIR)/final.gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/cells.gds flow/lib/gds.py
+	@echo "flow: assens_kse gds, log in $(TOP_DIR)/gds.log"
+	$(FLOW_GDS_PYTHON) flow/lib/gds.py --def $< --out $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse) --gds $(TOP_DIR)/cells.gds \
+	  --allow-empty 'fake.*' > $(TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
+	@tail -n 3 $(TOP_DIR)/gds.log
+
+$(TOP_DIR)/routed.png: $(TOP_DIR)/final.def flow/lib/picture.py
+	QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_PYTHON) flow/lib/picture.py --def $< --out $@ \
+	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse) --layers OUTLINE M5.PIN M6 M7 --width $(FLOW_PICTURE_WIDTH)
+
+doc/img/assens_kse_routed.png: $(TOP_DIR)/routed.png
+	@test $$(stat -c %s $<) -lt 200000 || { echo "flow: $< is 200 KB or more"; exit 1; }
+	cp $< $@
+
+.PHONY: flow-top-scan flow-top-cts flow-top-route flow-top-final flow-top-gds flow-top-views flow-top flow-check-top-scan
+
+flow-top-scan: $(TOP_DIR)/scan.odb
+flow-top-cts: $(TOP_DIR)/cts.odb
+flow-top-route: $(TOP_DIR)/route.odb
+flow-top-final: $(TOP_DIR)/final.odb
+flow-top-gds: $(TOP_DIR)/final.gds
+flow-top-views: $(foreach corner,$(FLOW_CORNERS),$(TOP_DIR)/assens_kse_$(corner).spef)
+flow-top: flow-top-gds flow-top-views
+
+# the top's own chains against its stitched layout, the final one unless another is named
+FLOW_TOP_SCAN_DEF ?= $(TOP_DIR)/final.def
+
+flow-check-top-scan: $(TOP_DIR)/chains.txt $(FLOW_TOP_SCAN_DEF)
+	$(PYTHON) scripts/check_scan.py $(TOP_DIR)/chains.txt $(FLOW_TOP_SCAN_DEF) --settings flow/assens_kse/setup.tcl \
+	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse)

@@ -75,5 +75,42 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 2,502.5
+   * - top routing, input buffers off the M4 tracks
+     - top-route-1
+     - global route; detailed route stopped
+     - +37.5
+     - 0
+     - +7.9
+     - 0
+     - not routed
+     - 1,490.6
+   * - top routing, north ports under the M7 straps
+     - top-route-2
+     - global route; detailed route stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not routed
+     - not recorded
+   * - top first sign-off, RTL of ``26b62ce``
+     - top-signoff-1
+     - GDS, sign-off
+     - +48.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 1,404.1
+   * - top second sign-off, RTL of ``711b69f``
+     - top-signoff-2
+     - GDS, sign-off
+     - +95.9
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 1,334.8
 
-The run record "Partition first pass" describes the partition rows.
+The run record "Partition first pass" describes the partition rows, and
+"Top first pass" the top rows.

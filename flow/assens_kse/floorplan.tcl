@@ -98,6 +98,33 @@ foreach inst $partitions place $places {
 set spine_left [expr {$m + $partition_width}]
 set spine_right [expr {$spine_left + $spine_width}]
 set buffer_bottom [expr {$m + $row_height * round(($core_height - $buffer_height) / 2 / $row_height)}]
+
+# put the buffers' pins on their layer's tracks
+# The pins run east-west on M4, and the router reaches only those that lie on a track: at a whole row the
+# buffers' pins stood half a pitch off. The halo keeps the rows clear, so the buffers need not start on a row.
+set offsets {}
+foreach mterm [[[lindex $buffers 0] getMaster] getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set pin_layer [$shape getTechLayer]
+      lappend offsets [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    }
+  }
+}
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_pitch
+set bottom [expr {round($buffer_bottom * $units)}]
+set shift [expr {($bottom + [lindex $offsets 0] - $track_origin) % $track_pitch}]
+set bottom [expr {$shift > $track_pitch / 2 ? $bottom + $track_pitch - $shift : $bottom - $shift}]
+foreach offset $offsets {
+  if {($bottom + $offset - $track_origin) % $track_pitch} {
+    error "the buffers have a pin off the [$pin_layer getName] tracks at [expr {$bottom + $offset}]"
+  }
+}
+set buffer_bottom [expr {$bottom / double($units)}]
+
 set west_x [expr {$site_width * round(($spine_left + $buffer_gap) / $site_width)}]
 set east_x [expr {$site_width * round(($spine_right - $buffer_gap - $buffer_width) / $site_width)}]
 place_macro -macro_name [[lindex $buffers 0] getName] -location [list $west_x $buffer_bottom] -orientation MY -exact

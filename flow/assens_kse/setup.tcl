@@ -3,12 +3,31 @@
 set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
 source $flow_lib/platform.tcl
 source $flow_lib/stage.tcl
+source $flow_lib/scan.tcl
+source $flow_lib/top_scan.tcl
+source $flow_lib/top_clock.tcl
 
 set design assens_kse
 set partition_master kse_partition
 set buffer_master fakeram7_2048x39
 
 read_platform $::env(CORNER)
+
+# read the partition's timing view at each corner
+# Each corner has a view of its own, written beside the partition's abstract, so the views are not among the
+# libraries that serve every corner alike.
+set partition_lef [lsearch -inline -glob $::env(ADDITIONAL_LEFS) */$partition_master.lef]
+set partition_views {}
+foreach corner $::env(CORNER) {
+  set view [file join [file dirname $partition_lef] ${partition_master}_$corner.lib]
+  if {[llength $::env(CORNER)] > 1} {
+    read_liberty -corner $corner $view
+  } else {
+    read_liberty $view
+  }
+  lappend ::platform_libraries($corner) $view
+  dict set partition_views $corner $view
+}
 
 # floorplan
 # The die margin is a multiple of the row height and of the M4 pitch, so that the partitions stand on the
@@ -36,8 +55,10 @@ set south_groups {
   {ring_in_valid ring_in_ready ring_in_data* ring_out_valid ring_out_data*}
   {scan_out*}
 }
+# The M7 straps run out to the die's edge, and 11 north pins placed on M7 lay under them, out of the
+# router's reach, so the vertical pins stay on M5, whose straps end at the core.
 set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5 M7}
+set pin_layers_vertical {M5}
 
 # power grid and bumps
 set bump_pitch 25.0
@@ -51,11 +72,33 @@ set strap_width_m7 0.544
 
 # placement
 set place_density 0.6
+set untimed_excused {}
 
-# The partitions' scan chains are stitched after their first global placement, so until then their views
-# have no arc to scan_out.
-set untimed_excused {scan_out*}
+# scan
+# Chains 44 to 48 take the top's core clock registers and chain 49 its ring clock registers. The partitions'
+# chains 0 to 43 pass through the top.
+set scan_chains {clk {44 45 46 47 48} ring_clk {49}}
+set scan_max_length 400
+set scan_band_rows 4
+set scan_async_ports {rst_n ring_rst_n}
+
+# clock tree
+# Sign-off holds clock pins to 60 ps of slew at the typical corner, so the tree aims at 45 ps at the slow one,
+# as in the partition. The group broadcast registers and the top ring node share ports with the partitions,
+# whose registers are balanced against them.
+set cts_layer M5
+set cts_max_slew 45
+set cts_max_skew 30
+set buffer_clock_pin clk
+set broadcast_registers {u_issue.grp_*/CLK}
+set ring_registers {u_ring.*/CLK}
+
+# timing repair
+set hold_margin 5
 
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# fill
+set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

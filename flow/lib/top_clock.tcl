@@ -1,0 +1,152 @@
+# Clocks of the top
+
+# The clock tree path inside a block from its view: {min max} latency of a rising edge at the given slew
+proc block_tree_path {view pin slew} {
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set templates {}
+  foreach {-> name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
+    dict set templates $name [split $index ,]
+  }
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "$view has no pin $pin"
+  }
+  set found {}
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+    if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+      error "$view gives no ${kind}_clock_tree_path for $pin"
+    }
+    dict set found $kind [interpolate [dict get $templates $template] [split $values ,] $slew]
+  }
+  return [list [dict get $found min] [dict get $found max]]
+}
+
+proc interpolate {index values x} {
+  set last [expr {[llength $index] - 1}]
+  for {set i 1} {$i < $last && [lindex $index $i] < $x} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+# Arrival of a clock's rising edge at a pin in one scene, midway between early and late
+proc mid_arrival {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of $clock at [get_full_name $pin] in scene $scene"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Report the blocks' registers against the top's registers that share their ports
+# A block's registers are clocked at its
+# pin's arrival plus the tree inside it, whose least and most its view gives; the slew at the pin is the worst
+# over the scenes, which moves the figure by a few ps at most.
+proc report_block_clocks {master pin views clock partners} {
+  set block [ord::get_db_block]
+  set partner_pins [get_pins -hierarchical $partners -filter "is_clock == 1"]
+  if {![llength $partner_pins]} {
+    error "no clock pins match $partners"
+  }
+  foreach scene [lsort [dict keys $views]] {
+    set partner_times [lmap partner $partner_pins {mid_arrival $partner $clock $scene}]
+    set partner_low [tcl::mathfunc::min {*}$partner_times]
+    set partner_high [tcl::mathfunc::max {*}$partner_times]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      set clock_pin [get_pins [$inst getName]/$pin]
+      set arrival [mid_arrival $clock_pin $clock $scene]
+      lassign [block_tree_path [dict get $views $scene] $pin [get_property $clock_pin slew_max]] inside_min inside_max
+      set low [expr {$arrival + $inside_min}]
+      set high [expr {$arrival + $inside_max}]
+      set offset [expr {($low + $high) / 2 - ($partner_low + $partner_high) / 2}]
+      puts [format "clock: %s %s at %.1f ps, its registers %.1f to %.1f ps; %s %.1f to %.1f ps; middles %+.1f ps apart" \
+        $scene [get_full_name $clock_pin] $arrival $low $high $partners $partner_low $partner_high $offset]
+    }
+  }
+}
+
+# The buffers of a clock's tree that drive registers directly, not behind a clock gate
+proc clock_leaf_buffers {root_net} {
+  set leaves {}
+  set seen {}
+  set todo [list $root_net]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    set drives_register 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master findMTerm SI] ne "NULL"} {
+        set drives_register 1
+        continue
+      }
+      set inputs [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
+      set outputs [lmap output [$inst getITerms] {expr {[$output isOutputSignal] ? $output : [continue]}}]
+      if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+        lappend todo [[lindex $outputs 0] getNet]
+      }
+    }
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$drives_register && $driver ne "NULL" && [[$driver getMaster] findMTerm CLK] eq "NULL"} {
+      lappend leaves $driver
+    }
+  }
+  return $leaves
+}
+
+# Hang a clock pin that was kept off the tree on a copy of the nearest leaf buffer of its clock
+# The copy is fed from the leaf's own input, so the pin is clocked at the registers' depth.
+proc hang_on_leaf {term root_net} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest NULL
+  set best 0
+  foreach leaf [clock_leaf_buffers $root_net] {
+    set leaf_x [[$leaf getBBox] xMin]
+    set leaf_y [[$leaf getBBox] yMin]
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if {$nearest eq "NULL"} {
+    error "[$root_net getName] has no leaf buffer"
+  }
+  set input [lindex [lmap pin [$nearest getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+  set name [[$term getInst] getName]
+  $term connect [$input getNet]
+  insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins $name/[[$term getMTerm] getName]] \
+    -location [list [expr {double([[$nearest getBBox] xMin]) / $units}] [expr {double([[$nearest getBBox] yMin]) / $units}]] \
+    -buffer_name ${name}_clock -net_name ${name}_clock
+  puts [format "clock: %s/%s on a copy of %s (%s), %.1f um from it" $name [[$term getMTerm] getName] [$nearest getName] \
+    [[$nearest getMaster] getName] [expr {double($best) / $units}]]
+}
