@@ -93,6 +93,15 @@ without the markers that stock blocks also show.
      - 0
      - not routed
      - not recorded
+   * - partition fourth sign-off, recorded, SIGNOFF PASS
+     - part-signoff-4
+     - GDS and views, sign-off
+     - +36.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,502.5
    * - top first sign-off, RTL of ``26b62ce``
      - top-signoff-1
      - GDS, sign-off
@@ -112,5 +121,9 @@ without the markers that stock blocks also show.
      - 0
      - 1,334.8
 
-The run record "Partition first pass" describes the partition rows, and
-"Top first pass" the top rows.
+The run record "Partition first pass" describes the partition rows up to
+part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
+same layout after the crossings and the top's macro model were added to the
+partition's configuration; its verdict lines are in
+``runs/excerpts/kse_partition_signoff.txt`` and its figures in
+``runs/signoff.csv``.

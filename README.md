@@ -11,33 +11,34 @@ buffers, the digit unit, the body MAC and the result stream.
 
 ![Routed top with its four partitions](doc/img/assens_kse_routed.png)
 
-The design is **not signed off**. Both levels reach GDS, and the whole
-sign-off has been run at both; the checks that still fail are listed in
-`signoff/pending`.
+The design is **not signed off**. The partition passes the whole sign-off
+(SIGNOFF PASS, `runs/excerpts/kse_partition_signoff.txt`). The top reaches
+GDS and passes every check but `crossings` and `record`, which stand open in
+`signoff/pending` with the project's own checks that are still missing.
 
 ## Status
 
-Layout figures come from the runs recorded in `runs/` on the RTL of commit
-`26b62ce` (the partition's RTL is unchanged since `f23ab3d`); function
-figures from commit `STATUS_COMMIT`.
+Figures come from the sign-off runs of commit `18b9833` (partition, run
+part-signoff-4 in `runs/signoff.csv`) and of the same RTL for the top (run
+top-signoff-2 in `runs/top_first_pass.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps | +36.3 ps (partition), +48.9 ps (top) | sign-off `slack`, part-signoff-3, top-signoff-1 |
-| Hold at FF | no negative slack | +9.1 ps (partition), +10.7 ps (top) | the same runs |
+| Core clock, setup at SS | 943 ps | +36.3 ps (partition), +95.9 ps (top) | sign-off `slack` |
+| Hold at FF | no negative slack | +9.1 ps (partition), +10.3 ps (top) | sign-off `slack` |
 | Throughput | one group per 96 cycles per partition | 96.00 cycles | bench run `workload` |
 | Cells per partition | about 22,000 (bar 66,000) | 15,036 synthesized at `GROUP_ROWS` = 4 | `runs/first_synthesis.rst` |
-| Cells at the top | about 9,000 (bar 27,000) | 6,409 synthesized, 9,303 placed | `runs/top_first_pass.rst` |
-| SLVT share | at most 28% per level | 0.0% (partition, placed), 0.1% (top, routed) | `make placed-cells`, top-signoff-1 |
+| Cells at the top | about 9,000 (bar 27,000) | 6,196 synthesized | `runs/top_first_pass.rst` |
+| SLVT share | at most 28% per level | 0.0% (partition, placed), 1.9% (top, routed) | `make placed-cells`, top sign-off |
 | Approved cells only | every level | no barred instance | `scripts/cell_list.py report` |
-| Partition utilization | 56% | 55.9% at the floorplan, 59.1% routed | part-signoff-3 |
+| Partition utilization | 56% | 55.9% at the floorplan, 59.1% routed | partition sign-off |
 | Partition aspect | 1.5 | 1.501 (60.80 x 91.26 um) | `make flow-check` |
 | Channels between partitions | at most 10 um | 8.1 um | `make flow-check` |
-| Static IR drop, top | 1.6% | 1.12% with each partition at 24 mW (estimate) | `runs/top_first_pass.rst` |
-| Static IR drop, partition | 0.4% | not measured yet | |
-| Partition power | 20 to 24 mW planned | 15.45 mW at TT from the workload's activity | `runs/power_estimate.rst` |
+| Static IR drop, top | 1.6% | 0.51% with the partitions at 0 mW (sign-off); 1.12% with each at 24 mW (estimate) | `runs/top_first_pass.rst` |
+| Static IR drop, partition | 0.4% | 0.389% | partition sign-off `ir` |
+| Partition power | 20 to 24 mW planned | 26.4 mW in sign-off (17.7 mW of it the register files' views); 15.45 mW of cells and 6 mW of macros in the own estimate | partition sign-off `power`, `runs/power_estimate.rst` |
 | DRC, routing | no marker beyond a stock block's | 0 at both levels | sign-off `drc`, `routing` |
-| Sign-off | SIGNOFF PASS at every level | open, see `signoff/pending` | |
+| Sign-off | SIGNOFF PASS at every level | partition PASS; top open on `crossings` and `record` | `signoff/pending` |
 
 ## Using it
 
