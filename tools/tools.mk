@@ -97,3 +97,6 @@ $(EQCHECK_DIR)/kse_partition_placed/pass: build/ci/kse_partition/placed.v $(SYNT
 	NETLIST=$< LEC='$(LEC)' SYNTH='$(SYNTH)' LIBRARY_DIR='$(LIBRARY_DIR)' \
 	  bash tools/equivalence.sh kse_partition $(SYNTH_DIR)/kse_partition $(EQCHECK_DIR)/kse_partition_placed $(PARTITION_MACROS)
 	touch $@
+
+.PHONY: equivalence-placed
+equivalence-placed: $(EQCHECK_DIR)/kse_partition_placed/pass
