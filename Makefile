@@ -55,7 +55,7 @@ placed-check: build/ci/kse_partition/placed.v
 placed-check-test: build/flow/kse_partition/place.odb
 	$(PLACED_ENV) bash scripts/test_check_placed.sh $< constraints/kse_partition.func.sdc build/ci/test_placed
 
-placed-equivalence: $(EQCHECK_DIR)/kse_partition_placed/pass
+placed-equivalence: equivalence-placed
 
 placed-cells: build/ci/kse_partition/placed.v
 	$(PYTHON) scripts/cell_list.py report $< --level kse_partition --macro fakeregfile_128x64
