@@ -3,7 +3,6 @@
   "files": [
     "rtl/kse_pkg.sv",
     "rtl/kse_sync.sv",
-    "rtl/kse_reset_sync.sv",
     "rtl/kse_clock_gate.sv",
     "rtl/kse_expander.sv",
     "rtl/kse_mac_lane.sv",
@@ -42,6 +41,7 @@
     "top": "assens_kse_tb",
     "files": [
       "rtl/kse_secded_pkg.sv",
+      "rtl/kse_reset_sync.sv",
       "rtl/kse_ct_ingress.sv",
       "rtl/kse_ibuf_ram.sv",
       "rtl/kse_digit_unit.sv",

@@ -160,7 +160,10 @@ port and synchronized in the top by ``kse_reset_sync``, then distributed
 registered to the partitions, where it is synchronous. Scan flops have no
 asynchronous reset, so every register is reset synchronously or is
 reset-free behind its reset synchronizer. In ``scan_mode`` each internal
-reset is taken from its port.
+reset is taken from its port. In the top that bypass is one AND-OR kit cell
+with its own inverter, kept through synthesis and layout, because a bypass
+that synthesis merges into the logic it feeds leaves the port reset a path
+that holding ``scan_mode`` low no longer cuts.
 
 Each ring node holds its own configuration and EN bit. Single-bit crossings
 go through ``kse_sync``. Multi-bit crossings are held buses qualified by a

@@ -38,10 +38,6 @@ module assens_kse (
   localparam int PART_CHAINS = kse_pkg::PART_SCAN_CHAINS;
 
   // Resets
-  logic core_reset_sync_n;
-  logic ring_reset_sync_n;
-  logic core_reset_n_q;
-  logic ring_reset_n_q;
   logic core_rst_n;
   logic ring_rst_n_int;
 
@@ -126,32 +122,20 @@ module assens_kse (
   logic [4:0]       hop_valid;
   logic [4:0][7:0]  hop_data;
 
-  // Synchronize each reset, then register it once for the partitions
+  // Synchronize each reset, with one stage more for the partitions' distribution
   kse_reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .scan_mode (scan_mode),
-    .rst_out_n (core_reset_sync_n)
+    .rst_out_n (core_rst_n)
   );
 
   kse_reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
     .rst_in_n  (ring_rst_n),
     .scan_mode (scan_mode),
-    .rst_out_n (ring_reset_sync_n)
+    .rst_out_n (ring_rst_n_int)
   );
-
-  always_ff @(posedge clk) begin
-    core_reset_n_q <= core_reset_sync_n;
-  end
-
-  always_ff @(posedge ring_clk) begin
-    ring_reset_n_q <= ring_reset_sync_n;
-  end
-
-  // Take the resets from the ports in test mode
-  assign core_rst_n = scan_mode ? rst_n : core_reset_n_q;
-  assign ring_rst_n_int = scan_mode ? ring_rst_n : ring_reset_n_q;
 
   // Handshakes from registers, cleared by the synchronized resets
   assign s_ct_tready = ct_ready;

@@ -23,3 +23,5 @@ sim/fakeram7_2048x39.sv
 sim/fakeregfile_128x64.sv
 sim/ICGx1_ASAP7_75t_R.sv
 tb/assens_kse_tb.sv
+sim/INVx1_ASAP7_75t_R.sv
+sim/AO22x1_ASAP7_75t_R.sv

@@ -12,6 +12,19 @@ set block [ord::get_db_block]
 set tech [$block getTech]
 set units [$block getDbUnitsPerMicron]
 
+# keep the reset bypass cells as synthesis wrote them
+# Holding scan_mode low cuts each port reset off only while its bypass is one AND-OR cell.
+set bypass_cells {}
+foreach inst [$block getInsts] {
+  if {[string match {u_*_reset_sync.u_*} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend bypass_cells [$inst getName]
+  }
+}
+if {[llength $bypass_cells] != 4} {
+  error "expected 4 reset bypass cells, found [llength $bypass_cells]: $bypass_cells"
+}
+
 # find the partitions and input buffers
 set partitions {}
 set buffers {}
