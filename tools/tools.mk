@@ -14,7 +14,6 @@ SYNTH_DIR := build/synth
 EQCHECK_DIR := build/eqcheck
 VIEWS_DIR := $(SYNTH_DIR)/views
 DONT_USE_TCL := $(CELLS_DIR)/dont_use.tcl
-RTL_SOURCES := $(wildcard rtl/*.sv)
 GROUP_ROWS_TRIALS := 2 3 4
 
 PARTITION_MACROS := $(LIBRARY_DIR)/fakeregfile_128x64.lib
@@ -54,14 +53,21 @@ define run_synth
 	cp $(3) $(@D)/synth.sdc
 endef
 
-SYNTH_INPUTS := $(RTL_SOURCES) tools/synth.tcl $(DONT_USE_TCL) $(VIEWS_DIR)/done
+SYNTH_INPUTS := tools/synth.tcl $(DONT_USE_TCL) $(VIEWS_DIR)/done
+
+# Sources of one level, as its design description lists them
+design_sources = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+PARTITION_SOURCES := $(call design_sources,kse_partition)
+TOP_SOURCES := $(call design_sources,assens_kse)
 
 # Partition at 943 ps
-$(SYNTH_DIR)/kse_partition/synth.v: $(SYNTH_DIR)/kse_partition/files.txt constraints/kse_partition.func.sdc $(SYNTH_INPUTS)
+$(SYNTH_DIR)/kse_partition/synth.v: $(SYNTH_DIR)/kse_partition/files.txt constraints/kse_partition.func.sdc $(SYNTH_INPUTS) \
+    $(PARTITION_SOURCES)
 	$(call run_synth,kse_partition,$<,constraints/kse_partition.func.sdc,$(addprefix macro ,$(PARTITION_MACROS)))
 
 # Top with the partition as a black box
-$(SYNTH_DIR)/assens_kse/synth.v: $(SYNTH_DIR)/assens_kse/files.txt constraints/assens_kse.func.sdc $(SYNTH_INPUTS)
+$(SYNTH_DIR)/assens_kse/synth.v: $(SYNTH_DIR)/assens_kse/files.txt constraints/assens_kse.func.sdc $(SYNTH_INPUTS) \
+    $(TOP_SOURCES)
 	$(call run_synth,assens_kse,$<,constraints/assens_kse.func.sdc,$(addprefix macro ,$(TOP_MACROS)) blackbox kse_partition)
 
 # Partition at other group depths, from a copy of the package
@@ -71,7 +77,8 @@ $(SYNTH_DIR)/rows%/files.txt: $(SYNTH_DIR)/kse_partition/files.txt rtl/kse_pkg.s
 	grep -q 'GROUP_ROWS = $*;' $(@D)/kse_pkg.sv
 	sed 's|^rtl/kse_pkg.sv$$|$(@D)/kse_pkg.sv|' $< > $@
 
-$(SYNTH_DIR)/rows%/synth.v: $(SYNTH_DIR)/rows%/files.txt constraints/kse_partition.func.sdc $(SYNTH_INPUTS)
+$(SYNTH_DIR)/rows%/synth.v: $(SYNTH_DIR)/rows%/files.txt constraints/kse_partition.func.sdc $(SYNTH_INPUTS) \
+    $(PARTITION_SOURCES)
 	$(call run_synth,kse_partition,$<,constraints/kse_partition.func.sdc,$(addprefix macro ,$(PARTITION_MACROS)))
 
 # Partition netlist against its RTL
