@@ -4,6 +4,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 LEVELS := kse_partition assens_kse
 
+# Give unchanged sources back their recorded dates, so that a checkout laid anew over a kept build redoes only
+# the stages whose inputs changed
+KEEP_DATES := $(shell python3 scripts/keep_dates.py)
+$(if $(KEEP_DATES),$(info $(KEEP_DATES)))
+
 include tools/tools.mk
 include tools/verify.mk
 -include flow/flow.mk
@@ -32,10 +37,10 @@ cells-test:
 bench:
 	SIMULATOR='$(SIM_RUN)' RANDOM_START='$(RESET_X_RANDOM_START)' bash tests/run_bench.sh
 
-# Sign-off's function checks and mutants on the RTL, one level at a time
+# Sign-off's function checks, coverage and mutants on the RTL, one level at a time
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 4 --out build/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$$level.function || exit 1; \
 	done
 
 # Partition unit benches
@@ -98,12 +103,28 @@ power-estimate: $(PARTITION_FINAL) $(PARTITION_SPEF)
 power-estimate-test: $(PARTITION_FINAL) $(PARTITION_SPEF)
 	$(POWER_ENV) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/power_estimate_test.sh
 
+# Layout figures of each final level: utilization, aspect and channels, then the cell list and SLVT share
+.PHONY: layout-check final-cells
+layout-check: $(PARTITION_DIR)/final.def $(TOP_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py kse_partition $(PARTITION_DIR)/final.def --final \
+	  --settings flow/kse_partition/setup.tcl --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_kse_partition)
+	$(PYTHON) scripts/check_floorplan.py assens_kse $(TOP_DIR)/final.def --final \
+	  --settings flow/assens_kse/setup.tcl --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse)
+
+final-cells: $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v
+	$(PYTHON) scripts/cell_list.py report $(PARTITION_DIR)/final.v --level kse_partition --macro fakeregfile_128x64
+	$(PYTHON) scripts/cell_list.py report $(TOP_DIR)/final.v --level assens_kse --macro fakeram7_2048x39 \
+	  --macro kse_partition
+
 # Full sign-off: every level from the sources to GDS, partition first, then the own checks
+OWN_CHECKS := scan-shift reset-x layout-check final-cells flow-check-scan flow-check-top-scan flat-timing digit-skew \
+  power-estimate
+
 .PHONY: signoff
 signoff: flow-partition flow-top
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j 4 || status=1; \
 	done; \
-	$(MAKE) scan-shift reset-x flow-check flow-check-scan power-estimate || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status

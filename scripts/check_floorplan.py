@@ -225,7 +225,7 @@ def check_layers(design, settings, level):
     report(layer_number(high) == supply_limit, "supply top layer", f"{high}, target {limits['supply']}")
 
 
-def check_partition(design, macros, settings):
+def check_partition(design, macros, settings, final):
     lx, ly, ux, uy = design["die"]
     if not design["rows"]:
         stop("the DEF has no rows")
@@ -240,13 +240,22 @@ def check_partition(design, macros, settings):
     missing = sorted({item["master"] for item in design["components"] if item["master"] not in macros})
     if missing:
         stop(f"no LEF was given for {', '.join(missing[:5])}")
-    placed = [item for item in design["components"] if item["placed"]]
+    placed = [item for item in design["components"] if item["placed"] and not item["master"].startswith("FILLER")]
     area = sum(macros[item["master"]]["width"] * macros[item["master"]]["height"] for item in placed)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100 * area / core_area
-    report(UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1], "utilization",
-           f"{utilization:.2f} % of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core, "
-           f"accepted {UTILIZATION_RANGE[0]} to {UTILIZATION_RANGE[1]}")
+
+    # report the routed figure without judging it
+    # The range sizes the core from the placed netlist; the tree, repair and hold buffers that come later
+    # only have to route, which sign-off judges.
+    if final:
+        print(f"INFO utilization: {utilization:.2f} % of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core "
+              f"without fill, {utilization - UTILIZATION:+.2f} points over the floorplan's {UTILIZATION} %, not judged")
+    else:
+        report(UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1], "utilization",
+               f"{utilization:.2f} % of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core, "
+               f"accepted {UTILIZATION_RANGE[0]} to {UTILIZATION_RANGE[1]}")
+
     aspect = (uy - ly) / (ux - lx)
     report(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "aspect", f"{aspect:.4f} for a {ux - lx:.3f} x {uy - ly:.3f} um die")
 
@@ -348,6 +357,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--final", action="store_true", help="a routed layout: fill is left out of utilization")
     args = parser.parse_args()
     for path in [args.def_file, args.settings, *args.lef]:
         if not Path(path).is_file():
@@ -358,7 +368,7 @@ def main():
     macros = read_lefs(args.lef)
     design = read_def(args.def_file)
     if args.level == "kse_partition":
-        check_partition(design, macros, settings)
+        check_partition(design, macros, settings, args.final)
     else:
         check_top(design, macros, settings)
     check_layers(design, settings, args.level)
