@@ -30,6 +30,23 @@ stitch_scan_chains $scan_chains scan_in scan_out scan_en $scan_max_length [expr 
 # buffer the ports and the scan enable
 estimate_parasitics -placement
 buffer_ports
+
+# give each reset port one kept input buffer
+# Placement's repair buffers the synchronizer's side of the port net but cannot move the do-not-touch bypass
+# cell, so buffer_ports leaves such a port wired straight to it. Keep the buffer, so that no later repair
+# takes it away again.
+foreach port {rst_n ring_rst_n} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name ${port}_input -net_name ${port}_buffered
+    set loads [$net getITerms]
+  }
+  if {[llength $loads] != 1} {
+    error "$port meets [llength $loads] pins after its input buffer"
+  }
+  [[lindex $loads 0] getInst] setDoNotTouch 1
+}
 repair_design -slew_margin 20
 
 # legalize

@@ -80,6 +80,7 @@ set untimed_excused {}
 set scan_chains {clk {44 45 46 47 48} ring_clk {49}}
 set scan_max_length 400
 set scan_band_rows 4
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set scan_async_ports {rst_n ring_rst_n}
 
 # clock tree
