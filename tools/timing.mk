@@ -1,0 +1,22 @@
+# Flat timing and digit skew in laypnr's timer
+
+TIMING_DIR ?= build/timing
+TIMING_FLOW_DIR ?= build/flow
+TIMING_ENV = PNR='$(PNR)' PLATFORM_DIR=$(PLATFORM_DIR) TIMING_THREADS=4 FLOW_DIR=$(TIMING_FLOW_DIR)
+TIMING_INPUTS := $(foreach level,kse_partition assens_kse,$(TIMING_FLOW_DIR)/$(level)/final.v \
+  $(foreach corner,SS FF,$(TIMING_FLOW_DIR)/$(level)/$(level)_$(corner).spef))
+
+.PHONY: flat-timing flat-timing-test digit-skew digit-skew-test
+
+# One session a mode and corner, each reading both netlists and every copy's parasitics
+flat-timing: $(TIMING_INPUTS)
+	$(TIMING_ENV) bash scripts/flat_timing.sh flat --flow-dir $(TIMING_FLOW_DIR) --out $(TIMING_DIR)/flat
+
+flat-timing-test: $(TIMING_INPUTS)
+	$(TIMING_ENV) bash scripts/flat_timing_test.sh
+
+digit-skew: $(TIMING_INPUTS)
+	$(TIMING_ENV) bash scripts/flat_timing.sh skew --flow-dir $(TIMING_FLOW_DIR) --out $(TIMING_DIR)/skew
+
+digit-skew-test: $(TIMING_INPUTS)
+	$(TIMING_ENV) bash scripts/digit_skew_test.sh
