@@ -11,6 +11,7 @@ $(if $(KEEP_DATES),$(info $(KEEP_DATES)))
 
 include tools/tools.mk
 include tools/verify.mk
+include tools/timing.mk
 -include flow/flow.mk
 
 .PHONY: help cases model-test cells-test bench function early test signoff

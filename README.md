@@ -56,6 +56,9 @@ in [doc/integration.rst](doc/integration.rst).
 | `make flow-top` | takes the top to GDS |
 | `make flow-place` | floorplans and places both levels |
 | `make scan-shift`, `make reset-x`, `make power-estimate` | the project's own checks |
+| `make flat-timing`, `make digit-skew` | flat timing of both netlists with every copy's parasitics, and the skew of the group broadcast at the four partitions |
+| `make layout-check`, `make final-cells` | utilization, aspect and channels of both final layouts, and the cell list and SLVT share of both final netlists |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each, partition first, then every own check |
 
 Sign-off is run one level at a time, partition first:
 
