@@ -202,6 +202,7 @@ module assens_kse_tb;
   bit ct_hold = 1'b0;
   int ct_gap_pct = 0;
   int ct_jobs_finished = 0;
+  int ct_stall_beat = -1;
   longint ct_last_take_cycle = -10;
   longint ct_first_take_cycle = -1;
 
@@ -214,6 +215,7 @@ module assens_kse_tb;
   bit body_hold = 1'b0;
   int body_stall_chunk = -1;
   int body_stall_beat = -1;
+  int body_idle_chunk = -1;
   int body_gap_pct = 0;
   int body_switch_chunk = 0;
   int body_slot_old = 0;
@@ -557,8 +559,13 @@ module assens_kse_tb;
     bit offered;
     bit last;
     bit valid;
+    bit idle;
+    int idle_beat;
+    int idle_left;
     int sample_mark;
     take = 1'b0;
+    idle_beat = -1;
+    idle_left = 0;
     reset_mark = core_reset_count;
     sample_mark = core_reset_count;
     forever begin
@@ -601,10 +608,22 @@ module assens_kse_tb;
         job = ct_jobs.pop_front();
         ct_busy = 1'b1;
         ct_beat = 0;
+        idle_beat = -1;
+      end
+
+      // Leave idle cycles with s_ct_tlast high before each filler beat, since
+      // a discard must end only on a last that is taken
+      if (ct_busy && job.kind == CT_FILLER && !offered && idle_beat != ct_beat) begin
+        idle_beat = ct_beat;
+        idle_left = 4;
+      end
+      idle = idle_left > 0;
+      if (idle) begin
+        idle_left--;
       end
 
       // Hold an offered beat until it is taken
-      valid = offered || (ct_busy && !chance(RNG_CT, ct_gap_pct));
+      valid = offered || (ct_busy && !idle && ct_beat != ct_stall_beat && !chance(RNG_CT, ct_gap_pct));
       @(negedge clk);
       if (!offered) begin
         s_ct_tvalid = valid;
@@ -632,6 +651,9 @@ module assens_kse_tb;
       if (!s_ct_tvalid) begin
         s_ct_tdata = {draw(RNG_CT), draw(RNG_CT)};
         s_ct_tlast = draw(RNG_CT) % 2;
+        if (idle) begin
+          s_ct_tlast = 1'b1;
+        end
       end
       #(clk_low_ns / 2);
       sample_mark = core_reset_count;
@@ -657,8 +679,11 @@ module assens_kse_tb;
     bit offered;
     bit valid;
     bit stop;
+    bit idle;
+    int idle_left;
     int sample_mark;
     take = 1'b0;
+    idle_left = 0;
     sample_mark = core_reset_count;
     forever begin
       @(posedge clk);
@@ -679,8 +704,20 @@ module assens_kse_tb;
       end
       offered = s_body_tvalid && !take;
 
+      // Leave idle cycles with s_body_tlast high before the extra beat of a
+      // late last, which the discard after the missing last must not end on
+      if (!offered && body_idle_chunk != body_chunk && body_error_kind.exists(body_chunk)
+          && body_error_kind[body_chunk] == BODY_LATE && body_beat == case_body_beats[body_slot_of(body_chunk)]) begin
+        body_idle_chunk = body_chunk;
+        idle_left = 4;
+      end
+      idle = idle_left > 0;
+      if (idle) begin
+        idle_left--;
+      end
+
       // Stop between beats when asked
-      stop = !body_run || body_hold || (body_pause && body_beat == 0)
+      stop = !body_run || body_hold || idle || (body_pause && body_beat == 0)
              || (body_chunk == body_stall_chunk && body_beat == body_stall_beat);
       if (!offered) begin
         body_paused = stop && body_pause && body_beat == 0;
@@ -709,6 +746,9 @@ module assens_kse_tb;
       if (!s_body_tvalid) begin
         s_body_tdata = {draw(RNG_BODY), draw(RNG_BODY), draw(RNG_BODY), draw(RNG_BODY)};
         s_body_tlast = draw(RNG_BODY) % 2;
+        if (idle) begin
+          s_body_tlast = 1'b1;
+        end
       end
       #(clk_low_ns / 2);
       sample_mark = core_reset_count;
@@ -1272,6 +1312,19 @@ module assens_kse_tb;
       end
     endtask
 
+    static task automatic wait_ct_beat(int beat, int timeout_cycles = 200000);
+      int waited;
+      waited = 0;
+      while (!(ct_busy && ct_beat == beat)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > timeout_cycles) begin
+          fail($sformatf("ciphertext stream never reached beat %0d", beat));
+          return;
+        end
+      end
+    endtask
+
     static task automatic wait_body_at(int chunk, int beat, int timeout_cycles = 200000);
       int waited;
       waited = 0;
@@ -1637,6 +1690,11 @@ module assens_kse_tb;
     static task automatic test_errors();
       int value;
       load_case(0, primary_case);
+      if ($test$plusargs("ecc_test_walk")) begin
+        note("the buffer model moves each ECC_TEST error to a walking bit position (+ecc_test_walk)");
+      end else begin
+        fail("the errors run needs +ecc_test_walk, or the buffers' errors stay on data bits 0 and 1");
+      end
       startup();
       configure(0);
       set_gaps(20, 20, 20);
@@ -1678,8 +1736,7 @@ module assens_kse_tb;
       // Double errors flag the result
       note("double ECC errors");
       configure(0, 3, 1'b0);
-      send(0, 0);
-      send(0, 3);
+      send_all(0);
       drain();
       check_counters();
 
@@ -1719,6 +1776,26 @@ module assens_kse_tb;
       ring_sync();
       send(0, 5);
       send(0, 2);
+      drain();
+      check_counters();
+
+      // ECC_TEST written with EN clear while a ciphertext taken is still arriving
+      note("ECC_TEST set with EN clear in mid ciphertext: kept for the next capture");
+      ct_stall_beat = case_ct_beats[0] / 2;
+      send(0, 4);
+      wait_ct_beat(ct_stall_beat);
+      ring_write(TOP, ADDR_CTRL, 0);
+      ring_write(TOP, ADDR_ECC_TEST, 3);
+      ring_check(TOP, ADDR_ECC_TEST, 3);
+      ring_sync();
+      wait_ring(2);
+      ct_stall_beat = -1;
+      wait_quiet();
+      check_counters();
+      stop_top();
+      body_pause_boundary();
+      start_top(0, 3);
+      send(0, 1);
       drain();
       check_counters();
       wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR | STATUS_BUSY, STATUS_RUN);
