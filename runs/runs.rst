@@ -120,6 +120,42 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,334.8
+   * - top, reset bypass of kit cells (flow report)
+     - top-flow-3
+     - GDS
+     - +86.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - not recorded
+   * - top third sign-off, RTL of ``11dc777``, recorded
+     - top-signoff-3
+     - GDS, sign-off
+     - +82.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 1,406.0
+   * - ``make signoff`` on a clean checkout of ``8db7813``, partition
+     - part-signoff-5
+     - sources to GDS, sign-off
+     - +36.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,502.5
+   * - ``make signoff`` on a clean checkout of ``8db7813``, top
+     - top-signoff-4
+     - sources to GDS, sign-off
+     - +82.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 1,406.0
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -127,3 +163,8 @@ same layout after the crossings and the top's macro model were added to the
 partition's configuration; its verdict lines are in
 ``runs/excerpts/kse_partition_signoff.txt`` and its figures in
 ``runs/signoff.csv``.
+
+"Top reset crossing" describes top-flow-3 and top-signoff-3. part-signoff-5
+and top-signoff-4 are the release evidence: both gave SIGNOFF PASS, their
+figures equal ``runs/signoff.csv``, and their verdict lines and the own
+checks that followed are in ``runs/excerpts/``.

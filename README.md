@@ -11,34 +11,60 @@ buffers, the digit unit, the body MAC and the result stream.
 
 ![Routed top with its four partitions](doc/img/assens_kse_routed.png)
 
-The design is **not signed off**. The partition passes the whole sign-off
-(SIGNOFF PASS, `runs/excerpts/kse_partition_signoff.txt`). The top reaches
-GDS and passes every check but `crossings` and `record`, which stand open in
-`signoff/pending` with the project's own checks that are still missing.
+Both levels are **signed off**: `make signoff` on a clean checkout of
+commit `8db7813` rebuilt both from the sources to GDS and gave SIGNOFF PASS
+for the partition and then for the top, and every own check passed
+(`runs/excerpts/`). `signoff/pending` is empty.
+
+The RTL is frozen at commit `11dc777`. A later RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Status
 
-Figures come from the sign-off runs of commit `18b9833` (partition, run
-part-signoff-4 in `runs/signoff.csv`) and of the same RTL for the top (run
-top-signoff-2 in `runs/top_first_pass.rst`).
+Figures come from `make signoff` on a clean checkout of commit `8db7813`
+(36.6 minutes on four threads a run), whose sign-off figures equal those
+recorded in `runs/signoff.csv`. Slack is in ps.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps | +36.3 ps (partition), +95.9 ps (top) | sign-off `slack` |
-| Hold at FF | no negative slack | +9.1 ps (partition), +10.3 ps (top) | sign-off `slack` |
+| Core clock, setup at SS | 943 ps | +36.3 (partition), +82.8 (top) | sign-off `slack` |
+| Hold at FF | no negative slack | +9.1 (partition), +11.1 (top) | sign-off `slack` |
+| Shift mode, setup at SS and hold at FF | no negative slack | +564.6 and +9.1 (partition), +581.6 and +11.1 (top) | sign-off `slack` |
+| Flat timing, both netlists and every copy's parasitics | no negative slack | func: setup +30.1 at SS, hold +7.3 at FF; shift: +554.4 and +7.3 | `make flat-timing` |
+| Group broadcast into the four partitions | one cycle from the same registers | setup at least +220.0 at SS, hold at least +67.5 at FF; capture clock spread 21.5 (SS) and 13.2 (FF) | `make digit-skew` |
 | Throughput | one group per 96 cycles per partition | 96.00 cycles | bench run `workload` |
-| Cells per partition | about 22,000 (bar 66,000) | 15,036 synthesized at `GROUP_ROWS` = 4 | `runs/first_synthesis.rst` |
-| Cells at the top | about 9,000 (bar 27,000) | 6,196 synthesized | `runs/top_first_pass.rst` |
-| SLVT share | at most 28% per level | 0.0% (partition, placed), 1.9% (top, routed) | `make placed-cells`, top sign-off |
-| Approved cells only | every level | no barred instance | `scripts/cell_list.py report` |
-| Partition utilization | 56% | 55.9% at the floorplan, 59.1% routed | partition sign-off |
-| Partition aspect | 1.5 | 1.501 (60.80 x 91.26 um) | `make flow-check` |
-| Channels between partitions | at most 10 um | 8.1 um | `make flow-check` |
-| Static IR drop, top | 1.6% | 0.51% with the partitions at 0 mW (sign-off); 1.12% with each at 24 mW (estimate) | `runs/top_first_pass.rst` |
-| Static IR drop, partition | 0.4% | 0.389% | partition sign-off `ir` |
-| Partition power | 20 to 24 mW planned | 26.4 mW in sign-off (17.7 mW of it the register files' views); 15.45 mW of cells and 6 mW of macros in the own estimate | partition sign-off `power`, `runs/power_estimate.rst` |
+| Cells per partition | about 22,000 (bar 66,000) | 15,034 synthesized at `GROUP_ROWS` = 4 | sign-off `size` |
+| Cells at the top | about 9,000 (bar 27,000) | 6,373 synthesized | sign-off `size` |
+| SLVT share | at most 28% per level | 0.9% (partition), 0.2% (top), final netlists | `make final-cells` |
+| Approved cells only | every level | no barred instance | `make final-cells` |
+| Partition utilization | 56% at the floorplan | 55.9% at the floorplan, 59.1% routed without fill (not judged) | `make flow-check`, `make layout-check` |
+| Partition aspect | 1.5 | 1.501 (60.804 x 91.260 um) | `make layout-check` |
+| Channels between partitions | at most 10 um | 8.1 um | `make layout-check` |
+| Top die | from the partition's outline | 199.26 x 199.26 um | sign-off `placement` |
+| Static IR drop, top | 1.6% | 1.23% (VSS), 0.90% (VDD), bumps as sources, each partition at its 26.4 mW | sign-off `ir` |
+| Static IR drop, partition | 0.4% | 0.389% | sign-off `ir` |
+| Power | 20 to 24 mW planned a partition | 26.4 mW a partition (17.7 mW of it the register files' views), 117.8 mW the top; own estimate 15.45 mW of cells and macros a partition | sign-off `power`, `make power-estimate` |
+| Coverage | 90% of lines and branches | 100% and 98.1% (partition), 99.6% and 99.0% (top) | sign-off `coverage`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 95% (partition), 93.3% and 95% (top) | sign-off `mutants`, in CI |
+| Crossings | every crossing has its scheme | pass at both levels | sign-off `crossings` |
+| Scan | at most 400 flops a chain, every chain shifts | 11 chains (partition), 50 (top), longest 265 | `make flow-check-scan`, `make scan-shift` |
+| No unknown control output after reset | every level | pass in four states and from random starts | `make reset-x` |
 | DRC, routing | no marker beyond a stock block's | 0 at both levels | sign-off `drc`, `routing` |
-| Sign-off | SIGNOFF PASS at every level | partition PASS; top open on `crossings` and `record` | `signoff/pending` |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels | `runs/excerpts/` |
+
+### Known weaknesses
+
+- Surviving mutants: at the top, the status copy taken while the
+  acknowledge is high (the held bus does not change then), the body count's
+  reset and an expander clock gate's enable during reset; in the partition,
+  a clock-gate enable during reset, the `scan_mode` arm of the reset
+  bypass, two reset values of registers that are loaded before use, and
+  one accumulator write enable. `runs/mutants.rst` gives each reason.
+- The accumulators and the input buffers' memories have typical timing
+  views only, so every slack that touches them is an estimate (sign-off
+  derates them by 10%).
+- Routed partition utilization (59.1%) is above the floorplan's 56%; the
+  tree, repair and hold buffers add it, and routing is clean.
 
 ## Using it
 
