@@ -41,7 +41,8 @@ the design, and the test or run that covers it. Bench runs are named by their
      - high
      - Micro-bumps alternate on a 25 um grid (35 um per rail), and the M8
        and M9 mesh is sized from the power of the first synthesis.
-     - power estimate in ``runs/``; sign-off ``ir`` at both levels
+     - power estimate in ``runs/``; sign-off ``ir`` at both levels with the
+       bump sites as sources (top 1.23% of 1.6%, partition 0.389% of 0.4%)
    * - R4
      - After the register file's 218 ps clock-to-output, derated to 240 ps,
        about 580 ps remain, against 585 to 635 ps for bank select, a 3:2 row
@@ -49,7 +50,8 @@ the design, and the test or run that covers it. Bench runs are named by their
      - medium
      - The read data is registered as its own stage R; a word is reused only
        after 96 cycles.
-     - placed timing at SS; sign-off ``slack``
+     - placed timing at SS; sign-off ``slack`` (partition setup +36.3 ps at
+       SS) and flat timing (+30.1 ps)
    * - R5
      - ``ring_rst_n`` released just before an edge: the top node acts two
        cycles later and the partitions three, so a write sent at once loses
@@ -70,7 +72,8 @@ the design, and the test or run that covers it. Bench runs are named by their
        exceeds 400 flops.
      - low
      - Two ring chains per partition.
-     - scan check and shift simulation
+     - scan check and shift simulation (two ring chains of 206 flops a
+       partition, every chain shifts)
    * - R8
      - The plan said no lockup element is approved, yet ``SDFL*`` is.
      - low
@@ -81,7 +84,7 @@ the design, and the test or run that covers it. Bench runs are named by their
      - note
      - The top outline is derived from the partition's measured outline
        after the first synthesis.
-     - floorplan check
+     - floorplan check on the placed and the final layouts
    * - S1
      - C1 runs and C2 is loaded under key K1. The host reconfigures the
        partitions to K2 while C1 runs; when C1 ends, each partition is
