@@ -106,6 +106,10 @@ $(PARTITION_DIR)/routed.png: $(PARTITION_DIR)/final.def flow/lib/picture.py
 	QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_PYTHON) flow/lib/picture.py --def $< --out $@ \
 	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_kse_partition) --layers OUTLINE M4.PIN M6 --width $(FLOW_PICTURE_WIDTH)
 
+doc/img/kse_partition_routed.png: $(PARTITION_DIR)/routed.png
+	@test $$(stat -c %s $<) -lt 200000 || { echo "flow: $< is 200 KB or more"; exit 1; }
+	cp $< $@
+
 .PHONY: flow-scan flow-cts flow-route flow-final flow-gds flow-views flow-partition flow-check-scan flow-check-scan-test
 
 flow-scan: $(PARTITION_DIR)/scan.odb

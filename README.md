@@ -11,6 +11,8 @@ buffers, the digit unit, the body MAC and the result stream.
 
 ![Routed top with its four partitions](doc/img/assens_kse_routed.png)
 
+![Routed partition, accumulators on the west edge](doc/img/kse_partition_routed.png)
+
 Both levels are **signed off**: `make signoff` on a clean checkout of
 commit `8db7813` rebuilt both from the sources to GDS and gave SIGNOFF PASS
 for the partition and then for the top, and every own check passed
