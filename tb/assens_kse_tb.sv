@@ -85,9 +85,24 @@ module assens_kse_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  // Pass the reset and test mode to the ports through a process of this
+  // module. Verilator did not re-evaluate the logic behind a port written
+  // from the steps class until the next clock edge, which delayed the reset
+  // bypass of test mode by one edge.
+  logic rst_n_port = 1'b0;
+  logic scan_mode_port = 1'b0;
+
+  initial begin
+    forever begin
+      @(rst_n or scan_mode);
+      rst_n_port = rst_n;
+      scan_mode_port = scan_mode;
+    end
+  end
+
   assens_kse dut (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n_port),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .s_ct_tdata     (s_ct_tdata),
@@ -109,7 +124,7 @@ module assens_kse_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
+    .scan_mode      (scan_mode_port),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
@@ -178,8 +193,13 @@ module assens_kse_tb;
   end
 
   // A count of edges since the rise still above 0 with the port low means the
-  // current low time has had no edge yet
+  // current low time has had no edge yet. In test mode the port reset acts
+  // from the first edge after the fall and is released on the first edge
+  // after the rise.
   function automatic bit core_in_reset();
+    if (scan_mode === 1'b1) begin
+      return rst_n !== 1'b1 && core_reset_edges >= 1 && core_release_edges == 0;
+    end
     return core_reset_edges >= 5 && (rst_n !== 1'b1 ? core_release_edges == 0 : core_release_edges < 5);
   endfunction
 
@@ -1828,6 +1848,57 @@ module assens_kse_tb;
       check_counters();
     endtask
 
+    // Core reset in test mode, during a result's drain or, with at_beat -1,
+    // during a key switch. The port reset acts and is released on the first
+    // edge, so scan_mode stays high until the synchronizers have filled, and
+    // the block must then recover as from a functional reset.
+    static task automatic scan_mode_reset(int slot, int at_beat);
+      int status;
+      int errors_before;
+      send(slot, 0);
+      send(slot, case_k[slot] - 1);
+      if (at_beat >= 0) begin
+        send(slot, 0);
+        while (!(result_active && result_beat >= at_beat)) begin
+          @(posedge clk);
+        end
+      end else begin
+        wait_taken(ct_jobs_finished + 1);
+        wait_core(200);
+      end
+      @(negedge clk);
+      scan_mode = 1'b1;
+      wait_core(4);
+      #(0.1);
+      note(choose(at_beat >= 0, $sformatf("test mode: core reset at result beat %0d", result_beat),
+                  "test mode: core reset in mid key switch"));
+      core_reset();
+      wait_core(8);
+      @(negedge clk);
+      scan_mode = 1'b0;
+
+      // Check the recovery
+      errors_before = error_count;
+      wait_ring(20);
+      ring_check(TOP, ADDR_RESULTS, 0);
+      ring_check(TOP, ADDR_CTRL, 1);
+      ring_read(TOP, ADDR_STATUS, status);
+      if ((status & (STATUS_RUN | STATUS_CFG_ERR)) != STATUS_RUN) begin
+        fail($sformatf("STATUS %02h after a core reset in test mode: RUN expected", status));
+      end
+      for (int partition = 0; partition < 4; partition++) begin
+        wait_status(partition + 1, PART_READY | PART_LOADED, PART_READY | PART_LOADED);
+      end
+
+      // Stop at once on a partition that stayed busy, since every later step would wait on it
+      if (error_count != errors_before) begin
+        note("a partition was not ready after the core reset in test mode");
+        finish_bench();
+      end
+      drain(60000);
+      check_counters();
+    endtask
+
     // Ring reset in mid key switch: the core finishes what it took, takes nothing new
     static task automatic ring_reset_mid_traffic(int slot);
       int first;
@@ -2244,6 +2315,15 @@ module assens_kse_tb;
       ring_sync();
       expect_no_ct_taken(300);
       configure(0);
+      drain();
+      check_counters();
+
+      // Core resets in test mode
+      set_gaps(10, 10, 10);
+      scan_mode_reset(0, 40);
+      scan_mode_reset(0, -1);
+      set_gaps(0, 0, 0);
+      send_all(0);
       drain();
       check_counters();
     endtask
