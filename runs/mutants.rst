@@ -3,8 +3,9 @@ Surviving mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at
 each level, with a fixed seed, and runs the whole bench against each. The
-bench catches 86.7% and 95% of them in the partition and 93.3% and 95% at
-the top, over bars of 85% and 70%. Each survivor below was given a better
+bench catches 90% and 95% of them in the partition and 93.3% and 95% at
+the top, over bars of 85% and 70% (``make signoff`` on a clean checkout of
+``8145e0e``). Each survivor below was given a better
 test where some legal stimulus can show it at the ports. The seven that
 remain change nothing that the specification fixes at the ports. Their
 reasons were checked with assertions bound into the RTL from a scratch

@@ -156,6 +156,24 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,406.0
+   * - ``make signoff`` on a clean checkout of ``8145e0e``, partition
+     - part-signoff-6
+     - sources to GDS, sign-off
+     - +36.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,502.5
+   * - ``make signoff`` on a clean checkout of ``8145e0e``, top
+     - top-signoff-5
+     - sources to GDS, sign-off
+     - +82.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 1,406.0
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -165,6 +183,7 @@ partition's configuration; its verdict lines are in
 ``runs/signoff.csv``.
 
 "Top reset crossing" describes top-flow-3 and top-signoff-3. part-signoff-5
-and top-signoff-4 are the release evidence: both gave SIGNOFF PASS, their
-figures equal ``runs/signoff.csv``, and their verdict lines and the own
-checks that followed are in ``runs/excerpts/``.
+and top-signoff-4 gave SIGNOFF PASS before the last testbench change, and
+part-signoff-6 and top-signoff-5 again after it, with the same figures,
+which equal ``runs/signoff.csv``. The verdict lines of the last two and the
+own checks that followed them are in ``runs/excerpts/``.

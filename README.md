@@ -14,7 +14,7 @@ buffers, the digit unit, the body MAC and the result stream.
 ![Routed partition, accumulators on the west edge](doc/img/kse_partition_routed.png)
 
 Both levels are **signed off**: `make signoff` on a clean checkout of
-commit `8db7813` rebuilt both from the sources to GDS and gave SIGNOFF PASS
+commit `8145e0e` rebuilt both from the sources to GDS and gave SIGNOFF PASS
 for the partition and then for the top, and every own check passed
 (`runs/excerpts/`). `signoff/pending` is empty.
 
@@ -23,8 +23,8 @@ from a report, a review or a failing test.
 
 ## Status
 
-Figures come from `make signoff` on a clean checkout of commit `8db7813`
-(36.6 minutes on four threads a run), whose sign-off figures equal those
+Figures come from `make signoff` on a clean checkout of commit `8145e0e`
+(34.8 minutes on four threads a run), whose sign-off figures equal those
 recorded in `runs/signoff.csv`. Slack is in ps.
 
 | Target | Required | Measured | Run |
@@ -46,8 +46,8 @@ recorded in `runs/signoff.csv`. Slack is in ps.
 | Static IR drop, top | 1.6% | 1.23% (VSS), 0.90% (VDD), bumps as sources, each partition at its 26.4 mW | sign-off `ir` |
 | Static IR drop, partition | 0.4% | 0.389% | sign-off `ir` |
 | Power | 20 to 24 mW planned a partition | 26.4 mW a partition (17.7 mW of it the register files' views), 117.8 mW the top; own estimate 15.45 mW of cells and macros a partition | sign-off `power`, `make power-estimate` |
-| Coverage | 90% of lines and branches | 100% and 98.1% (partition), 99.6% and 99.0% (top) | sign-off `coverage`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 95% (partition), 93.3% and 95% (top) | sign-off `mutants`, in CI |
+| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.6% and 99.5% (top) | sign-off `coverage`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 95% (partition), 93.3% and 95% (top) | sign-off `mutants`, in CI |
 | Crossings | every crossing has its scheme | pass at both levels | sign-off `crossings` |
 | Scan | at most 400 flops a chain, every chain shifts | 11 chains (partition), 50 (top), longest 265 | `make flow-check-scan`, `make scan-shift` |
 | No unknown control output after reset | every level | pass in four states and from random starts | `make reset-x` |
@@ -59,9 +59,8 @@ recorded in `runs/signoff.csv`. Slack is in ps.
 - Surviving mutants: at the top, the status copy taken while the
   acknowledge is high (the held bus does not change then), the body count's
   reset and an expander clock gate's enable during reset; in the partition,
-  a clock-gate enable during reset, the `scan_mode` arm of the reset
-  bypass, two reset values of registers that are loaded before use, and
-  one accumulator write enable. `runs/mutants.rst` gives each reason.
+  a clock-gate enable during reset, two reset values of registers that are
+  loaded before use, and one accumulator write enable. `runs/mutants.rst` gives each reason.
 - The accumulators and the input buffers' memories have typical timing
   views only, so every slack that touches them is an estimate (sign-off
   derates them by 10%).
