@@ -33,3 +33,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
+
+# outline at RTL freeze: 60.804 x 91.260 um, sized for 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5549.0
