@@ -106,8 +106,9 @@ power-estimate-test: $(PARTITION_FINAL) $(PARTITION_SPEF)
 
 # Layout figures of each final level: utilization, aspect and channels, then the cell list and SLVT share
 .PHONY: layout-check final-cells
-layout-check: $(PARTITION_DIR)/final.def $(TOP_DIR)/final.def
+layout-check: $(PARTITION_DIR)/final.def $(PARTITION_DIR)/floorplan.def $(TOP_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py kse_partition $(PARTITION_DIR)/final.def --final \
+	  --floorplan $(PARTITION_DIR)/floorplan.def \
 	  --settings flow/kse_partition/setup.tcl --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_kse_partition)
 	$(PYTHON) scripts/check_floorplan.py assens_kse $(TOP_DIR)/final.def --final \
 	  --settings flow/assens_kse/setup.tcl --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse)

@@ -176,3 +176,74 @@ changing.
 
 Clock gates are ``ICGx*`` cells behind ``kse_clock_gate``, opened in shift
 by ``scan_en``.
+
+Floorplan
+---------
+
+Both outlines are frozen. They were derived once, as below, from the
+synthesized netlists at RTL freeze, and the floorplan stages take them as
+set values (``flow/kse_partition/setup.tcl`` and
+``flow/assens_kse/setup.tcl``). A rebuild or an ECO never moves them, and
+with them the partition's abstract. The floorplan stage prints the
+utilization that the netlist gives inside the fixed outline, and
+``make flow-check`` judges it.
+
+Utilization is the area of the synthesized netlist's standard cells and
+macros over the core area, measured at the floorplan, before taps, scan,
+the clock tree and timing repair. The placed and routed figures (taps,
+buffers and hold repair included, fill left out) are reported beside it but
+are not judged, because what those stages add only has to route, and
+sign-off judges the routing.
+
+The partition's netlist holds 2,360.6 um2 of cells and two accumulator
+banks of 280.9 um2 each, 2,922.4 um2 in all. At 56% that asks for a core of
+5,218.6 um2. With an aspect of 1.5 and a core margin of 1.08 um (four rows),
+a die W wide and 1.5 W tall holds that core at W = 60.785 um. The core is
+then rounded to whole sites (0.054 um) and rows (0.27 um), which gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+   * - die
+     - 60.804 x 91.260 um (5,549.0 um2), aspect 1.501
+   * - core
+     - 58.644 x 89.100 um (1,086 sites, 330 rows)
+   * - netlist utilization at the floorplan
+     - 55.93%
+
+In the clean-checkout sign-off of commit ``8145e0e`` the same partition was
+57.1% utilized once placed and 59.1% once routed, fill left out
+(``make layout-check``).
+
+The top takes the partition's outline as it is. Its die margin of 4.32 um
+is a whole number of rows and of M4 pitches, so that the partitions stand
+on the top's tracks. The upper partitions stand a whole number of 2.16 um
+alignment steps (the least length that holds whole rows and whole M4
+pitches) above the lower ones, as far as a channel of at most 10 um allows:
+46 steps, 99.36 um, which leaves an 8.1 um channel. The spine holds both
+input buffers (20.33 um wide), a 5 um routing gap to each partition, the
+buffers' 1.08 um halos and a centre column of at least 14 um, so that its
+rows keep their taps: 68.98 um, rounded up to an even number of sites. The
+top's own 1,099.3 um2 of cells at the planned 50% would need only 59.9 um,
+so the buffers set the spine's width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top
+   * - die
+     - 199.26 x 199.26 um (39,704.5 um2)
+   * - core margin
+     - 4.32 um
+   * - spine width
+     - 69.012 um
+   * - channel between the partitions
+     - 8.1 um
+   * - partition places (x, y, orientation)
+     - ``u_part0`` (4.32, 4.32, R0), ``u_part1`` (4.32, 103.68, R0),
+       ``u_part2`` (134.136, 103.68, MY), ``u_part3`` (134.136, 4.32, MY)
+   * - netlist utilization of the core at the floorplan
+     - 82.75%, of which the spine's rows are 27.9% used by the top's cells

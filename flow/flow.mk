@@ -62,8 +62,9 @@ doc/img/$(1)_placed.png: $(FLOW_DIR)/$(1)/placed.png
 	@test $$$$(stat -c %s $$<) -lt 200000 || { echo "flow: $$< is 200 KB or more"; exit 1; }
 	cp $$< $$@
 
-flow-check-$(1): $(FLOW_DIR)/$(1)/place.def $(FLOW_LEFS_$(1))
+flow-check-$(1): $(FLOW_DIR)/$(1)/place.def $(FLOW_DIR)/$(1)/floorplan.def $(FLOW_LEFS_$(1))
 	$(PYTHON) scripts/check_floorplan.py $(1) $(FLOW_DIR)/$(1)/place.def --settings flow/$(1)/setup.tcl \
+	  --floorplan $(FLOW_DIR)/$(1)/floorplan.def \
 	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_$(1))
 endef
 

@@ -17,10 +17,9 @@ LAYER_LIMITS = {
 NORTH_PORTS = [r"s_ct_.*", r"s_body_.*"]
 SOUTH_PORTS = [r"m_res_.*", r"ring_.*", r"scan_.*", r"clk", r"ring_clk", r"rst_n", r"ring_rst_n"]
 
-# The core is snapped to whole rows and sites, which moves utilization by well under half a point, so the
-# lower bound is 55.5 %. Taps and the buffers and upsizing of placement add about two points at the placed
-# stage; more than three means that placement is buying timing with area, so the upper bound is 59 %.
-UTILIZATION_RANGE = (UTILIZATION - 0.5, UTILIZATION + 3.0)
+# Utilization is the synthesized netlist's cells and macros over the core, at the floorplan. The frozen
+# outline snaps the core to whole rows and sites, which moves it by well under half a point.
+UTILIZATION_RANGE = (UTILIZATION - 0.5, UTILIZATION + 0.5)
 # One row in a die of some 100 um moves the aspect by about 0.003.
 ASPECT_TOLERANCE = 0.01
 
@@ -225,12 +224,42 @@ def check_layers(design, settings, level):
     report(layer_number(high) == supply_limit, "supply top layer", f"{high}, target {limits['supply']}")
 
 
-def check_partition(design, macros, settings, final):
+def setting_number(settings, name):
+    if name not in settings:
+        stop(f"the flow settings have no {name}")
+    try:
+        return float(settings[name])
+    except ValueError:
+        stop(f"the flow setting {name} is not a number: {settings[name]}")
+
+
+def check_outline(design, settings):
+    """The die is the frozen outline of the settings."""
+    lx, ly, ux, uy = design["die"]
+    width, height = setting_number(settings, "die_width"), setting_number(settings, "die_height")
+    report(abs(lx) < 1e-3 and abs(ly) < 1e-3 and abs(ux - width) < 1e-3 and abs(uy - height) < 1e-3, "outline",
+           f"die {ux - lx:.3f} x {uy - ly:.3f} um ({(ux - lx) * (uy - ly):.1f} um2), frozen at {width:.3f} x {height:.3f} um")
+
+
+def netlist_area(path, macros):
+    """Area of the synthesized netlist's cells and macros in a floorplan DEF, taps and fill aside."""
+    design = read_def(path)
+    missing = sorted({item["master"] for item in design["components"] if item["master"] not in macros})
+    if missing:
+        stop(f"no LEF was given for {', '.join(missing[:5])}")
+    cells = [item for item in design["components"] if not re.match(r"(TAPCELL|FILLER)", item["master"])]
+    if not cells:
+        stop(f"{path} has no cells")
+    return sum(macros[item["master"]]["width"] * macros[item["master"]]["height"] for item in cells)
+
+
+def check_partition(design, macros, settings, final, floorplan):
     lx, ly, ux, uy = design["die"]
     if not design["rows"]:
         stop("the DEF has no rows")
     core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
             max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
+    check_outline(design, settings)
 
     # utilization and aspect
     for name, target in (("utilization", UTILIZATION / 100), ("aspect_ratio", ASPECT)):
@@ -245,16 +274,18 @@ def check_partition(design, macros, settings, final):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100 * area / core_area
 
-    # report the routed figure without judging it
-    # The range sizes the core from the placed netlist; the tree, repair and hold buffers that come later
-    # only have to route, which sign-off judges.
-    if final:
-        print(f"INFO utilization: {utilization:.2f} % of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core "
-              f"without fill, {utilization - UTILIZATION:+.2f} points over the floorplan's {UTILIZATION} %, not judged")
-    else:
-        report(UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1], "utilization",
-               f"{utilization:.2f} % of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core, "
+    # judge the netlist at the floorplan, and report the placed or routed figure beside it
+    # Taps, placement buffers, the tree and hold repair come later and only have to route, which sign-off judges.
+    stage = "routed without fill" if final else "placed"
+    print(f"INFO utilization {stage}: {utilization:.2f} % of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um "
+          f"core, {utilization - UTILIZATION:+.2f} points over the target's {UTILIZATION} %, not judged")
+    if floorplan:
+        at_floorplan = 100 * netlist_area(floorplan, macros) / core_area
+        report(UTILIZATION_RANGE[0] <= at_floorplan <= UTILIZATION_RANGE[1], "utilization",
+               f"{at_floorplan:.2f} % of the core from the synthesized netlist at the floorplan, "
                f"accepted {UTILIZATION_RANGE[0]} to {UTILIZATION_RANGE[1]}")
+    elif not final:
+        stop("the partition's utilization is judged at the floorplan: give --floorplan")
 
     aspect = (uy - ly) / (ux - lx)
     report(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "aspect", f"{aspect:.4f} for a {ux - lx:.3f} x {uy - ly:.3f} um die")
@@ -292,6 +323,7 @@ def check_partition(design, macros, settings, final):
 def check_top(design, macros, settings):
     lx, ly, ux, uy = design["die"]
     middle_x = (lx + ux) / 2
+    check_outline(design, settings)
 
     # partitions two a side, ports towards the spine
     for name in ("partition_master", "buffer_master", "macro_halo_x", "macro_halo_y"):
@@ -314,6 +346,13 @@ def check_top(design, macros, settings):
         inward = "E" if column == "west" else "W"
         report(item["orient"] == orient and side == inward, f"orientation {item['name']}",
                f"{item['orient']}, ports face {side}, target {orient} facing {inward}")
+    places = re.findall(r"\{([\d.]+) ([\d.]+) (\w+)\}", settings.get("partition_places", ""))
+    if len(places) != 4:
+        stop("the flow settings have no four partition_places")
+    for index, (x, y, orient) in enumerate(places):
+        item, box = where[index]
+        report(abs(box[0] - float(x)) < 1e-3 and abs(box[1] - float(y)) < 1e-3, f"frozen place {item['name']}",
+               f"at {box[0]:.3f} {box[1]:.3f} um, frozen at {float(x):.3f} {float(y):.3f} um")
     for lower, upper in ((0, 1), (3, 2)):
         channel = where[upper][1][1] - where[lower][1][3]
         report(0 <= channel <= CHANNEL_MAX_UM, f"channel {where[lower][0]['name']}",
@@ -358,8 +397,9 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--final", action="store_true", help="a routed layout: fill is left out of utilization")
+    parser.add_argument("--floorplan", help="the partition's floorplan DEF, for utilization from the netlist")
     args = parser.parse_args()
-    for path in [args.def_file, args.settings, *args.lef]:
+    for path in [args.def_file, args.settings, *args.lef] + ([args.floorplan] if args.floorplan else []):
         if not Path(path).is_file():
             stop(f"missing {path}")
 
@@ -368,7 +408,7 @@ def main():
     macros = read_lefs(args.lef)
     design = read_def(args.def_file)
     if args.level == "kse_partition":
-        check_partition(design, macros, settings, args.final)
+        check_partition(design, macros, settings, args.final, args.floorplan)
     else:
         check_top(design, macros, settings)
     check_layers(design, settings, args.level)

@@ -38,8 +38,29 @@ def move_pin(text, name, edge):
     return text[:match.start()] + f"{match[1]}{x} {y}{match[4]}" + text[match.end():]
 
 
-def run(level, def_file, settings, lefs):
-    command = [sys.executable, str(CHECK), level, str(def_file), "--settings", settings, "--lef", *lefs]
+def drop_cells(text, share):
+    """Leave out every n-th placed or unplaced standard cell, as if the netlist had shrunk."""
+    lines = text.split("\n")
+    step = round(1 / share)
+    kept, seen = [], 0
+    for line in lines:
+        if re.match(r"^ *- \S+ (?!TAPCELL|fake|kse_)\S+ ", line) and line.rstrip().endswith(";"):
+            seen += 1
+            if seen % step == 0:
+                continue
+        kept.append(line)
+    return "\n".join(kept)
+
+
+def resize_die(text, dx, dy):
+    match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    lx, ly, ux, uy = (int(value) for value in match.groups())
+    return text.replace(match[0], f"DIEAREA ( {lx} {ly} ) ( {ux + dx} {uy + dy} )")
+
+
+def run(level, def_file, settings, lefs, floorplan):
+    command = [sys.executable, str(CHECK), level, str(def_file), "--settings", settings, "--lef", *lefs,
+               "--floorplan", str(floorplan)]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -54,6 +75,9 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     partition = (flow / "kse_partition" / "place.def").read_text()
+    floorplan = (flow / "kse_partition" / "floorplan.def").read_text()
+    (work / "floorplan.def").write_text(floorplan)
+    (work / "floorplan_small.def").write_text(drop_cells(floorplan, 0.05))
     top = (flow / "assens_kse" / "place.def").read_text()
     accumulator, partition_block, buffer = "fakeregfile_128x64", "kse_partition", "fakeram7_2048x39"
     cases = [
@@ -61,11 +85,16 @@ def main():
         ("kse_partition", "accumulator off the west edge", move_component(partition, accumulator, 0, 5000, 0), "west edge"),
         ("kse_partition", "accumulator pins facing west", turn_component(partition, accumulator, 1, "N"), "orientation"),
         ("kse_partition", "grp_valid on the north edge", move_pin(partition, "grp_valid", "north"), "pin side"),
+        ("kse_partition", "die 1.08 um wider than the frozen outline", resize_die(partition, 1080, 0), "outline"),
+        ("kse_partition", "netlist 5 % smaller in the frozen outline", partition, "utilization"),
         ("assens_kse", "placed top", top, None),
         ("assens_kse", "north-east partition not mirrored", turn_component(top, partition_block, 2, "N"), "orientation"),
         ("assens_kse", "south-west partition 4 um lower", move_component(top, partition_block, 0, 0, -4000), "channel"),
         ("assens_kse", "west buffer not mirrored", turn_component(top, buffer, 0, "N"), "buffer"),
         ("assens_kse", "s_ct_tvalid on the south edge", move_pin(top, "s_ct_tvalid", "south"), "pin sides"),
+        ("assens_kse", "south-east partition 1 um lower", move_component(top, partition_block, 3, 0, -1000),
+         "frozen place"),
+        ("assens_kse", "die 2.16 um taller than the frozen outline", resize_die(top, 0, 2160), "outline"),
     ]
 
     cases.append(("kse_partition", "missing DEF", None, "missing"))
@@ -76,7 +105,9 @@ def main():
         def_file.unlink(missing_ok=True)
         if text is not None:
             def_file.write_text(text)
-        code, output = run(level, def_file, f"flow/{level}/setup.tcl", args.lef)
+        small = name.startswith("netlist 5 % smaller")
+        code, output = run(level, def_file, f"flow/{level}/setup.tcl", args.lef,
+                           work / ("floorplan_small.def" if small else "floorplan.def"))
         if expected is None:
             good = code == 0
             seen = "passes" if good else "fails"

@@ -60,36 +60,58 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site_object getWidth] / double($units)}]
 set row_height [expr {[$site_object getHeight] / double($units)}]
 
-# stack the partitions
-# The upper ones stand a whole number of alignment steps above the lower ones, a step being the least
-# length that holds whole rows and whole M4 pitches. The channel is what is left under the limit.
+# check the frozen outline against the netlist
+# The upper partitions stand a whole number of alignment steps above the lower ones, a step being the least
+# length that holds whole rows and whole M4 pitches.
 set row_units [$site_object getHeight]
 set pitch_units [[$tech findLayer M4] getPitch]
 set step_units $row_units
 while {$step_units % $pitch_units} {
   incr step_units $row_units
 }
-set step [expr {$step_units / double($units)}]
-set upper_offset [expr {$step * floor(($partition_height + $channel_limit) / $step)}]
-set channel [expr {$upper_offset - $partition_height}]
-if {$channel < 0} {
-  error "no channel of at most $channel_limit um keeps the upper partitions on the alignment step of $step um"
-}
-set core_height [expr {$upper_offset + $partition_height}]
-
-# size the spine
-# It holds both buffers with a routing gap to each partition and the centre column between them, and rows
-# enough for the top's own cells at the spine utilization. The centre column's rows are at least row_least
-# wide, so that they keep their taps.
+set m $die_margin
+set upper_offset [expr {$partition_height + $channel}]
+set core_height [expr {$die_height - 2 * $m}]
+set east [expr {$m + $partition_width + $spine_width}]
+set expected [list [list $m $m R0] [list $m [expr {$m + $upper_offset}] R0] \
+  [list $east [expr {$m + $upper_offset}] MY] [list $east $m MY]]
 set buffer_span [expr {$buffer_height + 2 * $macro_halo_y}]
 set spine_fixed [expr {2 * $buffer_gap + 2 * $buffer_width + 4 * $macro_halo_x}]
-set spine_width [expr {($cell_area / $spine_utilization + $spine_fixed * $buffer_span) / $core_height}]
-set spine_width [expr {max($spine_width, $spine_fixed + $row_least)}]
-set spine_width [expr {2 * $site_width * ceil($spine_width / 2 / $site_width)}]
-set m $die_margin
-set die_width [expr {2 * $m + 2 * $partition_width + $spine_width}]
-set die_height [expr {2 * $m + $core_height}]
+set faults {}
+if {abs($die_width - (2 * $m + 2 * $partition_width + $spine_width)) > 1e-6} {
+  lappend faults "die width $die_width um is not the margins, two partitions and the spine"
+}
+if {abs($die_height - (2 * $m + 2 * $partition_height + $channel)) > 1e-6} {
+  lappend faults "die height $die_height um is not the margins, two partitions and the channel"
+}
+if {$channel < 0 || $channel > $channel_limit} {
+  lappend faults "channel $channel um is outside 0 to $channel_limit um"
+}
+if {round($upper_offset * $units) % $step_units} {
+  lappend faults "upper partitions' offset $upper_offset um is off the [expr {$step_units / double($units)}] um step"
+}
+if {round($spine_width * $units) % (2 * [$site_object getWidth])} {
+  lappend faults "spine width $spine_width um is not an even number of sites"
+}
+if {$spine_width < $spine_fixed + $row_least} {
+  lappend faults "spine width $spine_width um does not hold both buffers and the centre column"
+}
+foreach place $partition_places want $expected {
+  lassign $place x y orientation
+  lassign $want want_x want_y want_orientation
+  if {abs($x - $want_x) > 1e-6 || abs($y - $want_y) > 1e-6 || $orientation ne $want_orientation} {
+    lappend faults "partition place $place is not $want"
+  }
+}
+if {[llength $faults]} {
+  error "the frozen outline does not fit: [join $faults {; }]"
+}
+set core_area [expr {($die_width - 2 * $m) * $core_height}]
+set macro_area [expr {4 * $partition_width * $partition_height + 2 * $buffer_width * $buffer_height}]
 puts [format "outline: die %.3f x %.3f um, spine %.3f um, channel %.3f um" $die_width $die_height $spine_width $channel]
+puts [format "outline: netlist utilization %.2f %% of the core, spine rows %.2f %% (planned %.0f %%)" \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}] \
+  [expr {100 * $cell_area / ($spine_width * $core_height - $spine_fixed * $buffer_span)}] [expr {100 * $spine_utilization}]]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
@@ -97,10 +119,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # place the partitions with their ports towards the spine
 # In name order they go south-west, north-west, north-east and south-east, and the east ones are mirrored.
-set east [expr {$die_width - $m - $partition_width}]
-set upper [expr {$m + $upper_offset}]
-set places [list [list $m $m R0] [list $m $upper R0] [list $east $upper MY] [list $east $m MY]]
-foreach inst $partitions place $places {
+foreach inst $partitions place $partition_places {
   lassign $place x y orientation
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

@@ -30,10 +30,21 @@ foreach corner $::env(CORNER) {
 }
 
 # floorplan
-# The die margin is a multiple of the row height and of the M4 pitch, so that the partitions stand on the
-# top's tracks and their M4 pins line up.
+# The outline is frozen at the figures that the plan derives from the partition's outline. The die margin and
+# the upper partitions' offset are multiples of the row height and of the M4 pitch, so that the partitions stand
+# on the top's tracks and their M4 pins line up.
+set die_width 199.26
+set die_height 199.26
 set die_margin 4.32
+set spine_width 69.012
+set channel 8.1
 set channel_limit 10.0
+set partition_places {
+  {4.32 4.32 R0}
+  {4.32 103.68 R0}
+  {134.136 103.68 MY}
+  {134.136 4.32 MY}
+}
 set buffer_gap 5.0
 set spine_utilization 0.5
 set site asap7sc7p5t

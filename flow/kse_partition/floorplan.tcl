@@ -24,27 +24,27 @@ foreach inst [$block getInsts] {
 }
 puts [format "netlist: cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
-# size the outline
-# The die is W wide and aspect_ratio * W tall, and the core, inset by core_margin, holds the netlist at the
-# target utilization: (W - 2m) (a W - 2m) = A, solved for W.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set m $core_margin
-set a $aspect_ratio
-set die_width [expr {((1 + $a) * $m + sqrt(pow((1 - $a) * $m, 2) + $a * $core_target)) / $a}]
+# fit the netlist into the frozen outline
 foreach lib [[ord::get_db] getLibs] {
   if {[set site_object [$lib findSite $site]] ne "NULL"} {
     break
   }
 }
-set site_width [expr {[$site_object getWidth] / double($units)}]
-set row_height [expr {[$site_object getHeight] / double($units)}]
-set core_width [expr {$site_width * round(($die_width - 2 * $m) / $site_width)}]
-set core_height [expr {$row_height * round(($a * $die_width - 2 * $m) / $row_height)}]
-set die_width [expr {$core_width + 2 * $m}]
-set die_height [expr {$core_height + 2 * $m}]
-puts [format "outline: die %.3f x %.3f um (aspect %.3f), core %.3f x %.3f um, utilization %.2f %%" \
-  $die_width $die_height [expr {$die_height / $die_width}] $core_width $core_height \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set site_units [$site_object getWidth]
+set row_units [$site_object getHeight]
+set row_height [expr {$row_units / double($units)}]
+set m $core_margin
+set core_width [expr {$die_width - 2 * $m}]
+set core_height [expr {$die_height - 2 * $m}]
+foreach {name length step} [list "core width" $core_width $site_units "core height" $core_height $row_units] {
+  if {round($length * $units) % $step} {
+    error "the $name of $length um is not a whole number of [expr {$step / double($units)}] um steps"
+  }
+}
+set netlist_utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: die %.3f x %.3f um (aspect %.3f), core %.3f x %.3f um, netlist utilization %.2f %% (target %.0f %%)" \
+  $die_width $die_height [expr {$die_height / $die_width}] $core_width $core_height $netlist_utilization \
+  [expr {100 * $utilization}]]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]

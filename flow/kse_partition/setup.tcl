@@ -11,8 +11,12 @@ set accumulator_master fakeregfile_128x64
 read_platform $::env(CORNER)
 
 # floorplan
+# The outline is frozen at the figures that the plan derives for 56 % utilization at an aspect of 1.5. The core
+# inside the margin is a whole number of sites and rows.
 set utilization 0.56
 set aspect_ratio 1.5
+set die_width 60.804
+set die_height 91.260
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
