@@ -104,6 +104,18 @@ power-estimate: $(PARTITION_FINAL) $(PARTITION_SPEF)
 power-estimate-test: $(PARTITION_FINAL) $(PARTITION_SPEF)
 	$(POWER_ENV) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/power_estimate_test.sh
 
+# Timing exceptions by endpoint, each classed as a crossing register, in the router's timer
+EXCEPTIONS_ENV := PNR='$(PNR)' PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) TIMING_THREADS=4
+EXCEPTIONS_INPUTS := $(foreach level,$(LEVELS),build/flow/$(level)/final.v build/flow/$(level)/$(level)_SS.spef) \
+  build/flow/kse_partition/kse_partition_SS.lib build/flow/kse_partition/kse_partition.lef
+
+.PHONY: exceptions exceptions-test
+exceptions: $(EXCEPTIONS_INPUTS)
+	$(EXCEPTIONS_ENV) bash scripts/exceptions.sh
+
+exceptions-test: $(EXCEPTIONS_INPUTS)
+	$(EXCEPTIONS_ENV) bash scripts/exceptions_test.sh
+
 # Layout figures of each final level: utilization, aspect and channels, then the cell list and SLVT share
 .PHONY: layout-check final-cells
 layout-check: $(PARTITION_DIR)/final.def $(TOP_DIR)/final.def
@@ -119,7 +131,7 @@ final-cells: $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v
 
 # Full sign-off: every level from the sources to GDS, partition first, then the own checks
 OWN_CHECKS := scan-shift reset-x layout-check final-cells flow-check-scan flow-check-top-scan flat-timing digit-skew \
-  power-estimate
+  power-estimate exceptions
 
 .PHONY: signoff
 signoff: flow-partition flow-top
