@@ -94,8 +94,9 @@ set_output_delay {*}$ring_outside -min 0 [get_ports $ring_scan_out]
 # Bound the resets to one core period and drop their hold checks: both are asynchronous at their ports and are taken only by the first stage of a reset synchronizer
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# End both exceptions at the first stages, because a bound without an end also stops at the bypass input that scan_mode holds off
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [get_pins {u_core_reset_sync.stage[0]*/D u_ring_reset_sync.stage[0]*/D}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [get_pins {u_core_reset_sync.stage[0]*/D u_ring_reset_sync.stage[0]*/D}]
 
 # Clock crossings
 # Bound paths between the two clocks to one core period and drop their hold checks: each is a synchronizer input or a bus that a synchronized bit qualifies, so only the spread between its bits counts
