@@ -71,11 +71,12 @@ for level in $levels; do
   for mode in $modes; do
     session=$level.$mode
     log=$out/$session.log
-    sdc=$sdc_dir/$level.$mode.sdc
+    sdc=$(realpath "$sdc_dir/$level.$mode.sdc")
+    label=${sdc#"$root"/}
     echo "exceptions: $session, log in $log"
     start=$SECONDS
     EXCEPTIONS_LEVEL=$level EXCEPTIONS_MODE=$mode EXCEPTIONS_SDC=$sdc \
-      EXCEPTIONS_SDC_LABEL=$(realpath --relative-to="$root" "$sdc") EXCEPTIONS_CROSSINGS=$out/$level.crossings \
+      EXCEPTIONS_SDC_LABEL=$label EXCEPTIONS_CROSSINGS=$out/$level.crossings \
       EXCEPTIONS_OUT=$out FLOW_DIR=$flow_dir TIMING_THREADS=${TIMING_THREADS:-4} \
       timeout 900 $PNR -exit "$root/scripts/exceptions.tcl" 2>&1 | tee "$log" | grep --line-buffered "^exceptions: $session "
     status=${PIPESTATUS[0]}
@@ -102,49 +103,60 @@ done
 
 # Write the summary and the tables for doc/constraints.rst
 "$python" - "$out" $levels << 'EOF' || failed+=("tables")
-import collections
 import pathlib
+import re
 import sys
 
 out = pathlib.Path(sys.argv[1])
 titles = {"kse_partition": "Partition", "assens_kse": "Top"}
+modes = {"func": "functional", "shift": "scan shift"}
+
+
+def table(headers, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [headers] + rows:
+        lines += [f"   {'*' if index == 0 else ' '} - {cell}" for index, cell in enumerate(row)]
+    return lines + [""]
+
+
 summary = []
-tables = []
+document = []
 for level in sys.argv[2:]:
     exceptions = []
-    ends = collections.defaultdict(list)
-    starts = collections.defaultdict(list)
-    for mode in ("func", "shift"):
+    groups = {}
+    for mode in modes:
         path = out / f"{level}.{mode}.tsv"
         if not path.exists():
             sys.exit(f"exceptions: {path} not written")
         for line in path.read_text().splitlines():
             kind, _, mode, where, *rest = line.split("\t")
             if kind == "exception":
-                exceptions.append((mode, where, *rest))
-            elif kind == "end":
-                ends[where].append(rest)
+                exceptions.append([mode, where, *rest, []])
             else:
-                starts[where].append(rest)
-    total = sum(int(count) for *_, count in exceptions)
+                group, count, crossing, sources = rest
+                exceptions[-1][-1].append(group)
+                groups.setdefault((group, count, crossing, sources), []).append((mode, where))
+    total = sum(int(exception[5]) for exception in exceptions)
     summary.append(f"{level}: {len(exceptions)} exceptions cover {total} endpoints")
-    tables += [titles.get(level, level), "~" * len(titles.get(level, level)), "",
-               ".. list-table::", "   :header-rows: 1", "",
-               "   * - Exception", "     - Mode", "     - Paths", "     - Endpoints",
-               "     - Endpoint groups", "     - Start points"]
-    for mode, where, command, side, described, count in exceptions:
+    title = titles.get(level, level)
+    rows = []
+    for mode, where, command, side, described, count, ends in exceptions:
+        file, line = where.rsplit(":", 1)
         summary.append(f"  {where} {command} ({side}) {described}: {count}")
-        for group, number, crossing in ends[where]:
-            summary.append(f"    end {group}: {number}, {crossing}")
-        for group, number in starts[where]:
-            summary.append(f"    start {group}: {number}")
-        groups = "; ".join(f"``{group}`` ({number}), {crossing}" for group, number, crossing in ends[where])
-        sources = ", ".join(f"``{group}`` ({number})" for group, number in starts[where])
-        tables += [f"   * - ``{command}``, line {where.rsplit(':', 1)[1]}", f"     - {mode}",
-                   f"     - ``{described}``", f"     - {count}", f"     - {groups}", f"     - {sources}"]
-    tables.append("")
+        rows.append([f"``{command}``, ``{pathlib.Path(file).name}`` line {line}", modes[mode], f"``{described}``",
+                     count, ", ".join(f"``{end}``" for end in ends)])
+    document += [title, "~" * len(title), ""]
+    document += table(["Exception", "Mode", "Paths", "Endpoints", "Register groups"], rows)
+    rows = []
+    for (group, count, crossing, sources), places in groups.items():
+        lines = "; ".join(f"{modes[mode]} " + ", ".join(where.rsplit(":", 1)[1] for place, where in places if place == mode)
+                          for mode in modes if any(place == mode for place, _ in places))
+        starts = re.sub(r"(\S+) \((\d+)\)", r"``\1`` (\2)", sources)
+        rows.append([f"``{group}``", count, starts, crossing, lines])
+        summary.append(f"    {group}: {count}, {crossing}, from {sources}")
+    document += table(["Register group", "Endpoints", "Start points", "Crossing", "Lines"], rows)
 (out / "summary.txt").write_text("\n".join(summary) + "\n")
-(out / "exceptions.rst").write_text("\n".join(tables))
+(out / "exceptions.rst").write_text("\n".join(document))
 print("\n".join(summary))
 print(f"exceptions: tables for doc/constraints.rst in {out / 'exceptions.rst'}")
 EOF

@@ -196,6 +196,15 @@ proc register_name {pin} {
   return $pin
 }
 
+# Endpoint as a register, or as a register and pin where it is not the data input
+proc endpoint_name {pin} {
+  set register [register_name $pin]
+  if {$register ne $pin && ![string match */D $pin]} {
+    return $register/[lindex [split $pin /] end]
+  }
+  return $register
+}
+
 # Pattern of a configuration name, with [*] for any index and any bit indices after it
 proc name_pattern {name} {
   set escaped [regsub -all {[][$^()+*?{}\\|.]} $name {\\&}]
@@ -299,7 +308,7 @@ proc fold_groups {names} {
       append label [expr {[llength $values] == 1 ? [lindex $values 0] : {[*]}}] $piece
       incr position
     }
-    dict set groups $label [llength $group]
+    dict set groups $label $group
   }
   return $groups
 }
@@ -308,7 +317,6 @@ set path_limit 100000
 set start_limit 1000
 set failures {}
 set rows {}
-set text {}
 foreach exception $exceptions {
   lassign $exception line command side filters
   set where $sdc_label:$line
@@ -360,28 +368,28 @@ foreach exception $exceptions {
     }
   }
 
-  # Classify each endpoint and group the classes
+  # Classify each endpoint
   set classes [dict create]
-  set start_names {}
+  set register_starts [dict create]
   dict for {pin names} $starts {
-    set register [register_name $pin]
-    set class [classify $register $names]
+    set register [endpoint_name $pin]
+    set class [classify [register_name $pin] $names]
     if {$class eq ""} {
       lappend failures "$where: $pin is no crossing register (from [join $names {, }])"
       set class "none"
     }
     dict lappend classes $class $register
-    lappend start_names {*}$names
+    dict set register_starts $register $names
   }
-  dict for {class registers} $classes {
-    dict for {group count} [fold_groups $registers] {
-      say "  end $group: $count, $class"
-      lappend rows [list end $where $group $count $class]
+
+  # Group the endpoints of each class, with their start points
+  foreach class [lsort [dict keys $classes]] {
+    dict for {group members} [fold_groups [lsort [dict get $classes $class]]] {
+      set sources [lsort -unique [concat {*}[lmap member $members {dict get $register_starts $member}]]]
+      set source_groups [join [lmap {name names} [fold_groups $sources] {format "%s (%d)" $name [llength $names]}] ", "]
+      say "  end $group: [llength $members], $class, from $source_groups"
+      lappend rows [list end $where $group [llength $members] $class $source_groups]
     }
-  }
-  dict for {group count} [fold_groups [lsort -unique $start_names]] {
-    say "  start $group: $count"
-    lappend rows [list start $where $group $count]
   }
 }
 
