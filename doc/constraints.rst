@@ -62,10 +62,285 @@ The two clocks are asynchronous. Every path between them is a synchronizer
 input or a held bus that a synchronized bit qualifies, so it is bounded to
 one core period with ``set_max_delay -ignore_clock_latency`` and its hold
 check is dropped. The same bound stands in scan shift, where no chain mixes
-the clocks. At the top, ``rst_n`` and ``ring_rst_n`` are asynchronous in
-functional mode and reach only the first stage of their reset synchronizers:
-they get the same bound and no hold check. In scan shift the resets pass the
+the clocks.
+
+At the top, ``rst_n`` and ``ring_rst_n`` are asynchronous in functional mode
+and reach only the first stage of their reset synchronizers. They get the
+same bound and no hold check, and both exceptions end with ``-to`` at the
+data pins of ``u_core_reset_sync.stage[0]`` and
+``u_ring_reset_sync.stage[0]``. Without that end they would also cover the
+bypass input of each synchronizer (``u_bypass/A2``), which ``scan_mode``
+holds off in functional mode. In scan shift the resets pass the
 synchronizers, so they are timed as ordinary inputs at 4 ns.
+
+Each held bus is stable whenever its capture is enabled:
+
+- In the partition, the expanders' key, IV and state registers
+  (``g_coeff[*].u_expander.key_held``, ``iv_held`` and ``state``) load from
+  the ring node's configuration registers (``u_ring.g_config[*].value``).
+  The configuration is held while the node's enable is set, and the
+  expanders capture it only after the enable has passed
+  ``u_enable_sync``.
+- At the top, ``u_ring.status_copy`` takes ``u_control.status_bus``, which
+  is held while the status request is high, after the request has passed
+  ``u_ring.u_request_sync``.
+- At the top, ``u_control`` takes n, the level count and ``ECC_TEST`` from
+  the ring (``u_ring.n_low``, ``n_high``, ``levels`` and ``ecc_test``) into
+  ``coeff_count``, ``levels``, ``ecc_test`` and ``captured_good``. These are
+  held while the top's enable is set and are captured after the enable has
+  passed ``u_control.u_enable_sync``.
+
+Every other crossing is a single bit into the first stage of a ``kse_sync``
+synchronizer. The ``[[crossing]]`` tables in ``signoff/kse_partition.toml``
+and ``signoff/assens_kse.toml`` list the synchronized sources, the qualified
+buses with the bits that gate them, and the reset ports.
+
+Checking the exceptions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+You run ``make exceptions`` to account for every excepted endpoint. In the
+router's timer it loads each level's final netlist with its SS parasitics,
+the partition as its SS timing view at the top, and reads each mode's
+constraints. For every exception it lists the endpoints and their start
+points, and it places each endpoint in one class:
+
+- the first stage of a synchronizer, which is a ``stage[0]`` register of a
+  ``*_sync`` instance with a ``stage[1]`` behind it, whose start points are
+  all in the ``from`` list of a synchroniser crossing
+- a register of a qualified bus, which is in the ``to`` list of a qualified
+  crossing with every start point in its ``from`` list, or the reverse
+- the first stage of a reset synchronizer, whose start points are all ports
+  of the reset crossing, in that crossing's modes
+
+The check fails, and names each endpoint, when an excepted endpoint is in
+no class. Its output goes to ``build/exceptions/``, with one log a level and
+mode and the tables below in ``exceptions.rst``. ``make exceptions-test``
+shows the check failing on a hold exception widened to the whole of
+``clk``, on the top's reset exceptions without their end, on a partition
+configuration without its qualified crossing and on a missing netlist.
+
+The counts equal those that sign-off records for each exception, 3,828
+excepted endpoints in the partition and 260 at the top. Before the reset
+exceptions were ended at the first stages, sign-off and the check both
+counted 4 endpoints for each of them and 264 at the top. Sign-off's count of
+exceptions (12 in the partition, 14 at the top) also takes in the two
+``set_case_analysis`` lines of each mode, which except no path.
+
+The tables below are written by ``scripts/exceptions.sh`` and copied here.
+Copy them again from ``build/exceptions/exceptions.rst`` when a constraint
+file or a final netlist changes.
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Paths
+     - Endpoints
+     - Register groups
+   * - ``set_max_delay``, ``kse_partition.func.sdc`` line 91
+     - functional
+     - ``-from clk -to ring_clk``
+     - 2
+     - ``u_ring.u_status_sync.stage[0][0]``, ``u_ring.u_status_sync.stage[0][1]``
+   * - ``set_false_path``, ``kse_partition.func.sdc`` line 92
+     - functional
+     - ``-from clk -to ring_clk``
+     - 2
+     - ``u_ring.u_status_sync.stage[0][0]``, ``u_ring.u_status_sync.stage[0][1]``
+   * - ``set_max_delay``, ``kse_partition.func.sdc`` line 93
+     - functional
+     - ``-from ring_clk -to clk``
+     - 955
+     - ``u_enable_sync.stage[0]``, ``g_coeff[*].u_expander.iv_held[*]``, ``g_coeff[*].u_expander.key_held[*]``, ``g_coeff[*].u_expander.state[*]``
+   * - ``set_false_path``, ``kse_partition.func.sdc`` line 94
+     - functional
+     - ``-from ring_clk -to clk``
+     - 955
+     - ``u_enable_sync.stage[0]``, ``g_coeff[*].u_expander.iv_held[*]``, ``g_coeff[*].u_expander.key_held[*]``, ``g_coeff[*].u_expander.state[*]``
+   * - ``set_max_delay``, ``kse_partition.shift.sdc`` line 59
+     - scan shift
+     - ``-from clk -to ring_clk``
+     - 2
+     - ``u_ring.u_status_sync.stage[0][0]``, ``u_ring.u_status_sync.stage[0][1]``
+   * - ``set_false_path``, ``kse_partition.shift.sdc`` line 60
+     - scan shift
+     - ``-from clk -to ring_clk``
+     - 2
+     - ``u_ring.u_status_sync.stage[0][0]``, ``u_ring.u_status_sync.stage[0][1]``
+   * - ``set_max_delay``, ``kse_partition.shift.sdc`` line 61
+     - scan shift
+     - ``-from ring_clk -to clk``
+     - 955
+     - ``u_enable_sync.stage[0]``, ``g_coeff[*].u_expander.iv_held[*]``, ``g_coeff[*].u_expander.key_held[*]``, ``g_coeff[*].u_expander.state[*]``
+   * - ``set_false_path``, ``kse_partition.shift.sdc`` line 62
+     - scan shift
+     - ``-from ring_clk -to clk``
+     - 955
+     - ``u_enable_sync.stage[0]``, ``g_coeff[*].u_expander.iv_held[*]``, ``g_coeff[*].u_expander.key_held[*]``, ``g_coeff[*].u_expander.state[*]``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Endpoints
+     - Start points
+     - Crossing
+     - Lines
+   * - ``u_ring.u_status_sync.stage[0][0]``
+     - 1
+     - ``u_ctrl.group_ready`` (1)
+     - first stage of the synchronizer of u_ctrl.group_ready
+     - functional 91, 92; scan shift 59, 60
+   * - ``u_ring.u_status_sync.stage[0][1]``
+     - 1
+     - ``u_ctrl.loaded`` (1)
+     - first stage of the synchronizer of u_ctrl.loaded
+     - functional 91, 92; scan shift 59, 60
+   * - ``u_enable_sync.stage[0]``
+     - 1
+     - ``u_ring.enable`` (1)
+     - first stage of the synchronizer of u_ring.enable
+     - functional 93, 94; scan shift 61, 62
+   * - ``g_coeff[*].u_expander.iv_held[*]``
+     - 256
+     - ``u_ring.g_config[*].value[*]`` (256)
+     - qualified bus from u_ring.g_config[*].value, gated by u_enable_sync.stage[1]
+     - functional 93, 94; scan shift 61, 62
+   * - ``g_coeff[*].u_expander.key_held[*]``
+     - 256
+     - ``u_ring.g_config[*].value[*]`` (128)
+     - qualified bus from u_ring.g_config[*].value, gated by u_enable_sync.stage[1]
+     - functional 93, 94; scan shift 61, 62
+   * - ``g_coeff[*].u_expander.state[*]``
+     - 442
+     - ``u_ring.g_config[*].value[*]`` (349)
+     - qualified bus from u_ring.g_config[*].value, gated by u_enable_sync.stage[1]
+     - functional 93, 94; scan shift 61, 62
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Paths
+     - Endpoints
+     - Register groups
+   * - ``set_max_delay``, ``assens_kse.func.sdc`` line 98
+     - functional
+     - ``-from rst_n ring_rst_n -to u_core_reset_sync.stage[0]$_DFF_P_/D u_ring_reset_sync.stage[0]$_DFF_P_/D``
+     - 2
+     - ``u_ring_reset_sync.stage[0]``, ``u_core_reset_sync.stage[0]``
+   * - ``set_false_path``, ``assens_kse.func.sdc`` line 99
+     - functional
+     - ``-from rst_n ring_rst_n -to u_core_reset_sync.stage[0]$_DFF_P_/D u_ring_reset_sync.stage[0]$_DFF_P_/D``
+     - 2
+     - ``u_ring_reset_sync.stage[0]``, ``u_core_reset_sync.stage[0]``
+   * - ``set_max_delay``, ``assens_kse.func.sdc`` line 103
+     - functional
+     - ``-from clk -to ring_clk``
+     - 44
+     - ``u_ring.u_request_sync.stage[0]``, ``u_ring.status_copy[*]``
+   * - ``set_false_path``, ``assens_kse.func.sdc`` line 104
+     - functional
+     - ``-from clk -to ring_clk``
+     - 44
+     - ``u_ring.u_request_sync.stage[0]``, ``u_ring.status_copy[*]``
+   * - ``set_max_delay``, ``assens_kse.func.sdc`` line 105
+     - functional
+     - ``-from ring_clk -to clk``
+     - 20
+     - ``u_control.u_enable_sync.stage[0]``, ``u_control.u_ack_sync.stage[0]``, ``u_control.captured_good``, ``u_control.coeff_count[*]``, ``u_control.ecc_test[*]``, ``u_control.levels[*]``
+   * - ``set_false_path``, ``assens_kse.func.sdc`` line 106
+     - functional
+     - ``-from ring_clk -to clk``
+     - 20
+     - ``u_control.u_enable_sync.stage[0]``, ``u_control.u_ack_sync.stage[0]``, ``u_control.captured_good``, ``u_control.coeff_count[*]``, ``u_control.ecc_test[*]``, ``u_control.levels[*]``
+   * - ``set_max_delay``, ``assens_kse.shift.sdc`` line 64
+     - scan shift
+     - ``-from clk -to ring_clk``
+     - 44
+     - ``u_ring.u_request_sync.stage[0]``, ``u_ring.status_copy[*]``
+   * - ``set_false_path``, ``assens_kse.shift.sdc`` line 65
+     - scan shift
+     - ``-from clk -to ring_clk``
+     - 44
+     - ``u_ring.u_request_sync.stage[0]``, ``u_ring.status_copy[*]``
+   * - ``set_max_delay``, ``assens_kse.shift.sdc`` line 66
+     - scan shift
+     - ``-from ring_clk -to clk``
+     - 20
+     - ``u_control.u_enable_sync.stage[0]``, ``u_control.u_ack_sync.stage[0]``, ``u_control.captured_good``, ``u_control.coeff_count[*]``, ``u_control.ecc_test[*]``, ``u_control.levels[*]``
+   * - ``set_false_path``, ``assens_kse.shift.sdc`` line 67
+     - scan shift
+     - ``-from ring_clk -to clk``
+     - 20
+     - ``u_control.u_enable_sync.stage[0]``, ``u_control.u_ack_sync.stage[0]``, ``u_control.captured_good``, ``u_control.coeff_count[*]``, ``u_control.ecc_test[*]``, ``u_control.levels[*]``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Endpoints
+     - Start points
+     - Crossing
+     - Lines
+   * - ``u_ring_reset_sync.stage[0]``
+     - 1
+     - ``ring_rst_n`` (1)
+     - first stage of the reset synchronizer of ring_rst_n
+     - functional 98, 99
+   * - ``u_core_reset_sync.stage[0]``
+     - 1
+     - ``rst_n`` (1)
+     - first stage of the reset synchronizer of rst_n
+     - functional 98, 99
+   * - ``u_ring.u_request_sync.stage[0]``
+     - 1
+     - ``u_control.status_request`` (1)
+     - first stage of the synchronizer of u_control.status_request
+     - functional 103, 104; scan shift 64, 65
+   * - ``u_ring.status_copy[*]``
+     - 43
+     - ``u_control.status_bus[*]`` (43)
+     - qualified bus from u_control.status_bus, gated by u_ring.u_request_sync.stage[1]
+     - functional 103, 104; scan shift 64, 65
+   * - ``u_control.u_enable_sync.stage[0]``
+     - 1
+     - ``u_ring.enable`` (1)
+     - first stage of the synchronizer of u_ring.enable
+     - functional 105, 106; scan shift 66, 67
+   * - ``u_control.u_ack_sync.stage[0]``
+     - 1
+     - ``u_ring.status_ack`` (1)
+     - first stage of the synchronizer of u_ring.status_ack
+     - functional 105, 106; scan shift 66, 67
+   * - ``u_control.captured_good``
+     - 1
+     - ``u_ring.levels[*]`` (3), ``u_ring.n_high[*]`` (4), ``u_ring.n_low[*]`` (8)
+     - qualified bus from u_ring.ecc_test, u_ring.levels, u_ring.n_high, u_ring.n_low, gated by u_control.u_enable_sync.stage[1]
+     - functional 105, 106; scan shift 66, 67
+   * - ``u_control.coeff_count[*]``
+     - 12
+     - ``u_ring.n_high[*]`` (4), ``u_ring.n_low[*]`` (8)
+     - qualified bus from u_ring.ecc_test, u_ring.levels, u_ring.n_high, u_ring.n_low, gated by u_control.u_enable_sync.stage[1]
+     - functional 105, 106; scan shift 66, 67
+   * - ``u_control.ecc_test[*]``
+     - 2
+     - ``u_ring.ecc_test[*]`` (2)
+     - qualified bus from u_ring.ecc_test, u_ring.levels, u_ring.n_high, u_ring.n_low, gated by u_control.u_enable_sync.stage[1]
+     - functional 105, 106; scan shift 66, 67
+   * - ``u_control.levels[*]``
+     - 3
+     - ``u_ring.levels[*]`` (3)
+     - qualified bus from u_ring.ecc_test, u_ring.levels, u_ring.n_high, u_ring.n_low, gated by u_control.u_enable_sync.stage[1]
+     - functional 105, 106; scan shift 66, 67
 
 Top budgets
 -----------
