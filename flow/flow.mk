@@ -8,7 +8,8 @@ FLOW_GDS_PYTHON ?= $(PYTHON_EXE)
 FLOW_PICTURE_WIDTH ?= 600
 
 FLOW_LEVELS := kse_partition assens_kse
-FLOW_LIB := $(filter-out flow/lib/top_%,$(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(filter-out flow/lib/top_% flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl))
+FLOW_ECO_LIB := flow/lib/eco.tcl
 FLOW_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
@@ -86,8 +87,12 @@ $(PARTITION_DIR)/route.odb $(PARTITION_DIR)/route.def &: $(PARTITION_DIR)/cts.od
     $(PARTITION_INPUTS) $(FLOW_SHIFT_SDC_kse_partition)
 	$(call flow_stage,kse_partition,route,$(FLOW_REPAIR_CORNERS))
 
+$(PARTITION_DIR)/eco.odb $(PARTITION_DIR)/eco.def &: $(PARTITION_DIR)/route.odb flow/kse_partition/eco.tcl \
+    $(FLOW_ECO_LIB) $(PARTITION_INPUTS) $(FLOW_SHIFT_SDC_kse_partition)
+	$(call flow_stage,kse_partition,eco,$(FLOW_REPAIR_CORNERS))
+
 $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/final.def $(PARTITION_DIR)/final.v $(PARTITION_DIR)/kse_partition.lef &: \
-    $(PARTITION_DIR)/route.odb flow/kse_partition/final.tcl $(PARTITION_INPUTS) $(FLOW_SHIFT_SDC_kse_partition)
+    $(PARTITION_DIR)/eco.odb flow/kse_partition/final.tcl $(PARTITION_INPUTS) $(FLOW_SHIFT_SDC_kse_partition)
 	$(call flow_stage,kse_partition,final,$(FLOW_REPAIR_CORNERS))
 
 $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.def flow/lib/gds.py
@@ -110,11 +115,13 @@ doc/img/kse_partition_routed.png: $(PARTITION_DIR)/routed.png
 	@test $$(stat -c %s $<) -lt 200000 || { echo "flow: $< is 200 KB or more"; exit 1; }
 	cp $< $@
 
-.PHONY: flow-scan flow-cts flow-route flow-final flow-gds flow-views flow-partition flow-check-scan flow-check-scan-test
+.PHONY: flow-scan flow-cts flow-route flow-eco flow-final flow-gds flow-views flow-partition flow-check-scan \
+  flow-check-scan-test
 
 flow-scan: $(PARTITION_DIR)/scan.odb
 flow-cts: $(PARTITION_DIR)/cts.odb
 flow-route: $(PARTITION_DIR)/route.odb
+flow-eco: $(PARTITION_DIR)/eco.odb
 flow-final: $(PARTITION_DIR)/final.odb
 flow-gds: $(PARTITION_DIR)/final.gds
 flow-views: $(foreach corner,$(FLOW_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).lib)
@@ -168,7 +175,11 @@ $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/scan.odb flow/assens_kse/cts
 $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/cts.odb flow/assens_kse/route.tcl $(TOP_REPAIR_INPUTS)
 	$(call flow_stage,assens_kse,route,$(FLOW_REPAIR_CORNERS))
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/route.odb \
+$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.def &: $(TOP_DIR)/route.odb flow/assens_kse/eco.tcl $(FLOW_ECO_LIB) \
+    $(TOP_REPAIR_INPUTS)
+	$(call flow_stage,assens_kse,eco,$(FLOW_REPAIR_CORNERS))
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/eco.odb \
     flow/assens_kse/final.tcl $(TOP_REPAIR_INPUTS)
 	$(call flow_stage,assens_kse,final,$(FLOW_REPAIR_CORNERS))
 
@@ -196,11 +207,13 @@ doc/img/assens_kse_routed.png: $(TOP_DIR)/routed.png
 	@test $$(stat -c %s $<) -lt 200000 || { echo "flow: $< is 200 KB or more"; exit 1; }
 	cp $< $@
 
-.PHONY: flow-top-scan flow-top-cts flow-top-route flow-top-final flow-top-gds flow-top-views flow-top flow-check-top-scan
+.PHONY: flow-top-scan flow-top-cts flow-top-route flow-top-eco flow-top-final flow-top-gds flow-top-views flow-top \
+  flow-check-top-scan
 
 flow-top-scan: $(TOP_DIR)/scan.odb
 flow-top-cts: $(TOP_DIR)/cts.odb
 flow-top-route: $(TOP_DIR)/route.odb
+flow-top-eco: $(TOP_DIR)/eco.odb
 flow-top-final: $(TOP_DIR)/final.odb
 flow-top-gds: $(TOP_DIR)/final.gds
 flow-top-views: $(foreach corner,$(FLOW_CORNERS),$(TOP_DIR)/assens_kse_$(corner).spef)

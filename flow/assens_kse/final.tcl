@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $::env(RESULTS_DIR)/route.odb
+read_db $::env(RESULTS_DIR)/eco.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
 add_mode_scenes shift $::env(SHIFT_SDC_FILE)
