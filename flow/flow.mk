@@ -116,7 +116,7 @@ doc/img/kse_partition_routed.png: $(PARTITION_DIR)/routed.png
 	cp $< $@
 
 .PHONY: flow-scan flow-cts flow-route flow-eco flow-final flow-gds flow-views flow-partition flow-check-scan \
-  flow-check-scan-test
+  flow-check-scan-test eco-test
 
 flow-scan: $(PARTITION_DIR)/scan.odb
 flow-cts: $(PARTITION_DIR)/cts.odb
@@ -126,6 +126,17 @@ flow-final: $(PARTITION_DIR)/final.odb
 flow-gds: $(PARTITION_DIR)/final.gds
 flow-views: $(foreach corner,$(FLOW_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).lib)
 flow-partition: flow-gds flow-views
+
+# ECO repair on a damaged copy of the routed partition, in a folder of its own
+ECO_TEST_DIR ?= $(PARTITION_DIR)/eco_test
+
+eco-test: $(PARTITION_DIR)/route.odb flow/kse_partition/eco.tcl $(FLOW_ECO_LIB) $(PARTITION_INPUTS) \
+    $(FLOW_SHIFT_SDC_kse_partition) scripts/eco_test.sh scripts/eco_damage.tcl scripts/eco_check.py
+	PNR='$(PNR)' PYTHON='$(PYTHON)' PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_NUM_CORES) \
+	  CORNER="$(FLOW_REPAIR_CORNERS)" NETLIST_FILE=$(FLOW_NETLIST_kse_partition) SDC_FILE=$(FLOW_SDC_kse_partition) \
+	  SHIFT_SDC_FILE=$(FLOW_SHIFT_SDC_kse_partition) DONT_USE_FILE=$(FLOW_CELL_LIST) \
+	  ADDITIONAL_LEFS="$(FLOW_LEFS_kse_partition)" ADDITIONAL_LIBS="$(FLOW_LIBS_kse_partition)" \
+	  bash scripts/eco_test.sh $(PARTITION_DIR)/route.odb $(ECO_TEST_DIR)
 
 # scan chains against a stitched layout, the final one unless another is named
 FLOW_SCAN_DEF ?= $(PARTITION_DIR)/final.def
