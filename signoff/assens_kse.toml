@@ -58,3 +58,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# The ECO and fill keep the routed layout's ports, pins, outline, logic and clock tree. Netlist and placement are
+# left out because a repair adds, resizes, moves and removes cells, which logic still bounds, and base_layers
+# because fill adds cells to every row.
+[frozen]
+start = "build/flow/assens_kse/route.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
