@@ -19,7 +19,7 @@ set before [eco_figures]
 set start [eco_snapshot]
 
 # repair, legalize and route the changes again until nothing is open
-# ECO_ROUNDS bounds the rounds; the test sets it to 0 to see the stage stop on an open layout.
+# The test sets ECO_ROUNDS to 0 to see the stage stop on an open layout.
 set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set figures $before
 set rounds 0

@@ -12,6 +12,30 @@ proc eco_parasitics {spef} {
   if {![regexp {Found 0 unannotated drivers} $text] || ![regexp {Found 0 partially unannotated drivers} $text]} {
     error "parasitics do not cover every driver: $text"
   }
+
+  # check the longest routed nets for wire capacitance in every scene
+  # The annotation count above looks at the first scene only.
+  set lengths {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      lappend lengths [list [$wire getLength] [$net getName]]
+    }
+  }
+  set longest [lrange [lsort -integer -decreasing -index 0 $lengths] 0 19]
+  if {![llength $longest]} {
+    error "no routed signal net to check the parasitics on"
+  }
+  foreach scene [get_scenes] {
+    foreach entry $longest {
+      set name [lindex $entry 1]
+      with_output_to_variable text {report_net -scene [get_name $scene] [get_nets $name]}
+      if {![regexp {Wire capacitance: ([0-9.]+)} $text -> capacitance] || $capacitance == 0} {
+        error "scene [get_name $scene] has no wire capacitance on $name"
+      }
+    }
+  }
+  puts "eco: every scene carries extracted wires, $spef"
 }
 
 # Find the worst setup and hold slack of every mode and corner, and count the limit violations
