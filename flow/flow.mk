@@ -131,7 +131,8 @@ flow-partition: flow-gds flow-views
 ECO_TEST_DIR ?= $(PARTITION_DIR)/eco_test
 
 eco-test: $(PARTITION_DIR)/route.odb flow/kse_partition/eco.tcl $(FLOW_ECO_LIB) $(PARTITION_INPUTS) \
-    $(FLOW_SHIFT_SDC_kse_partition) scripts/eco_test.sh scripts/eco_damage.tcl scripts/eco_check.py
+    $(FLOW_SHIFT_SDC_kse_partition) scripts/eco_test.sh scripts/eco_damage.tcl scripts/eco_one_scene.tcl \
+    scripts/eco_check.py
 	PNR='$(PNR)' PYTHON='$(PYTHON)' PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_NUM_CORES) \
 	  CORNER="$(FLOW_REPAIR_CORNERS)" NETLIST_FILE=$(FLOW_NETLIST_kse_partition) SDC_FILE=$(FLOW_SDC_kse_partition) \
 	  SHIFT_SDC_FILE=$(FLOW_SHIFT_SDC_kse_partition) DONT_USE_FILE=$(FLOW_CELL_LIST) \

@@ -32,6 +32,19 @@ fi
 grep '^damage:' "$work/damage.log"
 cp "$work/damaged/route.odb" "$work/bounded/route.odb"
 
+# See the parasitics check stop when only one scene reads the wires
+echo "eco-test: parasitics read into one scene only, which must stop"
+mkdir -p "$work/one_scene"
+if ECO_TEST_SOURCE=$source_db RESULTS_DIR=$work/one_scene timeout 600 $PNR -exit "$here/eco_one_scene.tcl" \
+    > "$work/one_scene/eco.log" 2>&1; then
+  fail "the parasitics check passed scenes without wires"
+elif ! grep -q 'has no wire capacitance' "$work/one_scene/eco.log"; then
+  tail -n 20 "$work/one_scene/eco.log"
+  fail "the parasitics check stopped for another reason, see $work/one_scene/eco.log"
+else
+  grep -o 'scene .* has no wire capacitance.*' "$work/one_scene/eco.log" | head -n 1
+fi
+
 # Stop with no round allowed, because the damaged copy has violations
 echo "eco-test: ECO with no round allowed, which must stop"
 if ECO_ROUNDS=0 RESULTS_DIR=$work/bounded timeout 600 $PNR -exit "$flow/eco.tcl" > "$work/bounded/eco.log" 2>&1; then
