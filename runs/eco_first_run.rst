@@ -17,8 +17,10 @@ four threads.
 Extracted parasitics are read once for each scene (``read_spef -corner``
 with the scene's name). A read with ``-corner SS`` reached the functional
 SS scene only, and left the FF and shift scenes without wires, where
-functional FF hold showed -1.4 ps. A single read without ``-corner`` gives
-the same figures as the reads by scene.
+functional FF hold showed -1.4 ps. The stage's annotation count looks at
+the first scene only, so it also checks the 20 longest routed nets for
+wire capacitance in every scene and stops if one has none. A single read
+without ``-corner`` gives the same figures as the reads by scene.
 
 What the stage found
 --------------------
@@ -26,7 +28,9 @@ What the stage found
 Both seeded layouts had nothing to repair, and ``eco.rpt`` says so at each
 level: no cell added, resized, moved or removed, no net rerouted, and the
 router not run. The figures come from ``make flow-eco`` and then
-``make flow-top-eco``, run on 2026-12-26 at commit ``0600714``. Slack is in
+``make flow-top-eco``, run on 2026-12-26 at commit ``0600714``, and
+``make flow-partition flow-top`` at commit ``84ddc87`` ran both stages
+again with the parasitics check and gave the same figures. Slack is in
 ps, and the limit counts (slew, capacitance, fanout) were 0 at both levels.
 
 .. list-table::
@@ -99,11 +103,11 @@ ps, and the limit counts (slew, capacitance, fanout) were 0 at both levels.
 Note that ``make flow-top-eco`` also ran the partition's fill and views
 again, now from ``eco.odb``, and with them the top from its floorplan,
 because the views are inputs of every top stage. ``make flow-partition
-flow-top`` then finished both levels. The final DEF and GDS of both levels,
-the partition's abstract and its three timing views are byte-identical to
-the files that the signed-off run recorded in ``report.json`` (sha256), so
-the layout the top ECO read equals the seeded one, and sign-off's figures
-stand for this build.
+flow-top`` then finished both levels. After each of the two runs, the final
+DEF and GDS of both levels, the partition's abstract and its three timing
+views were byte-identical to the files that the signed-off run recorded in
+``report.json`` (sha256). The layout the top ECO read therefore equals the
+seeded one, and sign-off's figures stand for this build.
 
 Agreement with sign-off
 -----------------------
@@ -255,8 +259,11 @@ at FF, and routes the damage like an ECO. It then runs ``flow/kse_partition/eco.
 on the copy three ways. With no round allowed the stage must stop on the open
 layout. With the normal three rounds it must repair everything, which
 ``scripts/eco_check.py --expect-repair`` judges from ``eco.rpt``. A copy of
-that report with one hold miss left must fail the same check. The run on
-2026-12-26 at commit ``5b8db04`` passed in 14 s, 7 s of it in the ECO.
+that report with one hold miss left must fail the same check. Before that,
+``scripts/eco_one_scene.tcl`` passes the extracted file to the first scene
+only, and the stage's parasitics check must stop (it names the FF scene).
+The run on 2026-12-26 at commit ``8978ff0`` passed in 16 s, 6 s of it in
+the ECO.
 
 The damage downsized 18 cells, added 12 buffers and removed 8 hold
 buffers, and the router left 0 violations after it. The ECO repaired the
@@ -310,5 +317,6 @@ The whole sign-off was not run again, because the final layouts of both
 levels are byte-identical to the signed-off ones. The test damages the
 partition only, makes no slew, capacitance or fanout violation, and moves
 no unchanged cell, so the stage's ``repair_design`` call and its count of
-moved cells have not been exercised. The test's repaired copy was not
+moved cells have not been exercised. The stop on router violations was
+never reached, since no route left one. The test's repaired copy was not
 given to sign-off, so its frozen, drc and ir results are not known.
