@@ -8,7 +8,8 @@ FLOW_GDS_PYTHON ?= $(PYTHON_EXE)
 FLOW_PICTURE_WIDTH ?= 600
 
 FLOW_LEVELS := kse_partition assens_kse
-FLOW_LIB := $(filter-out flow/lib/top_%,$(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(filter-out flow/lib/top_% flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl))
+FLOW_ECO_LIB := flow/lib/eco.tcl
 FLOW_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
@@ -87,8 +88,12 @@ $(PARTITION_DIR)/route.odb $(PARTITION_DIR)/route.def &: $(PARTITION_DIR)/cts.od
     $(PARTITION_INPUTS) $(FLOW_SHIFT_SDC_kse_partition)
 	$(call flow_stage,kse_partition,route,$(FLOW_REPAIR_CORNERS))
 
+$(PARTITION_DIR)/eco.odb $(PARTITION_DIR)/eco.def &: $(PARTITION_DIR)/route.odb flow/kse_partition/eco.tcl \
+    $(FLOW_ECO_LIB) $(PARTITION_INPUTS) $(FLOW_SHIFT_SDC_kse_partition)
+	$(call flow_stage,kse_partition,eco,$(FLOW_REPAIR_CORNERS))
+
 $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/final.def $(PARTITION_DIR)/final.v $(PARTITION_DIR)/kse_partition.lef &: \
-    $(PARTITION_DIR)/route.odb flow/kse_partition/final.tcl $(PARTITION_INPUTS) $(FLOW_SHIFT_SDC_kse_partition)
+    $(PARTITION_DIR)/eco.odb flow/kse_partition/final.tcl $(PARTITION_INPUTS) $(FLOW_SHIFT_SDC_kse_partition)
 	$(call flow_stage,kse_partition,final,$(FLOW_REPAIR_CORNERS))
 
 $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.def flow/lib/gds.py
@@ -111,15 +116,29 @@ doc/img/kse_partition_routed.png: $(PARTITION_DIR)/routed.png
 	@test $$(stat -c %s $<) -lt 200000 || { echo "flow: $< is 200 KB or more"; exit 1; }
 	cp $< $@
 
-.PHONY: flow-scan flow-cts flow-route flow-final flow-gds flow-views flow-partition flow-check-scan flow-check-scan-test
+.PHONY: flow-scan flow-cts flow-route flow-eco flow-final flow-gds flow-views flow-partition flow-check-scan \
+  flow-check-scan-test eco-test
 
 flow-scan: $(PARTITION_DIR)/scan.odb
 flow-cts: $(PARTITION_DIR)/cts.odb
 flow-route: $(PARTITION_DIR)/route.odb
+flow-eco: $(PARTITION_DIR)/eco.odb
 flow-final: $(PARTITION_DIR)/final.odb
 flow-gds: $(PARTITION_DIR)/final.gds
 flow-views: $(foreach corner,$(FLOW_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).lib)
 flow-partition: flow-gds flow-views
+
+# ECO repair on a damaged copy of the routed partition, in a folder of its own
+ECO_TEST_DIR ?= $(PARTITION_DIR)/eco_test
+
+eco-test: $(PARTITION_DIR)/route.odb flow/kse_partition/eco.tcl $(FLOW_ECO_LIB) $(PARTITION_INPUTS) \
+    $(FLOW_SHIFT_SDC_kse_partition) scripts/eco_test.sh scripts/eco_damage.tcl scripts/eco_one_scene.tcl \
+    scripts/eco_check.py
+	PNR='$(PNR)' PYTHON='$(PYTHON)' PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_NUM_CORES) \
+	  CORNER="$(FLOW_REPAIR_CORNERS)" NETLIST_FILE=$(FLOW_NETLIST_kse_partition) SDC_FILE=$(FLOW_SDC_kse_partition) \
+	  SHIFT_SDC_FILE=$(FLOW_SHIFT_SDC_kse_partition) DONT_USE_FILE=$(FLOW_CELL_LIST) \
+	  ADDITIONAL_LEFS="$(FLOW_LEFS_kse_partition)" ADDITIONAL_LIBS="$(FLOW_LIBS_kse_partition)" \
+	  bash scripts/eco_test.sh $(PARTITION_DIR)/route.odb $(ECO_TEST_DIR)
 
 # scan chains against a stitched layout, the final one unless another is named
 FLOW_SCAN_DEF ?= $(PARTITION_DIR)/final.def
@@ -169,7 +188,11 @@ $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/scan.odb flow/assens_kse/cts
 $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/cts.odb flow/assens_kse/route.tcl $(TOP_REPAIR_INPUTS)
 	$(call flow_stage,assens_kse,route,$(FLOW_REPAIR_CORNERS))
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/route.odb \
+$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.def &: $(TOP_DIR)/route.odb flow/assens_kse/eco.tcl $(FLOW_ECO_LIB) \
+    $(TOP_REPAIR_INPUTS)
+	$(call flow_stage,assens_kse,eco,$(FLOW_REPAIR_CORNERS))
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/eco.odb \
     flow/assens_kse/final.tcl $(TOP_REPAIR_INPUTS)
 	$(call flow_stage,assens_kse,final,$(FLOW_REPAIR_CORNERS))
 
@@ -197,11 +220,13 @@ doc/img/assens_kse_routed.png: $(TOP_DIR)/routed.png
 	@test $$(stat -c %s $<) -lt 200000 || { echo "flow: $< is 200 KB or more"; exit 1; }
 	cp $< $@
 
-.PHONY: flow-top-scan flow-top-cts flow-top-route flow-top-final flow-top-gds flow-top-views flow-top flow-check-top-scan
+.PHONY: flow-top-scan flow-top-cts flow-top-route flow-top-eco flow-top-final flow-top-gds flow-top-views flow-top \
+  flow-check-top-scan
 
 flow-top-scan: $(TOP_DIR)/scan.odb
 flow-top-cts: $(TOP_DIR)/cts.odb
 flow-top-route: $(TOP_DIR)/route.odb
+flow-top-eco: $(TOP_DIR)/eco.odb
 flow-top-final: $(TOP_DIR)/final.odb
 flow-top-gds: $(TOP_DIR)/final.gds
 flow-top-views: $(foreach corner,$(FLOW_CORNERS),$(TOP_DIR)/assens_kse_$(corner).spef)
