@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/verify.mk
 include tools/timing.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 
 .PHONY: help cases model-test cells-test bench function early test signoff
 

@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+# Hand-off manifest
+
+import argparse
+import hashlib
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+LEVELS = ("kse_partition", "assens_kse")
+
+# Macros whose kit views are typical only, by level
+TYPICAL_ONLY = {
+    "kse_partition": ("fakeregfile_128x64", "the accumulator register files"),
+    "assens_kse": ("fakeram7_2048x39", "the input-buffer SRAMs"),
+}
+
+# Files of the set that sign-off read, by level: hand-off name and the name in sign-off's inputs
+SIGNED_INPUTS = {
+    "kse_partition": [("kse_partition/kse_partition.gds", "build/flow/kse_partition/final.gds")],
+    "assens_kse": [("assens_kse/assens_kse.gds", "build/flow/assens_kse/final.gds"),
+                   ("kse_partition/kse_partition.gds", "build/flow/kse_partition/final.gds"),
+                   ("kse_partition/kse_partition.lef", "build/flow/kse_partition/kse_partition.lef")]
+                  + [(f"kse_partition/kse_partition_{corner}.lib", f"build/flow/kse_partition/kse_partition_{corner}.lib")
+                     for corner in ("SS", "TT", "FF")],
+}
+
+KINDS = {
+    ".gds": "layout, macros without layout kept as empty cells",
+    ".lef": "abstract",
+    ".lib": "timing view",
+    ".v": "final netlist, without fill",
+    ".spef": "parasitics",
+    ".sdc": "standalone constraints",
+    ".toml": "bump sites",
+    ".py": "cell-list script",
+    ".tsv": "cell table of the approved list",
+}
+
+
+def progress(text):
+    print(f"handoff manifest: {text}", flush=True)
+
+
+def fail(text):
+    print(f"handoff manifest: ERROR: {text}", file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def git(*words):
+    result = subprocess.run(["git", *words], capture_output=True, text=True)
+    if result.returncode:
+        fail(f"git {' '.join(words)} failed: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
+def kind(path):
+    if path.name == "chains.txt":
+        return "scan chain list"
+    if path.name == "final_cells.txt":
+        return "cell report of the final netlist"
+    if path.name in ("approved.txt", "dont_use.txt"):
+        return "approved cell list" if path.name == "approved.txt" else "barred cell patterns"
+    if path.suffix == ".sdc":
+        return f"standalone constraints, {path.stem.split('.')[-1]} mode"
+    if path.suffix in (".lib", ".spef"):
+        return f"{KINDS[path.suffix]}, {path.stem.rsplit('_', 1)[-1]}"
+    return KINDS.get(path.suffix, "file")
+
+
+# Cells of a GDS that hold no shape and no instance
+def empty_cells(path):
+    try:
+        import klayout.db as db
+    except ImportError:
+        fail("the klayout module is missing, so the GDS cannot be read")
+    layout = db.Layout()
+    layout.read(str(path))
+    empty = []
+    for cell in layout.each_cell():
+        shapes = sum(cell.shapes(layer).size() for layer in layout.layer_indexes())
+        if not shapes and cell.child_cells() == 0:
+            empty.append(cell.name)
+    return sorted(empty)
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return lines + [""]
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="handoff_manifest.py")
+    parser.add_argument("--handoff-dir", type=Path, required=True)
+    parser.add_argument("--reports", type=Path, nargs="+", required=True)
+    arguments = parser.parse_args()
+    root = arguments.handoff_dir
+    out = root / "MANIFEST.rst"
+
+    # Hash every file of the set
+    files = sorted(path for path in root.rglob("*") if path.is_file() and path != out)
+    if not files:
+        fail(f"{root} holds no files")
+    progress(f"hashing {len(files)} files under {root}")
+    digests = {path.relative_to(root).as_posix(): digest(path) for path in files}
+
+    # Read the commit and the sign-off reports
+    commit = git("rev-parse", "HEAD")
+    changes = git("status", "--porcelain", "--untracked-files=no")
+    reports = {}
+    for path in arguments.reports:
+        if not path.is_file():
+            fail(f"{path} not found")
+        report = json.loads(path.read_text())
+        if report.get("name") not in LEVELS or "verdict" not in report:
+            fail(f"{path} names no level of this design or has no verdict")
+        reports[report["name"]] = (path, report, digest(path))
+    missing = [level for level in LEVELS if level not in reports]
+    if missing:
+        fail(f"no sign-off report for {', '.join(missing)}")
+
+    # Find the empty cells of each GDS
+    empties = {}
+    for level in LEVELS:
+        gds = root / level / f"{level}.gds"
+        if not gds.is_file():
+            fail(f"{gds} not found")
+        empties[level] = empty_cells(gds)
+        progress(f"{gds}: empty cells {', '.join(empties[level]) or 'none'}")
+        unexpected = [name for name in empties[level] if not name.startswith("fake")]
+        if unexpected:
+            fail(f"{gds} has empty cells that are no kit macro: {', '.join(unexpected)}")
+
+    lines = ["Assens-KSE hand-off set", "=======================", ""]
+    lines += ["This file is written by ``make handoff`` (``scripts/handoff_manifest.py``). Do not edit it.", ""]
+
+    lines += ["Source", "------", ""]
+    state = "clean" if not changes else "with uncommitted changes to tracked files"
+    lines += [f"The set was built from commit ``{commit}``, tree {state}.", ""]
+    if changes:
+        lines += [".. code-block:: none", ""] + [f"   {line}" for line in changes.splitlines()] + [""]
+
+    # Sign-off runs and whether they read these files
+    lines += ["Sign-off", "--------", ""]
+    rows = []
+    for level in LEVELS:
+        path, report, report_digest = reports[level]
+        signed = report.get("inputs", {})
+        same = []
+        for name, signed_name in SIGNED_INPUTS[level]:
+            if signed_name not in signed:
+                same.append(f"``{name}`` not among its inputs")
+            elif signed[signed_name] != digests.get(name):
+                same.append(f"``{name}`` differs")
+        rows.append([level, f"``{path}``", f"SIGNOFF {report['verdict']}", f"``{report_digest}``",
+                     "; ".join(same) or "the same GDS" + (", abstract and timing views of the partition"
+                                                          if level == "assens_kse" else "")])
+    lines += table(["Level", "Report", "Verdict", "Report SHA-256", "Files that sign-off read"], rows)
+
+    # Estimates behind the figures
+    lines += ["Estimates", "---------", ""]
+    for level in LEVELS:
+        macro, role = TYPICAL_ONLY[level]
+        figures = reports[level][1].get("figures", {})
+        power = figures.get("macro_power_mw")
+        power_text = f" Of the level's {figures['power_mw']:.1f} mW, {power:.1f} mW is the macros' power." \
+            if power is not None and "power_mw" in figures else ""
+        lines += [f"In ``{level}``, {role} (``{macro}``) have a typical Liberty view only, which serves at SS and FF "
+                  f"too. Sign-off derates their cell delays by 10% (0.90 early, 1.10 late), so every slack through "
+                  f"them and their power are estimates.{power_text}", ""]
+    lines += ["The kit's SRAM and register-file macros have no layout. Each GDS keeps them as empty cells of their "
+              "own name, for the macro's layout to be placed in:", ""]
+    lines += [f"- ``{level}/{level}.gds``: {', '.join(f'``{name}``' for name in empties[level]) or 'none'}"
+              for level in LEVELS]
+    lines += [""]
+
+    # Files
+    lines += ["Files", "-----", ""]
+    rows = [[f"``{name}``", kind(Path(name)), f"{(root / name).stat().st_size:,}", f"``{value}``"]
+            for name, value in digests.items()]
+    lines += table(["File", "Contents", "Bytes", "SHA-256"], rows)
+
+    out.write_text("\n".join(lines))
+    progress(f"wrote {out}: {len(digests)} files, commit {commit[:12]}, tree {state}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
