@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Hand-off read-back check on broken sets
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+handoff_dir=$root/build/handoff
+out=$root/build/handoff_check_test
+forward=()
+while (($#)); do
+  case $1 in
+    --handoff-dir) handoff_dir=$(realpath -m "$2"); shift 2 ;;
+    --out) out=$2; shift 2 ;;
+    --signoff-dir|--flat-dir) forward+=("$1" "$2"); shift 2 ;;
+    *) echo "handoff test: unknown argument $1"; echo "HANDOFF CHECK TEST FAIL (cannot run)"; exit 1 ;;
+  esac
+done
+[[ -f $handoff_dir/MANIFEST.rst ]] || { echo "handoff test: $handoff_dir/MANIFEST.rst not found";
+  echo "HANDOFF CHECK TEST FAIL (cannot run)"; exit 1; }
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Link the set into a case's folder, for the case to replace one file
+scratch_set() {
+  local dir=$out/$1/handoff
+  mkdir -p "$dir"
+  cp -as "$handoff_dir"/. "$dir"/
+  echo "$dir"
+}
+
+# Run the check on one broken set, which must fail for the expected reason
+expect_fail() {
+  local name=$1 reason=$2 dir=$3 status=0
+  local log=$out/$name.log
+  echo "handoff test: $name, expecting a failure with '$reason'"
+  bash "$root/scripts/handoff_check.sh" --handoff-dir "$dir" "${forward[@]}" --out "$out/$name/check" > "$log" 2>&1 \
+    || status=$?
+  if [[ $status != 0 ]] && grep -q '^HANDOFF CHECK FAIL' "$log" && grep -qE "$reason" "$log"; then
+    echo "PASS $name: $(grep -E "$reason" "$log" | head -1)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (exit $status), see $log"
+    tail -5 "$log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Partition's functional SDC without its first port budget line
+budget=$(scratch_set missing_budget)
+sdc=$budget/kse_partition/kse_partition.func.sdc
+rm "$sdc"
+awk '!done && /^set_input_delay / { done = 1; print "dropped: " $0 > "/dev/stderr"; next } { print }' \
+  "$handoff_dir/kse_partition/kse_partition.func.sdc" > "$sdc" 2> "$out/missing_budget.dropped"
+grep -q '^dropped: ' "$out/missing_budget.dropped" || { echo "handoff test: no set_input_delay line to drop";
+  echo "HANDOFF CHECK TEST FAIL (cannot run)"; exit 1; }
+sed 's/^dropped: /handoff test: dropped /' "$out/missing_budget.dropped" | cut -c1-160
+expect_fail missing_budget "kse_partition.func.sdc: [^ ]+ has no input delay -(min|max)" \
+  "$budget"
+
+# Top's FF timing view missing
+missing=$(scratch_set missing_file)
+rm "$missing/assens_kse/assens_kse_FF.lib"
+expect_fail missing_file "assens_kse_FF.lib not found" "$missing"
+
+echo "handoff test: $passed passed, $failed failed"
+if ((failed)); then
+  echo "HANDOFF CHECK TEST FAIL"
+  exit 1
+fi
+echo "HANDOFF CHECK TEST PASS"
