@@ -1,0 +1,190 @@
+Hand-off set, first run
+=======================
+
+``make handoff handoff-check handoff-check-test`` was run on the build of
+the clean-checkout sign-off of commit ``8145e0e`` (both levels SIGNOFF PASS,
+``build/signoff/*/report.json``), from commit ``3f46112`` with a clean tree.
+Built from the seeded layouts, the set took 26 s. The final run of the three
+targets took 5.0 minutes on four threads, most of it the check (97 s) and
+its test, which runs the check twice.
+
+What was built
+--------------
+
+``build/handoff/`` holds 31 files and ``MANIFEST.rst``. The GDS of both
+levels is byte-identical to the GDS that sign-off read, and so are the
+partition's abstract and timing views that the top's sign-off read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Partition
+     - Top
+   * - GDS
+     - 26.1 MB, ``fakeregfile_128x64`` an empty cell
+     - 48.1 MB, ``fakeram7_2048x39`` and ``fakeregfile_128x64`` empty cells
+   * - LEF abstract
+     - 60.804 x 91.260 um, 135 pins
+     - 199.260 x 199.260 um, 393 pins (new)
+   * - Liberty, SS, TT and FF
+     - 133 pins
+     - 391 pins (new)
+   * - Netlist, SPEF at each corner, SDC for ``func`` and ``shift``
+     - yes
+     - yes
+   * - Chain list, cell report of the final netlist
+     - yes
+     - yes, and the bump sites
+
+The cell-list script and the approved list it derives (``approved.txt``,
+``dont_use.txt``, ``cells.tsv``) are in ``build/handoff/cells/``.
+
+Causes and fixes
+----------------
+
+**Parasitics.** The first read-back took the flow's SPEF and gave the
+partition's setup at SS as +30.1 ps against sign-off's +36.3 ps. The flow's
+extraction has 21.68 pF of wire in the partition, while sign-off reports
+19.95 pF. An extraction of the final DEF with the platform's ``setRC.tcl``
+and rules (``scripts/handoff_extract.tcl``) gives 19.95 pF, and the same
+slack as sign-off to 0.01 ps. The set now carries that extraction at every
+corner. Without ``setRC.tcl`` the total was the same but the wires were cut
+into other segments (124,813 against 162,472), which moved slack by 2 ps.
+
+**Reference registers.** The router's timer read the top's worst hold at SS
+as +23.0 ps, on ``ring_in_data[6]`` into ``u_ring.n_low[6]``, where sign-off
+reads +34.7 ps on another path. The port delays count from a reference
+register, and that timer does not remove the clock path that the reference
+register shares with the capturing one. The open timer reads the same path
+at +38.2 ps, so the read-back times the set there.
+
+**Scan controls in shift.** Sign-off times both modes with ``scan_en`` and
+``scan_mode`` held at 0, the values of the ``[[inserted]]`` entry of
+``signoff/*.toml``, so its shift figures are those of the functional paths
+at the shift period. The check holds the same two ports after reading each
+SDC, and keeps the figures of the SDC as written beside them.
+
+**Port drivers.** The timer writes each ``set_driving_cell`` with the
+library of its first corner. The SDC script drops that option, so that each
+corner takes its own ``BUFx2_ASAP7_75t_R``.
+
+Read-back against sign-off
+--------------------------
+
+Worst slack in ps. Sign-off's figures are ``setup_slack_MODE_CORNER_ns`` and
+``hold_slack_MODE_CORNER_ns`` of its reports. "As written" is the shift SDC
+with its own case analysis (``scan_en`` and ``scan_mode`` at 1), which is not
+judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode, corner
+     - Setup: sign-off, read back
+     - Hold: sign-off, read back
+     - Shift as written, setup and hold
+   * - partition, ``func``, SS
+     - +36.31, +36.31
+     - +15.77, +16.89
+     -
+   * - partition, ``func``, FF
+     - +167.10, +167.21
+     - +9.06, +9.06
+     -
+   * - partition, ``shift``, SS
+     - +564.56, +564.56
+     - +15.77, +16.89
+     - +700.98, +38.18
+   * - partition, ``shift``, FF
+     - +770.29, +770.29
+     - +9.06, +9.06
+     - +830.84, +12.62
+   * - top, ``func``, SS
+     - +82.79, +83.50
+     - +34.73, +34.73
+     -
+   * - top, ``func``, FF
+     - +269.24, +268.75
+     - +11.10, +11.10
+     -
+   * - top, ``shift``, SS
+     - +581.63, +581.64
+     - +34.73, +34.73
+     - +581.64, +37.60
+   * - top, ``shift``, FF
+     - +762.64, +762.64
+     - +11.10, +11.10
+     - +762.64, +12.14
+
+The largest gap is 1.12 ps (partition hold at SS, on ``grp_digit[5]``), within
+the 2 ps that the check allows. Each LEF and Liberty file loaded without an
+error, every file matched its digest and every port of both levels has a
+``-min`` and a ``-max`` delay in both SDC files.
+
+Top on the partitions' views against flat timing
+------------------------------------------------
+
+The top read back on the partitions' views is compared, with the worst path
+between the partition's own registers, with ``build/timing/flat`` (the
+seeded ``make flat-timing`` results, not rerun). Ports of the partition are
+left out on its side, because their budgets stand in for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup: views, flat, gap
+     - Hold: views, flat, gap
+   * - ``func``, SS
+     - +36.31, +30.13, -6.18
+     - +34.73, +17.14, -17.59
+   * - ``func``, FF
+     - +268.75, +261.35, -7.40
+     - +9.06, +7.31, -1.75
+   * - ``shift``, SS
+     - +564.56, +554.40, -10.16
+     - +34.73, +17.14, -17.59
+   * - ``shift``, FF
+     - +762.64, +760.51, -2.13
+     - +9.06, +7.31, -1.75
+
+The margins are 16 ps for setup and 21 ps for hold. Flat timing reads the
+flow's own parasitics, which account for the setup gaps at SS (on them the
+partition alone read +30.13 in ``func`` at SS, as flat does). Its timer
+keeps the shared clock path of the reference register, which gives the hold
+gap at SS: flat's worst hold is the ring input ``ring_in_data[6]``, 15.2 ps
+below the open timer's reading, while the worst path between registers,
+``u_body.g_body_entry[1].entry_data[128]`` to ``u_issue.grp_last``, reads
++32.59 flat and +34.73 on the views. Each margin is the larger of these
+causes plus 5 ps for the views' own error (4 to 6 ps of hold inside a block,
+as ``signoff help closing`` reports), rounded up.
+
+Test
+----
+
+``make handoff-check-test`` passed both cases:
+
+.. code-block:: none
+
+   handoff test: dropped set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_coeff[1].u_expander.state[140]$_DFF_P_/CLK}]
+   PASS missing_budget: handoff check: FAIL: .../kse_partition/kse_partition.func.sdc: grp_digit[0] has no input delay -min
+   PASS missing_file: handoff check: FAIL: .../assens_kse/assens_kse_FF.lib not found
+
+The timer's own ``check_setup -no_input_delay`` did not see the missing
+``-min`` line, so the check compares the SDC with the ports of the netlist.
+
+Not checked
+-----------
+
+- Timing at TT is not read back; the TT views are only loaded.
+- The partition's timing views were written by the flow on its own
+  extraction, before this run. The top's views and both SDC files use the
+  hand-off extraction.
+- The GDS is checked by digest and for its empty cells only. The top's new
+  abstract is not compared with its GDS, and no view is checked against
+  power or IR figures.
+- The shift SDC as written (scan enable at 1) is timed but not judged,
+  because sign-off does not time that case.
+- Flat timing was not rerun, so the comparison rests on the seeded results,
+  which read the flow's extraction.
