@@ -1,108 +1,327 @@
 Integration notes
 =================
 
-These notes are for the team that places Assens-KSE in the accelerator. The
-block is delivered as the top ``assens_kse`` with four copies of the
-hardened partition ``kse_partition``. What you see at the ports is specified
-in ``doc/interface.rst``; this page covers the views, clocks, power and test
-access that integration needs.
+Assens-KSE is delivered as one hard block, the top ``assens_kse``, which
+holds four placed copies of the hardened partition ``kse_partition`` around
+a central spine with the two input buffers. You place the top as a macro,
+feed it from flip-chip bumps and time it from its own views. The behaviour
+at the ports is specified in ``doc/interface.rst``. These notes cover the
+views, the outline, clocks, constraints, power and test access.
 
-Hand-off views
---------------
+Figures below are marked with their source. ``SO-8145e0e`` is the sign-off
+of the clean checkout of commit ``8145e0e`` (``build/signoff/*/report.json``
+and ``runs/signoff.csv``), and ``HO-1`` is the first hand-off run
+(``runs/handoff_first_run.rst``). Both will be replaced by the release run.
 
-``make flow-partition`` and the top's stages build every view from the
-repository. Nothing below is committed, because it is rebuilt.
+Hand-off set
+------------
+
+``make handoff`` collects the set in ``build/handoff/``, one folder a level,
+and writes ``build/handoff/MANIFEST.rst`` with the SHA-256 of every file,
+the commit it was built from, the sign-off report of each level and the
+figures that rest on estimates. ``make handoff-check`` reads the set back.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Partition
-     - Top
-   * - GDS (macros as black boxes)
-     - ``build/flow/kse_partition/final.gds``
-     - ``build/flow/assens_kse/final.gds``
-   * - Netlist
-     - ``build/flow/kse_partition/final.v``
-     - ``build/flow/assens_kse/final.v``
+     - Files in each level's folder
+     - How it is made
+   * - GDS
+     - ``LEVEL.gds``
+     - the final layout merged with the cells' GDS; the top's holds the
+       partition's layout under one cell for all four copies
    * - Abstract
-     - ``build/flow/kse_partition/kse_partition.lef``
-     -
-   * - Timing views, one a corner
-     - ``build/flow/kse_partition/kse_partition_{SS,TT,FF}.lib``
-     -
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+   * - Timing views
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``write_timing_model``, one session a corner, from the functional
+       constraints without ``set_driving_cell``; the top's are written with
+       the partitions read as blocks with their own corner's view
+   * - Netlist
+     - ``LEVEL.v``
+     - the final netlist, without fill
    * - Parasitics
-     - ``build/flow/kse_partition/kse_partition_{SS,TT,FF}.spef``
-     - ``build/flow/assens_kse/assens_kse_{SS,TT,FF}.spef``
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - extracted from the final DEF with the kit's rules; the kit has one
+       set of rules, so the three files are the same
    * - Constraints
-     - ``constraints/kse_partition.{func,shift}.sdc``
-     - ``constraints/assens_kse.{func,shift}.sdc``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - written by the timer on the built clock tree, with every reference
+       register and number resolved; they source no other file
+   * - Scan chains
+     - ``chains.txt``
+     - the stitch of the layout flow
+   * - Cell report
+     - ``final_cells.txt``
+     - ``scripts/cell_list.py report`` on the final netlist
+   * - Bump sites (top only)
+     - ``bumps.toml``
+     - the top's floorplan
    * - Approved cells
-     - ``scripts/cell_list.py`` (``derive`` writes the list, ``report``
-       checks a netlist)
-     - the same
+     - ``cells/cell_list.py``, ``cells/approved.txt``,
+       ``cells/dont_use.txt``, ``cells/cells.tsv``
+     - ``cell_list.py derive``; run ``cell_list.py report`` on your own
+       netlist to check it against the list
 
-The partition's timing views are written one corner a session, from
-constraints without ``set_driving_cell``, so that each view carries its own
-corner's clock-to-output and the driving cell of the clock port is not
-counted into every arc. The views leave out the partition's path
-exceptions that name ``-through`` or ``-to`` points, so its clock-crossing
-bounds are timed inside the partition only.
+The constraints in ``constraints/`` are the source of the hand-off SDC.
+They source a helper of the sign-off installation to find the reference
+registers, so you should read the hand-off SDC, which needs nothing else.
+
+The kit's register files (``fakeregfile_128x64``) and SRAMs
+(``fakeram7_2048x39``) have no layout. Each GDS keeps them as empty cells of
+their own name, in which the memories' layout must be placed.
+
+How the set is checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` checks every file against its digest in the manifest
+and every port of each level for a ``-min`` and a ``-max`` delay in both SDC
+files. It loads each abstract and timing view into a fresh session, and
+times each level in both modes at SS and FF from the set alone. The
+partition reads its own netlist, SPEF and SDC, and the top reads its own
+with the partitions' views at the same corner. Every worst setup and hold
+slack must come within 2 ps of sign-off's. Sign-off holds ``scan_en`` and
+``scan_mode`` at 0 in both modes, and the check does the same. The top on
+the partitions' views must also agree with flat timing of both netlists,
+within 16 ps for setup and 21 ps for hold, for the reasons that
+``runs/handoff_first_run.rst`` gives. ``make handoff-check-test`` shows the
+check failing on an SDC without one port budget and on a missing view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst gap to sign-off
+     - Source
+   * - ``kse_partition``
+     - 1.12 ps (hold at SS)
+     - HO-1
+   * - ``assens_kse``
+     - 0.71 ps (setup at SS)
+     - HO-1
 
 Outline and pins
 ----------------
 
-The partition is 60.804 x 91.260 um (aspect 1.50) with all its signal pins
-on the east edge on M4, grouped in the order of the data flow: scan and ring
-inputs at the south, the group broadcast and the clock at mid-height, the
-result stream, the ring output and the scan outputs at the north. The
-east-side copies are mirrored (MY), so their pins face the spine. Its supply
-pins are the M6 straps. It routes on M1 to M6, and the top must not route
-over it below M7.
+.. list-table::
+   :header-rows: 1
 
-The top places the partitions two to a side of a central spine that holds
-the two input buffers (``fakeram7_2048x39``, upright). The ciphertext and
-body streams enter on the north edge; the result, the ring, the scan ports,
-the clocks and the resets use the south edge.
+   * - Level
+     - Outline
+     - Pins
+     - Routing
+   * - ``kse_partition``
+     - 60.804 x 91.260 um (aspect 1.50)
+     - every signal pin on the east edge, on M4; supply pins on M6
+     - signals on M2 to M6
+   * - ``assens_kse``
+     - 199.26 x 199.26 um
+     - every signal port on the north and south edges of the spine, on
+       M5; supply pins on M9
+     - signals on M2 to M7, power grid to M9
+
+The partition's pins run south to north in the order of the data: scan and
+ring inputs, the group broadcast with the clocks and ``rst_n`` at
+mid-height, then the result stream, the ring outputs and the scan outputs.
+The top places the copies two to a side of the spine, ``u_part0`` south-west,
+``u_part1`` north-west, ``u_part2`` north-east and ``u_part3`` south-east.
+The east copies are mirrored (MY), so that every copy's pins face the spine.
+The channel between the upper and lower copies is 8.1 um
+(``make layout-check``). The top does not route over a partition below M7.
+
+The ciphertext and body streams enter on the spine's north edge. The
+result stream, the ring, the scan ports, the clocks and the resets use its
+south edge.
 
 Clocks and resets
 -----------------
 
-``clk`` (943 ps) and ``ring_clk`` (10 ns) are asynchronous; no path between
-them is timed except through the synchronizers, each bounded to one core
-period. Both resets are asynchronous at the ports and synchronized inside;
-hold each low for at least 80 ns. In scan shift both clocks run at 10 ns,
-``scan_mode`` takes every internal reset from its port, and ``scan_en``
-opens every clock gate.
+.. list-table::
+   :header-rows: 1
 
-Port budgets
-------------
+   * - Clock
+     - Functional
+     - Scan shift
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
 
-The external share of the period, counted from the mean clock arrival at the
-block's registers, is 380 ps on ``s_ct_*``, 515 ps on ``s_body_*``, 425 ps
-on ``m_res_*`` and 4 ns on the ring, in both directions. Every other port
-has 40% of its clock's period, and every port 4 ns in shift. The block
-expects ``BUFx2_ASAP7_75t_R`` drivers and 4 fF loads. ``doc/constraints.rst``
-derives the partition's own budgets.
+The two clocks are asynchronous. Every path between them ends in a
+synchronizer or in a bus that a synchronized bit qualifies, and is bounded to
+one core period without a hold check. In scan shift, ``scan_mode`` takes
+every internal reset from its port and ``scan_en`` opens every clock gate.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the ports and synchronized
+inside. Each acts on its domain from the fifth rising edge of its clock after
+the port falls and is released at the fifth edge after it rises. Hold each
+reset low for at least 8 ``ring_clk`` periods (80 ns).
+
+Port budgets and drivers
+------------------------
+
+Each budget is the outside share of the period, counted from the mean clock
+arrival at the block's registers. Every minimum delay is 0. Every input is
+expected to be driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with
+4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional
+     - Scan shift
+   * - ``s_ct_*``
+     - ``clk``
+     - 380 ps
+     - 4 ns
+   * - ``s_body_*``
+     - ``clk``
+     - 515 ps
+     - 4 ns
+   * - ``m_res_*``
+     - ``clk``
+     - 425 ps
+     - 4 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_en``, ``scan_mode``, core chains of ``scan_in`` and ``scan_out``
+     - ``clk``
+     - 377.2 ps (40% of the period)
+     - 4 ns
+   * - ring chains of ``scan_in`` and ``scan_out``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - own clock
+     - bounded to 943 ps, no hold check
+     - 4 ns
+
+``doc/constraints.rst`` derives the partition's own budgets. The hand-off
+SDC names each reference register by its pin, such as
+``u_body.beat_data[12]$_DFFE_PP_/CLK`` at the top.
 
 Power
 -----
 
-The top is fed from flip-chip micro-bumps: VDD and VSS alternate on a 25 um
-grid, and each bump feeds the M9 straps under its 15 um pad. The bump sites
-are generated by the top's floorplan into
-``build/flow/assens_kse/bumps.toml``. The partitions are fed over their M6
-straps from the top's M7 to M9 mesh. Of the 2% static drop, 0.4% is the
-partition's and 1.6% the top's.
+The top is fed from 64 flip-chip micro-bumps, 32 VDD and 32 VSS, alternating
+on a 25 um grid. Each bump feeds the M9 straps under its 15 um pad, and the
+M7 to M9 mesh feeds the partitions over their M6 straps. ``bumps.toml`` of
+the set gives the points at which each bump meets the straps, as sign-off
+reads them.
+
+Of the 2% static drop, the top takes 1.6% and each partition 0.4%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static drop
+     - Limit
+     - Source
+   * - ``assens_kse``
+     - 1.23% (8.6 mV, VSS at ``u_part0``), 0.90% VDD
+     - 1.6%
+     - SO-8145e0e
+   * - ``kse_partition``
+     - 0.389% (2.72 mV)
+     - 0.4%
+     - SO-8145e0e
+
+The top's analysis takes each partition at its own power of 26.4 mW.
 
 Scan
 ----
 
-The block has 50 scan chains, each at most 400 registers on one clock:
-bits 10:0 of ``scan_in`` and ``scan_out`` belong to partition 0, 21:11 to
-partition 1, 32:22 to partition 2, 43:33 to partition 3, and 49:44 to the
-top. In each partition chains 0 to 8 are on ``clk`` and 9 and 10 on
-``ring_clk``; at the top chains 44 to 48 are on ``clk`` and 49 on
-``ring_clk``. Every scan flop passes its scan input to its inverted output,
-so a chain of odd length inverts the shifted data; the chain lists beside
-each netlist (``chains.txt``) give the order and the length.
+The block has 50 chains, each on one clock and at most 400 flops long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains (bits of ``scan_in`` and ``scan_out``)
+     - Level
+     - Clock
+     - Flops a chain
+     - Source
+   * - 0 to 8, 11 to 19, 22 to 30, 33 to 41
+     - ``u_part0`` to ``u_part3``, nine each
+     - ``clk``
+     - 264 or 265
+     - ``chains.txt``
+   * - 9 and 10, 20 and 21, 31 and 32, 42 and 43
+     - ``u_part0`` to ``u_part3``, two each
+     - ``ring_clk``
+     - 206
+     - ``chains.txt``
+   * - 44 to 48
+     - top
+     - ``clk``
+     - 346 or 347
+     - ``chains.txt``
+   * - 49
+     - top
+     - ``ring_clk``
+     - 102
+     - ``chains.txt``
+
+The longest chains are 44 to 46 at 347 flops. Every scan flop passes its
+scan input to its inverted output, so a chain of odd length inverts the
+shifted data. ``chains.txt`` gives the order of each chain.
+
+Estimates
+---------
+
+The accumulator register files of the partition and the input-buffer SRAMs
+of the top have a typical Liberty view only, which serves at SS and FF too.
+Sign-off derates their cell delays by 10%, so every slack through them is an
+estimate, and so is their power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Of it, the macros' views
+     - Source
+   * - Partition power
+     - 26.4 mW
+     - 17.7 mW
+     - SO-8145e0e
+   * - Top power, partitions included
+     - 117.8 mW
+     - 115.6 mW
+     - SO-8145e0e
+   * - Partition setup at SS, hold at FF
+     - +36.3 ps, +9.1 ps
+     -
+     - SO-8145e0e
+   * - Top setup at SS, hold at FF
+     - +82.8 ps, +11.1 ps
+     -
+     - SO-8145e0e
+
+The partition's own estimate of its cells and macros is 15.45 mW
+(``runs/power_estimate.rst``).
+
+Known weaknesses
+----------------
+
+- A few mutants survive: at the top, the status copy taken while the
+  acknowledge is high, the body count's reset and an expander clock gate's
+  enable during reset; in the partition, a clock-gate enable during reset,
+  two reset values of registers that are loaded before use, and one
+  accumulator write enable. ``runs/mutants.rst`` gives each reason.
+- The memories' timing views are typical only, as above.
+- The routed partition's utilization (59.1%) is above the floorplan's 56%,
+  because of the clock tree, repair and hold buffers. Routing is clean.
+- The partitions' timing views are written by the layout flow on its own
+  extraction, which has about 9% more wire capacitance than the hand-off
+  SPEF. Sign-off timed the top on those views as given.
