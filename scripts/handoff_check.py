@@ -179,8 +179,16 @@ def compare(arguments):
                     elif abs(gap) > SIGNOFF_TOLERANCE:
                         verdict = "FAIL"
                         failures.append(f"{session} {side} {read:+.2f} ps, sign-off {signed:+.2f} ps")
+                    # judge the constraints as written too, since sign-off holds the scan controls low
+                    written = figures.get(f"{side}_written")
+                    if written is None:
+                        verdict = "FAIL"
+                        failures.append(f"{session} gave no {side} slack as written")
+                    elif written < 0:
+                        verdict = "FAIL"
+                        failures.append(f"{session} {side} {written:+.2f} ps as written")
                     rows.append((level, mode, corner, side, text(signed), text(read), text(gap),
-                                 text(figures.get(f"{side}_written")), verdict))
+                                 text(written), verdict))
 
     print()
     print(f"Worst slack in ps, read back from the hand-off set against sign-off (within {SIGNOFF_TOLERANCE:g} ps):")
