@@ -103,10 +103,17 @@ $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.def flow/lib/gds.py
 	  > $(PARTITION_DIR)/gds.log 2>&1 || { tail -n 20 $(PARTITION_DIR)/gds.log; exit 1; }
 	@tail -n 3 $(PARTITION_DIR)/gds.log
 
-# partition timing views and parasitics, one session a corner
-$(PARTITION_DIR)/kse_partition_%.lib $(PARTITION_DIR)/kse_partition_%.spef: $(PARTITION_DIR)/final.odb \
+# partition timing views, one session a corner, on the final layout's extracted parasitics
+$(PARTITION_DIR)/kse_partition_%.lib: $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/handoff.spef \
     flow/kse_partition/views.tcl $(PARTITION_INPUTS)
 	$(call flow_stage,kse_partition,views,$*,_$*)
+
+# parasitics of each corner for the own checks
+# The kit has one set of extraction rules, so every corner takes the same extraction, the one that the
+# hand-off set carries.
+$(foreach corner,$(FLOW_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).spef): $(PARTITION_DIR)/kse_partition_%.spef: \
+    $(PARTITION_DIR)/handoff.spef
+	cp $< $@
 
 $(PARTITION_DIR)/routed.png: $(PARTITION_DIR)/final.def flow/lib/picture.py
 	QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_PYTHON) flow/lib/picture.py --def $< --out $@ \
@@ -125,7 +132,7 @@ flow-route: $(PARTITION_DIR)/route.odb
 flow-eco: $(PARTITION_DIR)/eco.odb
 flow-final: $(PARTITION_DIR)/final.odb
 flow-gds: $(PARTITION_DIR)/final.gds
-flow-views: $(foreach corner,$(FLOW_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).lib)
+flow-views: $(foreach corner,$(FLOW_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).lib $(PARTITION_DIR)/kse_partition_$(corner).spef)
 flow-partition: flow-gds flow-views
 
 # ECO repair on a damaged copy of the routed partition, in a folder of its own
@@ -196,9 +203,8 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.sp
     flow/assens_kse/final.tcl $(TOP_REPAIR_INPUTS)
 	$(call flow_stage,assens_kse,final,$(FLOW_REPAIR_CORNERS))
 
-# hand-off parasitics, one file a corner
-# The kit has one set of extraction rules, so every corner takes the final stage's extraction.
-$(foreach corner,$(FLOW_CORNERS),$(TOP_DIR)/assens_kse_$(corner).spef): $(TOP_DIR)/assens_kse_%.spef: $(TOP_DIR)/final.spef
+# parasitics of each corner, as for the partition
+$(foreach corner,$(FLOW_CORNERS),$(TOP_DIR)/assens_kse_$(corner).spef): $(TOP_DIR)/assens_kse_%.spef: $(TOP_DIR)/handoff.spef
 	cp $< $@
 
 # merge the top's cells with the partition's layout, one child cell for all four instances

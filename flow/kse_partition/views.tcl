@@ -17,11 +17,9 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# extract this corner's parasitics
-set spef $::env(RESULTS_DIR)/${design}_$::env(CORNER).spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+# time this corner on the final layout's extracted parasitics
+# The kit has one set of extraction rules, so every corner's view reads the same file.
+read_spef $::env(RESULTS_DIR)/handoff.spef
 report_worst_slack -max
 report_worst_slack -min
 
