@@ -132,15 +132,18 @@ final-cells: $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v
 	$(PYTHON) scripts/cell_list.py report $(TOP_DIR)/final.v --level assens_kse --macro fakeram7_2048x39 \
 	  --macro kse_partition
 
-# Full sign-off: every level from the sources to GDS, partition first, then the own checks
+# Full sign-off: every level from the sources to GDS, partition first, then the own checks and the hand-off set's
+# read-back, which compares with the sign-off runs
 OWN_CHECKS := scan-shift reset-x layout-check final-cells flow-check-scan flow-check-top-scan flat-timing digit-skew \
-  power-estimate exceptions
+  power-estimate exceptions handoff-check
+
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: flow-partition flow-top
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 || status=1; \
+	  signoff run signoff/$$level.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
