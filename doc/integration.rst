@@ -8,10 +8,11 @@ feed it from flip-chip bumps and time it from its own views. The behaviour
 at the ports is specified in ``doc/interface.rst``. These notes cover the
 views, the outline, clocks, constraints, power and test access.
 
-Figures below are marked with their source. ``SO-8145e0e`` is the sign-off
-of the clean checkout of commit ``8145e0e`` (``build/signoff/*/report.json``
-and ``runs/signoff.csv``), and ``HO-1`` is the first hand-off run
-(``runs/handoff_first_run.rst``). Both will be replaced by the release run.
+Figures below are marked with their source. ``SO`` is the sign-off of
+both levels on the layouts that commit ``4426bcf`` builds
+(``build/signoff/*/report.json``, recorded in ``runs/signoff.csv``), and
+``HO`` is the hand-off check after it (``runs/handoff_first_run.rst``,
+second run).
 
 Hand-off set
 ------------
@@ -37,8 +38,9 @@ figures that rest on estimates. ``make handoff-check`` reads the set back.
    * - Timing views
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - ``write_timing_model``, one session a corner, from the functional
-       constraints without ``set_driving_cell``; the top's are written with
-       the partitions read as blocks with their own corner's view
+       constraints without ``set_driving_cell``, on the parasitics of the
+       set; the top's are written with the partitions read as blocks with
+       their own corner's view
    * - Netlist
      - ``LEVEL.v``
      - the final netlist, without fill
@@ -83,9 +85,11 @@ times each level in both modes at SS and FF from the set alone. The
 partition reads its own netlist, SPEF and SDC, and the top reads its own
 with the partitions' views at the same corner. Every worst setup and hold
 slack must come within 2 ps of sign-off's. Sign-off holds ``scan_en`` and
-``scan_mode`` at 0 in both modes, and the check does the same. The top on
-the partitions' views must also agree with flat timing of both netlists,
-within 16 ps for setup and 21 ps for hold, for the reasons that
+``scan_mode`` at 0 in both modes, and the check does the same for that
+comparison. It also times each SDC as written, with the scan controls high
+in shift, and fails on any negative slack there. The top on the partitions'
+views must also agree with flat timing of both netlists, within 12 ps for
+setup and 21 ps for hold, for the reasons that
 ``runs/handoff_first_run.rst`` gives. ``make handoff-check-test`` shows the
 check failing on an SDC without one port budget and on a missing view.
 
@@ -97,10 +101,10 @@ check failing on an SDC without one port budget and on a missing view.
      - Source
    * - ``kse_partition``
      - 1.12 ps (hold at SS)
-     - HO-1
+     - HO
    * - ``assens_kse``
-     - 0.71 ps (setup at SS)
-     - HO-1
+     - 0.51 ps (setup at SS)
+     - HO
 
 Outline and pins
 ----------------
@@ -230,11 +234,11 @@ Of the 2% static drop, the top takes 1.6% and each partition 0.4%.
    * - ``assens_kse``
      - 1.23% (8.6 mV, VSS at ``u_part0``), 0.90% VDD
      - 1.6%
-     - SO-8145e0e
+     - SO
    * - ``kse_partition``
      - 0.389% (2.72 mV)
      - 0.4%
-     - SO-8145e0e
+     - SO
 
 The top's analysis takes each partition at its own power of 26.4 mW.
 
@@ -294,22 +298,22 @@ estimate, and so is their power.
    * - Partition power
      - 26.4 mW
      - 17.7 mW
-     - SO-8145e0e
+     - SO
    * - Top power, partitions included
      - 117.8 mW
      - 115.6 mW
-     - SO-8145e0e
+     - SO
    * - Partition setup at SS, hold at FF
      - +36.3 ps, +9.1 ps
      -
-     - SO-8145e0e
+     - SO
    * - Top setup at SS, hold at FF
-     - +82.8 ps, +11.1 ps
+     - +78.2 ps, +10.2 ps
      -
-     - SO-8145e0e
+     - SO
 
-The partition's own estimate of its cells and macros is 15.45 mW
-(``runs/power_estimate.rst``).
+The partition's own estimate of its cells and macros is 15.31 mW at TT
+(``make power-estimate``; the method is in ``runs/power_estimate.rst``).
 
 Known weaknesses
 ----------------
@@ -322,6 +326,7 @@ Known weaknesses
 - The memories' timing views are typical only, as above.
 - The routed partition's utilization (59.1%) is above the floorplan's 56%,
   because of the clock tree, repair and hold buffers. Routing is clean.
-- The partitions' timing views are written by the layout flow on its own
-  extraction, which has about 9% more wire capacitance than the hand-off
-  SPEF. Sign-off timed the top on those views as given.
+- Sign-off times the shift mode with the inserted scan controls held low,
+  so the scan paths are timed only by the hand-off check (the SDC as
+  written) and by the layout flow's own shift scenes.
+- The partition's static drop uses 0.389% of its 0.4% share.

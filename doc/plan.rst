@@ -177,6 +177,23 @@ changing.
 Clock gates are ``ICGx*`` cells behind ``kse_clock_gate``, opened in shift
 by ``scan_en``.
 
+Size
+----
+
+The specification estimates 22,000 cells a partition, 9,000 at the top and
+97,000 in all, with ``GROUP_ROWS`` planned at 4 and 2 to 4 accepted. The
+build uses 4, the top of that range, and it still comes out smaller than
+the estimate. In the release sign-off each partition has 16,327 placed
+cells (15,034 synthesized), the top 8,533 placed cells of its own (6,162
+synthesized), and the block 73,841 in all: 26% below the estimate a
+partition, 5% below it at the top and 24% below it in all.
+
+The planned size is therefore corrected to the measured one. A deeper group
+is outside the accepted range, and the expanders, lanes and throughput
+follow from the group depth, so the design is neither padded with logic
+that does no work nor cut. The outlines below are sized from the measured
+netlists at the specification's 56% utilization.
+
 Floorplan
 ---------
 
@@ -213,7 +230,7 @@ then rounded to whole sites (0.054 um) and rows (0.27 um), which gives:
    * - netlist utilization at the floorplan
      - 55.93%
 
-In the clean-checkout sign-off of commit ``8145e0e`` the same partition was
+In the release sign-off the same partition was
 57.1% utilized once placed and 59.1% once routed, fill left out
 (``make layout-check``).
 

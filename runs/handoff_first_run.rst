@@ -188,3 +188,41 @@ Not checked
   because sign-off does not time that case.
 - Flat timing was not rerun, so the comparison rests on the seeded results,
   which read the flow's extraction.
+
+Second run, views on the same extraction
+----------------------------------------
+
+The partition's timing views and every corner's parasitics file of both
+levels were then moved to the extraction that the hand-off set carries, so
+flat timing, the views and the read-back all read the same wires. The
+flow's own extraction no longer stands behind any gap, and the setup margin
+came down to 12 ps: the router's timer read the top's setup up to 6.4 ps
+away from sign-off's (shift, FF, in ``runs/eco_first_run.rst``), plus 5 ps
+for the views, rounded up. The hold margin stays at 21 ps.
+
+``make handoff-check`` after the sign-off runs of both levels at commit
+``4426bcf`` (the top with ``--record``), 2026-12-26: every figure came
+within 1.12 ps of sign-off's, and the top on the views against flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup: views, flat, gap
+     - Hold: views, flat, gap
+   * - ``func``, SS
+     - +36.31, +35.69, -0.62
+     - +30.57, +26.06, -4.51
+   * - ``func``, FF
+     - +266.11, +260.99, -5.12
+     - +9.06, +9.06, 0.00
+   * - ``shift``, SS
+     - +536.88, +536.83, -0.05
+     - +30.57, +26.06, -4.51
+   * - ``shift``, FF
+     - +739.79, +739.76, -0.03
+     - +9.06, +9.06, 0.00
+
+The constraints as written, with the scan controls high in shift, gave
+the partition +12.62 ps and the top +12.08 ps of hold at FF in shift, and
+the check now fails on a negative figure there.
