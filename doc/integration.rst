@@ -8,11 +8,10 @@ feed it from flip-chip bumps and time it from its own views. The behaviour
 at the ports is specified in ``doc/interface.rst``. These notes cover the
 views, the outline, clocks, constraints, power and test access.
 
-Figures below are marked with their source. ``SO`` is the sign-off of
-both levels on the layouts that commit ``4426bcf`` builds
-(``build/signoff/*/report.json``, recorded in ``runs/signoff.csv``), and
-``HO`` is the hand-off check after it (``runs/handoff_first_run.rst``,
-second run).
+Figures below are marked with their source. ``SO`` is the release 1.0
+sign-off of both levels, on a clean clone of commit ``34dc704``
+(``runs/release_1_0.rst``, recorded in ``runs/signoff.csv``), and ``HO`` is
+the hand-off check of that run.
 
 Hand-off set
 ------------

@@ -243,7 +243,7 @@ pitches) above the lower ones, as far as a channel of at most 10 um allows:
 input buffers (20.33 um wide), a 5 um routing gap to each partition, the
 buffers' 1.08 um halos and a centre column of at least 14 um, so that its
 rows keep their taps: 68.98 um, rounded up to an even number of sites. The
-top's own 1,099.3 um2 of cells at the planned 50% would need only 59.9 um,
+top's own 1,089.5 um2 of cells at the planned 50% would need only 59.8 um,
 so the buffers set the spine's width.
 
 .. list-table::
@@ -263,4 +263,4 @@ so the buffers set the spine's width.
      - ``u_part0`` (4.32, 4.32, R0), ``u_part1`` (4.32, 103.68, R0),
        ``u_part2`` (134.136, 103.68, MY), ``u_part3`` (134.136, 4.32, MY)
    * - netlist utilization of the core at the floorplan
-     - 82.75%, of which the spine's rows are 27.9% used by the top's cells
+     - 82.73%, of which the spine's rows are 27.7% used by the top's cells

@@ -174,6 +174,60 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,406.0
+   * - partition sign-off on the layouts of ``4426bcf``, views on the common extraction
+     - part-signoff-7
+     - GDS, sign-off
+     - +36.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,502.5
+   * - top sign-off on the layouts of ``4426bcf``, resynthesized after the reset exceptions ended at the first stages, recorded
+     - top-signoff-6
+     - GDS, sign-off
+     - +78.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 1,322.4
+   * - ``make signoff`` on a clean clone of ``34dc704`` (release 1.0), partition
+     - part-signoff-8
+     - sources to GDS, sign-off
+     - +36.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,502.5
+   * - ``make signoff`` on a clean clone of ``34dc704`` (release 1.0), top
+     - top-signoff-7
+     - sources to GDS, sign-off
+     - +78.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 1,322.4
+   * - ``signoff run --release`` on the same clone, partition
+     - part-release-1
+     - sign-off, release bars
+     - +36.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,502.5
+   * - ``signoff run --release`` on the same clone, top
+     - top-release-1
+     - sign-off, release bars
+     - +78.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 1,322.4
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -185,5 +239,11 @@ partition's configuration; its verdict lines are in
 "Top reset crossing" describes top-flow-3 and top-signoff-3. part-signoff-5
 and top-signoff-4 gave SIGNOFF PASS before the last testbench change, and
 part-signoff-6 and top-signoff-5 again after it, with the same figures,
-which equal ``runs/signoff.csv``. The verdict lines of the last two and the
-own checks that followed them are in ``runs/excerpts/``.
+which then equalled ``runs/signoff.csv``.
+
+part-signoff-7 and top-signoff-6 are the runs that the ECO stage, the
+frozen outlines, the narrowed reset exceptions and the views on the common
+extraction led to; top-signoff-6 wrote ``runs/signoff.csv``. The release
+rows repeat them on a clean clone of the release commit, whose record is
+``runs/release_1_0.rst``. Their verdict lines and the own checks are in
+``runs/excerpts/``.

@@ -11,15 +11,17 @@ buffers, the digit unit, the body MAC and the result stream.
 
 <img src="doc/img/assens_kse_routed.png" alt="Routed top with its four partitions" width="360">
 
-Both levels are **signed off**. The RTL is frozen at commit `11dc777`; a later
+Both levels are **signed off** and released as **release 1.0**, commit
+`34dc704` (see [Release 1.0](#release-10)). The RTL is frozen at commit `11dc777`; a later
 RTL change needs a reason from a report, a review or a failing test. The
 outlines are frozen too (`doc/plan.rst`, section Floorplan).
 
 ## Targets and results
 
-Figures come from the sign-off runs of both levels on the layouts that
-commit `4426bcf` builds (the top's recorded in `runs/signoff.csv`), and
-from the own checks of `make signoff` on them. Slack is in ps.
+Figures come from release 1.0: `make signoff` and `signoff run --release`
+at both levels on a clean clone of commit `34dc704`
+(`runs/release_1_0.rst`, `runs/excerpts/`). They equal the figures recorded
+in `runs/signoff.csv`. Slack is in ps.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -129,10 +131,16 @@ Sign-off is run one level at a time, partition first:
     signoff run signoff/kse_partition.toml -j 4
     signoff run signoff/assens_kse.toml -j 4
 
-## Releases
+## Release 1.0
 
-None yet. A release is signed off from a clean clone of its commit, with
-`make signoff`, `make handoff` and `signoff run --release` on each level.
+Release 1.0 is commit `34dc704`. A clean clone of it, laid beside the
+project's folder so that sign-off compared the locked limits, gave SIGNOFF
+PASS at both levels in `make signoff` and again in `signoff run --release`,
+partition first, with `signoff/pending` empty. `make handoff` then built the
+hand-off set in `build/handoff/` with its manifest, and its read-back
+passed. The run record is `runs/release_1_0.rst`. Later work keeps the
+release buildable from its commit: check it out and run `make signoff` and
+`make handoff`.
 
 ## Tools
 
