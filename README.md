@@ -101,6 +101,10 @@ utilization).
   slow side, and flat timing's port hold reads up to 15 ps low.
 - Routed partition utilization (59.1%) is above the floorplan's 56%; the
   tree, repair and hold buffers add it, and routing is clean.
+- Sign-off's power of 26.4 mW a partition is above the plan's 20 to 24 mW,
+  because the register files' Liberty views give 17.7 mW of it. With the
+  specification's 3 mW a macro, the own estimate is 15.31 mW
+  (`make power-estimate`).
 
 ## Using it
 
