@@ -219,6 +219,7 @@ module assens_kse (
 
   kse_ibuf_ram u_ibuf0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[0]),
     .write_address (write_address),
     .write_data    (write_data),
@@ -229,6 +230,7 @@ module assens_kse (
 
   kse_ibuf_ram u_ibuf1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[1]),
     .write_address (write_address),
     .write_data    (write_data),

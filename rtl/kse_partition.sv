@@ -216,6 +216,7 @@ module kse_partition (
   for (genvar b = 0; b < 2; b++) begin : g_bank
     kse_acc_ram u_bank (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (read_enable[b]),
       .read_address  (read_address[b]),
       .read_data     (read_data[b]),
