@@ -88,6 +88,9 @@ expander_files=(rtl/kse_clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv rtl/kse_expander.
 lint_files=(rtl/kse_sync.sv rtl/kse_clock_gate.sv rtl/kse_expander.sv rtl/kse_mac_lane.sv
             rtl/kse_coeff_adder.sv rtl/kse_acc_ctrl.sv rtl/kse_acc_ram.sv rtl/kse_ring_part.sv
             rtl/kse_partition.sv sim/ICGx1_ASAP7_75t_R.sv sim/fakeregfile_128x64.sv)
+memory_files=(rtl/kse_clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv sim/fakeregfile_128x64.sv
+              sim/fakeram7_2048x39.sv rtl/kse_acc_ram.sv rtl/kse_ibuf_ram.sv
+              tests/unit/kse_memory_gate_tb.sv)
 partition_files=(rtl/kse_sync.sv rtl/kse_clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv
                  sim/fakeregfile_128x64.sv rtl/kse_expander.sv rtl/kse_mac_lane.sv
                  rtl/kse_coeff_adder.sv rtl/kse_acc_ctrl.sv rtl/kse_acc_ram.sv
@@ -117,6 +120,12 @@ for rows in 2 3 4; do
   run_bench "expander_g$rows" kse_expander_tb "$build/expander.f" pass "-GROUNDS=$((32 * rows))"
 done
 run_bench expander_inverted kse_expander_tb "$build/expander.f" fail "-GROUNDS=96" "+flip=500"
+
+# Check the gated memory wrappers, edge by edge, and see one inverted
+# expected value fail
+write_list "$build/memory.f" 4 "${memory_files[@]}"
+run_bench memory_gate kse_memory_gate_tb "$build/memory.f" pass
+run_bench memory_gate_inverted kse_memory_gate_tb "$build/memory.f" fail "+flip=700"
 
 # Check the partition against the key switch computed in the bench
 for rows in 2 3 4; do
