@@ -65,3 +65,8 @@ reason = "scan chains are stitched by location after the first global placement"
 [frozen]
 start = "build/flow/assens_kse/route.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+
+# Power on the sustained workload, release 1.1 target
+[[goal]]
+figure = "power_mw"
+max = 90.0

@@ -134,3 +134,8 @@ reason = "scan chains are stitched by location after the first global placement"
 [frozen]
 start = "build/flow/kse_partition/route.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+
+# Power on the sustained workload, release 1.1 target
+[[goal]]
+figure = "power_mw"
+max = 20.0
