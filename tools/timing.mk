@@ -6,7 +6,7 @@ TIMING_ENV = PNR='$(PNR)' PLATFORM_DIR=$(PLATFORM_DIR) TIMING_THREADS=4 FLOW_DIR
 TIMING_INPUTS := $(foreach level,kse_partition assens_kse,$(TIMING_FLOW_DIR)/$(level)/final.v \
   $(foreach corner,SS FF,$(TIMING_FLOW_DIR)/$(level)/$(level)_$(corner).spef))
 
-.PHONY: flat-timing flat-timing-test digit-skew digit-skew-test
+.PHONY: flat-timing flat-timing-test digit-skew digit-skew-test clock-tree clock-tree-test
 
 # One session a mode and corner, each reading both netlists and every copy's parasitics
 flat-timing: $(TIMING_INPUTS)
@@ -20,3 +20,14 @@ digit-skew: $(TIMING_INPUTS)
 
 digit-skew-test: $(TIMING_INPUTS)
 	$(TIMING_ENV) bash scripts/digit_skew_test.sh
+
+# Clock trees of both final layouts at SS and FF, judged against the aims in each level's setup
+CLOCK_TREE_INPUTS := $(foreach level,kse_partition assens_kse,$(TIMING_FLOW_DIR)/$(level)/final.odb flow/$(level)/setup.tcl \
+  $(foreach corner,SS FF,$(TIMING_FLOW_DIR)/$(level)/$(level)_$(corner).spef)) \
+  $(foreach corner,SS FF,$(TIMING_FLOW_DIR)/kse_partition/kse_partition_$(corner).lib)
+
+clock-tree: $(CLOCK_TREE_INPUTS)
+	$(TIMING_ENV) PYTHON=$(PYTHON) bash scripts/clock_tree.sh --flow-dir $(TIMING_FLOW_DIR) --out build/clock_tree
+
+clock-tree-test: $(CLOCK_TREE_INPUTS)
+	$(TIMING_ENV) PYTHON=$(PYTHON) bash scripts/clock_tree_test.sh
