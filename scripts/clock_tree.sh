@@ -258,8 +258,12 @@ for level in aims:
             buffers = sum(count for _, kind, _, count in clock["tree"] if kind != "gate")
             gates = sum(count for _, kind, _, count in clock["tree"] if kind == "gate")
             depth = max((level_ for level_, *_ in clock["tree"]), default=0)
-            leaves = clock["leaves"].get("buffer", ())
-            per_leaf = f"{leaves[1]} / {leaves[2]} / {leaves[3]}" if len(leaves) == 4 and leaves[1] else "-"
+            per_leaf = []
+            for kind in ("buffer", "inverter", "gate"):
+                leaves = clock["leaves"].get(kind, ())
+                if len(leaves) == 4 and leaves[1]:
+                    per_leaf.append(f"{leaves[0]} {kind}s: {leaves[1]} / {leaves[2]} / {leaves[3]}")
+            per_leaf = ", ".join(per_leaf) or "-"
             counts = " / ".join(str(clock["sinks"].get(kind, (0,))[0]) for kind in ("register", "macro", "partition"))
             rows.append(f"| {corner} | {name} | {buffers} | {gates} | {depth} | {counts} | {per_leaf} |"
                         f" {span(clock['insertion'].get('register'))} | {span(clock['insertion'].get('macro'))} |"
@@ -278,7 +282,7 @@ for level in aims:
                f"Aims from flow/{level}/setup.tcl: slew {slew_aim:g} ps at every sink at SS, skew {skew_aim:g} ps"
                " over register and macro clock pins at each corner.", "",
                "| Corner | Clock | Buffers | Gates | Levels | Sinks: registers / macros / partitions |"
-               " Sinks a leaf buffer: least / most / mean | Insertion at registers | At macros | At clock gates |"
+               " Sinks a leaf: least / most / mean | Insertion at registers | At macros | At clock gates |"
                " At partition ports | Skew | Largest sink slew |",
                "|---|---|---|---|---|---|---|---|---|---|---|---|---|", *rows, ""]
     tables += ["| Clock | Level | Buffers, inverters and clock gates |", "|---|---|---|", *tree_rows, ""]

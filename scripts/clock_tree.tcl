@@ -337,7 +337,7 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
 if {[llength $missed]} {
   stop "[llength $missed] register clock pins lie off the clock trees, such as [lrange $missed 0 4]"
 }
-say "every one of [dict size $walked] register clock pins and clock gate inputs lies on a tree"
+say "[dict size $walked] sinks and clock gate inputs walked, and no register clock pin missed"
 puts $channel end
 close $channel
 say "report in $report_file"
