@@ -135,7 +135,7 @@ final-cells: $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v
 # Full sign-off: every level from the sources to GDS, partition first, then the own checks and the hand-off set's
 # read-back, which compares with the sign-off runs
 OWN_CHECKS := scan-shift reset-x layout-check final-cells flow-check-scan flow-check-top-scan flat-timing digit-skew \
-  power-estimate exceptions handoff-check
+  power-estimate exceptions clock-tree clock-tree-test handoff-check
 
 SIGNOFF_ARGS ?=
 
