@@ -31,7 +31,42 @@ proc scan_clock_root {iterm} {
   return ""
 }
 
-# The registers that feed a pin through logic, each with its clock port
+# The asynchronous input ports that drive a pin through buffers and inverters
+# Only a port that reaches the pin as plain data counts, as at a reset synchronizer's first stage. Traced through
+# logic, each reset would also reach every register behind the scan_mode bypass, which functional mode holds off.
+proc scan_fanin_async_ports {iterm} {
+  set ports {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && [$bterm getName] in [scan_async_ports]} {
+        lappend ports [$bterm getName]
+      }
+    }
+    set inputs {}
+    set outputs 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+        set inputs [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+        set outputs [llength [lmap pin [$driver getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]]
+      }
+    }
+    if {[llength $inputs] != 1 || $outputs != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $ports
+}
+
+# The level's asynchronous input ports, none unless scan_async_ports names them
+proc scan_async_ports {} {
+  expr {[info exists ::scan_async_ports] ? $::scan_async_ports : {}}
+}
+
+# The registers that feed a pin through logic, each with its clock port, and the asynchronous ports behind it
+# An asynchronous port counts as a clock of its own, so that no chain ends on the register that samples it.
 proc scan_fanin_clocks {iterm} {
   set clocks {}
   set seen {}
@@ -58,6 +93,9 @@ proc scan_fanin_clocks {iterm} {
         }
       }
     }
+  }
+  foreach port [scan_fanin_async_ports $iterm] {
+    dict set clocks $port 1
   }
   return [dict keys $clocks]
 }
@@ -127,6 +165,12 @@ proc stitch_scan_chains {domains in_port out_port enable max_length band chains_
     }
     dict lappend flops $clock $inst
   }
+
+  # check the asynchronous ports
+  foreach port [scan_async_ports] {
+    scan_port $block $port
+  }
+  puts "scan: asynchronous ports [expr {[llength [scan_async_ports]] ? [join [scan_async_ports] {, }] : {none}}]"
 
   set enable_net [[scan_port $block $enable] getNet]
   set tied {}
