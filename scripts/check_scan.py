@@ -60,6 +60,12 @@ def read_settings(path):
             for clock, numbers in zip(words[::2], words[1::2])}
 
 
+def read_async_ports(path):
+    """The scan_async_ports setting, none where the level has no such line."""
+    match = re.search(r"^set scan_async_ports \{(.*)\}$", Path(path).read_text(), re.M)
+    return match[1].split() if match else []
+
+
 def read_lefs(paths):
     """Each macro's signal pins and their directions."""
     masters = {}
@@ -99,11 +105,12 @@ def read_def(path):
 
 
 class Netlist:
-    def __init__(self, components, nets, masters):
+    def __init__(self, components, nets, masters, async_ports=()):
         missing = sorted({master for master in components.values() if master not in masters})
         if missing:
             stop(f"no LEF was given for {', '.join(missing[:5])}")
         self.components, self.nets, self.masters = components, nets, masters
+        self.async_ports = set(async_ports)
         self.net_of = {}
         for net, pins in nets.items():
             for pin in pins:
@@ -163,10 +170,23 @@ class Netlist:
                         todo.append((self.net_of[(component, output)], inversions + self.inverts(component)))
         return reached
 
+    def fanin_async_ports(self, component, pin):
+        """The asynchronous ports that drive a pin through buffers and inverters."""
+        net = self.net_of.get((component, pin))
+        for _ in range(64):
+            source = self.driver(net) if net else None
+            if source is None:
+                return set()
+            if source[0] == "PIN":
+                return {source[1]} & self.async_ports
+            if not self.is_repeater(source[0]):
+                return set()
+            net = self.net_of.get((source[0], self.inputs(source[0])[0]))
+        return set()
 
     def fanin_clocks(self, component, pin):
-        """The clocks of the registers that feed a pin through logic."""
-        clocks, todo, seen = set(), [self.net_of.get((component, pin))], set()
+        """The clocks of the registers that feed a pin through logic, and the asynchronous ports behind it."""
+        clocks, todo, seen = self.fanin_async_ports(component, pin), [self.net_of.get((component, pin))], set()
         while todo:
             net = todo.pop()
             if net is None or net in seen:
@@ -242,8 +262,14 @@ def main():
     print(f"scan check: {args.chains} against {args.def_file}")
     chains = read_chains(args.chains)
     planned = read_settings(args.settings)
-    netlist = Netlist(*read_def(args.def_file), read_lefs(args.lef))
+    async_ports = read_async_ports(args.settings)
+    netlist = Netlist(*read_def(args.def_file), read_lefs(args.lef), async_ports)
     ports = {pin: net for net, pins in netlist.nets.items() for component, pin in pins if component == "PIN"}
+
+    # asynchronous ports, each a clock of its own at a chain's end
+    absent = [port for port in async_ports if port not in ports]
+    report(not absent, "asynchronous ports", (", ".join(async_ports) or f"none named in {args.settings}")
+           + (f"; not in the DEF: {', '.join(absent)}" if absent else ""))
 
     # chains as planned, one clock each
     stated = defaultdict(list)

@@ -10,6 +10,7 @@ from pathlib import Path
 CHECK = Path(__file__).with_name("check_scan.py")
 SETTINGS = "flow/kse_partition/setup.tcl"
 SYNCHRONIZER = "u_enable_sync.stage[0]$_DFF_P_"
+ASYNC_PORT = "rst_n"
 
 
 def split_chains(text):
@@ -80,8 +81,24 @@ def reclock_flop(chains_text, def_text):
     return def_text.replace(core_pin, "", 1).replace(ring_pin, f"{ring_pin} {core_pin}", 1)
 
 
-def run(chains, def_file, lefs):
-    command = [sys.executable, str(CHECK), str(chains), str(def_file), "--settings", SETTINGS, "--lef", *lefs]
+def sample_port(chains_text, def_text, port):
+    """The DEF with the last flop of chain 0 taking its D pin straight from a port's net."""
+    _, chains = split_chains(chains_text)
+    flop = chains[0].splitlines()[-1].strip()
+    data_pin = f"( {escaped(flop)} D )"
+    port_pin = f"( PIN {port} )"
+    if data_pin not in def_text or port_pin not in def_text:
+        sys.exit(f"test: no D pin of {flop} or no net on {port} in the DEF")
+    return def_text.replace(data_pin, "", 1).replace(port_pin, f"{port_pin} {data_pin}", 1)
+
+
+def name_async_ports(settings_text, ports):
+    """The settings with the given ports named asynchronous."""
+    return settings_text + f"set scan_async_ports {{{' '.join(ports)}}}\n"
+
+
+def run(chains, def_file, settings, lefs):
+    command = [sys.executable, str(CHECK), str(chains), str(def_file), "--settings", str(settings), "--lef", *lefs]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -98,26 +115,33 @@ def main():
 
     chains = Path(args.chains).read_text()
     design = Path(args.def_file).read_text()
+    settings = Path(SETTINGS).read_text()
     cases = [
-        ("stitched partition", chains, design, None),
-        ("chains 0 and 1 as one chain", merge_first_two(chains), design, "length chain 0"),
-        ("a ring clock flop in chain 0", move_ring_flop(chains), design, "clock chain 0"),
-        ("a chain 0 flop clocked by the ring clock", chains, reclock_flop(chains, design), "clock chain 0"),
+        ("stitched partition", chains, design, settings, None),
+        ("chains 0 and 1 as one chain", merge_first_two(chains), design, settings, "length chain 0"),
+        ("a ring clock flop in chain 0", move_ring_flop(chains), design, settings, "clock chain 0"),
+        ("a chain 0 flop clocked by the ring clock", chains, reclock_flop(chains, design), settings, "clock chain 0"),
         ("chain 0 ending on a synchronizer's first stage", end_on_synchronizer(chains, SYNCHRONIZER), design,
-         "end chain 0"),
-        ("no DEF", chains, None, "missing"),
+         settings, "end chain 0"),
+        (f"chain 0 ending on a flop that samples {ASYNC_PORT}, named asynchronous", chains,
+         sample_port(chains, design, ASYNC_PORT), name_async_ports(settings, [ASYNC_PORT]), "end chain 0"),
+        ("an asynchronous port that is not in the DEF", chains, design, name_async_ports(settings, ["test_rst_n"]),
+         "asynchronous ports"),
+        ("no DEF", chains, None, settings, "missing"),
     ]
 
     passed = failed = 0
-    for number, (name, chains_text, def_text, expected) in enumerate(cases):
+    for number, (name, chains_text, def_text, settings_text, expected) in enumerate(cases):
         chains_file = work / f"case{number}.txt"
         def_file = work / f"case{number}.def"
+        settings_file = work / f"case{number}.tcl"
         chains_file.write_text(chains_text)
+        settings_file.write_text(settings_text)
         def_file.unlink(missing_ok=True)
         if def_text is not None:
             def_file.write_text(def_text)
         print(f"test: {name}")
-        code, output = run(chains_file, def_file, args.lef)
+        code, output = run(chains_file, def_file, settings_file, args.lef)
         if expected is None:
             good = code == 0
             seen = "passes" if good else "fails"
