@@ -23,6 +23,7 @@ FLOW_CORNERS := SS TT FF
 FLOW_REPAIR_CORNERS := SS FF
 FLOW_VIEWS_kse_partition :=
 FLOW_PICTURE_LAYERS_kse_partition := OUTLINE M4.PIN M6
+FLOW_PICTURE_BUMPS_kse_partition :=
 
 # top inputs, with the partition as a block
 FLOW_NETLIST_assens_kse ?= build/synth/assens_kse/synth.v
@@ -32,6 +33,7 @@ FLOW_LIBS_assens_kse := $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 FLOW_SHIFT_SDC_assens_kse ?= constraints/assens_kse.shift.sdc
 FLOW_VIEWS_assens_kse :=
 FLOW_PICTURE_LAYERS_assens_kse := OUTLINE M5.PIN
+FLOW_PICTURE_BUMPS_assens_kse := signoff/assens_kse.bumps.toml
 
 # run one stage of one level at one corner, with its log beside its results
 define flow_stage
@@ -55,9 +57,10 @@ $(FLOW_DIR)/$(1)/place.odb $(FLOW_DIR)/$(1)/place.def $(FLOW_VIEWS_$(1)) &: $(FL
     flow/$(1)/place.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $(FLOW_SDC_$(1)) $(FLOW_CELL_LIST)
 	$$(call flow_stage,$(1),place,SS)
 
-$(FLOW_DIR)/$(1)/placed.png: $(FLOW_DIR)/$(1)/place.def flow/lib/picture.py
+$(FLOW_DIR)/$(1)/placed.png: $(FLOW_DIR)/$(1)/place.def flow/lib/picture.py $(FLOW_PICTURE_BUMPS_$(1))
 	QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_PYTHON) flow/lib/picture.py --def $$< --out $$@ \
-	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_$(1)) --layers $(FLOW_PICTURE_LAYERS_$(1)) --width $(FLOW_PICTURE_WIDTH)
+	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_$(1)) --layers $(FLOW_PICTURE_LAYERS_$(1)) --width $(FLOW_PICTURE_WIDTH) \
+	  $(if $(FLOW_PICTURE_BUMPS_$(1)),--bumps $(FLOW_PICTURE_BUMPS_$(1)))
 
 doc/img/$(1)_placed.png: $(FLOW_DIR)/$(1)/placed.png
 	@test $$$$(stat -c %s $$<) -lt 200000 || { echo "flow: $$< is 200 KB or more"; exit 1; }
@@ -218,9 +221,10 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/cells.gds flow/lib/gds.py
 	  --allow-empty 'fake.*' > $(TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
 	@tail -n 3 $(TOP_DIR)/gds.log
 
-$(TOP_DIR)/routed.png: $(TOP_DIR)/final.def flow/lib/picture.py
+$(TOP_DIR)/routed.png: $(TOP_DIR)/final.def flow/lib/picture.py $(FLOW_PICTURE_BUMPS_assens_kse)
 	QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_PYTHON) flow/lib/picture.py --def $< --out $@ \
-	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse) --layers OUTLINE M5.PIN M6 M7 --width $(FLOW_PICTURE_WIDTH)
+	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse) --layers OUTLINE M5.PIN M6 M7 --width $(FLOW_PICTURE_WIDTH) \
+	  --bumps $(FLOW_PICTURE_BUMPS_assens_kse)
 
 doc/img/assens_kse_routed.png: $(TOP_DIR)/routed.png
 	@test $$(stat -c %s $<) -lt 200000 || { echo "flow: $< is 200 KB or more"; exit 1; }
