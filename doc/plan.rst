@@ -152,6 +152,58 @@ Rules at this boundary:
 - ``res_t*`` follows AXI4-Stream rules. A key switch's 96 words are offered
   in order once its last group has been accumulated.
 
+Memories
+--------
+
+Each partition holds two accumulator banks, each a ``fakeregfile_128x64``
+(128 words of 64 bits, one read and one write port with clocks of their
+own) behind ``kse_acc_ram``. The top holds the two input buffers, each a
+single-port ``fakeram7_2048x39`` behind ``kse_ibuf_ram``. Only the kit's
+typical Liberty view exists for either macro.
+
+Every macro clock pin is driven through its own clock gate inside the
+wrapper:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pin
+     - Gate enable
+     - Same as the macro's
+   * - bank ``rclk``
+     - ``read_enable``
+     - ``ren_in``
+   * - bank ``wclk``
+     - ``write_enable``
+     - ``wen_in``
+   * - buffer ``clk``
+     - ``write_enable | read_enable``
+     - ``ce_in``
+
+Each gate is enabled by exactly the enable that the macro samples at the
+same edge, so a gated edge is one at which the macro would have done
+nothing, and the read data hold their last value as before. The enables are
+driven from registers, so the gate's latch sees a settled value long before
+the edge. In scan shift ``scan_en`` opens every gate, and the macros are
+clocked at every edge as in release 1.0.
+
+The gates are there for power. The macros' views charge their internal
+power at every clock edge, whatever the enables, so release 1.0's sign-off
+charged each bank 5.85 mW and each input buffer 2.98 mW on the sustained
+workload. Yet a partition reads its second bank only while it drains, 96
+reads a ciphertext against 24,576 cycles of accumulation, and both input
+buffers are idle in most cycles. Release 1.1 aims at 20.0 mW a partition and
+90.0 mW at the top (26.4 mW and 117.8 mW in release 1.0), with timing closed
+and the static drop within its shares (section Power grids). The figure
+that sign-off adds for each macro instance does not depend on its clock, so
+the gates can only remove the views' part.
+
+The RTL instantiates each gate as ``ICGx1``, which cannot drive a macro
+clock pin (review finding R1.1-1). The layout sizes these gates at ``ICGx4``
+or larger, ``ICGx8DC`` where the pin's slew is tight, and the clock trees
+tap each gate earlier by the gate's own delay, so that the macro pin keeps
+its arrival.
+
 Clocks and resets
 -----------------
 
@@ -175,7 +227,8 @@ synchronized acknowledge is low, so the ring never captures a bus that is
 changing.
 
 Clock gates are ``ICGx*`` cells behind ``kse_clock_gate``, opened in shift
-by ``scan_en``.
+by ``scan_en``. Besides the register groups that they gate at both levels,
+each macro clock pin has a gate of its own (section Memories).
 
 Size
 ----
