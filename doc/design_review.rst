@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added the
-cases S1 to S4. Each row gives the failing case, its severity, the fix now in
+cases S1 to S4, and the review of release 1.1 the findings R1.1-1 and
+R1.1-2. Each row gives the failing case, its severity, the fix now in
 the design, and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg (``designs/assens_kse.json``).
 
@@ -122,3 +123,20 @@ the design, and the test or run that covers it. Bench runs are named by their
      - The held bus is reset-free; after a reset the core loads it again
        only once the synchronized acknowledge is low.
      - bench run ``review``, case (d)
+   * - R1.1-1
+     - The macro clock gates are left at ``ICGx1``, as the RTL instantiates
+       them. On a 25 fF macro clock pin ``ICGx1`` gives about 385 ps of
+       transition at SS against the view's 227 ps limit, and the pin's edge
+       comes 192 ps after the gate's input.
+     - high
+     - The layout sizes each macro clock gate at ``ICGx4`` or larger
+       (``ICGx8DC`` where the slew is tight), the clock trees tap each gate
+       earlier by its own delay, and every macro clock pin is held to the
+       tree's slew aim.
+     - clock-tree report at SS and FF on the final layout
+       (``make clock-tree``); sign-off ``slack``, hold at FF
+   * - R1.1-2
+     - The plan's power table had a leakage column inside the groups.
+     - low
+     - Column dropped.
+     - power tables of ``runs/release_1_1.rst``
