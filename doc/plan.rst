@@ -317,3 +317,220 @@ so the buffers set the spine's width.
        ``u_part2`` (134.136, 103.68, MY), ``u_part3`` (134.136, 4.32, MY)
    * - netlist utilization of the core at the floorplan
      - 82.73%, of which the spine's rows are 27.7% used by the top's cells
+
+Power grids
+-----------
+
+The static drop may reach 2% of the 0.7 V supply on each rail, 14 mV. The
+top takes 1.6% (11.2 mV) of it and each partition 0.4% (2.8 mV), and
+sign-off judges each level against its share. The two shares add at a
+partition's cells, because sign-off measures the partition's drop from its
+own M6 supply pins and the top's drop up to those pins. The worst point of both levels lies on the partition's
+bank side, so their sum is close to what a cell there sees: in release 1.0
+9.0 mV (1.29%) on VDD and 11.0 mV (1.58%) on VSS.
+
+The figures below are those of the release 1.0 sign-off
+(``runs/release_1_0.rst``). The grids are unchanged in release 1.1, whose
+figures will replace them. Each part's drop is read from sign-off's IR
+reports: the current that they give for every wire and via segment, times
+the segment's resistance from the kit's sheet and cut resistances, summed
+along the path from the supply to the worst pin. These sums come within
+0.06 mV of the reported pin voltages in the partition and within 0.7 mV at
+the top.
+
+Currents
+~~~~~~~~
+
+Sign-off takes the power of the sustained workload at TT and draws it from
+each rail at 0.7 V. For a macro it counts the power that the macro's
+Liberty view gives on the workload plus the figure ``power.macro_mw`` of the
+sign-off configuration, added once for each instance whatever the macro
+does: 3.0 mW for each ``fakeregfile_128x64``
+(``signoff/kse_partition.limits.toml``) and 2.0 mW for each
+``fakeram7_2048x39`` (``signoff/assens_kse.limits.toml``). A hardened
+partition has no such entry, and the top counts it at the power of the
+partition's own sign-off run. The IR analysis draws exactly the counted
+power at each macro's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Part
+     - Counted power
+     - Current a rail
+   * - ``kse_partition``
+     - each accumulator bank
+     - 5.85 mW of view, 3.0 mW added
+     - 12.6 mA
+   * -
+     - cells
+     - 8.70 mW
+     - 12.4 mA
+   * -
+     - in all
+     - 26.4 mW
+     - 37.7 mA
+   * - ``assens_kse``
+     - each partition
+     - 26.4 mW
+     - 37.7 mA
+   * -
+     - each input buffer
+     - 2.98 mW of view, 2.0 mW added
+     - 7.1 mA
+   * -
+     - cells
+     - 2.26 mW
+     - 3.2 mA
+   * -
+     - in all
+     - 117.8 mW
+     - 168.4 mA
+
+For the IR figures this means:
+
+- The added part (4.3 mA a bank, 2.9 mA an input buffer) is drawn in every
+  analysis, so the macro clock gates (section Memories) can lower the drop
+  only by the views' part.
+- The top's figures hold only for the partition run that they take the
+  partition's power from. After any change to the partition, the partition
+  is signed off first and the top after it.
+- The reports show each macro's current entering at the middle of every
+  supply pin shape, so part of each level's drop is taken along the macro's
+  own pins: the bank's M4 rails in the partition, and the partition's M6
+  straps at the top.
+
+Partition grid
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Shape
+     - Where, for each net
+   * - rails
+     - M1 and M2 followpins, 0.018 um
+     - every other row boundary
+   * - via stack to M5
+     - V2 3 cuts, V3 2, V4 2, 20.2 ohm
+     - where an M5 strap crosses a rail
+   * - M5 straps
+     - 0.12 um
+     - every 4.32 um
+   * - M6 straps, the supply pins
+     - 0.288 um, V5 onto M5
+     - every 4.32 um, 21 a net
+   * - bank grid
+     - M5 straps of 0.12 um over each bank, V4 of 2 cuts onto its pins
+     - every 2.16 um
+   * - bank pins
+     - 45 M4 rails of 0.096 um and 8.26 um length
+     - every 0.768 um
+
+The cells draw 12.4 mA a rail over about 165 rails a net, 75 uA a rail or
+1.3 uA for each um of rail. The M1 and M2 rails together have 28 ohm/um,
+and with a stack every 4.32 um no point of a rail is more than 2.16 um from
+one. A rail loaded evenly drops ``i R s^2 / 8`` = 0.08 mV between stacks, and
+each stack takes its 5.5 uA with 0.11 mV. The mean drop over all cell pins
+is 0.25 mV, so the strap pitch does not set the peak.
+
+The peak lies at the west end of the rows beside the banks' halo. A clock
+leaf buffer there (``clkbuf_leaf_22_clk`` on VDD, ``clkbuf_leaf_23_clk``
+on VSS) draws 34 uA, and its rail reaches a stack on one side only, 1.9 um
+away:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - VDD
+     - VSS
+   * - M1 and M2 rails to the first stack
+     - 1.90 mV
+     - 1.69 mV
+   * - via stack from M2 to M5
+     - 0.58 mV
+     - 0.59 mV
+   * - M5 strap
+     - 0.18 mV
+     - 0.09 mV
+   * - V5 onto the M6 pins
+     - 0.06 mV
+     - 0.06 mV
+   * - worst pin, of 2.8 mV
+     - 2.72 mV (0.389%)
+     - 2.43 mV (0.348%)
+
+Each bank's 12.6 mA enters its 45 M4 rails, 0.28 mA a rail, which meet
+the four M5 straps over the bank through V4. At the deepest bank pin the
+VDD drop is 2.51 mV: 0.94 mV along the M4 rail, 0.78 mV in V4, 0.38 mV in
+M5 and 0.41 mV in V5 (2.39 mV on VSS). This drop follows the bank's own
+current, so a bank reaches the 2.8 mV share at about 9.9 mW.
+
+Top grid
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Shape
+     - Where, for each net
+   * - spine rails and straps
+     - M1 and M2 followpins, M5 and M6 as in the partition
+     - spine and channels
+   * - M7 straps
+     - 0.544 um, V6 of 4 x 7 cuts (0.29 ohm) onto M6 and the partitions'
+       M6 pins
+     - every 10.8 um, five or six over each partition
+   * - M8 straps
+     - 1.6 um, V7 of 21 x 7 cuts
+     - every 12.5 um
+   * - M9 straps
+     - 1.6 um, V8 of 14 x 14 cuts
+     - every 6.25 um
+   * - bumps
+     - 15 um pads, each on the M9 straps of its net below it
+     - 32 a net, alternating on a 25 um grid
+   * - input buffers
+     - their M4 rails joined straight to M7 by stacked vias
+     - over each buffer
+
+The top draws 168.4 mA a rail, 5.3 mA a bump. A partition's 37.7 mA enters
+its 21 M6 straps of each net, 1.8 mA a strap, which carry it to the M7
+straps that cross them. The worst point of each net lies at a partition's
+outer edge, where its bank side faces the die's edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - VSS, ``u_part0``, west edge
+     - VDD, ``u_part3``, east edge
+   * - M9 straps from the bumps
+     - 4.4 mV
+     - 2.2 mV
+   * - M8 straps
+     - 0.9 mV
+     - below 0.1 mV
+   * - M7 straps
+     - 1.7 mV
+     - 0.5 mV
+   * - the partition's M6 straps
+     - 1.7 mV
+     - 3.4 mV
+   * - every via
+     - 0.2 mV
+     - 0.1 mV
+   * - worst pin, of 11.2 mV
+     - 8.6 mV (1.23%)
+     - 6.3 mV (0.90%)
+
+The parts add up to within 0.3 mV of the reported drop. The VDD drop at
+``u_part3`` is mostly in the partition's own M6 straps, because the last
+VDD M7 strap stands 10.4 um inside its east edge, while the nearest VSS M7
+strap stands 2.0 um inside ``u_part0``'s west edge. Nearly nine tenths of
+the top's current is the partitions', so the top's drop falls nearly in
+proportion to the partitions' power.
