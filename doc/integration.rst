@@ -83,10 +83,13 @@ files. It loads each abstract and timing view into a fresh session, and
 times each level in both modes at SS and FF from the set alone. The
 partition reads its own netlist, SPEF and SDC, and the top reads its own
 with the partitions' views at the same corner. Every worst setup and hold
-slack must come within 2 ps of sign-off's. Sign-off holds ``scan_en`` and
-``scan_mode`` at 0 in both modes, and the check does the same for that
-comparison. It also times each SDC as written, with the scan controls high
-in shift, and fails on any negative slack there. The top on the partitions'
+slack must come within 2 ps of sign-off's. Sign-off times each mode with the
+case analysis of its SDC, so in shift ``scan_en`` and ``scan_mode`` are high
+and the scan paths are timed. The check takes the figures that it compares
+with both ports held at 0, where the open timer keeps every clock and finds
+sign-off's worst paths, scan paths included. It also times each SDC as
+written and fails on any negative slack there, but those figures cover only
+the registers outside clock gates (section Scan). The top on the partitions'
 views must also agree with flat timing of both netlists, within 12 ps for
 setup and 21 ps for hold, for the reasons that
 ``runs/handoff_first_run.rst`` gives. ``make handoff-check-test`` shows the
@@ -279,6 +282,17 @@ The longest chains are 44 to 46 at 347 flops. Every scan flop passes its
 scan input to its inverted output, so a chain of odd length inverts the
 shifted data. ``chains.txt`` gives the order of each chain.
 
+The shift SDC holds ``scan_en`` and ``scan_mode`` at 1. Note that OpenSTA,
+reading the kit's sequential Liberty as it stands, then disables the clock
+arc of every ``ICG*`` cell (``report_disabled_edges`` shows
+``CLK GCLK constant SE=1``), so every register behind a clock gate goes
+untimed without a warning: in the partition 4,876 of its 5,879 hold
+endpoints. Sign-off reads copies of those libraries in which the gates'
+conditional clock arc has no ``when``, and times every register. Time shift
+the same way, or check that your timer still clocks the gated registers.
+The worst shift hold at FF is then +9.1 ps in the partition, on a scan input
+behind a gate, and +10.2 ps at the top (SO).
+
 Estimates
 ---------
 
@@ -325,7 +339,6 @@ Known weaknesses
 - The memories' timing views are typical only, as above.
 - The routed partition's utilization (59.1%) is above the floorplan's 56%,
   because of the clock tree, repair and hold buffers. Routing is clean.
-- Sign-off times the shift mode with the inserted scan controls held low,
-  so the scan paths are timed only by the hand-off check (the SDC as
-  written) and by the layout flow's own shift scenes.
+- The hand-off check's timing of the shift SDC as written covers only the
+  registers outside clock gates (section Scan).
 - The partition's static drop uses 0.389% of its 0.4% share.

@@ -57,7 +57,8 @@ and ``runs/signoff.csv``.
    * - hold, both modes, SS / TT / FF
      - +15.8 / +12.0 / +9.1
      - +30.6 / +19.0 / +10.2
-   * - scan paths as written (scan controls high), hold at FF
+   * - hand-off check, shift SDC as written, hold at FF (registers
+       outside clock gates only)
      - +12.6
      - +12.1
    * - static IR drop, VDD / VSS (limit)
@@ -128,14 +129,85 @@ sign-off's, in both modes at SS and FF, and the top on the partitions'
 views came within 5.1 ps of flat timing (margins 12 ps for setup and 21 ps
 for hold, ``runs/handoff_first_run.rst``).
 
+Shift timing
+------------
+
+Sign-off timed the shift mode with ``scan_en`` and ``scan_mode`` high. Its
+effective constraints for shift (``timing/shift/*/effective.sdc`` of each
+level) carry ``set_case_analysis 1`` on both ports, as
+``constraints/*.shift.sdc`` sets them. The ``[[inserted]]`` entry, which
+holds both at 0, serves the comparison of the netlist with the RTL, the
+gate-level runs and the mutants, not timing. The worst hold at FF in shift
+is therefore a scan path, from ``timing/shift/FF/hold.rpt`` of the
+partition:
+
+::
+
+    Startpoint: g_coeff[0].u_expander.keystream[86]$_DFF_P_
+    Endpoint: g_coeff[0].u_expander.state[27]$_DFF_P_
+      0.0199    0.0002    0.1424 v g_coeff[0].u_expander.state[27]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+               -0.0082    0.1261   clock reconvergence pessimism
+                          0.0091   slack (MET)
+
+The hand-off check read the same mode, constraints as written, at +12.6 ps,
+on ``u_ctrl.w_count[4]`` into the SI pin of ``u_ctrl.w_count[2]``, which
+sign-off's own list of endpoints also gives at +12.62 ps. The two runs
+differ only in the sequential libraries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Sign-off
+     - Hand-off check, as written
+   * - constraints
+     - ``constraints/kse_partition.shift.sdc``, case analysis 1 on both
+       scan controls
+     - the set's ``kse_partition.shift.sdc``, written from the same
+       constraints, with the same case analysis, uncertainty and derates
+   * - parasitics
+     - its own extraction of the final layout
+     - the set's extraction, which gives the same slack
+   * - corner
+     - FF
+     - FF
+   * - clock reconvergence pessimism
+     - removed (-8.2 ps on its worst path)
+     - removed (-8.1 ps on its worst path)
+   * - sequential libraries
+     - its own copies, in which the clock gates' conditional falling clock
+       arc has no ``when``
+     - the kit's
+   * - hold endpoints timed
+     - 5,879
+     - 1,003
+   * - worst hold
+     - +9.06 ps, ``state[27]`` SI
+     - +12.62 ps, ``w_count[2]`` SI
+
+With the kit's libraries and SE held at 1, the open timer disables the
+clock arc of each of the partition's 57 clock gates
+(``report_disabled_edges`` lists ``CLK GCLK constant SE=1`` for each), so
+no rising edge reaches a register behind a gate, and those registers are
+not timed at all. ``state[27]`` lies behind ``u_state_gate``, and a report
+to its SI pin finds no path. Read with sign-off's copies of the sequential
+libraries, the same session on the hand-off set gives +9.06 ps on sign-off's
+path and times all 5,879 endpoints. The top behaves alike: +12.08 ps as
+written with the kit's libraries, +10.23 ps on sign-off's path
+(``u_body.beat_data[30]`` into the SI pin of
+``u_body.g_body_entry[1].entry_data[50]``) with sign-off's. With the scan
+controls held at 0 no gate's clock arc is disabled and all 5,879 endpoints
+are timed, which is why the check's comparison with sign-off agreed within
+1.12 ps.
+
 What was not checked
 --------------------
 
 - The memories' timing views are typical only, so every slack through the
   accumulators and the input buffers, and their power, is an estimate.
-- Sign-off times the shift mode with the inserted scan controls held low.
-  The scan paths are timed by the hand-off check and the flow's own shift
-  scenes only.
+- The hand-off check's timing of the shift SDC as written covers only the
+  registers outside clock gates, so its failure on a negative slack there
+  cannot see a gated register. Sign-off times all of them.
 - The seven surviving mutants are argued unobservable and checked by bound
   assertions (``runs/mutants.rst``); no formal proof was run.
 - The hand-off check times TT only as far as loading the views, and does

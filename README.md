@@ -27,7 +27,7 @@ in `runs/signoff.csv`. Slack is in ps.
 |---|---|---|---|
 | Core clock, setup at SS | 943 ps | +36.3 (partition), +78.2 (top) | sign-off `slack` |
 | Hold at FF | no negative slack | +9.1 (partition), +10.2 (top) | sign-off `slack` |
-| Shift mode, setup at SS and hold at FF | no negative slack | +564.6 and +9.1 (partition), +536.9 and +10.2 (top); scan paths with the scan controls high: hold +12.6 and +12.1 | sign-off `slack`, `make handoff-check` |
+| Shift mode, setup at SS and hold at FF | no negative slack | +564.6 and +9.1 (partition), +536.9 and +10.2 (top), with `scan_en` and `scan_mode` high, so scan paths included | sign-off `slack` |
 | Flat timing, both netlists and every copy's parasitics | no negative slack | func: setup +35.7 at SS, hold +9.1 at FF; shift: +536.8 and +9.1 | `make flat-timing` |
 | Group broadcast into the four partitions | one cycle from the same registers | setup at least +313.4 at SS, hold at least +75.2 at FF; capture clock spread 17.6 (SS) and 9.9 (FF) | `make digit-skew` |
 | Throughput | one group per 96 cycles per partition | 96.00 cycles | bench run `workload` |
@@ -89,9 +89,11 @@ utilization).
 - The accumulators and the input buffers' memories have typical timing
   views only, so every slack that touches them is an estimate (sign-off
   derates them by 10%), and so is their power.
-- Sign-off times the shift mode with the inserted scan controls held low,
-  so the scan paths themselves are timed only by `make handoff-check`
-  (the constraints as written) and by the flow's own shift scenes.
+- Sign-off times the shift mode with `scan_en` and `scan_mode` high, as
+  the shift constraints set them. The hand-off check's own timing of those
+  constraints (hold +12.6 ps and +12.1 ps at FF) covers only the registers
+  outside clock gates, because the open timer on the kit's Liberty stops
+  the clock at every gate once `scan_en` is high (`runs/release_1_0.rst`).
 - The partition's static drop uses 0.389% of its 0.4% share. The peak lies
   beside the accumulator banks, where two clock leaf buffers draw most of
   the local current (`runs/eco_first_run.rst`).
