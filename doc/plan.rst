@@ -336,7 +336,10 @@ reports: the current that they give for every wire and via segment, times
 the segment's resistance from the kit's sheet and cut resistances, summed
 along the path from the supply to the worst pin. These sums come within
 0.06 mV of the reported pin voltages in the partition and within 0.7 mV at
-the top.
+the top, but only with each V5 stack taken at 0.73 ohm, a value fitted to the
+reported voltages. The cut count with the kit's cut resistance gives 5.9 ohm,
+so the V5 rows are the least certain figures. The sums were made with a
+scratch script that the project does not keep.
 
 Currents
 ~~~~~~~~
