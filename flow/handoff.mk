@@ -92,6 +92,14 @@ handoff: $(HANDOFF_FILES) handoff-manifest
 handoff-manifest: $(HANDOFF_FILES)
 	$(FLOW_GDS_PYTHON) scripts/handoff_manifest.py --handoff-dir $(HANDOFF_DIR) --reports $(HANDOFF_REPORTS)
 
+# sequential libraries whose clock gates pass the clock with scan_en high
+HANDOFF_LIBERTY_DIR := build/handoff_liberty
+HANDOFF_LIBERTY := $(foreach flavour,RVT LVT SLVT,$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+  $(HANDOFF_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+$(HANDOFF_LIBERTY): $(HANDOFF_LIBERTY_DIR)/%: $(LIBRARY_DIR)/% scripts/handoff_liberty.py
+	$(PYTHON) scripts/handoff_liberty.py $< $@
+
 # read the set back into fresh timer sessions
 HANDOFF_STA ?= sta
 HANDOFF_CHECK_ENV := PNR='$(PNR)' STA='$(HANDOFF_STA)' PLATFORM_DIR=$(PLATFORM_DIR) PYTHON='$(PYTHON)' HANDOFF_THREADS=4
