@@ -102,12 +102,13 @@ $(HANDOFF_LIBERTY): $(HANDOFF_LIBERTY_DIR)/%: $(LIBRARY_DIR)/% scripts/handoff_l
 
 # read the set back into fresh timer sessions
 HANDOFF_STA ?= sta
+HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_CHECK_ENV := PNR='$(PNR)' STA='$(HANDOFF_STA)' PLATFORM_DIR=$(PLATFORM_DIR) PYTHON='$(PYTHON)' HANDOFF_THREADS=4
+HANDOFF_CHECK_ARGS = --handoff-dir $(HANDOFF_DIR) --signoff-dir $(HANDOFF_SIGNOFF_DIR) --flat-dir build/timing/flat \
+  --liberty-dir $(HANDOFF_LIBERTY_DIR)
 
-handoff-check: handoff
-	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check.sh --handoff-dir $(HANDOFF_DIR) --signoff-dir build/signoff \
-	  --flat-dir build/timing/flat --out build/handoff_check
+handoff-check: handoff $(HANDOFF_LIBERTY)
+	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check.sh $(HANDOFF_CHECK_ARGS) --out build/handoff_check
 
-handoff-check-test: handoff
-	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check_test.sh --handoff-dir $(HANDOFF_DIR) --signoff-dir build/signoff \
-	  --flat-dir build/timing/flat --out build/handoff_check_test
+handoff-check-test: handoff $(HANDOFF_LIBERTY)
+	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check_test.sh $(HANDOFF_CHECK_ARGS) --out build/handoff_check_test

@@ -6,7 +6,6 @@ import hashlib
 import json
 import re
 import sys
-import tomllib
 from pathlib import Path
 
 LEVELS = ("kse_partition", "assens_kse")
@@ -113,16 +112,6 @@ def files(arguments):
     return 1 if failures else 0
 
 
-# The ports that sign-off holds while it times a level, as 'port value' pairs
-def holds(arguments):
-    config = tomllib.loads(arguments.config.read_text())
-    pairs = {}
-    for entry in config.get("inserted", []):
-        pairs.update(entry.get("hold", {}))
-    print(" ".join(f"{port} {value}" for port, value in sorted(pairs.items())))
-    return 0
-
-
 def read_figures(path):
     figures = {}
     if path.is_file():
@@ -138,6 +127,10 @@ def read_figures(path):
 
 def text(value):
     return "-" if value is None else f"{value:+.2f}"
+
+
+def count(value):
+    return "-" if value is None else f"{value:,.0f}"
 
 
 # The table of every session against sign-off, and the top's against flat timing
@@ -179,22 +172,28 @@ def compare(arguments):
                     elif abs(gap) > SIGNOFF_TOLERANCE:
                         verdict = "FAIL"
                         failures.append(f"{session} {side} {read:+.2f} ps, sign-off {signed:+.2f} ps")
-                    # judge the constraints as written too, since sign-off holds the scan controls low
-                    written = figures.get(f"{side}_written")
-                    if written is None:
+                    elif read < 0:
                         verdict = "FAIL"
-                        failures.append(f"{session} gave no {side} slack as written")
-                    elif written < 0:
+                        failures.append(f"{session} {side} {read:+.2f} ps")
+
+                    # show what the session timed, which the session itself judges
+                    registers = figures.get("registers")
+                    endpoints = figures.get(f"{side}_endpoints")
+                    unclocked = figures.get("unclocked")
+                    if registers is None or endpoints is None or unclocked is None:
                         verdict = "FAIL"
-                        failures.append(f"{session} {side} {written:+.2f} ps as written")
+                        failures.append(f"{session} gave no count of its registers and {side} endpoints")
+                    elif unclocked or endpoints < registers:
+                        verdict = "FAIL"
                     rows.append((level, mode, corner, side, text(signed), text(read), text(gap),
-                                 text(written), verdict))
+                                 count(registers), count(endpoints), count(unclocked), verdict))
 
     print()
-    print(f"Worst slack in ps, read back from the hand-off set against sign-off (within {SIGNOFF_TOLERANCE:g} ps):")
+    print(f"Worst slack in ps, read back from the hand-off set with the constraints as written, against sign-off"
+          f" (within {SIGNOFF_TOLERANCE:g} ps), and the registers, timed endpoints and unclocked registers:")
     print()
-    print("| Level | Mode | Corner | Check | Sign-off | Read back | Gap | As written | Verdict |")
-    print("|---|---|---|---|---|---|---|---|---|")
+    print("| Level | Mode | Corner | Check | Sign-off | Read back | Gap | Registers | Endpoints | Unclocked | Verdict |")
+    print("|---|---|---|---|---|---|---|---|---|---|---|")
     for row in rows:
         print("| " + " | ".join(row) + " |")
 
@@ -237,14 +236,12 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     files_parser = commands.add_parser("files")
     files_parser.add_argument("--handoff-dir", type=Path, required=True)
-    holds_parser = commands.add_parser("holds")
-    holds_parser.add_argument("config", type=Path)
     compare_parser = commands.add_parser("compare")
     compare_parser.add_argument("--out", type=Path, required=True)
     compare_parser.add_argument("--signoff-dir", type=Path, required=True)
     compare_parser.add_argument("--flat-dir", type=Path, required=True)
     arguments = parser.parse_args()
-    return {"files": files, "holds": holds, "compare": compare}[arguments.command](arguments)
+    return {"files": files, "compare": compare}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

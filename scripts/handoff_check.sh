@@ -3,8 +3,9 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: handoff_check.sh [--handoff-dir DIR] [--signoff-dir DIR] [--flat-dir DIR] [--out DIR]"
+usage="usage: handoff_check.sh [--handoff-dir DIR] [--signoff-dir DIR] [--flat-dir DIR] [--liberty-dir DIR] [--out DIR]"
 handoff_dir=$root/build/handoff
+liberty_dir=$root/build/handoff_liberty
 signoff_dir=$root/build/signoff
 flat_dir=$root/build/timing/flat
 out=$root/build/handoff_check
@@ -23,6 +24,7 @@ while (($#)); do
     --handoff-dir) handoff_dir=$2; shift 2 ;;
     --signoff-dir) signoff_dir=$2; shift 2 ;;
     --flat-dir) flat_dir=$2; shift 2 ;;
+    --liberty-dir) liberty_dir=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     *) echo "$usage"; stop "unknown argument $1" ;;
   esac
@@ -36,6 +38,7 @@ for command in "${PNR%% *}" "${STA%% *}" "${PYTHON:-python3}"; do
 done
 [[ -d ${PLATFORM_DIR:-} ]] || stop "set PLATFORM_DIR to the ASAP7 platform"
 [[ -d $handoff_dir ]] || stop "$handoff_dir not found"
+[[ -d $liberty_dir ]] || stop "$liberty_dir not found, the sequential libraries of scripts/handoff_liberty.py"
 python=${PYTHON:-python3}
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.figures "$out"/*.rpt "$out"/summary.txt
@@ -87,15 +90,14 @@ for level in $levels; do
 done
 
 # Time each level, mode and corner from the set alone, one session each
+echo "handoff check: sequential libraries from $liberty_dir"
 for level in $levels; do
-  held=$("$python" "$root/scripts/handoff_check.py" holds "$root/signoff/$level.toml") \
-    || stop "signoff/$level.toml not read"
   for mode in $modes; do
     for corner in $corners; do
       name=${level}_${mode}_$corner
       session "$name" "$STA -no_splash -threads ${HANDOFF_THREADS:-4} -exit" HANDOFF_TASK=timing HANDOFF_LEVEL="$level" HANDOFF_MODE="$mode" \
-        HANDOFF_CORNER="$corner" HANDOFF_DIR="$handoff_dir" HANDOFF_OUT="$out/$name.figures" HANDOFF_HOLD="$held" \
-        PLATFORM_DIR="$PLATFORM_DIR"
+        HANDOFF_CORNER="$corner" HANDOFF_DIR="$handoff_dir" HANDOFF_OUT="$out/$name.figures" \
+        HANDOFF_LIBERTY_DIR="$liberty_dir" PLATFORM_DIR="$PLATFORM_DIR"
     done
   done
 done

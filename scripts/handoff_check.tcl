@@ -65,13 +65,14 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set dir $::env(HANDOFF_DIR)
 set out $::env(HANDOFF_OUT)
+set sequential $::env(HANDOFF_LIBERTY_DIR)
 set libraries {}
 foreach flavour {RVT LVT SLVT} {
   foreach name [list INVBUF_${flavour}_${corner}_nldm_220122.lib.gz SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
-                  AO_${flavour}_${corner}_nldm_211120.lib.gz OA_${flavour}_${corner}_nldm_211120.lib.gz \
-                  SEQ_${flavour}_${corner}_nldm_220123.lib] {
+                  AO_${flavour}_${corner}_nldm_211120.lib.gz OA_${flavour}_${corner}_nldm_211120.lib.gz] {
     lappend libraries $platform/lib/NLDM/asap7sc7p5t_$name
   }
+  lappend libraries $sequential/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
 }
 if {$level eq "kse_partition"} {
   lappend libraries $platform/lib/NLDM/fakeregfile_128x64.lib
@@ -126,23 +127,53 @@ proc measure {label} {
   return $figures
 }
 
+# Measure with the constraints as written, as sign-off does
+# In shift the constraints hold scan_en and scan_mode at 1, so the scan paths are timed. The clock gates then
+# pass the clock only with the sequential libraries of HANDOFF_LIBERTY_DIR (scripts/handoff_liberty.py).
 set channel [open $out w]
 foreach {name slack} [measure "as written"] {
-  puts $channel "${name}_written $slack"
-}
-
-# Hold the ports that sign-off holds, and measure again
-# Sign-off times every mode with the scan controls held as its [[inserted]] entry gives, so shift is compared
-# with its figures under those values, and the figures as written are kept beside them.
-set held $::env(HANDOFF_HOLD)
-# A scan flop's data check lapses while its scan enable is high, so the endpoints are checked only here.
-foreach {port value} $held {
-  set_case_analysis $value [get_ports $port]
-}
-require_clean
-foreach {name slack} [measure "with [expr {[llength $held] ? $held : "nothing"} ] held"] {
   puts $channel "$name $slack"
 }
+
+# Count the registers without a clock
+# A clock pin counts as clocked only where both edges arrive, because a gate whose rising arc is disabled still
+# passes the falling edge, and the timer still lists the clock on every pin behind it.
+set registers [llength [all_registers]]
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+    set arrival [get_property $pin $property]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      lappend unclocked [get_full_name $pin]
+      break
+    }
+  }
+}
+puts $channel "registers $registers"
+puts $channel "unclocked [llength $unclocked]"
+puts "handoff check: $session $registers registers, [llength $unclocked] clock pins of them without a clock\
+  [join [lrange $unclocked 0 4] " "]"
+
+# Count the timed endpoints, which must cover every register
+set failures {}
+if {[llength $unclocked]} {
+  lappend failures "[llength $unclocked] registers have no clock"
+}
+foreach {side name} {max setup min hold} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set endpoints [get_full_name [get_property $path endpoint]] 1
+  }
+  set timed [dict size $endpoints]
+  puts $channel "${name}_endpoints $timed"
+  puts "handoff check: $session $timed $name endpoints timed"
+  if {$timed < $registers} {
+    lappend failures "$timed $name endpoints timed, fewer than the $registers registers"
+  }
+}
+
+# Stop on any other gap in the constraints
+require_clean
 
 # Keep the worst paths that neither start nor end at a port, which flat timing sees alike
 foreach {side name} {max setup min hold} {
@@ -162,4 +193,10 @@ foreach {side name} {max setup min hold} {
 close $channel
 report_checks -path_delay max -fields {slew capacitance} -digits 2 > [file rootname $out].paths.rpt
 report_checks -path_delay min -fields {slew capacitance} -digits 2 >> [file rootname $out].paths.rpt
+foreach failure $failures {
+  puts "handoff check: $session FAIL: $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
 puts "handoff check: $session PASS"

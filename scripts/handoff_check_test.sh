@@ -10,7 +10,7 @@ while (($#)); do
   case $1 in
     --handoff-dir) handoff_dir=$(realpath -m "$2"); shift 2 ;;
     --out) out=$2; shift 2 ;;
-    --signoff-dir|--flat-dir) forward+=("$1" "$2"); shift 2 ;;
+    --signoff-dir|--flat-dir|--liberty-dir) forward+=("$1" "$2"); shift 2 ;;
     *) echo "handoff test: unknown argument $1"; echo "HANDOFF CHECK TEST FAIL (cannot run)"; exit 1 ;;
   esac
 done
