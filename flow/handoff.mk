@@ -111,4 +111,5 @@ handoff-check: handoff $(HANDOFF_LIBERTY)
 	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check.sh $(HANDOFF_CHECK_ARGS) --out build/handoff_check
 
 handoff-check-test: handoff $(HANDOFF_LIBERTY)
-	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check_test.sh $(HANDOFF_CHECK_ARGS) --out build/handoff_check_test
+	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check_test.sh $(HANDOFF_CHECK_ARGS) --kit-liberty-dir $(LIBRARY_DIR) \
+	  --out build/handoff_check_test

@@ -60,7 +60,6 @@ judge() {
     echo "handoff check: $session FAIL: $(echo "$warnings" | wc -l) warnings"
   fi
   if [[ $status != 0 || -n $errors || -n $warnings ]] || ! grep -q "^handoff check: $session PASS$" "$log"; then
-    grep "^handoff check: $session FAIL" "$log" | head -5
     failed+=("$session")
   fi
 }

@@ -5,16 +5,21 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 handoff_dir=$root/build/handoff
 out=$root/build/handoff_check_test
+kit_liberty_dir=
 forward=()
 while (($#)); do
   case $1 in
     --handoff-dir) handoff_dir=$(realpath -m "$2"); shift 2 ;;
     --out) out=$2; shift 2 ;;
     --signoff-dir|--flat-dir|--liberty-dir) forward+=("$1" "$2"); shift 2 ;;
+    --kit-liberty-dir) kit_liberty_dir=$2; shift 2 ;;
     *) echo "handoff test: unknown argument $1"; echo "HANDOFF CHECK TEST FAIL (cannot run)"; exit 1 ;;
   esac
 done
 [[ -f $handoff_dir/MANIFEST.rst ]] || { echo "handoff test: $handoff_dir/MANIFEST.rst not found";
+  echo "HANDOFF CHECK TEST FAIL (cannot run)"; exit 1; }
+[[ -f $kit_liberty_dir/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib ]] || {
+  echo "handoff test: give --kit-liberty-dir, the folder of the kit's own sequential libraries";
   echo "HANDOFF CHECK TEST FAIL (cannot run)"; exit 1; }
 rm -rf "$out"
 mkdir -p "$out"
@@ -32,9 +37,10 @@ scratch_set() {
 # Run the check on one broken set, which must fail for the expected reason
 expect_fail() {
   local name=$1 reason=$2 dir=$3 status=0
+  shift 3
   local log=$out/$name.log
   echo "handoff test: $name, expecting a failure with '$reason'"
-  bash "$root/scripts/handoff_check.sh" --handoff-dir "$dir" "${forward[@]}" --out "$out/$name/check" > "$log" 2>&1 \
+  bash "$root/scripts/handoff_check.sh" --handoff-dir "$dir" "${forward[@]}" "$@" --out "$out/$name/check" > "$log" 2>&1 \
     || status=$?
   if [[ $status != 0 ]] && grep -q '^HANDOFF CHECK FAIL' "$log" && grep -qE "$reason" "$log"; then
     echo "PASS $name: $(grep -E "$reason" "$log" | head -1)"
@@ -62,6 +68,13 @@ expect_fail missing_budget "kse_partition.func.sdc: [^ ]+ has no input delay -(m
 missing=$(scratch_set missing_file)
 rm "$missing/assens_kse/assens_kse_FF.lib"
 expect_fail missing_file "assens_kse_FF.lib not found" "$missing"
+
+# Kit's own sequential libraries, on which scan_en at 1 stops the clock at every gate
+expect_fail kit_liberty "kse_partition_shift_FF FAIL: [0-9]+ registers have no clock" "$handoff_dir" \
+  --liberty-dir "$kit_liberty_dir"
+if [[ -f $out/kit_liberty/check/summary.txt ]]; then
+  grep -E '^\| kse_partition \| shift \| FF ' "$out/kit_liberty/check/summary.txt"
+fi
 
 echo "handoff test: $passed passed, $failed failed"
 if ((failed)); then
