@@ -59,11 +59,16 @@ register, and that timer does not remove the clock path that the reference
 register shares with the capturing one. The open timer reads the same path
 at +38.2 ps, so the read-back times the set there.
 
-**Scan controls in shift.** Sign-off times both modes with ``scan_en`` and
-``scan_mode`` held at 0, the values of the ``[[inserted]]`` entry of
-``signoff/*.toml``, so its shift figures are those of the functional paths
-at the shift period. The check holds the same two ports after reading each
-SDC, and keeps the figures of the SDC as written beside them.
+**Scan controls in shift.** Sign-off times each mode with the case
+analysis of its own constraints, so in shift it holds ``scan_en`` and
+``scan_mode`` at 1 (``set_case_analysis 1`` on both ports in
+``timing/shift/*/effective.sdc`` of each level). The ``[[inserted]]`` entry
+of ``signoff/*.toml``, which holds both at 0, serves the netlist comparison,
+the gate-level runs and the mutants, not timing. This run held both ports at
+0 after reading each SDC and compared those figures with sign-off's. They
+agreed only because, held at 0, the open timer still clocks every register
+and finds the same worst paths. The figures of the SDC as written were kept
+beside them, and were wrong in shift (section Third run).
 
 **Port drivers.** The timer writes each ``set_driving_cell`` with the
 library of its first corner. The SDC script drops that option, so that each
@@ -184,8 +189,9 @@ Not checked
 - The GDS is checked by digest and for its empty cells only. The top's new
   abstract is not compared with its GDS, and no view is checked against
   power or IR figures.
-- The shift SDC as written (scan enable at 1) is timed but not judged,
-  because sign-off does not time that case.
+- The shift SDC as written (scan enable at 1) was timed but not judged,
+  and on the kit's libraries it left every register behind a clock gate
+  untimed (section Third run).
 - Flat timing was not rerun, so the comparison rests on the seeded results,
   which read the flow's extraction.
 
@@ -226,3 +232,81 @@ within 1.12 ps of sign-off's, and the top on the views against flat timing:
 The constraints as written, with the scan controls high in shift, gave
 the partition +12.62 ps and the top +12.08 ps of hold at FF in shift, and
 the check now fails on a negative figure there.
+
+Third run, scan controls high
+-----------------------------
+
+The constraints as written gave the partition +12.62 ps of hold at FF in
+shift, where sign-off gives +9.06 ps on the SI pin of
+``g_coeff[0].u_expander.state[27]``. The two runs differ only in the
+sequential libraries. In the kit's libraries each ``ICG*`` cell has three
+arcs from CLK to GCLK: a fall arc when ``(ENA) + (!ENA * SE)``, a fall arc
+when ``(!ENA * !SE)``, and an unconditional arc for both edges. The timer
+disables an unconditional arc while a conditional arc between the same pins
+evaluates to 1, which the first condition always does with SE at 1. Only
+the fall arc is then left, so no rising clock edge passes a gate, and every
+register behind one goes untimed without a warning. The timer still lists
+the clock on those pins, and ``report_disabled_edges`` shows it:
+
+::
+
+    g_coeff[0].u_expander.u_state_gate.u_icg CLK GCLK constant SE=1
+    g_coeff[0].u_expander.u_state_gate.u_icg CLK GCLK when: !ENA*!SE constant SE=1
+
+``scripts/handoff_liberty.py`` now derives the sequential libraries of the
+kit for SS and FF into ``build/handoff_liberty`` with that ``when`` dropped
+from the first fall arc of every gate, and fails unless it finds the arc in
+all 10 gates of a file. The check reads them in every session and compares
+the constraints as written with sign-off, in both modes, since that is what
+sign-off times. It no longer holds the scan controls at 0. Each session
+also counts the registers, the register clock pins at which either edge of
+a clock is missing, and the timed setup and hold endpoints, and fails on an
+unclocked register or on fewer timed endpoints than registers.
+
+``make -o handoff handoff-check`` was run on release 1.0's set, with
+``HANDOFF_SIGNOFF_DIR`` at sign-off's reports of that release, so that the
+set was read as built and not rebuilt from later sources. It passed in
+91 s. Hold at FF in shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Kit's libraries
+     - Corrected libraries
+     - Endpoints timed, hold (setup)
+     - Registers, unclocked
+   * - ``kse_partition``
+     - +9.06
+     - +12.62 (``u_ctrl.w_count[2]`` SI)
+     - +9.06 (``state[27]`` SI)
+     - 1,003 (1,006) before, 5,879 (5,879) now
+     - 2,792, 2,368 before, 0 now
+   * - ``assens_kse``
+     - +10.23
+     - +12.08
+     - +10.23 (``u_body.g_body_entry[1].entry_data[50]`` SI)
+     - 2,483 (2,484) before, 4,084 (4,085) now
+     - 1,841, 734 before, 0 now
+
+Every other figure of both levels, in both modes at SS and FF, came within
+1.12 ps of sign-off's as before (the partition's hold at SS, on
+``grp_digit[5]``), and the top on the views within 5.12 ps of flat timing.
+The kit's libraries also moved the partition's setup in shift, to +700.98 ps
+at SS against sign-off's +564.56 ps. With the corrected libraries the
+functional figures are those of the second run.
+
+``make handoff-check-test`` runs the check once more with the kit's own
+libraries, and it fails as it should:
+
+.. code-block:: none
+
+   PASS kit_liberty: handoff check: kse_partition_shift_FF FAIL: 2368 registers have no clock
+   | kse_partition | shift | FF | hold | +9.06 | +12.62 | +3.56 | 2,792 | 1,003 | 2,368 | FAIL |
+
+At the top the kit's libraries leave more endpoints timed (2,483) than there
+are registers (1,841), so only the count of unclocked registers catches it
+there. Flat timing runs in the router's timer on the kit's libraries and was
+not rerun. Its shift figures agree with sign-off's within 0.05 ps, so it
+clocks the gated registers, but it does not count them.
