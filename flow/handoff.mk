@@ -92,14 +92,24 @@ handoff: $(HANDOFF_FILES) handoff-manifest
 handoff-manifest: $(HANDOFF_FILES)
 	$(FLOW_GDS_PYTHON) scripts/handoff_manifest.py --handoff-dir $(HANDOFF_DIR) --reports $(HANDOFF_REPORTS)
 
+# sequential libraries whose clock gates pass the clock with scan_en high
+HANDOFF_LIBERTY_DIR := build/handoff_liberty
+HANDOFF_LIBERTY := $(foreach flavour,RVT LVT SLVT,$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+  $(HANDOFF_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+$(HANDOFF_LIBERTY): $(HANDOFF_LIBERTY_DIR)/%: $(LIBRARY_DIR)/% scripts/handoff_liberty.py
+	$(PYTHON) scripts/handoff_liberty.py $< $@
+
 # read the set back into fresh timer sessions
 HANDOFF_STA ?= sta
+HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_CHECK_ENV := PNR='$(PNR)' STA='$(HANDOFF_STA)' PLATFORM_DIR=$(PLATFORM_DIR) PYTHON='$(PYTHON)' HANDOFF_THREADS=4
+HANDOFF_CHECK_ARGS = --handoff-dir $(HANDOFF_DIR) --signoff-dir $(HANDOFF_SIGNOFF_DIR) --flat-dir build/timing/flat \
+  --liberty-dir $(HANDOFF_LIBERTY_DIR)
 
-handoff-check: handoff
-	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check.sh --handoff-dir $(HANDOFF_DIR) --signoff-dir build/signoff \
-	  --flat-dir build/timing/flat --out build/handoff_check
+handoff-check: handoff $(HANDOFF_LIBERTY)
+	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check.sh $(HANDOFF_CHECK_ARGS) --out build/handoff_check
 
-handoff-check-test: handoff
-	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check_test.sh --handoff-dir $(HANDOFF_DIR) --signoff-dir build/signoff \
-	  --flat-dir build/timing/flat --out build/handoff_check_test
+handoff-check-test: handoff $(HANDOFF_LIBERTY)
+	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check_test.sh $(HANDOFF_CHECK_ARGS) --kit-liberty-dir $(LIBRARY_DIR) \
+	  --out build/handoff_check_test
