@@ -85,11 +85,11 @@ partition reads its own netlist, SPEF and SDC, and the top reads its own
 with the partitions' views at the same corner. Every worst setup and hold
 slack must come within 2 ps of sign-off's. Sign-off times each mode with the
 case analysis of its SDC, so in shift ``scan_en`` and ``scan_mode`` are high
-and the scan paths are timed. The check takes the figures that it compares
-with both ports held at 0, where the open timer keeps every clock and finds
-sign-off's worst paths, scan paths included. It also times each SDC as
-written and fails on any negative slack there, but those figures cover only
-the registers outside clock gates (section Scan). The top on the partitions'
+and the scan paths are timed. The check times each SDC as written in the same
+way. It reads its own copies of the kit's sequential libraries, in which the
+clock gates' conditional clock arc has no ``when`` (section Scan), and fails
+on any register that has no clock or on fewer timed endpoints than
+registers. The top on the partitions'
 views must also agree with flat timing of both netlists, within 12 ps for
 setup and 21 ps for hold, for the reasons that
 ``runs/handoff_first_run.rst`` gives. ``make handoff-check-test`` shows the
@@ -288,8 +288,10 @@ arc of every ``ICG*`` cell (``report_disabled_edges`` shows
 ``CLK GCLK constant SE=1``), so every register behind a clock gate goes
 untimed without a warning: in the partition 4,876 of its 5,879 hold
 endpoints. Sign-off reads copies of those libraries in which the gates'
-conditional clock arc has no ``when``, and times every register. Time shift
-the same way, or check that your timer still clocks the gated registers.
+conditional clock arc has no ``when``, and times every register, and so does ``make
+handoff-check`` (``scripts/handoff_liberty.py`` derives its copies from the
+kit's files). Time shift the same way, or check that your timer still clocks
+the gated registers.
 The worst shift hold at FF is then +9.1 ps in the partition, on a scan input
 behind a gate, and +10.2 ps at the top (SO).
 

@@ -202,7 +202,9 @@ written with the kit's libraries, +10.23 ps on sign-off's path
 ``u_body.g_body_entry[1].entry_data[50]``) with sign-off's. With the scan
 controls held at 0 no gate's clock arc is disabled and all 5,879 endpoints
 are timed, which is why the check's comparison with sign-off agreed within
-1.12 ps.
+1.12 ps. After this release the check was changed to read corrected
+copies of the sequential libraries and to fail on any register without a
+clock (``runs/handoff_first_run.rst``, third run).
 
 What was not checked
 --------------------

@@ -90,10 +90,13 @@ utilization).
   views only, so every slack that touches them is an estimate (sign-off
   derates them by 10%), and so is their power.
 - Sign-off times the shift mode with `scan_en` and `scan_mode` high, as
-  the shift constraints set them. The hand-off check's own timing of those
-  constraints (hold +12.6 ps and +12.1 ps at FF) covers only the registers
-  outside clock gates, because the open timer on the kit's Liberty stops
-  the clock at every gate once `scan_en` is high (`runs/release_1_0.rst`).
+  the shift constraints set them. Release 1.0's hand-off check timed those
+  constraints on the kit's Liberty, where the open timer stops the clock at
+  every clock gate once `scan_en` is high, so its as-written figures (+12.6
+  and +12.1 ps) covered only the registers outside gates. The check now
+  reads its own copies of the sequential libraries without that arc's
+  condition and fails on any register without a clock
+  (`runs/handoff_first_run.rst`).
 - The partition's static drop uses 0.389% of its 0.4% share. The peak lies
   beside the accumulator banks, where two clock leaf buffers draw most of
   the local current (`runs/eco_first_run.rst`).
