@@ -107,6 +107,9 @@ HANDOFF_CHECK_ENV := PNR='$(PNR)' STA='$(HANDOFF_STA)' PLATFORM_DIR=$(PLATFORM_D
 HANDOFF_CHECK_ARGS = --handoff-dir $(HANDOFF_DIR) --signoff-dir $(HANDOFF_SIGNOFF_DIR) --flat-dir build/timing/flat \
   --liberty-dir $(HANDOFF_LIBERTY_DIR)
 
+.PHONY: handoff-liberty
+handoff-liberty: $(HANDOFF_LIBERTY)
+
 handoff-check: handoff $(HANDOFF_LIBERTY)
 	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check.sh $(HANDOFF_CHECK_ARGS) --out build/handoff_check
 

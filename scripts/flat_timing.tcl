@@ -38,6 +38,19 @@ foreach flavour {RVT LVT SLVT} {
     lappend libraries $platform/lib/NLDM/asap7sc7p5t_$name
   }
 }
+
+# Read the clock gates from copies without the condition on their clock arc
+# With scan_en held at 1 the kit's condition disables the arc, and every register behind a gate goes untimed.
+set sequential_dir $::env(SEQUENTIAL_LIBERTY_DIR)
+set libraries [lmap library $libraries {
+  if {[string match *_SEQ_* $library]} {
+    set library [file join $sequential_dir [file tail $library]]
+    if {![file exists $library]} {
+      error "no corrected sequential library $library"
+    }
+  }
+  set library
+}]
 foreach macro $macros {
   lappend libraries $platform/lib/NLDM/$macro.lib
 }
