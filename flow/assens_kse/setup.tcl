@@ -3,6 +3,7 @@
 set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
 source $flow_lib/platform.tcl
 source $flow_lib/stage.tcl
+source $flow_lib/clock_tree.tcl
 source $flow_lib/scan.tcl
 source $flow_lib/top_scan.tcl
 source $flow_lib/top_clock.tcl

@@ -8,8 +8,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 apply_dont_use $::env(DONT_USE_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# size the accumulators' clock gates
+set macro_gates [macro_clock_gates $accumulator_master $accumulator_clock_pins]
+size_clock_gates $macro_gates $clock_gate_cell
+
 # place globally, then repair slew and load
+# Placement pulls the read gates towards their enables, up to 38 um from their pins, so each gate is put back on
+# its pin before legalizing.
 global_placement -timing_driven -routability_driven -density $place_density
+place_at_macro_pins $macro_gates
 estimate_parasitics -placement
 repair_design
 

@@ -3,6 +3,7 @@
 set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
 source $flow_lib/platform.tcl
 source $flow_lib/stage.tcl
+source $flow_lib/clock_tree.tcl
 source $flow_lib/scan.tcl
 
 set design kse_partition
@@ -47,12 +48,23 @@ set scan_max_length 400
 set scan_band_rows 4
 
 # clock tree
-# Sign-off holds clock pins to 60 ps of slew at the typical corner; the tree aims at 45 ps at the slow one so
-# that routing leaves it under 60 there too. Registers at the ports must stay within 47 ps (5 % of the period)
-# of the mean arrival.
+# Slew, skew and insertion are aims at the slow corner, the slew at every clock pin, macro pins included. Of the
+# clock gates, only ICGx8DC drives a 25 fF macro pin within that slew.
+set clock_slew_aim 55
+set clock_skew_aim 30
+set clock_insertion_aim 240
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_trunk_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_leaf_buffers {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_cluster_size 32
+set clock_cluster_diameter 16
+set clock_buffer_distance 40
+set clock_ndr root_only
+set clock_region_grid {2 3}
+set clock_gate_cell ICGx8DC_ASAP7_75t_R
+set clock_tap_reach 30
+set clock_tap_buffers {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set cts_layer M5
-set cts_max_slew 45
-set cts_max_skew 30
 set accumulator_clock_pins {rclk wclk}
 
 # timing repair

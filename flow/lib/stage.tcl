@@ -60,7 +60,8 @@ proc report_stage {stage} {
   close $channel
 }
 
-# Report the clock latency at macro clock pins against the mean at the registers
+# Report the clock arrival at macro clock pins against the registers' mean, scene by scene
+# A scene that holds the pin's clock gate open by case analysis passes no edge to it, and shows none.
 proc report_macro_clocks {master pins} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $master} {
@@ -68,10 +69,17 @@ proc report_macro_clocks {master pins} {
     }
     foreach name $pins {
       set pin [get_pins [$inst getName]/$name]
-      set clock [get_name [lindex [get_property $pin clocks] 0]]
-      set means [lmap scene [sta::scenes] {format "%s %.1f" [$scene name] [mean_clock_arrival $clock [$scene name]]}]
-      puts [format "clock: %s latency %.1f to %.1f ps; registers' mean %s" [get_full_name $pin] \
-        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [join $means ", "]]
+      set figures {}
+      foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks] || [catch {mid_arrival $pin [get_name [lindex $clocks 0]] $scene} arrival]} {
+          lappend figures "$scene none"
+          continue
+        }
+        set mean [mean_clock_arrival [get_name [lindex $clocks 0]] $scene]
+        lappend figures [format "%s %.1f (%+.1f)" $scene $arrival [expr {$arrival - $mean}]]
+      }
+      puts "clock: [get_full_name $pin] at [join $figures {, }] ps, against the registers' mean"
     }
   }
 }

@@ -34,17 +34,6 @@ proc interpolate {index values x} {
   expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
 }
 
-# Arrival of a clock's rising edge at a pin in one scene, midway between early and late
-proc mid_arrival {pin clock scene} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "no arrival of $clock at [get_full_name $pin] in scene $scene"
-  }
-  expr {($early + $late) / 2}
-}
-
 # Report the blocks' registers against the top's registers that share their ports
 # A block's registers are clocked at its
 # pin's arrival plus the tree inside it, whose least and most its view gives; the slew at the pin is the worst
