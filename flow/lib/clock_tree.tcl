@@ -191,7 +191,8 @@ proc offsets_behind {gate clock scenes means} {
 
 # Tap a gate's clock pin on the tree where the pins behind it come nearest the registers' mean arrival
 # Each tree net with a pin within reach of the gate is tried, or the nearest three if none is. A net that clocks
-# the gate early is tried again behind a buffer of each of the given cells at the gate. The tap with the least
+# the gate early is tried again behind a buffer of each of the given cells at the gate, named plainly because
+# sign-off's extraction writes a name with brackets that its own timer can't read. The tap with the least
 # offset from the mean in its worse scene is kept, so the gate's own delay at its load comes out of the tap.
 proc tap_by_arrival {term root_net clock scenes reach delay_cells} {
   set block [ord::get_db_block]
@@ -235,7 +236,7 @@ proc tap_by_arrival {term root_net clock scenes reach delay_cells} {
     if {[tcl::mathfunc::max {*}$offsets] < 0} {
       foreach cell $delay_cells {
         set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/CLK] -location $location \
-          -buffer_name ${name}_tap -net_name ${name}_tap]
+          -buffer_name clock_tap -net_name clock_tap]
         lappend tries [list [offsets_behind $gate $clock $scenes $means] $distance $net $cell]
         set buffer [$block findInst [get_full_name $buffer]]
         set tap_net [$term getNet]
@@ -260,7 +261,7 @@ proc tap_by_arrival {term root_net clock scenes reach delay_cells} {
   $term connect $net
   if {$cell ne ""} {
     insert_buffer -buffer_cell $cell -load_pins [get_pins $name/CLK] -location $location \
-      -buffer_name ${name}_tap -net_name ${name}_tap
+      -buffer_name clock_tap -net_name clock_tap
   }
   $gate setDoNotTouch 1
   puts [format "clock: %s/CLK tapped on %s%s, %.1f um away, best of %d taps; behind it %s ps from the registers' mean" \
