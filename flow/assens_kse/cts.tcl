@@ -12,31 +12,38 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # price the clock wires on the layer that carries the tree
 set_wire_rc -clock -layer $cts_layer
 
-# take the input buffers off the clock
-# The tree builder gives macros a tree of their own and clocks them early, so the buffers' clock pins are
-# hung on the register tree once it stands. The partitions stay on the clock: the builder balances their
-# pins against the clock tree path that their views give.
-set block [ord::get_db_block]
-set buffer_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $buffer_master} {
-    set term [$inst findITerm $buffer_clock_pin]
-    lappend buffer_clock_pins $term [$term getNet]
-    $term disconnect
-  }
+# count the sinks
+report_clock_sinks {*}$clock_region_grid $partition_master
+
+# take the input buffers' clock gates off the clock
+# The builder gives macros a tree of their own and clocks them early, so the gates join the register tree once it
+# stands. The partitions stay on the clock: the builder balances their pins against the clock tree path that
+# their views give.
+set macro_gates [macro_clock_gates $buffer_master $buffer_clock_pin]
+set detached [detach_clock_pins $macro_gates]
+
+# build the tree as designed
+set_max_transition $clock_slew_aim -clock_path [all_clocks]
+clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_trunk_buffers \
+  -sink_clustering_buffer $clock_leaf_buffers \
+  -buf_list [list $clock_root_buffer {*}$clock_trunk_buffers {*}$clock_leaf_buffers] \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -apply_ndr $clock_ndr \
+  -max_slew $clock_slew_aim -max_skew $clock_skew_aim
+foreach clock {clk ring_clk} {
+  report_clock_tree $clock
 }
 
-# build the tree
-set_max_transition $cts_max_slew -clock_path [all_clocks]
-clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew
-
-# hang the input buffers on the register tree
-foreach {term net} $buffer_clock_pins {
-  hang_on_leaf $term $net
+# tap the input buffers' gates by arrival
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+estimate_parasitics -placement
+foreach {term net} $detached {
+  tap_by_arrival $term $net [$net getName] {SS FF} $clock_tap_reach $clock_tap_buffers
 }
 
 # time the ports against the tree
-set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 estimate_parasitics -placement
@@ -52,6 +59,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+report_macro_clocks $buffer_master $buffer_clock_pin
 report_block_clocks $partition_master clk $partition_views clk $broadcast_registers
 check_stage $untimed_excused -dont_require_terminals
 

@@ -8,8 +8,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 apply_dont_use $::env(DONT_USE_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# size the input buffers' clock gates
+set macro_gates [macro_clock_gates $buffer_master $buffer_clock_pin]
+size_clock_gates $macro_gates $clock_gate_cell
+
 # place globally, then repair slew and load
+# Each input buffer's gate is put back on its clock pin before legalizing, as in the partition.
 global_placement -timing_driven -routability_driven -density $place_density
+place_at_macro_pins $macro_gates
 estimate_parasitics -placement
 repair_design
 

@@ -96,12 +96,23 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 set scan_async_ports {rst_n ring_rst_n}
 
 # clock tree
-# Sign-off holds clock pins to 60 ps of slew at the typical corner, so the tree aims at 45 ps at the slow one,
-# as in the partition. The group broadcast registers and the top ring node share ports with the partitions,
-# whose registers are balanced against them.
+# Slew, skew and insertion are aims at the slow corner, as in the partition. The group broadcast registers and the
+# top ring node share ports with the partitions, whose registers are balanced against them.
+set clock_slew_aim 55
+set clock_skew_aim 30
+set clock_insertion_aim 360
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_trunk_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_leaf_buffers {BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_cluster_size 48
+set clock_cluster_diameter 24
+set clock_buffer_distance 120
+set clock_ndr root_only
+set clock_region_grid {3 2}
+set clock_gate_cell ICGx8DC_ASAP7_75t_R
+set clock_tap_reach 30
+set clock_tap_buffers {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set cts_layer M5
-set cts_max_slew 45
-set cts_max_skew 30
 set buffer_clock_pin clk
 set broadcast_registers {u_issue.grp_*/CLK}
 set ring_registers {u_ring.*/CLK}

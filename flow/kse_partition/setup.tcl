@@ -52,12 +52,12 @@ set scan_band_rows 4
 # clock gates, only ICGx8DC drives a 25 fF macro pin within that slew.
 set clock_slew_aim 55
 set clock_skew_aim 30
-set clock_insertion_aim 240
+set clock_insertion_aim 220
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_trunk_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_leaf_buffers {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_cluster_size 32
-set clock_cluster_diameter 16
+set clock_leaf_buffers {BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_cluster_size 48
+set clock_cluster_diameter 24
 set clock_buffer_distance 40
 set clock_ndr root_only
 set clock_region_grid {2 3}
