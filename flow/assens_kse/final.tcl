@@ -29,5 +29,6 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef
 read_spef $::env(RESULTS_DIR)/final.spef
 report_stage final
+report_macro_clocks $buffer_master $buffer_clock_pin
 report_block_clocks $partition_master clk $partition_views clk $broadcast_registers
 report_block_clocks $partition_master ring_clk $partition_views ring_clk $ring_registers

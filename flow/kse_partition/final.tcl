@@ -30,3 +30,4 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef
 read_spef $::env(RESULTS_DIR)/final.spef
 report_stage final
+report_macro_clocks $accumulator_master $accumulator_clock_pins

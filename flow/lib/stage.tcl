@@ -61,7 +61,7 @@ proc report_stage {stage} {
 }
 
 # Report the clock arrival at macro clock pins against the registers' mean, scene by scene
-# A scene that holds the pin's clock gate open by case analysis passes no edge to it, and shows none.
+# A scene in which no edge reaches the pin shows none, rather than stopping the report.
 proc report_macro_clocks {master pins} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $master} {
