@@ -264,3 +264,239 @@ so the buffers set the spine's width.
        ``u_part2`` (134.136, 103.68, MY), ``u_part3`` (134.136, 4.32, MY)
    * - netlist utilization of the core at the floorplan
      - 82.73%, of which the spine's rows are 27.7% used by the top's cells
+
+Clock trees
+-----------
+
+Each level has two clocks, ``clk`` and ``ring_clk``, and each is built from
+its port by the tree builder with the cells, clusters and aims below
+(``flow/kse_partition/setup.tcl`` and ``flow/assens_kse/setup.tcl``). The
+flow passes them to the builder as they stand, so you change a tree by
+changing these settings. Figures named by run come from the runs recorded in
+``runs/clock_trees.rst``.
+
+Sinks
+~~~~~
+
+The clock tree stage counts the sinks of each clock by kind and region
+before it builds anything. The partition's core is cut into 2 columns and 3
+rows of about 29 x 30 um, the top's into 3 columns and 2 rows of about
+64 x 95 um, so that the top's middle column is the spine. The counts are
+those of run trees-p2 and trees-t1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Registers on the tree
+     - Clock gates
+     - Registers behind gates
+     - Macro clock pins
+     - Partition clock ports
+   * - partition ``clk``
+     - 394 (381 in the west column)
+     - 13
+     - 1,984 (1,505 in the east column)
+     - 4 (``rclk``, ``wclk`` of each bank)
+     - none
+   * - partition ``ring_clk``
+     - 28
+     - 48
+     - 384
+     - none
+     - none
+   * - top ``clk``
+     - 999 (all in the spine)
+     - 12
+     - 734
+     - 2 (each input buffer's ``clk``)
+     - 4
+   * - top ``ring_clk``
+     - 102
+     - none
+     - none
+     - none
+     - 4
+
+Every macro clock pin is behind a clock gate of its own, so the macros'
+pins are never sinks of the tree itself: the tree drives their gates.
+
+Aims
+~~~~
+
+The aims hold at the SS corner and are set in each level's setup as
+``clock_slew_aim``, ``clock_skew_aim`` and ``clock_insertion_aim``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Partition
+     - Top
+   * - largest slew at any clock pin, macro pins included
+     - 55 ps
+     - 55 ps
+   * - skew between registers, the builder's limit
+     - 30 ps
+     - 30 ps
+   * - insertion delay to the registers' mean
+     - 220 ps
+     - 350 ps
+
+The slew aim is set by the macro clock pins. A macro clock pin is 25 fF,
+and with the wire from its gate the gate drives about 27 fF. At SS, with a
+40 ps edge at the gate's input, the kit's gates give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Delay at 27 fF
+     - Output slew at 27 fF
+   * - ICGx1
+     - 196 ps
+     - 385 ps
+   * - ICGx4
+     - 79 ps
+     - 102 ps
+   * - ICGx6p67DC
+     - 53 ps
+     - 62 ps
+   * - ICGx8DC
+     - 50 ps
+     - 53 ps
+
+Only ICGx8DC drives the pin within a slew that suits the registers too, so
+the six macro gates are sized to ICGx8DC in the placement stage and kept
+from later repairs, and the common slew aim is 55 ps. The builder aims at
+nine tenths of it at the register pins (49.5 ps). At the typical corner the
+same edges are about a third faster, well inside sign-off's 60 ps.
+
+The skew aim is the builder's limit, which includes its own reserve for
+routing. The port budgets only need the registers at the ports within 47 ps
+(5% of the period) of the mean arrival.
+
+Levels and cells
+~~~~~~~~~~~~~~~~
+
+A tree has a root buffer at its port, a trunk of two or three levels that
+spreads it over the regions, and leaf buffers that drive clusters of sinks.
+A gated branch has its clock gate in place of a trunk level. All clock cells
+are RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells allowed
+     - Load it is sized against
+   * - root
+     - BUFx16f
+     - the first trunk level and the wire from the port
+   * - trunk
+     - BUFx4, BUFx6f, BUFx8, BUFx12, and BUFx16f at the top
+     - a few leaf inputs of 1.1 to 2.2 fF each and the trunk wire, up to
+       120 um of it at the top
+   * - leaf
+     - BUFx10, BUFx12, BUFx12f, BUFx16f
+     - a cluster of up to 48 sinks within 24 um
+   * - macro gate
+     - ICGx8DC
+     - one macro clock pin, about 27 fF
+   * - macro gate tap
+     - BUFx3, BUFx4, BUFx6f
+     - one gate input of 5.6 fF
+
+A register's clock pin is 0.45 fF at SS. In run trees-p2 the partition's
+BUFx16f leaves drove 43 sinks on average, 14.3 fF of pins and 10.8 fF of
+wire, 27 fF at most; its BUFx12f leaves drove 40 sinks and 20 fF on
+average. At 27 fF and SS a BUFx16f gives a 35 ps edge and a BUFx12f 40 ps,
+so both leave room under the register aim for the wire's own slope, and
+smaller clusters take BUFx10 or BUFx12. The trunk cells drive loads of a
+few fF and are sized by the builder from their small list.
+
+The cluster size sets the trunk. Clusters of 32 within 16 um gave the
+partition 141 leaves and 2,181 um of trunk wire (run trees-p1), clusters of
+48 within 24 um 82 leaves and 1,650 um (run trees-p2), and with them 7% less
+clock power. A longer way between tree cells is allowed at the top
+(120 um, against 40 um in the partition), so that its trunk reaches the
+partitions' pins in two levels.
+
+Trunk nets are routed on M4 to M6 in the partition and M4 to M7 at the top
+(``clock_layers``, which binds the clock nets that reach no register), and
+priced on M5 while the tree is built. The root nets get the non-default
+rule. Leaf nets take the signal layers like any other net.
+
+Insertion
+~~~~~~~~~
+
+In the partition the registers are five or six cells deep: root, two or
+three trunk levels or a gate, and a leaf, each about 35 to 45 ps at SS with
+its wire, so the aim is 220 ps. Run trees-p2 measured 207 ps at sign-off.
+
+The top balances the partitions' registers against its own. Each
+partition's view gives the tree inside it as ``min_clock_tree_path`` and
+``max_clock_tree_path``: 197 to 223 ps at SS for ``clk`` at a sharp edge,
+and about 10 ps more at the pin's edge. The builder reads them and treats
+each partition's clock pin as a sink that deep. The top's trunk reaches the
+four pins in three cells, at 128 ps at SS in run trees-t1, so the top's own
+registers belong at 128 ps plus the middle of the partition's tree, about
+345 ps: the aim is 350 ps. Run trees-t1 measured 347 ps at sign-off.
+``report_block_clocks`` (``flow/lib/top_clock.tcl``) prints both sides
+after the tree and after extraction.
+
+Early taps
+~~~~~~~~~~
+
+A macro's inputs are launched by registers, so its clock pin must reach the
+registers' mean arrival, not later. The macro holds its inputs for 50 ps
+(55 ps with its derate) plus 8 ps of uncertainty at FF, against 30 to 45 ps
+of clock to output, and every ps by which the pin comes late costs hold
+buffers. The gate adds its own delay at its load, so its clock input is
+taken that much ahead of a register's.
+
+The clock tree stage takes each macro gate's clock input off the clock
+before the tree is built, and joins it again afterwards. Every tree net
+with a pin within 30 um of the gate is tried, and a net that clocks the
+gate early is tried again behind each of the tap buffers, placed at the
+gate. The timer gives the macro pin's arrival at SS and FF against the
+registers' mean, and the tap with the least offset in its worse corner is
+kept. A tap is never taken behind another clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock pin
+     - Tap
+     - Offset at SS
+     - Offset at FF
+   * - ``g_bank[0].u_bank.u_macro/rclk``
+     - leaf net through BUFx4
+     - +3.5 ps
+     - -5.0 ps
+   * - ``g_bank[0].u_bank.u_macro/wclk``
+     - leaf net through BUFx4
+     - +1.0 ps
+     - -6.4 ps
+   * - ``g_bank[1].u_bank.u_macro/rclk``
+     - leaf net through BUFx3
+     - +4.8 ps
+     - -2.5 ps
+   * - ``g_bank[1].u_bank.u_macro/wclk``
+     - leaf net through BUFx3
+     - +0.9 ps
+     - -4.7 ps
+   * - ``u_ibuf0.u_macro/clk``
+     - trunk net through BUFx6f
+     - +3.4 ps
+     - -2.5 ps
+   * - ``u_ibuf1.u_macro/clk``
+     - leaf net through BUFx4
+     - -6.1 ps
+     - -7.1 ps
+
+The offsets are those of the final stage, on the extracted wires of runs
+trees-p2 and trees-t1 (``report_macro_clocks``). Each gate stands on its
+macro pin: placement pulls the read gates towards their enables, up to
+38 um away, so the placement stage puts each gate back on its pin before
+legalizing.
