@@ -100,7 +100,7 @@ set scan_async_ports {rst_n ring_rst_n}
 # top ring node share ports with the partitions, whose registers are balanced against them.
 set clock_slew_aim 55
 set clock_skew_aim 30
-set clock_insertion_aim 360
+set clock_insertion_aim 350
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_trunk_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_leaf_buffers {BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}

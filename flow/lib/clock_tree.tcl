@@ -74,8 +74,8 @@ proc place_at_macro_pins {gates} {
 }
 
 # Count each clock's sinks by kind and region
-# The core is cut into a grid of columns and rows, named by number from the south-west. Registers behind a
-# clock gate are counted under the gate's region.
+# The core is cut into a grid of columns and rows, named by number from the south-west. Every sink counts where
+# its instance stands, a macro by its origin.
 proc report_clock_sinks {columns rows partition_master} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
