@@ -537,6 +537,7 @@ VDD M7 strap stands 10.4 um inside its east edge, while the nearest VSS M7
 strap stands 2.0 um inside ``u_part0``'s west edge. Nearly nine tenths of
 the top's current is the partitions', so the top's drop falls nearly in
 proportion to the partitions' power.
+
 Clock trees
 -----------
 

@@ -16,7 +16,7 @@ global_connect
 check_placement -verbose
 check_stage $untimed_excused -dont_require_terminals
 
-# write the database and netlist before extraction, which drops the router's patches
+# write the database and netlist
 write_stage final
 set block [ord::get_db_block]
 set fillers [lsort -unique [lmap inst [$block getInsts] {

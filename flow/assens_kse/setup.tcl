@@ -5,7 +5,6 @@ source $flow_lib/platform.tcl
 source $flow_lib/stage.tcl
 source $flow_lib/clock_tree.tcl
 source $flow_lib/scan.tcl
-source $flow_lib/top_scan.tcl
 source $flow_lib/top_clock.tcl
 
 set design assens_kse

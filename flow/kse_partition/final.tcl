@@ -16,7 +16,7 @@ global_connect
 check_placement -verbose
 check_stage $untimed_excused {}
 
-# write the database, netlist and abstract before extraction, which drops the router's patches
+# write the database, netlist and abstract
 write_stage final
 set block [ord::get_db_block]
 set fillers [lsort -unique [lmap inst [$block getInsts] {
