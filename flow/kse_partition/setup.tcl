@@ -37,7 +37,9 @@ set pin_spacing 0.48
 set supply_pin_layer M6
 
 # placement
-set place_density 0.66
+# The placer packs the cells to 0.88 rather than spreading them over the core, which shortens the busy nets of the
+# expanders and adders. From 0.66 to 0.87 the routed wire stays near 104 to 115 mm, and from 0.88 it falls to 97 mm.
+set place_density 0.88
 set untimed_excused {}
 
 # scan
@@ -56,8 +58,8 @@ set clock_insertion_aim 220
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_trunk_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_leaf_buffers {BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set clock_cluster_size 48
-set clock_cluster_diameter 24
+set clock_cluster_size 64
+set clock_cluster_diameter 30
 set clock_buffer_distance 40
 set clock_ndr root_only
 set clock_region_grid {2 3}
