@@ -264,3 +264,55 @@ so the buffers set the spine's width.
        ``u_part2`` (134.136, 103.68, MY), ``u_part3`` (134.136, 4.32, MY)
    * - netlist utilization of the core at the floorplan
      - 82.73%, of which the spine's rows are 27.7% used by the top's cells
+
+Clock trees
+-----------
+
+The partition's tree is built at the clock tree stage from a BUFx16f root,
+trunk buffers of BUFx4 to BUFx12 and leaf buffers of BUFx10 to BUFx16f.
+Its aims at SS are a slew of 55 ps at every clock pin, macro pins included,
+a skew of 30 ps and an insertion delay of 220 ps
+(``flow/kse_partition/setup.tcl``). The accumulators' four clock gates join
+the tree after it is built, each on the net that puts its macro pin nearest
+the registers' mean arrival.
+
+Sinks are clustered into leaves of up to 64 within 30 um. The placement
+packs the cells to a density of 0.88, and with the 48 sinks within 24 um
+used before, that placement needed 76 leaves and an insertion of 229 to
+237 ps, over the aim. Larger clusters need fewer leaf buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf clusters
+     - Leaves
+     - Insertion at SS (ps)
+     - Skew (ps)
+     - Clock network (mW)
+   * - 32 within 20 um
+     - 93
+     - 216 to 224
+     - 8.6
+     - 0.91
+   * - 48 within 24 um
+     - 76
+     - 229 to 237
+     - 8.1
+     - 0.84
+   * - 64 within 30 um
+     - 69
+     - 193 to 206
+     - 12.8
+     - 0.81
+   * - 80 within 36 um
+     - 64
+     - 250 to 259
+     - 8.9
+     - 0.84
+
+The clock network's power is priced with sign-off's power script and
+workload activity on each routed layout (``runs/power_logic.rst``). With 80
+sinks a leaf the insertion delay is over the aim, so 64 within 30 um is
+used. The worst clock pin slew at SS is then
+54.0 ps, at an accumulator gate's input, and the worst register slew is
+47.4 ps.
