@@ -291,3 +291,203 @@ registers, which change on half of the cycles, with their XOR trees. The
 target needs a change elsewhere, for example in the RTL or in how sign-off
 charges the banks. Not checked here: sign-off on a layout with the step,
 and the step at the top level.
+
+Placement and clock tree
+------------------------
+
+With each bank's clocks gated by its access enable and the clock tree built
+as designed, sign-off gives the partition 20.14 mW on the workload, of
+which 11.58 mW are the banks (6.0 mW added by sign-off and 5.58 mW from
+their views). The target is 20.0 mW. Each candidate below was taken
+through the whole flow to fill, extracted as the hand-off set is, and
+priced with sign-off's power script in the router's timer. Only the
+synthesized cells' outputs and the input ports take the recorded activity,
+and the timer carries it through the cells that layout adds, because those
+cells' names are reused by other cells in a new layout. On the unchanged
+layout this gives 20.141 mW against sign-off's 20.140 mW. The static drop
+is sign-off's solver rerun on each layout at its priced power.
+
+The placer spread the 56% of cells over the core at a target density of
+0.66, and the routed wire came to 115 mm. Wire carries 1.42 mW of the
+3.80 mW of switching power, most of it on the expanders' state, keystream
+and XOR nets. A denser placement shortens those nets, but between 0.70 and
+0.87 the wire stays between 104 and 113 mm and the power moves by less
+than the run-to-run spread. From 0.88 the placer packs the cells and the
+wire falls to 97 mm:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Density
+     - Routed wire (mm)
+     - Partition (mW)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Drop, VDD (%)
+   * - 0.66
+     - 115.2
+     - 20.111
+     - +47.3
+     - +7.5
+     - 0.39
+   * - 0.78
+     - 107.1
+     - 20.034
+     - +57.8
+     - +6.2
+     - 0.26
+   * - 0.80
+     - 106.1
+     - 20.018
+     - +59.9
+     - +6.9
+     - 0.29
+   * - 0.82
+     - 104.2
+     - 20.044
+     - +42.3
+     - +9.5
+     - 0.27
+   * - 0.85
+     - 104.0
+     - 20.039
+     - +44.5
+     - +8.7
+     - 0.27
+   * - 0.88
+     - 97.3
+     - 19.955
+     - +36.7
+     - +9.4
+     - 0.29
+   * - 0.90
+     - 97.1
+     - 19.990
+     - +52.3
+     - +6.1
+     - 0.33
+   * - 0.92
+     - 97.0
+     - 20.002
+     - +46.0
+     - +5.3
+     - 0.34
+
+Every row has the hold buffer trim and 48 sinks a leaf. The drop falls
+rather than rises, because the peak beside the banks moves with the tree's
+leaf buffers and the total current falls. Routing was clean in every run.
+At 0.88 the tree's insertion delay rose to 229 to 237 ps, over the 220 ps
+aim, so the leaf clusters were widened to 64 sinks within 30 um
+(``doc/plan.rst``, section Clock trees), which takes it to 193 to 206 ps and
+the clock network from 0.84 to 0.81 mW.
+
+The hold buffer trim still pays on this layout, though less than on
+release 1.0's: at 0.88 with 64 sinks a leaf it takes out 64 of 416 hold
+buffers and saves 0.023 mW, with hold at FF +7.5 ps against +7.3 ps without
+it. A guard of 4 ps takes out 132 buffers but saves only 0.005 mW more,
+because the busy write-data buffers are the ones that the margin keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Partition (mW)
+     - Clock network (mW)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Drop, VDD (%)
+   * - clock tree as designed, sign-off
+     - 20.140
+     - 0.892
+     - +48.0
+     - +7.5
+     - 0.386
+   * - hold buffer trim
+     - 20.111
+     - 0.893
+     - +47.3
+     - +7.5
+     - 0.39
+   * - density 0.88
+     - 19.955
+     - 0.843
+     - +36.7
+     - +9.4
+     - 0.29
+   * - leaf clusters of 64 within 30 um
+     - 19.924
+     - 0.806
+     - +39.3
+     - +7.5
+     - 0.27
+   * - the same, sign-off
+     - 19.924
+     - 0.806
+     - +44.7
+     - +8.3
+     - 0.273
+
+Slack in the middle rows is the router's timer on the hand-off extraction.
+The last row is ``signoff run signoff/kse_partition.toml --only
+timing,power,ir``, which passed every check that it ran::
+
+   PASS  slack        36 of 36 items passed, 82 s
+   PASS  clocks       16 of 16 items passed, 155 s
+   PASS  power        4 of 4 items passed, 184 s
+   PASS  ir           2 of 2 items passed, 229 s
+   figures: power_mw=19.924 period_ns=0.943 setup_slack_ns=0.04472 hold_slack_ns=0.008314
+
+Sign-off splits the 19.924 mW into internal 9.97, switching 3.69 and
+leakage 0.26 mW, or sequential 3.01, combinational 4.52, clock 0.81 and
+macros 11.59 mW. Wire capacitance at TT fell from 19.88 to 17.60 pF. The
+drop is 0.273% of VDD and 0.275% of VSS, and the register clock slew at TT
+33.5 ps.
+
+Rejected
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Partition (mW)
+     - Reason
+   * - density 0.80 without routability-driven placement
+     - 20.266
+     - 107 leaves and 1.03 mW of clock network; no change at 0.90
+   * - density 0.88, placement not timing-driven
+     - 19.845
+     - an accumulator gate's clock input at 67.9 ps of slew, against the 55 ps aim, and hold at FF +2.2 ps
+   * - leaf clusters of 32 within 20 um
+     - 20.035
+     - more clock network (0.91 mW)
+   * - leaf clusters of 48 within 18 um
+     - 20.037
+     - 67.0 ps at an accumulator gate's clock input
+   * - leaf clusters of 80 within 36 um
+     - 19.954
+     - insertion 250 to 259 ps, over the aim
+   * - leaf buffers from BUFx6f
+     - 19.929
+     - 61.7 ps at an accumulator gate's clock input
+   * - scan chains stitched shorter
+     - 
+     - not tried, since the chains' links add 3.9 mm of wire and about 0.03 mW in all
+
+Outcome and limits
+~~~~~~~~~~~~~~~~~~
+
+The partition meets the 20.0 mW target with 0.076 mW to spare, short of
+the 0.1 mW margin that was wanted. The margin is thin because the figure
+depends on where the packed placement lands. With 64 sinks a leaf,
+densities of 0.86, 0.87, 0.89 and 0.90 give 20.022, 20.027, 19.998 and
+19.957 mW, and at 0.89 and 0.90 the insertion delay reaches 221 and 223 ps,
+so a change to the netlist can move the result across the target. Of the
+partition's 19.92 mW, 11.59 mW are the banks and 0.26 mW leakage, which the
+layout does not change. The 2,790 register clock pins and the expanders'
+busy registers with their XOR trees set most of the rest, as the earlier
+sections show. What the layout still holds is about 0.03 mW in the
+remaining hold buffers and wire that no placement setting tried here
+shortened below 95 mm. Not checked here: the full sign-off with
+every check, the top level with the new partition views, and whether the
+packed placement keeps its wire after a netlist change.
