@@ -374,8 +374,9 @@ wire falls to 97 mm:
      - 0.34
 
 Every row has the hold buffer trim and 48 sinks a leaf. The drop falls
-rather than rises, because the peak beside the banks moves with the tree's
-leaf buffers and the total current falls. Routing was clean in every run.
+rather than rises. At 0.66 its peak is at an accumulator gate's tap buffer
+beside the banks, and in the sign-off run below it is at a hold buffer at
+(11.9, 31.1) um. Routing was clean in every run.
 At 0.88 the tree's insertion delay rose to 229 to 237 ps, over the 220 ps
 aim, so the leaf clusters were widened to 64 sinks within 30 um
 (``doc/plan.rst``, section Clock trees), which takes it to 193 to 206 ps and
@@ -385,7 +386,7 @@ The hold buffer trim still pays on this layout, though less than on
 release 1.0's: at 0.88 with 64 sinks a leaf it takes out 64 of 416 hold
 buffers and saves 0.023 mW, with hold at FF +7.5 ps against +7.3 ps without
 it. A guard of 4 ps takes out 132 buffers but saves only 0.005 mW more,
-because the busy write-data buffers are the ones that the margin keeps.
+because the extra buffers sit on nets that seldom toggle.
 
 .. list-table::
    :header-rows: 1
@@ -486,8 +487,8 @@ so a change to the netlist can move the result across the target. Of the
 partition's 19.92 mW, 11.59 mW are the banks and 0.26 mW leakage, which the
 layout does not change. The 2,790 register clock pins and the expanders'
 busy registers with their XOR trees set most of the rest, as the earlier
-sections show. What the layout still holds is about 0.03 mW in the
-remaining hold buffers and wire that no placement setting tried here
-shortened below 95 mm. Not checked here: the full sign-off with
+sections show. The 352 hold buffers left take 0.08 mW, and the trim keeps
+them because hold needs them. No placement setting tried here shortened
+the wire below 95 mm. Not checked here: the full sign-off with
 every check, the top level with the new partition views, and whether the
 packed placement keeps its wire after a netlist change.
