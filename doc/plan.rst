@@ -672,7 +672,8 @@ are RVT.
        120 um of it at the top
    * - leaf
      - BUFx10, BUFx12, BUFx12f, BUFx16f
-     - a cluster of up to 48 sinks within 24 um
+     - a cluster of up to 64 sinks within 30 um in the partition, 48 within
+       24 um at the top
    * - macro gate
      - ICGx8DC
      - one macro clock pin, about 27 fF
@@ -691,7 +692,48 @@ few fF and are sized by the builder from their small list.
 The cluster size sets the trunk. Clusters of 32 within 16 um gave the
 partition 141 leaves and 2,181 um of trunk wire (run trees-p1), clusters of
 48 within 24 um 82 leaves and 1,650 um (run trees-p2), and with them 7% less
-clock power. A longer way between tree cells is allowed at the top
+clock power.
+
+The partition's cells are now packed to a placement density of 0.88, which
+shortens the busy data nets (``runs/power_logic.rst``). With 48 sinks within
+24 um that placement needed 76 leaves and an insertion of 229 to 237 ps,
+over the aim, so the partition's leaves take up to 64 sinks within 30 um.
+The clock network is priced with sign-off's power script and the workload's
+activity on each routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf clusters, at density 0.88
+     - Leaves
+     - Insertion at SS (ps)
+     - Skew (ps)
+     - Clock network (mW)
+   * - 32 within 20 um
+     - 93
+     - 216 to 224
+     - 8.6
+     - 0.91
+   * - 48 within 24 um
+     - 76
+     - 229 to 237
+     - 8.1
+     - 0.84
+   * - 64 within 30 um
+     - 69
+     - 193 to 206
+     - 12.8
+     - 0.81
+   * - 80 within 36 um
+     - 64
+     - 250 to 259
+     - 8.9
+     - 0.84
+
+With 64 sinks a leaf the worst clock pin slew at SS is 54.0 ps, at an
+accumulator gate's input, and the worst register slew 47.4 ps.
+
+A longer way between tree cells is allowed at the top
 (120 um, against 40 um in the partition), so that its trunk reaches the
 partitions' pins in two levels.
 
