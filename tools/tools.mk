@@ -6,7 +6,7 @@ SIM ?= poppy
 LEC ?= eqcheck
 PYTHON ?= python3
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIBRARY_DIR := $(PLATFORM_DIR)/lib/NLDM
 CELLS_DIR := build/cells
