@@ -16,6 +16,11 @@ global_route -verbose
 estimate_parasitics -global_routing
 report_stage global_route
 
+# delay the partitions' clock pins where their registers come early
+balance_block_clocks $partition_master clk $partition_views clk $broadcast_registers $clock_delay_buffers
+estimate_parasitics -global_routing
+report_block_clocks $partition_master clk $partition_views clk $broadcast_registers
+
 # repair timing on the global routes
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $hold_margin

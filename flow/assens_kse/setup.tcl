@@ -111,6 +111,7 @@ set clock_region_grid {3 2}
 set clock_gate_cell ICGx8DC_ASAP7_75t_R
 set clock_tap_reach 30
 set clock_tap_buffers {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set clock_delay_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set cts_layer M5
 set buffer_clock_pin clk
 set broadcast_registers {u_issue.grp_*/CLK}
