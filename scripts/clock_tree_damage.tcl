@@ -6,7 +6,7 @@ set weak_master $::env(DAMAGE_MASTER)
 read_db $::env(DAMAGE_SOURCE)
 set block [ord::get_db_block]
 
-# Find the leaf buffer that drives the pin
+# Find the leaf buffer or clock gate that drives the pin
 lassign [split $block_pin /] name pin_name
 set inst [$block findInst $name]
 if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
@@ -25,9 +25,10 @@ if {$leaf eq "NULL"} {
   exit 1
 }
 
-# Swap it for a much weaker buffer
+# Swap it for a much weaker cell of its kind
 set master [[ord::get_db] findMaster $weak_master]
 set strong [[$leaf getMaster] getName]
+$leaf setDoNotTouch 0
 if {$master eq "NULL" || ![$leaf swapMaster $master]} {
   puts "damage: [$leaf getName] ($strong) not swapped for $weak_master"
   exit 1

@@ -7,7 +7,7 @@ flow_dir=$(realpath -m "${FLOW_DIR:-$root/build/flow}")
 work=$root/build/clock_tree/test
 level=kse_partition
 weak_pin='g_bank[0].u_bank.u_macro/wclk'
-weak_master=BUFx2_ASAP7_75t_R
+weak_master=ICGx1_ASAP7_75t_R
 passed=0
 failed=0
 
@@ -73,10 +73,10 @@ run=(bash "$root/scripts/clock_tree.sh")
 # Good inputs
 check good pass "" "${run[@]}" --flow-dir "$flow_dir"
 
-# A leaf buffer of an accumulator clock pin swapped for a much weaker one
+# The clock gate of an accumulator clock pin swapped for the weakest one
 weak=$(scratch_flow weak_leaf)
 rm "$weak/$level/final.odb"
-echo "clock tree test: weak_leaf, swapping the leaf buffer of $weak_pin for $weak_master"
+echo "clock tree test: weak_leaf, swapping the clock driver of $weak_pin for $weak_master"
 DAMAGE_PIN=$weak_pin DAMAGE_MASTER=$weak_master DAMAGE_SOURCE=$flow_dir/$level/final.odb \
   DAMAGE_OUT=$weak/$level/final.odb timeout 600 $PNR -exit "$root/scripts/clock_tree_damage.tcl" \
   > "$work/weak_leaf_damage.log" 2>&1
