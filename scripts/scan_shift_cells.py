@@ -69,6 +69,8 @@ def read_cells(paths, wanted):
         opener = gzip.open if str(path).endswith(".gz") else open
         with opener(path, "rt") as handle:
             text = handle.read()
+        # End each simple attribute at its line, since some of the kit's cells leave out the semicolon
+        text = re.sub(r"^(\s*\w+\s*:\s*[^;{}\n]*[^;{}\s\\])[ \t]*$", r"\1;", text, flags=re.M)
         for match in CELL_START.finditer(text):
             name = match[1]
             if name in wanted and name not in cells:
@@ -155,6 +157,9 @@ def write_cell(name, cell):
                   f"    if (!{roles['clock']})",
                   f"      enable_latched = {roles['enable']} | {roles['test']};",
                   f"  assign {roles['out']} = {roles['clock']} & enable_latched;"]
+
+    if not gate_kind and any(pin.attributes.get("clock_gate_out_pin") == "true" for pin in pins.values()):
+        fail(f"{name} has a clock gate output but no clock gating kind")
 
     # Outputs
     for pin_name, pin in pins.items():
