@@ -760,6 +760,21 @@ registers belong at 128 ps plus the middle of the partition's tree, about
 ``report_block_clocks`` (``flow/lib/top_clock.tcl``) prints both sides
 after the tree and after extraction.
 
+The partition's own tree then came out 15 to 20 ps shorter (193 to 206 ps
+with the packed placement), and the builder's balance, priced on the
+placement's estimate, put the partitions' pins 6 to 8 ps later than
+extraction does. On the extracted wires the partitions' registers came
+15 ps (SS) and 8 ps (FF) before the top's, and flat timing read the output
+port budgets 16 and 27 ps below the top on the views. The routing stage
+therefore balances each partition's ``clk`` pin on the global routes, whose
+estimate comes within 3 ps of extraction: one buffer of each cell in
+``clock_delay_buffers`` is tried beside the driver of the pin's net,
+legalized and routed globally, and the cell that brings the partition's
+registers nearest the group broadcast registers in the worse corner is
+kept, or none. All four pins take a BUFx12f. A retap on other tree nets was
+tried first and did not converge, because moving a partition's pin changes
+the load, and so the arrival, of the top's own leaves.
+
 Early taps
 ~~~~~~~~~~
 
