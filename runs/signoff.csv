@@ -1,18 +1,18 @@
 name,figure,value
 assens_kse,bench_group_cycles,96
-assens_kse,cell_area_um2,1316.46
+assens_kse,cell_area_um2,1317.29
 assens_kse,core_area_um2,36336
 assens_kse,die_area_um2,39704.5
 assens_kse,excepted_endpoints,260
 assens_kse,exceptions,14
-assens_kse,hold_slack_ns,0.00891
+assens_kse,hold_slack_ns,0.008951
 assens_kse,max_delays_ns,0.943
 assens_kse,period_ns,0.943
-assens_kse,power_mw,86.1404
-assens_kse,setup_slack_ns,0.084376
+assens_kse,power_mw,86.167
+assens_kse,setup_slack_ns,0.082105
 assens_kse,synth_cells,6166
 assens_kse,timed_endpoints,8174
-assens_kse,wire_length_um,99567
+assens_kse,wire_length_um,99576.2
 kse_partition,bench_group_cycles,96
 kse_partition,cell_area_um2,2469.33
 kse_partition,core_area_um2,5225.18
