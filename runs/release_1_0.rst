@@ -36,7 +36,7 @@ Each time is the wall clock from the run's start or the previous step's line
 in the run's status log to the step's own line. The hand-off step ran from
 05:24:28 to 05:26:15 UTC, 1 min 47 s.
 
-The verdict lines are in ``runs/excerpts/``: ``*_signoff.txt`` for the
+The verdict lines are in ``runs/excerpts/release_1_0/``: ``*_signoff.txt`` for the
 runs of ``make signoff``, ``*_release.txt`` for the release runs and
 ``own_checks.txt`` for the own checks. ``signoff/pending`` is empty.
 

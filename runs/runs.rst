@@ -228,12 +228,56 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,322.4
+   * - partition with gated memory clocks and the designed tree (run trees-p2), sign-off
+     - part-signoff-9
+     - sign-off; goals failed at 20.14 mW
+     - +48.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 2,489.2
+   * - top with gated input buffers and the designed tree (run trees-t1), sign-off
+     - top-signoff-8
+     - sign-off; levels failed with the partition
+     - +104.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 1,326.5
+   * - partition packed to density 0.88 with leaves of 64 sinks, ``make signoff`` with ``--record``
+     - part-signoff-10
+     - sign-off, PASS, 19.92 mW
+     - +44.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,469.3
+   * - top in the same ``make signoff``, before the partitions' clock pins were balanced
+     - top-signoff-9
+     - sign-off, PASS; hand-off check failed on flat timing
+     - +84.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 1,316.5
+   * - top with the partitions' clock pins balanced on the global routes, ``--record``
+     - top-signoff-10
+     - sign-off, PASS, 86.17 mW
+     - +82.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 1,317.3
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
 same layout after the crossings and the top's macro model were added to the
-partition's configuration; its verdict lines are in
-``runs/excerpts/kse_partition_signoff.txt`` and its figures in
+partition's configuration; its figures were then recorded in
 ``runs/signoff.csv``.
 
 "Top reset crossing" describes top-flow-3 and top-signoff-3. part-signoff-5
@@ -246,4 +290,16 @@ frozen outlines, the narrowed reset exceptions and the views on the common
 extraction led to; top-signoff-6 wrote ``runs/signoff.csv``. The release
 rows repeat them on a clean clone of the release commit, whose record is
 ``runs/release_1_0.rst``. Their verdict lines and the own checks are in
-``runs/excerpts/``.
+``runs/excerpts/release_1_0/``.
+
+part-signoff-9 and top-signoff-8 are the first runs of release 1.1: the
+memories' clock gates and the designed trees (``runs/clock_trees.rst``).
+part-signoff-10 followed the power work on the partition
+(``runs/power_logic.rst``). top-signoff-9 passed sign-off, but flat timing
+read the top's output budgets 16 ps (SS) and 27 ps (FF) below the top on
+the partitions' views, because the shorter partition tree left the
+partitions' registers early, so the routing stage now balances the
+partitions' clock pins (``doc/plan.rst``, section Clock trees), which gave
+top-signoff-10. part-signoff-10 and top-signoff-10 wrote
+``runs/signoff.csv``. The release rows of 1.1 are in
+``runs/release_1_1.rst``.
