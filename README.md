@@ -9,57 +9,77 @@ each with two Kreyvium expanders, eight MAC lanes and two accumulator
 register files) around a top (`assens_kse`) that holds the two input
 buffers, the digit unit, the body MAC and the result stream.
 
-<img src="doc/img/assens_kse_routed.png" alt="Routed top with its four partitions" width="360">
+<img src="doc/img/assens_kse_routed.png" alt="Routed top with its four partitions, input buffers and bumps" width="360">
 
-Both levels are **signed off** and released as **release 1.0**, commit
-`34dc704` (see [Release 1.0](#release-10)). The RTL is frozen at commit `11dc777`; a later
-RTL change needs a reason from a report, a review or a failing test. The
-outlines are frozen too (`doc/plan.rst`, section Floorplan).
+Both levels are **signed off** and released as **release 1.1**, commit
+`49a1653` (see [Releases](#releases)). Release 1.1 gates each memory's
+clock by its access enable, builds both clock trees as the plan derives
+them, and brings power to the targets: 19.92 mW a partition and 86.17 mW
+for the block, against 26.4 and 117.8 mW in release 1.0. The RTL is frozen
+again at the memory clock gating (commit `3254166`); a later RTL change
+needs a reason from a report, a review or a failing test. The outlines are
+frozen too (`doc/plan.rst`, section Floorplan).
 
 ## Targets and results
 
-Figures come from release 1.0: `make signoff` and `signoff run --release`
-at both levels on a clean clone of commit `34dc704`
-(`runs/release_1_0.rst`, `runs/excerpts/`). They equal the figures recorded
-in `runs/signoff.csv`. Slack is in ps.
+Figures come from release 1.1: `make signoff` and `signoff run --release`
+at both levels on a clean clone of commit `49a1653`
+(`runs/release_1_1.rst`, `runs/excerpts/release_1_1/`). They equal the
+figures recorded in `runs/signoff.csv`. Slack is in ps.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS | 943 ps | +36.3 (partition), +78.2 (top) | sign-off `slack` |
-| Hold at FF | no negative slack | +9.1 (partition), +10.2 (top) | sign-off `slack` |
-| Shift mode, setup at SS and hold at FF | no negative slack | +564.6 and +9.1 (partition), +536.9 and +10.2 (top), with `scan_en` and `scan_mode` high, so scan paths included | sign-off `slack` |
-| Flat timing, both netlists and every copy's parasitics | no negative slack | func: setup +35.7 at SS, hold +9.1 at FF; shift: +536.8 and +9.1 | `make flat-timing` |
-| Group broadcast into the four partitions | one cycle from the same registers | setup at least +313.4 at SS, hold at least +75.2 at FF; capture clock spread 17.6 (SS) and 9.9 (FF) | `make digit-skew` |
-| Throughput | one group per 96 cycles per partition | 96.00 cycles | bench run `workload` |
-| Placed cells per partition | about 22,000 | 16,327 (15,034 synthesized) at `GROUP_ROWS` = 4 | sign-off `placement`, `size` |
-| Placed cells at the top | about 9,000 | 8,533 (6,162 synthesized) | sign-off `placement`, `size` |
-| Placed cells in all | about 97,000 | 73,841 | four partitions and the top |
-| SLVT share | at most 28% per level | 0.9% (partition), 1.8% (top), final netlists | `make final-cells` |
-| Approved cells only | every level | no barred instance | `make final-cells` |
-| Partition utilization | 56% | 55.93% at the floorplan from the synthesized netlist; 57.1% placed and 59.1% routed without fill (not judged) | `make flow-check`, `make layout-check` |
-| Partition outline | frozen, at most 5,549 um2, aspect 1.5 | 60.804 x 91.260 um (5,549.0 um2), aspect 1.501 | sign-off `goals`, `make layout-check` |
-| Top die | frozen, at most 39,705 um2 | 199.26 x 199.26 um (39,704.5 um2) | sign-off `goals` |
-| Channels between partitions | at most 10 um | 8.1 um | `make layout-check` |
-| Static IR drop, top | 1.6% | 1.23% (VSS), 0.90% (VDD), bumps as sources, each partition at its 26.4 mW | sign-off `ir` |
-| Static IR drop, partition | 0.4% | 0.389% (VDD), 0.348% (VSS) | sign-off `ir` |
-| Power | 20 to 24 mW planned a partition | 26.4 mW a partition (17.7 mW of it the register files' views), 117.8 mW the top; own estimate 15.31 mW of cells and macros a partition | sign-off `power`, `make power-estimate` |
-| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.6% and 99.5% (top) | sign-off `coverage`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 95% (partition), 93.3% and 95% (top) | sign-off `mutants`, in CI |
-| Crossings | every crossing has its scheme | pass at both levels | sign-off `crossings` |
-| Timing exceptions | each covers crossing registers only | 3,828 excepted endpoints in the partition, 260 at the top, every one a synchronizer's first stage or a register of a qualified bus | `make exceptions`, `doc/constraints.rst` |
-| Scan | at most 400 flops a chain, every chain shifts | 11 chains a partition (longest 265), 50 in the block (longest 347, at the top) | `make flow-check-scan`, `make scan-shift` |
-| No unknown control output after reset | every level | pass in four states and from random starts | `make reset-x` |
-| ECO stage | nothing left to repair | nothing to repair at either level; no cell or net changed | `build/flow/*/eco.rpt`, sign-off `frozen` |
-| Hand-off set | every view, read back | every worst slack within 1.2 ps of sign-off's | `make handoff-check` |
-| DRC, routing | no marker beyond a stock block's | 0 at both levels | sign-off `drc`, `routing` |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels | `runs/excerpts/` |
+| Target | Required | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Power on the sustained workload, partition | at most 20.0 mW | 19.92 mW | 26.4 mW | sign-off `power`, `goals` |
+| Power on the sustained workload, top with its four partitions | at most 90.0 mW | 86.17 mW | 117.8 mW | sign-off `power`, `goals` |
+| Core clock, setup at SS | 943 ps | +44.7 (partition), +82.1 (top) | +36.3, +78.2 | sign-off `slack` |
+| Hold at FF | no negative slack | +8.3 (partition), +9.0 (top) | +9.1, +10.2 | sign-off `slack` |
+| Shift mode, setup at SS and hold at FF, `scan_en` and `scan_mode` high | no negative slack | +614.8 and +8.3 (partition), +541.6 and +9.0 (top) | +564.6 and +9.1, +536.9 and +10.2 | sign-off `slack` |
+| Flat timing, both netlists and every copy's parasitics | no negative slack | func: setup +39.3 at SS, hold +6.3 at FF; shift: +541.6 and +6.3 | +35.7 and +9.1; +536.8 and +9.1 | `make flat-timing` |
+| Group broadcast into the four partitions | one cycle from the same registers | setup at least +266.3 at SS, hold at least +65.1 at FF; capture clock spread 24.3 (SS) and 23.1 (FF) | +313.4, +75.2; 17.6 and 9.9 | `make digit-skew` |
+| Clock trees, every sink at SS, macro clock pins included | slew within the 55 ps aim, skew within 30 ps | partition: 47.7 ps, skew 19.2 (SS) and 15.3 (FF); top: 49.6 ps, skew 14.1 and 12.9 | not judged | `make clock-tree` |
+| Static IR drop, partition | 0.4% | 0.275% (VSS), 0.273% (VDD) | 0.389% | sign-off `ir` |
+| Static IR drop, top | 1.6% | 0.919% (VSS), 0.682% (VDD), bumps as sources, each partition at its 19.92 mW | 1.23% | sign-off `ir` |
+| Throughput | one group per 96 cycles per partition | 96.00 cycles | 96.00 | bench run `workload` |
+| Placed cells per partition | about 22,000 | 16,042 (15,030 synthesized) at `GROUP_ROWS` = 4 | 16,327 | sign-off `placement`, `size` |
+| Placed cells at the top | about 9,000 | 8,440 (6,166 synthesized) | 8,533 | sign-off `placement`, `size` |
+| Placed cells in all | about 97,000 | 72,608 | 73,841 | four partitions and the top |
+| SLVT share | at most 28% per level | 0.4% (partition), 2.0% (top), final netlists | 0.9%, 1.8% | `make final-cells` |
+| Approved cells only | every level | no barred instance | same | `make final-cells` |
+| Partition utilization | 56% | 55.85% at the floorplan from the synthesized netlist; 58.5% routed without fill (not judged) | 55.93%, 59.1% | `make flow-check`, `make layout-check` |
+| Partition outline | frozen, at most 5,549 um2, aspect 1.5 | 60.804 x 91.260 um (5,549.0 um2), aspect 1.501 | same | sign-off `goals`, `make layout-check` |
+| Top die | frozen, at most 39,705 um2 | 199.26 x 199.26 um (39,704.5 um2) | same | sign-off `goals` |
+| Channels between partitions | at most 10 um | 8.1 um | same | `make layout-check` |
+| Coverage | 90% of lines and branches | 100% and 100% (partition), 99.6% and 99.5% (top) | same | sign-off `coverage`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 95% (partition), 93.3% and 95% (top) | same | sign-off `mutants`, in CI |
+| Crossings | every crossing has its scheme | pass at both levels | pass | sign-off `crossings` |
+| Timing exceptions | each covers crossing registers only | 3,828 excepted endpoints in the partition, 260 at the top, every one a synchronizer's first stage or a register of a qualified bus | same | `make exceptions`, `doc/constraints.rst` |
+| Scan | at most 400 flops a chain, every chain shifts | 11 chains a partition (longest 265), 50 in the block (longest 347, at the top) | same | `make flow-check-scan`, `make scan-shift` |
+| No unknown control output after reset | every level | pass in four states and from random starts | pass | `make reset-x` |
+| ECO stage | nothing left to repair | nothing to repair at either level; no cell or net changed | same | `build/flow/*/eco.rpt`, sign-off `frozen` |
+| Hand-off set | every view, read back | every worst slack within 0.92 ps of sign-off's, every register clocked in every mode; top on the views within 9.5 ps of flat timing | 1.12 ps | `make handoff-check` |
+| DRC, routing | no marker beyond a stock block's | 0 at both levels | 0 | sign-off `drc`, `routing` |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, with the power goals | PASS | `runs/excerpts/release_1_1/` |
+
+Sign-off counts each macro at its Liberty view's power on the workload plus
+the specification's figure a macro (3 mW a register file, 2 mW an input
+buffer). The views charge internal power at every clock edge, which the
+clock gates now remove in idle cycles. A memory that gated its own clock
+would save less than these views show, so the power figures are estimates
+(`doc/plan.rst`, sections Memories and Power grids).
+
+Power by group, in mW (sign-off's report, release 1.1 against 1.0):
+
+| Level | Total | Macros | Combinational | Sequential | Clock network |
+|---|---|---|---|---|---|
+| `kse_partition` | 19.92 (26.41) | 11.59 (17.70) | 4.52 (4.63) | 3.01 (3.12) | 0.81 (0.96) |
+| `assens_kse`, its own part | 6.47 (12.22) | 4.31 (9.96) | 0.13 (0.12) | 1.28 (1.27) | 0.75 (0.86) |
 
 ### Size against the estimates
 
 The specification's estimates are 22,000 cells a partition, 9,000 at the
 top and 97,000 in all, with `GROUP_ROWS` planned at 4 and 2 to 4 accepted.
-The build uses 4, the top of the accepted range, and still comes out 26%
-below the estimate a partition and 24% below it in all. The expanders, the
+The build uses 4, the top of the accepted range, and still comes out 27%
+below the estimate a partition and 25% below it in all. The expanders, the
 lanes and the throughput follow from the group depth, so nothing more can
 be built without leaving the accepted range. The planned size is therefore
 corrected to the measured one, and the design is neither padded with logic
@@ -67,49 +87,52 @@ that does no work nor cut (`doc/plan.rst`, section Size).
 
 ## Closed and open
 
-Closed: the whole flow from RTL to GDS at both levels, with an ECO stage
-between routing and fill; both outlines frozen and judged against the
-locked die-area goals; every timing exception accounted for endpoint by
-endpoint; the hand-off set with its manifest and read-back; sign-off PASS
-at both levels. `signoff/pending` is empty.
+Closed in release 1.1: the memory clock gating with its unit bench; clock
+trees derived in the plan and built as derived at both levels, with the
+macro gates sized (ICGx8DC) and tapped by arrival and the partitions' clock
+pins balanced against the top's registers; an own clock-tree report with
+its failing cases; the power grids derived in the plan; both power targets
+met and judged by sign-off; the hand-off check and flat timing reading the
+clock gates' clock arc so that every register is timed in shift; sign-off
+PASS at both levels under the release bars. `signoff/pending` is empty.
 
 Open, and listed as weaknesses below: seven surviving mutants without a
-formal proof, the memories' typical-only timing views, and figures that are
-reported but not judged (the digit-broadcast spread and the routed
-utilization).
+formal proof, the memories' typical-only views (which also make every power
+figure an estimate), the partition's thin margin on its power goal, and
+figures that are reported but not judged (the digit-broadcast spread and
+the routed utilization).
 
 ### Known weaknesses
 
+- The partition's power is 19.92 mW against its 20.0 mW goal. The margin
+  rests on a packed placement (density 0.88) whose neighbours in the
+  setting gave 19.96 to 20.03 mW, so a netlist change can cross the goal
+  (`runs/power_logic.rst`).
 - Surviving mutants: at the top, the status copy taken while the
   acknowledge is high (the held bus does not change then), the body count's
   reset and an expander clock gate's enable during reset; in the partition,
   a clock-gate enable during reset, two reset values of registers that are
   loaded before use, and one accumulator write enable. `runs/mutants.rst`
-  gives each reason. No formal proof was run.
+  gives each reason. No formal proof was run. The memory clock gates'
+  enables are checked edge by edge by a unit bench
+  (`tests/unit/kse_memory_gate_tb.sv`), which sign-off's mutant draw does
+  not run.
 - The accumulators and the input buffers' memories have typical timing
   views only, so every slack that touches them is an estimate (sign-off
   derates them by 10%), and so is their power.
-- Sign-off times the shift mode with `scan_en` and `scan_mode` high, as
-  the shift constraints set them. Release 1.0's hand-off check timed those
-  constraints on the kit's Liberty, where the open timer stops the clock at
-  every clock gate once `scan_en` is high, so its as-written figures (+12.6
-  and +12.1 ps) covered only the registers outside gates. The check now
-  reads its own copies of the sequential libraries without that arc's
-  condition and fails on any register without a clock
-  (`runs/handoff_first_run.rst`).
-- The partition's static drop uses 0.389% of its 0.4% share. The peak lies
-  beside the accumulator banks, where two clock leaf buffers draw most of
-  the local current (`runs/eco_first_run.rst`).
+- The layout flow's shift scenes read the kit's sequential Liberty, whose
+  condition on the clock gates' clock arc leaves the registers behind a gate
+  untimed when `scan_en` is high, so the flow repairs no shift hold path
+  behind a gate. Sign-off, flat timing and the hand-off check read the arc
+  and time those paths (hold +8.3 ps at FF in the partition).
 - The router's own extraction and timer differ from sign-off's (9% more
   wire capacitance, and port paths timed without the reference register's
   common clock path), so the ECO stage and the flow's reports err on the
-  slow side, and flat timing's port hold reads up to 15 ps low.
-- Routed partition utilization (59.1%) is above the floorplan's 56%; the
+  slow side.
+- Routed partition utilization (58.5%) is above the floorplan's 56%; the
   tree, repair and hold buffers add it, and routing is clean.
-- Sign-off's power of 26.4 mW a partition is above the plan's 20 to 24 mW,
-  because the register files' Liberty views give 17.7 mW of it. With the
-  specification's 3 mW a macro, the own estimate is 15.31 mW
-  (`make power-estimate`).
+- The power-grid tables in the plan break down release 1.0's drop; release
+  1.1's totals are lower (`doc/plan.rst`, section Power grids).
 
 ## Using it
 
@@ -132,6 +155,7 @@ in [doc/integration.rst](doc/integration.rst).
 | `make scan-shift`, `make reset-x`, `make power-estimate` | the project's own checks |
 | `make flat-timing`, `make digit-skew` | flat timing of both netlists with every copy's parasitics, and the skew of the group broadcast at the four partitions |
 | `make exceptions` | lists every excepted endpoint and checks that it is a crossing register |
+| `make clock-tree`, `make clock-tree-test` | reports both final clock trees at SS and FF against the aims in each level's setup, and shows the report fail on a damaged copy |
 | `make layout-check`, `make final-cells` | outline, utilization, aspect and channels of both final layouts, and the cell list and SLVT share of both final netlists |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each, partition first, then every own check and the hand-off read-back (`SIGNOFF_ARGS=--record` records the figures) |
 
@@ -140,16 +164,22 @@ Sign-off is run one level at a time, partition first:
     signoff run signoff/kse_partition.toml -j 4
     signoff run signoff/assens_kse.toml -j 4
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `34dc704`. A clean clone of it, laid beside the
-project's folder so that sign-off compared the locked limits, gave SIGNOFF
+| Release | Commit | Record | What it holds |
+|---|---|---|---|
+| 1.1 | `49a1653` | `runs/release_1_1.rst` | memory clock gating, designed clock trees, power at 19.92 and 86.17 mW |
+| 1.0 | `34dc704` | `runs/release_1_0.rst` | the first signed-off block, 26.4 and 117.8 mW |
+
+Each release was signed off from a clean clone of its commit, laid beside
+the project's folder so that sign-off compared the locked limits: SIGNOFF
 PASS at both levels in `make signoff` and again in `signoff run --release`,
-partition first, with `signoff/pending` empty. `make handoff` then built the
-hand-off set in `build/handoff/` with its manifest, and its read-back
-passed. The run record is `runs/release_1_0.rst`. Later work keeps the
-release buildable from its commit: check it out and run `make signoff` and
-`make handoff`.
+partition first, with `signoff/pending` empty, and `make handoff
+handoff-check` passed after the release runs. To rebuild a release, clone
+the repository, check out its commit, link `build/` to an empty folder, and
+run `make signoff`, then `make handoff handoff-check`. Release 1.0 builds
+this way from `34dc704` with its own sources and configurations; its
+testbench and cases equal those that sign-off now compares.
 
 ## Tools
 
