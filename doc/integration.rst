@@ -8,9 +8,9 @@ feed it from flip-chip bumps and time it from its own views. The behaviour
 at the ports is specified in ``doc/interface.rst``. These notes cover the
 views, the outline, clocks, constraints, power and test access.
 
-Figures below are marked with their source. ``SO`` is the release 1.0
-sign-off of both levels, on a clean clone of commit ``34dc704``
-(``runs/release_1_0.rst``, recorded in ``runs/signoff.csv``), and ``HO`` is
+Figures below are marked with their source. ``SO`` is the release 1.1
+sign-off of both levels, on a clean clone of commit ``49a1653``
+(``runs/release_1_1.rst``, recorded in ``runs/signoff.csv``), and ``HO`` is
 the hand-off check of that run.
 
 Hand-off set
@@ -102,10 +102,10 @@ check failing on an SDC without one port budget and on a missing view.
      - Worst gap to sign-off
      - Source
    * - ``kse_partition``
-     - 1.12 ps (hold at SS)
+     - 0.16 ps (hold at FF)
      - HO
    * - ``assens_kse``
-     - 0.51 ps (setup at SS)
+     - 0.92 ps (setup at SS)
      - HO
 
 Outline and pins
@@ -213,7 +213,7 @@ expected to be driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with
 
 ``doc/constraints.rst`` derives the partition's own budgets. The hand-off
 SDC names each reference register by its pin, such as
-``u_body.beat_data[12]$_DFFE_PP_/CLK`` at the top.
+``u_ingress.beat_data[5]$_DFFE_PP_/CLK`` at the top.
 
 Power
 -----
@@ -234,15 +234,15 @@ Of the 2% static drop, the top takes 1.6% and each partition 0.4%.
      - Limit
      - Source
    * - ``assens_kse``
-     - 1.23% (8.6 mV, VSS at ``u_part0``), 0.90% VDD
+     - 0.919% (6.43 mV, VSS at ``u_part0``), 0.682% VDD
      - 1.6%
      - SO
    * - ``kse_partition``
-     - 0.389% (2.72 mV)
+     - 0.275% (1.92 mV, VSS), 0.273% VDD
      - 0.4%
      - SO
 
-The top's analysis takes each partition at its own power of 26.4 mW.
+The top's analysis takes each partition at its own power of 19.92 mW.
 
 Scan
 ----
@@ -286,14 +286,14 @@ The shift SDC holds ``scan_en`` and ``scan_mode`` at 1. Note that OpenSTA,
 reading the kit's sequential Liberty as it stands, then disables the clock
 arc of every ``ICG*`` cell (``report_disabled_edges`` shows
 ``CLK GCLK constant SE=1``), so every register behind a clock gate goes
-untimed without a warning: in the partition 4,876 of its 5,879 hold
+untimed without a warning: in release 1.0's partition 4,876 of its 5,879 hold
 endpoints. Sign-off reads copies of those libraries in which the gates'
 conditional clock arc has no ``when``, and times every register, and so does ``make
 handoff-check`` (``scripts/handoff_liberty.py`` derives its copies from the
 kit's files). Time shift the same way, or check that your timer still clocks
 the gated registers.
-The worst shift hold at FF is then +9.1 ps in the partition, on a scan input
-behind a gate, and +10.2 ps at the top (SO).
+The worst shift hold at FF is then +8.3 ps in the partition and +9.0 ps at
+the top (SO).
 
 Estimates
 ---------
@@ -311,24 +311,30 @@ estimate, and so is their power.
      - Of it, the macros' views
      - Source
    * - Partition power
-     - 26.4 mW
-     - 17.7 mW
+     - 19.92 mW
+     - 11.59 mW
      - SO
    * - Top power, partitions included
-     - 117.8 mW
-     - 115.6 mW
+     - 86.17 mW
+     - 84.01 mW
      - SO
    * - Partition setup at SS, hold at FF
-     - +36.3 ps, +9.1 ps
+     - +44.7 ps, +8.3 ps
      -
      - SO
    * - Top setup at SS, hold at FF
-     - +78.2 ps, +10.2 ps
+     - +82.1 ps, +9.0 ps
      -
      - SO
 
-The partition's own estimate of its cells and macros is 15.31 mW at TT
-(``make power-estimate``; the method is in ``runs/power_estimate.rst``).
+The macros' figures are their views' power on the workload plus the
+specification's 3 mW a register file and 2 mW an input buffer. The views
+charge internal power at every clock edge, and each macro's clock is gated
+by its access enable (``doc/plan.rst``, section Memories), so the idle
+cycles cost nothing in these figures. A memory that gates its own clock
+would save less than its view shows. The partition's own estimate of its
+cells and macros is 14.93 mW at TT (``make power-estimate``; the method is
+in ``runs/power_estimate.rst``).
 
 Known weaknesses
 ----------------
@@ -339,8 +345,6 @@ Known weaknesses
   two reset values of registers that are loaded before use, and one
   accumulator write enable. ``runs/mutants.rst`` gives each reason.
 - The memories' timing views are typical only, as above.
-- The routed partition's utilization (59.1%) is above the floorplan's 56%,
+- The routed partition's utilization (58.5%) is above the floorplan's 56%,
   because of the clock tree, repair and hold buffers. Routing is clean.
-- The hand-off check's timing of the shift SDC as written covers only the
-  registers outside clock gates (section Scan).
-- The partition's static drop uses 0.389% of its 0.4% share.
+- The partition's power (19.92 mW) lies close to its 20.0 mW goal.
