@@ -329,9 +329,50 @@ own M6 supply pins and the top's drop up to those pins. The worst point of both 
 bank side, so their sum is close to what a cell there sees: in release 1.0
 9.0 mV (1.29%) on VDD and 11.0 mV (1.58%) on VSS.
 
-The figures below are those of the release 1.0 sign-off
-(``runs/release_1_0.rst``). The grids are unchanged in release 1.1, whose
-figures will replace them. Each part's drop is read from sign-off's IR
+The grids are the same in both releases. Release 1.1 draws less current,
+because each memory's clock is gated, and its sign-off gives 0.275% (VSS)
+and 0.273% (VDD) in the partition and 0.919% (VSS) and 0.682% (VDD) at the
+top (``runs/release_1_1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Part
+     - Counted power, release 1.1
+     - Current a rail
+   * - ``kse_partition``
+     - accumulator banks
+     - 2.27 and 3.32 mW of view, 3.0 mW added to each
+     - 7.5 and 9.0 mA
+   * -
+     - cells
+     - 8.34 mW
+     - 11.9 mA
+   * -
+     - in all
+     - 19.92 mW
+     - 28.5 mA
+   * - ``assens_kse``
+     - each partition
+     - 19.92 mW
+     - 28.5 mA
+   * -
+     - each input buffer
+     - 0.16 mW of view, 2.0 mW added
+     - 3.1 mA
+   * -
+     - cells
+     - 2.16 mW
+     - 3.1 mA
+   * -
+     - in all
+     - 86.17 mW
+     - 123.1 mA
+
+The rest of this section breaks down release 1.0's sign-off
+(``runs/release_1_0.rst``), where each part's share of the drop was read
+out. The parts scale with the currents above. Each part's drop is read from sign-off's IR
 reports: the current that they give for every wire and via segment, times
 the segment's resistance from the kit's sheet and cut resistances, summed
 along the path from the supply to the worst pin. These sums come within
