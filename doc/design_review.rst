@@ -128,15 +128,17 @@ the design, and the test or run that covers it. Bench runs are named by their
        them. On a 25 fF macro clock pin ``ICGx1`` gives about 385 ps of
        transition at SS against the view's 227 ps limit, and the pin's edge
        comes 192 ps after the gate's input.
-     - high
-     - The layout sizes each macro clock gate at ``ICGx4`` or larger
-       (``ICGx8DC`` where the slew is tight), the clock trees tap each gate
-       earlier by its own delay, and every macro clock pin is held to the
-       tree's slew aim.
+     - medium
+     - The layout sizes every macro clock gate at ``ICGx8DC``, the only gate
+       that holds a 25 fF pin within the 55 ps slew aim at SS, the clock
+       trees tap each gate earlier by its own delay, and every macro clock
+       pin is held to the tree's slew aim.
      - clock-tree report at SS and FF on the final layout
-       (``make clock-tree``); sign-off ``slack``, hold at FF
+       (``make clock-tree``), which fails at 288.5 ps on ``wclk`` with an
+       ``ICGx1`` put back (``make clock-tree-test``); sign-off ``slack``,
+       hold at FF
    * - R1.1-2
      - The plan's power table had a leakage column inside the groups.
-     - low
+     - note
      - Column dropped.
      - power tables of ``runs/release_1_1.rst``
