@@ -273,6 +273,24 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,317.3
+   * - ``signoff run --release`` on a clean clone of ``49a1653``, partition
+     - part-release-2
+     - sign-off, release bars
+     - +44.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,469.3
+   * - ``signoff run --release`` on the same clone, top
+     - top-release-2
+     - sign-off, release bars
+     - +82.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 1,317.3
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -301,5 +319,5 @@ the partitions' views, because the shorter partition tree left the
 partitions' registers early, so the routing stage now balances the
 partitions' clock pins (``doc/plan.rst``, section Clock trees), which gave
 top-signoff-10. part-signoff-10 and top-signoff-10 wrote
-``runs/signoff.csv``. The release rows of 1.1 are in
-``runs/release_1_1.rst``.
+``runs/signoff.csv``. part-release-2 and top-release-2 repeat them on a
+clean clone of the release commit (``runs/release_1_1.rst``).
