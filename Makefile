@@ -14,6 +14,7 @@ include tools/verify.mk
 include tools/timing.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 .PHONY: help cases model-test cells-test bench function early test signoff
 
