@@ -11,6 +11,7 @@ expanders. You configure the block over a byte-wide register ring on
 
 This document states what is seen at the ports and registers. It is the
 reference for the reference model (``model/``) and the testbench (``tb/``).
+It describes release 1.2 and notes where release 1.1 differs.
 ``GROUP_ROWS`` is written G below. The build signed off uses G = 4 (see
 ``doc/plan.rst``).
 
@@ -366,7 +367,7 @@ Top node registers (HOP 0)
      - ECC_TEST
      - configuration
      - 0x00
-     - 0 invert data bit 0, 1 invert data bit 1 of every word written to the input buffers
+     - 1:0 invert data bits, 3:2 invert check bits (see ECC test); others read 0
    * - 0x08
      - CT_FRAME_ERRORS
      - read
@@ -545,6 +546,170 @@ Errors
 A flagged ciphertext still gives a result of 385 beats, and the results that
 follow are correct. The ECC counters leave out the words of a ciphertext
 with a framing error, since some of them were never written.
+
+ECC test
+~~~~~~~~
+
+ECC_TEST inverts chosen bits of the stored code after the check bits have
+been computed, in every word written to the input buffers and in b, so that
+you can exercise the decoder and its counters from the ring. It is a
+configuration register like N_LO, N_HI and LEVELS. It resets to 0x00, a
+write is refused while the top's EN is set, and the core captures it with n
+and l when EN is set. Every ciphertext taken under that configuration is
+stored with the same inversions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Inverts
+     - Stored bit
+     - Release
+   * - 0
+     - data bit 0
+     - 0
+     - 1.1 and 1.2
+   * - 1
+     - data bit 1
+     - 1
+     - 1.1 and 1.2
+   * - 2
+     - check bit 0
+     - 32
+     - 1.2
+   * - 3
+     - check bit 6
+     - 38
+     - 1.2
+   * - 7:4
+     - nothing, read 0
+     -
+     -
+
+Release 1.1 has bits 1:0 only. There bits 7:2 read 0 and a write ignores
+them, so a value with bit 2 or 3 set acts in release 1.1 as its bits 1:0
+alone.
+
+The code is a (39,32) Hsiao code. An inverted data bit adds its column to
+the syndrome, and an inverted check bit adds that check bit alone. Every
+word read for a key switch (a_0 to a_(n-1) and b) carries the same errors,
+so the counter named below rises by n+1 for each ciphertext, up to its
+saturation at 255.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECC_TEST
+     - Bits inverted
+     - Syndrome
+     - Decoded as
+     - Counter, per word
+     - Result
+   * - 0x0
+     - none
+     - 0x00
+     - no error
+     - none
+     - correct
+   * - 0x1
+     - data bit 0
+     - 0x0D
+     - data bit 0
+     - ECC_CORRECTED
+     - correct
+   * - 0x2
+     - data bit 1
+     - 0x0E
+     - data bit 1
+     - ECC_CORRECTED
+     - correct
+   * - 0x3
+     - data bits 0, 1
+     - 0x03
+     - double error
+     - ECC_UNCORRECTABLE
+     - flagged
+   * - 0x4
+     - check bit 0
+     - 0x01
+     - check bit 0
+     - ECC_CORRECTED
+     - correct
+   * - 0x5
+     - data bit 0, check bit 0
+     - 0x0C
+     - double error
+     - ECC_UNCORRECTABLE
+     - flagged
+   * - 0x6
+     - data bit 1, check bit 0
+     - 0x0F
+     - double error
+     - ECC_UNCORRECTABLE
+     - flagged
+   * - 0x7
+     - data bits 0, 1, check bit 0
+     - 0x02
+     - check bit 1
+     - ECC_CORRECTED
+     - not flagged, data bits 0 and 1 wrong
+   * - 0x8
+     - check bit 6
+     - 0x40
+     - check bit 6
+     - ECC_CORRECTED
+     - correct
+   * - 0x9
+     - data bit 0, check bit 6
+     - 0x4D
+     - double error
+     - ECC_UNCORRECTABLE
+     - flagged
+   * - 0xA
+     - data bit 1, check bit 6
+     - 0x4E
+     - double error
+     - ECC_UNCORRECTABLE
+     - flagged
+   * - 0xB
+     - data bits 0, 1, check bit 6
+     - 0x43
+     - data bit 18
+     - ECC_CORRECTED
+     - not flagged, data bits 0, 1 and 18 wrong
+   * - 0xC
+     - check bits 0, 6
+     - 0x41
+     - double error
+     - ECC_UNCORRECTABLE
+     - flagged
+   * - 0xD
+     - data bit 0, check bits 0, 6
+     - 0x4C
+     - data bit 23
+     - ECC_CORRECTED
+     - not flagged, data bits 0 and 23 wrong
+   * - 0xE
+     - data bit 1, check bits 0, 6
+     - 0x4F
+     - double error
+     - ECC_UNCORRECTABLE
+     - flagged
+   * - 0xF
+     - data bits 0, 1, check bits 0, 6
+     - 0x42
+     - double error
+     - ECC_UNCORRECTABLE
+     - flagged
+
+A flagged result's data are not specified, as for any other error. Three
+errors give an odd syndrome, which the decoder takes for a single error
+whenever it equals a data bit's column or one check bit. This happens at
+0x7, 0xB and 0xD. The words are then counted as corrected and the result
+is not flagged, but it is the key switch of a ciphertext whose every word
+has the data bits named in the table inverted. At 0xE the syndrome matches
+neither, and at 0xF the four errors give an even syndrome, so both are
+flagged.
 
 Resets
 ------
