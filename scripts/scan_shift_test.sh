@@ -71,6 +71,23 @@ open(out, "w").write(text)
 print(f"skipped {names[99]}")
 EOF
 
+# Kit copy whose sequential TT Liberty lost every clock gating kind
+platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+broken_kit=$work/no_gate_kind_kit/lib/NLDM
+mkdir -p "$broken_kit"
+for file in "$platform"/lib/NLDM/*; do
+  ln -s "$file" "$broken_kit/$(basename "$file")"
+done
+for file in "$platform"/lib/NLDM/asap7sc7p5t_SEQ_*_TT_nldm_2*.lib; do
+  rm "$broken_kit/$(basename "$file")"
+  sed '/clock_gating_integrated_cell/d' "$file" > "$broken_kit/$(basename "$file")"
+done
+if grep -q clock_gating_integrated_cell "$broken_kit"/asap7sc7p5t_SEQ_*_TT_nldm_2*.lib \
+    || ! grep -q clock_gate_out_pin "$broken_kit"/asap7sc7p5t_SEQ_SLVT_TT_nldm_2*.lib; then
+  echo "SCAN SHIFT TEST FAIL: gating kinds not removed"
+  exit 1
+fi
+
 check good pass "" bash "$root/scripts/scan_shift.sh" kse_partition --out "$work/run"
 check short_chain fail "chain 3: .* FAIL" \
   bash "$root/scripts/scan_shift.sh" kse_partition --chains "$work/short_chain.txt" --out "$work/run"
@@ -78,6 +95,8 @@ check wrong_parity fail "chain 5: .* FAIL" \
   bash "$root/scripts/scan_shift.sh" kse_partition --chains "$work/wrong_parity.txt" --out "$work/run"
 check skipped_flop fail "chain 2: .* FAIL" \
   bash "$root/scripts/scan_shift.sh" kse_partition --netlist "$work/skipped_flop.v" --out "$work/broken"
+check no_gate_kind fail "has a clock gate output but no clock gating kind" \
+  env PLATFORM_DIR="$work/no_gate_kind_kit" bash "$root/scripts/scan_shift.sh" kse_partition --out "$work/none"
 check no_netlist fail "cannot run" \
   bash "$root/scripts/scan_shift.sh" kse_partition --netlist "$work/none.v" --out "$work/none"
 check no_chains fail "cannot run" \
