@@ -325,21 +325,66 @@ The static drop may reach 2% of the 0.7 V supply on each rail, 14 mV. The
 top takes 1.6% (11.2 mV) of it and each partition 0.4% (2.8 mV), and
 sign-off judges each level against its share. The two shares add at a
 partition's cells, because sign-off measures the partition's drop from its
-own M6 supply pins and the top's drop up to those pins. The worst point of both levels lies on the partition's
-bank side, so their sum is close to what a cell there sees: in release 1.0
-9.0 mV (1.29%) on VDD and 11.0 mV (1.58%) on VSS.
+own M6 supply pins and the top's drop up to those pins.
 
-The grids are the same in both releases. Release 1.1 draws less current,
-because each memory's clock is gated, and its sign-off gives 0.275% (VSS)
-and 0.273% (VDD) in the partition and 0.919% (VSS) and 0.682% (VDD) at the
-top (``runs/release_1_1.rst``):
+The grids are the same in releases 1.0 and 1.1. Release 1.1 draws less
+current, because each memory's clock is gated. The figures below are those
+of release 1.1's sign-off (commit ``49a1653``, ``runs/release_1_1.rst``),
+from its IR reports at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Worst drop
+     - Where
+     - Mean drop
+   * - ``kse_partition``
+     - VDD
+     - 1.91 mV (0.273%)
+     - ``hold900``, (11.853, 31.05)
+     - 0.28 mV
+   * -
+     - VSS
+     - 1.92 mV (0.275%)
+     - ``_16114_``, (12.015, 23.22)
+     - 0.27 mV
+   * - ``assens_kse``
+     - VDD
+     - 4.77 mV (0.682%)
+     - ``u_part3``, (164.538, 49.497)
+     - 0.91 mV
+   * -
+     - VSS
+     - 6.43 mV (0.919%)
+     - ``u_part0``, (34.722, 49.113)
+     - 2.25 mV
+
+Added, the two levels' worst drops come to 6.68 mV (0.95%) on VDD and
+8.36 mV (1.19%) on VSS, within the 2%. No breakdown of the drop by part of
+the grid is given, because the project has no kept tool that computes it.
+
+Currents
+~~~~~~~~
+
+Sign-off takes the power of the sustained workload at TT and draws it from
+each rail at 0.7 V. For a macro it counts the power that the macro's
+Liberty view gives on the workload plus the figure ``power.macro_mw`` of the
+sign-off configuration, added once for each instance whatever the macro
+does: 3.0 mW for each ``fakeregfile_128x64``
+(``signoff/kse_partition.limits.toml``) and 2.0 mW for each
+``fakeram7_2048x39`` (``signoff/assens_kse.limits.toml``). A hardened
+partition has no such entry, and the top counts it at the power of the
+partition's own sign-off run. The IR analysis draws exactly the counted
+power at each macro's supply pins. In release 1.1's sign-off:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Part
-     - Counted power, release 1.1
+     - Counted power
      - Current a rail
    * - ``kse_partition``
      - accumulator banks
@@ -369,68 +414,6 @@ top (``runs/release_1_1.rst``):
      - in all
      - 86.17 mW
      - 123.1 mA
-
-The rest of this section breaks down release 1.0's sign-off
-(``runs/release_1_0.rst``), where each part's share of the drop was read
-out. The parts scale with the currents above. Each part's drop is read from sign-off's IR
-reports: the current that they give for every wire and via segment, times
-the segment's resistance from the kit's sheet and cut resistances, summed
-along the path from the supply to the worst pin. These sums come within
-0.06 mV of the reported pin voltages in the partition and within 0.7 mV at
-the top, but only with each V5 stack taken at 0.73 ohm, a value fitted to the
-reported voltages. The cut count with the kit's cut resistance gives 5.9 ohm,
-so the V5 rows are the least certain figures. The sums were made with a
-scratch script that the project does not keep.
-
-Currents
-~~~~~~~~
-
-Sign-off takes the power of the sustained workload at TT and draws it from
-each rail at 0.7 V. For a macro it counts the power that the macro's
-Liberty view gives on the workload plus the figure ``power.macro_mw`` of the
-sign-off configuration, added once for each instance whatever the macro
-does: 3.0 mW for each ``fakeregfile_128x64``
-(``signoff/kse_partition.limits.toml``) and 2.0 mW for each
-``fakeram7_2048x39`` (``signoff/assens_kse.limits.toml``). A hardened
-partition has no such entry, and the top counts it at the power of the
-partition's own sign-off run. The IR analysis draws exactly the counted
-power at each macro's supply pins.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Part
-     - Counted power
-     - Current a rail
-   * - ``kse_partition``
-     - each accumulator bank
-     - 5.85 mW of view, 3.0 mW added
-     - 12.6 mA
-   * -
-     - cells
-     - 8.70 mW
-     - 12.4 mA
-   * -
-     - in all
-     - 26.4 mW
-     - 37.7 mA
-   * - ``assens_kse``
-     - each partition
-     - 26.4 mW
-     - 37.7 mA
-   * -
-     - each input buffer
-     - 2.98 mW of view, 2.0 mW added
-     - 7.1 mA
-   * -
-     - cells
-     - 2.26 mW
-     - 3.2 mA
-   * -
-     - in all
-     - 117.8 mW
-     - 168.4 mA
 
 For the IR figures this means:
 
@@ -473,45 +456,18 @@ Partition grid
      - 45 M4 rails of 0.096 um and 8.26 um length
      - every 0.768 um
 
-The cells draw 12.4 mA a rail over about 165 rails a net, 75 uA a rail or
-1.3 uA for each um of rail. The M1 and M2 rails together have 28 ohm/um,
-and with a stack every 4.32 um no point of a rail is more than 2.16 um from
-one. A rail loaded evenly drops ``i R s^2 / 8`` = 0.08 mV between stacks, and
-each stack takes its 5.5 uA with 0.11 mV. The mean drop over all cell pins
-is 0.25 mV, so the strap pitch does not set the peak.
+In release 1.1's sign-off the cells draw 11.9 mA a rail over about 165 rails
+a net, 72 uA a rail or 1.2 uA for each um of rail. The M1 and M2 rails
+together have 28 ohm/um, and with a stack every 4.32 um no point of a rail
+is more than 2.16 um from one. A rail loaded evenly drops ``i R s^2 / 8`` =
+0.08 mV between stacks, and each stack takes its 5.3 uA with 0.11 mV.
+Together they stay below the mean drop that sign-off reports (0.28 mV on
+VDD) and far below the peak, so the strap pitch does not set the peak.
 
-The peak lies at the west end of the rows beside the banks' halo. A clock
-leaf buffer there (``clkbuf_leaf_22_clk`` on VDD, ``clkbuf_leaf_23_clk``
-on VSS) draws 34 uA, and its rail reaches a stack on one side only, 1.9 um
-away:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - VDD
-     - VSS
-   * - M1 and M2 rails to the first stack
-     - 1.90 mV
-     - 1.69 mV
-   * - via stack from M2 to M5
-     - 0.58 mV
-     - 0.59 mV
-   * - M5 strap
-     - 0.18 mV
-     - 0.09 mV
-   * - V5 onto the M6 pins
-     - 0.06 mV
-     - 0.06 mV
-   * - worst pin, of 2.8 mV
-     - 2.72 mV (0.389%)
-     - 2.43 mV (0.348%)
-
-Each bank's 12.6 mA enters its 45 M4 rails, 0.28 mA a rail, which meet
-the four M5 straps over the bank through V4. At the deepest bank pin the
-VDD drop is 2.51 mV: 0.94 mV along the M4 rail, 0.78 mV in V4, 0.38 mV in
-M5 and 0.41 mV in V5 (2.39 mV on VSS). This drop follows the bank's own
-current, so a bank reaches the 2.8 mV share at about 9.9 mW.
+The peak of both nets lies at the west end of the rows beside bank 0's halo
+(table above). Each bank's current enters its 45 M4 rails, which meet the
+four M5 straps over the bank through V4. Release 1.1's sign-off gives bank 0
+a drop of 1.41 mV on VDD and 1.36 mV on VSS, and bank 1 1.80 and 1.71 mV.
 
 Top grid
 ~~~~~~~~
@@ -542,42 +498,13 @@ Top grid
      - their M4 rails joined straight to M7 by stacked vias
      - over each buffer
 
-The top draws 168.4 mA a rail, 5.3 mA a bump. A partition's 37.7 mA enters
-its 21 M6 straps of each net, 1.8 mA a strap, which carry it to the M7
-straps that cross them. The worst point of each net lies at a partition's
-outer edge, where its bank side faces the die's edge:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - VSS, ``u_part0``, west edge
-     - VDD, ``u_part3``, east edge
-   * - M9 straps from the bumps
-     - 4.4 mV
-     - 2.2 mV
-   * - M8 straps
-     - 0.9 mV
-     - below 0.1 mV
-   * - M7 straps
-     - 1.7 mV
-     - 0.5 mV
-   * - the partition's M6 straps
-     - 1.7 mV
-     - 3.4 mV
-   * - every via
-     - 0.2 mV
-     - 0.1 mV
-   * - worst pin, of 11.2 mV
-     - 8.6 mV (1.23%)
-     - 6.3 mV (0.90%)
-
-The parts add up to within 0.3 mV of the reported drop. The VDD drop at
-``u_part3`` is mostly in the partition's own M6 straps, because the last
-VDD M7 strap stands 10.4 um inside its east edge, while the nearest VSS M7
-strap stands 2.0 um inside ``u_part0``'s west edge. Nearly nine tenths of
-the top's current is the partitions', so the top's drop falls nearly in
-proportion to the partitions' power.
+In release 1.1's sign-off the top draws 123.1 mA a rail, 3.8 mA a bump. A
+partition's 28.5 mA enters its 21 M6 straps of each net, 1.4 mA a strap,
+which carry it to the M7 straps that cross them. The report gives each
+partition one voltage, and the worst of each net is at a lower partition,
+``u_part0`` on VSS and ``u_part3`` on VDD (table above). More than nine
+tenths of the top's current is the partitions', so the top's drop falls
+nearly in proportion to the partitions' power.
 
 Clock trees
 -----------
