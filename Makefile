@@ -77,7 +77,7 @@ early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def \
 
 # Everything that CI runs
 test: model-test cells-test unit reset-x reset-x-test function flow-place flow-scan placed-check placed-check-test placed-equivalence placed-cells flow-check flow-check-test flow-check-scan flow-check-scan-test early eco-test exceptions \
-  exceptions-test
+  exceptions-test empty-rows-test
 	@echo "test: all checks passed"
 
 # Own checks: scan shift, reset in four states, power estimate
@@ -132,6 +132,14 @@ final-cells: $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v
 	$(PYTHON) scripts/cell_list.py report $(PARTITION_DIR)/final.v --level kse_partition --macro fakeregfile_128x64
 	$(PYTHON) scripts/cell_list.py report $(TOP_DIR)/final.v --level assens_kse --macro fakeram7_2048x39 \
 	  --macro kse_partition
+
+# Rows that hold fill and taps alone at the north and south of the final partition
+.PHONY: empty-rows empty-rows-test
+empty-rows: $(PARTITION_DIR)/final.def
+	$(PYTHON) scripts/empty_rows.py $< --macro fakeregfile_128x64
+
+empty-rows-test:
+	$(PYTHON) scripts/empty_rows_test.py --work build/verify/empty_rows_test
 
 # Full sign-off: every level from the sources to GDS, partition first, then the own checks and the hand-off set's
 # read-back, which compares with the sign-off runs
