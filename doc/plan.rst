@@ -287,6 +287,37 @@ In the release sign-off the same partition was
 57.1% utilized once placed and 59.1% once routed, fill left out
 (``make layout-check``).
 
+The two banks are stacked at mid-height on the west edge, 67.2 um tall
+together, with their 210 pins facing east, and the ports are spread over
+the east edge between 5% and 95% of its height. Placement packs the cells
+to a density of 0.88 (``place_density``, section Clock trees) instead of
+spreading them over the core, and the wires to the banks' pins and to the
+ports pull them into the rows between the two. In release 1.1's flow the
+cells take 2,494.6 um2 (``final.rpt``), about 2,835 um2 of rows at 0.88,
+and the rows east of the banks' halo offer 3,234 um2 (48.12 x 67.2 um). The
+cells therefore lie in a band level with the banks, and the rows to the
+north and south are left to fill, as ``doc/img/kse_partition_placed.png``
+shows.
+
+In release 1.1's final DEF, 20 rows (5.40 um) at each end hold nothing but
+fill and taps. Only the port buffers at the east edge and one slew buffer
+beside them stand in the next rows, so 40 rows (10.80 um) in the south and
+32 rows (8.64 um) in the north hold no cell farther than 1.08 um from a row
+end. These counts come from ``scripts/empty_rows.py`` (``make
+empty-rows``), which puts every standard cell on the row at its origin and
+counts the rows from each end of the core, first those with fill and taps
+alone and then those with cells at the row ends alone.
+
+The band's tightest routing lies in the banks' halo, where the wires reach
+the bank pins. In release 1.1's global route (``route.log``) the area from
+(9.1, 35.3) to (11.4, 37.6) um, beside bank 0, asks 112% of the tracks that
+detailed routing can use, and 1.3% of the die is above 100%. The first
+routes overflowed 269 gcell edges by 3,562 tracks, and the final congestion
+report shows no overflow on any layer. The worst static drop lies next to
+that area, at the west end of the rows beside bank 0: 1.91 mV on VDD at
+(11.853, 31.05) and 1.92 mV on VSS at (12.015, 23.22) in release 1.1's
+sign-off (section Power grids), within the partition's 2.8 mV share.
+
 The top takes the partition's outline as it is. Its die margin of 4.32 um
 is a whole number of rows and of M4 pitches, so that the partitions stand
 on the top's tracks. The upper partitions stand a whole number of 2.16 um
