@@ -77,7 +77,7 @@ early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def \
 
 # Everything that CI runs
 test: model-test cells-test unit reset-x reset-x-test function flow-place flow-scan placed-check placed-check-test placed-equivalence placed-cells flow-check flow-check-test flow-check-scan flow-check-scan-test early eco-test exceptions \
-  exceptions-test empty-rows-test
+  exceptions-test empty-rows-test eco1-function
 	@echo "test: all checks passed"
 
 # Own checks: scan shift, reset in four states, power estimate
@@ -149,10 +149,10 @@ OWN_CHECKS := scan-shift reset-x layout-check final-cells flow-check-scan flow-c
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
-signoff: flow-partition flow-top
+signoff: flow-partition flow-top eco1
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) assens_kse_eco1; do \
 	  signoff run signoff/$$level.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(ECO1_OWN_CHECKS) eco1-stage-test handoff-check-eco1 || status=1; \
 	exit $$status

@@ -6,7 +6,7 @@ ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_TREES := rtl tb sim model tests designs
 ECO1_SOURCES := $(shell find $(ECO1_TREES) -type f -not -path 'tests/__pycache__/*' 2>/dev/null)
 
-.PHONY: eco1-source
+.PHONY: eco1-source eco1-function
 
 # Apply the patches to a copy of the sources, then give sign-off a design description that names the copy
 eco1-source: $(ECO1_DIR)/assens_kse_eco1.json
@@ -20,6 +20,10 @@ $(ECO1_DIR)/assens_kse_eco1.json: $(ECO1_PATCHES) $(ECO1_SOURCES) eco/eco1_desig
 	  patch -d $(ECO1_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	$(PYTHON) eco/eco1_design.py $(ECO1_SRC)/designs/assens_kse.json $(ECO1_SRC) $@
+
+# Sign-off's lock, design and bench checks on the patched copy, as CI runs them
+eco1-function: $(ECO1_DIR)/assens_kse_eco1.json
+	signoff run signoff/assens_kse_eco1.toml --only lock,design,bench -j 4 --out build/signoff/assens_kse_eco1.function
 
 # Synthesize the patched top with release 1.1's settings; this netlist is the reference for equivalence
 ECO1_SYNTH := $(ECO1_DIR)/synth
@@ -51,20 +55,35 @@ ECO1_FLOW := $(ECO1_DIR)/flow
 ECO1_STAGE_INPUTS := flow/assens_kse/eco1.tcl $(FLOW_ECO_LIB) $(TOP_REPAIR_INPUTS) $(TOP_DIR)/final.odb $(TOP_DIR)/chains.txt \
   $(ECO1_SYNTH)/synth.v $(ECO1_PLATFORM)/done
 
+ECO1_STAGE_ENV = NUM_CORES=$(FLOW_NUM_CORES) CORNER="$(FLOW_REPAIR_CORNERS)" \
+  SDC_FILE=$(FLOW_SDC_assens_kse) SHIFT_SDC_FILE=$(FLOW_SHIFT_SDC_assens_kse) DONT_USE_FILE=$(FLOW_CELL_LIST) \
+  ADDITIONAL_LEFS="$(FLOW_LEFS_assens_kse)" ADDITIONAL_LIBS="$(FLOW_LIBS_assens_kse)" \
+  SEQUENTIAL_LIBERTY_DIR=$(HANDOFF_LIBERTY_DIR) ECO_START_DB=$(TOP_DIR)/final.odb ECO_CHAINS=$(TOP_DIR)/chains.txt \
+  ECO_REFERENCE_NETLIST=$(ECO1_SYNTH)/synth.v
+
 $(ECO1_FLOW)/final.odb $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.spef $(ECO1_FLOW)/chains.txt &: \
     $(ECO1_STAGE_INPUTS)
 	@mkdir -p $(ECO1_FLOW)
 	@echo "eco1: ECO stage on $(TOP_DIR)/final.odb, log in $(ECO1_FLOW)/eco1.log"
-	@PLATFORM_DIR=$(ECO1_PLATFORM) NUM_CORES=$(FLOW_NUM_CORES) RESULTS_DIR=$(ECO1_FLOW) CORNER="$(FLOW_REPAIR_CORNERS)" \
-	  SDC_FILE=$(FLOW_SDC_assens_kse) SHIFT_SDC_FILE=$(FLOW_SHIFT_SDC_assens_kse) DONT_USE_FILE=$(FLOW_CELL_LIST) \
-	  ADDITIONAL_LEFS="$(FLOW_LEFS_assens_kse)" ADDITIONAL_LIBS="$(FLOW_LIBS_assens_kse)" \
-	  SEQUENTIAL_LIBERTY_DIR=$(HANDOFF_LIBERTY_DIR) ECO_START_DB=$(TOP_DIR)/final.odb ECO_CHAINS=$(TOP_DIR)/chains.txt ECO_REFERENCE_NETLIST=$(ECO1_SYNTH)/synth.v \
+	@$(ECO1_STAGE_ENV) PLATFORM_DIR=$(ECO1_PLATFORM) RESULTS_DIR=$(ECO1_FLOW) \
 	  $(PNR) -exit flow/assens_kse/eco1.tcl > $(ECO1_FLOW)/eco1.log 2>&1 \
 	  || { tail -n 30 $(ECO1_FLOW)/eco1.log; echo "eco1: ECO stage failed"; exit 1; }
 	@sed -n '/^eco1: patch of/,/^$$/p' $(ECO1_FLOW)/eco1.log
 
-.PHONY: eco1-stage
+.PHONY: eco1-stage eco1-stage-test
 eco1-stage: $(ECO1_FLOW)/final.odb
+
+# Run the stage on the kit's own platform folder, whose sequential libraries it must refuse
+eco1-stage-test: $(ECO1_STAGE_INPUTS)
+	rm -rf $(ECO1_DIR)/stage_test
+	mkdir -p $(ECO1_DIR)/stage_test
+	if $(ECO1_STAGE_ENV) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO1_DIR)/stage_test \
+	    $(PNR) -exit flow/assens_kse/eco1.tcl > $(ECO1_DIR)/stage_test/eco1.log 2>&1; then \
+	  echo "ECO1 STAGE TEST FAIL: the stage ran on the kit's sequential libraries"; exit 1; \
+	fi
+	grep -q "is not the corrected copy" $(ECO1_DIR)/stage_test/eco1.log \
+	  || { tail -n 5 $(ECO1_DIR)/stage_test/eco1.log; echo "ECO1 STAGE TEST FAIL: the stage stopped for another reason"; exit 1; }
+	@echo "ECO1 STAGE TEST PASS: the stage stops on the kit's sequential libraries"
 
 $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.def $(TOP_DIR)/cells.gds flow/lib/gds.py
 	@echo "eco1: gds, log in $(ECO1_FLOW)/gds.log"
@@ -75,3 +94,89 @@ $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.def $(TOP_DIR)/cells.gds flow/lib/gds
 
 .PHONY: eco1
 eco1: $(ECO1_FLOW)/final.gds
+
+# Parasitics of the ECO'd top, extracted as sign-off extracts them, for the own checks and the hand-off set
+$(ECO1_FLOW)/handoff.spef: $(ECO1_FLOW)/final.def scripts/handoff_extract.tcl $(FLOW_LEFS_assens_kse)
+	@echo "eco1: parasitics, log in $(ECO1_FLOW)/handoff_spef.log"
+	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_NUM_CORES) ADDITIONAL_LEFS="$(FLOW_LEFS_assens_kse)" DEF_FILE=$< SPEF_FILE=$@ \
+	  $(HANDOFF_OPENROAD) -exit -no_splash scripts/handoff_extract.tcl > $(ECO1_FLOW)/handoff_spef.log 2>&1 \
+	  || { tail -n 20 $(ECO1_FLOW)/handoff_spef.log; echo "eco1: parasitics failed"; exit 1; }
+	@grep -h 'RCX-0443' $(ECO1_FLOW)/handoff_spef.log
+
+$(foreach corner,$(FLOW_CORNERS),$(ECO1_FLOW)/assens_kse_$(corner).spef): $(ECO1_FLOW)/assens_kse_%.spef: $(ECO1_FLOW)/handoff.spef
+	cp $< $@
+
+# Levels folder for the own checks: the released partition beside the ECO'd top
+ECO1_LEVELS := $(ECO1_DIR)/levels
+ECO1_LEVEL_FILES := $(PARTITION_DIR)/final.v $(PARTITION_DIR)/chains.txt $(foreach corner,$(FLOW_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).spef \
+  $(PARTITION_DIR)/kse_partition_$(corner).lib $(ECO1_FLOW)/assens_kse_$(corner).spef) $(PARTITION_DIR)/kse_partition.lef \
+  $(ECO1_FLOW)/final.odb
+
+$(ECO1_LEVELS)/done: $(ECO1_LEVEL_FILES)
+	rm -rf $(ECO1_LEVELS)
+	mkdir -p $(ECO1_LEVELS)
+	ln -s ../../flow/kse_partition $(ECO1_LEVELS)/kse_partition
+	ln -s ../flow $(ECO1_LEVELS)/assens_kse
+	touch $@
+
+# Own checks on the ECO'd top
+ECO1_OWN_CHECKS := eco1-scan-shift eco1-reset-x eco1-layout-check eco1-final-cells eco1-check-scan eco1-flat-timing \
+  eco1-digit-skew eco1-clock-tree eco1-exceptions
+.PHONY: eco1-checks $(ECO1_OWN_CHECKS)
+eco1-checks: $(ECO1_OWN_CHECKS)
+
+eco1-scan-shift: $(ECO1_LEVELS)/done
+	FLOW_DIR=$(CURDIR)/$(ECO1_LEVELS) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_shift.sh assens_kse \
+	  --out $(CURDIR)/$(ECO1_DIR)/verify/scan
+
+eco1-reset-x: $(ECO1_DIR)/assens_kse_eco1.json
+	$(RESET_X_ENV) bash scripts/check_reset_x.sh --only top --rtl $(CURDIR)/$(ECO1_SRC)/rtl --out $(CURDIR)/$(ECO1_DIR)/verify/reset_x
+
+eco1-layout-check: $(ECO1_FLOW)/final.def
+	$(PYTHON) scripts/check_floorplan.py assens_kse $< --final \
+	  --settings flow/assens_kse/setup.tcl --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse)
+
+eco1-final-cells: $(ECO1_FLOW)/final.v
+	$(PYTHON) scripts/cell_list.py report $< --level assens_kse --macro fakeram7_2048x39 --macro kse_partition
+
+eco1-check-scan: $(ECO1_FLOW)/chains.txt $(ECO1_FLOW)/final.def
+	$(PYTHON) scripts/check_scan.py $(ECO1_FLOW)/chains.txt $(ECO1_FLOW)/final.def --settings flow/assens_kse/setup.tcl \
+	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse)
+
+eco1-flat-timing: $(ECO1_LEVELS)/done
+	$(MAKE) handoff-liberty
+	$(TIMING_ENV) bash scripts/flat_timing.sh flat --flow-dir $(ECO1_LEVELS) --out $(ECO1_DIR)/timing/flat
+
+eco1-digit-skew: $(ECO1_LEVELS)/done
+	$(MAKE) handoff-liberty
+	$(TIMING_ENV) bash scripts/flat_timing.sh skew --flow-dir $(ECO1_LEVELS) --out $(ECO1_DIR)/timing/skew
+
+eco1-clock-tree: $(ECO1_LEVELS)/done
+	$(TIMING_ENV) PYTHON=$(PYTHON) bash scripts/clock_tree.sh --flow-dir $(ECO1_LEVELS) --levels assens_kse \
+	  --out $(ECO1_DIR)/clock_tree
+
+eco1-exceptions: $(ECO1_LEVELS)/done
+	$(EXCEPTIONS_ENV) bash scripts/exceptions.sh --flow-dir $(ECO1_LEVELS) --levels assens_kse --out $(ECO1_DIR)/exceptions
+
+# Hand-off set of release 1.2: the released partition and the ECO'd top, read back against their sign-off runs
+ECO1_SIGNOFF_LEVELS := $(ECO1_DIR)/signoff_levels
+ECO1_TOP_FILES := $(foreach name,final.odb final.def final.v final.spef final.gds chains.txt,$(ECO1_LEVELS)/assens_kse/$(name))
+ECO1_HANDOFF_MAKE = $(MAKE) FLOW_DIR=$(ECO1_LEVELS) HANDOFF_DIR=$(ECO1_DIR)/handoff \
+  HANDOFF_REPORTS="build/signoff/kse_partition/report.json assens_kse=build/signoff/assens_kse_eco1/report.json" \
+  HANDOFF_CHECK_ARGS="--handoff-dir $(ECO1_DIR)/handoff --signoff-dir $(ECO1_SIGNOFF_LEVELS) \
+    --flat-dir $(ECO1_DIR)/timing/flat --liberty-dir $(HANDOFF_LIBERTY_DIR)" \
+  HANDOFF_CHECK_OUT=$(ECO1_DIR)/handoff_check $(addprefix -o ,$(ECO1_TOP_FILES))
+
+$(ECO1_SIGNOFF_LEVELS)/done:
+	rm -rf $(ECO1_SIGNOFF_LEVELS)
+	mkdir -p $(ECO1_SIGNOFF_LEVELS)
+	ln -s ../../signoff/kse_partition $(ECO1_SIGNOFF_LEVELS)/kse_partition
+	ln -s ../../signoff/assens_kse_eco1 $(ECO1_SIGNOFF_LEVELS)/assens_kse
+	touch $@
+
+.PHONY: handoff-eco1 handoff-check-eco1
+handoff-eco1: $(ECO1_LEVELS)/done $(ECO1_FLOW)/final.gds
+	$(ECO1_HANDOFF_MAKE) handoff
+
+handoff-check-eco1: $(ECO1_LEVELS)/done $(ECO1_SIGNOFF_LEVELS)/done $(ECO1_FLOW)/final.gds
+	$(ECO1_HANDOFF_MAKE) handoff-check

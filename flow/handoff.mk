@@ -103,6 +103,7 @@ $(HANDOFF_LIBERTY): $(HANDOFF_LIBERTY_DIR)/%: $(LIBRARY_DIR)/% scripts/handoff_l
 # read the set back into fresh timer sessions
 HANDOFF_STA ?= sta
 HANDOFF_SIGNOFF_DIR ?= build/signoff
+HANDOFF_CHECK_OUT ?= build/handoff_check
 HANDOFF_CHECK_ENV := PNR='$(PNR)' STA='$(HANDOFF_STA)' PLATFORM_DIR=$(PLATFORM_DIR) PYTHON='$(PYTHON)' HANDOFF_THREADS=4
 HANDOFF_CHECK_ARGS = --handoff-dir $(HANDOFF_DIR) --signoff-dir $(HANDOFF_SIGNOFF_DIR) --flat-dir build/timing/flat \
   --liberty-dir $(HANDOFF_LIBERTY_DIR)
@@ -111,7 +112,7 @@ HANDOFF_CHECK_ARGS = --handoff-dir $(HANDOFF_DIR) --signoff-dir $(HANDOFF_SIGNOF
 handoff-liberty: $(HANDOFF_LIBERTY)
 
 handoff-check: handoff $(HANDOFF_LIBERTY)
-	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check.sh $(HANDOFF_CHECK_ARGS) --out build/handoff_check
+	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check.sh $(HANDOFF_CHECK_ARGS) --out $(HANDOFF_CHECK_OUT)
 
 handoff-check-test: handoff $(HANDOFF_LIBERTY)
 	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check_test.sh $(HANDOFF_CHECK_ARGS) --kit-liberty-dir $(LIBRARY_DIR) \

@@ -104,7 +104,7 @@ def table(header, rows):
 def main():
     parser = argparse.ArgumentParser(prog="handoff_manifest.py")
     parser.add_argument("--handoff-dir", type=Path, required=True)
-    parser.add_argument("--reports", type=Path, nargs="+", required=True)
+    parser.add_argument("--reports", nargs="+", required=True, help="LEVEL=REPORT, or REPORT named by its level")
     arguments = parser.parse_args()
     root = arguments.handoff_dir
     out = root / "MANIFEST.rst"
@@ -120,13 +120,16 @@ def main():
     commit = git("rev-parse", "HEAD")
     changes = git("status", "--porcelain", "--untracked-files=no")
     reports = {}
-    for path in arguments.reports:
+    for entry in arguments.reports:
+        level, _, name = str(entry).rpartition("=")
+        path = Path(name)
         if not path.is_file():
             fail(f"{path} not found")
         report = json.loads(path.read_text())
-        if report.get("name") not in LEVELS or "verdict" not in report:
+        level = level or report.get("name")
+        if level not in LEVELS or "verdict" not in report:
             fail(f"{path} names no level of this design or has no verdict")
-        reports[report["name"]] = (path, report, digest(path))
+        reports[level] = (path, report, digest(path))
     missing = [level for level in LEVELS if level not in reports]
     if missing:
         fail(f"no sign-off report for {', '.join(missing)}")
