@@ -61,7 +61,8 @@ ECO1_STAGE_ENV = NUM_CORES=$(FLOW_NUM_CORES) CORNER="$(FLOW_REPAIR_CORNERS)" \
   SEQUENTIAL_LIBERTY_DIR=$(HANDOFF_LIBERTY_DIR) ECO_START_DB=$(TOP_DIR)/final.odb ECO_CHAINS=$(TOP_DIR)/chains.txt \
   ECO_REFERENCE_NETLIST=$(ECO1_SYNTH)/synth.v
 
-$(ECO1_FLOW)/final.odb $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.spef $(ECO1_FLOW)/chains.txt &: \
+$(ECO1_FLOW)/final.odb $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.spef $(ECO1_FLOW)/chains.txt \
+    $(ECO1_FLOW)/eco1_cells.txt &: \
     $(ECO1_STAGE_INPUTS)
 	@mkdir -p $(ECO1_FLOW)
 	@echo "eco1: ECO stage on $(TOP_DIR)/final.odb, log in $(ECO1_FLOW)/eco1.log"
@@ -92,8 +93,18 @@ $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.def $(TOP_DIR)/cells.gds flow/lib/gds
 	  --allow-empty 'fake.*' > $(ECO1_FLOW)/gds.log 2>&1 || { tail -n 20 $(ECO1_FLOW)/gds.log; exit 1; }
 	@tail -n 3 $(ECO1_FLOW)/gds.log
 
+# Picture of the ECO'd top with the new cells ringed
+$(ECO1_FLOW)/routed.png: $(ECO1_FLOW)/final.def $(ECO1_FLOW)/eco1_cells.txt flow/lib/picture.py $(FLOW_PICTURE_BUMPS_assens_kse)
+	QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_PYTHON) flow/lib/picture.py --def $< --out $@ \
+	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse) --layers OUTLINE M5.PIN M6 M7 --width $(FLOW_PICTURE_WIDTH) \
+	  --bumps $(FLOW_PICTURE_BUMPS_assens_kse) --mark $(ECO1_FLOW)/eco1_cells.txt
+
+doc/img/assens_kse_eco1_routed.png: $(ECO1_FLOW)/routed.png
+	@test $$(stat -c %s $<) -lt 200000 || { echo "eco1: $< is 200 KB or more"; exit 1; }
+	cp $< $@
+
 .PHONY: eco1
-eco1: $(ECO1_FLOW)/final.gds
+eco1: $(ECO1_FLOW)/final.gds $(ECO1_FLOW)/routed.png
 
 # Parasitics of the ECO'd top, extracted as sign-off extracts them, for the own checks and the hand-off set
 $(ECO1_FLOW)/handoff.spef: $(ECO1_FLOW)/final.def scripts/handoff_extract.tcl $(FLOW_LEFS_assens_kse)

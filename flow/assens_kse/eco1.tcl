@@ -693,6 +693,9 @@ append text [format "\n%-12s %7s %7s\n" limit before after]
 dict for {limit count} [dict get $before limits] {
   append text [format "%-12s %7d %7d\n" $limit $count [dict get $figures limits $limit]]
 }
+set channel [open $results/eco1_cells.txt w]
+puts $channel [join [lmap name [lindex [fill_split [dict get $changes added]] 0] {plain_name $name}] "\n"]
+close $channel
 set channel [open $results/eco1.rpt w]
 puts $channel $text
 close $channel

@@ -29,6 +29,7 @@ OVERLAY = [
     ("BUMP.VDD", 0xd02020, 0xd02020, 1, 2),
     ("BUMP.VSS", 0x1040d0, 0x1040d0, 1, 2),
     ("MACRO", 0x000000, 0x000000, 1, 3),
+    ("MARK", 0xe000e0, 0xe000e0, 1, 2),
     ("LABEL.BACK", 0xffffff, 0xffffff, 0, 1),
     ("LABEL", 0x000000, 0x000000, 0, 1),
     ("BUMP.LABEL.VDD", 0xd02020, 0xd02020, 0, 1),
@@ -141,6 +142,7 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--layers", nargs="*", default=[name for name, *_ in STYLE])
     parser.add_argument("--bumps")
+    parser.add_argument("--mark", help="file naming instances to ring, one a line")
     args = parser.parse_args()
 
     # read the DEF with cell outlines in place of cell layouts
@@ -196,6 +198,20 @@ def main():
         print(f"picture: {len(sites)} bumps from {args.bumps}, "
               f"{sum(net == 'VDD' for net, *_ in sites)} VDD and {sum(net == 'VSS' for net, *_ in sites)} VSS")
 
+    # ring each marked instance, since a cell is about a pixel wide at this scale
+    if args.mark:
+        names = [line.strip() for line in Path(args.mark).read_text().splitlines() if line.strip()]
+        places = {instance.property("name"): instance.dbbox() for instance in top.each_inst()}
+        missing = [name for name in names if name not in places]
+        if not names or missing:
+            fail(f"{args.mark} names {len(names)} instances, {len(missing)} of them not in {args.def_file}: {missing[:3]}")
+        radius = min(die.width(), die.height()) / 80
+        for name in names:
+            centre = places[name].center()
+            top.shapes(overlay["MARK"]).insert(db.DBox(centre.x - radius, centre.y - radius,
+                                                        centre.x + radius, centre.y + radius))
+        print(f"picture: {len(names)} instances from {args.mark} ringed")
+
     # show the chosen layers, then the overlay
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -212,7 +228,7 @@ def main():
     box = top.dbbox()
     height = max(1, round(args.width * box.height() / box.width()))
     view.save_image_with_options(args.out, args.width, height, 0, 2, 0, db.DBox(), False)
-    sources = args.def_file + (f" and {args.bumps}" if args.bumps else "")
+    sources = args.def_file + (f" and {args.bumps}" if args.bumps else "") + (f", marking {args.mark}" if args.mark else "")
     label(args.out, f"Drawn by flow/lib/picture.py from {sources}")
     print(f"picture: wrote {args.out}, {args.width} x {height} pixels")
 
