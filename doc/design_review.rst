@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added the
-cases S1 to S4, and the review of release 1.1 the findings R1.1-1 and
-R1.1-2. Each row gives the failing case, its severity, the fix now in
+cases S1 to S4, the review of release 1.1 the findings R1.1-1 and
+R1.1-2, and the review of the release 1.2 ECO the findings R1.2-1 to R1.2-3
+and the notes R1.2-N1 to R1.2-N3. Each row gives the failing case, its severity, the fix now in
 the design, and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg (``designs/assens_kse.json``).
 
@@ -142,3 +143,57 @@ the design, and the test or run that covers it. Bench runs are named by their
      - note
      - Column dropped.
      - power tables of ``runs/release_1_1.rst``
+   * - R1.2-1
+     - The ECO's ``[frozen]`` table kept placement and listed the new cells
+       and registers under ``except``. Placement compares the start cells
+       only, so a new gate is no change and its entry matches nothing, and
+       start gates left without a load by the patch were not listed.
+     - serious
+     - ``except`` lists exactly what the checks report, each with its
+       reason: the four new registers, which the clock tree reports. The
+       patch as made leaves every start gate loaded, so it removes none and
+       placement reports nothing; the cells-removed goal is 0.
+     - sign-off ``frozen`` and ``goals`` on ``assens_kse_eco1``
+   * - R1.2-2
+     - Copying the changed registers' whole fan-in cones from the new
+       synthesis brings the two check-bit trees and the read multiplexer's
+       decode, about 100 cells, against the 40-cell ceiling.
+     - serious
+     - The patch is made at cut points on the existing nets (one gate on
+       each check-bit net, one term in each new read bit, the four
+       registers with their load gates): 16 cells, proven equal to the
+       patched synthesis.
+     - sign-off ``equiv`` and ``rtl`` on ``assens_kse_eco1``; ``goals`` on
+       cells added, removed and moved
+   * - R1.2-3
+     - The bench already has the twelve runs that the design check allows,
+       and the input buffers' walk model accepts only the syndromes of data
+       bits 0 and 1, so ``ECC_TEST`` = 0x4 raises an error from its ninth
+       write.
+     - medium
+     - The 16 values go into the existing runs, and the patch covers the
+       bench's run list and macro models as well as the RTL, the model and
+       the cases.
+     - sign-off ``bench`` on the patched copy (``make eco1-function``, in
+       CI)
+   * - R1.2-N1
+     - The top's ``clk`` chains hold 346 to 347 flops and its ring chain
+       102, and a new ``u_control.ecc_test`` register must not end a chain,
+       since it samples a ``ring_clk`` register.
+     - note
+     - Chains 45 and 49 take two registers each (349 and 104 flops), and no
+       new register takes a chain's last link.
+     - ``make eco1-check-scan`` and ``make eco1-scan-shift`` on the ECO'd
+       top
+   * - R1.2-N2
+     - The nearest leaf for the new ``u_control`` registers may be the one
+       with the top's worst sink slew.
+     - note
+     - The stage reads each new register's leaf against the 55 ps aim and
+       stops above it: ``clknet_leaf_28_clk`` reads 45.6 ps at SS.
+     - ECO stage report; ``make eco1-clock-tree``
+   * - R1.2-N3
+     - ``runs/signoff.csv`` has no rows for the new configuration.
+     - note
+     - Recorded with ``--record`` before the release run.
+     - sign-off ``record`` on ``assens_kse_eco1`` under ``--release``

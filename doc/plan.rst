@@ -829,3 +829,77 @@ trees-p2 and trees-t1 (``report_macro_clocks``). Each gate stands on its
 macro pin: placement pulls the read gates towards their enables, up to
 38 um away, so the placement stage puts each gate back on its pin before
 legalizing.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds check-bit error injection to ``ECC_TEST`` (bits 2 and 3,
+``doc/interface.rst``) as a functional ECO on release 1.1's final top. The
+partition, its views and its sign-off stay as released. Release 1.1 has no
+spare cells, so the ECO places new cells in the base layers: a metal-only
+change would need spare cells placed in the first layout.
+
+The RTL change is a patch (``eco/eco1``). It widens the ring node's
+``ecc_test`` register, the qualified configuration bus and the core's
+captured copy from 2 to 4 bits, and inverts stored bits 32 and 38 at the
+ingress with bits 2 and 3. The patched top is synthesized with release 1.1's
+settings, and that netlist is the reference for equivalence. The layout is
+not synthesized again. The ECO stage (``flow/assens_kse/eco1.tcl``) patches
+release 1.1's final database at cut points on the existing nets, which it
+finds by query from the registers that they feed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cut point, found from
+     - Cells added
+   * - ``u_ring.ecc_test[2]``, ``[3]`` on ``ring_clk``
+     - load gate copied from ``u_ring.ecc_test[1]``'s, with its hold term
+       and ``ring_in_data[1]`` taken from the new bit
+     - 2 SDFHx1, 2 AO33x2, 2 INVx1
+   * - ``u_control.ecc_test[2]``, ``[3]`` on ``clk``
+     - load gate copied from ``u_control.ecc_test[1]``'s, capturing the new
+       ring bit
+     - 2 SDFHx1, 2 OAI22x1
+   * - check bits 0 and 6 (stored bits 32 and 38)
+     - the net on the D pin of ``u_ingress.b_word0[32]`` (``[38]``), which
+       also feeds ``b_word1`` and the write data's load gate, and nothing
+       else; one gate ahead of all three loads
+     - 2 XNOR2x1
+   * - read of bits 2 and 3 at ``ECC_TEST``
+     - a term at the D pin of ``u_ring.node_data[2]`` (``[3]``): the byte's
+       enable is the partner of ``node_data[0]``'s output in its hold term,
+       and the address decode the partner of ``ecc_test[0]`` in bit 0's
+       read multiplexer
+     - 1 AND5x1, 1 INVx1, 2 AO32x1
+
+At these cut points the patch adds 16 cells. Every start gate keeps a load,
+so none is removed, and no start cell moves. Copying the changed
+registers' whole fan-in cones from the new synthesis would instead bring
+the two check-bit trees (13 and 14 data bits) and the read multiplexer's
+decode, about 100 cells.
+
+The stage holds every released cell in place (locked) while the new cells
+are legalized on free sites beside their loads. The fill is taken out for
+that and placed again at the end. Filler names follow from row and site, so
+only the fill under and beside the new cells changes. Each new register
+hangs on the leaf of its clock nearest to it (``clknet_leaf_13_ring_clk``
+and ``clknet_leaf_28_clk``), whose worst sink slew is then read against the
+55 ps aim. Each joins the chain link of its clock that it lengthens least,
+never a chain's last link, so that a ``u_control.ecc_test`` register never
+ends a chain. The changed nets are routed again incrementally, and timing
+repair is allowed only on new and changed cells, with every released cell
+held by ``dont_touch``. The stage reads the sequential libraries from a
+platform folder of the build that holds the corrected copies, and stops on
+the kit's files.
+
+Sign-off of the ECO'd top is ``signoff/assens_kse_eco1.toml``, with the same
+locked limits and bump file, the patched copy's design, bench and
+synthesis, and a ``[frozen]`` table on release 1.1's final top: ports,
+pins, pin order, outline, placement and clock tree kept. The clock tree
+reports the four new registers as its only change, and ``except`` lists
+them. Placement reports no change, because no start cell moved or was
+removed and fill is not compared. Its goals are the patch as made: 16 cells
+added, none removed or moved, and at most 80 nets routed again (twice the
+40 nets that the patch changes).
