@@ -120,14 +120,19 @@ shows the check failing on a hold exception widened to the whole of
 configuration without its qualified crossing and on a missing netlist.
 
 The counts equal those that sign-off records for each exception, 3,828
-excepted endpoints in the partition and 260 at the top. Before the reset
+excepted endpoints in the partition and 268 at the top of release 1.2. The
+ECO's two ``u_control.ecc_test`` registers add 2 endpoints to each of the
+four ``ring_clk`` to ``clk`` exceptions of the top, which counted 20 (260 in
+all) in release 1.1. Before the reset
 exceptions were ended at the first stages, sign-off and the check both
 counted 4 endpoints for each of them and 264 at the top. Sign-off's count of
 exceptions (12 in the partition, 14 at the top) also takes in the two
 ``set_case_analysis`` lines of each mode, which except no path.
 
-The tables below are written by ``scripts/exceptions.sh`` and copied here.
-Copy them again from ``build/exceptions/exceptions.rst`` when a constraint
+The tables below are written by ``scripts/exceptions.sh`` and copied here,
+the partition's from ``build/exceptions/exceptions.rst`` and the top's from
+the ECO'd top's check (``make eco1-exceptions``,
+``build/eco1/exceptions/exceptions.rst``). Copy them again when a constraint
 file or a final netlist changes.
 
 Partition
@@ -255,12 +260,12 @@ Top
    * - ``set_max_delay``, ``assens_kse.func.sdc`` line 105
      - functional
      - ``-from ring_clk -to clk``
-     - 20
+     - 22
      - ``u_control.u_enable_sync.stage[0]``, ``u_control.u_ack_sync.stage[0]``, ``u_control.captured_good``, ``u_control.coeff_count[*]``, ``u_control.ecc_test[*]``, ``u_control.levels[*]``
    * - ``set_false_path``, ``assens_kse.func.sdc`` line 106
      - functional
      - ``-from ring_clk -to clk``
-     - 20
+     - 22
      - ``u_control.u_enable_sync.stage[0]``, ``u_control.u_ack_sync.stage[0]``, ``u_control.captured_good``, ``u_control.coeff_count[*]``, ``u_control.ecc_test[*]``, ``u_control.levels[*]``
    * - ``set_max_delay``, ``assens_kse.shift.sdc`` line 64
      - scan shift
@@ -275,12 +280,12 @@ Top
    * - ``set_max_delay``, ``assens_kse.shift.sdc`` line 66
      - scan shift
      - ``-from ring_clk -to clk``
-     - 20
+     - 22
      - ``u_control.u_enable_sync.stage[0]``, ``u_control.u_ack_sync.stage[0]``, ``u_control.captured_good``, ``u_control.coeff_count[*]``, ``u_control.ecc_test[*]``, ``u_control.levels[*]``
    * - ``set_false_path``, ``assens_kse.shift.sdc`` line 67
      - scan shift
      - ``-from ring_clk -to clk``
-     - 20
+     - 22
      - ``u_control.u_enable_sync.stage[0]``, ``u_control.u_ack_sync.stage[0]``, ``u_control.captured_good``, ``u_control.coeff_count[*]``, ``u_control.ecc_test[*]``, ``u_control.levels[*]``
 
 .. list-table::
@@ -332,8 +337,8 @@ Top
      - qualified bus from u_ring.ecc_test, u_ring.levels, u_ring.n_high, u_ring.n_low, gated by u_control.u_enable_sync.stage[1]
      - functional 105, 106; scan shift 66, 67
    * - ``u_control.ecc_test[*]``
-     - 2
-     - ``u_ring.ecc_test[*]`` (2)
+     - 4
+     - ``u_ring.ecc_test[*]`` (4)
      - qualified bus from u_ring.ecc_test, u_ring.levels, u_ring.n_high, u_ring.n_low, gated by u_control.u_enable_sync.stage[1]
      - functional 105, 106; scan shift 66, 67
    * - ``u_control.levels[*]``

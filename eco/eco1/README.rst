@@ -1,0 +1,38 @@
+ECO 1: check-bit error injection
+================================
+
+ECO 1 widens ``ECC_TEST`` from two bits to four, so that bits 2 and 3 invert
+check bits 0 and 6 of every word written to the input buffers and of b
+(``doc/interface.rst``). It is made on release 1.1's final top. Release 1.1's
+sources stay as they are, so that ``make`` still rebuilds release 1.1, and
+the change lives here as patches for ``patch -p1`` from the project's root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Changes
+   * - ``rtl.patch``
+     - the ring node's and the core's ``ecc_test`` registers and the
+       configuration bus grow to four bits; the ingress inverts stored bits
+       32 and 38
+   * - ``model.patch``
+     - the reference model decodes all four bits, wrong results included
+   * - ``bench.patch``
+     - the testbench, its run list and the input buffers' simulation model
+   * - ``cases.patch``
+     - the cases that the patched model generates
+
+``make eco1-source`` applies every patch, in the order of their names, to a
+copy of ``rtl``, ``tb``, ``sim``, ``model``, ``tests`` and ``designs`` in
+``build/eco1/src``, and writes ``build/eco1/assens_kse_eco1.json``, the
+design description that ``signoff/assens_kse_eco1.toml`` reads. ``make
+eco1`` then synthesizes the patched top with release 1.1's settings and runs
+the ECO stage (``flow/assens_kse/eco1.tcl``) on release 1.1's final top
+database, which make rebuilds from the frozen scripts when it is absent.
+The plan describes the cut points (``doc/plan.rst``, section Release 1.2
+ECO).
+
+To change a patch, edit the copy in ``build/eco1/src`` and write the patch
+again with ``diff -ru`` against a clean copy, file names from the project's
+root (``a/rtl/...`` and ``b/rtl/...``).
