@@ -134,7 +134,7 @@ for run in "${runs[@]}"; do
   else
     failed=$((failed + 1))
     printf 'FAIL %s (%.1f s, exit %d), see %s\n' "$name" "$seconds" "$status" "$log"
-    grep -E 'FAIL' "$log" | head -5 | sed 's/^/  /'
+    grep -E 'FAIL|%Error|%Fatal|Assertion failed' "$log" | head -5 | sed 's/^/  /' || true
   fi
   grep -h '^FIGURE' "$log" | sed 's/^/  /' || true
 done
