@@ -13,6 +13,20 @@ assens_kse,setup_slack_ns,0.082105
 assens_kse,synth_cells,6166
 assens_kse,timed_endpoints,8174
 assens_kse,wire_length_um,99576.2
+assens_kse_eco1,bench_group_cycles,96
+assens_kse_eco1,cell_area_um2,1320.16
+assens_kse_eco1,core_area_um2,36336
+assens_kse_eco1,die_area_um2,39704.5
+assens_kse_eco1,excepted_endpoints,268
+assens_kse_eco1,exceptions,14
+assens_kse_eco1,hold_slack_ns,0.008664
+assens_kse_eco1,max_delays_ns,0.943
+assens_kse_eco1,period_ns,0.943
+assens_kse_eco1,power_mw,86.1712
+assens_kse_eco1,setup_slack_ns,0.082086
+assens_kse_eco1,synth_cells,6217
+assens_kse_eco1,timed_endpoints,8190
+assens_kse_eco1,wire_length_um,100050
 kse_partition,bench_group_cycles,96
 kse_partition,cell_area_um2,2469.33
 kse_partition,core_area_um2,5225.18
