@@ -176,6 +176,7 @@ ECO1_HANDOFF_MAKE = $(MAKE) FLOW_DIR=$(ECO1_LEVELS) HANDOFF_DIR=$(ECO1_DIR)/hand
   HANDOFF_REPORTS="build/signoff/kse_partition/report.json assens_kse=build/signoff/assens_kse_eco1/report.json" \
   HANDOFF_CHECK_ARGS="--handoff-dir $(ECO1_DIR)/handoff --signoff-dir $(ECO1_SIGNOFF_LEVELS) \
     --flat-dir $(ECO1_DIR)/timing/flat --liberty-dir $(HANDOFF_LIBERTY_DIR)" \
+  HANDOFF_SIGNED=assens_kse/assens_kse.gds=$(ECO1_FLOW)/final.gds \
   HANDOFF_CHECK_OUT=$(ECO1_DIR)/handoff_check $(addprefix -o ,$(ECO1_TOP_FILES))
 
 $(ECO1_SIGNOFF_LEVELS)/done:

@@ -90,7 +90,8 @@ HANDOFF_REPORTS := $(foreach level,$(FLOW_LEVELS),build/signoff/$(level)/report.
 handoff: $(HANDOFF_FILES) handoff-manifest
 
 handoff-manifest: $(HANDOFF_FILES)
-	$(FLOW_GDS_PYTHON) scripts/handoff_manifest.py --handoff-dir $(HANDOFF_DIR) --reports $(HANDOFF_REPORTS)
+	$(FLOW_GDS_PYTHON) scripts/handoff_manifest.py --handoff-dir $(HANDOFF_DIR) --reports $(HANDOFF_REPORTS) \
+	  $(if $(HANDOFF_SIGNED),--signed $(HANDOFF_SIGNED))
 
 # sequential libraries whose clock gates pass the clock with scan_en high
 HANDOFF_LIBERTY_DIR := build/handoff_liberty

@@ -105,6 +105,8 @@ def main():
     parser = argparse.ArgumentParser(prog="handoff_manifest.py")
     parser.add_argument("--handoff-dir", type=Path, required=True)
     parser.add_argument("--reports", nargs="+", required=True, help="LEVEL=REPORT, or REPORT named by its level")
+    parser.add_argument("--signed", nargs="*", default=[],
+                        help="FILE=PATH: the path under which sign-off read a file of the set, where it differs")
     arguments = parser.parse_args()
     root = arguments.handoff_dir
     out = root / "MANIFEST.rst"
@@ -158,11 +160,13 @@ def main():
     # Sign-off runs and whether they read these files
     lines += ["Sign-off", "--------", ""]
     rows = []
+    moved = dict(entry.split("=", 1) for entry in arguments.signed)
     for level in LEVELS:
         path, report, report_digest = reports[level]
         signed = report.get("inputs", {})
         same = []
         for name, signed_name in SIGNED_INPUTS[level]:
+            signed_name = moved.get(name, signed_name)
             if signed_name not in signed:
                 same.append(f"``{name}`` not among its inputs")
             elif signed[signed_name] != digests.get(name):
