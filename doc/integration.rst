@@ -8,18 +8,26 @@ feed it from flip-chip bumps and time it from its own views. The behaviour
 at the ports is specified in ``doc/interface.rst``. These notes cover the
 views, the outline, clocks, constraints, power and test access.
 
-Figures below are marked with their source. ``SO`` is the release 1.1
-sign-off of both levels, on a clean clone of commit ``49a1653``
-(``runs/release_1_1.rst``, recorded in ``runs/signoff.csv``), and ``HO`` is
-the hand-off check of that run.
+Release 1.2 is release 1.1's partition with the top changed by ECO 1,
+which adds check-bit error injection to ``ECC_TEST`` (bits 2 and 3). Nothing
+else at the ports or in the views' shape changes: the outline, pins, bumps,
+clocks and budgets are release 1.1's.
+
+Figures below are marked with their source. ``SO`` is the release 1.2
+sign-off of the partition and of the ECO'd top (``assens_kse_eco1``), on a
+clean clone of commit ``4671e22`` (``runs/release_1_2.rst``, recorded in
+``runs/signoff.csv``), and ``HO`` is the hand-off check of that run.
 
 Hand-off set
 ------------
 
-``make handoff`` collects the set in ``build/handoff/``, one folder a level,
-and writes ``build/handoff/MANIFEST.rst`` with the SHA-256 of every file,
-the commit it was built from, the sign-off report of each level and the
-figures that rest on estimates. ``make handoff-check`` reads the set back.
+``make handoff-eco1`` collects release 1.2's set in ``build/eco1/handoff/``,
+one folder a level, the partition's files from its released layout and the
+top's from the ECO'd one, and writes ``MANIFEST.rst`` there with the SHA-256
+of every file, the commit it was built from, the sign-off report of each
+level and the figures that rest on estimates. ``make handoff-check-eco1``
+reads the set back. ``make handoff`` and ``make handoff-check`` give release
+1.1's set in ``build/handoff/`` the same way.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +85,7 @@ their own name, in which the memories' layout must be placed.
 How the set is checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-check`` checks every file against its digest in the manifest
+The read-back checks every file against its digest in the manifest
 and every port of each level for a ``-min`` and a ``-max`` delay in both SDC
 files. It loads each abstract and timing view into a fresh session, and
 times each level in both modes at SS and FF from the set alone. The
@@ -105,7 +113,7 @@ check failing on an SDC without one port budget and on a missing view.
      - 0.16 ps (hold at FF)
      - HO
    * - ``assens_kse``
-     - 0.92 ps (setup at SS)
+     - 1.11 ps (setup at SS)
      - HO
 
 Outline and pins
@@ -270,15 +278,16 @@ The block has 50 chains, each on one clock and at most 400 flops long.
    * - 44 to 48
      - top
      - ``clk``
-     - 346 or 347
+     - 346 to 349
      - ``chains.txt``
    * - 49
      - top
      - ``ring_clk``
-     - 102
+     - 104
      - ``chains.txt``
 
-The longest chains are 44 to 46 at 347 flops. Every scan flop passes its
+The longest chain is 45 at 349 flops, with the ECO's two core
+``ECC_TEST`` registers in it; chain 49 holds the two ring ones. Every scan flop passes its
 scan input to its inverted output, so a chain of odd length inverts the
 shifted data. ``chains.txt`` gives the order of each chain.
 
@@ -292,7 +301,7 @@ conditional clock arc has no ``when``, and times every register, and so does ``m
 handoff-check`` (``scripts/handoff_liberty.py`` derives its copies from the
 kit's files). Time shift the same way, or check that your timer still clocks
 the gated registers.
-The worst shift hold at FF is then +8.3 ps in the partition and +9.0 ps at
+The worst shift hold at FF is then +8.3 ps in the partition and +8.7 ps at
 the top (SO).
 
 Estimates

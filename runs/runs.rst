@@ -291,6 +291,33 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,317.3
+   * - ECO 1 on release 1.1's top, ``signoff run signoff/assens_kse_eco1.toml --record``
+     - eco1-signoff-1
+     - sign-off, PASS, 86.17 mW, 16 cells added
+     - +82.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 1,320.2
+   * - ``signoff run --release`` on a clean clone of ``4671e22``, partition
+     - part-release-3
+     - sign-off, release bars
+     - +44.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,469.3
+   * - ``signoff run --release`` on the same clone, ECO'd top
+     - eco1-release-1
+     - sign-off, release bars
+     - +82.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 1,320.2
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -321,3 +348,8 @@ partitions' clock pins (``doc/plan.rst``, section Clock trees), which gave
 top-signoff-10. part-signoff-10 and top-signoff-10 wrote
 ``runs/signoff.csv``. part-release-2 and top-release-2 repeat them on a
 clean clone of the release commit (``runs/release_1_1.rst``).
+
+eco1-signoff-1 is the first sign-off of ECO 1's top (``doc/plan.rst``,
+section Release 1.2 ECO), which wrote its rows of ``runs/signoff.csv``.
+part-release-3 and eco1-release-1 repeat the partition and the ECO'd top on
+a clean clone of the release commit (``runs/release_1_2.rst``).

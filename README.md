@@ -9,16 +9,52 @@ each with two Kreyvium expanders, eight MAC lanes and two accumulator
 register files) around a top (`assens_kse`) that holds the two input
 buffers, the digit unit, the body MAC and the result stream.
 
-<img src="doc/img/assens_kse_routed.png" alt="Routed top with its four partitions, input buffers and bumps" width="360">
+<img src="doc/img/assens_kse_eco1_routed.png" alt="Routed top after ECO 1, with its four partitions, input buffers, bumps and the 16 new cells ringed" width="360">
 
-Both levels are **signed off** and released as **release 1.1**, commit
-`49a1653` (see [Releases](#releases)). Release 1.1 gates each memory's
+The current release is **release 1.2**, commit `4671e22`, signed off at
+both levels (see [Releases](#releases)). It adds
+check-bit error injection to `ECC_TEST` (bits 2 and 3 invert check bits 0
+and 6 of every word written, `doc/interface.rst`) as a functional ECO on
+release 1.1's final top: 16 cells added at cut points on the existing nets,
+no released cell moved or removed, and the partition untouched
+(`doc/plan.rst`, section Release 1.2 ECO). Its sign-off configuration is
+`signoff/assens_kse_eco1.toml`.
+
+Release 1.1 (commit `49a1653`) gates each memory's
 clock by its access enable, builds both clock trees as the plan derives
 them, and brings power to the targets: 19.92 mW a partition and 86.17 mW
 for the block, against 26.4 and 117.8 mW in release 1.0. The RTL is frozen
 again at the memory clock gating (commit `3254166`); a later RTL change
 needs a reason from a report, a review or a failing test. The outlines are
 frozen too (`doc/plan.rst`, section Floorplan).
+
+## Release 1.2 against release 1.1
+
+The ECO'd top's figures come from sign-off of `assens_kse_eco1` in the
+release 1.2 run on a clean clone of commit `4671e22` (`runs/release_1_2.rst`,
+`runs/excerpts/release_1_2/`), and equal those recorded in
+`runs/signoff.csv`; release 1.1's top is the same run's `assens_kse`. The
+partition is release 1.1's, and its sign-off in the same run gave release
+1.1's figures again. Slack is in ps.
+
+| Target | Required | Release 1.2 top (ECO'd) | Release 1.1 top | Run |
+|---|---|---|---|---|
+| Cells added, removed, moved | as the patch was made: 16, 0, 0 | 16, 0, 0 (fill aside) | | sign-off `frozen`, `goals` |
+| Nets routed again | at most 80 | 45 | | sign-off `frozen`, `goals` |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the four new registers | pass | | sign-off `frozen` |
+| Equal to the patched RTL and its synthesis | every register and output | pass | | sign-off `equiv`, `rtl` |
+| Setup at SS, func / shift | no negative slack, within 5 of release 1.1 | +82.1 / +541.9 | +82.1 / +541.6 | sign-off `slack` |
+| Setup at TT and FF, func | no negative slack | +185.7 and +242.7 | +184.9 and +242.4 | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | no negative slack, within 5 of release 1.1 | +29.6, +14.6, +8.7 | +30.1, +14.5, +9.0 | sign-off `slack` |
+| Power on the sustained workload, top with its four partitions | at most 90.0 mW | 86.17 mW | 86.17 mW | sign-off `power`, `goals` |
+| Static IR drop, top | 1.6% | 0.919% (6.43 mV, VSS) | 0.919% | sign-off `ir` |
+| New registers' clock leaves at SS | within the 55 ps aim | 45.6 ps (`clknet_leaf_28_clk`), 21.2 ps (`clknet_leaf_13_ring_clk`) | 45.6 and 21.2 | ECO stage report |
+| Scan chains with the new registers | at most 400, none ending on `u_control.ecc_test` | chain 45 349 flops, chain 49 104; every chain shifts | 347 and 102 | `make eco1-check-scan`, `make eco1-scan-shift` |
+| Own checks on the ECO'd top | pass | flat timing, digit skew, clock tree, exceptions, reset, layout, cell list: pass | pass | `make eco1-checks` |
+| Flat timing, func: setup at SS, hold at FF | no negative slack | +39.3, +5.8 | +39.3, +6.3 | `make eco1-flat-timing` |
+| Hand-off set of release 1.2 | every view, read back | every worst slack within 1.11 ps of sign-off's, every register clocked; top on the views within 12.15 ps (hold, bar 21) and 11.27 ps (setup at FF, bar 12) of flat timing | 0.92 ps; 9.49 and 7.56 | `make handoff-check-eco1` |
+| ECO stage against a top rebuild | | 6.0 s against 54.4 s from the floorplan | | release run |
+| Sign-off | SIGNOFF PASS under `--release` | PASS: `kse_partition` and `assens_kse_eco1`, lock compared | PASS | `runs/excerpts/release_1_2/` |
 
 ## Targets and results
 
@@ -87,6 +123,17 @@ that does no work nor cut (`doc/plan.rst`, section Size).
 
 ## Closed and open
 
+Closed in release 1.2: check-bit error injection in `ECC_TEST` as an ECO
+patch (RTL, model, testbench, macro model and cases in `eco/eco1/`) with
+all 16 values checked against the model in the existing runs, wrong
+results included; the ECO stage on release 1.1's final top, with its cut
+points found by query, its own sign-off configuration with the `[frozen]`
+table and the patch's goals, and every own check run on the ECO'd top; the
+ECO stage reading the corrected sequential libraries; the power-grid
+breakdown that rested on an unkept script taken out of the plan; a failing
+case for the scan cell models' clock-gate guard; the partition's empty rows
+measured and explained in the plan.
+
 Closed in release 1.1: the memory clock gating with its unit bench; clock
 trees derived in the plan and built as derived at both levels, with the
 macro gates sized (ICGx8DC) and tapped by arrival and the partitions' clock
@@ -96,8 +143,9 @@ met and judged by sign-off; the hand-off check and flat timing reading the
 clock gates' clock arc so that every register is timed in shift; sign-off
 PASS at both levels under the release bars. `signoff/pending` is empty.
 
-Open, and listed as weaknesses below: seven surviving mutants without a
-formal proof, the memories' typical-only views (which also make every power
+Open, and listed as weaknesses below: the surviving mutants without a
+formal proof (three at the top in the ECO's draw, the same as release
+1.1's, and four in the partition), the memories' typical-only views (which also make every power
 figure an estimate), the partition's thin margin on its power goal, and
 figures that are reported but not judged (the digit-broadcast spread and
 the routed utilization).
@@ -120,19 +168,39 @@ the routed utilization).
 - The accumulators and the input buffers' memories have typical timing
   views only, so every slack that touches them is an estimate (sign-off
   derates them by 10%), and so is their power.
-- The layout flow's shift scenes read the kit's sequential Liberty, whose
-  condition on the clock gates' clock arc leaves the registers behind a gate
-  untimed when `scan_en` is high, so the flow repairs no shift hold path
-  behind a gate. Sign-off, flat timing and the hand-off check read the arc
-  and time those paths (hold +8.3 ps at FF in the partition).
+- The kit's sequential Liberty conditions each clock gate's clock arc on
+  its enables, which the open timer reads as no rising edge when `scan_en`
+  is high. The hand-off check, flat timing, the digit skew and the ECO 1
+  stage read corrected copies (`scripts/handoff_liberty.py`); sign-off reads
+  its own. The release 1.1 layout flow's stages, the timing views, the
+  clock-tree report, the exception check and the power estimate read the
+  kit's files in the router's timer. A scratch probe on release 1.1's final
+  top (not kept) found that timer passing the rising edge through the gates
+  in shift with the kit's files too, with the same hold path through
+  `u_ingress.u_b0_gate` in either case, so the flow's shift repair did see
+  those paths; release 1.1 said otherwise, and that is corrected here.
 - The router's own extraction and timer differ from sign-off's (9% more
   wire capacitance, and port paths timed without the reference register's
   common clock path), so the ECO stage and the flow's reports err on the
   slow side.
 - Routed partition utilization (58.5%) is above the floorplan's 56%; the
   tree, repair and hold buffers add it, and routing is clean.
-- The power-grid tables in the plan break down release 1.0's drop; release
-  1.1's totals are lower (`doc/plan.rst`, section Power grids).
+- The plan gives no breakdown of the IR drop by part of the grid, because
+  no kept tool computes one; it gives sign-off's release 1.1 totals
+  (`doc/plan.rst`, section Power grids).
+- ECO 1 is an all-layer ECO, because release 1.1 has no spare cells; its
+  new cells go on free sites in the base layers.
+- The patched bench's twelve runs take 29 to 31 s in sign-off's bench,
+  against the 40 s that the specification allows for all of them.
+- Flat timing of the ECO'd top reads up to 3.4 ps less slack than release
+  1.1's (setup at FF); sign-off's slack moved by at most 0.8 ps. The
+  difference was not traced path by path (`runs/release_1_2.rst`). It
+  brings the hand-off check's comparison of the top on the partitions'
+  views with flat timing to 11.27 ps of its 12 ps bar for setup at FF.
+- Release 1.2's hand-off manifest says that the top's GDS is not among the
+  top report's inputs, because the manifest knew only release 1.1's path;
+  the GDS that sign-off read has the same SHA-256, and a later commit gives
+  the manifest that path.
 
 ## Using it
 
@@ -157,17 +225,23 @@ in [doc/integration.rst](doc/integration.rst).
 | `make exceptions` | lists every excepted endpoint and checks that it is a crossing register |
 | `make clock-tree`, `make clock-tree-test` | reports both final clock trees at SS and FF against the aims in each level's setup, and shows the report fail on a damaged copy |
 | `make layout-check`, `make final-cells` | outline, utilization, aspect and channels of both final layouts, and the cell list and SLVT share of both final netlists |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each, partition first, then every own check and the hand-off read-back (`SIGNOFF_ARGS=--record` records the figures) |
+| `make eco1-source`, `make eco1-function` | applies the ECO 1 patches to a copy in `build/eco1/src`, and runs sign-off's lock, design and bench on it (in CI) |
+| `make eco1` | synthesizes the patched top and runs the ECO stage on release 1.1's final top, which it rebuilds from the frozen scripts when absent |
+| `make eco1-checks`, `make eco1-stage-test` | the own checks on the ECO'd top, and the stage refusing the kit's sequential libraries |
+| `make handoff-eco1`, `make handoff-check-eco1` | release 1.2's hand-off set (the released partition and the ECO'd top) in `build/eco1/handoff/`, read back |
+| `make signoff` | rebuilds both levels to GDS and the ECO, runs `signoff run` on each of `kse_partition`, `assens_kse` and `assens_kse_eco1`, then every own check of both tops and both hand-off read-backs (`SIGNOFF_ARGS=--record` records the figures) |
 
 Sign-off is run one level at a time, partition first:
 
     signoff run signoff/kse_partition.toml -j 4
     signoff run signoff/assens_kse.toml -j 4
+    signoff run signoff/assens_kse_eco1.toml -j 4
 
 ## Releases
 
 | Release | Commit | Record | What it holds |
 |---|---|---|---|
+| 1.2 | `4671e22` | `runs/release_1_2.rst` | ECO 1 on release 1.1's top: check-bit error injection in `ECC_TEST`, 16 cells added |
 | 1.1 | `49a1653` | `runs/release_1_1.rst` | memory clock gating, designed clock trees, power at 19.92 and 86.17 mW |
 | 1.0 | `34dc704` | `runs/release_1_0.rst` | the first signed-off block, 26.4 and 117.8 mW |
 
@@ -177,7 +251,10 @@ PASS at both levels in `make signoff` and again in `signoff run --release`,
 partition first, with `signoff/pending` empty, and `make handoff
 handoff-check` passed after the release runs. To rebuild a release, clone
 the repository, check out its commit, link `build/` to an empty folder, and
-run `make signoff`, then `make handoff handoff-check`. Release 1.0 builds
+run `make signoff`, then `make handoff handoff-check` (releases 1.0 and 1.1)
+or `make handoff-eco1 handoff-check-eco1` (release 1.2). Release 1.2's
+`make signoff` also rebuilds release 1.1's levels from the frozen scripts
+and signs them off. Release 1.0 builds
 this way from `34dc704` with its own sources and configurations; its
 testbench and cases equal those that sign-off now compares.
 
