@@ -48,7 +48,7 @@ partition is release 1.1's, and its sign-off in the same run gave release
 | Hold at SS, TT and FF, both modes | no negative slack, within 5 of release 1.1 | +29.6, +14.6, +8.7 | +30.1, +14.5, +9.0 | sign-off `slack` |
 | Power on the sustained workload, top with its four partitions | at most 90.0 mW | 86.17 mW | 86.17 mW | sign-off `power`, `goals` |
 | Static IR drop, top | 1.6% | 0.919% (6.43 mV, VSS) | 0.919% | sign-off `ir` |
-| New registers' clock leaves at SS | within the 55 ps aim | 45.6 ps (`clknet_leaf_28_clk`), 21.2 ps (`clknet_leaf_13_ring_clk`) | 45.6 and 21.2 | ECO stage report |
+| New registers' clock leaves at SS | within the 55 ps aim | 45.6 ps (`clknet_leaf_28_clk`), 21.2 ps (`clknet_leaf_13_ring_clk`), by the router's extraction | | ECO stage report |
 | Scan chains with the new registers | at most 400, none ending on `u_control.ecc_test` | chain 45 349 flops, chain 49 104; every chain shifts | 347 and 102 | `make eco1-check-scan`, `make eco1-scan-shift` |
 | Own checks on the ECO'd top | pass | flat timing, digit skew, clock tree, exceptions, reset, layout, cell list: pass | pass | `make eco1-checks` |
 | Flat timing, func: setup at SS, hold at FF | no negative slack | +39.3, +5.8 | +39.3, +6.3 | `make eco1-flat-timing` |
