@@ -85,6 +85,23 @@ eco1-stage-test: $(ECO1_STAGE_INPUTS)
 	grep -q "is not the corrected copy" $(ECO1_DIR)/stage_test/eco1.log \
 	  || { tail -n 5 $(ECO1_DIR)/stage_test/eco1.log; echo "ECO1 STAGE TEST FAIL: the stage stopped for another reason"; exit 1; }
 	@echo "ECO1 STAGE TEST PASS: the stage stops on the kit's sequential libraries"
+	sed 's/^set clk_period 943$$/set clk_period 843/' $(FLOW_SDC_assens_kse) > $(ECO1_DIR)/stage_test/tight.sdc
+	grep -q '^set clk_period 843$$' $(ECO1_DIR)/stage_test/tight.sdc
+	if $(ECO1_STAGE_ENV) SDC_FILE=$(ECO1_DIR)/stage_test/tight.sdc ECO_ROUNDS=0 PLATFORM_DIR=$(ECO1_PLATFORM) \
+	    RESULTS_DIR=$(ECO1_DIR)/stage_test $(PNR) -exit flow/assens_kse/eco1.tcl > $(ECO1_DIR)/stage_test/open.log 2>&1; then \
+	  echo "ECO1 STAGE TEST FAIL: the stage ended with setup missed at 843 ps and no repair round"; exit 1; \
+	fi
+	grep -q "still open after 0 repair rounds: setup" $(ECO1_DIR)/stage_test/open.log \
+	  || { tail -n 5 $(ECO1_DIR)/stage_test/open.log; echo "ECO1 STAGE TEST FAIL: the stage stopped for another reason"; exit 1; }
+	@echo "ECO1 STAGE TEST PASS: the stage stops on setup left open at 843 ps"
+	if $(ECO1_STAGE_ENV) SDC_FILE=$(ECO1_DIR)/stage_test/tight.sdc ECO_ROUNDS=1 ECO_RELEASE_HOLD=0 \
+	    PLATFORM_DIR=$(ECO1_PLATFORM) RESULTS_DIR=$(ECO1_DIR)/stage_test \
+	    $(PNR) -exit flow/assens_kse/eco1.tcl > $(ECO1_DIR)/stage_test/released.log 2>&1; then \
+	  echo "ECO1 STAGE TEST FAIL: the stage ended with released cells free to repair"; exit 1; \
+	fi
+	grep -q "the repair changed released cells" $(ECO1_DIR)/stage_test/released.log \
+	  || { tail -n 5 $(ECO1_DIR)/stage_test/released.log; echo "ECO1 STAGE TEST FAIL: the stage stopped for another reason"; exit 1; }
+	@echo "ECO1 STAGE TEST PASS: the stage stops when its repair changes released cells"
 
 $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.def $(TOP_DIR)/cells.gds flow/lib/gds.py
 	@echo "eco1: gds, log in $(ECO1_FLOW)/gds.log"

@@ -613,7 +613,11 @@ while {[llength [set open [eco_open_items $figures]]]} {
   incr rounds
   puts "eco1: round $rounds repairs [join $open {, }]"
   set round_start [eco_snapshot]
-  set held [lmap name $start_names {expr {[set inst [$block findInst $name]] ne "NULL" ? $inst : [continue]}}]
+  # The test sets ECO_RELEASE_HOLD to 0 to see the stage stop on a repair of released cells.
+  set held {}
+  if {![info exists ::env(ECO_RELEASE_HOLD)] || $::env(ECO_RELEASE_HOLD)} {
+    set held [lmap name $start_names {expr {[set inst [$block findInst $name]] ne "NULL" ? $inst : [continue]}}]
+  }
   foreach inst $held {
     $inst setDoNotTouch 1
   }
@@ -624,6 +628,22 @@ while {[llength [set open [eco_open_items $figures]]]} {
   }
   eco_legalize $round_start
   set round_changes [eco_changes $round_start]
+  foreach kind {added resized moved removed} {
+    puts "eco1: round $rounds [llength [dict get $round_changes $kind]] cells $kind"
+  }
+
+  # stop if the repair changed a released cell
+  set released {}
+  foreach kind {resized moved removed} {
+    foreach name [dict get $round_changes $kind] {
+      if {[lsearch -exact $start_names $name] >= 0} {
+        lappend released "$name ($kind)"
+      }
+    }
+  }
+  if {[llength $released]} {
+    error "eco1: the repair changed released cells: [lrange $released 0 4]"
+  }
   set violations [eco_reroute [dict get $round_changes nets] $results/eco1_drc.rpt]
   lappend rerouted {*}[dict get $round_changes nets]
   eco_parasitics $results/eco1.spef
