@@ -262,6 +262,18 @@ set. A later commit passes that path to the manifest; the copy in
 ``runs/excerpts/release_1_2/handoff_manifest.rst`` is the one the release run
 wrote.
 
+After the release
+-----------------
+
+Two later commits change no released file's output. The hand-off manifest
+takes the path under which sign-off read the ECO'd GDS. The ECO stage now
+prints each repair round's changes and stops if a round changed a released
+cell; ``make eco1-stage-test`` shows it stop on an open setup at an 843 ps
+clock with no repair round (-34.6 ps), and on 14 released cells resized
+when they are left free to repair. With them held, a probe at 843 ps
+resized 1 new cell, added 17 buffers and changed no released cell. The
+ECO'd database stayed the same (equal ``final.def``).
+
 What was not run or is open
 ---------------------------
 

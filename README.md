@@ -227,7 +227,7 @@ in [doc/integration.rst](doc/integration.rst).
 | `make layout-check`, `make final-cells` | outline, utilization, aspect and channels of both final layouts, and the cell list and SLVT share of both final netlists |
 | `make eco1-source`, `make eco1-function` | applies the ECO 1 patches to a copy in `build/eco1/src`, and runs sign-off's lock, design and bench on it (in CI) |
 | `make eco1` | synthesizes the patched top and runs the ECO stage on release 1.1's final top, which it rebuilds from the frozen scripts when absent |
-| `make eco1-checks`, `make eco1-stage-test` | the own checks on the ECO'd top, and the stage refusing the kit's sequential libraries |
+| `make eco1-checks`, `make eco1-stage-test` | the own checks on the ECO'd top, and the stage stopping on the kit's sequential libraries, on an item left open and on a repair that changes a released cell |
 | `make handoff-eco1`, `make handoff-check-eco1` | release 1.2's hand-off set (the released partition and the ECO'd top) in `build/eco1/handoff/`, read back |
 | `make signoff` | rebuilds both levels to GDS and the ECO, runs `signoff run` on each of `kse_partition`, `assens_kse` and `assens_kse_eco1`, then every own check of both tops and both hand-off read-backs (`SIGNOFF_ARGS=--record` records the figures) |
 
