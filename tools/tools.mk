@@ -107,3 +107,40 @@ $(EQCHECK_DIR)/kse_partition_placed/pass: build/ci/kse_partition/placed.v $(SYNT
 
 .PHONY: equivalence-placed
 equivalence-placed: $(EQCHECK_DIR)/kse_partition_placed/pass
+
+# 1.2 GHz grade: both levels at 833 ps, the top from ECO 1's patched copy
+GRADE_SYNTH_DIR := build/synth_1200
+GRADE_EQCHECK_DIR := build/eqcheck_1200
+SYNTH_GRADE_ARGS ?=
+
+.PHONY: grade-synth grade-equivalence
+grade-synth: $(GRADE_SYNTH_DIR)/kse_partition/synth.v $(GRADE_SYNTH_DIR)/assens_kse/synth.v
+grade-equivalence: $(GRADE_EQCHECK_DIR)/kse_partition/pass $(GRADE_EQCHECK_DIR)/assens_kse/pass
+
+$(GRADE_SYNTH_DIR)/kse_partition/files.txt: $(SYNTH_DIR)/kse_partition/files.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(GRADE_SYNTH_DIR)/kse_partition/synth.v: $(GRADE_SYNTH_DIR)/kse_partition/files.txt constraints/kse_partition_1200.func.sdc \
+    $(SYNTH_INPUTS) $(PARTITION_SOURCES)
+	$(call run_synth,kse_partition,$<,constraints/kse_partition_1200.func.sdc,$(addprefix macro ,$(PARTITION_MACROS)) $(SYNTH_GRADE_ARGS))
+
+$(GRADE_SYNTH_DIR)/assens_kse/files.txt: build/eco1/synth/files.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(GRADE_SYNTH_DIR)/assens_kse/synth.v: $(GRADE_SYNTH_DIR)/assens_kse/files.txt constraints/assens_kse_1200.func.sdc $(SYNTH_INPUTS) \
+    build/eco1/assens_kse_eco1.json
+	$(call run_synth,assens_kse,$<,constraints/assens_kse_1200.func.sdc,$(addprefix macro ,$(TOP_MACROS)) blackbox kse_partition $(SYNTH_GRADE_ARGS))
+
+$(GRADE_EQCHECK_DIR)/kse_partition/pass: $(GRADE_SYNTH_DIR)/kse_partition/synth.v tools/equivalence.sh
+	rm -f $@
+	LEC='$(LEC)' SYNTH='$(SYNTH)' LIBRARY_DIR='$(LIBRARY_DIR)' \
+	  bash tools/equivalence.sh kse_partition $(GRADE_SYNTH_DIR)/kse_partition $(GRADE_EQCHECK_DIR)/kse_partition $(PARTITION_MACROS)
+	touch $@
+
+$(GRADE_EQCHECK_DIR)/assens_kse/pass: $(GRADE_SYNTH_DIR)/assens_kse/synth.v tools/equivalence.sh
+	rm -f $@
+	LEC='$(LEC)' SYNTH='$(SYNTH)' LIBRARY_DIR='$(LIBRARY_DIR)' \
+	  bash tools/equivalence.sh assens_kse $(GRADE_SYNTH_DIR)/assens_kse $(GRADE_EQCHECK_DIR)/assens_kse $(TOP_MACROS) --blackbox kse_partition
+	touch $@
