@@ -15,6 +15,7 @@ include tools/timing.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include flow/grade_1200/grade.mk
 
 .PHONY: help cases model-test cells-test bench function early test signoff
 

@@ -8,6 +8,10 @@ FLOW_GDS_PYTHON ?= $(PYTHON_EXE)
 FLOW_PICTURE_WIDTH ?= 600
 
 FLOW_LEVELS := kse_partition assens_kse
+
+# a speed grade's own settings, read after each level's setup; none for the 1.06 GHz grade
+FLOW_GRADE_SETTINGS_kse_partition ?=
+FLOW_GRADE_SETTINGS_assens_kse ?=
 FLOW_LIB := $(filter-out flow/lib/top_% flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl))
 FLOW_ECO_LIB := flow/lib/eco.tcl
 FLOW_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -42,7 +46,7 @@ define flow_stage
 	@test -n "$(PNR)" -a -n "$(PLATFORM_DIR)" || { echo "flow: PNR or PLATFORM_DIR is not set (tools/tools.mk)"; exit 1; }
 	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_NUM_CORES) RESULTS_DIR=$(FLOW_DIR)/$(1) CORNER="$(3)" \
 	  NETLIST_FILE=$(FLOW_NETLIST_$(1)) SDC_FILE=$(FLOW_SDC_$(1)) SHIFT_SDC_FILE=$(FLOW_SHIFT_SDC_$(1)) \
-	  DONT_USE_FILE=$(FLOW_CELL_LIST) \
+	  DONT_USE_FILE=$(FLOW_CELL_LIST) GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS_$(1)) \
 	  ADDITIONAL_LEFS="$(FLOW_LEFS_$(1))" ADDITIONAL_LIBS="$(FLOW_LIBS_$(1))" \
 	  $(PNR) -exit flow/$(1)/$(2).tcl > $(FLOW_DIR)/$(1)/$(2)$(4).log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/$(1)/$(2)$(4).log; echo "flow: $(1) $(2) failed"; exit 1; }
@@ -50,11 +54,11 @@ endef
 
 define flow_level
 $(FLOW_DIR)/$(1)/floorplan.odb $(FLOW_DIR)/$(1)/floorplan.def &: flow/$(1)/floorplan.tcl flow/$(1)/setup.tcl \
-    $(FLOW_LIB) $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)) $(FLOW_CELL_LIST) $(FLOW_LEFS_$(1)) $(FLOW_LIBS_$(1))
+    $(FLOW_GRADE_SETTINGS_$(1)) $(FLOW_LIB) $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)) $(FLOW_CELL_LIST) $(FLOW_LEFS_$(1)) $(FLOW_LIBS_$(1))
 	$$(call flow_stage,$(1),floorplan,SS)
 
 $(FLOW_DIR)/$(1)/place.odb $(FLOW_DIR)/$(1)/place.def $(FLOW_VIEWS_$(1)) &: $(FLOW_DIR)/$(1)/floorplan.odb \
-    flow/$(1)/place.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $(FLOW_SDC_$(1)) $(FLOW_CELL_LIST)
+    flow/$(1)/place.tcl flow/$(1)/setup.tcl $(FLOW_GRADE_SETTINGS_$(1)) $(FLOW_LIB) $(FLOW_SDC_$(1)) $(FLOW_CELL_LIST)
 	$$(call flow_stage,$(1),place,SS)
 
 $(FLOW_DIR)/$(1)/placed.png: $(FLOW_DIR)/$(1)/place.def flow/lib/picture.py $(FLOW_PICTURE_BUMPS_$(1))
@@ -76,7 +80,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # partition back end: scan chains, clock tree, routing, fill, GDS and views
 PARTITION_DIR := $(FLOW_DIR)/kse_partition
-PARTITION_INPUTS := flow/kse_partition/setup.tcl $(FLOW_LIB) $(FLOW_CELL_LIST) $(FLOW_SDC_kse_partition)
+PARTITION_INPUTS := flow/kse_partition/setup.tcl $(FLOW_GRADE_SETTINGS_kse_partition) $(FLOW_LIB) $(FLOW_CELL_LIST) $(FLOW_SDC_kse_partition)
 PARTITION_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(PARTITION_DIR)/scan.odb $(PARTITION_DIR)/scan.def $(PARTITION_DIR)/chains.txt &: $(PARTITION_DIR)/place.odb \
@@ -181,7 +185,7 @@ flow-check-test: $(FLOW_DIR)/kse_partition/place.def $(FLOW_DIR)/assens_kse/plac
 # top back end: scan chains, clock tree, routing, fill and GDS, on the partition's abstract and views
 TOP_DIR := $(FLOW_DIR)/assens_kse
 TOP_LIB := $(wildcard flow/lib/top_*.tcl)
-TOP_INPUTS := flow/assens_kse/setup.tcl $(FLOW_LIB) $(TOP_LIB) $(FLOW_CELL_LIST) $(FLOW_SDC_assens_kse)
+TOP_INPUTS := flow/assens_kse/setup.tcl $(FLOW_GRADE_SETTINGS_assens_kse) $(FLOW_LIB) $(TOP_LIB) $(FLOW_CELL_LIST) $(FLOW_SDC_assens_kse)
 TOP_REPAIR_INPUTS := $(TOP_INPUTS) $(FLOW_SHIFT_SDC_assens_kse) \
   $(foreach corner,$(FLOW_REPAIR_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).lib)
 

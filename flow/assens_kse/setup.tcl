@@ -126,3 +126,9 @@ set clock_layers M4-M7
 
 # fill
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# speed grade
+# A speed grade's own values are read last, so that they replace these. The 1.06 GHz grade names none.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -80,3 +80,9 @@ set clock_layers M4-M6
 # Fillers carry only the rails, and each threshold flavour has its own, to match the implant of its
 # neighbours. Decaps have M1 inside, which wires routed over the gaps could touch.
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# speed grade
+# A speed grade's own values are read last, so that they replace these. The 1.06 GHz grade names none.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -1,0 +1,1 @@
+# Partition settings of the 1.2 GHz grade
