@@ -41,3 +41,6 @@ grade-flow: grade-top
 # any flow target of the grade, as grade-flow-TARGET
 grade-flow-%:
 	$(GRADE_MAKE) $*
+
+# the grade's first-pass record, drop-in check and own checks
+-include $(GRADE_SETTINGS_DIR)/first_pass.mk $(GRADE_SETTINGS_DIR)/dropin.mk $(GRADE_SETTINGS_DIR)/checks.mk
