@@ -56,7 +56,9 @@ set ring_outside [at_mean_arrival ring_clk]
 # at 833 ps the partition keeps 303 ps, against about 96 ps needed on inputs
 # and 134 ps on outputs. The scan ports pass straight through the top to its south edge,
 # up to 220 um and about 250 ps away, so they take the top's own budget plus
-# that: 377 + 250 ps, rounded up to 650 ps (153 ps left inside at 833 ps), on the core chains and 4.25 ns,
+# that: at 943 ps 377 + 250 ps, rounded up to 650 ps. The top's share is 40%
+# of the period, so at 833 ps it is 333 + 250 ps, rounded up to 600 ps, which
+# leaves 203 ps inside, on the core chains, and 4.25 ns,
 # rounded up to 4.5 ns, on the ring chains. The ring ports take the top's
 # 4 ns, which leaves both sides over 5 ns.
 
@@ -79,9 +81,9 @@ set_output_delay {*}$ring_outside -min 0 $ring_out
 # Scan ports, chains 0 to 8 on clk and 9 and 10 on ring_clk
 set core_test_in [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_test_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_input_delay {*}$clk_outside -max 650 $core_test_in
+set_input_delay {*}$clk_outside -max 600 $core_test_in
 set_input_delay {*}$clk_outside -min 0 $core_test_in
-set_output_delay {*}$clk_outside -max 650 $core_test_out
+set_output_delay {*}$clk_outside -max 600 $core_test_out
 set_output_delay {*}$clk_outside -min 0 $core_test_out
 set_input_delay {*}$ring_outside -max 4500 [get_ports {scan_in[9] scan_in[10]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[9] scan_in[10]}]

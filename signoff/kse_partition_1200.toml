@@ -104,8 +104,8 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
