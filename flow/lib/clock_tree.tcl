@@ -194,6 +194,8 @@ proc offsets_behind {gate clock scenes means} {
 # the gate early is tried again behind a buffer of each of the given cells at the gate, named plainly because
 # sign-off's extraction writes a name with brackets that its own timer can't read. The tap with the least
 # offset from the mean in its worse scene is kept, so the gate's own delay at its load comes out of the tap.
+# Where the settings give clock_tap_max_slew, a tap whose slew at the gate's clock pin is above it is kept only if
+# every tap is, and then the one with the least slew.
 proc tap_by_arrival {term root_net clock scenes reach delay_cells} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -232,12 +234,13 @@ proc tap_by_arrival {term root_net clock scenes reach delay_cells} {
     lassign $entry distance net
     $term connect $net
     set offsets [offsets_behind $gate $clock $scenes $means]
-    lappend tries [list $offsets $distance $net {}]
+    lappend tries [list $offsets $distance $net {} [get_property [get_pins $name/CLK] slew_max]]
     if {[tcl::mathfunc::max {*}$offsets] < 0} {
       foreach cell $delay_cells {
         set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/CLK] -location $location \
           -buffer_name clock_tap -net_name clock_tap]
-        lappend tries [list [offsets_behind $gate $clock $scenes $means] $distance $net $cell]
+        lappend tries [list [offsets_behind $gate $clock $scenes $means] $distance $net $cell \
+          [get_property [get_pins $name/CLK] slew_max]]
         set buffer [$block findInst [get_full_name $buffer]]
         set tap_net [$term getNet]
         $term disconnect
@@ -248,6 +251,14 @@ proc tap_by_arrival {term root_net clock scenes reach delay_cells} {
     }
     $term disconnect
   }
+  if {[info exists ::clock_tap_max_slew]} {
+    set within [lmap try $tries {expr {[lindex $try 4] <= $::clock_tap_max_slew ? $try : [continue]}}]
+    if {[llength $within]} {
+      set tries $within
+    } else {
+      set tries [lrange [lsort -real -index 4 $tries] 0 0]
+    }
+  }
   set best {}
   foreach try $tries {
     set worst [tcl::mathfunc::max {*}[lmap offset [lindex $try 0] {expr {abs($offset)}}]]
@@ -257,15 +268,15 @@ proc tap_by_arrival {term root_net clock scenes reach delay_cells} {
   }
 
   # tap the best
-  lassign $best worst offsets distance net cell
+  lassign $best worst offsets distance net cell slew
   $term connect $net
   if {$cell ne ""} {
     insert_buffer -buffer_cell $cell -load_pins [get_pins $name/CLK] -location $location \
       -buffer_name clock_tap -net_name clock_tap
   }
   $gate setDoNotTouch 1
-  puts [format "clock: %s/CLK tapped on %s%s, %.1f um away, best of %d taps; behind it %s ps from the registers' mean" \
-    $name [$net getName] [expr {$cell eq "" ? "" : " through $cell"}] $distance [llength $tries] \
+  puts [format "clock: %s/CLK tapped on %s%s, %.1f um away, slew %.1f ps, best of %d taps; behind it %s ps from the registers' mean" \
+    $name [$net getName] [expr {$cell eq "" ? "" : " through $cell"}] $distance $slew [llength $tries] \
     [join [lmap scene $scenes offset $offsets {format "%s %+.1f" $scene $offset}] ", "]]
 }
 
