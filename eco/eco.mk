@@ -209,3 +209,20 @@ handoff-eco1: $(ECO1_LEVELS)/done $(ECO1_FLOW)/final.gds
 
 handoff-check-eco1: $(ECO1_LEVELS)/done $(ECO1_SIGNOFF_LEVELS)/done $(ECO1_FLOW)/final.gds
 	$(ECO1_HANDOFF_MAKE) handoff-check
+
+# Patched bench against release 1.1's RTL and against the mutants of the RTL patch in eco/eco1/mutants, each in a
+# copy of the patched tree, on the simulator. The bench must fail on every one and pass on the patched copy. Every
+# run of the design description is used, because the whole bench takes about 12 s on each copy. The target takes
+# about a minute and a half, and make test does not run it.
+ECO1_BITE_DIR := $(ECO1_DIR)/bite
+ECO1_MUTANTS := $(sort $(wildcard eco/eco1/mutants/*.patch))
+
+.PHONY: eco1-bench-bite eco1-bench-bite-test
+eco1-bench-bite: $(ECO1_DIR)/assens_kse_eco1.json
+	SIMULATOR='$(SIM_RUN)' bash eco/bench_bite.sh --source $(ECO1_SRC) --out $(ECO1_BITE_DIR) \
+	  --reverse release_1_1=eco/eco1/rtl.patch $(ECO1_MUTANTS)
+
+# Show the check fail on a mutant that changes nothing, a patch that does not apply, a mutant that does not
+# compile and a missing simulator
+eco1-bench-bite-test: $(ECO1_DIR)/assens_kse_eco1.json
+	SIMULATOR='$(SIM_RUN)' bash eco/bench_bite_test.sh $(ECO1_SRC) $(ECO1_DIR)/bite_test
