@@ -82,8 +82,8 @@ test: model-test cells-test unit reset-x reset-x-test function flow-place flow-s
   exceptions-test empty-rows-test eco1-function
 	@echo "test: all checks passed"
 
-# Own checks: scan shift, reset in four states, power estimate
-.PHONY: scan-shift scan-shift-test reset-x reset-x-test power-estimate power-estimate-test
+# Own checks: scan shift, reset in four states, power estimate, bench script
+.PHONY: scan-shift scan-shift-test reset-x reset-x-test power-estimate power-estimate-test run-bench-test
 PARTITION_FINAL := build/flow/kse_partition/final.v build/flow/kse_partition/chains.txt
 PARTITION_SPEF := $(foreach corner,TT SS,build/flow/kse_partition/kse_partition_$(corner).spef)
 
@@ -108,6 +108,10 @@ power-estimate: $(PARTITION_FINAL) $(PARTITION_SPEF)
 
 power-estimate-test: $(PARTITION_FINAL) $(PARTITION_SPEF)
 	$(POWER_ENV) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/power_estimate_test.sh
+
+# Bench script on a fake simulator, and on its excerpt grep as it was before it showed %Error lines
+run-bench-test:
+	bash tests/run_bench_test.sh
 
 # Timing exceptions by endpoint, each classed as a crossing register, in the router's timer
 EXCEPTIONS_ENV := PNR='$(PNR)' PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) TIMING_THREADS=4
