@@ -274,6 +274,174 @@ when they are left free to repair. With them held, a probe at 843 ps
 resized 1 new cell, added 17 buffers and changed no released cell. The
 ECO'd database stayed the same (equal ``final.def``).
 
+Flat setup at FF after the ECO
+------------------------------
+
+Flat timing in functional mode at FF was run again on release 1.1's top and
+on the ECO'd top, each with the released partition, and gave the figures
+above once more (setup +234.46 and +231.03 ps, hold +6.33 and +5.77 ps). The
+worst 50 endpoints of each path group were then reported with both clock
+trees expanded and compared path by path. The worst setup path is the same
+in both tops, from ``u_body.ready`` to the output ``s_body_tready``, and the
+next one is 40 ps better. Its cells, nets and loads are unchanged. Its data
+arrives 0.10 ps later because every ``clk`` sink is 0.09 to 0.10 ps later.
+The root net ``clknet_0_clk`` gained 0.09 fF. Of the nets routed again,
+only ``net14`` came nearer to it. The ECO routed it to its new load
+``eco1_ring_ecc_test_3_load``, and it now passes 0.144 µm from the root net
+instead of 0.240 µm.
+
+The other 3.3 ps are on the capture side and come from the constraints. The
+output delay of ``s_body_tready`` (515 ps) counts from the clock pin of the
+``clk`` register nearest the mean clock arrival (``at_mean_arrival`` in
+``constraints/assens_kse.func.sdc``). Over the 11,255 ``clk`` sinks of
+release 1.1 and the 11,257 of the ECO'd top, the mean rose by 0.108 ps while
+the two registers concerned rose by 0.095 and 0.092 ps. That moved the
+reference from ``u_result.in_data[21]`` to
+``u_result.g_queue_entry[1].entry_data[39]``. Both are among the ten
+registers nearest the mean in both tops, all within 0.016 ps of it, so the
+choice turns on hundredths of a picosecond. The old reference and
+``u_body.ready`` sit below ``clkbuf_leaf_6_clk``, the new reference below
+``clkbuf_leaf_5_clk``. The clock path that the reference shares with the
+launch register now ends at ``clknet_3_1__f_clk`` instead of
+``clknet_leaf_6_clk``, so the reconvergence credit falls from 18.08 to 15.15
+ps, and the reference's clock arrives 0.42 ps earlier. A probe that set the
+output delay again from each reference timed the path at +234.46 ps on the
+ECO'd top from ``u_result.in_data[21]``, and at +231.04 ps on release 1.1's
+top from ``u_result.g_queue_entry[1].entry_data[39]``.
+
+Hold at FF fell by 0.56 ps on one path in both tops, from the input
+``ring_in_data[6]`` to ``u_ring.node_data[6]``. Its input delay counts from
+the ``ring_clk`` register nearest the mean, which moved in the same way from
+``u_part1/u_ring.g_config[17].value[0]`` to
+``u_part0/u_ring.g_config[18].value[7]``, whose early clock arrival is 0.25
+ps earlier. The path has no reconvergence credit in either top. The other
+0.30 ps is a change in the layout. ``net18`` (``rebuffer18`` to ``_06905_``)
+keeps its wires, but its grounded capacitance fell by 0.16 fF (3.85 to 3.69
+fF in all), so ``rebuffer18`` and ``_06905_`` are 0.29 ps faster. The only
+net routed again near it is ``net14``, whose old wires on M4 ran under the
+wire of ``net18`` on M6. From the old reference the ECO'd top gives +6.03
+ps, and from the new one release 1.1's top gives +6.08 ps. Hold at SS
+(+20.32 to +18.35 ps) is the same path with the same two causes, 1.32 ps
+from the reference and 0.61 ps from ``net18``.
+
+Among the worst 50 endpoints of each group, every other ``clk`` path moved
+by 0.47 ps or less. The ``ring_clk`` paths, with 5,680 ps of setup slack or
+more, show the ECO's own logic (``ring_in_valid`` to ``u_ring.node_data[3]``
+through ``eco1_read_bit_3`` lost 59.2 ps) and the ring reference's move
+(11.4 to 11.7 ps either way on the ring scan outputs). The two leaves that
+took the new registers are on none of the paths below.
+
+Times in ps. Clock arrivals count from the clock edge, and on a path from an
+input port the launch clock is that of the reference register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, release 1.1 / ECO'd top
+     - Check
+     - Slack
+     - Data arrival
+     - Launch clock
+     - Capture clock
+     - Reconvergence credit
+   * - ``u_body.ready`` to ``s_body_tready``
+     - setup
+     - 234.46 / 231.03
+     - 352.43 / 352.53
+     - 197.09 / 197.19
+     - 170.82 / 170.40
+     - 18.08 / 15.15
+   * - ``m_res_tready`` to ``u_result.queue_count[2]``
+     - setup
+     - 274.15 / 273.77
+     - 789.54 / 790.17
+     - 197.88 / 198.50
+     - 167.30 / 167.54
+     - 0 / 0
+   * - ``s_body_tdata[10]`` to ``u_body.beat_data[10]``
+     - setup
+     - 275.88 / 275.56
+     - 790.55 / 791.17
+     - 197.88 / 198.50
+     - 168.25 / 168.56
+     - 0 / 0
+   * - ``ring_in_data[6]`` to ``u_ring.node_data[6]``
+     - hold
+     - 6.33 / 5.77
+     - 193.24 / 192.70
+     - 151.74 / 151.49
+     - 177.85 / 177.88
+     - 0 / 0
+   * - ``u_part0/g_coeff[0].u_expander.restart_state[256]`` to ``state[256]``
+     - hold
+     - 9.34 / 9.34
+     - 202.93 / 203.02
+     - 165.15 / 165.24
+     - 194.61 / 194.70
+     - -17.11 / -17.11
+
+Apart from these tenths of a picosecond the timing of the design did not
+change, and the worst setup path at FF keeps 231 ps of slack on release
+1.1's gates and wires. The hand-off read-back, however, compares the flat
+figure with the top on the partitions' views (+242.02 ps in release 1.1,
++242.30 ps after the ECO). That session picks its reference among the top's
+own registers (``u_ingress.beat_data[5]``, then ``u_result.in_data[54]``),
+whose clock arrives some 26 ps later than the flat reference's, and gives
+the path no reconvergence credit. The gap of 7.56 ps became 11.27 ps, 3.43
+ps of it from the flat side and 0.28 ps from the views' side. Both figures
+hang on which register lies nearest a mean, and here that choice alone was
+worth 3.4 ps, more than the 0.73 ps left to the 12 ps bar. A later change to
+the top can therefore cross the bar with no path slower. The bar was left as
+it is.
+
+The commands below were run from the worktree, with ``PNR``,
+``PLATFORM_DIR``, ``TIMING_THREADS=4`` and ``SEQUENTIAL_LIBERTY_DIR`` set as
+``TIMING_ENV`` in ``tools/timing.mk`` sets them and ``MAIN`` naming the
+project's folder whose ``build/`` holds both tops. Each session took 3 to 5
+s.
+
+.. code-block:: none
+
+   make handoff-liberty
+   bash scripts/flat_timing.sh flat --flow-dir $MAIN/build/flow --out build/trace/release11/flat
+   bash scripts/flat_timing.sh flat --flow-dir $MAIN/build/eco1/levels --out build/trace/eco1/flat
+   for top in release11:build/flow eco1:build/eco1/levels; do
+     dir=$MAIN/${top#*:}
+     TIMING_MODE=func TIMING_CORNER=FF TIMING_OUT=build/trace/${top%%:*}/paths PATH_COUNT=50 \
+       TOP_NETLIST=$dir/assens_kse/final.v TOP_SPEF=$dir/assens_kse/assens_kse_FF.spef \
+       PARTITION_NETLIST=$dir/kse_partition/final.v PARTITION_SPEF=$dir/kse_partition/kse_partition_FF.spef \
+       TIMING_SDC=constraints/assens_kse.func.sdc $PNR -exit scripts/flat_worst_paths.tcl
+   done
+   python3 scripts/compare_path_reports.py build/trace/{release11,eco1}/paths/func_FF.setup.rpt --group clk
+   python3 scripts/compare_path_reports.py build/trace/{release11,eco1}/paths/func_FF.hold.rpt
+
+The same loop at SS traced the hold at SS. The comparison's lines for the
+two paths that moved:
+
+.. code-block:: none
+
+   clk u_body.ready$_SDFF_PP0_ -> s_body_tready: capture clock taken at u_result.in_data[21]$_DFF_P_/CLK,
+     then at u_result.g_queue_entry[1].entry_data[39]$_DFF_P_/CLK
+   ring_clk ring_in_data[6] -> u_ring.node_data[6]$_DFFE_PP_: rebuffer18/Y 17.54 -> 17.37 ps;
+     _06905_/B3 1.56 -> 1.51 ps; _06905_/Y 19.32 -> 19.23 ps
+
+The reference probe was a scratch session on each top that listed the
+registers nearest each clock's mean, set the two ports' delays again from
+each release's reference register and timed the two paths. Neither the probe
+nor the one-off comparisons of the parasitics of ``net18`` and
+``clknet_0_clk`` and of the wires of ``net14`` in the two final DEFs are
+kept. The probe's lines on the ECO'd top:
+
+.. code-block:: none
+
+   probe: clk default sinks 11257 mean 184.4546
+   probe:   candidate u_result.in_data[21]$_DFF_P_/CLK gap 0.0138 arrival 184.4408 rank 7
+   probe:   candidate u_result.g_queue_entry[1].entry_data[39]$_DFF_P_/CLK gap 0.0005 arrival 184.4541 rank 0
+   probe: s_body_tready setup from u_result.in_data[21]$_DFF_P_/CLK 234.46
+   probe: s_body_tready setup from u_result.g_queue_entry[1].entry_data[39]$_DFF_P_/CLK 231.03
+   probe: ring_in_data[6] hold from u_part1/u_ring.g_config[17].value[0]$_DFF_P_/CLK 6.03
+   probe: ring_in_data[6] hold from u_part0/u_ring.g_config[18].value[7]$_DFF_P_/CLK 5.77
+
 What was not run or is open
 ---------------------------
 
