@@ -270,3 +270,127 @@ What was not checked
   fall on them, and no formal proof was run.
 - The partition's power lies 0.08 mW under its goal; neighbouring placement
   densities gave 19.96 to 20.03 mW.
+
+Figures against the previous release
+------------------------------------
+
+The targets that the tables above leave out, against release 1.0. Release
+1.1's figures come from part-release-2 and
+top-release-2 and the own checks of the same clone's ``make signoff``
+(``runs/excerpts/release_1_1/``), release 1.0's from part-release-1 and
+top-release-1 (``runs/release_1_0.rst``). Where two figures are given, the
+first is the partition's and the second the top's. Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 1.0
+     - Release 1.1
+     - Run
+   * - Throughput
+     - one group per 96 cycles per partition
+     - 96.00 cycles
+     - 96.00 cycles
+     - bench run ``workload``
+   * - Placed cells (synthesized)
+     - about 22,000 a partition, 9,000 at the top
+     - 16,327 (15,034), 8,533 (6,162)
+     - 16,042 (15,030) at ``GROUP_ROWS`` = 4, 8,440 (6,166)
+     - sign-off ``placement``, ``size``
+   * - Placed cells in all
+     - about 97,000
+     - 73,841
+     - 72,608
+     - four partitions and the top
+   * - SLVT share, final netlists
+     - at most 28% per level
+     - 0.9%, 1.8%
+     - 0.4%, 2.0%
+     - ``make final-cells``
+   * - Approved cells only
+     - every level
+     - no barred instance
+     - no barred instance
+     - ``make final-cells``
+   * - Partition utilization
+     - 56%
+     - 55.93% at the floorplan, 59.1% routed without fill (not judged)
+     - 55.85% at the floorplan, 58.5% routed without fill (not judged)
+     - ``make flow-check``, ``make layout-check``
+   * - Outlines
+     - frozen, partition at most 5,549 um2 with aspect 1.5, top at most
+       39,705 um2, channels at most 10 um
+     - 60.804 x 91.260 um (5,549.0 um2, aspect 1.501), 199.26 x 199.26 um
+       (39,704.5 um2), channels 8.1 um
+     - the same
+     - sign-off ``goals``, ``make layout-check``
+   * - Flat timing, func: setup at SS, hold at FF
+     - no negative slack
+     - +35.7, +9.1
+     - +39.3, +6.3
+     - ``make flat-timing``
+   * - Flat timing, shift: setup at SS, hold at FF
+     - no negative slack
+     - +536.8, +9.1
+     - +541.6, +6.3
+     - ``make flat-timing``
+   * - Group broadcast: least setup at SS and hold at FF, capture clock
+       spread at SS and FF
+     - one cycle from the same registers, spread not judged
+     - +313.4, +75.2, 17.6, 9.9
+     - +266.3, +65.1, 24.3, 23.1
+     - ``make digit-skew``
+   * - Coverage, lines and branches
+     - 90%
+     - 100% and 100%, 99.6% and 99.5%
+     - the same
+     - sign-off ``coverage``
+   * - Mutants, all and control
+     - 85% of 30, 70% of 20 in control
+     - 90% and 95%, 93.3% and 95%
+     - the same
+     - sign-off ``mutants``
+   * - Crossings
+     - every crossing has its scheme
+     - pass at both levels
+     - pass at both levels
+     - sign-off ``crossings``
+   * - Timing exceptions
+     - each covers crossing registers only
+     - 3,828 and 260 excepted endpoints
+     - 3,828 and 260 excepted endpoints
+     - ``make exceptions``
+   * - Scan
+     - at most 400 flops a chain, every chain shifts
+     - 11 chains a partition (longest 265), 50 in the block (longest 347,
+       at the top)
+     - the same
+     - ``make flow-check-scan``, ``make scan-shift``
+   * - No unknown control output after reset
+     - every level
+     - pass
+     - pass in four states and from random starts
+     - ``make reset-x``
+   * - ECO stage
+     - nothing left to repair
+     - nothing to repair at either level
+     - nothing to repair, no cell or net changed
+     - ``build/flow/*/eco.rpt``, sign-off ``frozen``
+   * - Hand-off set: worst slack against sign-off's, top on the views
+       against flat timing
+     - every view, read back
+     - within 1.12 ps, within 5.1 ps
+     - within 0.92 ps, within 9.5 ps
+     - ``make handoff-check``
+   * - DRC, routing
+     - no marker beyond a stock block's
+     - 0 at both levels
+     - 0 at both levels
+     - sign-off ``drc``, ``routing``
+   * - Sign-off
+     - SIGNOFF PASS at every level
+     - PASS
+     - PASS at both levels, with the power goals
+     - ``runs/excerpts/release_1_1/``
