@@ -286,3 +286,69 @@ What was not run or is open
 - The scratch copies with which the bench was seen to fail on release 1.1's
   RTL and on five RTL mutants are not kept, nor the probe that compared
   the router's timer on the kit's and the corrected sequential libraries.
+
+Figures against the previous release
+------------------------------------
+
+The targets and bars that the sections above leave out, for the ECO'd top
+against release 1.1's top. Release 1.2's figures come from eco1-release-1
+and the own checks of the same clone's ``make signoff``
+(``runs/excerpts/release_1_2/``), release 1.1's from that ``make signoff``'s
+run on ``assens_kse``. The partition's figures (part-release-3) equal
+release 1.1's. Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 1.1 top
+     - Release 1.2 top (ECO'd)
+     - Run
+   * - Cells added, removed, moved, and nets routed again
+     - as the patch was made (16, 0, 0), at most 80 nets
+     -
+     - 16, 0, 0 (fill aside), 45 nets
+     - sign-off ``frozen``, ``goals``
+   * - Frozen ports, pins, pin order, outline, placement, clock tree
+     - unchanged but the four new registers
+     -
+     - pass
+     - sign-off ``frozen``
+   * - Equal to the patched RTL and its synthesis
+     - every register and output
+     -
+     - pass
+     - sign-off ``equiv``, ``rtl``
+   * - Scan chains that take the new registers
+     - at most 400 flops, none ending on ``u_control.ecc_test``, every
+       chain shifts
+     - chain 45 347 flops, chain 49 102
+     - chain 45 349 flops, chain 49 104
+     - ``make eco1-check-scan``, ``make eco1-scan-shift``
+   * - Flat timing, shift: setup at SS, hold at FF
+     - no negative slack
+     - +541.6, +6.3
+     - +541.9, +5.8
+     - ``make eco1-flat-timing``
+   * - Group broadcast, capture clock spread at SS and FF
+     - not judged
+     - 24.3, 23.1
+     - 24.3, 23.1
+     - ``make eco1-digit-skew``
+   * - Placed cells at the top, and in all with the four partitions
+     - about 9,000, about 97,000
+     - 8,440, 72,608
+     - 8,456, 72,624
+     - sign-off ``placement``
+   * - SLVT share of the top's final netlist
+     - at most 28%
+     - 2.0% (166 of 8,440)
+     - 2.0% (166 of 8,456)
+     - ``make eco1-final-cells``
+   * - Hand-off set: worst slack against sign-off's, top on the views
+       against flat timing for hold and for setup at FF
+     - every view read back, bars 21 and 12
+     - 0.92, 9.49 and 7.56
+     - 1.11, 12.15 and 11.27
+     - ``make handoff-check-eco1``
