@@ -6,6 +6,8 @@ Assens-KSE is laid out in ASAP7 as four identical hardened partitions
 (``assens_kse``). It runs at 943 ps at the SS corner (0.63 V, 100 C) under
 the approved cell list. The behaviour at the ports is specified in
 ``doc/interface.rst``; this document gives the structure that meets it.
+Release 1.3 lays the same design out a second time to run at 833 ps
+(section Release 1.3: 1.2 GHz speed grade).
 
 Data flow
 ---------
@@ -903,3 +905,311 @@ them. Placement reports no change, because no start cell moved or was
 removed and fill is not compared. Its goals are the patch as made: 16 cells
 added, none removed or moved, and at most 80 nets routed again (twice the
 40 nets that the patch changes).
+
+Release 1.3: 1.2 GHz speed grade
+--------------------------------
+
+The accelerator's next product runs its bootstrapping pipeline at 1.2 GHz,
+so the block gets a second speed grade with ``clk`` at 833 ps at SS. The
+1.06 GHz grade (943 ps) stays as released. At n = 2,048 and l = 4 a key
+switch has 8,192 digit rows, 2,048 groups of four rows at 96 cycles each,
+and its 196,608 cycles take 163.8 us at 833 ps against 185.4 us at 943 ps.
+
+The grade is a new implementation of release 1.2's function. The RTL, the
+reference model and the testbench do not change. The partition is
+synthesized from ``rtl/`` and the top from the copy that ECO 1's patches
+make (``build/eco1/src``). Sign-off knows the two levels as
+``kse_partition_1200`` and ``assens_kse_1200``, while the modules,
+instances, clocks, modes and ports keep their names. The testbench reads the
+core period from the design's description and counts its reset lengths in
+ring periods, so it runs at 833 ps as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.06 GHz grade
+     - 1.2 GHz grade
+   * - ``clk``, functional
+     - 943 ps
+     - 833 ps
+   * - ``ring_clk``, and both clocks in scan shift
+     - 10 ns
+     - 10 ns
+   * - crossing bound, both modes
+     - 943 ps
+     - 833 ps
+   * - constraints
+     - ``constraints/LEVEL.MODE.sdc``
+     - ``constraints/LEVEL_1200.MODE.sdc``
+   * - sign-off configuration
+     - ``signoff/LEVEL.toml``
+     - ``signoff/LEVEL_1200.toml``
+   * - flow settings read last
+     - none
+     - ``flow/grade_1200/LEVEL.tcl``
+   * - synthesis and layout folders
+     - ``build/synth/``, ``build/flow/``
+     - ``build/synth_1200/``, ``build/flow_1200/``
+   * - power goal, partition and top
+     - 20.0 mW, 90.0 mW
+     - 23.0 mW, 102.0 mW
+
+Drop-in
+~~~~~~~
+
+A chip must be able to take either grade in the same place. The top's
+outline (199.26 x 199.26 um), its port pins, their order and the bump map
+are release 1.2's, and so are the partition's outline (60.804 x 91.260 um)
+and its pins. Inside each level, placement, the macros' places and the
+clock trees may be planned again where a report gives the reason.
+
+Port budgets
+~~~~~~~~~~~~
+
+The outside share of each port is the neighbour's delay and does not scale
+with the period. The shorter period comes off the inside share alone, which
+is the period less the outside share and 30 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside at 943 ps
+     - Inside at 833 ps
+   * - ``s_ct_*``
+     - 380 ps
+     - 533 ps
+     - 423 ps
+   * - ``s_body_*``
+     - 515 ps
+     - 398 ps
+     - 288 ps
+   * - ``m_res_*``
+     - 425 ps
+     - 488 ps
+     - 378 ps
+   * - other functional ports on ``clk``
+     - 40% of the period (333.2 ps at 833 ps)
+     - 536 ps
+     - 470 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 4 ns
+     - 5.97 ns
+     - 5.97 ns
+
+The partition keeps the budgets of section Partition budgets in
+``doc/constraints.rst``, because the top needs the same time to reach its
+ports at either grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Outside
+     - Inside at 943 ps
+     - Inside at 833 ps
+   * - group broadcast, result drain, ``rst_n``
+     - 500 ps
+     - 413 ps
+     - 303 ps
+   * - scan ports on ``clk``
+     - 650 ps
+     - 263 ps
+     - 153 ps
+
+The core ports need about 96 ps inside on an input and 134 ps on an output,
+so the 303 ps still leaves room.
+
+The port budgets count from the mean clock arrival, so the registers at the
+ports must stay within 42 ps (5% of the period) of it.
+
+Stage budget
+~~~~~~~~~~~~
+
+A register stage has about 590 ps for its logic at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps
+   * - period
+     - 833
+   * - setup uncertainty
+     - -30
+   * - scan flop clock to output (115 ps, derated by 5%)
+     - -121
+   * - setup
+     - -25
+   * - on-chip variation, 5% on the logic and on the launch and capture
+       clock paths
+     - about -65
+   * - logic
+     - about 590
+
+After a macro's output the stage has about 470 ps. Both macros have a
+typical view only, whose 218 ps access is derated by 10% to 240 ps, 119 ps
+more than a flop's 121 ps. Both macros' outputs are registered at once.
+
+Release 1.1's sign-off figures at 943 ps, less the 110 ps of period, give
+the shortfall at 833 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst setup path at SS
+     - Slack at 943 ps
+     - Slack at 833 ps
+   * - partition, stage A's carry-propagate add
+     - +44.7 ps
+     - about -65 ps
+   * - top, the body MAC's product
+     - +82.1 ps
+     - about -28 ps
+   * - flat timing of both levels
+     - +39.3 ps
+     - about -71 ps
+
+Synthesis finds the time in the threshold voltage and in the structure of
+the logic, at equal area. An ASAP7 cell has the same footprint in RVT, LVT and SLVT,
+and at SS an SLVT cell is about 19% faster than the same LVT cell. SLVT may
+take up to 28% of each level's cells and LVT is free. Release 1.1's final
+netlists held 0.4% SLVT in the partition and 2.0% at the top, but the top's
+body MAC product is mostly SLVT already (review finding R1.3-4). The top's
+28 ps must therefore come from structure, sizing, placement or useful skew.
+Sizing and buffering are left to the layout's repair, whose cells show in
+the routed utilization and not in the judged one.
+
+The grade's first-pass record gives the slack that each level reaches and
+the flavour mix of each path class. Hold at FF and the ring clock do not
+change, but SLVT cells make hold at FF harder, because their shortest delays
+shrink as well.
+
+Utilization
+~~~~~~~~~~~
+
+The partition's 56% target stands (review finding R1.3-2). Utilization is
+the synthesized netlist's cells and macros over the core at the floorplan,
+as in section Floorplan, and the accepted band is 55.5% to 56.5%. The core
+is frozen at 5,225.2 um2 and the two banks take 561.8 um2, so the grade's
+synthesized partition may hold 2,338 to 2,390 um2 of cells. Release 1.2's
+holds 2,356.4 um2 (55.85%), which leaves about 34 um2 (1.4%) of growth. The
+first-pass record ``runs/grade_1200_first_pass.rst`` gives the grade's
+synthesized area and its utilization at the floorplan.
+
+Power
+~~~~~
+
+Each accumulator bank carries a fixed 3 mW and each input buffer 2 mW
+(section Currents), 6 mW a partition and 28 mW in the block. The rest of
+the power scales with the frequency, by 943/833 = 1.132, and the faster
+cells are taken to cost about 5% more of it. From release 1.1's goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Goal at 943 ps
+     - Fixed
+     - Rest, x 1.132 x 1.05
+     - Derived
+     - Goal at 833 ps
+   * - partition
+     - 20.0 mW
+     - 6 mW
+     - 14.0 mW, 16.6 mW scaled
+     - 22.6 mW
+     - 23.0 mW
+   * - top, partitions included
+     - 90.0 mW
+     - 28 mW
+     - 62.0 mW, 73.7 mW scaled
+     - 101.7 mW
+     - 102.0 mW
+
+The measured 19.92 mW a partition (release 1.1) and 86.17 mW at the top
+(release 1.2) scale to about 21.8 and 93.9 mW before any faster cell,
+and 22.5 and 97.1 mW with the 5%. With four partitions at their 23.0 mW
+goal the block comes to about 98.9 mW.
+
+The grids are those of the 1.06 GHz grade, and the static drop scales with
+the current:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1
+     - Scaled, faster cells included
+     - At the goal
+     - Share
+   * - partition
+     - 0.275%
+     - about 0.31%
+     - 0.32%
+     - 0.4%
+   * - top
+     - 0.919%
+     - about 1.04%
+     - 1.09%
+     - 1.6%
+
+Clock trees
+~~~~~~~~~~~
+
+The aims of section Clock trees hold: a 55 ps slew at every sink at SS,
+macro clock pins included, and 30 ps of skew on the balanced tree. The trees
+may take useful skew. Each offset, where one is used, is listed in the
+grade's run record by sink group, with the path that gives its reason, and
+the skew aim is judged on what is left once the offsets are taken out.
+
+Scan shift
+~~~~~~~~~~
+
+Scan shift keeps its 10 ns clocks. Its crossing bound becomes 833 ps like
+the functional one, because sign-off holds the bound of every mode to the
+locked ``max_delay_ns`` (review finding R1.3-1).
+
+Build
+~~~~~
+
+The 1.06 GHz grade's scripts, constraints and configurations stay as
+released, and its databases rebuild exactly as before. The grade's
+constraints, flow settings and floorplan are files of its own. Each level's
+``setup.tcl`` reads a grade's settings file (``flow/grade_1200/LEVEL.tcl``)
+last, when the flow names one, so that its values replace the shared ones.
+The 1.06 GHz grade names none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+     - Output
+   * - ``make grade-synth``
+     - synthesis of both levels at 833 ps
+     - ``build/synth_1200/``
+   * - ``make grade-equivalence``
+     - equivalence of each netlist
+     - ``build/eqcheck_1200/``
+   * - ``make grade-designs``
+     - the design descriptions at 833 ps, with the grade's constraints
+     - ``build/grade_1200/``
+   * - ``make grade-place``
+     - the partition to placement
+     - ``build/flow_1200/kse_partition/``
+   * - ``make grade-flow``
+     - both levels to their final databases, the partition first
+     - ``build/flow_1200/``
+   * - ``make grade-flow-TARGET``
+     - any target of the layout flow on the grade's folders
+     - ``build/flow_1200/``
+
+A change to the shared flow could move the 1.06 GHz grade's databases
+without a failing check (review finding R1.3-3). ``make signoff`` therefore
+compares the SHA-256 sums of the rebuilt 1.06 GHz final netlists and DEFs,
+and of the GDS files where they are deterministic, with release 1.2's, and
+fails on any difference. That comparison also shows that the grade's
+settings files did not reach the 1.06 GHz grade.
