@@ -7,7 +7,9 @@ uncertainty, derates, drivers and loads, sets the port budgets against the
 mean clock arrival and then bounds the clock crossings. Each file stands
 alone, because flows copy the constraint file into their own folders. The same
 files serve synthesis, the layout flow and sign-off. Times are in ps and
-capacitances in fF, the units of the ASAP7 Liberty.
+capacitances in fF, the units of the ASAP7 Liberty. The files below are
+those of the 1.06 GHz grade. The 1.2 GHz grade has files of its own (section
+1.2 GHz grade).
 
 .. list-table::
    :header-rows: 1
@@ -455,3 +457,137 @@ the top's 4 ns plus the way to the south edge.
      - ``ring_clk``
      - 4.5 ns
      - 4.5 ns
+
+1.2 GHz grade
+-------------
+
+The grade runs ``clk`` at 833 ps in functional mode. Its files stand beside
+the 1.06 GHz grade's, which stay as released, and the flows, synthesis and
+sign-off of the grade read them in their place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Level
+     - Mode
+   * - ``assens_kse_1200.func.sdc``
+     - top
+     - functional
+   * - ``assens_kse_1200.shift.sdc``
+     - top
+     - scan shift
+   * - ``kse_partition_1200.func.sdc``
+     - partition
+     - functional
+   * - ``kse_partition_1200.shift.sdc``
+     - partition
+     - scan shift
+
+Each file differs from its 1.06 GHz counterpart only where the period
+enters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Files
+     - 1.06 GHz grade
+     - 1.2 GHz grade
+   * - ``clk`` period
+     - functional
+     - 943 ps
+     - 833 ps
+   * - crossing bound (``set_max_delay``), from ``clk_period``
+     - functional
+     - 943 ps
+     - 833 ps
+   * - crossing bound, written as a number
+     - scan shift
+     - 943 ps
+     - 833 ps
+   * - bound on ``rst_n`` and ``ring_rst_n``, from ``clk_period``
+     - top, functional
+     - 943 ps
+     - 833 ps
+   * - ``scan_en``, ``scan_mode`` and the core chains, 40% of the period
+     - top, functional
+     - 377.2 ps
+     - 333.2 ps
+
+Everything else is as described above for the 1.06 GHz grade: the 10 ns
+clocks of scan shift and ``ring_clk``, the uncertainty, the derates, the
+drivers and loads, the case analysis and every other port budget, as given
+in sections Top budgets and Partition budgets.
+
+Scan shift has no ``clk_period`` to follow, so its crossing bound is
+written as a number. Sign-off holds the crossing bound of every mode to the
+locked ``max_delay_ns``, which is 0.833 ns for the grade. The released
+shift files, copied with their 943 ps, would therefore fail sign-off's
+``sdc`` check at both levels of the grade (review finding R1.3-1), and the
+grade's shift files bound their crossings to 833 ps.
+
+The partition's port budgets are the top's delays and do not scale with the
+period. The functional file keeps the derivation at 943 ps of section
+Partition budgets and states what is left inside at 833 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside at 833 ps
+   * - group broadcast, result drain, ``rst_n``
+     - 500 ps
+     - 303 ps
+   * - ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 650 ps
+     - 153 ps
+
+The core ports need about 96 ps inside on an input and 134 ps on an output.
+The 650 ps on the core scan ports was derived from the top's 377 ps plus
+250 ps of way to the south edge. At the grade the top's share on those ports
+is 333.2 ps, so the partition's 650 ps holds with more room than before.
+
+Exceptions of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has the same exceptions as the 1.06 GHz grade, for the reasons of
+section Exceptions, with the bound at 833 ps. Its netlists hold the same
+registers under the same names, and its sign-off configurations carry the
+same ``[[crossing]]`` tables. The register groups, start points and
+crossings of sections Partition and Top therefore apply, and only the
+partition's functional lines move, by two comment lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Exceptions
+     - Lines
+     - Lines in the 1.06 GHz file
+   * - ``kse_partition_1200.func.sdc``
+     - both crossings, bound and hold
+     - 93 to 96
+     - 91 to 94
+   * - ``kse_partition_1200.shift.sdc``
+     - both crossings, bound and hold
+     - 59 to 62
+     - 59 to 62
+   * - ``assens_kse_1200.func.sdc``
+     - ``rst_n`` and ``ring_rst_n`` to the reset synchronizers' first
+       stages, bound and hold
+     - 98, 99
+     - 98, 99
+   * - ``assens_kse_1200.func.sdc``
+     - both crossings, bound and hold
+     - 103 to 106
+     - 103 to 106
+   * - ``assens_kse_1200.shift.sdc``
+     - both crossings, bound and hold
+     - 64 to 67
+     - 64 to 67
+
+Sign-off's ``exceptions`` check counts the excepted endpoints on the grade's
+own netlists. ``make exceptions`` reads the 1.06 GHz grade's constraints and
+final netlists only, so it does not class the grade's endpoints.
