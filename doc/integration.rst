@@ -11,7 +11,9 @@ views, the outline, clocks, constraints, power and test access.
 Release 1.2 is release 1.1's partition with the top changed by ECO 1,
 which adds check-bit error injection to ``ECC_TEST`` (bits 2 and 3). Nothing
 else at the ports or in the views' shape changes: the outline, pins, bumps,
-clocks and budgets are release 1.1's.
+clocks and budgets are release 1.1's. Release 1.3 adds a 1.2 GHz grade of
+the same block (section 1.2 GHz grade). Elsewhere these notes describe the
+1.06 GHz grade.
 
 Figures below are marked with their source. ``SO`` is the release 1.2
 sign-off of the partition and of the ECO'd top (``assens_kse_eco1``), on a
@@ -303,6 +305,95 @@ kit's files). Time shift the same way, or check that your timer still clocks
 the gated registers.
 The worst shift hold at FF is then +8.3 ps in the partition and +8.7 ps at
 the top (SO).
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the same block laid out again to run ``clk`` at 833 ps
+at SS, for a system whose bootstrapping pipeline runs at 1.2 GHz. At n =
+2,048 and l = 4 a key switch takes 163.8 us in it, against 185.4 us at
+943 ps. It takes the 1.06 GHz grade's place on your chip without a change
+around it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Both grades
+   * - function at the ports
+     - release 1.2's, ``ECC_TEST`` bits 2 and 3 included
+       (``doc/interface.rst``)
+   * - ports, their names and widths
+     - the same
+   * - outline
+     - 199.26 x 199.26 um
+   * - signal pins and their order
+     - the same, on M5 on the spine's north and south edges
+   * - bumps
+     - the same 64 sites, 32 VDD and 32 VSS (``bumps.toml``)
+   * - partition outline and pins
+     - 60.804 x 91.260 um, the same pins
+   * - ``ring_clk``, and both clocks in scan shift
+     - 10 ns
+   * - budgets on ``s_ct_*``, ``s_body_*``, ``m_res_*`` and the ring, drivers
+       and loads
+     - as in section Port budgets and drivers
+   * - reset
+     - hold each reset low for at least 8 ``ring_clk`` periods
+   * - testbench
+     - the same bench, run at the grade's period
+
+What differs is the timing and the power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.06 GHz grade
+     - 1.2 GHz grade
+   * - ``clk``, functional
+     - 943 ps
+     - 833 ps
+   * - ``scan_en``, ``scan_mode``, core chains of ``scan_in`` and
+       ``scan_out``, functional
+     - 377.2 ps (40% of the period)
+     - 333.2 ps (40% of the period)
+   * - ``rst_n``, ``ring_rst_n``, and the crossings in both modes
+     - bounded to 943 ps
+     - bounded to 833 ps
+   * - timing views and SDC
+     - those of the 1.06 GHz layout
+     - those of the grade's own layout
+   * - power goal, partition
+     - 20.0 mW
+     - 23.0 mW
+   * - power goal, top with four partitions
+     - 90.0 mW
+     - 102.0 mW
+   * - static drop, partition
+     - 0.275% (SO)
+     - about 0.32% expected at its goal, within the 0.4% share
+   * - static drop, top
+     - 0.919% (SO)
+     - about 1.09% expected at its goal, within the 1.6% share
+   * - sign-off levels
+     - ``kse_partition``, ``assens_kse_eco1``
+     - ``kse_partition_1200``, ``assens_kse_1200``
+   * - hand-off set
+     - ``build/eco1/handoff/``
+     - ``build/handoff_1200/``
+
+The outside budgets of the streams are your neighbours' delays, so they are
+the same in both grades, and the block keeps less time inside at 833 ps
+(``doc/plan.rst``, section Release 1.3: 1.2 GHz speed grade).
+
+Time the grade from its own views and SDC. Both grades' views have the same
+pins, but a 1.06 GHz view says nothing about 833 ps. The grade's set holds
+the same files under the same names as release 1.2's (section Hand-off set),
+and its layouts and abstracts keep the cell names ``assens_kse`` and
+``kse_partition``, so a library can hold only one grade at a time. The scan chains are stitched by
+location in each layout, so take the order of each chain from the grade's
+own ``chains.txt``.
 
 Estimates
 ---------
