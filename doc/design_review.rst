@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added the
 cases S1 to S4, the review of release 1.1 the findings R1.1-1 and
-R1.1-2, and the review of the release 1.2 ECO the findings R1.2-1 to R1.2-3
-and the notes R1.2-N1 to R1.2-N3. Each row gives the failing case, its severity, the fix now in
+R1.1-2, the review of the release 1.2 ECO the findings R1.2-1 to R1.2-3
+and the notes R1.2-N1 to R1.2-N3, and the review of the 1.2 GHz grade's plan
+the findings R1.3-1 to R1.3-4 and the note R1.3-N1. Each row gives the failing case, its severity, the fix now in
 the design, and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg (``designs/assens_kse.json``).
 
@@ -197,3 +198,77 @@ the design, and the test or run that covers it. Bench runs are named by their
      - note
      - Recorded with ``--record`` before the release run.
      - sign-off ``record`` on ``assens_kse_eco1`` under ``--release``
+   * - R1.3-1
+     - The plan kept the shift constraints unchanged at the grade. The
+       released shift SDCs bound the clock crossings with a literal 943 ps,
+       while sign-off holds the crossing bound of every mode to the locked
+       ``max_delay_ns`` of 0.833 ns, so the ``sdc`` check fails at both
+       levels of the grade.
+     - medium
+     - The grade's shift SDCs keep their 10 ns clocks and bound the
+       crossings to 833 ps, like the functional ones.
+     - sign-off ``sdc`` on ``kse_partition_1200`` and ``assens_kse_1200``
+   * - R1.3-2
+     - The plan dropped the partition's 56% utilization target. The core is
+       frozen at 5,225.2 um2, so the band of 55.5% to 56.5% allows at most
+       2,390 um2 of synthesized cells, and a synthesis at 833 ps that sizes
+       and buffers freely leaves it.
+     - medium
+     - The 56% target stands. Synthesis finds time in the threshold voltage
+       and the structure of the logic at equal area, and sizing and
+       buffering are left to the layout's repair, whose cells count in the
+       routed utilization only.
+     - floorplan check (``make flow-check``) on the grade's partition; area
+       figures of ``runs/grade_1200_first_pass.rst``
+   * - R1.3-3
+     - The grade reads its settings through the shared flow. ECO 1's
+       ``[frozen]`` start is the rebuilt release 1.1 top, so a change to the
+       shared flow moves start and ECO together, and the record's slack
+       tolerance hides it.
+     - medium
+     - The 1.06 GHz grade's scripts, constraints and configurations stay as
+       released, and each level reads a grade's settings only when the flow
+       names them. ``make signoff`` compares the SHA-256 sums of the rebuilt
+       1.06 GHz final netlists and DEFs, and of the GDS files where they are
+       deterministic, with release 1.2's and fails on any difference.
+     - the sum comparison in ``make signoff``, and its test on a changed
+       file
+   * - R1.3-4
+     - The plan counted SLVT as an unused lever on both levels, from release
+       1.1's shares of 0.4% and 2.0%. The top's worst path, the body MAC's
+       product, is mostly SLVT already, so its 28 ps at 833 ps cannot come
+       from the threshold voltage.
+     - medium
+     - The top's 28 ps is planned from structure, sizing, placement or
+       useful skew.
+     - first-pass record ``runs/grade_1200_first_pass.rst``, with the
+       flavour mix of each path class
+   * - R1.3-N1
+     - The budget after a macro output was first given as 500 ps.
+     - note
+     - The stage budget's rule gives about 470 ps: the macro's derated
+       240 ps access is 119 ps more than a flop's 121 ps.
+     - ``doc/plan.rst``, section Release 1.3: 1.2 GHz speed grade
+
+The review of the 1.2 GHz grade's plan also worked the following through
+and found them sound:
+
+- the port budgets left inside at 833 ps (423, 288, 378 and 470 ps on
+  ``clk``, 5.97 ns on the ring)
+- the partition's port budgets at 833 ps (303 ps inside on the core ports,
+  against about 96 ps needed on an input and 134 ps on an output, and
+  153 ps on the core scan ports)
+- the stage budget of about 590 ps
+- the shortfalls of about 65 ps in the partition, 28 ps at the top and
+  71 ps in flat timing
+- the partitions' boundary paths in flat timing at 833 ps (+101.9 ps on
+  inputs, +10.7 ps on outputs, +156.3 ps on the digit broadcast)
+- the skew of the port registers against 5% of the period
+- the power goals of 23.0 and 102.0 mW, and 98.9 mW for the block with four
+  partitions at their goal
+- the static drop at the goals (0.32% and 1.09%)
+- the cell ceilings and the macros' 157 ps minimum period
+- the locked testbench at 833 ps, which reads the period and counts its
+  reset lengths in ring periods
+- the functional crossing bounds
+- the key-switch time of 163.8 us
