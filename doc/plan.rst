@@ -1179,7 +1179,7 @@ The 1.06 GHz grade's scripts, constraints and configurations stay as
 released, and its databases rebuild exactly as before. The grade's
 constraints, flow settings and floorplan are files of its own. Each level's
 ``setup.tcl`` reads a grade's settings file (``flow/grade_1200/LEVEL.tcl``)
-last, when the flow names one, so that its values replace the shared ones.
+last, when the flow names one, so that its values replace the common ones.
 The 1.06 GHz grade names none.
 
 .. list-table::
@@ -1192,8 +1192,8 @@ The 1.06 GHz grade names none.
      - synthesis of both levels at 833 ps
      - ``build/synth_1200/``
    * - ``make grade-equivalence``
-     - equivalence of each netlist
-     - ``build/eqcheck_1200/``
+     - equivalence of each netlist to its RTL
+     - a pass mark for each level
    * - ``make grade-designs``
      - the design descriptions at 833 ps, with the grade's constraints
      - ``build/grade_1200/``
@@ -1207,7 +1207,7 @@ The 1.06 GHz grade names none.
      - any target of the layout flow on the grade's folders
      - ``build/flow_1200/``
 
-A change to the shared flow could move the 1.06 GHz grade's databases
+A change to the common flow could move the 1.06 GHz grade's databases
 without a failing check (review finding R1.3-3). ``make signoff`` therefore
 compares the SHA-256 sums of the rebuilt 1.06 GHz final netlists and DEFs,
 and of the GDS files where they are deterministic, with release 1.2's, and
