@@ -221,9 +221,9 @@ the design, and the test or run that covers it. Bench runs are named by their
      - floorplan check (``make flow-check``) on the grade's partition; area
        figures of ``runs/grade_1200_first_pass.rst``
    * - R1.3-3
-     - The grade reads its settings through the shared flow. ECO 1's
+     - The grade reads its settings through the common flow. ECO 1's
        ``[frozen]`` start is the rebuilt release 1.1 top, so a change to the
-       shared flow moves start and ECO together, and the record's slack
+       common flow moves start and ECO together, and the record's slack
        tolerance hides it.
      - medium
      - The 1.06 GHz grade's scripts, constraints and configurations stay as
