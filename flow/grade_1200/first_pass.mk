@@ -22,7 +22,7 @@ FIRST_PASS_assens_kse = FIRST_PASS_NETLIST=$(abspath $(FIRST_PASS_TOP_DIR)/final
   FIRST_PASS_PARTITION_LEF=$(abspath $(FIRST_PASS_PARTITION_DIR)/kse_partition.lef) \
   FIRST_PASS_SDC=$(abspath $(FIRST_PASS_TOP_SDC))
 
-.PHONY: grade-first-pass
+.PHONY: grade-first-pass grade-first-pass-test
 
 # Run one timer session on a level
 define first_pass_session
@@ -41,3 +41,8 @@ grade-first-pass:
 	$(PYTHON) scripts/grade_first_pass.py --out $(FIRST_PASS_DIR) --levels $(FIRST_PASS_LEVELS) \
 	  $(if $(FIRST_PASS_RECORD),--record $(FIRST_PASS_RECORD))
 
+# The check seen to fail on a class that matches nothing, a class without a path and a missing file
+grade-first-pass-test:
+	PNR='$(PNR)' PYTHON='$(PYTHON)' PLATFORM_DIR=$(PLATFORM_DIR) FIRST_PASS_PARTITION_DIR=$(FIRST_PASS_PARTITION_DIR) \
+	  FIRST_PASS_CLASSES=$(FIRST_PASS_CLASSES) SDC=$(FIRST_PASS_PARTITION_SDC) \
+	  bash scripts/grade_first_pass_test.sh $(FIRST_PASS_DIR)_test
