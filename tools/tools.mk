@@ -144,3 +144,13 @@ $(GRADE_EQCHECK_DIR)/assens_kse/pass: $(GRADE_SYNTH_DIR)/assens_kse/synth.v tool
 	LEC='$(LEC)' SYNTH='$(SYNTH)' LIBRARY_DIR='$(LIBRARY_DIR)' \
 	  bash tools/equivalence.sh assens_kse $(GRADE_SYNTH_DIR)/assens_kse $(GRADE_EQCHECK_DIR)/assens_kse $(TOP_MACROS) --blackbox kse_partition
 	touch $@
+
+# Placed grade partition netlist against its RTL
+$(GRADE_EQCHECK_DIR)/kse_partition_placed/pass: build/grade_1200/ci/placed.v $(GRADE_SYNTH_DIR)/kse_partition/synth.v tools/equivalence.sh
+	rm -f $@
+	NETLIST=$< LEC='$(LEC)' SYNTH='$(SYNTH)' LIBRARY_DIR='$(LIBRARY_DIR)' \
+	  bash tools/equivalence.sh kse_partition $(GRADE_SYNTH_DIR)/kse_partition $(GRADE_EQCHECK_DIR)/kse_partition_placed $(PARTITION_MACROS)
+	touch $@
+
+.PHONY: grade-equivalence-placed
+grade-equivalence-placed: $(GRADE_EQCHECK_DIR)/kse_partition_placed/pass
