@@ -42,5 +42,34 @@ grade-flow: grade-top
 grade-flow-%:
 	$(GRADE_MAKE) $*
 
+# sign-off's lock, design and bench checks on both grade levels, the bench at the grade's period
+GRADE_LEVELS := kse_partition_$(GRADE) assens_kse_$(GRADE)
+
+.PHONY: grade-function grade-placed-check grade-early grade-ci
+grade-function: $(GRADE_DESIGNS)
+	for level in $(GRADE_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench -j 4 --out build/signoff/$$level.function || exit 1; \
+	done
+
+# checks on the placed grade partition: constraints, macros and supplies, then sign-off's early checks
+GRADE_PLACED := $(GRADE_DIR)/ci/placed.v
+
+$(GRADE_PLACED): $(GRADE_FLOW_DIR)/kse_partition/place.odb constraints/kse_partition_$(GRADE).func.sdc scripts/check_placed.tcl \
+    scripts/check_placed.sh
+	$(PLACED_ENV) bash scripts/check_placed.sh $< constraints/kse_partition_$(GRADE).func.sdc $@
+
+grade-placed-check: $(GRADE_PLACED)
+
+grade-early: $(GRADE_DIR)/kse_partition.json
+	$(GRADE_MAKE) $(GRADE_FLOW_DIR)/kse_partition/place.def
+	signoff run signoff/kse_partition_$(GRADE).toml --early $(GRADE_FLOW_DIR)/kse_partition/place.def \
+	  --out build/signoff/kse_partition_$(GRADE).early
+
+# what CI runs of the grade: both levels' function, and the partition through placement
+grade-ci: grade-function grade-place grade-placed-check grade-equivalence-partition grade-equivalence-placed grade-early
+
+.PHONY: grade-equivalence-partition
+grade-equivalence-partition: $(GRADE_EQCHECK_DIR)/kse_partition/pass
+
 # the grade's first-pass record, drop-in check and own checks
 -include $(GRADE_SETTINGS_DIR)/first_pass.mk $(GRADE_SETTINGS_DIR)/dropin.mk $(GRADE_SETTINGS_DIR)/checks.mk
