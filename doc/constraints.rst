@@ -514,6 +514,10 @@ enters:
      - top, functional
      - 377.2 ps
      - 333.2 ps
+   * - ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``, outside
+     - partition, functional
+     - 650 ps
+     - 600 ps
 
 Everything else is as described above for the 1.06 GHz grade: the 10 ns
 clocks of scan shift and ``ring_clk``, the uncertainty, the derates, the
@@ -527,9 +531,12 @@ shift files, copied with their 943 ps, would therefore fail sign-off's
 ``sdc`` check at both levels of the grade (review finding R1.3-1), and the
 grade's shift files bound their crossings to 833 ps.
 
-The partition's port budgets are the top's delays and do not scale with the
-period. The functional file keeps the derivation at 943 ps of section
-Partition budgets and states what is left inside at 833 ps:
+The partition's budgets on the group broadcast, the result drain and
+``rst_n`` are the top's delays and do not scale with the period. The core
+scan ports take the top's own share, which is 40% of the period, plus the
+way to the south edge, so they follow the period. The functional file keeps
+the derivation at 943 ps of section Partition budgets and states what is
+left inside at 833 ps:
 
 .. list-table::
    :header-rows: 1
@@ -541,13 +548,19 @@ Partition budgets and states what is left inside at 833 ps:
      - 500 ps
      - 303 ps
    * - ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
-     - 650 ps
-     - 153 ps
+     - 600 ps
+     - 203 ps
 
 The core ports need about 96 ps inside on an input and 134 ps on an output.
-The 650 ps on the core scan ports was derived from the top's 377 ps plus
-250 ps of way to the south edge. At the grade the top's share on those ports
-is 333.2 ps, so the partition's 650 ps holds with more room than before.
+The 650 ps on the core scan ports at 943 ps was derived from the top's 377 ps
+plus 250 ps of way to the south edge. At the grade the top's share is
+333.2 ps, so the same rule gives 583 ps, rounded up to 600 ps. With 650 ps,
+153 ps were left inside, and the chain heads (a core ``scan_in`` into the
+first flop's ``SI``) kept only 6 to 29 ps of setup at SS in functional mode.
+That was too little for the hold buffers that the same paths need at FF, and
+the first routed partition of the grade kept -5.5 ps of hold after its ECO
+rounds. The sign-off configuration gives the same 0.60 ns on ``scan_*`` in
+functional mode.
 
 Exceptions of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
