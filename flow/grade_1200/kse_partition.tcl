@@ -4,3 +4,7 @@
 # The banks' clock gates are tapped on the tree by arrival. Without a bound, one read gate was tapped 19 um from
 # its net, straight on the wire, and its clock pin saw 82 ps of slew after routing.
 set clock_tap_max_slew 45
+
+# Size the banks' clock gates in SLVT. The path from res_tready to a read gate's enable was the partition's worst
+# at SS (+1.7 ps in sign-off), and most of it is the RVT gate's 138 ps setup time.
+set clock_gate_cell ICGx8DC_ASAP7_75t_SL
