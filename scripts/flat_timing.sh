@@ -3,7 +3,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: flat_timing.sh flat|skew [--flow-dir DIR] [--sdc-dir DIR] [--out DIR]"
+usage="usage: flat_timing.sh flat|skew [--flow-dir DIR] [--sdc-dir DIR] [--grade GRADE] [--out DIR]"
 check=${1:-}
 case $check in
   flat) title="FLAT TIMING"; script=$root/scripts/flat_timing.tcl; modes="func shift" ;;
@@ -13,6 +13,7 @@ esac
 shift
 flow_dir=$root/build/flow
 sdc_dir=$root/constraints
+grade=
 out=$root/build/timing/$check
 corners="SS FF"
 
@@ -26,6 +27,7 @@ while (($#)); do
   case $1 in
     --flow-dir) flow_dir=$2; shift 2 ;;
     --sdc-dir) sdc_dir=$2; shift 2 ;;
+    --grade) grade=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     *) echo "$usage"; stop "unknown argument $1" ;;
   esac
@@ -41,8 +43,10 @@ inputs=("$top_netlist" "$partition_netlist")
 for corner in $corners; do
   inputs+=("$flow_dir/assens_kse/assens_kse_$corner.spef" "$flow_dir/kse_partition/kse_partition_$corner.spef")
 done
+# Take a speed grade's constraints, named after the grade, where one is given
+sdc_name=assens_kse${grade:+_$grade}
 for mode in $modes; do
-  inputs+=("$sdc_dir/assens_kse.$mode.sdc")
+  inputs+=("$sdc_dir/$sdc_name.$mode.sdc")
 done
 for file in "${inputs[@]}"; do
   [[ -f $file ]] || stop "$file not found"
@@ -61,7 +65,7 @@ for mode in $modes; do
     TIMING_MODE=$mode TIMING_CORNER=$corner TIMING_OUT=$out TIMING_THREADS=${TIMING_THREADS:-4} \
       TOP_NETLIST=$top_netlist TOP_SPEF=$flow_dir/assens_kse/assens_kse_$corner.spef \
       PARTITION_NETLIST=$partition_netlist PARTITION_SPEF=$flow_dir/kse_partition/kse_partition_$corner.spef \
-      TIMING_SDC=$sdc_dir/assens_kse.$mode.sdc \
+      TIMING_SDC=$sdc_dir/$sdc_name.$mode.sdc \
       timeout 900 $PNR -exit "$script" 2>&1 | tee "$log" | grep --line-buffered "^$check: $session "
     status=${PIPESTATUS[0]}
     echo "$check: $session took $((SECONDS - start)) s, exit $status"
@@ -97,6 +101,9 @@ summary=$out/summary.txt
 {
   echo "Inputs: $top_netlist ($(date -r "$top_netlist" '+%Y-%m-%d %H:%M')) and $partition_netlist" \
     "($(date -r "$partition_netlist" '+%Y-%m-%d %H:%M')), with their parasitics at each corner."
+  if [[ -n $grade ]]; then
+    echo "Constraints of the $grade grade: $(printf '%s\n' $modes | sed "s/.*/$sdc_name.&.sdc/" | paste -sd, | sed 's/,/, /g')."
+  fi
   echo
   if [[ $check == flat ]]; then
     echo "Flat timing of assens_kse with u_part0 to u_part3 from their own netlist and parasitics, 5% OCV,"

@@ -74,6 +74,16 @@ grep -q '^set clk_period 800$' "$work/tight_clock/constraints/assens_kse.func.sd
 cp "$root/constraints/assens_kse.shift.sdc" "$work/tight_clock/constraints/"
 check tight_clock fail "func_SS FAIL: setup slack -" "${run[@]}" --sdc-dir "$work/tight_clock/constraints"
 
+# A grade's constraints, named after the grade, with the core clock at 800 ps
+mkdir -p "$work/tight_grade/constraints"
+for mode in func shift; do
+  cp "$work/tight_clock/constraints/assens_kse.$mode.sdc" "$work/tight_grade/constraints/assens_kse_tight.$mode.sdc"
+done
+check tight_grade fail "func_SS FAIL: setup slack -" "${run[@]}" --sdc-dir "$work/tight_grade/constraints" --grade tight
+
+# A grade without constraints of its own
+check missing_grade fail "assens_kse_9999.func.sdc not found" "${run[@]}" --grade 9999
+
 # Top netlist that connects a port the partition does not have
 wrong_port=$(scratch_flow wrong_port)
 rm "$wrong_port/assens_kse/final.v"
