@@ -3,10 +3,13 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: clock_tree.sh [--flow-dir DIR] [--sdc-dir DIR] [--setup-dir DIR] [--out DIR] [--levels 'LEVEL ...'] [--judge-only]"
+usage="usage: clock_tree.sh [--flow-dir DIR] [--sdc-dir DIR] [--setup-dir DIR] [--grade GRADE] [--grade-settings DIR]
+  [--out DIR] [--levels 'LEVEL ...'] [--judge-only]"
 flow_dir=$root/build/flow
 sdc_dir=$root/constraints
 setup_dir=$root/flow
+grade=
+grade_settings=
 out=$root/build/clock_tree
 levels="kse_partition assens_kse"
 corners="SS FF"
@@ -23,6 +26,8 @@ while (($#)); do
     --flow-dir) flow_dir=$2; shift 2 ;;
     --sdc-dir) sdc_dir=$2; shift 2 ;;
     --setup-dir) setup_dir=$2; shift 2 ;;
+    --grade) grade=$2; shift 2 ;;
+    --grade-settings) grade_settings=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --levels) levels=$2; shift 2 ;;
     --judge-only) judge_only=1; shift ;;
@@ -32,14 +37,16 @@ done
 python=${PYTHON:-python3}
 command -v "$python" > /dev/null || stop "$python not found"
 
-# Read each level's aims
-# Each must be set exactly once, as a plain number of ps.
-declare -A slew_aims skew_aims
+# Read each level's aims, then a speed grade's settings over them as the flow reads them
+# Each must be set exactly once in the level's setup, as a plain number of ps, and at most once in the grade's.
+declare -A slew_aims skew_aims aim_files
 read_aim() {
-  local file=$1 name=$2 values
-  aim=
+  local file=$1 name=$2 optional=${3:-} values
   [[ -f $file ]] || stop "$file not found"
   values=$(awk -v name="$name" '$1 == "set" && $2 == name { print $3 }' "$file")
+  if [[ -z $values && -n $optional ]]; then
+    return
+  fi
   if [[ -z $values ]]; then
     stop "$file has no line 'set $name VALUE', so the clock trees cannot be judged"
   fi
@@ -50,12 +57,17 @@ read_aim() {
   aim=$values
 }
 for level in $levels; do
-  setup=$setup_dir/$level/setup.tcl
-  read_aim "$setup" clock_slew_aim
+  files=("$setup_dir/$level/setup.tcl")
+  [[ -n $grade_settings ]] && files+=("$grade_settings/$level.tcl")
+  aim=
+  read_aim "${files[0]}" clock_slew_aim
+  [[ -n $grade_settings ]] && read_aim "${files[1]}" clock_slew_aim optional
   slew_aims[$level]=$aim
-  read_aim "$setup" clock_skew_aim
+  read_aim "${files[0]}" clock_skew_aim
+  [[ -n $grade_settings ]] && read_aim "${files[1]}" clock_skew_aim optional
   skew_aims[$level]=$aim
-  echo "clock-tree: $level aims at $setup: slew ${slew_aims[$level]} ps at SS, skew ${skew_aims[$level]} ps"
+  aim_files[$level]=$(for file in "${files[@]}"; do realpath -m --relative-to="$root" "$file"; done | paste -sd, | sed 's/,/ then /')
+  echo "clock-tree: $level aims at ${files[*]}: slew ${slew_aims[$level]} ps at SS, skew ${skew_aims[$level]} ps"
 done
 
 # Run one timer session a level and corner
@@ -65,7 +77,7 @@ if ((!judge_only)); then
   command -v "${PNR%% *}" > /dev/null || stop "${PNR%% *} not found"
   [[ -d ${PLATFORM_DIR:-} ]] || stop "set PLATFORM_DIR to the ASAP7 platform"
   for level in $levels; do
-    inputs=("$flow_dir/$level/final.odb" "$sdc_dir/$level.func.sdc")
+    inputs=("$flow_dir/$level/final.odb" "$sdc_dir/$level${grade:+_$grade}.func.sdc")
     for corner in $corners; do
       inputs+=("$flow_dir/$level/${level}_$corner.spef")
       [[ $level == assens_kse ]] && inputs+=("$flow_dir/kse_partition/kse_partition_$corner.lib")
@@ -83,7 +95,7 @@ if ((!judge_only)); then
       log=$out/$session.log
       echo "clock-tree: $level $corner, log in $log"
       start=$SECONDS
-      CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_SDC=$sdc_dir/$level.func.sdc CLOCK_REPORT=$out/$session.rpt \
+      CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_SDC=$sdc_dir/$level${grade:+_$grade}.func.sdc CLOCK_REPORT=$out/$session.rpt \
         CLOCK_SLEW_AIM=${slew_aims[$level]} FLOW_DIR=$flow_dir TIMING_THREADS=${TIMING_THREADS:-4} \
         timeout 900 $PNR -exit "$root/scripts/clock_tree.tcl" 2>&1 | tee "$log" | grep --line-buffered "^clock-tree: "
       status=${PIPESTATUS[0]}
@@ -111,7 +123,7 @@ fi
 # Judge the reports and write the summary
 aims=()
 for level in $levels; do
-  aims+=("$level" "${slew_aims[$level]}" "${skew_aims[$level]}")
+  aims+=("$level" "${slew_aims[$level]}" "${skew_aims[$level]}" "${aim_files[$level]}")
 done
 "$python" - "$out" "$corners" "${failed[*]}" "${aims[@]}" << 'EOF'
 import pathlib
@@ -123,9 +135,9 @@ corners = sys.argv[2].split()
 failed_sessions = set(sys.argv[3].split())
 aims = {}
 arguments = sys.argv[4:]
-for index in range(0, len(arguments), 3):
-    level, slew, skew = arguments[index:index + 3]
-    aims[level] = (float(slew), float(skew))
+for index in range(0, len(arguments), 4):
+    level, slew, skew, source = arguments[index:index + 4]
+    aims[level] = (float(slew), float(skew), source)
 
 value = r"(-?\d+(?:\.\d+)?)"
 patterns = {
@@ -225,7 +237,7 @@ def span(fields):
 findings = []
 tables = []
 for level in aims:
-    slew_aim, skew_aim = aims[level]
+    slew_aim, skew_aim, source = aims[level]
     rows = []
     tree_rows = []
     inside_rows = []
@@ -279,7 +291,7 @@ for level in aims:
             for pin, port, least, most in clock["inside"]:
                 inside_rows.append(f"| {corner} | {name} | {pin} | {port:.1f} | {least:.1f} to {most:.1f} |")
     tables += [f"## {level}", "",
-               f"Aims from flow/{level}/setup.tcl: slew {slew_aim:g} ps at every sink at SS, skew {skew_aim:g} ps"
+               f"Aims from {source}: slew {slew_aim:g} ps at every sink at SS, skew {skew_aim:g} ps"
                " over register and macro clock pins at each corner.", "",
                "| Corner | Clock | Buffers | Gates | Levels | Sinks: registers / macros / partitions |"
                " Sinks a leaf: least / most / mean | Insertion at registers | At macros | At clock gates |"

@@ -106,6 +106,22 @@ scratch_reports unparsed
 sed -i '0,/^skew clk /s//skew_clk /' "$work/unparsed/${level}_FF.rpt"
 check unparsed fail "${level}_FF.rpt line [0-9]+ not parsed: skew_clk" "${run[@]}" --setup-dir "$loose" --judge-only
 
+# A grade's skew aim over a loose setup, judged on the good reports
+loose_grade=$(scratch_setup grade_skew 1000 1000)
+mkdir -p "$work/grade_skew/grade"
+echo "set clock_skew_aim 5" > "$work/grade_skew/grade/$level.tcl"
+scratch_reports grade_skew
+check grade_skew fail "$level SS clk FAIL: skew [0-9.]+ ps from .* over the 5 ps aim" \
+  "${run[@]}" --setup-dir "$loose_grade" --grade-settings "$work/grade_skew/grade" --judge-only
+
+# A grade without settings for the level
+mkdir -p "$work/no_grade_settings"
+check no_grade_settings fail "no_grade_settings/$level.tcl not found" \
+  "${run[@]}" --grade-settings "$work/no_grade_settings" --judge-only
+
+# A grade without constraints of its own
+check missing_grade fail "${level}_9999.func.sdc not found" "${run[@]}" --flow-dir "$flow_dir" --grade 9999
+
 echo "clock tree test: $passed passed, $failed failed"
 if ((failed)); then
   echo "CLOCK TREE TEST FAIL"
