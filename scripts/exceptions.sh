@@ -3,10 +3,11 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: exceptions.sh [--flow-dir DIR] [--sdc-dir DIR] [--config-dir DIR] [--out DIR] [--levels 'LEVEL ...']"
+usage="usage: exceptions.sh [--flow-dir DIR] [--sdc-dir DIR] [--config-dir DIR] [--grade GRADE] [--out DIR] [--levels 'LEVEL ...']"
 flow_dir=$root/build/flow
 sdc_dir=$root/constraints
 config_dir=$root/signoff
+grade=
 out=$root/build/exceptions
 levels="kse_partition assens_kse"
 modes="func shift"
@@ -22,6 +23,7 @@ while (($#)); do
     --flow-dir) flow_dir=$2; shift 2 ;;
     --sdc-dir) sdc_dir=$2; shift 2 ;;
     --config-dir) config_dir=$2; shift 2 ;;
+    --grade) grade=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --levels) levels=$2; shift 2 ;;
     *) echo "$usage"; stop "unknown argument $1" ;;
@@ -33,12 +35,16 @@ done
 command -v "${PNR%% *}" > /dev/null || stop "${PNR%% *} not found"
 [[ -d ${PLATFORM_DIR:-} ]] || stop "set PLATFORM_DIR to the ASAP7 platform"
 python=${PYTHON:-python3}
+
+# Take a speed grade's constraints and configurations, named after the grade, where one is given
+declare -A names
 for level in $levels; do
-  for file in "$flow_dir/$level/final.v" "$flow_dir/$level/${level}_SS.spef" "$config_dir/$level.toml"; do
+  names[$level]=$level${grade:+_$grade}
+  for file in "$flow_dir/$level/final.v" "$flow_dir/$level/${level}_SS.spef" "$config_dir/${names[$level]}.toml"; do
     [[ -f $file ]] || stop "$file not found"
   done
   for mode in $modes; do
-    [[ -f $sdc_dir/$level.$mode.sdc ]] || stop "$sdc_dir/$level.$mode.sdc not found"
+    [[ -f $sdc_dir/${names[$level]}.$mode.sdc ]] || stop "$sdc_dir/${names[$level]}.$mode.sdc not found"
   done
 done
 mkdir -p "$out"
@@ -46,7 +52,8 @@ rm -f "$out"/*.log "$out"/*.tsv "$out"/*.sdc "$out"/*.crossings "$out"/summary.t
 
 # Write each level's crossings as Tcl lists
 for level in $levels; do
-  "$python" - "$config_dir/$level.toml" > "$out/$level.crossings" << 'EOF' || stop "$config_dir/$level.toml not read"
+  config=$config_dir/${names[$level]}.toml
+  "$python" - "$config" > "$out/$level.crossings" << 'EOF' || stop "$config not read"
 import sys
 import tomllib
 
@@ -62,7 +69,7 @@ for crossing in config.get("crossing", []):
     fields = [crossing["scheme"]] + [crossing.get(key, []) for key in ("from", "to", "gated_by", "modes")]
     print("{" + " ".join([fields[0]] + [tcl_list(names) for names in fields[1:]]) + "}")
 EOF
-  echo "exceptions: $level, $(wc -l < "$out/$level.crossings") crossings from $config_dir/$level.toml"
+  echo "exceptions: $level, $(wc -l < "$out/$level.crossings") crossings from $config"
 done
 
 # Run one session a level and mode
@@ -71,7 +78,7 @@ for level in $levels; do
   for mode in $modes; do
     session=$level.$mode
     log=$out/$session.log
-    sdc=$(realpath "$sdc_dir/$level.$mode.sdc")
+    sdc=$(realpath "$sdc_dir/${names[$level]}.$mode.sdc")
     label=${sdc#"$root"/}
     echo "exceptions: $session, log in $log"
     start=$SECONDS

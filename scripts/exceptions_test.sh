@@ -62,6 +62,8 @@ expect reset_blanket 1 "u_core_reset_sync.u_bypass/A2 is no crossing register" \
 expect unqualified 1 "excepted endpoints in no crossing class" \
   --levels kse_partition --config-dir "$work/unqualified/signoff"
 expect no_netlist 1 "EXCEPTIONS FAIL (cannot run)" --levels kse_partition --flow-dir "$work/no_netlist/flow"
+expect grade 0 "constraints/kse_partition_1200.shift.sdc:" --levels kse_partition --grade 1200
+expect missing_grade 1 "signoff/kse_partition_9999.toml not found" --levels kse_partition --grade 9999
 
 echo "$passed passed, $failed failed"
 if ((failed)); then
