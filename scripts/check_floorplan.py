@@ -53,18 +53,21 @@ def layer_number(layer):
     return int(match[1])
 
 
-def read_settings(path):
-    """Top-level `set NAME VALUE` lines of a flow setup file, braced values over several lines included."""
+def read_settings(paths):
+    """Top-level `set NAME VALUE` lines of flow setup files, braced values over several lines included.
+
+    A later file's value wins, as when the flow reads a speed grade's settings after a level's setup."""
     settings = {}
-    lines = iter(Path(path).read_text().splitlines())
-    for line in lines:
-        match = re.match(r"set (\w+) (.*)$", line)
-        if not match:
-            continue
-        name, value = match.groups()
-        while value.count("{") > value.count("}"):
-            value += " " + next(lines).strip()
-        settings[name] = value.strip()
+    for path in paths:
+        lines = iter(Path(path).read_text().splitlines())
+        for line in lines:
+            match = re.match(r"set (\w+) (.*)$", line)
+            if not match:
+                continue
+            name, value = match.groups()
+            while value.count("{") > value.count("}"):
+                value += " " + next(lines).strip()
+            settings[name] = value.strip()
     return settings
 
 
@@ -394,16 +397,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(LAYER_LIMITS))
     parser.add_argument("def_file")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="setup files, later ones over earlier ones")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--final", action="store_true", help="a routed layout: fill is left out of utilization")
     parser.add_argument("--floorplan", help="the partition's floorplan DEF, for utilization from the netlist")
     args = parser.parse_args()
-    for path in [args.def_file, args.settings, *args.lef] + ([args.floorplan] if args.floorplan else []):
+    for path in [args.def_file, *args.settings, *args.lef] + ([args.floorplan] if args.floorplan else []):
         if not Path(path).is_file():
             stop(f"missing {path}")
 
-    print(f"floorplan check: {args.level} from {args.def_file}")
+    print(f"floorplan check: {args.level} from {args.def_file}, settings {' then '.join(args.settings)}")
     settings = read_settings(args.settings)
     macros = read_lefs(args.lef)
     design = read_def(args.def_file)

@@ -59,7 +59,7 @@ def resize_die(text, dx, dy):
 
 
 def run(level, def_file, settings, lefs, floorplan):
-    command = [sys.executable, str(CHECK), level, str(def_file), "--settings", settings, "--lef", *lefs,
+    command = [sys.executable, str(CHECK), level, str(def_file), "--settings", *settings, "--lef", *lefs,
                "--floorplan", str(floorplan)]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
@@ -99,14 +99,24 @@ def main():
 
     cases.append(("kse_partition", "missing DEF", None, "missing"))
 
+    # a speed grade's settings, read after the level's setup
+    (work / "grade_empty.tcl").write_text("# Partition settings of a speed grade\n")
+    (work / "grade_aspect.tcl").write_text("set aspect_ratio 1.6\n")
+    cases += [
+        ("kse_partition", "placed partition with an empty grade's settings", partition, None, "grade_empty.tcl"),
+        ("kse_partition", "placed partition with a grade's aspect of 1.6", partition, "setting aspect_ratio",
+         "grade_aspect.tcl"),
+    ]
+
     passed = failed = 0
-    for number, (level, name, text, expected) in enumerate(cases):
+    for number, (level, name, text, expected, *grade) in enumerate(cases):
         def_file = work / f"case{number}.def"
         def_file.unlink(missing_ok=True)
         if text is not None:
             def_file.write_text(text)
         small = name.startswith("netlist 5 % smaller")
-        code, output = run(level, def_file, f"flow/{level}/setup.tcl", args.lef,
+        settings = [f"flow/{level}/setup.tcl", *(str(work / file) for file in grade)]
+        code, output = run(level, def_file, settings, args.lef,
                            work / ("floorplan_small.def" if small else "floorplan.def"))
         if expected is None:
             good = code == 0

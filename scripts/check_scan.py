@@ -50,19 +50,28 @@ def read_chains(path):
     return chains
 
 
-def read_settings(path):
+def last_setting(paths, name):
+    """The last line that sets a name in the setup files, as the flow reads them in turn."""
+    found = None
+    for path in paths:
+        for match in re.finditer(rf"^set {name} \{{(.*)\}}$", Path(path).read_text(), re.M):
+            found = match
+    return found
+
+
+def read_settings(paths):
     """The scan_chains setting: {clock: [chain numbers]}."""
-    match = re.search(r"^set scan_chains \{(.*)\}$", Path(path).read_text(), re.M)
+    match = last_setting(paths, "scan_chains")
     if not match:
-        stop(f"{path} has no scan_chains setting")
+        stop(f"no scan_chains setting in {' or '.join(paths)}")
     words = re.findall(r"\{[^}]*\}|\S+", match[1])
     return {clock: [int(number) for number in numbers.strip("{}").split()]
             for clock, numbers in zip(words[::2], words[1::2])}
 
 
-def read_async_ports(path):
+def read_async_ports(paths):
     """The scan_async_ports setting, none where the level has no such line."""
-    match = re.search(r"^set scan_async_ports \{(.*)\}$", Path(path).read_text(), re.M)
+    match = last_setting(paths, "scan_async_ports")
     return match[1].split() if match else []
 
 
@@ -252,10 +261,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("chains")
     parser.add_argument("def_file")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="setup files, later ones over earlier ones")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
-    for path in [args.chains, args.def_file, args.settings, *args.lef]:
+    for path in [args.chains, args.def_file, *args.settings, *args.lef]:
         if not Path(path).is_file():
             stop(f"missing {path}")
 
@@ -268,7 +277,7 @@ def main():
 
     # asynchronous ports, each a clock of its own at a chain's end
     absent = [port for port in async_ports if port not in ports]
-    report(not absent, "asynchronous ports", (", ".join(async_ports) or f"none named in {args.settings}")
+    report(not absent, "asynchronous ports", (", ".join(async_ports) or f"none named in {' or '.join(args.settings)}")
            + (f"; not in the DEF: {', '.join(absent)}" if absent else ""))
 
     # chains as planned, one clock each

@@ -98,7 +98,7 @@ def name_async_ports(settings_text, ports):
 
 
 def run(chains, def_file, settings, lefs):
-    command = [sys.executable, str(CHECK), str(chains), str(def_file), "--settings", str(settings), "--lef", *lefs]
+    command = [sys.executable, str(CHECK), str(chains), str(def_file), "--settings", *map(str, settings), "--lef", *lefs]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -130,18 +130,30 @@ def main():
         ("no DEF", chains, None, settings, "missing"),
     ]
 
+    # a speed grade's settings, read after the level's setup
+    cases += [
+        ("stitched partition with an empty grade's settings", chains, design, settings, None,
+         "# Partition settings of a speed grade\n"),
+        ("a grade that plans the core chains without chain 8", chains, design, settings, "chains",
+         "set scan_chains {clk {0 1 2 3 4 5 6 7} ring_clk {9 10}}\n"),
+    ]
+
     passed = failed = 0
-    for number, (name, chains_text, def_text, settings_text, expected) in enumerate(cases):
+    for number, (name, chains_text, def_text, settings_text, expected, *grade) in enumerate(cases):
         chains_file = work / f"case{number}.txt"
         def_file = work / f"case{number}.def"
         settings_file = work / f"case{number}.tcl"
         chains_file.write_text(chains_text)
         settings_file.write_text(settings_text)
+        settings_files = [settings_file]
+        for text in grade:
+            settings_files.append(work / f"case{number}_grade.tcl")
+            settings_files[-1].write_text(text)
         def_file.unlink(missing_ok=True)
         if def_text is not None:
             def_file.write_text(def_text)
         print(f"test: {name}")
-        code, output = run(chains_file, def_file, settings_file, args.lef)
+        code, output = run(chains_file, def_file, settings_files, args.lef)
         if expected is None:
             good = code == 0
             seen = "passes" if good else "fails"
