@@ -3,7 +3,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: power_estimate.sh [--netlist FILE] [--spef-dir DIR] [--limit-mw N] [--out DIR]"
+usage="usage: power_estimate.sh [--netlist FILE] [--spef-dir DIR] [--sdc FILE] [--period-ns N] [--limit-mw N] [--out DIR]"
 flow_dir=${FLOW_DIR:-$root/build/flow}
 netlist=$flow_dir/kse_partition/final.v
 spef_dir=$flow_dir/kse_partition
@@ -13,12 +13,16 @@ scope=power_window.bench.dut.u_part0
 corners="TT SS"
 macro_mw=3.0
 macro_count=2
+sdc=$root/constraints/kse_partition.func.sdc
+period_ns=0.943
 # upper end of the plan's 20 to 24 mW, from which the M8 and M9 mesh is sized
 limit_mw=24
 while (($#)); do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --spef-dir) spef_dir=$2; shift 2 ;;
+    --sdc) sdc=$2; shift 2 ;;
+    --period-ns) period_ns=$2; shift 2 ;;
     --limit-mw) limit_mw=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     *) echo "$usage"; echo "POWER ESTIMATE FAIL: unknown argument $1"; exit 1 ;;
@@ -40,8 +44,9 @@ sta=${STA:-sta}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 library_dir=$platform/lib/NLDM
 macro_lib=$library_dir/fakeregfile_128x64.lib
-sdc=$root/constraints/kse_partition.func.sdc
 lef=$flow_dir/kse_partition/kse_partition.lef
+[[ $period_ns =~ ^[0-9]*\.?[0-9]+$ ]] && awk -v period="$period_ns" 'BEGIN { exit !(period > 0) }' \
+  || stop "the clock period '$period_ns' is not a positive number of ns"
 [[ -n $simulator && -n $activity_options ]] || stop "set SIMULATOR and ACTIVITY_OPTIONS, as tools/verify.mk gives them"
 command -v "${simulator%% *}" > /dev/null || stop "${simulator%% *} not found"
 command -v "$sta" > /dev/null || stop "$sta not found"
@@ -59,7 +64,8 @@ for group in SIMPLE AO OA INVBUF SEQ; do
   done
 done
 mkdir -p "$out"
-plusargs=(+test=workload +case=sustained +period_ns=0.943)
+echo "power: workload clock at $period_ns ns, constraints $sdc"
+plusargs=(+test=workload +case=sustained +period_ns=$period_ns)
 
 # Run the workload with the RTL and with the partitions' netlist, each in two passes: the first marks the
 # window from the end of the first result to the end of the last, so that it holds whole key switches in

@@ -36,6 +36,9 @@ grep -q 'u_expander_renamed' "$work/renamed.v" || { echo "POWER ESTIMATE TEST FA
 
 check no_spef "cannot run" bash "$root/scripts/power_estimate.sh" --spef-dir "$work/no_spef" --out "$work/run"
 check no_simulator "cannot run" env SIMULATOR="$work/no-simulator sim" bash "$root/scripts/power_estimate.sh" --out "$work/run"
+check no_grade_sdc "kse_partition_9999.func.sdc not found" \
+  bash "$root/scripts/power_estimate.sh" --sdc "$root/constraints/kse_partition_9999.func.sdc" --out "$work/run"
+check bad_period "not a positive number of ns" bash "$root/scripts/power_estimate.sh" --period-ns 0 --out "$work/run"
 check renamed_registers "registers were found" \
   bash "$root/scripts/power_estimate.sh" --netlist "$work/renamed.v" --out "$work/run"
 check tight_limit "above the plan's 10 mW" bash "$root/scripts/power_estimate.sh" --limit-mw 10 --out "$work/run"
