@@ -155,10 +155,21 @@ OWN_CHECKS := scan-shift reset-x layout-check final-cells flow-check-scan flow-c
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
-signoff: flow-partition flow-top eco1
+SIGNOFF_PARTITIONS := kse_partition $(filter kse_partition_%,$(GRADE_LEVELS))
+SIGNOFF_TOPS := assens_kse assens_kse_eco1 $(filter assens_kse_%,$(GRADE_LEVELS))
+SIGNOFF_PARALLEL ?= 2
+
+# Both grades and ECO 1, then the own checks of each, the comparison of the 1.06 GHz databases with release 1.2's
+# and the grade's drop-in check. The partitions are signed off first, since a top's run looks for its partition's
+# own verdict on the same GDS. Two runs go side by side, each with its log beside its folder.
+signoff: flow-partition flow-top eco1 grade-flow
 	status=0; \
-	for level in $(LEVELS) assens_kse_eco1; do \
-	  signoff run signoff/$$level.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	mkdir -p build/signoff; \
+	for configs in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
+	  printf '%s\n' $$configs | xargs -P $(SIGNOFF_PARALLEL) -I{} sh -c \
+	    'signoff run signoff/{}.toml -j 4 $(SIGNOFF_ARGS) > build/signoff/{}.log 2>&1; code=$$?; \
+	     echo "signoff: {}: $$(tail -n 1 build/signoff/{}.log)"; exit $$code' || status=1; \
 	done; \
-	$(MAKE) -k $(OWN_CHECKS) $(ECO1_OWN_CHECKS) eco1-stage-test handoff-check-eco1 || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(ECO1_OWN_CHECKS) eco1-stage-test handoff-check-eco1 release-sums release-sums-test \
+	  $(GRADE_OWN_CHECKS) grade-dropin grade-dropin-test grade-handoff-check || status=1; \
 	exit $$status

@@ -73,3 +73,10 @@ grade-equivalence-partition: $(GRADE_EQCHECK_DIR)/kse_partition/pass
 
 # the grade's first-pass record, drop-in check and own checks
 -include $(GRADE_SETTINGS_DIR)/first_pass.mk $(GRADE_SETTINGS_DIR)/dropin.mk $(GRADE_SETTINGS_DIR)/checks.mk
+
+# picture of the grade's routed top
+.PHONY: grade-picture
+grade-picture:
+	$(GRADE_MAKE) $(GRADE_FLOW_DIR)/assens_kse/routed.png
+	@test $$(stat -c %s $(GRADE_FLOW_DIR)/assens_kse/routed.png) -lt 200000 || { echo "grade: the picture is 200 KB or more"; exit 1; }
+	cp $(GRADE_FLOW_DIR)/assens_kse/routed.png doc/img/assens_kse_$(GRADE)_routed.png

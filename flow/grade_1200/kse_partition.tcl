@@ -8,3 +8,8 @@ set clock_tap_max_slew 45
 # Size the banks' clock gates in SLVT. The path from res_tready to a read gate's enable was the partition's worst
 # at SS (+1.7 ps in sign-off), and most of it is the RVT gate's 138 ps setup time.
 set clock_gate_cell ICGx8DC_ASAP7_75t_SL
+
+# Try the bank gates' taps on more nets and behind more buffer sizes. With the 1.06 GHz grade's reach and three
+# buffer sizes, bank 1's read and write gates came out 38 ps apart at SS after routing, over the 30 ps skew aim.
+set clock_tap_reach 45
+set clock_tap_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
