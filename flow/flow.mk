@@ -9,9 +9,11 @@ FLOW_PICTURE_WIDTH ?= 600
 
 FLOW_LEVELS := kse_partition assens_kse
 
-# a speed grade's own settings, read after each level's setup; none for the 1.06 GHz grade
+# a speed grade's own settings, read after each level's setup, and files that they read; none for the 1.06 GHz grade
 FLOW_GRADE_SETTINGS_kse_partition ?=
 FLOW_GRADE_SETTINGS_assens_kse ?=
+FLOW_GRADE_INPUTS_kse_partition ?=
+FLOW_GRADE_INPUTS_assens_kse ?=
 FLOW_LIB := $(filter-out flow/lib/top_% flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl))
 FLOW_ECO_LIB := flow/lib/eco.tcl
 FLOW_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -54,7 +56,7 @@ endef
 
 define flow_level
 $(FLOW_DIR)/$(1)/floorplan.odb $(FLOW_DIR)/$(1)/floorplan.def &: flow/$(1)/floorplan.tcl flow/$(1)/setup.tcl \
-    $(FLOW_GRADE_SETTINGS_$(1)) $(FLOW_LIB) $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)) $(FLOW_CELL_LIST) $(FLOW_LEFS_$(1)) $(FLOW_LIBS_$(1))
+    $(FLOW_GRADE_SETTINGS_$(1)) $(FLOW_GRADE_INPUTS_$(1)) $(FLOW_LIB) $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)) $(FLOW_CELL_LIST) $(FLOW_LEFS_$(1)) $(FLOW_LIBS_$(1))
 	$$(call flow_stage,$(1),floorplan,SS)
 
 $(FLOW_DIR)/$(1)/place.odb $(FLOW_DIR)/$(1)/place.def $(FLOW_VIEWS_$(1)) &: $(FLOW_DIR)/$(1)/floorplan.odb \

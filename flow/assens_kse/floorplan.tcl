@@ -170,21 +170,25 @@ foreach inst $buffers {
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $row_least
 
-# place the ports on the spine's north and south edges
-foreach {edge groups} [list top $north_groups bottom $south_groups] {
-  set count 0
-  foreach group $groups {
-    incr count [llength [get_ports $group]]
+# place the ports on the spine's north and south edges, or where the settings' reference layout has them
+if {[info exists pin_reference_def]} {
+  place_pins_as $pin_reference_def
+} else {
+  foreach {edge groups} [list top $north_groups bottom $south_groups] {
+    set count 0
+    foreach group $groups {
+      incr count [llength [get_ports $group]]
+    }
+    set start $spine_left
+    foreach group $groups {
+      set ports [lsort -dictionary [lmap port [get_ports $group] {get_full_name $port}]]
+      set length [expr {$spine_width * [llength $ports] / $count}]
+      set_io_pin_constraint -pin_names $ports -region $edge:[format %.3f $start]-[format %.3f [expr {$start + $length}]]
+      set start [expr {$start + $length}]
+    }
   }
-  set start $spine_left
-  foreach group $groups {
-    set ports [lsort -dictionary [lmap port [get_ports $group] {get_full_name $port}]]
-    set length [expr {$spine_width * [llength $ports] / $count}]
-    set_io_pin_constraint -pin_names $ports -region $edge:[format %.3f $start]-[format %.3f [expr {$start + $length}]]
-    set start [expr {$start + $length}]
-  }
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 # connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

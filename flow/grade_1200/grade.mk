@@ -19,11 +19,15 @@ $(GRADE_DIR)/assens_kse.json: $(ECO1_DIR)/assens_kse_eco1.json scripts/grade_des
 .PHONY: grade-designs
 grade-designs: $(GRADE_DESIGNS)
 
+# the 1.06 GHz top's floorplan, whose pins the grade's top takes
+GRADE_PIN_REFERENCE := build/flow/assens_kse/floorplan.def
+
 # the layout flow of both levels, run by the shared rules on the grade's netlists, constraints and settings
 GRADE_FLOW_VARIABLES := FLOW_DIR=$(GRADE_FLOW_DIR) \
   $(foreach level,kse_partition assens_kse,FLOW_NETLIST_$(level)=$(GRADE_SYNTH_DIR)/$(level)/synth.v \
     FLOW_SDC_$(level)=constraints/$(level)_$(GRADE).func.sdc FLOW_SHIFT_SDC_$(level)=constraints/$(level)_$(GRADE).shift.sdc \
-    FLOW_GRADE_SETTINGS_$(level)=$(GRADE_SETTINGS_DIR)/$(level).tcl)
+    FLOW_GRADE_SETTINGS_$(level)=$(GRADE_SETTINGS_DIR)/$(level).tcl) \
+  FLOW_GRADE_INPUTS_assens_kse=$(GRADE_PIN_REFERENCE)
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_FLOW_VARIABLES)
 
 .PHONY: grade-place grade-partition grade-top grade-flow
@@ -34,6 +38,7 @@ grade-partition:
 	$(GRADE_MAKE) flow-partition
 
 grade-top: grade-partition
+	$(MAKE) --no-print-directory $(GRADE_PIN_REFERENCE)
 	$(GRADE_MAKE) flow-top
 
 grade-flow: grade-top
