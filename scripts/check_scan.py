@@ -252,9 +252,13 @@ def check_chain(netlist, chain, ports):
             source = netlist.net_of.get((flop, "QN"))
     report(broken is None and len(flops) == chain["stated"], f"order chain {number}",
            broken or f"{chain['in']} through {len(flops)} flops to {chain['out']}")
+    # Compare the polarity, which is what a tester needs. Timing repair after stitching may put an inverter pair on
+    # a scan path, so the count can grow by an even number.
     if broken is None:
-        report(inversions == chain["inversions"], f"inversions chain {number}",
-               f"{inversions} on the way, {chain['inversions']} stated")
+        extra = inversions - chain["inversions"]
+        report(extra % 2 == 0, f"inversions chain {number}",
+               f"{inversions} on the way, {chain['inversions']} stated" +
+               (f", {extra // 2} inverter pairs more, same polarity" if extra and extra % 2 == 0 else ""))
 
 
 def main():

@@ -27,6 +27,11 @@ def set_count(block, count):
     return re.sub(r"flops \d+ inversions \d+", f"flops {count} inversions {count}", block, count=1)
 
 
+def state_inversions(text, change):
+    return re.sub(r"(chain 0 .* inversions )(\d+)", lambda match: match.group(1) + str(int(match.group(2)) + change),
+                  text, count=1)
+
+
 def merge_first_two(text):
     """Chain 1's flops appended to chain 0, and chain 1 dropped."""
     header, chains = split_chains(text)
@@ -128,6 +133,8 @@ def main():
         ("an asynchronous port that is not in the DEF", chains, design, name_async_ports(settings, ["test_rst_n"]),
          "asynchronous ports"),
         ("no DEF", chains, None, settings, "missing"),
+        ("chain 0 stating two inversions more, the same polarity", state_inversions(chains, 2), design, settings, None),
+        ("chain 0 stating one inversion more", state_inversions(chains, 1), design, settings, "inversions chain 0"),
     ]
 
     # a speed grade's settings, read after the level's setup
