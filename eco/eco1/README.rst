@@ -36,3 +36,11 @@ ECO).
 To change a patch, edit the copy in ``build/eco1/src`` and write the patch
 again with ``diff -ru`` against a clean copy, file names from the project's
 root (``a/rtl/...`` and ``b/rtl/...``).
+
+The patched bench must fail on release 1.1's RTL and on each mutant of the
+RTL patch in ``mutants/``, one plausible fault a file. ``make
+eco1-bench-bite`` builds a copy for each (release 1.1's RTL is the patched
+copy with ``rtl.patch`` taken back), runs all twelve bench runs and passes
+only if every copy fails; the unmutated copy must pass first. It takes about
+70 s and is not part of ``make test``. Its last output is in
+``runs/excerpts/release_1_2/eco1_bench_bite.txt``.
