@@ -155,8 +155,8 @@ OWN_CHECKS := scan-shift reset-x layout-check final-cells flow-check-scan flow-c
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
-SIGNOFF_PARTITIONS := kse_partition $(filter kse_partition_%,$(GRADE_LEVELS))
-SIGNOFF_TOPS := assens_kse assens_kse_eco1 $(filter assens_kse_%,$(GRADE_LEVELS))
+SIGNOFF_PARTITIONS := kse_partition $(filter kse_partition_%,$(GRADE_CONFIGS))
+SIGNOFF_TOPS := assens_kse assens_kse_eco1 $(filter assens_kse_%,$(GRADE_CONFIGS))
 SIGNOFF_PARALLEL ?= 2
 
 # Both grades and ECO 1, then the own checks of each, the comparison of the 1.06 GHz databases with release 1.2's

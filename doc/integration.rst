@@ -381,7 +381,7 @@ What differs is the timing and the power:
      - ``kse_partition_1200``, ``assens_kse_1200``
    * - hand-off set
      - ``build/eco1/handoff/``
-     - ``build/handoff_1200/``
+     - ``build/grade_1200/handoff/``
 
 The outside budgets of the streams are your neighbours' delays, so they are
 the same in both grades, and the block keeps less time inside at 833 ps

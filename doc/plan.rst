@@ -1000,8 +1000,10 @@ is the period less the outside share and 30 ps of setup uncertainty.
      - 5.97 ns
 
 The partition keeps the budgets of section Partition budgets in
-``doc/constraints.rst``, because the top needs the same time to reach its
-ports at either grade.
+``doc/constraints.rst`` on its core ports, because the top needs the same
+time to reach them at either grade. Its core scan ports take the top's own
+share, which is 40% of the period, plus 250 ps of way to the top's south
+edge, so they follow the period: 333 + 250 ps, rounded up to 600 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1015,9 +1017,9 @@ ports at either grade.
      - 413 ps
      - 303 ps
    * - scan ports on ``clk``
-     - 650 ps
+     - 650 ps at 943 ps, 600 ps at 833 ps
      - 263 ps
-     - 153 ps
+     - 203 ps
 
 The core ports need about 96 ps inside on an input and 134 ps on an output,
 so the 303 ps still leaves room.

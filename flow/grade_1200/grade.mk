@@ -48,11 +48,11 @@ grade-flow-%:
 	$(GRADE_MAKE) $*
 
 # sign-off's lock, design and bench checks on both grade levels, the bench at the grade's period
-GRADE_LEVELS := kse_partition_$(GRADE) assens_kse_$(GRADE)
+GRADE_CONFIGS := kse_partition_$(GRADE) assens_kse_$(GRADE)
 
 .PHONY: grade-function grade-placed-check grade-early grade-ci
 grade-function: $(GRADE_DESIGNS)
-	for level in $(GRADE_LEVELS); do \
+	for level in $(GRADE_CONFIGS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench -j 4 --out build/signoff/$$level.function || exit 1; \
 	done
 
