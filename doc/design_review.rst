@@ -218,8 +218,9 @@ the design, and the test or run that covers it. Bench runs are named by their
        and the structure of the logic at equal area, and sizing and
        buffering are left to the layout's repair, whose cells count in the
        routed utilization only.
-     - floorplan check (``make flow-check``) on the grade's partition; area
-       figures of ``runs/grade_1200_first_pass.rst``
+     - floorplan check on the grade's partition (``make
+       grade-floorplan-check``, 56.04%); area figures of
+       ``runs/grade_1200_first_pass.rst``
    * - R1.3-3
      - The grade reads its settings through the common flow. ECO 1's
        ``[frozen]`` start is the rebuilt release 1.1 top, so a change to the
@@ -231,8 +232,8 @@ the design, and the test or run that covers it. Bench runs are named by their
        names them. ``make signoff`` compares the SHA-256 sums of the rebuilt
        1.06 GHz final netlists and DEFs, and of the GDS files where they are
        deterministic, with release 1.2's and fails on any difference.
-     - the sum comparison in ``make signoff``, and its test on a changed
-       file
+     - ``make release-sums`` in ``make signoff``, and ``make
+       release-sums-test`` on a changed and a missing file
    * - R1.3-4
      - The plan counted SLVT as an unused lever on both levels, from release
        1.1's shares of 0.4% and 2.0%. The top's worst path, the body MAC's
@@ -249,6 +250,17 @@ the design, and the test or run that covers it. Bench runs are named by their
      - The stage budget's rule gives about 470 ps: the macro's derated
        240 ps access is 119 ps more than a flop's 121 ps.
      - ``doc/plan.rst``, section Release 1.3: 1.2 GHz speed grade
+   * - R1.3-N2
+     - Found in the grade's first layout, not in the review. The core scan
+       ports kept their 650 ps outside, which left 153 ps inside, and the
+       chain heads had too little setup at SS for the hold buffers that they
+       need at FF. The 650 ps came from the top's 40% of the period, which
+       scales.
+     - note
+     - The grade partition's core scan ports take 333 + 250 ps, rounded up
+       to 600 ps, in its SDC and its sign-off configuration.
+     - sign-off ``slack`` and ``sdc`` on ``kse_partition_1200``;
+       ``runs/grade_1200.rst``
 
 The review of the 1.2 GHz grade's plan also worked the following through
 and found them sound:
@@ -256,8 +268,8 @@ and found them sound:
 - the port budgets left inside at 833 ps (423, 288, 378 and 470 ps on
   ``clk``, 5.97 ns on the ring)
 - the partition's port budgets at 833 ps (303 ps inside on the core ports,
-  against about 96 ps needed on an input and 134 ps on an output, and
-  153 ps on the core scan ports)
+  against about 96 ps needed on an input and 134 ps on an output; the
+  153 ps then left on the core scan ports proved too little, see R1.3-N2)
 - the stage budget of about 590 ps
 - the shortfalls of about 65 ps in the partition, 28 ps at the top and
   71 ps in flat timing
