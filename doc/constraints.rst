@@ -570,7 +570,7 @@ section Exceptions, with the bound at 833 ps. Its netlists hold the same
 registers under the same names, and its sign-off configurations carry the
 same ``[[crossing]]`` tables. The register groups, start points and
 crossings of sections Partition and Top therefore apply, and only the
-partition's functional lines move, by two comment lines:
+partition's functional lines move, by four comment lines:
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +581,7 @@ partition's functional lines move, by two comment lines:
      - Lines in the 1.06 GHz file
    * - ``kse_partition_1200.func.sdc``
      - both crossings, bound and hold
-     - 93 to 96
+     - 95 to 98
      - 91 to 94
    * - ``kse_partition_1200.shift.sdc``
      - both crossings, bound and hold
@@ -602,5 +602,7 @@ partition's functional lines move, by two comment lines:
      - 64 to 67
 
 Sign-off's ``exceptions`` check counts the excepted endpoints on the grade's
-own netlists. ``make exceptions`` reads the 1.06 GHz grade's constraints and
-final netlists only, so it does not class the grade's endpoints.
+own netlists: 3,828 in the partition and 268 at the top, as in the 1.06 GHz
+grade. ``make grade-exceptions`` classes each of them against the grade's
+constraints and final netlists, as ``make exceptions`` does for the 1.06 GHz
+grade, and passes on both levels.

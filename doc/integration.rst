@@ -370,12 +370,18 @@ What differs is the timing and the power:
    * - power goal, top with four partitions
      - 90.0 mW
      - 102.0 mW
+   * - power, partition and top on the sustained workload
+     - 19.92 mW, 86.17 mW (SO)
+     - 21.79 mW, 93.99 mW (SO)
+   * - setup at SS and hold at FF, partition and top
+     - +44.7 and +8.3 ps, +82.1 and +8.7 ps (SO)
+     - +13.9 and +5.6 ps, +36.4 and +7.6 ps (SO)
    * - static drop, partition
      - 0.275% (SO)
-     - about 0.32% expected at its goal, within the 0.4% share
+     - 0.381% (SO), of the 0.4% share
    * - static drop, top
      - 0.919% (SO)
-     - about 1.09% expected at its goal, within the 1.6% share
+     - 1.004% (SO), of the 1.6% share
    * - sign-off levels
      - ``kse_partition``, ``assens_kse_eco1``
      - ``kse_partition_1200``, ``assens_kse_1200``

@@ -1084,8 +1084,16 @@ body MAC product is mostly SLVT already (review finding R1.3-4). The top's
 Sizing and buffering are left to the layout's repair, whose cells show in
 the routed utilization and not in the judged one.
 
-The grade's first-pass record gives the slack that each level reaches and
-the flavour mix of each path class. Hold at FF and the ring clock do not
+The grade's first-pass record (``runs/grade_1200_first_pass.rst``) times the
+released netlists at 833 ps: the partition misses by 70.7 ps, mostly in the
+lanes' Booth selection and carry-save tree (95% RVT), and the ECO'd top by
+57.6 ps, on ``s_body_tready`` and the ``m_res_tready`` paths. Synthesis of the
+same RTL at 833 ps rebuilt those sums for the shorter period at 0.4% more cell
+area, and the layouts then met the period with the repair, SLVT bank clock
+gates and the changes that the grade's run record gives
+(``runs/grade_1200.rst``). Sign-off reads +13.9 ps of setup at SS and +5.6 ps
+of hold at FF in the partition, +36.4 and +7.6 ps at the top, and flat timing
++25.7 and +5.7 ps. The SLVT share is 0.6% and 1.1%. Hold at FF and the ring clock do not
 change, but SLVT cells make hold at FF harder, because their shortest delays
 shrink as well.
 
@@ -1098,8 +1106,8 @@ as in section Floorplan, and the accepted band is 55.5% to 56.5%. The core
 is frozen at 5,225.2 um2 and the two banks take 561.8 um2, so the grade's
 synthesized partition may hold 2,338 to 2,390 um2 of cells. Release 1.2's
 holds 2,356.4 um2 (55.85%), which leaves about 34 um2 (1.4%) of growth. The
-first-pass record ``runs/grade_1200_first_pass.rst`` gives the grade's
-synthesized area and its utilization at the floorplan.
+grade's synthesized partition holds 2,366.2 um2 (56.04%), and its routed
+layout 59.2%, which is not judged.
 
 Power
 ~~~~~
@@ -1134,7 +1142,9 @@ cells are taken to cost about 5% more of it. From release 1.1's goals:
 The measured 19.92 mW a partition (release 1.1) and 86.17 mW at the top
 (release 1.2) scale to about 21.8 and 93.9 mW before any faster cell,
 and 22.5 and 97.1 mW with the 5%. With four partitions at their 23.0 mW
-goal the block comes to about 98.9 mW.
+goal the block comes to about 98.9 mW. Sign-off measured 21.79 mW in the
+grade's partition and 93.99 mW at its top, close to the plain scaling: the
+grade holds few faster cells.
 
 The grids are those of the 1.06 GHz grade, and the static drop scales with
 the current:
@@ -1158,12 +1168,20 @@ the current:
      - 1.09%
      - 1.6%
 
+Sign-off measured 0.381% (VDD) in the grade's partition and 1.004% (VSS) at
+its top. The partition's drop is higher than the scaling gives, and its worst
+point lies at the hold buffers beside the banks' pins: within 16 um of the
+core's west edge the repair put 157 hold buffers, against 116 at 943 ps. It
+leaves 0.019 points to the share.
+
 Clock trees
 ~~~~~~~~~~~
 
 The aims of section Clock trees hold: a 55 ps slew at every sink at SS,
 macro clock pins included, and 30 ps of skew on the balanced tree. The trees
-may take useful skew. Each offset, where one is used, is listed in the
+may take useful skew, though neither grade level uses any: the partition's
+tree has 24.2 ps of skew at SS and the top's 15.2 ps, with the largest sink
+slew at 51.4 and 44.2 ps. Each offset, where one is used, is listed in the
 grade's run record by sink group, with the path that gives its reason, and
 the skew aim is judged on what is left once the offsets are taken out.
 

@@ -12,8 +12,9 @@ timer on extracted wires at SS (setup) and FF (hold); sign-off figures are
 The released netlists miss 833 ps by 70.7 ps in the partition and 57.6 ps in
 the ECO'd top (runs/grade_1200_first_pass.rst). Synthesis at 833 ps from the
 same RTL, at 0.4% more cell area, was the lever that closed most of that: it
-rebuilt the lanes' and adders' sums for the shorter period and took LVT flops
-on the late stages. Every later run changed the layout only.
+rebuilt the lanes' and adders' sums for the shorter period. Every later run
+changed the layout only. The signed-off layouts hold 0.6% SLVT cells in the
+partition and 1.1% at the top, the bank clock gates among them.
 
 .. list-table::
    :header-rows: 1
