@@ -318,6 +318,69 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,320.2
+   * - 1.2 GHz grade partition, first layout at 833 ps
+     - grade-layout-1
+     - ECO stage, stopped
+     - +1.4 at placement, ideal clocks
+     - 0
+     - -5.5
+     - 0
+     - 0
+     - not written
+   * - grade partition, scan ports at 600 ps, bounded gate taps
+     - grade-layout-2
+     - GDS
+     - +1.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 2,524.9
+   * - sign-off of grade-layout-2, partition
+     - grade-signoff-1
+     - sign-off
+     - +1.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 2,499.6
+   * - grade partition, SLVT bank clock gates
+     - grade-layout-3
+     - GDS
+     - +21.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 2,526.4
+   * - sign-off of grade-layout-3, partition and top
+     - grade-signoff-2
+     - sign-off
+     - +21.3 / +32.9
+     - 0
+     - +6.2 / +12.0
+     - 0
+     - 0
+     - 2,501.1 / 1,345.2
+   * - grade partition, wider gate taps; top with the 1.06 GHz pins
+     - grade-layout-5
+     - GDS
+     - +16.0 / +26.3
+     - 0
+     - +5.6 / +9.3
+     - 0
+     - 0
+     - 2,533.0 / 1,402.4
+   * - sign-off with --record, partition and top
+     - grade-signoff-3
+     - sign-off
+     - +13.9 / +36.4
+     - 0
+     - +5.6 / +7.6
+     - 0
+     - 0
+     - 2,507.7 / 1,354.0
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -353,3 +416,11 @@ eco1-signoff-1 is the first sign-off of ECO 1's top (``doc/plan.rst``,
 section Release 1.2 ECO), which wrote its rows of ``runs/signoff.csv``.
 part-release-3 and eco1-release-1 repeat the partition and the ECO'd top on
 a clean clone of the release commit (``runs/release_1_2.rst``).
+
+grade-layout-1 to grade-layout-5 and grade-signoff-1 to grade-signoff-3 are
+the 1.2 GHz grade's runs (``runs/grade_1200.rst``); flow rows give the
+flow's timer after routing, sign-off rows sign-off's figures, the partition's
+first where a row holds both levels. grade-layout-4 (the wider taps alone)
+has the partition of grade-layout-5. grade-signoff-3 wrote the grade's rows of
+``runs/signoff.csv``; the release rows of release 1.3 are in
+``runs/release_1_3.rst``.
