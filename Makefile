@@ -162,7 +162,7 @@ SIGNOFF_PARALLEL ?= 2
 # Both grades and ECO 1, then the own checks of each, the comparison of the 1.06 GHz databases with release 1.2's
 # and the grade's drop-in check. The partitions are signed off first, since a top's run looks for its partition's
 # own verdict on the same GDS. Two runs go side by side, each with its log beside its folder.
-signoff: flow-partition flow-top eco1 grade-flow
+signoff: flow-partition flow-top eco1 grade-flow grade-designs
 	status=0; \
 	mkdir -p build/signoff; \
 	for configs in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
