@@ -381,6 +381,42 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 2,507.7 / 1,354.0
+   * - ``signoff run --release`` on a clean clone of commit ``10793f2``, grade partition
+     - grade-part-release-1
+     - sign-off, release bars
+     - +13.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 2,507.7
+   * - the same clone, grade top
+     - grade-top-release-1
+     - sign-off, release bars
+     - +36.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 1,354.0
+   * - the same clone, 1.06 GHz partition
+     - part-release-4
+     - sign-off, release bars
+     - +44.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,469.3
+   * - the same clone, ECO'd top
+     - eco1-release-2
+     - sign-off, release bars
+     - +82.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 1,320.2
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -422,5 +458,6 @@ the 1.2 GHz grade's runs (``runs/grade_1200.rst``); flow rows give the
 flow's timer after routing, sign-off rows sign-off's figures, the partition's
 first where a row holds both levels. grade-layout-4 (the wider taps alone)
 has the partition of grade-layout-5. grade-signoff-3 wrote the grade's rows of
-``runs/signoff.csv``; the release rows of release 1.3 are in
-``runs/release_1_3.rst``.
+``runs/signoff.csv``. grade-part-release-1, grade-top-release-1,
+part-release-4 and eco1-release-2 are release 1.3's release runs
+(``runs/release_1_3.rst``).
