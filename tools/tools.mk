@@ -152,5 +152,6 @@ $(GRADE_EQCHECK_DIR)/kse_partition_placed/pass: build/grade_1200/ci/placed.v $(G
 	  bash tools/equivalence.sh kse_partition $(GRADE_SYNTH_DIR)/kse_partition $(GRADE_EQCHECK_DIR)/kse_partition_placed $(PARTITION_MACROS)
 	touch $@
 
-.PHONY: grade-equivalence-placed
+.PHONY: grade-equivalence-placed grade-equivalence-partition
 grade-equivalence-placed: $(GRADE_EQCHECK_DIR)/kse_partition_placed/pass
+grade-equivalence-partition: $(GRADE_EQCHECK_DIR)/kse_partition/pass
