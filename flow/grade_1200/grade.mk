@@ -73,9 +73,6 @@ grade-early: $(GRADE_DIR)/kse_partition.json
 # what CI runs of the grade: both levels' function, and the partition through placement
 grade-ci: grade-function grade-place grade-placed-check grade-equivalence-partition grade-equivalence-placed grade-early
 
-.PHONY: grade-equivalence-partition
-grade-equivalence-partition: $(GRADE_EQCHECK_DIR)/kse_partition/pass
-
 # the grade's first-pass record, drop-in check and own checks
 -include $(GRADE_SETTINGS_DIR)/first_pass.mk $(GRADE_SETTINGS_DIR)/dropin.mk $(GRADE_SETTINGS_DIR)/checks.mk
 
