@@ -67,7 +67,7 @@ What was run
        ``design`` and ``bench`` on both grade levels, the grade partition's
        placement, its placed check, equivalence of its synthesized and
        placed netlists, and sign-off's early checks)
-     - 18.5 min (commit ``39cf851``)
+     - 18.5 min on ``39cf851``, 17.8 min on ``d1312e0``
 
 Each time is the wall clock between the lines of the run's status log. The
 verdict lines are in ``runs/excerpts/release_1_3/``: ``*_signoff.txt`` for
@@ -239,8 +239,8 @@ What was not run or is open
 - The first clean-clone ``make signoff``, on commit ``39cf851``, stopped
   every check of ``kse_partition_1200`` because the rule did not write the
   grade's design descriptions first. Commit ``10793f2`` adds them to the
-  rule, and the run above started again from an empty ``build/``. CI ran on
-  ``39cf851``, which differs from the release commit only in that rule.
+  rule, and the run above started again from an empty ``build/``. CI passed
+  on ``39cf851`` and again on ``d1312e0``, after the record's commits.
 - The manifest of the grade's hand-off set names the reports of ``make
   signoff``, not those of the release runs, which wrote to
   ``build/signoff/*.release`` and gave the same figures.
