@@ -57,6 +57,8 @@ if {![string is double -strict $slew_aim]} {
 }
 source [file join [file dirname [info script]] .. flow lib top_clock.tcl]
 
+source [file normalize [file join [file dirname [info script]] .. flow lib annotation.tcl]]
+
 # Read the cells, the layout and its parasitics
 say "reading $database and $spef"
 foreach library $libraries {
@@ -69,14 +71,13 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 # Check that every driver has its parasitics
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  stop "report_parasitic_annotation not parsed: $annotation"
+if {[catch {annotation_gaps} gaps]} {
+  stop $gaps
 }
-if {$unannotated || $partial} {
-  puts [join [lrange [split [string trim $annotation] "\n"] 0 20] "\n"]
-  stop "$unannotated drivers without parasitics and $partial partially annotated"
+lassign $gaps unannotated partial excused
+if {[llength $unannotated] || [llength $partial]} {
+  puts [join [lrange [concat $unannotated $partial] 0 20] "\n"]
+  stop "[llength $unannotated] drivers without parasitics and [llength $partial] partially annotated"
 }
 
 # Sort a master into the kinds that a clock tree holds

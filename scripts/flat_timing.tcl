@@ -9,6 +9,7 @@ set out $::env(TIMING_OUT)
 set session ${mode}_$corner
 set failures {}
 set_thread_count $::env(TIMING_THREADS)
+source [file normalize [file join [file dirname [info script]] .. flow lib annotation.tcl]]
 
 # Stop the session where it cannot go on
 proc stop {message} {
@@ -132,17 +133,18 @@ if {$check ne "flat"} {
 }
 
 # Count the drivers without parasitics
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  stop "report_parasitic_annotation not parsed: $annotation"
+if {[catch {annotation_gaps} gaps]} {
+  stop $gaps
 }
-puts "$check: $session $unannotated unannotated drivers, $partial partially annotated"
+lassign $gaps unannotated_list partial_list excused
+set unannotated [llength $unannotated_list]
+set partial [llength $partial_list]
+puts "$check: $session $unannotated unannotated drivers, $partial partially annotated, [llength $excused] open spare outputs"
 if {$unannotated || $partial} {
   set channel [open $out/$session.unannotated.txt w]
-  puts $channel $annotation
+  puts $channel [join [concat $unannotated_list $partial_list] "\n"]
   close $channel
-  puts [join [lrange [split [string trim $annotation] "\n"] 0 20] "\n"]
+  puts [join [lrange [concat $unannotated_list $partial_list] 0 20] "\n"]
   lappend failures "[expr {$unannotated + $partial}] drivers without full parasitics, listed in $out/$session.unannotated.txt"
 }
 

@@ -9,6 +9,7 @@ set classes_file $::env(FIRST_PASS_CLASSES)
 set platform $::env(PLATFORM_DIR)
 set corner SS
 set_thread_count $::env(TIMING_THREADS)
+source [file normalize [file join [file dirname [info script]] .. flow lib annotation.tcl]]
 
 # Stop the session where it cannot go on
 proc stop {message} {
@@ -83,13 +84,12 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 # Check the parasitics
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  stop "report_parasitic_annotation not parsed: $annotation"
+if {[catch {annotation_gaps} gaps]} {
+  stop $gaps
 }
-if {$unannotated || $partial} {
-  stop "$unannotated drivers without parasitics and $partial partly annotated"
+lassign $gaps unannotated partial excused
+if {[llength $unannotated] || [llength $partial]} {
+  stop "[llength $unannotated] drivers without parasitics and [llength $partial] partly annotated"
 }
 
 # Threshold flavour of a cell master

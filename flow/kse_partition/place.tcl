@@ -18,6 +18,14 @@ size_clock_gates $macro_gates $clock_gate_cell
 global_placement -timing_driven -routability_driven -density $place_density
 place_at_macro_pins $macro_gates
 estimate_parasitics -placement
+
+# insert the spare groups, where the level's settings ask for them
+if {[info exists spare_sites]} {
+  source $flow_lib/spares.tcl
+  insert_spares $spare_sites $spare_max_groups $spare_reach $spare_guard $spare_blocked $spare_path_ports \
+    $::env(RESULTS_DIR)/spares.txt
+  estimate_parasitics -placement
+}
 repair_design
 
 # legalize

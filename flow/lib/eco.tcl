@@ -1,5 +1,7 @@
 # ECO rounds on a routed database
 
+source [file join [file dirname [info script]] annotation.tcl]
+
 # Extract the routed wires and hand them to every scene
 # A read with -corner reaches one scene only, so each scene of each mode reads the file by its own name.
 proc eco_parasitics {spef} {
@@ -8,9 +10,13 @@ proc eco_parasitics {spef} {
   foreach scene [get_scenes] {
     read_spef -corner [get_name $scene] $spef
   }
-  with_output_to_variable text {report_parasitic_annotation}
-  if {![regexp {Found 0 unannotated drivers} $text] || ![regexp {Found 0 partially unannotated drivers} $text]} {
-    error "parasitics do not cover every driver: $text"
+  lassign [annotation_gaps] unannotated partial excused
+  if {[llength $unannotated] || [llength $partial]} {
+    error "parasitics do not cover every driver: [llength $unannotated] unannotated, such as\
+      [lrange $unannotated 0 4], and [llength $partial] partially annotated, such as [lrange $partial 0 4]"
+  }
+  if {[llength $excused]} {
+    puts "eco: [llength $excused] open spare outputs have no parasitics"
   }
 
   # check the longest routed nets for wire capacitance in every scene

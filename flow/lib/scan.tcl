@@ -156,7 +156,7 @@ proc stitch_scan_chains {domains in_port out_port enable max_length band chains_
   set flops {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master findMTerm SI] eq "NULL" || [$master findMTerm QN] eq "NULL"} {
+    if {[$master findMTerm SI] eq "NULL" || [$master findMTerm QN] eq "NULL" || [string match spare_* [$inst getName]]} {
       continue
     }
     set clock [scan_clock_root [$inst findITerm CLK]]
