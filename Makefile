@@ -16,6 +16,7 @@ include tools/timing.mk
 -include flow/handoff.mk
 -include eco/eco.mk
 -include flow/grade_1200/grade.mk
+-include eco/eco2.mk
 -include flow/release_sums.mk
 
 .PHONY: help cases model-test cells-test bench function early test signoff
