@@ -155,3 +155,17 @@ $(GRADE_EQCHECK_DIR)/kse_partition_placed/pass: build/grade_1200/ci/placed.v $(G
 .PHONY: grade-equivalence-placed grade-equivalence-partition
 grade-equivalence-placed: $(GRADE_EQCHECK_DIR)/kse_partition_placed/pass
 grade-equivalence-partition: $(GRADE_EQCHECK_DIR)/kse_partition/pass
+
+# ECO 2: the patched grade top with the grade's top settings, the reference for equivalence
+ECO2_SYNTH_DIR := build/eco2/synth
+
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_SYNTH_DIR)/synth.v
+
+$(ECO2_SYNTH_DIR)/files.txt: build/eco2/assens_kse_1200_eco2.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+$(ECO2_SYNTH_DIR)/synth.v: $(ECO2_SYNTH_DIR)/files.txt constraints/assens_kse_1200.func.sdc $(SYNTH_INPUTS) \
+    build/eco2/assens_kse_1200_eco2.json
+	$(call run_synth,assens_kse,$<,constraints/assens_kse_1200.func.sdc,$(addprefix macro ,$(TOP_MACROS)) blackbox kse_partition $(SYNTH_GRADE_ARGS))
