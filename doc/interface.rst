@@ -11,7 +11,11 @@ expanders. You configure the block over a byte-wide register ring on
 
 This document states what is seen at the ports and registers. It is the
 reference for the reference model (``model/``) and the testbench (``tb/``).
-It describes release 1.2 and notes where release 1.1 differs.
+It describes release 1.2 and notes where release 1.1 differs. The 1.2 GHz
+grade's top has two forms. The base (``assens_kse_1200``) keeps release
+1.2's function, and ECO 2 (``assens_kse_1200_eco2``) adds an ECC error flag
+to STATUS and a new ID, by which you can tell it over the ring from the base
+and from the 1.06 GHz grade.
 ``GROUP_ROWS`` is written G below. The build signed off uses G = 4 (see
 ``doc/plan.rst``).
 
@@ -347,7 +351,8 @@ Top node registers (HOP 0)
      - STATUS
      - read
      - 0x00
-     - 0 RUN, 1 CFG_ERR, 2 BUSY
+     - 0 RUN, 1 CFG_ERR, 2 BUSY, 3 ECC_ERR; others read 0. Bit 3 reads 0 on
+       the base and the 1.06 GHz grade
    * - 0x02
      - N_LO
      - configuration
@@ -396,8 +401,8 @@ Top node registers (HOP 0)
    * - 0x0F
      - ID
      - read
-     - 0x4B
-     - identification
+     - 0x4C
+     - identification, 0x4B on the base and the 1.06 GHz grade
 
 The error counters saturate at 255. STATUS and the counters are a copy that
 the core sends to the ring whenever they change: a read returns the core's
@@ -405,7 +410,10 @@ value of at most 16 ``ring_clk`` cycles earlier. RUN is set while the core
 holds a valid configuration and takes ciphertexts. CFG_ERR is set when the
 last configuration captured had n outside 1 to 2,048 or l outside 1 to 4.
 BUSY is set while a ciphertext has been taken and its result has not yet
-left.
+left. ECC_ERR is set while ECC_UNCORRECTABLE reads non-zero. It is taken
+from the ring's copy of that counter, so a STATUS read and an
+ECC_UNCORRECTABLE read of the same copy always agree, and ECC_ERR stays set
+until a reset clears the counter or the copy.
 
 Partition node registers (HOP 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -731,14 +739,19 @@ domain's state.
 A core reset alone clears all core state. Ciphertexts taken and results not
 yet sent are lost, and a result under way stops without its last beat. The
 body path discards beats up to and including the next ``s_body_tlast``. The
-counters and STATUS are cleared. The ring keeps its registers, so if the
-top's EN is still set, the core captures the configuration again, and the
-partitions load their keys again.
+counters and STATUS are cleared, and the ring's copy takes the cleared
+values within the bound given for it above, so ECC_ERR clears with
+ECC_UNCORRECTABLE. The ring keeps its registers, so if the top's EN is still
+set, the core captures the configuration again, and the partitions load
+their keys again.
 
 A ring reset alone clears every ring register, so every EN is cleared. The
 core finishes the ciphertexts that it has taken, sends their results, and
 then takes no more. The partitions keep their loaded keys for those key
-switches. Bytes inside the ring are lost.
+switches. Bytes inside the ring are lost. The reset also clears the ring's
+status copy, so STATUS and the counters read 0 until the copy takes the
+core's values again within the same bound. ECC_ERR then reads 1 again if
+the core's ECC_UNCORRECTABLE is non-zero.
 
 Both resets together clear everything.
 
