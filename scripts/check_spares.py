@@ -46,10 +46,16 @@ def read_text(path):
 def read_group(path):
     """The group's {KIND MASTER TIE} triples, in their order."""
     text = read_text(path)
-    match = re.search(r"^\s*set spare_group \{(.*)^\s*\}", text, re.M | re.S)
+    match = re.search(r"^\s*set spare_group \{", text, re.M)
     if not match:
         raise Unreadable(f"{path}: no 'set spare_group {{...}}'")
-    body = re.sub(r"#[^\n]*", "", match[1])
+    depth, end = 1, match.end()
+    while depth and end < len(text):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        end += 1
+    if depth:
+        raise Unreadable(f"{path}: the spare group's braces do not close")
+    body = text[match.end():end - 1]
     triples = re.findall(r"\{\s*(\w+)\s+(\S+)\s+(hi|lo|-)\s*\}", body)
     if re.sub(r"\{\s*\w+\s+\S+\s+(hi|lo|-)\s*\}", "", body).strip():
         raise Unreadable(f"{path}: the spare group holds something other than {{KIND MASTER TIE}} triples")
@@ -399,7 +405,7 @@ def check_reach(groups, design, macros, ring):
             within = sorted(group for group, value in nearest.items() if value <= reach)
             if len(within) < RING_GROUPS:
                 ring_short.append(f"{register['name']} at ({um(x, units)} {um(y, units)}): "
-                                  f"{len(within)} groups within {REACH_UM:.0f} um ({', '.join(within) or 'none'})")
+                                  f"{counted(len(within), 'group')} within {REACH_UM:.0f} um ({', '.join(within) or 'none'})")
     report(not far, "30 um rule", f"{len(registers) - len(far)} of {len(registers)} registers within "
            f"{REACH_UM:.0f} um of a spare group, centre to centre, farthest {worst[1]} at {um(worst[0], units)} um "
            f"from group {worst[2]}", far)

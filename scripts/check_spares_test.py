@@ -221,6 +221,8 @@ def main():
     (work / "base.def").write_text(good)
     (work / "eco.def").write_text(eco)
     (work / "taken.txt").write_text("\n".join(TAKEN) + "\n")
+    broken = Path(args.group).read_text().replace("{tielo ", "{tielo {", 1)
+    (work / "group_open.tcl").write_text(broken)
     (work / "settings.tcl").write_text(f"set macro_halo_x {HALO[0]}\nset macro_halo_y {HALO[1]}\n")
     print(f"spare test: fixture of {len(GROUP_STARTS)} groups and "
           f"{len(REGISTER_XS) * len(REGISTER_ROWS) + 2} registers in {work}")
@@ -263,6 +265,8 @@ def main():
         ("base", "a DEF cut short", good[:len(good) // 2], base, "cannot run"),
         ("base", "no group file", good, [option if option != args.group else str(work / "none.tcl")
                                          for option in base], "cannot run"),
+        ("base", "a group file with a brace left open", good,
+         [option if option != args.group else str(work / "group_open.tcl") for option in base], "cannot run"),
     ]
 
     # ECO 2's top against the base
