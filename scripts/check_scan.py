@@ -14,6 +14,9 @@ ENABLE_PORT = "scan_en"
 failures = []
 
 
+SPARE_FLOP = re.compile(r"(spare_g\d+)_sdfh\d")
+
+
 def report(passed, name, text):
     print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
     if not passed:
@@ -296,6 +299,16 @@ def main():
     # every scan flop in one chain, every enable from the port
     listed = [flop for chain in chains for flop in chain["flops"]]
     scan_flops = [name for name, master in netlist.components.items() if {"SI", "SE"} <= netlist.masters[master].keys()]
+
+    # spare flops stay out of the chains, every input tied low by their own group
+    pin_nets = {(component, pin): net for net, pins in netlist.nets.items() for component, pin in pins}
+    spares = sorted(name for name in scan_flops if SPARE_FLOP.fullmatch(name))
+    loose = [flop for flop in spares if flop in listed or any(
+        pin_nets.get((flop, pin)) != f"{SPARE_FLOP.fullmatch(flop)[1]}_lo" for pin in ("CLK", "D", "SI", "SE"))]
+    if spares:
+        report(not loose, "spare flops", f"{len(spares) - len(loose)} of {len(spares)} in no chain, every input on "
+               "their group's low tie" + (f", not {loose[0]}" if loose else ""))
+    scan_flops = [name for name in scan_flops if name not in spares]
     twice = len(listed) - len(set(listed))
     left = sorted(set(scan_flops) - set(listed))
     report(not twice and not left, "coverage", f"{len(set(listed))} of {len(scan_flops)} scan flops in chains"

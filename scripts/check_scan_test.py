@@ -97,6 +97,15 @@ def sample_port(chains_text, def_text, port):
     return def_text.replace(data_pin, "", 1).replace(port_pin, f"{port_pin} {data_pin}", 1)
 
 
+def untie_spare_flop(def_text):
+    """The DEF with the first spare flop's scan enable moved from its tie to the scan enable port's net."""
+    match = re.search(r"\( (spare_g\d+_sdfh\d) SE \)", def_text)
+    if not match or "( PIN scan_en )" not in def_text:
+        sys.exit("test: no spare flop or no scan_en net in the DEF")
+    pin = match[0]
+    return def_text.replace(pin, "", 1).replace("( PIN scan_en )", f"( PIN scan_en ) {pin}", 1)
+
+
 def name_async_ports(settings_text, ports):
     """The settings with the given ports named asynchronous."""
     return settings_text + f"set scan_async_ports {{{' '.join(ports)}}}\n"
@@ -136,6 +145,10 @@ def main():
         ("chain 0 stating two inversions more, the same polarity", state_inversions(chains, 2), design, settings, None),
         ("chain 0 stating one inversion more", state_inversions(chains, 1), design, settings, "inversions chain 0"),
     ]
+
+    # spare flops, where the layout holds them
+    if re.search(r"- spare_g\d+_sdfh\d ", design):
+        cases.append(("a spare flop's scan enable on scan_en", chains, untie_spare_flop(design), settings, "spare flops"))
 
     # a speed grade's settings, read after the level's setup
     cases += [

@@ -57,7 +57,7 @@ if {![string is double -strict $slew_aim]} {
 }
 source [file join [file dirname [info script]] .. flow lib top_clock.tcl]
 
-source [file normalize [file join [file dirname [info script]] .. flow lib annotation.tcl]]
+source [file normalize [file join [file dirname [info script]] .. flow lib timer_checks.tcl]]
 
 # Read the cells, the layout and its parasitics
 say "reading $database and $spef"
@@ -329,14 +329,27 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 }
 
 # Check that the walk found every register clock pin
+# A spare flop's clock is tied low on its group's tie net, which keeps it off the tree.
 set missed {}
+set tied 0
 foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
-  if {![dict exists $walked [get_full_name $pin]]} {
-    lappend missed [get_full_name $pin]
+  set name [get_full_name $pin]
+  if {[dict exists $walked $name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[regexp {(^|/)spare_g[0-9]+_sdfh[0-9]/CLK$} $name] && $net ni {{} NULL}
+      && [regexp {^spare_g[0-9]+_lo$} [file tail [get_full_name $net]]]} {
+    incr tied
+  } else {
+    lappend missed $name
   }
 }
 if {[llength $missed]} {
   stop "[llength $missed] register clock pins lie off the clock trees, such as [lrange $missed 0 4]"
+}
+if {$tied} {
+  say "$tied spare flop clock pins are tied low, off the trees"
 }
 say "[dict size $walked] sinks and clock gate inputs walked, and no register clock pin missed"
 puts $channel end

@@ -9,7 +9,7 @@ set out $::env(TIMING_OUT)
 set session ${mode}_$corner
 set failures {}
 set_thread_count $::env(TIMING_THREADS)
-source [file normalize [file join [file dirname [info script]] .. flow lib annotation.tcl]]
+source [file normalize [file join [file dirname [info script]] .. flow lib timer_checks.tcl]]
 
 # Stop the session where it cannot go on
 proc stop {message} {
@@ -150,9 +150,16 @@ if {$unannotated || $partial} {
 
 # Check the constraints
 with_output_to_variable constraint_report {check_setup -verbose}
-if {[string trim $constraint_report] ne ""} {
+if {[catch {setup_warnings $constraint_report} warnings]} {
+  stop $warnings
+}
+lassign $warnings left excused
+if {[llength $left]} {
   puts $constraint_report
   lappend failures "check_setup is not clean"
+}
+if {$excused} {
+  puts "$check: $session $excused spare flop clock pins are tied and unclocked"
 }
 
 # Measure slack over the whole design

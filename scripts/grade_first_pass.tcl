@@ -9,7 +9,7 @@ set classes_file $::env(FIRST_PASS_CLASSES)
 set platform $::env(PLATFORM_DIR)
 set corner SS
 set_thread_count $::env(TIMING_THREADS)
-source [file normalize [file join [file dirname [info script]] .. flow lib annotation.tcl]]
+source [file normalize [file join [file dirname [info script]] .. flow lib timer_checks.tcl]]
 
 # Stop the session where it cannot go on
 proc stop {message} {

@@ -35,7 +35,8 @@ GRADE_PARTITION_LEFS := $(FLOW_LEFS_kse_partition)
 GRADE_TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(GRADE_PARTITION)/kse_partition.lef
 
 GRADE_OWN_CHECKS := grade-flat-timing grade-digit-skew grade-clock-tree grade-scan-shift grade-reset-x \
-  grade-floorplan-check grade-layout-check grade-final-cells grade-exceptions grade-check-scan grade-power-estimate
+  grade-floorplan-check grade-layout-check grade-final-cells grade-exceptions grade-check-scan grade-check-scan-test \
+  grade-power-estimate
 .PHONY: grade-checks $(GRADE_OWN_CHECKS) grade-scan-shift-kse_partition grade-scan-shift-assens_kse grade-handoff \
   grade-handoff-check
 
@@ -93,6 +94,11 @@ grade-exceptions: $(GRADE_LEVELS)/done
 	$(EXCEPTIONS_ENV) bash scripts/exceptions.sh --flow-dir $(GRADE_LEVELS) $(GRADE_SDC_ARGS) --out $(GRADE_DIR)/exceptions
 
 # Check the scan chains of both levels against their final layouts
+# Show the scan check fail on the grade partition's layout with a spare flop untied
+grade-check-scan-test: $(GRADE_LEVELS)/done
+	$(PYTHON) scripts/check_scan_test.py --chains $(GRADE_PARTITION)/chains.txt --def $(GRADE_PARTITION)/final.def \
+	  --work $(GRADE_DIR)/check_scan_test --lef $(FLOW_CELL_LEFS) $(GRADE_PARTITION_LEFS)
+
 grade-check-scan: $(GRADE_LEVELS)/done $(foreach level,$(FLOW_LEVELS),$(call grade_settings,$(level)))
 	$(PYTHON) scripts/check_scan.py $(GRADE_PARTITION)/chains.txt $(GRADE_PARTITION)/final.def \
 	  --settings $(call grade_settings,kse_partition) --lef $(FLOW_CELL_LEFS) $(GRADE_PARTITION_LEFS)

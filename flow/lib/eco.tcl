@@ -1,6 +1,6 @@
 # ECO rounds on a routed database
 
-source [file join [file dirname [info script]] annotation.tcl]
+source [file join [file dirname [info script]] timer_checks.tcl]
 
 # Extract the routed wires and hand them to every scene
 # A read with -corner reaches one scene only, so each scene of each mode reads the file by its own name.

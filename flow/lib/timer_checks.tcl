@@ -1,4 +1,4 @@
-# Parasitic annotation
+# Timer reports with open spare cells
 
 # Drivers that lack full parasitics, as {unannotated partial excused}
 # A spare cell's output has no net until an ECO takes it, so it has no wire to annotate and is excused.
@@ -29,4 +29,42 @@ proc annotation_gaps {} {
     }
   }
   return [list [dict get $lists unannotated] [dict get $lists partial] [dict get $lists excused]]
+}
+
+# Warnings of check_setup, leaving out the spare flops' tied clocks
+# A spare flop's clock is tied low, which keeps it off the tree, so the timer lists it as unclocked.
+proc setup_warnings {report} {
+  set warnings {}
+  set current {}
+  foreach line [split $report "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^Warning: (.*)$} $line -> text]} {
+      if {[llength $current]} {
+        lappend warnings $current
+      }
+      set current [list $text]
+    } elseif {[llength $current] && [regexp {^\s+(\S+)$} $line -> pin]} {
+      lappend current $pin
+    } else {
+      error "check_setup not parsed at '$line'"
+    }
+  }
+  if {[llength $current]} {
+    lappend warnings $current
+  }
+  set left {}
+  set excused 0
+  foreach warning $warnings {
+    set pins [lrange $warning 1 end]
+    set spares [lsearch -all -inline -regexp $pins {(^|/)spare_g[0-9]+_sdfh[0-9]/CLK$}]
+    if {[regexp {unclocked register/latch pins} [lindex $warning 0]] && [llength $pins]
+        && [llength $spares] == [llength $pins]} {
+      incr excused [llength $pins]
+    } else {
+      lappend left $warning
+    }
+  }
+  return [list $left $excused]
 }
