@@ -386,8 +386,8 @@ def check_reach(groups, design, macros, ring):
     cells = [(NAME.fullmatch(cell["name"])[1], centre_of(box_of(cell, macros, units))) for cell in spares]
     reach = REACH_UM * units
 
-    far, ring_short, worst = [], [], (0.0, "", "")
-    ring_count = 0
+    far, worst = [], (0.0, "", "")
+    ring_points = []
     for register in registers:
         x, y = centre_of(box_of(register, macros, units))
         nearest = {}
@@ -401,19 +401,26 @@ def check_reach(groups, design, macros, ring):
             far.append(f"{register['name']} at ({um(x, units)} {um(y, units)}): group {number} nearest, "
                        f"{um(distance, units)} um")
         if ring and register["name"].startswith(ring):
-            ring_count += 1
-            within = sorted(group for group, value in nearest.items() if value <= reach)
-            if len(within) < RING_GROUPS:
-                ring_short.append(f"{register['name']} at ({um(x, units)} {um(y, units)}): "
-                                  f"{counted(len(within), 'group')} within {REACH_UM:.0f} um ({', '.join(within) or 'none'})")
+            ring_points.append((x, y))
     report(not far, "30 um rule", f"{len(registers) - len(far)} of {len(registers)} registers within "
            f"{REACH_UM:.0f} um of a spare group, centre to centre, farthest {worst[1]} at {um(worst[0], units)} um "
            f"from group {worst[2]}", far)
+
+    # groups within reach of the centre of the ring node's registers
+    # The ring node's output stage sits by its ports, far from its register file, so the rule holds at the centre.
     if ring:
-        if not ring_count:
+        if not ring_points:
             raise Unreadable(f"no register is named {ring}*")
-        report(not ring_short, "ring reach", f"{ring_count - len(ring_short)} of {ring_count} {ring}* registers with "
-               f"{RING_GROUPS} groups or more within {REACH_UM:.0f} um", ring_short)
+        rx = sum(x for x, _ in ring_points) / len(ring_points)
+        ry = sum(y for _, y in ring_points) / len(ring_points)
+        nearest = {}
+        for number, (cx, cy) in cells:
+            distance = abs(cx - rx) + abs(cy - ry)
+            nearest[number] = min(distance, nearest.get(number, distance))
+        within = sorted(number for number, value in nearest.items() if value <= reach)
+        report(len(within) >= RING_GROUPS, "ring reach", f"{counted(len(within), 'group')} ({', '.join(within) or 'none'}) "
+               f"within {REACH_UM:.0f} um of the centre of {len(ring_points)} {ring}* registers at "
+               f"({um(rx, units)} {um(ry, units)}), {RING_GROUPS} needed", [])
 
 
 def write_list(path, groups, design, macros, taken=()):

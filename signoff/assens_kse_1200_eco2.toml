@@ -59,3 +59,36 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# The base's final filled top, of which ECO 2 changes the wiring below M7 only
+[frozen]
+start = "build/flow_1200/assens_kse/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change on the base's spare cells: its nets are routed on M1 to M6, where their old wires lie, and every other net is held"
+
+# The patch names 44 nets (21 cut points, the four data bits' old next states and 19 new nets); the ties of the
+# spares that it takes come on top, so twice the 44 bounds what may be routed again.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 88
+
+[[goal]]
+figure = "power_mw"
+max = 102.0

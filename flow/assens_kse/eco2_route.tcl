@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] setup.tcl]
 set results $::env(RESULTS_DIR)
 read_def $::env(ECO_PATCHED_DEF)
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# route on M2 to M6 only, which the changed nets' old wires use, so that M7 and the grid's layers keep their masks
+set_routing_layers -signal M2-M6 -clock $clock_layers
 
 set channel [open $::env(ECO_CHANGED_NETS)]
 set changed [dict create]

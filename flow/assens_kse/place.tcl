@@ -22,7 +22,7 @@ estimate_parasitics -placement
 if {[info exists spare_sites]} {
   source $flow_lib/spares.tcl
   insert_spares $spare_sites $spare_max_groups $spare_reach $spare_guard $spare_blocked $spare_path_ports \
-    $spare_double_reach $::env(RESULTS_DIR)/spares.txt
+    $::env(RESULTS_DIR)/spares.txt
   estimate_parasitics -placement
 }
 repair_design

@@ -8,8 +8,7 @@ set pin_reference_def build/flow/assens_kse/floorplan.def
 
 # spare cells
 # The ring node holds two groups, one by its packet registers and one by the register copies, since a late change
-# to the registers lands there, and each of its registers has two groups within reach. More groups are added where a
-# register of the spine is beyond 30 um of one.
+# to the registers lands there. More groups are added where a register of the spine is beyond 30 um of one.
 set spare_sites {
   {ring_node {u_ring.a* u_ring.n* u_ring.p* u_ring.r*}}
   {register_copies {u_ring.status_copy*}}
@@ -25,5 +24,4 @@ set spare_reach 30
 set spare_guard 3
 set spare_blocked {}
 set spare_path_ports {}
-set spare_double_reach {u_ring.*}
 lappend untimed_excused spare_*

@@ -32,5 +32,4 @@ set spare_reach 30
 set spare_guard 3
 set spare_blocked {}
 set spare_path_ports {res_tready}
-set spare_double_reach {}
 lappend untimed_excused spare_*

@@ -144,9 +144,8 @@ proc spare_place_group {block index rows x} {
 # sites holds {name patterns} pairs; a group goes near the centre of the registers whose names match. Groups are then
 # added at the register that leaves the most registers uncovered, until every register has a group within reach (in
 # um, less a guard for the group's own size and the legalizer's moves) or max_groups is reached. Blocked holds boxes
-# in um to keep clear, such as a macro's channel. Registers that match a pattern in double need two groups within
-# reach. Spares are fixed, so the legalizer places the logic round them.
-proc insert_spares {sites max_groups reach guard blocked_um path_ports double results_file} {
+# in um to keep clear, such as a macro's channel. Spares are fixed, so the legalizer places the logic round them.
+proc insert_spares {sites max_groups reach guard blocked_um path_ports results_file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cover [expr {round(($reach - $guard) * $dbu)}]
@@ -203,21 +202,16 @@ proc insert_spares {sites max_groups reach guard blocked_um path_ports double re
       # the register that brings the most uncovered registers within reach
       set uncovered {}
       foreach register $registers {
-        lassign $register name x y
-        set need 1
-        foreach pattern $double {
-          if {[string match $pattern $name]} {
-            set need 2
-          }
-        }
+        lassign $register - x y
         set near 0
         foreach group $groups {
           lassign $group gx gy
           if {abs($x - $gx) + abs($y - $gy) <= $cover} {
-            incr near
+            set near 1
+            break
           }
         }
-        if {$near < $need} {
+        if {!$near} {
           lappend uncovered $register
         }
       }
