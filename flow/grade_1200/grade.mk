@@ -70,8 +70,9 @@ grade-early: $(GRADE_DIR)/kse_partition.json
 	signoff run signoff/kse_partition_$(GRADE).toml --early $(GRADE_FLOW_DIR)/kse_partition/place.def \
 	  --out build/signoff/kse_partition_$(GRADE).early
 
-# what CI runs of the grade: both levels' function, and the partition through placement
-grade-ci: grade-function grade-place grade-placed-check grade-equivalence-partition grade-equivalence-placed grade-early
+# what CI runs of the grade: both levels' and ECO 2's function, and the partition through placement with its spares
+grade-ci: grade-function grade-place grade-placed-check grade-equivalence-partition grade-equivalence-placed grade-early \
+  spare-check-placed spare-check-test eco2-function
 
 # the grade's first-pass record, drop-in check and own checks
 -include $(GRADE_SETTINGS_DIR)/first_pass.mk $(GRADE_SETTINGS_DIR)/dropin.mk $(GRADE_SETTINGS_DIR)/checks.mk \

@@ -18,7 +18,7 @@ SPARE_AREA_assens_kse ?= 40
 
 SPARE_CHECK = set -o pipefail; $(PYTHON) scripts/check_spares.py
 
-.PHONY: spare-check-partition spare-check-top spare-check-eco2 spare-check-test
+.PHONY: spare-check-partition spare-check-top spare-check-eco2 spare-check-test spare-check-placed
 
 # The layouts are left out of the prerequisites, so that these checks never start a flow. A missing layout or
 # list fails in the check itself.
@@ -46,3 +46,7 @@ spare-check-eco2:
 spare-check-test:
 	$(PYTHON) scripts/check_spares_test.py --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_kse_partition) --group $(SPARE_GROUP) \
 	  --work $(SPARE_DIR)/test
+
+# The placed partition, as CI builds it
+spare-check-placed: $(GRADE_FLOW_DIR)/kse_partition/place.def
+	$(MAKE) --no-print-directory spare-check-partition SPARE_PARTITION_DEF=$< SPARE_DIR=$(GRADE_DIR)/spares_placed
