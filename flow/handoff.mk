@@ -10,7 +10,8 @@ define handoff_stage
 	@echo "handoff: $(1) $(2), log in $(FLOW_DIR)/$(1)/$(3).log"
 	@test -n "$(PNR)" -a -n "$(PLATFORM_DIR)" || { echo "handoff: PNR or PLATFORM_DIR is not set (tools/tools.mk)"; exit 1; }
 	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_NUM_CORES) RESULTS_DIR=$(FLOW_DIR)/$(1) CORNER="$(FLOW_CORNERS)" \
-	  SDC_FILE=$(4) ADDITIONAL_LEFS="$(FLOW_LEFS_$(1))" ADDITIONAL_LIBS="$(FLOW_LIBS_$(1))" \
+	  SDC_FILE=$(4) GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS_$(1)) \
+	  ADDITIONAL_LEFS="$(FLOW_LEFS_$(1))" ADDITIONAL_LIBS="$(FLOW_LIBS_$(1))" \
 	  $(PNR) -exit flow/$(1)/$(2).tcl > $(FLOW_DIR)/$(1)/$(3).log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/$(1)/$(3).log; echo "handoff: $(1) $(2) failed"; exit 1; }
 	@tail -n 1 $(FLOW_DIR)/$(1)/$(3).log
@@ -26,16 +27,24 @@ $(TOP_DIR)/assens_kse_%.lib: $(TOP_VIEW_INPUTS) $(PARTITION_DIR)/kse_partition_%
 	$(call flow_stage,assens_kse,views,$*,_$*)
 
 # standalone constraints of each level and mode, one session each over every corner
-# The reference registers are chosen on the hand-off parasitics, which sign-off's equal.
+# Each is written from the SDC that the level's own flow reads (FLOW_SDC_* and FLOW_SHIFT_SDC_*), so that a speed
+# grade's set carries the grade's period. The stage names its output after that SDC, and a grade's file is renamed
+# to the level's. The reference registers are chosen on the hand-off parasitics, which sign-off's equal.
 TOP_PARTITION_VIEWS := $(foreach corner,$(FLOW_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).lib)
+HANDOFF_SDC_func = $(FLOW_SDC_$(1))
+HANDOFF_SDC_shift = $(FLOW_SHIFT_SDC_$(1))
 
-$(PARTITION_DIR)/kse_partition.%.sdc: constraints/kse_partition.%.sdc $(PARTITION_DIR)/final.odb flow/kse_partition/sdc.tcl \
-    $(PARTITION_INPUTS) $(PARTITION_DIR)/handoff.spef
-	$(call handoff_stage,kse_partition,sdc,sdc_$*,$<)
+# level, mode, further inputs
+define handoff_sdc
+$(FLOW_DIR)/$(1)/$(1).$(2).sdc: $(call HANDOFF_SDC_$(2),$(1)) $(FLOW_DIR)/$(1)/final.odb flow/$(1)/sdc.tcl $(3)
+	$$(call handoff_stage,$(1),sdc,sdc_$(2),$$<)
+	$(if $(filter-out $(1).$(2).sdc,$(notdir $(call HANDOFF_SDC_$(2),$(1)))),mv $$(@D)/$$(notdir $$<) $$@)
+endef
 
-$(TOP_DIR)/assens_kse.%.sdc: constraints/assens_kse.%.sdc $(TOP_DIR)/final.odb flow/assens_kse/sdc.tcl $(TOP_INPUTS) \
-    $(TOP_DIR)/handoff.spef $(TOP_PARTITION_VIEWS)
-	$(call handoff_stage,assens_kse,sdc,sdc_$*,$<)
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,kse_partition,$(mode),\
+  $(PARTITION_INPUTS) $(PARTITION_DIR)/handoff.spef)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,assens_kse,$(mode),\
+  $(TOP_INPUTS) $(TOP_DIR)/handoff.spef $(TOP_PARTITION_VIEWS))))
 
 # parasitics of each final layout, extracted as sign-off extracts them
 # The router's own extraction gave the partition 21.68 pF of wire against sign-off's 19.95 pF, and slack up to

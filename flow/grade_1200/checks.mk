@@ -137,25 +137,3 @@ grade-handoff-check: $(GRADE_LEVELS)/done
 	mkdir -p $(GRADE_SIGNOFF_LEVELS)
 	$(foreach level,$(FLOW_LEVELS),ln -s $(abspath $(GRADE_SIGNOFF_$(level))) $(GRADE_SIGNOFF_LEVELS)/$(level);)
 	$(GRADE_HANDOFF_MAKE) handoff-check
-
-# Write the standalone constraints from the grade's SDCs in the hand-off sub-make
-# The stage writes them under the SDC's own name, and the hand-off set takes them under the level's. The stage
-# is given the grade's settings too, as every stage of the grade's flow is.
-ifeq ($(FLOW_DIR),$(GRADE_LEVELS))
-GRADE_PARTITION_SDC := $(foreach mode,$(HANDOFF_MODES),$(PARTITION_DIR)/kse_partition.$(mode).sdc)
-GRADE_TOP_SDC := $(foreach mode,$(HANDOFF_MODES),$(TOP_DIR)/assens_kse.$(mode).sdc)
-$(GRADE_PARTITION_SDC): export GRADE_SETTINGS := $(FLOW_GRADE_SETTINGS_kse_partition)
-$(GRADE_TOP_SDC): export GRADE_SETTINGS := $(FLOW_GRADE_SETTINGS_assens_kse)
-
-$(GRADE_PARTITION_SDC): $(PARTITION_DIR)/kse_partition.%.sdc: \
-    $(call grade_sdc,kse_partition,%) $(PARTITION_DIR)/final.odb flow/kse_partition/sdc.tcl $(PARTITION_INPUTS) \
-    $(PARTITION_DIR)/handoff.spef
-	$(call handoff_stage,kse_partition,sdc,sdc_$*,$<)
-	$(if $(GRADE_SDC),mv $(@D)/$(notdir $<) $@)
-
-$(GRADE_TOP_SDC): $(TOP_DIR)/assens_kse.%.sdc: \
-    $(call grade_sdc,assens_kse,%) $(TOP_DIR)/final.odb flow/assens_kse/sdc.tcl $(TOP_INPUTS) $(TOP_DIR)/handoff.spef \
-    $(TOP_PARTITION_VIEWS)
-	$(call handoff_stage,assens_kse,sdc,sdc_$*,$<)
-	$(if $(GRADE_SDC),mv $(@D)/$(notdir $<) $@)
-endif
