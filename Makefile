@@ -24,7 +24,7 @@ help:
 	@echo "make test       checks that CI runs"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make synth      synthesize both levels"
-	@echo "make place      floorplan and place both levels"
+	@echo "make flow-place floorplan and place both levels"
 	@echo "make signoff    full sign-off of every level"
 
 # Reference model and its cases
@@ -38,9 +38,12 @@ model-test:
 cells-test:
 	bash scripts/test_cell_list.sh
 
-# Testbench in the simulator, every run
+# Testbench built and run in Verilator, as sign-off runs it, every run
+# BENCH_ARGS=--simulator runs it on the four-state simulator of tools/ instead.
+BENCH_ARGS ?=
+
 bench:
-	SIMULATOR='$(SIM_RUN)' RANDOM_START='$(RESET_X_RANDOM_START)' bash tests/run_bench.sh
+	SIMULATOR='$(SIM_RUN)' RANDOM_START='$(RESET_X_RANDOM_START)' bash tests/run_bench.sh $(BENCH_ARGS)
 
 # Sign-off's function checks, coverage and mutants on the RTL, one level at a time
 function:
