@@ -112,7 +112,7 @@ power-estimate: $(PARTITION_FINAL) $(PARTITION_SPEF)
 power-estimate-test: $(PARTITION_FINAL) $(PARTITION_SPEF)
 	$(POWER_ENV) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/power_estimate_test.sh
 
-# Bench script on a fake simulator, and on its excerpt grep as it was before it showed %Error lines
+# Bench script on a fake simulator and on a bench that does not compile, and on two older copies that hid errors
 run-bench-test:
 	bash tests/run_bench_test.sh
 

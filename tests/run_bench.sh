@@ -70,6 +70,18 @@ fi
 
 mkdir -p "$build/logs"
 
+# Show the lines of a log that say why it failed, the compiler's errors among them, or its last lines where none does
+failure_lines='FAIL|%Error|%Fatal|Assertion failed|(^|[^A-Za-z])(fatal )?error:'
+show_failure() {
+  local log=$1 count=$2 found
+  found=$(grep -E "$failure_lines" "$log" | head -n "$count" || true)
+  if [ -n "$found" ]; then
+    sed 's/^/  /' <<< "$found"
+  else
+    tail -n "$count" "$log" | sed 's/^/  | /'
+  fi
+}
+
 # Build once
 if [ $use_simulator -eq 0 ] && [ $build_first -eq 1 ]; then
   echo "building the bench with Verilator in $build/obj"
@@ -77,7 +89,7 @@ if [ $use_simulator -eq 0 ] && [ $build_first -eq 1 ]; then
   if ! verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps \
        --top-module assens_kse_tb -f tb/bench.f --Mdir "$build/obj" -o bench \
        > "$build/build.log" 2>&1; then
-    grep -E '^%Error' "$build/build.log" | head -20
+    show_failure "$build/build.log" 20
     echo "FAIL: the bench did not build, see $build/build.log"
     exit 1
   fi
@@ -134,7 +146,7 @@ for run in "${runs[@]}"; do
   else
     failed=$((failed + 1))
     printf 'FAIL %s (%.1f s, exit %d), see %s\n' "$name" "$seconds" "$status" "$log"
-    grep -E 'FAIL|%Error|%Fatal|Assertion failed' "$log" | head -5 | sed 's/^/  /' || true
+    show_failure "$log" 5
   fi
   grep -h '^FIGURE' "$log" | sed 's/^/  /' || true
 done
