@@ -89,8 +89,13 @@ How the set is checked
 
 The read-back checks every file against its digest in the manifest
 and every port of each level for a ``-min`` and a ``-max`` delay in both SDC
-files. It loads each abstract and timing view into a fresh session, and
-times each level in both modes at SS and FF from the set alone. The
+files. It also holds each SDC to its level's clock periods, which it takes
+from the design description that the level's sign-off configuration names.
+Every clock of the functional SDC must have its level's period, and in both
+modes the bounds between the two clocks must be one core period, which is
+all that tells the grades' shift SDCs apart. It loads each abstract and
+timing view into a fresh session, and times each level in both modes at SS
+and FF from the set alone. The
 partition reads its own netlist, SPEF and SDC, and the top reads its own
 with the partitions' views at the same corner. Every worst setup and hold
 slack must come within 2 ps of sign-off's. Sign-off times each mode with the
@@ -102,8 +107,12 @@ on any register that has no clock or on fewer timed endpoints than
 registers. The top on the partitions'
 views must also agree with flat timing of both netlists, within 12 ps for
 setup and 21 ps for hold, for the reasons that
-``runs/handoff_first_run.rst`` gives. ``make handoff-check-test`` shows the
-check failing on an SDC without one port budget and on a missing view.
+``runs/handoff_first_run.rst`` gives. Each functional session reports the
+clock periods as the timer read them, and they must be the level's too.
+``make handoff-check-test`` shows the check failing on an SDC without one
+port budget, on a missing view, and on the partition's SDCs at the 1.2 GHz
+grade's period. ``make grade-handoff-check-test`` does the same on the
+grade's set, with the partition's SDCs at 943 ps.
 
 .. list-table::
    :header-rows: 1

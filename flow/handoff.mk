@@ -116,7 +116,7 @@ HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_CHECK_OUT ?= build/handoff_check
 HANDOFF_CHECK_ENV := PNR='$(PNR)' STA='$(HANDOFF_STA)' PLATFORM_DIR=$(PLATFORM_DIR) PYTHON='$(PYTHON)' HANDOFF_THREADS=4
 HANDOFF_CHECK_ARGS = --handoff-dir $(HANDOFF_DIR) --signoff-dir $(HANDOFF_SIGNOFF_DIR) --flat-dir build/timing/flat \
-  --liberty-dir $(HANDOFF_LIBERTY_DIR)
+  --liberty-dir $(HANDOFF_LIBERTY_DIR) $(foreach level,$(FLOW_LEVELS),--config signoff/$(level).toml)
 
 .PHONY: handoff-liberty
 handoff-liberty: $(HANDOFF_LIBERTY)
@@ -124,6 +124,9 @@ handoff-liberty: $(HANDOFF_LIBERTY)
 handoff-check: handoff $(HANDOFF_LIBERTY)
 	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check.sh $(HANDOFF_CHECK_ARGS) --out $(HANDOFF_CHECK_OUT)
 
+# broken copies of the set, one of them with the partition's SDCs at the period of another configuration's design
+HANDOFF_CHECK_TEST_OUT ?= build/handoff_check_test
+
 handoff-check-test: handoff $(HANDOFF_LIBERTY)
 	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check_test.sh $(HANDOFF_CHECK_ARGS) --kit-liberty-dir $(LIBRARY_DIR) \
-	  --out build/handoff_check_test
+	  --other-config $(HANDOFF_OTHER_CONFIG) --out $(HANDOFF_CHECK_TEST_OUT)

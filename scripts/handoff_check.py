@@ -6,14 +6,20 @@ import hashlib
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 LEVELS = ("kse_partition", "assens_kse")
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 
+ROOT = Path(__file__).resolve().parent.parent
+
 # Sign-off's figures must be met to this, in ps
 SIGNOFF_TOLERANCE = 2.0
+
+# A period must equal its level's to this, in ps; the timer writes four decimals
+PERIOD_TOLERANCE = 0.005
 
 # The top on the partitions' views against flat timing, in ps
 # Flat timing and the views now read the same extraction, so what is left is the timers and the views. The
@@ -27,6 +33,9 @@ PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", r
 DELAY = re.compile(r"^set_(input|output)_delay (.*)\[get_ports \{([^}]+)\}\]\s*$", re.MULTILINE)
 SIDE = re.compile(r" -(min|max)\b")
 CLOCK = re.compile(r"^create_clock .*\[get_ports \{([^}]+)\}\]", re.MULTILINE)
+PERIOD = re.compile(r"^create_clock .*-period ([\d.]+) .*\[get_ports \{([^}]+)\}\]", re.MULTILINE)
+BOUND = re.compile(r"^set_max_delay (?=.*-from \[get_clocks \{(\w+)\}\])(?=.*-to \[get_clocks \{(\w+)\}\] ([\d.]+)$)",
+                   re.MULTILINE)
 ROW = re.compile(r"^\s+\* - ``([^`]+)``$")
 DIGEST = re.compile(r"^\s+- ``([0-9a-f]{64})``$")
 
@@ -41,6 +50,64 @@ def digest(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             hasher.update(block)
     return hasher.hexdigest()
+
+
+# Clock periods of each level in ps, by port, from the design description that its configuration names
+# The first clock of a design description is its core clock.
+def level_periods(configs):
+    levels = {}
+    for config in configs:
+        path = config if config.is_absolute() else ROOT / config
+        if not path.is_file():
+            raise SystemExit(f"handoff check: FAIL: configuration {config} not found")
+        design_name = tomllib.loads(path.read_text()).get("design")
+        if not design_name:
+            raise SystemExit(f"handoff check: FAIL: {config} names no design description")
+        design_path = ROOT / design_name
+        if not design_path.is_file():
+            raise SystemExit(f"handoff check: FAIL: {design_path}, the design description of {config}, not found")
+        design = json.loads(design_path.read_text())
+        clocks = {clock["port"]: clock["period_ns"] * 1000.0 for clock in design.get("clocks", [])}
+        if not clocks:
+            raise SystemExit(f"handoff check: FAIL: {design_path} lists no clocks")
+        levels[design["top"]] = {"clocks": clocks, "core": design["clocks"][0]["port"], "source": design_name}
+    missing = [level for level in LEVELS if level not in levels]
+    if missing:
+        raise SystemExit(f"handoff check: FAIL: no configuration names a design of {', '.join(missing)}")
+    for level in LEVELS:
+        figures = ", ".join(f"{port} {period:.2f} ps" for port, period in levels[level]["clocks"].items())
+        progress(f"{level} clocks from {levels[level]['source']}: {figures}")
+    return levels
+
+
+# Periods of an SDC against its level's: every clock in the functional mode, and in every mode the bound between
+# two clocks, which the constraints set to one core period
+def period_faults(path, text, mode, level):
+    faults = []
+    written = {}
+    for period, ports in PERIOD.findall(text):
+        for port in ports.split():
+            written[port] = float(period)
+    bounds = BOUND.findall(re.sub(r"\\\n\s*", " ", text))
+    core_port = level["core"]
+    core = level["clocks"][core_port]
+    if mode == "func":
+        for port, period in level["clocks"].items():
+            if port not in written:
+                faults.append(f"{path} creates no clock on {port}")
+            elif abs(written[port] - period) > PERIOD_TOLERANCE:
+                faults.append(f"{path}: clock on {port} is {written[port]:.2f} ps, the level's is {period:.2f} ps")
+        faults.extend(f"{path}: clock on {port} is not in the level's design description"
+                      for port in sorted(set(written) - set(level["clocks"])))
+    elif len(level["clocks"]) > 1 and not bounds:
+        faults.append(f"{path} bounds no path between two clocks, so its period is not known")
+    for source, target, value in bounds:
+        if source != target and abs(float(value) - core) > PERIOD_TOLERANCE:
+            faults.append(f"{path}: bound from {source} to {target} is {float(value):.2f} ps, "
+                          f"one core period ({core_port}) is {core:.2f} ps")
+    shown = ", ".join(f"{port} {period:.2f} ps" for port, period in sorted(written.items()))
+    progress(f"{path}: clocks {shown or 'none'}, {len(bounds)} bounds between clocks, {len(faults)} period faults")
+    return faults
 
 
 # Ports of a level's netlist that lack a min or a max delay in its constraints
@@ -64,6 +131,7 @@ def missing_budgets(netlist, sdc):
 # Every file of the manifest is there with its digest, and no SDC sources another file or leaves a port out
 def files(arguments):
     root = arguments.handoff_dir
+    levels = level_periods(arguments.config)
     manifest = root / "MANIFEST.rst"
     if not manifest.is_file():
         progress(f"FAIL: {manifest} not found")
@@ -100,6 +168,7 @@ def files(arguments):
             text = path.read_text()
             if re.search(r"^\s*source\b", text, re.MULTILINE):
                 failures.append(f"{path} sources another file")
+            failures.extend(period_faults(path, text, mode, levels[level]))
             netlist = root / level / f"{level}.v"
             if not netlist.is_file():
                 continue
@@ -135,6 +204,7 @@ def count(value):
 
 # The table of every session against sign-off, and the top's against flat timing
 def compare(arguments):
+    levels = level_periods(arguments.config)
     failures = []
     reports = {}
     for level in LEVELS:
@@ -225,6 +295,29 @@ def compare(arguments):
                     failures.append(f"{mode} {corner} {side}: flat {flat_value:+.2f} ps, on views {lower:+.2f} ps")
                 print(f"| {mode} | {corner} | {side} | {text(top)} | {text(alone)} | {text(lower)} |"
                       f" {text(flat_value)} | {text(gap)} | {verdict} |")
+
+    # Each functional session's clocks as the timer read them, against the level's design description
+    print()
+    print(f"Clock periods in ps of each functional session as the timer read them, against the level's design"
+          f" description (within {PERIOD_TOLERANCE:g} ps):")
+    print()
+    print("| Level | Corner | Port | Level's | Read back | Verdict |")
+    print("|---|---|---|---|---|---|")
+    for level in LEVELS:
+        for corner in CORNERS:
+            session = f"{level}_func_{corner}"
+            figures = read_figures(arguments.out / f"{session}.figures")
+            for port, period in levels[level]["clocks"].items():
+                read = figures.get(f"period_{port}")
+                verdict = "ok"
+                if read is None:
+                    verdict = "FAIL"
+                    failures.append(f"{session} gave no period of the clock on {port}")
+                elif abs(read - period) > PERIOD_TOLERANCE:
+                    verdict = "FAIL"
+                    failures.append(f"{session}: clock on {port} is {read:.2f} ps, the level's is {period:.2f} ps")
+                shown = "-" if read is None else f"{read:.2f}"
+                print(f"| {level} | {corner} | {port} | {period:.2f} | {shown} | {verdict} |")
     print()
     for failure in failures:
         progress(f"FAIL: {failure}")
@@ -236,7 +329,9 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     files_parser = commands.add_parser("files")
     files_parser.add_argument("--handoff-dir", type=Path, required=True)
+    files_parser.add_argument("--config", type=Path, nargs="+", required=True)
     compare_parser = commands.add_parser("compare")
+    compare_parser.add_argument("--config", type=Path, nargs="+", required=True)
     compare_parser.add_argument("--out", type=Path, required=True)
     compare_parser.add_argument("--signoff-dir", type=Path, required=True)
     compare_parser.add_argument("--flat-dir", type=Path, required=True)

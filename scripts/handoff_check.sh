@@ -3,12 +3,14 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: handoff_check.sh [--handoff-dir DIR] [--signoff-dir DIR] [--flat-dir DIR] [--liberty-dir DIR] [--out DIR]"
+usage="usage: handoff_check.sh [--handoff-dir DIR] [--signoff-dir DIR] [--flat-dir DIR] [--liberty-dir DIR]
+  [--config FILE ...] [--out DIR]"
 handoff_dir=$root/build/handoff
 liberty_dir=$root/build/handoff_liberty
 signoff_dir=$root/build/signoff
 flat_dir=$root/build/timing/flat
 out=$root/build/handoff_check
+configs=()
 levels="kse_partition assens_kse"
 modes="func shift"
 corners="SS FF"
@@ -25,10 +27,16 @@ while (($#)); do
     --signoff-dir) signoff_dir=$2; shift 2 ;;
     --flat-dir) flat_dir=$2; shift 2 ;;
     --liberty-dir) liberty_dir=$2; shift 2 ;;
+    --config) configs+=("$2"); shift 2 ;;
     --out) out=$2; shift 2 ;;
     *) echo "$usage"; stop "unknown argument $1" ;;
   esac
 done
+
+# Take the levels' periods from the 1.06 GHz grade's configurations unless others are given
+if ((${#configs[@]} == 0)); then
+  configs=("$root/signoff/kse_partition.toml" "$root/signoff/assens_kse.toml")
+fi
 
 # Check the tools
 [[ -n ${PNR:-} ]] || stop "set PNR to the place-and-route command, as tools/tools.mk gives it"
@@ -78,7 +86,7 @@ session() {
 
 # Check the set against its manifest
 echo "handoff check: files of $handoff_dir against its manifest"
-"$python" "$root/scripts/handoff_check.py" files --handoff-dir "$handoff_dir" || failed+=(files)
+"$python" "$root/scripts/handoff_check.py" files --handoff-dir "$handoff_dir" --config "${configs[@]}" || failed+=(files)
 
 # Load every abstract and timing view into a fresh session
 for level in $levels; do
@@ -105,7 +113,7 @@ done
 summary=$out/summary.txt
 {
   "$python" "$root/scripts/handoff_check.py" compare --out "$out" --signoff-dir "$signoff_dir" --flat-dir "$flat_dir" \
-    || failed+=(figures)
+    --config "${configs[@]}" || failed+=(figures)
   echo
   if ((${#failed[@]})); then
     echo "HANDOFF CHECK FAIL: ${failed[*]}"

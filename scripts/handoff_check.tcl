@@ -135,6 +135,15 @@ foreach {name slack} [measure "as written"] {
   puts $channel "$name $slack"
 }
 
+# Keep each clock's period as the timer read it, by the port that the clock is created on
+foreach clock [all_clocks] {
+  set period [format %.4f [get_property $clock period]]
+  foreach source [get_property $clock sources] {
+    puts $channel "period_[get_full_name $source] $period"
+  }
+  puts "handoff check: $session clock [get_full_name $clock] of $period ps on [get_full_name [get_property $clock sources]]"
+}
+
 # Count the registers without a clock
 # A clock pin counts as clocked only where both edges arrive, because a gate whose rising arc is disabled still
 # passes the falling edge, and the timer still lists the clock on every pin behind it.

@@ -37,7 +37,7 @@ GRADE_TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(GRADE_PARTITION)/ks
 GRADE_OWN_CHECKS := grade-flat-timing grade-digit-skew grade-clock-tree grade-scan-shift grade-reset-x \
   grade-floorplan-check grade-layout-check grade-final-cells grade-exceptions grade-check-scan grade-power-estimate
 .PHONY: grade-checks $(GRADE_OWN_CHECKS) grade-scan-shift-kse_partition grade-scan-shift-assens_kse grade-handoff \
-  grade-handoff-check
+  grade-handoff-check grade-handoff-check-test
 
 grade-checks: $(GRADE_OWN_CHECKS)
 
@@ -126,14 +126,21 @@ GRADE_HANDOFF_MAKE = $(MAKE) --no-print-directory $(GRADE_HANDOFF_VARIABLES) HAN
   HANDOFF_REPORTS="$(foreach level,$(FLOW_LEVELS),$(level)=$(GRADE_SIGNOFF_$(level))/report.json)" \
   HANDOFF_SIGNED="$(GRADE_HANDOFF_SIGNED)" \
   HANDOFF_CHECK_ARGS="--handoff-dir $(GRADE_DIR)/handoff --signoff-dir $(GRADE_SIGNOFF_LEVELS) \
-    --flat-dir $(GRADE_DIR)/timing/flat --liberty-dir $(HANDOFF_LIBERTY_DIR)" \
+    --flat-dir $(GRADE_DIR)/timing/flat --liberty-dir $(HANDOFF_LIBERTY_DIR) \
+    $(foreach config,$(GRADE_CONFIGS),--config signoff/$(config).toml)" \
   HANDOFF_CHECK_OUT=$(GRADE_DIR)/handoff_check $(addprefix -o $(GRADE_LEVELS)/,$(GRADE_LEVEL_FILES))
 
 grade-handoff: $(GRADE_LEVELS)/done
 	$(GRADE_HANDOFF_MAKE) handoff
 
-grade-handoff-check: $(GRADE_LEVELS)/done
+grade-handoff-check grade-handoff-check-test: $(GRADE_LEVELS)/done $(GRADE_DESIGNS)
 	rm -rf $(GRADE_SIGNOFF_LEVELS)
 	mkdir -p $(GRADE_SIGNOFF_LEVELS)
 	$(foreach level,$(FLOW_LEVELS),ln -s $(abspath $(GRADE_SIGNOFF_$(level))) $(GRADE_SIGNOFF_LEVELS)/$(level);)
-	$(GRADE_HANDOFF_MAKE) handoff-check
+	$(GRADE_HANDOFF_MAKE) HANDOFF_CHECK_TEST_OUT=$(GRADE_DIR)/handoff_check_test HANDOFF_OTHER_CONFIG=signoff/kse_partition.toml \
+	  $(patsubst grade-%,%,$@)
+
+# Each grade's hand-off test gives the partition SDCs at the other grade's period: the 1.06 GHz set takes the
+# grade's, and the grade's set the 1.06 GHz grade's (943 ps).
+HANDOFF_OTHER_CONFIG ?= signoff/kse_partition_$(GRADE).toml
+handoff-check-test: $(GRADE_DIR)/kse_partition.json
