@@ -95,9 +95,10 @@ scan-shift: scan-shift-kse_partition scan-shift-assens_kse
 scan-shift-assens_kse: $(PARTITION_FINAL)
 
 scan-shift-kse_partition scan-shift-assens_kse: scan-shift-%: build/flow/%/final.v build/flow/%/chains.txt
-	PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_shift.sh $*
+	PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_shift.sh $* --settings flow/$*/setup.tcl \
+	  --partition-settings flow/kse_partition/setup.tcl
 
-scan-shift-test: $(PARTITION_FINAL)
+scan-shift-test: $(PARTITION_FINAL) build/flow/assens_kse/final.v build/flow/assens_kse/chains.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_shift_test.sh
 
 reset-x:

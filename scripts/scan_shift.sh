@@ -3,7 +3,8 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: scan_shift.sh kse_partition|assens_kse [--netlist FILE] [--chains FILE] [--out DIR] [--seed N]"
+usage="usage: scan_shift.sh kse_partition|assens_kse [--netlist FILE] [--chains FILE] [--settings FILE ...]
+  [--partition-settings FILE ...] [--out DIR] [--seed N]"
 level=${1:-}
 [[ $level == kse_partition || $level == assens_kse ]] || { echo "$usage"; echo "SCAN SHIFT FAIL: no level"; exit 1; }
 shift
@@ -13,10 +14,14 @@ netlist=$flow_dir/$level/final.v
 chains=$flow_dir/$level/chains.txt
 out=$root/build/verify/scan/$level
 seed=1
+settings=()
+partition_settings=()
 while (($#)); do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --chains) chains=$2; shift 2 ;;
+    --settings) settings+=("$2"); shift 2 ;;
+    --partition-settings) partition_settings+=("$2"); shift 2 ;;
     --out) out=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     *) echo "$usage"; echo "SCAN SHIFT FAIL: unknown argument $1"; exit 1 ;;
@@ -29,23 +34,31 @@ stop() {
   exit 1
 }
 
+# Take the chains of each level from its layout settings, a speed grade's given after the setup
+((${#partition_settings[@]})) || partition_settings=("$root/flow/kse_partition/setup.tcl")
+if ((${#settings[@]} == 0)); then
+  if [[ $level == kse_partition ]]; then
+    settings=("${partition_settings[@]}")
+  else
+    settings=("$root/flow/assens_kse/setup.tcl")
+  fi
+fi
+
 # Check the tools and inputs
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 verilator=${VERILATOR:-verilator}
 command -v "$verilator" > /dev/null || stop "$verilator not found"
 command -v python3 > /dev/null || stop "python3 not found"
 netlists=("$netlist")
-block_chains=()
+blocks=()
 models=("$root/sim/fakeregfile_128x64.sv")
 if [[ $level == assens_kse ]]; then
   partition=$flow_dir/kse_partition
   netlists+=("$partition/final.v")
-  for p in 0 1 2 3; do
-    block_chains+=("$partition/chains.txt:$((11 * p))")
-  done
+  blocks=(--block-chains "$partition/chains.txt" --block-copies 4 --block-settings "${partition_settings[@]}")
   models+=("$root/sim/fakeram7_2048x39.sv")
 fi
-for file in "${netlists[@]}" "$chains" "${block_chains[@]%:*}" "${models[@]}"; do
+for file in "${netlists[@]}" "$chains" "${models[@]}" "${settings[@]}" "${partition_settings[@]}"; do
   [[ -f $file ]] || stop "$file not found"
 done
 liberty=()
@@ -63,7 +76,7 @@ echo "scan shift: $level, netlist $netlist, chains $chains"
 python3 "$root/scripts/scan_shift_cells.py" --netlist "${netlists[@]}" --liberty "${liberty[@]}" \
   --models "${models[@]}" --out "$out/cells.v" || stop "cell models not written"
 python3 "$root/scripts/scan_shift_setup.py" --level "$level" --netlist "$netlist" --chains "$chains" \
-  --block-chains "${block_chains[@]}" --out "$out" || stop "wrapper and table not written"
+  --settings "${settings[@]}" "${blocks[@]}" --out "$out" || stop "wrapper and table not written"
 count=$(cat "$out/chains.count")
 
 # Build, unless the same sources were built last time

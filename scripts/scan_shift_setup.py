@@ -51,6 +51,31 @@ def read_chains(path, offset=0):
     return {index: chain[:4] for index, chain in chains.items()}
 
 
+def read_planned(paths):
+    """The scan_chains setting of a level's layout settings, later files over earlier ones: {port index: clock}."""
+    found = None
+    for path in paths:
+        if not Path(path).is_file():
+            fail(f"{path} not found")
+        for match in re.finditer(r"^set scan_chains \{(.*)\}$", Path(path).read_text(), re.M):
+            found = match[1]
+    if found is None:
+        fail(f"no scan_chains setting in {' or '.join(paths)}")
+    words = re.findall(r"\{[^}]*\}|\S+", found)
+    return {int(number): clock for clock, numbers in zip(words[::2], words[1::2])
+            for number in numbers.strip("{}").split()}
+
+
+def check_planned(chains, planned, label, settings):
+    """The chains of a chain list are on the ports and clocks that the level's settings give."""
+    listed = {index: chain[0] for index, chain in chains.items()}
+    if listed != planned:
+        wrong = sorted(index for index in set(listed) | set(planned) if listed.get(index) != planned.get(index))
+        fail(f"{label} has {len(listed)} chains and the settings ({' then '.join(settings)}) give {len(planned)}; "
+             f"ports that differ: " + ", ".join(f"{index} ({listed.get(index, 'none')} against "
+                                                f"{planned.get(index, 'none')})" for index in wrong[:5]))
+
+
 def read_ports(netlist, module):
     """Ports of the module as [(direction, width or None, name)]."""
     text = Path(netlist).read_text()
@@ -70,14 +95,19 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--block-chains", nargs="*", default=[], metavar="FILE:OFFSET",
-                        help="chains of a block passed straight to the level's scan ports from OFFSET")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the level's layout settings, later files over earlier ones")
+    parser.add_argument("--block-chains", help="chains of a block whose copies pass straight to the level's scan ports")
+    parser.add_argument("--block-copies", type=int, default=0, help="copies of the block, in the order of their ports")
+    parser.add_argument("--block-settings", nargs="*", default=[], help="the block's layout settings")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    for path in [args.netlist, args.chains] + [item.rsplit(":", 1)[0] for item in args.block_chains]:
+    for path in [args.netlist, args.chains] + ([args.block_chains] if args.block_chains else []):
         if not Path(path).is_file():
             fail(f"{path} not found")
+    if bool(args.block_chains) != bool(args.block_copies) or bool(args.block_chains) != bool(args.block_settings):
+        fail("give --block-chains, --block-copies and --block-settings together")
 
     ports = read_ports(args.netlist, args.level)
     names = {name: (direction, width) for direction, width, name in ports}
@@ -88,12 +118,18 @@ def main():
     if names["scan_out"][1] != count:
         fail("scan_in and scan_out differ in width")
 
-    # Chains of the level, then of its blocks where the level lists none
+    # Chains of the level, then of each copy of its block after the chains of the copies before it
     chains = read_chains(args.chains)
-    for item in args.block_chains:
-        path, offset = item.rsplit(":", 1)
-        for index, chain in read_chains(path, int(offset)).items():
-            chains.setdefault(index, chain)
+    check_planned(chains, read_planned(args.settings), args.chains, args.settings)
+    if args.block_chains:
+        planned = read_planned(args.block_settings)
+        block = read_chains(args.block_chains)
+        check_planned(block, planned, args.block_chains, args.block_settings)
+        print(f"scan setup: {len(planned)} chains a block from {' then '.join(args.block_settings)}, "
+              f"{args.block_copies} copies")
+        for copy in range(args.block_copies):
+            for index, chain in read_chains(args.block_chains, copy * len(planned)).items():
+                chains.setdefault(index, chain)
     missing = [index for index in range(count) if index not in chains]
     extra = [index for index in chains if index >= count]
     if missing or extra:

@@ -6,11 +6,14 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 flow_dir=${FLOW_DIR:-$root/build/flow}
 netlist=$flow_dir/kse_partition/final.v
 chains=$flow_dir/kse_partition/chains.txt
+top_netlist=$flow_dir/assens_kse/final.v
+top_chains=$flow_dir/assens_kse/chains.txt
+setup=$root/flow/kse_partition/setup.tcl
 work=$root/build/verify/scan_test
 passed=0
 failed=0
 
-for file in "$netlist" "$chains"; do
+for file in "$netlist" "$chains" "$top_netlist" "$top_chains" "$setup"; do
   [[ -f $file ]] || { echo "scan shift test: $file not found"; echo "SCAN SHIFT TEST FAIL (cannot run)"; exit 1; }
 done
 rm -rf "$work"
@@ -88,7 +91,19 @@ if grep -q clock_gating_integrated_cell "$broken_kit"/asap7sc7p5t_SEQ_*_TT_nldm_
   exit 1
 fi
 
+# Speed grades' settings that give the partition ten chains, and chain 9 on the core clock
+echo "set scan_chains {clk {0 1 2 3 4 5 6 7 8} ring_clk {9}}" > "$work/ten_chains.tcl"
+echo "set scan_chains {clk {0 1 2 3 4 5 6 7 8 9} ring_clk {10}}" > "$work/chain_9_on_clk.tcl"
+
 check good pass "" bash "$root/scripts/scan_shift.sh" kse_partition --out "$work/run"
+check ten_chains fail "chains.txt has 11 chains and the settings .* give 10; ports that differ: 10 \(ring_clk against none\)" \
+  bash "$root/scripts/scan_shift.sh" kse_partition --settings "$setup" --settings "$work/ten_chains.tcl" --out "$work/none"
+check chain_9_on_clk fail "ports that differ: 9 \(ring_clk against clk\)" \
+  bash "$root/scripts/scan_shift.sh" kse_partition --settings "$setup" --settings "$work/chain_9_on_clk.tcl" \
+  --out "$work/none"
+check top_ten_chains fail "kse_partition/chains.txt has 11 chains and the settings .* give 10" \
+  bash "$root/scripts/scan_shift.sh" assens_kse --partition-settings "$setup" --partition-settings "$work/ten_chains.tcl" \
+  --out "$work/top_none"
 check short_chain fail "chain 3: .* FAIL" \
   bash "$root/scripts/scan_shift.sh" kse_partition --chains "$work/short_chain.txt" --out "$work/run"
 check wrong_parity fail "chain 5: .* FAIL" \

@@ -58,7 +58,8 @@ grade-scan-shift: grade-scan-shift-kse_partition grade-scan-shift-assens_kse
 
 grade-scan-shift-kse_partition grade-scan-shift-assens_kse: grade-scan-shift-%: $(GRADE_LEVELS)/done
 	FLOW_DIR=$(CURDIR)/$(GRADE_LEVELS) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_shift.sh $* \
-	  --out $(CURDIR)/$(GRADE_DIR)/verify/scan/$*
+	  $(addprefix --settings ,$(call grade_settings,$*)) \
+	  $(addprefix --partition-settings ,$(call grade_settings,kse_partition)) --out $(CURDIR)/$(GRADE_DIR)/verify/scan/$*
 
 # Check reset in four states, the partition from rtl/ and the top from ECO 1's patched copy
 grade-reset-x: $(ECO1_DIR)/assens_kse_eco1.json
