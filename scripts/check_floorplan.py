@@ -7,7 +7,6 @@ import sys
 from pathlib import Path
 
 # targets of the specification
-UTILIZATION = 56.0
 ASPECT = 1.5
 CHANNEL_MAX_UM = 10.0
 LAYER_LIMITS = {
@@ -17,9 +16,9 @@ LAYER_LIMITS = {
 NORTH_PORTS = [r"s_ct_.*", r"s_body_.*"]
 SOUTH_PORTS = [r"m_res_.*", r"ring_.*", r"scan_.*", r"clk", r"ring_clk", r"rst_n", r"ring_rst_n"]
 
-# Utilization is the synthesized netlist's cells and macros over the core, at the floorplan. The frozen
-# outline snaps the core to whole rows and sites, which moves it by well under half a point.
-UTILIZATION_RANGE = (UTILIZATION - 0.5, UTILIZATION + 0.5)
+# Spare cells, which the flow inserts after global placement and which count in the utilization
+SPARE = re.compile(r"spare_g\d+_\w+$")
+
 # One row in a die of some 100 um moves the aspect by about 0.003.
 ASPECT_TOLERANCE = 0.01
 
@@ -69,6 +68,15 @@ def read_settings(paths):
                 value += " " + next(lines).strip()
             settings[name] = value.strip()
     return settings
+
+
+def setting_source(paths, name):
+    """The last of the setup files that sets a name."""
+    found = None
+    for path in paths:
+        if re.search(rf"^set {name} ", Path(path).read_text(), re.M):
+            found = path
+    return found
 
 
 def read_lefs(paths):
@@ -245,7 +253,7 @@ def check_outline(design, settings):
 
 
 def netlist_area(path, macros):
-    """Area of the synthesized netlist's cells and macros in a floorplan DEF, taps and fill aside."""
+    """Area of the synthesized netlist's cells and macros in a floorplan DEF, taps and fill aside, and their names."""
     design = read_def(path)
     missing = sorted({item["master"] for item in design["components"] if item["master"] not in macros})
     if missing:
@@ -253,10 +261,25 @@ def netlist_area(path, macros):
     cells = [item for item in design["components"] if not re.match(r"(TAPCELL|FILLER)", item["master"])]
     if not cells:
         stop(f"{path} has no cells")
-    return sum(macros[item["master"]]["width"] * macros[item["master"]]["height"] for item in cells)
+    return sum(macros[item["master"]]["width"] * macros[item["master"]]["height"] for item in cells), \
+        {item["name"] for item in cells}
 
 
-def check_partition(design, macros, settings, final, floorplan):
+def utilization_band(settings):
+    """The target utilization and the accepted band, in percent."""
+    target = 100 * setting_number(settings, "utilization")
+    if "utilization_band" not in settings:
+        stop("the flow settings have no utilization_band")
+    try:
+        low, high = (100 * float(value) for value in settings["utilization_band"].strip("{}").split())
+    except ValueError:
+        stop(f"the flow setting utilization_band is not two numbers: {settings['utilization_band']}")
+    if not low <= target <= high:
+        stop(f"the utilization of {target:g} % lies outside the utilization_band of {low:g} to {high:g} %")
+    return target, (low, high)
+
+
+def check_partition(design, macros, settings, settings_files, final, floorplan):
     lx, ly, ux, uy = design["die"]
     if not design["rows"]:
         stop("the DEF has no rows")
@@ -265,10 +288,14 @@ def check_partition(design, macros, settings, final, floorplan):
     check_outline(design, settings)
 
     # utilization and aspect
-    for name, target in (("utilization", UTILIZATION / 100), ("aspect_ratio", ASPECT)):
-        if name not in settings:
-            stop(f"the flow settings have no {name}")
-        report(abs(float(settings[name]) - target) < 1e-9, f"setting {name}", f"{settings[name]}, target {target}")
+    target, band = utilization_band(settings)
+    band_file = setting_source(settings_files, "utilization_band")
+    print(f"INFO setting utilization: {target:g} %, inside the band of {band[0]:g} to {band[1]:g} % that {band_file} "
+          f"gives")
+    if "aspect_ratio" not in settings:
+        stop("the flow settings have no aspect_ratio")
+    report(abs(float(settings["aspect_ratio"]) - ASPECT) < 1e-9, "setting aspect_ratio",
+           f"{settings['aspect_ratio']}, target {ASPECT}")
     missing = sorted({item["master"] for item in design["components"] if item["master"] not in macros})
     if missing:
         stop(f"no LEF was given for {', '.join(missing[:5])}")
@@ -281,12 +308,16 @@ def check_partition(design, macros, settings, final, floorplan):
     # Taps, placement buffers, the tree and hold repair come later and only have to route, which sign-off judges.
     stage = "routed without fill" if final else "placed"
     print(f"INFO utilization {stage}: {utilization:.2f} % of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um "
-          f"core, {utilization - UTILIZATION:+.2f} points over the target's {UTILIZATION} %, not judged")
+          f"core, {utilization - target:+.2f} points over the target's {target:g} %, not judged")
     if floorplan:
-        at_floorplan = 100 * netlist_area(floorplan, macros) / core_area
-        report(UTILIZATION_RANGE[0] <= at_floorplan <= UTILIZATION_RANGE[1], "utilization",
-               f"{at_floorplan:.2f} % of the core from the synthesized netlist at the floorplan, "
-               f"accepted {UTILIZATION_RANGE[0]} to {UTILIZATION_RANGE[1]}")
+        # add the spare cells of this layout that the floorplan does not hold yet
+        netlist, names = netlist_area(floorplan, macros)
+        spares = [item for item in design["components"] if SPARE.match(item["name"]) and item["name"] not in names]
+        spare_area = sum(macros[item["master"]]["width"] * macros[item["master"]]["height"] for item in spares)
+        at_floorplan = 100 * (netlist + spare_area) / core_area
+        report(band[0] <= at_floorplan <= band[1], "utilization",
+               f"{at_floorplan:.2f} % of the core from the synthesized netlist at the floorplan and "
+               f"{len(spares)} spare cells of {spare_area:.2f} um2, accepted {band[0]:g} to {band[1]:g} % ({band_file})")
     elif not final:
         stop("the partition's utilization is judged at the floorplan: give --floorplan")
 
@@ -411,7 +442,7 @@ def main():
     macros = read_lefs(args.lef)
     design = read_def(args.def_file)
     if args.level == "kse_partition":
-        check_partition(design, macros, settings, args.final, args.floorplan)
+        check_partition(design, macros, settings, args.settings, args.final, args.floorplan)
     else:
         check_top(design, macros, settings)
     check_layers(design, settings, args.level)

@@ -9,6 +9,12 @@ from pathlib import Path
 
 CHECK = Path(__file__).with_name("check_floorplan.py")
 
+# One spare group as the flow inserts it, kinds and cells, 2.42 um2 in LVT
+SPARE_GROUP = [("sdfh0", "SDFHx1"), ("sdfh1", "SDFHx1"), ("nand2", "NAND2x1"), ("nor2", "NOR2x1"), ("nand3", "NAND3x1"),
+               ("nor3", "NOR3x1"), ("aoi22", "AOI22x1"), ("oai22", "OAI22x1"), ("ao22", "AO22x1"), ("xor2", "XOR2x1"),
+               ("xnor2", "XNOR2x1"), ("oa22", "OA22x2"), ("inv0", "INVx2"), ("inv1", "INVx2"), ("buf", "BUFx2"),
+               ("tiehi", "TIEHIx1"), ("tielo", "TIELOx1")]
+
 
 def component_line(text, master, index=0):
     lines = re.findall(rf"^ *- \S+ {master} \+ \w+ \( -?\d+ -?\d+ \) \w+ ;$", text, re.M)
@@ -50,6 +56,23 @@ def drop_cells(text, share):
                 continue
         kept.append(line)
     return "\n".join(kept)
+
+
+def add_spares(text, groups):
+    """Add spare groups as the flow places them after global placement, fixed along the lowest rows."""
+    match = re.search(r"^COMPONENTS (\d+) ;$", text, re.M)
+    row = re.search(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) ", text, re.M)
+    left, y, sites, step = (int(value) for value in row.groups())
+    x = left
+    lines = []
+    for group in range(groups):
+        for kind, cell in SPARE_GROUP:
+            lines.append(f"    - spare_g{group:02d}_{kind} {cell}_ASAP7_75t_L + FIXED ( {x} {y} ) N ;")
+            x += 10 * step
+            if x > left + (sites - 10) * step:
+                x, y = left, y + 270
+    count = int(match[1]) + len(lines)
+    return text[:match.start()] + f"COMPONENTS {count} ;\n" + "\n".join(lines) + text[match.end():]
 
 
 def resize_die(text, dx, dy):
@@ -102,10 +125,28 @@ def main():
     # a speed grade's settings, read after the level's setup
     (work / "grade_empty.tcl").write_text("# Partition settings of a speed grade\n")
     (work / "grade_aspect.tcl").write_text("set aspect_ratio 1.6\n")
+    (work / "grade_band_low.tcl").write_text("set utilization_band {0.559 0.565}\n")
+    (work / "grade_band_high.tcl").write_text("set utilization 0.555\nset utilization_band {0.550 0.558}\n")
     cases += [
         ("kse_partition", "placed partition with an empty grade's settings", partition, None, "grade_empty.tcl"),
         ("kse_partition", "placed partition with a grade's aspect of 1.6", partition, "setting aspect_ratio",
          "grade_aspect.tcl"),
+        ("kse_partition", "placed partition with a grade's band from 55.9 %", partition, "utilization",
+         "grade_band_low.tcl"),
+        ("kse_partition", "placed partition with a grade's band up to 55.8 %", partition, "utilization",
+         "grade_band_high.tcl"),
+    ]
+
+    # spare groups, which count in the utilization at the floorplan; a setup copy without the band replaces the
+    # level's own
+    setup = Path("flow/kse_partition/setup.tcl").read_text()
+    (work / "setup_no_band.tcl").write_text(re.sub(r"^set utilization_band .*\n", "", setup, flags=re.M))
+    cases += [
+        ("kse_partition", "placed partition with 8 spare groups, 19.4 um2", add_spares(partition, 8), None),
+        ("kse_partition", "placed partition with 30 spare groups, 72.6 um2", add_spares(partition, 30),
+         "utilization"),
+        ("kse_partition", "settings without a utilization band", partition,
+         "the flow settings have no utilization_band", "setup_no_band.tcl"),
     ]
 
     passed = failed = 0
@@ -115,7 +156,8 @@ def main():
         if text is not None:
             def_file.write_text(text)
         small = name.startswith("netlist 5 % smaller")
-        settings = [f"flow/{level}/setup.tcl", *(str(work / file) for file in grade)]
+        own = [] if grade and grade[0].startswith("setup_") else [f"flow/{level}/setup.tcl"]
+        settings = own + [str(work / file) for file in grade]
         code, output = run(level, def_file, settings, args.lef,
                            work / ("floorplan_small.def" if small else "floorplan.def"))
         if expected is None:

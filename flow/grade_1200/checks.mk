@@ -68,7 +68,8 @@ grade-reset-x: $(ECO1_DIR)/assens_kse_eco1.json
 	  --out $(CURDIR)/$(GRADE_DIR)/verify/reset_x/top
 
 # Check the placed partition's floorplan and both final layouts
-# The partition's utilization is judged at the floorplan, against the same band as the 1.06 GHz grade's.
+# The partition's utilization is judged at the floorplan, its spare cells counted, against the band of
+# flow/kse_partition/setup.tcl, which the grade's settings file may replace.
 grade-floorplan-check: $(GRADE_LEVELS)/done $(call grade_settings,kse_partition)
 	$(PYTHON) scripts/check_floorplan.py kse_partition $(GRADE_PARTITION)/place.def \
 	  --floorplan $(GRADE_PARTITION)/floorplan.def --settings $(call grade_settings,kse_partition) \

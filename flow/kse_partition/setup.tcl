@@ -16,6 +16,11 @@ read_platform $::env(CORNER)
 # inside the margin is a whole number of sites and rows.
 set utilization 0.56
 set aspect_ratio 1.5
+
+# Utilization is judged at the floorplan, as the synthesized netlist's cells and macros and any spare cells over
+# the core, and must lie in this band. The frozen outline snaps the core to whole rows and sites, which moves the
+# figure by well under half a point. The flow itself does not read the band.
+set utilization_band {0.555 0.565}
 set die_width 60.804
 set die_height 91.260
 set core_margin 1.08
