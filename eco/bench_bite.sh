@@ -4,19 +4,21 @@ set -uo pipefail
 
 usage() {
   cat <<'EOF'
-usage: eco/bench_bite.sh --source DIR --out DIR [--run RUN]... [--reverse NAME=PATCH]... [PATCH]...
+usage: eco/bench_bite.sh --source DIR --out DIR [--label ECO] [--run RUN]... [--reverse NAME=PATCH]... [PATCH]...
 
 Copies the patched source tree DIR to OUT/patched and to OUT/NAME for every
 mutant, applies the mutant's patch there (a PATCH is named by its file, a
 --reverse one is applied backwards), and runs tests/run_bench.sh of each copy
 on the simulator in $SIMULATOR. The patched copy must pass every run and each
 mutant must fail at least one run with the bench's own verdict. Every run of
-the design description is used unless --run names some.
+the design description is used unless --run names some. The verdict lines
+name the ECO as --label gives it (ECO1 unless told).
 EOF
 }
 
 source_dir=""
 out=""
+label=ECO1
 runs=()
 names=()
 patches=()
@@ -26,6 +28,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     --source) source_dir=${2:?"--source needs a folder"}; shift 2 ;;
     --out) out=${2:?"--out needs a folder"}; shift 2 ;;
+    --label) label=${2:?"--label needs a name"}; shift 2 ;;
     --run) runs+=("${2:?"--run needs a run name"}"); shift 2 ;;
     --reverse)
       spec=${2:?"--reverse needs NAME=PATCH"}
@@ -38,7 +41,7 @@ done
 
 # Refuse to start without a tree, a simulator or a mutant
 cannot_run() {
-  echo "ECO1 BENCH BITE FAIL: cannot run: $1"
+  echo "$label BENCH BITE FAIL: cannot run: $1"
   exit 1
 }
 [ -n "$source_dir" ] && [ -n "$out" ] || { usage; exit 2; }
@@ -104,7 +107,7 @@ start=$(date +%s)
 run_bench patched
 if [ "$run_total" -le 0 ] || [ "$run_failed" -ne 0 ]; then
   tail -n 5 "$out/patched/bench.txt"
-  echo "ECO1 BENCH BITE FAIL: the patched copy does not pass the bench, see $out/patched/bench.txt"
+  echo "$label BENCH BITE FAIL: the patched copy does not pass the bench, see $out/patched/bench.txt"
   exit 1
 fi
 echo "bench bite: patched copy passes $run_total runs ($(($(date +%s) - start)) s)"
@@ -158,10 +161,10 @@ done
 
 echo "bench bite: ${#names[@]} mutants in $(($(date +%s) - total_start)) s"
 if [ ${#survived[@]} -eq 0 ] && [ ${#broken[@]} -eq 0 ]; then
-  echo "ECO1 BENCH BITE PASS: $caught of ${#names[@]} mutants caught, the patched copy passes $expected_total runs"
+  echo "$label BENCH BITE PASS: $caught of ${#names[@]} mutants caught, the patched copy passes $expected_total runs"
   exit 0
 fi
 [ ${#survived[@]} -eq 0 ] || echo "bench bite: survived: ${survived[*]}"
 [ ${#broken[@]} -eq 0 ] || echo "bench bite: not judged: ${broken[*]}"
-echo "ECO1 BENCH BITE FAIL: $caught of ${#names[@]} mutants caught"
+echo "$label BENCH BITE FAIL: $caught of ${#names[@]} mutants caught"
 exit 1
