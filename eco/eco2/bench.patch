@@ -183,7 +183,31 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
    endtask
  
    task automatic ring_reset_end();
-@@ -2424,6 +2531,7 @@
+@@ -1552,6 +1659,7 @@
+     // Set the top's EN with the body stream paused on a packet boundary, so
+     // that the packet after the capture's discard is known
+     static task automatic start_top(int slot, int ecc);
++      int errors_before;
+       if (ecc_wrong(ecc) && !case_ecc[slot]) begin
+         fail($sformatf("bench schedule: case %s has no results under ECC_TEST 0x%0h", case_name[slot], ecc));
+       end
+@@ -1559,8 +1667,15 @@
+       // Take the new ECC_TEST from the EN write on, since a ciphertext offered
+       // while the top was stopped can go in as soon as the capture is done
+       ecc_test_active = ecc;
++      errors_before = error_count;
+       ring_write(TOP, ADDR_CTRL, 1);
+       wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_RUN);
++
++      // Stop at once on a top that refused a valid configuration, since every later step would wait on it
++      if (error_count != errors_before) begin
++        note($sformatf("the top did not start on case %s", case_name[slot]));
++        finish_bench();
++      end
+       wait_ring(20);
+       for (int partition = 0; partition < 4; partition++) begin
+         wait_status(partition + 1, PART_READY | PART_LOADED, PART_READY | PART_LOADED);
+@@ -2424,6 +2539,7 @@
      static task automatic test_r5();
        realtime phases [6] = '{0.02, 0.5, 2.5, 5.0, 9.5, 9.98};
        load_case(0, primary_case);
@@ -191,7 +215,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
        startup();
        for (int step = 0; step < 12; step++) begin
          bit both;
-@@ -2506,6 +2614,223 @@
+@@ -2506,6 +2622,223 @@
        send_all(0);
        drain();
        check_counters();
