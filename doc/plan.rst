@@ -1233,3 +1233,305 @@ compares the SHA-256 sums of the rebuilt 1.06 GHz final netlists and DEFs,
 and of the GDS files where they are deterministic, with release 1.2's, and
 fails on any difference. That comparison also shows that the grade's
 settings files did not reach the 1.06 GHz grade.
+
+Release 1.4: spare cells and ECO 2
+----------------------------------
+
+Release 1.4 places groups of spare cells in both levels of the 1.2 GHz
+grade, so that a later change of function can be made in the metal layers
+alone. This spared layout of the grade is the base (``kse_partition_1200``
+and ``assens_kse_1200``). ECO 2 is the first such change: on the base's top
+it sets STATUS bit 3 (ECC_ERR) and reads ID as 0x4C (Assens-KSE interface,
+section Top node registers), and it becomes level
+``assens_kse_1200_eco2``. The base keeps release 1.3's RTL, constraints and
+synthesis, because the layout inserts the spares, and the 1.06 GHz grade and
+its ECO 1 stay as released.
+
+Spare group
+~~~~~~~~~~~
+
+Every group holds the same 17 cells, all LVT, in 2.42 um2 on two abutting
+rows. Two flops make a new register bit. The gates make a small function of
+two or three levels in either polarity, and the inverters and the buffer fix
+a polarity or drive a longer wire. LVT costs nothing against the SLVT share
+and is faster than RVT, which matters because a late fix usually lands on a
+path that is already timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Number
+     - Inputs tied
+     - Used with fewer inputs as
+   * - SDFHx1
+     - 2
+     - low (CLK, D, SI, SE)
+     -
+   * - NAND2x1, NAND3x1
+     - 1 each
+     - high
+     - a NAND3 as a NAND2
+   * - NOR2x1, NOR3x1
+     - 1 each
+     - low
+     - a NOR3 as a NOR2
+   * - AOI22x1, AO22x1
+     - 1 each
+     - high
+     - a NOR2, an OR2
+   * - OAI22x1, OA22x2
+     - 1 each
+     - low
+     - a NAND2, an AND2
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - low
+     -
+   * - INVx2
+     - 2
+     - low
+     -
+   * - BUFx2
+     - 1
+     - low
+     -
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     -
+     -
+
+The kit has no OA22 at x1, so the group takes OA22x2 (review note
+R1.4-N1). Each group has its own tie cells, which drive the nets
+``spare_gNN_hi`` and ``spare_gNN_lo``, and no other cell uses them. Every
+gate input sits at the value that leaves it transparent when the gate is
+used with fewer inputs, so an ECO rewires only the pins that it uses. A
+spare flop has its clock, data, scan input and scan enable on the low tie.
+It is never clocked, the clock tree finds no sink in it, and the stitch
+leaves every ``spare_*`` flop out of the chains. Every spare output is open.
+Cells are named ``spare_gNN_KIND``, where ``NN`` is the group number and
+``KIND`` one of ``sdfh0``, ``sdfh1``, ``nand2``, ``nor2``, ``nand3``,
+``nor3``, ``aoi22``, ``oai22``, ``ao22``, ``xor2``, ``xnor2``, ``oa22``,
+``inv0``, ``inv1``, ``buf``, ``tiehi`` and ``tielo``.
+
+Places
+~~~~~~
+
+The groups are inserted after global placement and before the placement
+repair, and they are fixed, so that legalization places the logic round
+them. A group goes on the nearest free pair of rows to its aim point, with
+its left edge on the site grid. The first aim points are the units where a
+late fix is most likely to land, each the centre of the registers whose
+names the settings of the level give. More groups then go at the register that
+brings the most registers still beyond reach within it, until every register
+has a group in reach. The reach is 30 um less a 3 um guard for the group's
+own size and for the moves of legalization. In the partition the worst path from
+``res_tready`` into a bank's read enable, release 1.3's worst at SS, is kept
+clear with a 2 um margin.
+
+Every register must lie within 30 um of a group, Manhattan, from its centre
+to the centre of the group's nearest cell. At the top at least two groups
+must lie within 30 um of the centre of the ring node's registers, because a
+change to the register map lands there. The rule is taken at the centre
+because the node's output stage sits by the ring ports, far from its
+register file. Two groups within reach of every ring register would take
+more than the 16 groups that fit in 40 um2 at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition group
+     - Placed beside
+     - Lower left corner (um)
+   * - 00
+     - expander of coefficient 0
+     - 38.83, 28.08
+   * - 01
+     - expander of coefficient 1
+     - 38.39, 61.83
+   * - 02
+     - lanes and adder of coefficient 0
+     - 14.69, 28.08
+   * - 03
+     - lanes and adder of coefficient 1
+     - 14.20, 59.40
+   * - 04
+     - accumulator control and the group port registers
+     - 29.11, 46.17
+   * - 05
+     - ring node
+     - 49.30, 46.44
+   * - 06
+     - the reach of ``u_ring.g_config[38]``
+     - 50.71, 76.68
+   * - 07
+     - the reach of ``u_ring.g_config[22]``
+     - 51.46, 12.96
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top group
+     - Placed beside
+     - Lower left corner (um)
+   * - 00
+     - ring node, its packet and address registers
+     - 98.12, 60.48
+   * - 01
+     - ring node, its status copy
+     - 96.44, 75.87
+   * - 02
+     - control
+     - 96.55, 103.41
+   * - 03
+     - ingress
+     - 91.69, 146.07
+   * - 04
+     - digit unit
+     - 97.15, 125.82
+   * - 05
+     - group issue
+     - 101.20, 112.59
+   * - 06
+     - body MAC
+     - 99.09, 154.98
+   * - 07
+     - result mux
+     - 96.82, 17.28
+   * - 08
+     - the reach of ``u_body.beat_data[0]``
+     - 95.85, 192.51
+   * - 09
+     - the reach of ``u_ring.ring_out_data[1]``
+     - 131.22, 99.63
+   * - 10
+     - the reach of ``u_ring.node_valid``
+     - 66.31, 14.85
+
+The farthest register lies 24.1 um from a group in the partition and
+25.1 um at the top. Groups 00 and 01 of the top lie 9.4 and 6.2 um from the
+centre of its 100 ring node registers.
+
+Area
+~~~~
+
+The partition's utilization is judged at the floorplan as in section
+Utilization, with the spares counted beside the synthesized cells and the
+macros, against the same band of 55.5% to 56.5% (review finding R1.4-2).
+The grade's netlist takes 2,366.2 um2 and the banks 561.8 um2, so the band
+leaves at most 24.2 um2, ten groups. The partition holds eight:
+
+  (2,366.2 + 561.8 + 19.36) / 5,225.2 = 56.41%
+
+The top's spares may take up to about 40 um2, 16 groups. Its utilization
+is not judged, and it holds eleven groups, 26.6 um2.
+
+Repair and the tree
+~~~~~~~~~~~~~~~~~~~
+
+Every spare gate, both tie cells of each group and both tie nets are
+``dont_touch``, so the repair neither sizes nor buffers them, and does not
+remove a gate for its open output. The spare flops are not ``dont_touch``
+(review note R1.4-N2). Their tied clock keeps them off the tree, and
+with open outputs they give the repair nothing to fix. The timer lists each open spare output as a driver
+without parasitics and each spare flop's clock as an unclocked pin, and the
+project's timing, clock-tree and scan checks count both apart and judge the
+rest as before.
+
+Taking a spare
+~~~~~~~~~~~~~~
+
+A spare is free while every input is on its group's tie and its output has
+no net. An ECO takes, for each gate of its patch, the free spare of the
+right kind that lies nearest to the cells on the nets that the gate
+connects. It lifts the spare's ``dont_touch``, moves the used inputs from the
+tie to their nets, connects the output to a new net and sets the mark
+again, because ``dont_touch`` also bars a change of connections. Unused
+inputs keep their ties. No spare moves or changes its cell, and the spares
+that are left keep their ties and their open outputs.
+
+ECO 2
+~~~~~
+
+ECC_ERR is the OR of the ring's copy of ECC_UNCORRECTABLE
+(``status_copy[26:19]``), and ID changes in bits 2:0 from 011 to 100. Both
+are in the ring node's read path on ``ring_clk``, so no register and no
+crossing is added. The read value passes through the byte register
+``u_ring.node_data`` and its load gate. The patch leaves the synthesized read
+multiplexer as it is and corrects its result at the D pins of
+``node_data[3:0]``: on a STATUS read it sets bit 3 while the error is there,
+and on an ID read it sets bit 2 and clears bits 1 and 0. Each new term is
+qualified by the conditions under which the byte register loads the read
+value, so that it holds its value otherwise. The flops of the kit drive QN only,
+so the patch takes the complement of every register at its cut point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Gates
+     - Cells
+   * - OR of the eight copy bits
+     - 4
+     - 2 NAND3, 1 OAI22, 1 NOR3
+   * - a read of the byte register at 0x01 to 0x0F: ready, position,
+       access, its direction, the ring's valid input, address bits 6:4 low
+       and bit 0 high
+     - 5
+     - 2 NAND3, 2 NOR3, 1 OA22
+   * - address decode of STATUS (0x01) and ID (0x0F) from bits 3:1
+     - 3
+     - 1 NAND3, 1 NOR2, 1 NOR3
+   * - the STATUS read with the error, the ID read and its complement
+     - 3
+     - 2 OA22, 1 OAI22
+   * - next state of ``node_data[3]`` to ``[0]``
+     - 4
+     - 2 AO22, 2 OA22
+   * - total
+     - 19
+     - 5 NAND3, 4 NOR3, 5 OA22, 2 OAI22, 2 AO22, 1 NOR2
+
+A group holds one gate of each kind, so the five NAND3 and five OA22 need
+five groups. Only groups 00 and 01 lie within 30 um of the ring node's
+registers, and together they can give at most 11 of the 19 gates. The rest
+come from the next groups out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top group
+     - From the centre of the ring registers
+     - Gates taken
+   * - 01
+     - 6.2 um
+     - NAND3, NOR3, OAI22, OA22, AO22
+   * - 00
+     - 9.4 um
+     - NAND3, NOR3, OA22, AO22
+   * - 02
+     - 33.8 um
+     - NAND3, NOR3, NOR2, OAI22, OA22
+   * - 05
+     - 45.4 um
+     - NAND3, NOR3, OA22
+   * - 07
+     - 52.4 um
+     - NAND3, OA22
+
+The changed logic runs on the 10 ns ring clock, so these distances cost no
+margin worth counting. The patch names 44 nets: 21 cut points, the four old
+next states of ``node_data`` and 19 new nets. The tie nets of the five
+groups change too, which makes 54 changed nets.
+
+The change may alter M1 to M6 and V1 to V5 and must keep V6, M7, V7, M8, V8
+and M9 as the base has them (review finding R1.4-1). An incremental route of
+the changed nets would not keep that, because the router moves neighbouring
+wires and clock trunks on any layer, whatever their wire type. The stage
+therefore takes the wires off the changed nets alone and holds every other
+routed net as special wiring, which the router only routes around. It then
+routes the changed nets on M2 to M6, where their old wires lay, and splices
+their new wires into the patched layout, so that every other net keeps the
+base's wiring exactly. Sign-off's frozen check compares placement, the
+clock tree and the six kept layers with the base's final top, and the ECO
+may route at most 88 nets again, twice the 44 that the patch names.
