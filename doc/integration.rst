@@ -12,8 +12,9 @@ Release 1.2 is release 1.1's partition with the top changed by ECO 1,
 which adds check-bit error injection to ``ECC_TEST`` (bits 2 and 3). Nothing
 else at the ports or in the views' shape changes: the outline, pins, bumps,
 clocks and budgets are release 1.1's. Release 1.3 adds a 1.2 GHz grade of
-the same block (section 1.2 GHz grade). Elsewhere these notes describe the
-1.06 GHz grade.
+the same block (section 1.2 GHz grade), and release 1.4 puts spare cells
+into it and adds a second form of its top (section Spare cells and ECO 2).
+Elsewhere these notes describe the 1.06 GHz grade.
 
 Figures below are marked with their source. ``SO`` is the release 1.2
 sign-off of the partition and of the ECO'd top (``assens_kse_eco1``), on a
@@ -409,6 +410,70 @@ and its layouts and abstracts keep the cell names ``assens_kse`` and
 ``kse_partition``, so a library can hold only one grade at a time. The scan chains are stitched by
 location in each layout, so take the order of each chain from the grade's
 own ``chains.txt``.
+
+Spare cells and ECO 2
+---------------------
+
+From release 1.4 both levels of the 1.2 GHz grade hold spare cells, so that
+a later change of function can be made in the metal layers alone. The
+partition holds 8 groups of 17 cells, 136 spares in each copy, and the top
+11 groups, 187 spares. The groups stand beside the units where late fixes
+land and wherever a register would otherwise lie beyond 30 um of one. A
+free spare has every input tied within its own group and every output open,
+and a spare flop is never clocked. Your own timer will list the open outputs
+as drivers without parasitics and the spare flops' clock pins as unclocked.
+Both are expected.
+
+The grade's top comes in two forms with the same partition. The base
+(``assens_kse_1200``) keeps release 1.2's function. ECO 2
+(``assens_kse_1200_eco2``) is a metal-only change of the base that takes 19
+of the top's spares to add the ECC error flag and a new ID. You tell the two
+apart over the ring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ECO 2
+   * - ID (0x0F)
+     - 0x4B, as the 1.06 GHz grade
+     - 0x4C
+   * - STATUS bit 3
+     - reads 0
+     - ECC_ERR, set while ECC_UNCORRECTABLE reads non-zero
+   * - top netlist, GDS, parasitics, timing views and SDC
+     - from the base's final layout
+     - from the ECO'd final layout
+   * - top spares
+     - 187 free
+     - 19 used, 168 free
+   * - partition and its views
+     - the grade's partition
+     - the same files
+   * - sign-off level of the top
+     - ``assens_kse_1200``
+     - ``assens_kse_1200_eco2``
+
+Each level's folder of the hand-off set also holds a spare list,
+``spares.csv``, with one row a spare: its instance name
+(``spare_gNN_KIND``), cell, lower left corner in um in the level, group
+number and status, ``used`` for a spare that ECO 2 wired into the logic and
+``free`` otherwise. The partition's list holds one copy's spares, which
+every copy has in the same places of its own layout. A later ECO takes its
+cells from the free spares of this list.
+
+ECO 2 changes only the ring node's read path on ``ring_clk``, and the top's
+worst slack moves by less than 1 ps. Time the form that you build in from
+its own views all the same, because its netlist and wires are its own.
+Everything else stays as the base has it:
+
+- the outline of 199.26 x 199.26 um, the bumps and the partition's outline
+  and pins
+- the ports, the signal pins and their order
+- the clocks, the port budgets, drivers and loads, and the resets
+- the scan chains (``chains.txt``) and the test access
+- placement, the clock tree, and the layers from V6 to M9
 
 Estimates
 ---------
