@@ -6,7 +6,9 @@ working concrete cases through it. A second review of the plan added the
 cases S1 to S4, the review of release 1.1 the findings R1.1-1 and
 R1.1-2, the review of the release 1.2 ECO the findings R1.2-1 to R1.2-3
 and the notes R1.2-N1 to R1.2-N3, and the review of the 1.2 GHz grade's plan
-the findings R1.3-1 to R1.3-4 and the note R1.3-N1. Each row gives the failing case, its severity, the fix now in
+the findings R1.3-1 to R1.3-4 and the note R1.3-N1. The findings R1.4-1 to
+R1.4-4 and the notes R1.4-N1 to R1.4-N3 concern release 1.4's spare cells
+and ECO 2. Each row gives the failing case, its severity, the fix now in
 the design, and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg (``designs/assens_kse.json``).
 
@@ -261,6 +263,90 @@ the design, and the test or run that covers it. Bench runs are named by their
        to 600 ps, in its SDC and its sign-off configuration.
      - sign-off ``slack`` and ``sdc`` on ``kse_partition_1200``;
        ``runs/grade_1200.rst``
+   * - R1.4-1
+     - ECO 2 is to be metal-only, but no layer was named to keep. Asked to
+       route the changed nets again, the router also moves neighbouring
+       wires and clock trunks on any layer, whatever their wire type, so an
+       ECO could change the masks above M6 and the clock tree's wiring
+       without a failing check.
+     - serious
+     - The ``[frozen]`` table of ``assens_kse_1200_eco2`` keeps V6, M7, V7,
+       M8, V8 and M9 beside placement and the clock tree. The changed nets
+       are routed on M2 to M6 in a session in which every other routed net
+       is held as special wiring, and their wires are spliced into the
+       patched layout. At most 88 nets may be routed again, twice the 44
+       nets that the patch names.
+     - sign-off ``frozen`` on ``assens_kse_1200_eco2`` (0 changes on each
+       kept layer, placement and the clock tree) and ``goals``
+       (``nets_rerouted`` 54)
+   * - R1.4-2
+     - The spares count in the partition's 56% band, but the floorplan
+       check measured the synthesized netlist at the floorplan, which holds
+       none, because the layout inserts them after global placement. A
+       partition with any number of groups passed, and nothing checked that
+       every register has a group within reach.
+     - medium
+     - The floorplan check adds the spares of the judged layout to the
+       netlist at the floorplan and holds the sum to the band in the level's
+       settings: 56.41% with eight groups, and at most ten fit. The spare
+       check accepts 7 or 8 groups in the partition, 10 to 16 and at most
+       40 um2 at the top, and holds every register within 30 um of a group.
+     - ``make grade-floorplan-check``, and ``make flow-check-test``, in
+       which 30 groups fail; ``make spare-check-partition`` and ``make
+       spare-check-top``, and ``make spare-check-test`` with a group
+       removed
+   * - R1.4-3
+     - Nothing in the bench judged STATUS bit 3 or ID 0x4C. A flag taken
+       from the core's status bus, one ring cycle late or held until a ring
+       reset agrees with ECC_UNCORRECTABLE in a steady state, and disagrees
+       only in the edges after a reset.
+     - medium
+     - ECO 2's bench patch raises the uncorrectable count to 16 in run
+       ``r5`` and judges ECC_ERR against ECC_UNCORRECTABLE on every STATUS
+       read of the top, and edge by edge across core resets, ring resets and
+       both together. It also reads ID 0x4C.
+     - ``make eco2-bench-bite``: the bench passes on the patched copy and
+       fails on the base's RTL and on nine mutants of the RTL patch; ``make
+       eco2-bench-bite-test``
+   * - R1.4-4
+     - ``runs/signoff.csv`` held release 1.3's figures for the grade's
+       levels, which the spares move, so sign-off's ``record`` check would
+       compare the base with another layout.
+     - low
+     - Each grade level is recorded with ``--record`` once its layout first
+       passes sign-off, and again before the release run.
+     - sign-off ``record`` under ``--release`` on ``kse_partition_1200``,
+       ``assens_kse_1200`` and ``assens_kse_1200_eco2``
+   * - R1.4-N1
+     - The group holds its gates at x1, but the kit has no OA22 at x1.
+     - note
+     - The group takes OA22x2, the smallest OA22 of the kit.
+     - spare check, ``groups complete`` and ``area`` (2.420 um2 a group)
+   * - R1.4-N2
+     - Found in the base's first own checks. The spare
+       gates are ``dont_touch`` and the spare flops are not, and the
+       clock-tree check found 16 register clock pins off the trees in the
+       partition and 22 at the top.
+     - note
+     - Each spare flop has its clock, data, scan input and enable on its
+       group's low tie, which keeps it off the tree and out of the stitch.
+       The own clock-tree check counts a clock pin on a ``spare_gNN_lo`` net
+       apart, the flat timing check excuses it as unclocked, and the scan
+       check holds every spare flop out of the chains with its four inputs
+       tied.
+     - ``make grade-clock-tree``, ``make grade-flat-timing`` and ``make
+       grade-check-scan``; ``make grade-check-scan-test`` with a spare flop
+       untied
+   * - R1.4-N3
+     - Sign-off's cell limit is judged on the synthesized netlist, which
+       holds no spares, while the own cell report of the final netlist
+       counted them with the logic, so a spared level no longer compared
+       with its base.
+     - note
+     - The own cell report gives the spares in a row of their own and holds
+       them to the approved list like every other cell.
+     - the own cell report of ECO 2's top (``make eco2-final-cells``);
+       ``make cells-test`` on a small spared netlist
 
 The review of the 1.2 GHz grade's plan also worked the following through
 and found them sound:
