@@ -1251,11 +1251,11 @@ Spare group
 ~~~~~~~~~~~
 
 Every group holds the same 17 cells, all LVT, in 2.42 um2 on two abutting
-rows. Two flops make a new register bit. The gates make a small function of
-two or three levels in either polarity, and the inverters and the buffer fix
-a polarity or drive a longer wire. LVT costs nothing against the SLVT share
-and is faster than RVT, which matters because a late fix usually lands on a
-path that is already timed.
+rows. The two flops make new register bits. The gates make a small function
+of two or three levels in either polarity, and the inverters and the buffer
+fix a polarity or drive a longer wire. LVT costs nothing against the SLVT
+share and is faster than RVT, which matters because a late fix usually lands
+on a path that is already timed.
 
 .. list-table::
    :header-rows: 1
@@ -1322,12 +1322,12 @@ repair, and they are fixed, so that legalization places the logic round
 them. A group goes on the nearest free pair of rows to its aim point, with
 its left edge on the site grid. The first aim points are the units where a
 late fix is most likely to land, each the centre of the registers whose
-names the settings of the level give. More groups then go at the register that
-brings the most registers still beyond reach within it, until every register
-has a group in reach. The reach is 30 um less a 3 um guard for the group's
-own size and for the moves of legalization. In the partition the worst path from
-``res_tready`` into a bank's read enable, release 1.3's worst at SS, is kept
-clear with a 2 um margin.
+names the settings of the level give. More groups then go at the register
+that brings the most registers still beyond reach within it, until every
+register has a group in reach. The reach is 30 um less a 3 um guard for the
+group's own size and for the moves of legalization. In the partition the
+worst path from ``res_tready`` into a bank's read enable, release 1.3's
+worst at SS, is kept clear with a 2 um margin.
 
 Every register must lie within 30 um of a group, Manhattan, from its centre
 to the centre of the group's nearest cell. At the top at least two groups
@@ -1432,11 +1432,11 @@ Repair and the tree
 Every spare gate, both tie cells of each group and both tie nets are
 ``dont_touch``, so the repair neither sizes nor buffers them, and does not
 remove a gate for its open output. The spare flops are not ``dont_touch``
-(review note R1.4-N2). Their tied clock keeps them off the tree, and
-with open outputs they give the repair nothing to fix. The timer lists each open spare output as a driver
-without parasitics and each spare flop's clock as an unclocked pin, and the
-project's timing, clock-tree and scan checks count both apart and judge the
-rest as before.
+(review note R1.4-N2). Their tied clock keeps them off the tree, and with
+open outputs they give the repair nothing to fix. The timer lists each open
+spare output as a driver without parasitics and each spare flop's clock as
+an unclocked pin, and the project's timing, clock-tree and scan checks count
+both apart and judge the rest as before.
 
 Taking a spare
 ~~~~~~~~~~~~~~
@@ -1444,8 +1444,8 @@ Taking a spare
 A spare is free while every input is on its group's tie and its output has
 no net. An ECO takes, for each gate of its patch, the free spare of the
 right kind that lies nearest to the cells on the nets that the gate
-connects. It lifts the spare's ``dont_touch``, moves the used inputs from the
-tie to their nets, connects the output to a new net and sets the mark
+connects. It lifts the spare's ``dont_touch``, moves the used inputs from
+the tie to their nets, connects the output to a new net and sets the mark
 again, because ``dont_touch`` also bars a change of connections. Unused
 inputs keep their ties. No spare moves or changes its cell, and the spares
 that are left keep their ties and their open outputs.
@@ -1457,13 +1457,13 @@ ECC_ERR is the OR of the ring's copy of ECC_UNCORRECTABLE
 (``status_copy[26:19]``), and ID changes in bits 2:0 from 011 to 100. Both
 are in the ring node's read path on ``ring_clk``, so no register and no
 crossing is added. The read value passes through the byte register
-``u_ring.node_data`` and its load gate. The patch leaves the synthesized read
-multiplexer as it is and corrects its result at the D pins of
+``u_ring.node_data`` and its load gate. The patch leaves the synthesized
+read multiplexer as it is and corrects its result at the D pins of
 ``node_data[3:0]``: on a STATUS read it sets bit 3 while the error is there,
 and on an ID read it sets bit 2 and clears bits 1 and 0. Each new term is
 qualified by the conditions under which the byte register loads the read
-value, so that it holds its value otherwise. The flops of the kit drive QN only,
-so the patch takes the complement of every register at its cut point:
+value, so that it holds its value otherwise. The flops of the kit drive QN
+only, so the patch takes the complement of every register at its cut point:
 
 .. list-table::
    :header-rows: 1
