@@ -277,8 +277,8 @@ the design, and the test or run that covers it. Bench runs are named by their
        patched layout. At most 88 nets may be routed again, twice the 44
        nets that the patch names.
      - sign-off ``frozen`` on ``assens_kse_1200_eco2`` (0 changes on each
-       kept layer, placement and the clock tree) and ``goals``
-       (``nets_rerouted`` 54)
+       kept layer, placement and the clock tree, ``nets_rerouted`` 54) and
+       ``goals``
    * - R1.4-2
      - The spares count in the partition's 56% band, but the floorplan
        check measured the synthesized netlist at the floorplan, which holds
