@@ -214,10 +214,25 @@ def strip_comments(text):
     return re.sub(r"^\s*`[^\n]*", " ", text, flags=re.MULTILINE)
 
 
-def read_netlist(path):
-    """Map each module to a Counter of the cell types that it instantiates."""
+def instance_name(statement):
+    """The instance name of a cell statement, past any parameter list."""
+    index = 1
+    if index < len(statement) and statement[index] == "#":
+        depth = 0
+        for index in range(2, len(statement)):
+            depth += {"(": 1, ")": -1}.get(statement[index], 0)
+            if not depth:
+                break
+        index += 1
+    return statement[index].lstrip("\\") if index < len(statement) else ""
+
+
+def read_netlist(path, spares=""):
+    """Map each module to a Counter of the cell types that it instantiates, and to another of the spares among
+    them, whose instance names begin with spares."""
     tokens = TOKEN.findall(strip_comments(read_text(path)))
     modules = {}
+    spare_cells = {}
     index = 0
     while index < len(tokens):
         if tokens[index] != "module":
@@ -228,6 +243,7 @@ def read_netlist(path):
         while index < len(tokens) and tokens[index] != ";":
             index += 1
         instances = Counter()
+        spared = Counter()
         statement = []
         while index < len(tokens) and tokens[index] != "endmodule":
             token = tokens[index]
@@ -236,14 +252,20 @@ def read_netlist(path):
                 statement.append(token)
                 continue
             if statement and statement[0] not in DECLARATIONS:
-                instances[statement[0].lstrip("\\")] += 1
+                cell = statement[0].lstrip("\\")
+                if spares and instance_name(statement).startswith(spares):
+                    spared[cell] += 1
+                else:
+                    instances[cell] += 1
             statement = []
         modules[name] = instances
+        spare_cells[name] = spared
         index += 1
-    return modules
+    return modules, spare_cells
 
 
-def flatten(modules, top):
+def flatten(modules, top, spare_cells=None):
+    """Count the leaf cells under top, or only the spares among them where spare_cells is given."""
     counts = Counter()
     stack = []
 
@@ -254,7 +276,10 @@ def flatten(modules, top):
         for cell, number in modules[module].items():
             if cell in modules:
                 visit(cell, weight * number)
-            else:
+            elif spare_cells is None:
+                counts[cell] += weight * number
+        if spare_cells is not None:
+            for cell, number in spare_cells[module].items():
                 counts[cell] += weight * number
         stack.pop()
 
@@ -280,7 +305,7 @@ def report(arguments):
         fail(f"{table} lists no cells")
 
     progress(f"reading {netlist} for level {arguments.level}")
-    modules = read_netlist(netlist)
+    modules, spare_cells = read_netlist(netlist, arguments.spares)
     if not modules:
         fail(f"{netlist} holds no module")
     top = arguments.top
@@ -295,32 +320,49 @@ def report(arguments):
     counts = flatten(modules, top)
     if not counts:
         fail(f"module {top} holds no instance")
+    if arguments.spares:
+        spares = flatten(modules, top, spare_cells)
+        if not spares:
+            fail(f"no instance under {top} is named {arguments.spares}*")
+
+    offenders = Counter()
 
     # Count by class and Vt
-    grid = defaultdict(Counter)
-    offenders = Counter()
-    for cell, number in counts.items():
-        if cell in arguments.macro:
-            grid["macro"]["other"] += number
-            continue
-        if cell not in known:
-            grid["other"]["other"] += number
-            offenders[f"{cell} (not in the library)"] += number
-            continue
-        vt, cell_class, status = known[cell]
-        grid[cell_class][vt] += number
-        if status != "approved":
-            offenders[cell] += number
+    def tally(cells):
+        grid = defaultdict(Counter)
+        for cell, number in cells.items():
+            if cell in arguments.macro:
+                grid["macro"]["other"] += number
+                continue
+            if cell not in known:
+                grid["other"]["other"] += number
+                offenders[f"{cell} (not in the library)"] += number
+                continue
+            vt, cell_class, status = known[cell]
+            grid[cell_class][vt] += number
+            if status != "approved":
+                offenders[cell] += number
+        return grid
 
+    def row_text(label, row):
+        return f"{label:<17}" + "".join(f"{row[vt]:>8}" for vt in VTS) + f"{sum(row.values()):>9}"
+
+    grid = tally(counts)
     print(f"\nCells of {arguments.level} ({top}, {netlist.name})\n")
     print(f"{'class':<17}" + "".join(f"{vt:>8}" for vt in VTS) + f"{'total':>9}")
     for cell_class in CLASSES:
-        row = grid[cell_class]
-        print(f"{cell_class:<17}" + "".join(f"{row[vt]:>8}" for vt in VTS)
-              + f"{sum(row.values()):>9}")
-    total = sum(sum(row.values()) for row in grid.values())
-    print(f"{'all':<17}" + "".join(f"{sum(grid[c][vt] for c in CLASSES):>8}" for vt in VTS)
-          + f"{total:>9}")
+        print(row_text(cell_class, grid[cell_class]))
+    print(row_text("all", Counter({vt: sum(grid[c][vt] for c in CLASSES) for vt in VTS})))
+
+    # Count the spares apart, then take them into the share with the rest
+    if arguments.spares:
+        spare_grid = tally(spares)
+        spare_row = Counter({vt: sum(spare_grid[c][vt] for c in CLASSES) for vt in VTS})
+        print(row_text(f"{arguments.spares}*", spare_row))
+        for cell_class in CLASSES:
+            grid[cell_class].update(spare_grid[cell_class])
+        counts.update(spares)
+        print(row_text("all with spares", Counter({vt: sum(grid[c][vt] for c in CLASSES) for vt in VTS})))
 
     # SLVT share of standard cells, leaving out macros, unknown cells and physical cells
     logic = sum(grid[c][vt] for c in CLASSES if c not in ("macro", "other")
@@ -331,7 +373,8 @@ def report(arguments):
                if cell in known and known[cell][0] == "SLVT"
                and not PHYSICAL.match(CELL_SUFFIX.match(cell).group("stem")))
     share = 100.0 * slvt / logic if logic else 0.0
-    print(f"\nSLVT share: {slvt} of {logic} standard cells, {share:.1f}% "
+    included = ", spares included" if arguments.spares else ""
+    print(f"\nSLVT share: {slvt} of {logic} standard cells{included}, {share:.1f}% "
           f"(limit {arguments.slvt_limit:g}%)")
 
     failed = False
@@ -364,6 +407,8 @@ def main():
                                help="a macro or hardened block allowed in the netlist")
     report_parser.add_argument("--cells", default="build/cells/cells.tsv")
     report_parser.add_argument("--slvt-limit", type=float, default=28.0)
+    report_parser.add_argument("--spares", metavar="PREFIX",
+                               help="count the instances whose name begins with PREFIX apart in the size figure")
 
     words = sys.argv[1:]
     if not words or words[0] not in ("derive", "report", "-h", "--help"):

@@ -59,5 +59,16 @@ expect report_good 0 "CELL LIST PASS" \
 expect report_missing 2 "no netlist" \
   python3 scripts/cell_list.py report tests/cases/missing.v --level none "${cells[@]}"
 
+# Count spare cells apart, in submodules too, and still hold them to the list
+spares=(--spares spare_ "${cells[@]}")
+expect report_spares 0 "spare_*                 0       7       0       0        7" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_spares.v --level spares "${spares[@]}"
+expect report_spares_all 0 "all with spares         7       7       1       0       15" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_spares.v --level spares "${spares[@]}"
+expect report_spares_none 2 "no instance under cell_list_good is named spare_*" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_good.v --level good --macro fakeregfile_128x64 "${spares[@]}"
+expect report_spares_barred 1 "FAx1_ASAP7_75t_L" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_bad.v --level bad --spares u_a "${cells[@]}"
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
