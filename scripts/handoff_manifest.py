@@ -2,8 +2,10 @@
 # Hand-off manifest
 
 import argparse
+import csv
 import hashlib
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -25,6 +27,11 @@ SIGNED_INPUTS = {
                   + [(f"kse_partition/kse_partition_{corner}.lib", f"build/flow/kse_partition/kse_partition_{corner}.lib")
                      for corner in ("SS", "TT", "FF")],
 }
+
+SPARE_LIST = "spares.csv"
+SPARE_COLUMNS = ["name", "cell", "x_um", "y_um", "group", "status"]
+SPARE_STATES = ("used", "free")
+SPARE_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+\\?(spare_[\w$]+)\s*\(", re.MULTILINE)
 
 KINDS = {
     ".gds": "layout, macros without layout kept as empty cells",
@@ -68,6 +75,8 @@ def kind(path):
         return "scan chain list"
     if path.name == "final_cells.txt":
         return "cell report of the final netlist"
+    if path.name == SPARE_LIST:
+        return "spare cells: name, cell, lower left corner in um, group, used or free"
     if path.name in ("approved.txt", "dont_use.txt"):
         return "approved cell list" if path.name == "approved.txt" else "barred cell patterns"
     if path.suffix == ".sdc":
@@ -93,6 +102,35 @@ def empty_cells(path):
     return sorted(empty)
 
 
+# A level's spare list, each spare an instance of its cell in the level's netlist and every spare of the netlist
+# in the list
+def read_spares(path, netlist):
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != SPARE_COLUMNS:
+        fail(f"{path} does not begin with the columns {','.join(SPARE_COLUMNS)}")
+    if len(rows) == 1:
+        fail(f"{path} lists no spare")
+    spares = []
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != len(SPARE_COLUMNS) or row[5] not in SPARE_STATES or not row[0]:
+            fail(f"{path} line {number} is not a spare with a state of {' or '.join(SPARE_STATES)}: {','.join(row)}")
+        spares.append(dict(zip(SPARE_COLUMNS, row)))
+
+    if not netlist.is_file():
+        fail(f"{netlist} not found, so {path} cannot be checked against it")
+    instances = {name: cell for cell, name in SPARE_INSTANCE.findall(netlist.read_text())}
+    listed = {spare["name"]: spare["cell"] for spare in spares}
+    faults = [f"{name} is not in {netlist.name}" for name in listed if name not in instances]
+    faults += [f"{name} is a {instances[name]} in {netlist.name}, not a {cell}" for name, cell in listed.items()
+               if name in instances and instances[name] != cell]
+    faults += [f"{name} of {netlist.name} is not listed" for name in instances if name not in listed]
+    if faults:
+        fail(f"{path} disagrees with {netlist}: " + "; ".join(faults[:4])
+             + (f" and {len(faults) - 4} more" if len(faults) > 4 else ""))
+    return spares
+
+
 def table(header, rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -111,10 +149,15 @@ def main():
     root = arguments.handoff_dir
     out = root / "MANIFEST.rst"
 
-    # Hash every file of the set
+    # Hash every file of the set, after reading its spare lists
     files = sorted(path for path in root.rglob("*") if path.is_file() and path != out)
     if not files:
         fail(f"{root} holds no files")
+    spare_lists = {level: read_spares(root / level / SPARE_LIST, root / level / f"{level}.v") for level in LEVELS
+                   if (root / level / SPARE_LIST).is_file()}
+    for level, spares in spare_lists.items():
+        progress(f"{level}/{SPARE_LIST}: {len(spares)} spares, "
+                 f"{sum(spare['status'] == 'used' for spare in spares)} used")
     progress(f"hashing {len(files)} files under {root}")
     digests = {path.relative_to(root).as_posix(): digest(path) for path in files}
 
@@ -192,6 +235,20 @@ def main():
     lines += [f"- ``{level}/{level}.gds``: {', '.join(f'``{name}``' for name in empties[level]) or 'none'}"
               for level in LEVELS]
     lines += [""]
+
+    # Spare cells, where the set lists them
+    if spare_lists:
+        lines += ["Spare cells", "-----------", ""]
+        lines += [f"Each ``{SPARE_LIST}`` lists the level's spare cells with their place. A used spare was taken by "
+                  "an ECO and is wired into the logic. A free one has its inputs on its group's tie cells and its "
+                  "outputs open.", ""]
+        rows = []
+        for level, spares in spare_lists.items():
+            used = [spare["name"] for spare in spares if spare["status"] == "used"]
+            rows.append([level, f"``{level}/{SPARE_LIST}``", str(len({spare['group'] for spare in spares})),
+                         str(len(spares)), str(len(used)), str(len(spares) - len(used)),
+                         ", ".join(f"``{name}``" for name in used) or "none"])
+        lines += table(["Level", "List", "Groups", "Spares", "Used", "Free", "Used spares"], rows)
 
     # Files
     lines += ["Files", "-----", ""]
