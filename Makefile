@@ -17,6 +17,7 @@ include tools/timing.mk
 -include eco/eco.mk
 -include flow/grade_1200/grade.mk
 -include eco/eco2.mk
+-include eco/eco2_checks.mk
 -include flow/release_sums.mk
 
 .PHONY: help cases model-test cells-test bench function early test signoff

@@ -73,8 +73,9 @@ grade-early: $(GRADE_DIR)/kse_partition.json
 # what CI runs of the grade: both levels' function, and the partition through placement
 grade-ci: grade-function grade-place grade-placed-check grade-equivalence-partition grade-equivalence-placed grade-early
 
-# the grade's first-pass record, drop-in check and own checks
--include $(GRADE_SETTINGS_DIR)/first_pass.mk $(GRADE_SETTINGS_DIR)/dropin.mk $(GRADE_SETTINGS_DIR)/checks.mk
+# the grade's first-pass record, drop-in check, own checks and spare checks
+-include $(GRADE_SETTINGS_DIR)/first_pass.mk $(GRADE_SETTINGS_DIR)/dropin.mk $(GRADE_SETTINGS_DIR)/checks.mk \
+  $(GRADE_SETTINGS_DIR)/spares.mk
 
 # picture of the grade's routed top
 .PHONY: grade-picture
