@@ -158,13 +158,14 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 SIGNOFF_PARTITIONS := kse_partition $(filter kse_partition_%,$(GRADE_CONFIGS))
-SIGNOFF_TOPS := assens_kse assens_kse_eco1 $(filter assens_kse_%,$(GRADE_CONFIGS))
+SIGNOFF_TOPS := assens_kse assens_kse_eco1 $(filter assens_kse_%,$(GRADE_CONFIGS)) $(ECO2_CONFIG)
 SIGNOFF_PARALLEL ?= 2
 
-# Both grades and ECO 1, then the own checks of each, the comparison of the 1.06 GHz databases with release 1.2's
-# and the grade's drop-in check. The partitions are signed off first, since a top's run looks for its partition's
-# own verdict on the same GDS. Two runs go side by side, each with its log beside its folder.
-signoff: flow-partition flow-top eco1 grade-flow grade-designs
+# Both grades, ECO 1 and ECO 2, then the own checks of each, the comparison of the 1.06 GHz databases with release
+# 1.2's, the drop-in checks, ECO 2's spare lists and the hand-off read-backs. The partitions are signed off first,
+# since a top's run looks for its partition's own verdict on the same GDS. Two runs go side by side, each with its
+# log beside its folder.
+signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $(ECO2_LAYOUT)
 	status=0; \
 	mkdir -p build/signoff; \
 	for configs in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
@@ -173,5 +174,6 @@ signoff: flow-partition flow-top eco1 grade-flow grade-designs
 	     echo "signoff: {}: $$(tail -n 1 build/signoff/{}.log)"; exit $$code' || status=1; \
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) $(ECO1_OWN_CHECKS) eco1-stage-test handoff-check-eco1 release-sums release-sums-test \
-	  $(GRADE_OWN_CHECKS) grade-dropin grade-dropin-test grade-handoff-check || status=1; \
+	  $(GRADE_OWN_CHECKS) grade-dropin grade-dropin-test grade-handoff-check \
+	  $(ECO2_OWN_CHECKS) $(ECO2_SPARE_CHECKS) eco2-handoff-test eco2-handoff-check || status=1; \
 	exit $$status
