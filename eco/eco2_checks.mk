@@ -28,7 +28,7 @@ ECO2_TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(ECO2_PARTITION)/kse_
 
 ECO2_OWN_CHECKS := eco2-scan-shift eco2-reset-x eco2-layout-check eco2-final-cells eco2-check-scan eco2-flat-timing \
   eco2-digit-skew eco2-clock-tree eco2-exceptions eco2-dropin
-.PHONY: eco2-checks $(ECO2_OWN_CHECKS) eco2-handoff eco2-handoff-check eco2-handoff-test
+.PHONY: eco2-checks $(ECO2_OWN_CHECKS) eco2-handoff eco2-handoff-check eco2-handoff-check-test eco2-handoff-test
 
 eco2-checks: $(ECO2_OWN_CHECKS)
 
@@ -126,6 +126,12 @@ eco2-handoff-check: $(ECO2_LEVELS)/done $(ECO2_SPARE_LISTS)
 	mkdir -p $(ECO2_SIGNOFF_LEVELS)
 	$(foreach level,$(FLOW_LEVELS),ln -s $(abspath $(ECO2_SIGNOFF_$(level))) $(ECO2_SIGNOFF_LEVELS)/$(level);)
 	$(ECO2_HANDOFF_MAKE) handoff-check
+
+# Show the read-back fail on broken copies of ECO 2's set, one with a partition spare flop clocked from its high tie
+eco2-handoff-check-test: eco2-handoff $(HANDOFF_LIBERTY)
+	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check_test.sh --handoff-dir $(ECO2_HANDOFF) \
+	  --signoff-dir $(ECO2_SIGNOFF_LEVELS) --flat-dir $(ECO2_DIR)/timing/flat --liberty-dir $(HANDOFF_LIBERTY_DIR) \
+	  --kit-liberty-dir $(LIBRARY_DIR) --spare-flop spare_g00_sdfh0 --out $(ECO2_DIR)/handoff_check_test
 
 # Bad spare lists beside a small netlist, which need no layout
 eco2-handoff-test:

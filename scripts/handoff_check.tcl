@@ -137,14 +137,23 @@ foreach {name slack} [measure "as written"] {
 
 # Count the registers without a clock
 # A clock pin counts as clocked only where both edges arrive, because a gate whose rising arc is disabled still
-# passes the falling edge, and the timer still lists the clock on every pin behind it.
+# passes the falling edge, and the timer still lists the clock on every pin behind it. A spare flop's clock is
+# tied low on its group's tie net, which keeps it off the tree, so it is counted apart.
 set registers [llength [all_registers]]
 set unclocked {}
+set tied 0
 foreach pin [all_registers -clock_pins] {
   foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
     set arrival [get_property $pin $property]
     if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
-      lappend unclocked [get_full_name $pin]
+      set name [get_full_name $pin]
+      set net [get_nets -quiet -of_objects $pin]
+      if {[regexp {(^|/)spare_g[0-9]+_sdfh[0-9]/CLK$} $name] && $net ni {{} NULL}
+          && [regexp {^spare_g[0-9]+_lo$} [file tail [get_full_name $net]]]} {
+        incr tied
+      } else {
+        lappend unclocked $name
+      }
       break
     }
   }
@@ -153,6 +162,9 @@ puts $channel "registers $registers"
 puts $channel "unclocked [llength $unclocked]"
 puts "handoff check: $session $registers registers, [llength $unclocked] clock pins of them without a clock\
   [join [lrange $unclocked 0 4] " "]"
+if {$tied} {
+  puts "handoff check: $session $tied spare flop clock pins are tied low, off the trees"
+}
 
 # Count the timed endpoints, which must cover every register
 set failures {}

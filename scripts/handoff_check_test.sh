@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 handoff_dir=$root/build/handoff
 out=$root/build/handoff_check_test
 kit_liberty_dir=
+spare_flop=
 forward=()
 while (($#)); do
   case $1 in
@@ -13,6 +14,7 @@ while (($#)); do
     --out) out=$2; shift 2 ;;
     --signoff-dir|--flat-dir|--liberty-dir) forward+=("$1" "$2"); shift 2 ;;
     --kit-liberty-dir) kit_liberty_dir=$2; shift 2 ;;
+    --spare-flop) spare_flop=$2; shift 2 ;;
     *) echo "handoff test: unknown argument $1"; echo "HANDOFF CHECK TEST FAIL (cannot run)"; exit 1 ;;
   esac
 done
@@ -68,6 +70,20 @@ expect_fail missing_budget "kse_partition.func.sdc: [^ ]+ has no input delay -(m
 missing=$(scratch_set missing_file)
 rm "$missing/assens_kse/assens_kse_FF.lib"
 expect_fail missing_file "assens_kse_FF.lib not found" "$missing"
+
+# Partition's netlist with a spare flop clocked from its group's high tie, which must count as unclocked
+if [[ -n $spare_flop ]]; then
+  untied=$(scratch_set untied_spare)
+  netlist=$untied/kse_partition/kse_partition.v
+  group=${spare_flop%_*}
+  rm "$netlist"
+  sed "s/^\( *[A-Za-z0-9_]* $spare_flop (\.CLK(\)${group}_lo)/\1${group}_hi)/" \
+    "$handoff_dir/kse_partition/kse_partition.v" > "$netlist"
+  grep -q "$spare_flop (.CLK(${group}_hi)" "$netlist" || {
+    echo "handoff test: the set's partition has no $spare_flop clocked from ${group}_lo";
+    echo "HANDOFF CHECK TEST FAIL (cannot run)"; exit 1; }
+  expect_fail untied_spare "kse_partition_func_SS FAIL: 1 registers have no clock" "$untied"
+fi
 
 # Kit's own sequential libraries, on which scan_en at 1 stops the clock at every gate
 expect_fail kit_liberty "kse_partition_shift_FF FAIL: [0-9]+ registers have no clock" "$handoff_dir" \
