@@ -18,6 +18,7 @@ include tools/timing.mk
 -include flow/grade_1200/grade.mk
 -include eco/eco2.mk
 -include eco/eco2_checks.mk
+-include eco/eco2_bench.mk
 -include flow/release_sums.mk
 
 .PHONY: help cases model-test cells-test bench function early test signoff
@@ -26,7 +27,7 @@ help:
 	@echo "make test       checks that CI runs"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make synth      synthesize both levels"
-	@echo "make place      floorplan and place both levels"
+	@echo "make flow-place floorplan and place both levels"
 	@echo "make signoff    full sign-off of every level"
 
 # Reference model and its cases
@@ -40,9 +41,12 @@ model-test:
 cells-test:
 	bash scripts/test_cell_list.sh
 
-# Testbench in the simulator, every run
+# Testbench built and run in Verilator, as sign-off runs it, every run
+# BENCH_ARGS=--simulator runs it on the four-state simulator of tools/ instead.
+BENCH_ARGS ?=
+
 bench:
-	SIMULATOR='$(SIM_RUN)' RANDOM_START='$(RESET_X_RANDOM_START)' bash tests/run_bench.sh
+	SIMULATOR='$(SIM_RUN)' RANDOM_START='$(RESET_X_RANDOM_START)' bash tests/run_bench.sh $(BENCH_ARGS)
 
 # Sign-off's function checks, coverage and mutants on the RTL, one level at a time
 function:
@@ -94,9 +98,10 @@ scan-shift: scan-shift-kse_partition scan-shift-assens_kse
 scan-shift-assens_kse: $(PARTITION_FINAL)
 
 scan-shift-kse_partition scan-shift-assens_kse: scan-shift-%: build/flow/%/final.v build/flow/%/chains.txt
-	PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_shift.sh $*
+	PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_shift.sh $* --settings flow/$*/setup.tcl \
+	  --partition-settings flow/kse_partition/setup.tcl
 
-scan-shift-test: $(PARTITION_FINAL)
+scan-shift-test: $(PARTITION_FINAL) build/flow/assens_kse/final.v build/flow/assens_kse/chains.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_shift_test.sh
 
 reset-x:
@@ -111,7 +116,7 @@ power-estimate: $(PARTITION_FINAL) $(PARTITION_SPEF)
 power-estimate-test: $(PARTITION_FINAL) $(PARTITION_SPEF)
 	$(POWER_ENV) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/power_estimate_test.sh
 
-# Bench script on a fake simulator, and on its excerpt grep as it was before it showed %Error lines
+# Bench script on a fake simulator and on a bench that does not compile, and on two older copies that hid errors
 run-bench-test:
 	bash tests/run_bench_test.sh
 

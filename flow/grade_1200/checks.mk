@@ -38,7 +38,7 @@ GRADE_OWN_CHECKS := grade-flat-timing grade-digit-skew grade-clock-tree grade-sc
   grade-floorplan-check grade-layout-check grade-final-cells grade-exceptions grade-check-scan grade-check-scan-test \
   grade-power-estimate
 .PHONY: grade-checks $(GRADE_OWN_CHECKS) grade-scan-shift-kse_partition grade-scan-shift-assens_kse grade-handoff \
-  grade-handoff-check
+  grade-handoff-check grade-handoff-check-test
 
 grade-checks: $(GRADE_OWN_CHECKS)
 
@@ -59,7 +59,8 @@ grade-scan-shift: grade-scan-shift-kse_partition grade-scan-shift-assens_kse
 
 grade-scan-shift-kse_partition grade-scan-shift-assens_kse: grade-scan-shift-%: $(GRADE_LEVELS)/done
 	FLOW_DIR=$(CURDIR)/$(GRADE_LEVELS) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_shift.sh $* \
-	  --out $(CURDIR)/$(GRADE_DIR)/verify/scan/$*
+	  $(addprefix --settings ,$(call grade_settings,$*)) \
+	  $(addprefix --partition-settings ,$(call grade_settings,kse_partition)) --out $(CURDIR)/$(GRADE_DIR)/verify/scan/$*
 
 # Check reset in four states, the partition from rtl/ and the top from ECO 1's patched copy
 grade-reset-x: $(ECO1_DIR)/assens_kse_eco1.json
@@ -68,7 +69,8 @@ grade-reset-x: $(ECO1_DIR)/assens_kse_eco1.json
 	  --out $(CURDIR)/$(GRADE_DIR)/verify/reset_x/top
 
 # Check the placed partition's floorplan and both final layouts
-# The partition's utilization is judged at the floorplan, against the same band as the 1.06 GHz grade's.
+# The partition's utilization is judged at the floorplan, its spare cells counted, against the band of
+# flow/kse_partition/setup.tcl, which the grade's settings file may replace.
 grade-floorplan-check: $(GRADE_LEVELS)/done $(call grade_settings,kse_partition)
 	$(PYTHON) scripts/check_floorplan.py kse_partition $(GRADE_PARTITION)/place.def \
 	  --floorplan $(GRADE_PARTITION)/floorplan.def --settings $(call grade_settings,kse_partition) \
@@ -132,36 +134,21 @@ GRADE_HANDOFF_MAKE = $(MAKE) --no-print-directory $(GRADE_HANDOFF_VARIABLES) HAN
   HANDOFF_REPORTS="$(foreach level,$(FLOW_LEVELS),$(level)=$(GRADE_SIGNOFF_$(level))/report.json)" \
   HANDOFF_SIGNED="$(GRADE_HANDOFF_SIGNED)" \
   HANDOFF_CHECK_ARGS="--handoff-dir $(GRADE_DIR)/handoff --signoff-dir $(GRADE_SIGNOFF_LEVELS) \
-    --flat-dir $(GRADE_DIR)/timing/flat --liberty-dir $(HANDOFF_LIBERTY_DIR)" \
+    --flat-dir $(GRADE_DIR)/timing/flat --liberty-dir $(HANDOFF_LIBERTY_DIR) \
+    $(foreach config,$(GRADE_CONFIGS),--config signoff/$(config).toml)" \
   HANDOFF_CHECK_OUT=$(GRADE_DIR)/handoff_check $(addprefix -o $(GRADE_LEVELS)/,$(GRADE_LEVEL_FILES))
 
 grade-handoff: $(GRADE_LEVELS)/done
 	$(GRADE_HANDOFF_MAKE) handoff
 
-grade-handoff-check: $(GRADE_LEVELS)/done
+grade-handoff-check grade-handoff-check-test: $(GRADE_LEVELS)/done $(GRADE_DESIGNS)
 	rm -rf $(GRADE_SIGNOFF_LEVELS)
 	mkdir -p $(GRADE_SIGNOFF_LEVELS)
 	$(foreach level,$(FLOW_LEVELS),ln -s $(abspath $(GRADE_SIGNOFF_$(level))) $(GRADE_SIGNOFF_LEVELS)/$(level);)
-	$(GRADE_HANDOFF_MAKE) handoff-check
+	$(GRADE_HANDOFF_MAKE) HANDOFF_CHECK_TEST_OUT=$(GRADE_DIR)/handoff_check_test HANDOFF_OTHER_CONFIG=signoff/kse_partition.toml \
+	  $(patsubst grade-%,%,$@)
 
-# Write the standalone constraints from the grade's SDCs in the hand-off sub-make
-# The stage writes them under the SDC's own name, and the hand-off set takes them under the level's. The stage
-# is given the grade's settings too, as every stage of the grade's flow is.
-ifeq ($(FLOW_DIR),$(GRADE_LEVELS))
-GRADE_PARTITION_SDC := $(foreach mode,$(HANDOFF_MODES),$(PARTITION_DIR)/kse_partition.$(mode).sdc)
-GRADE_TOP_SDC := $(foreach mode,$(HANDOFF_MODES),$(TOP_DIR)/assens_kse.$(mode).sdc)
-$(GRADE_PARTITION_SDC): export GRADE_SETTINGS := $(FLOW_GRADE_SETTINGS_kse_partition)
-$(GRADE_TOP_SDC): export GRADE_SETTINGS := $(FLOW_GRADE_SETTINGS_assens_kse)
-
-$(GRADE_PARTITION_SDC): $(PARTITION_DIR)/kse_partition.%.sdc: \
-    $(call grade_sdc,kse_partition,%) $(PARTITION_DIR)/final.odb flow/kse_partition/sdc.tcl $(PARTITION_INPUTS) \
-    $(PARTITION_DIR)/handoff.spef
-	$(call handoff_stage,kse_partition,sdc,sdc_$*,$<)
-	$(if $(GRADE_SDC),mv $(@D)/$(notdir $<) $@)
-
-$(GRADE_TOP_SDC): $(TOP_DIR)/assens_kse.%.sdc: \
-    $(call grade_sdc,assens_kse,%) $(TOP_DIR)/final.odb flow/assens_kse/sdc.tcl $(TOP_INPUTS) $(TOP_DIR)/handoff.spef \
-    $(TOP_PARTITION_VIEWS)
-	$(call handoff_stage,assens_kse,sdc,sdc_$*,$<)
-	$(if $(GRADE_SDC),mv $(@D)/$(notdir $<) $@)
-endif
+# Each grade's hand-off test gives the partition SDCs at the other grade's period: the 1.06 GHz set takes the
+# grade's, and the grade's set the 1.06 GHz grade's (943 ps).
+HANDOFF_OTHER_CONFIG ?= signoff/kse_partition_$(GRADE).toml
+handoff-check-test: $(GRADE_DIR)/kse_partition.json
