@@ -35,7 +35,8 @@ eco2-checks: $(ECO2_OWN_CHECKS)
 # Shift through every chain of the ECO'd top, the four partitions' chains among them
 eco2-scan-shift: $(ECO2_LEVELS)/done
 	FLOW_DIR=$(CURDIR)/$(ECO2_LEVELS) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_shift.sh assens_kse \
-	  --out $(CURDIR)/$(ECO2_DIR)/verify/scan
+	  $(addprefix --settings ,$(call grade_settings,assens_kse)) \
+	  $(addprefix --partition-settings ,$(call grade_settings,kse_partition)) --out $(CURDIR)/$(ECO2_DIR)/verify/scan
 
 # Check reset in four states on ECO 2's patched copy
 eco2-reset-x: $(ECO2_DESIGN)
@@ -114,24 +115,26 @@ ECO2_HANDOFF_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO2_LEVELS) \
   $(filter-out FLOW_DIR=%,$(GRADE_HANDOFF_VARIABLES)) HANDOFF_DIR=$(ECO2_HANDOFF) \
   HANDOFF_REPORTS="$(foreach level,$(FLOW_LEVELS),$(level)=$(ECO2_SIGNOFF_$(level))/report.json)" \
   HANDOFF_SIGNED="$(ECO2_HANDOFF_SIGNED)" \
-  HANDOFF_CHECK_ARGS="--handoff-dir $(ECO2_HANDOFF) --signoff-dir $(ECO2_SIGNOFF_LEVELS) \
-    --flat-dir $(ECO2_DIR)/timing/flat --liberty-dir $(HANDOFF_LIBERTY_DIR)" \
-  HANDOFF_CHECK_OUT=$(ECO2_DIR)/handoff_check $(addprefix -o $(ECO2_LEVELS)/,$(ECO2_LEVEL_FILES))
+  HANDOFF_CHECK_ARGS="$(ECO2_HANDOFF_CHECK_ARGS)" HANDOFF_CHECK_OUT=$(ECO2_DIR)/handoff_check \
+  $(addprefix -o $(ECO2_LEVELS)/,$(ECO2_LEVEL_FILES))
+ECO2_HANDOFF_CHECK_ARGS = --handoff-dir $(ECO2_HANDOFF) --signoff-dir $(ECO2_SIGNOFF_LEVELS) \
+  --flat-dir $(ECO2_DIR)/timing/flat --liberty-dir $(HANDOFF_LIBERTY_DIR) \
+  --config signoff/kse_partition_$(GRADE).toml --config signoff/$(ECO2_CONFIG).toml
 
 eco2-handoff: $(ECO2_LEVELS)/done $(ECO2_SPARE_LISTS)
 	$(ECO2_HANDOFF_MAKE) handoff
 
-eco2-handoff-check: $(ECO2_LEVELS)/done $(ECO2_SPARE_LISTS)
+eco2-handoff-check: $(ECO2_LEVELS)/done $(ECO2_SPARE_LISTS) $(GRADE_DIR)/kse_partition.json $(ECO2_DESIGN)
 	rm -rf $(ECO2_SIGNOFF_LEVELS)
 	mkdir -p $(ECO2_SIGNOFF_LEVELS)
 	$(foreach level,$(FLOW_LEVELS),ln -s $(abspath $(ECO2_SIGNOFF_$(level))) $(ECO2_SIGNOFF_LEVELS)/$(level);)
 	$(ECO2_HANDOFF_MAKE) handoff-check
 
-# Show the read-back fail on broken copies of ECO 2's set, one with a partition spare flop clocked from its high tie
-eco2-handoff-check-test: eco2-handoff $(HANDOFF_LIBERTY)
-	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check_test.sh --handoff-dir $(ECO2_HANDOFF) \
-	  --signoff-dir $(ECO2_SIGNOFF_LEVELS) --flat-dir $(ECO2_DIR)/timing/flat --liberty-dir $(HANDOFF_LIBERTY_DIR) \
-	  --kit-liberty-dir $(LIBRARY_DIR) --spare-flop spare_g00_sdfh0 --out $(ECO2_DIR)/handoff_check_test
+# Show the read-back fail on broken copies of ECO 2's set, as for the grade's, and on one with a partition spare
+# flop clocked from its group's high tie
+eco2-handoff-check-test: eco2-handoff $(HANDOFF_LIBERTY) $(GRADE_DIR)/kse_partition.json $(ECO2_DESIGN)
+	$(HANDOFF_CHECK_ENV) bash scripts/handoff_check_test.sh $(ECO2_HANDOFF_CHECK_ARGS) --kit-liberty-dir $(LIBRARY_DIR) \
+	  --other-config signoff/kse_partition.toml --spare-flop spare_g00_sdfh0 --out $(ECO2_DIR)/handoff_check_test
 
 # Bad spare lists beside a small netlist, which need no layout
 eco2-handoff-test:
