@@ -89,4 +89,16 @@ $(ECO2_FLOW)/routed.png: $(ECO2_FLOW)/final.def $(ECO2_FLOW)/spares_taken.txt fl
 
 .PHONY: eco2-stage eco2
 eco2-stage: $(ECO2_FLOW)/final.odb $(ECO2_FLOW)/chains.txt
-eco2: eco2-stage $(ECO2_FLOW)/final.gds $(ECO2_FLOW)/routed.png
+eco2: eco2-stage $(ECO2_FLOW)/final.gds $(ECO2_FLOW)/routed.png \
+  $(foreach corner,$(FLOW_CORNERS),$(ECO2_FLOW)/assens_kse_$(corner).spef)
+
+# Parasitics of the ECO'd top, extracted as sign-off extracts them, for the own checks and the hand-off set
+$(ECO2_FLOW)/handoff.spef: $(ECO2_FLOW)/final.def scripts/handoff_extract.tcl $(ECO2_LEFS)
+	@echo "eco2: parasitics, log in $(ECO2_FLOW)/handoff_spef.log"
+	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_NUM_CORES) ADDITIONAL_LEFS="$(ECO2_LEFS)" DEF_FILE=$< SPEF_FILE=$@ \
+	  $(HANDOFF_OPENROAD) -exit -no_splash scripts/handoff_extract.tcl > $(ECO2_FLOW)/handoff_spef.log 2>&1 \
+	  || { tail -n 20 $(ECO2_FLOW)/handoff_spef.log; echo "eco2: parasitics failed"; exit 1; }
+	@grep -h 'RCX-0443' $(ECO2_FLOW)/handoff_spef.log
+
+$(foreach corner,$(FLOW_CORNERS),$(ECO2_FLOW)/assens_kse_$(corner).spef): $(ECO2_FLOW)/assens_kse_%.spef: $(ECO2_FLOW)/handoff.spef
+	cp $< $@
