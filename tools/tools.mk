@@ -2,6 +2,9 @@
 
 SYNTH ?= gatesyn
 PNR ?= laypnr
+# The router's hold repair also pads ends that already meet the margin, unless given this option. The layout
+# flow hands it to the levels whose settings set hold_missed_only.
+PNR_HOLD_MISSED_ONLY := -hold_missed_only
 SIM ?= poppy
 LEC ?= eqcheck
 PYTHON ?= python3
