@@ -41,6 +41,11 @@ estimate_parasitics -placement
 foreach {term net} $detached {
   tap_by_arrival $term $net [$net getName] {SS FF} $clock_tap_reach $clock_tap_buffers
 }
+if {$accumulator_gates_fixed} {
+  foreach gate $macro_gates {
+    $gate setPlacementStatus FIRM
+  }
+}
 
 # time the ports against the tree
 # With the tree built, the constraints take each port budget from the register nearest the mean arrival.

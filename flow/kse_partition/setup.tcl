@@ -68,6 +68,7 @@ set clock_tap_reach 30
 set clock_tap_buffers {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set cts_layer M5
 set accumulator_clock_pins {rclk wclk}
+set accumulator_gates_fixed 0
 
 # timing repair
 set hold_margin 5
