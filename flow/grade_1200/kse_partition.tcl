@@ -20,3 +20,17 @@ set clock_tap_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUF
 # register, and the hold padding on ren_in that this called for cost twice its delay at SS.
 set accumulator_gates_fixed 1
 
+# timing repair
+# Pad only the ends that miss the hold margin, and ask 2 ps more of them than the 1.06 GHz grade does. By default
+# the repair also keeps slack in hand at ends that already meet the margin. In release 1.3 the route stage found 3
+# ends under it and put in 145 hold buffers, and 157 of the 376 that stayed sat beside the banks. On a port path,
+# such as res_tready to ren_in or scan_in to SI, every ps of padding at FF costs about 2.1 ps of setup at SS.
+# Detailed routing then takes 0.5 to 6.6 ps from the worst hold, and the 2 ps cover part of it.
+set hold_margin 7
+set hold_missed_only 1
+
+# Keep 10 ps of setup where the ECO pads hold. In a trial the ECO mended 2.5 ps of hold at ren_in by sizing the
+# buffer that drives the 50 um wire to it from BUFx6f in SLVT down to BUFx2 in RVT, and setup fell from 25.0 to
+# 5.2 ps. With the setup kept, it put in two buffers and left 12.4 ps.
+set eco_setup_margin 10
+

@@ -57,7 +57,7 @@ report_clock_skew -hold
 report_macro_clocks $accumulator_master $accumulator_clock_pins
 
 # repair setup and hold at both corners and in both modes
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}[hold_repair_options]
 
 # legalize
 detailed_placement

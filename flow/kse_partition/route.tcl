@@ -18,9 +18,9 @@ report_stage global_route
 
 # repair timing on the global routes
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}[hold_repair_options]
 source $flow_lib/power.tcl
-trim_hold_buffers hold* $hold_margin 8
+trim_hold_buffers hold* $hold_margin 8 [hold_repair_options]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

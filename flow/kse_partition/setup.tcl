@@ -72,6 +72,7 @@ set accumulator_gates_fixed 0
 
 # timing repair
 set hold_margin 5
+set hold_missed_only 0
 
 # routing
 set signal_layers M2-M6

@@ -196,7 +196,7 @@ proc eco_reroute {nets drc_report} {
   return $violations
 }
 
-# Repair what the figures show, one kind at a time
+# Repair what the figures show, one kind at a time, hold with the level's own options and setup margin if it gives them
 proc eco_repair {figures hold_margin} {
   set limits [dict get $figures limits]
   if {[dict get $limits slew] || [dict get $limits capacitance] || [dict get $limits fanout]} {
@@ -216,7 +216,11 @@ proc eco_repair {figures hold_margin} {
     repair_timing -setup
   }
   if {$hold_open} {
-    repair_timing -hold -hold_margin $hold_margin
+    set options [hold_repair_options]
+    if {[info exists ::eco_setup_margin]} {
+      lappend options -setup_margin $::eco_setup_margin
+    }
+    repair_timing -hold -hold_margin $hold_margin {*}$options
   }
 }
 

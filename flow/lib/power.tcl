@@ -5,7 +5,7 @@
 # padding paths that already meet hold. Each one still toggles with its data. A buffer is taken out only where the
 # hold slack that it leaves is above the margin by the guard, because its delay is read from arrivals that need not
 # come from the same scene.
-proc trim_hold_buffers {pattern margin guard} {
+proc trim_hold_buffers {pattern margin guard {options {}}} {
   set block [ord::get_db_block]
   set buffers {}
   foreach inst [$block getInsts] {
@@ -35,7 +35,7 @@ proc trim_hold_buffers {pattern margin guard} {
   # restore the hold margin where the removals cut into it
   # The repair also pads ends that already meet the margin, which would undo the trim, so it runs only on a miss.
   if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $margin} {
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$options
   }
   puts [format "power: worst hold slack %.1f ps, worst setup slack %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]

@@ -7,6 +7,15 @@ proc write_stage {stage} {
   puts "wrote $out_dir/$stage.odb and $stage.def"
 }
 
+# The router's own hold repair option where the level's settings pad only the ends that miss the margin
+# The option comes from the tools' make include, and a stage that needs it stops where it is not given.
+proc hold_repair_options {} {
+  if {![info exists ::hold_missed_only] || !$::hold_missed_only} {
+    return {}
+  }
+  return $::env(PNR_HOLD_MISSED_ONLY)
+}
+
 proc report_stage {stage} {
   set report $::env(RESULTS_DIR)/$stage.rpt
   set block [ord::get_db_block]
