@@ -34,3 +34,8 @@ set hold_missed_only 1
 # 5.2 ps. With the setup kept, it put in two buffers and left 12.4 ps.
 set eco_setup_margin 10
 
+# power grid
+# Add a strap pair at the start of the rows beside the banks. The macro grid takes out the core strap that would
+# fall in the banks' halo, so the first 2.9 um of each of those rows were fed from one end only, through the
+# 18 nm rails. A clock leaf buffer of 21 uW on such a row end gave the worst static drop in release 1.3.
+set accumulator_edge_straps 1

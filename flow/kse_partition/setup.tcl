@@ -35,6 +35,7 @@ set pin_spacing 0.48
 
 # power grid
 set supply_pin_layer M6
+set accumulator_edge_straps 0
 
 # placement
 # The placer packs the cells to 0.88 rather than spreading them over the core, which shortens the busy nets of the
