@@ -40,6 +40,7 @@ set pin_spacing 0.48
 
 # power grid
 set supply_pin_layer M6
+set accumulator_edge_straps 0
 
 # placement
 # The placer packs the cells to 0.88 rather than spreading them over the core, which shortens the busy nets of the
@@ -73,9 +74,11 @@ set clock_tap_reach 30
 set clock_tap_buffers {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set cts_layer M5
 set accumulator_clock_pins {rclk wclk}
+set accumulator_gates_fixed 0
 
 # timing repair
 set hold_margin 5
+set hold_missed_only 0
 
 # routing
 set signal_layers M2-M6
