@@ -48,7 +48,8 @@ define flow_stage
 	@test -n "$(PNR)" -a -n "$(PLATFORM_DIR)" || { echo "flow: PNR or PLATFORM_DIR is not set (tools/tools.mk)"; exit 1; }
 	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_NUM_CORES) RESULTS_DIR=$(FLOW_DIR)/$(1) CORNER="$(3)" \
 	  NETLIST_FILE=$(FLOW_NETLIST_$(1)) SDC_FILE=$(FLOW_SDC_$(1)) SHIFT_SDC_FILE=$(FLOW_SHIFT_SDC_$(1)) \
-	  DONT_USE_FILE=$(FLOW_CELL_LIST) GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS_$(1)) PNR_HOLD_MISSED_ONLY="$(PNR_HOLD_MISSED_ONLY)" \
+	  DONT_USE_FILE=$(FLOW_CELL_LIST) GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS_$(1)) \
+	  PNR_HOLD_MISSED_ONLY="$(PNR_HOLD_MISSED_ONLY)" \
 	  ADDITIONAL_LEFS="$(FLOW_LEFS_$(1))" ADDITIONAL_LIBS="$(FLOW_LIBS_$(1))" \
 	  $(PNR) -exit flow/$(1)/$(2).tcl > $(FLOW_DIR)/$(1)/$(2)$(4).log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/$(1)/$(2)$(4).log; echo "flow: $(1) $(2) failed"; exit 1; }
