@@ -70,16 +70,16 @@ kse_partition,synth_cells,15030
 kse_partition,timed_endpoints,11766
 kse_partition,wire_length_um,98307.5
 kse_partition_1200,bench_group_cycles,96
-kse_partition_1200,cell_area_um2,2520.6
+kse_partition_1200,cell_area_um2,2502.02
 kse_partition_1200,core_area_um2,5225.18
 kse_partition_1200,die_area_um2,5548.97
 kse_partition_1200,excepted_endpoints,3828
 kse_partition_1200,exceptions,12
-kse_partition_1200,hold_slack_ns,0.005606
+kse_partition_1200,hold_slack_ns,0.004669
 kse_partition_1200,max_delays_ns,0.833
 kse_partition_1200,period_ns,0.833
-kse_partition_1200,power_mw,21.7765
-kse_partition_1200,setup_slack_ns,0.018484
+kse_partition_1200,power_mw,21.7104
+kse_partition_1200,setup_slack_ns,0.030318
 kse_partition_1200,synth_cells,14748
 kse_partition_1200,timed_endpoints,11766
-kse_partition_1200,wire_length_um,102459
+kse_partition_1200,wire_length_um,101825
