@@ -22,6 +22,10 @@ project's root, applied after ECO 1's:
    * - ``model.patch``
      - the reference model reads STATUS, the counters and ID from the status
        copy, and its self-tests tie ECC_ERR to ECC_UNCORRECTABLE
+   * - ``bench.patch``
+     - the testbench reads ID as 0x4C, checks ECC_ERR against the counter on
+       every top STATUS read, and reads both registers edge by edge across a
+       core reset, a ring reset and both together at the minimum length
 
 ``make eco2-source`` copies ``rtl``, ``tb``, ``sim``, ``model``, ``tests``
 and ``designs`` to ``build/eco2/src``, applies every patch of ``eco/eco1/``
@@ -36,7 +40,19 @@ make.
 settings into ``build/eco2/synth/synth.v``, the reference netlist of
 ``signoff/assens_kse_1200_eco2.toml``. ``make eco2-function`` runs
 sign-off's lock, design and bench checks on the copy. The layout files are
-expected in ``build/eco2/flow/``.
+written to ``build/eco2/flow/``.
+
+The patched bench must fail on the base's RTL and on each mutant of the RTL
+patch in ``mutants/``. ``make eco2-bench-bite`` builds a copy for each and
+runs the bench on the simulator (about three minutes), and
+``make eco2-bench-bite-test`` shows the target fail on a mutant that survives,
+a patch that does not apply, a mutant that does not compile and a missing
+simulator. The last output is in
+``runs/excerpts/release_1_4/eco2_bench_bite.txt``.
+
+The layout stage (``make eco2``) takes the base's final top, wires the patch
+into its spare cells, routes the changed nets with every other net held and
+splices their wires back (``doc/plan.rst``, section Release 1.4).
 
 The ECO keeps the base top's ports, pins, outline and placed cells, and the
 partitions are the base's. The new logic is an eight-input OR and a change
