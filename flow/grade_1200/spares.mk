@@ -50,3 +50,20 @@ spare-check-test:
 # The placed partition, as CI builds it
 spare-check-placed: $(GRADE_FLOW_DIR)/kse_partition/place.def
 	$(MAKE) --no-print-directory spare-check-partition SPARE_PARTITION_DEF=$< SPARE_DIR=$(GRADE_DIR)/spares_placed
+
+# Picture of the base top with every spare cell ringed, and of ECO 2's top with the spares that it took
+SPARE_PICTURE := $(SPARE_DIR)/assens_kse_$(GRADE)_spares.png
+
+$(SPARE_PICTURE): $(SPARE_TOP_DEF) flow/lib/picture.py $(FLOW_PICTURE_BUMPS_assens_kse)
+	@mkdir -p $(@D)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && $$2 ~ /^spare_g/ { print $$2 }' \
+	  $(SPARE_TOP_DEF) > $(SPARE_DIR)/assens_kse_$(GRADE)_spares.txt
+	QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_PYTHON) flow/lib/picture.py --def $< --out $@ \
+	  --lef $(SPARE_TOP_LEFS) --layers OUTLINE M5.PIN M6 M7 --width $(FLOW_PICTURE_WIDTH) \
+	  --bumps $(FLOW_PICTURE_BUMPS_assens_kse) --mark $(SPARE_DIR)/assens_kse_$(GRADE)_spares.txt
+
+.PHONY: spare-pictures
+spare-pictures: $(SPARE_PICTURE) build/eco2/flow/routed.png
+	@for file in $^; do test $$(stat -c %s $$file) -lt 200000 || { echo "spares: $$file is 200 KB or more"; exit 1; }; done
+	cp $(SPARE_PICTURE) doc/img/assens_kse_$(GRADE)_spares.png
+	cp build/eco2/flow/routed.png doc/img/assens_kse_$(GRADE)_eco2_routed.png
