@@ -14,33 +14,33 @@ assens_kse,synth_cells,6166
 assens_kse,timed_endpoints,8174
 assens_kse,wire_length_um,99576.2
 assens_kse_1200,bench_group_cycles,96
-assens_kse_1200,cell_area_um2,1437.95
+assens_kse_1200,cell_area_um2,1438.55
 assens_kse_1200,core_area_um2,36336
 assens_kse_1200,die_area_um2,39704.5
 assens_kse_1200,excepted_endpoints,268
 assens_kse_1200,exceptions,14
-assens_kse_1200,hold_slack_ns,0.011001
+assens_kse_1200,hold_slack_ns,0.009628
 assens_kse_1200,max_delays_ns,0.833
 assens_kse_1200,period_ns,0.833
-assens_kse_1200,power_mw,93.9129
-assens_kse_1200,setup_slack_ns,0.024881
+assens_kse_1200,power_mw,93.6247
+assens_kse_1200,setup_slack_ns,0.021955
 assens_kse_1200,synth_cells,6241
 assens_kse_1200,timed_endpoints,8190
-assens_kse_1200,wire_length_um,102025
+assens_kse_1200,wire_length_um,102235
 assens_kse_1200_eco2,bench_group_cycles,96
-assens_kse_1200_eco2,cell_area_um2,1437.95
+assens_kse_1200_eco2,cell_area_um2,1438.55
 assens_kse_1200_eco2,core_area_um2,36336
 assens_kse_1200_eco2,die_area_um2,39704.5
 assens_kse_1200_eco2,excepted_endpoints,268
 assens_kse_1200_eco2,exceptions,14
-assens_kse_1200_eco2,hold_slack_ns,0.010506
+assens_kse_1200_eco2,hold_slack_ns,0.009628
 assens_kse_1200_eco2,max_delays_ns,0.833
 assens_kse_1200_eco2,period_ns,0.833
-assens_kse_1200_eco2,power_mw,93.9143
-assens_kse_1200_eco2,setup_slack_ns,0.026097
+assens_kse_1200_eco2,power_mw,93.626
+assens_kse_1200_eco2,setup_slack_ns,0.021642
 assens_kse_1200_eco2,synth_cells,6279
 assens_kse_1200_eco2,timed_endpoints,8190
-assens_kse_1200_eco2,wire_length_um,103288
+assens_kse_1200_eco2,wire_length_um,103389
 assens_kse_eco1,bench_group_cycles,96
 assens_kse_eco1,cell_area_um2,1320.16
 assens_kse_eco1,core_area_um2,36336
