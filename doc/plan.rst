@@ -1348,25 +1348,25 @@ more than the 16 groups that fit in 40 um2 at the top.
      - 38.83, 28.08
    * - 01
      - expander of coefficient 1
-     - 38.39, 61.83
+     - 38.29, 61.83
    * - 02
      - lanes and adder of coefficient 0
-     - 14.69, 28.08
+     - 14.63, 28.08
    * - 03
      - lanes and adder of coefficient 1
-     - 14.20, 59.40
+     - 14.15, 59.40
    * - 04
      - accumulator control and the group port registers
-     - 29.11, 46.17
+     - 30.24, 46.17
    * - 05
      - ring node
-     - 49.30, 46.44
+     - 48.87, 46.71
    * - 06
-     - the reach of ``u_ring.g_config[38]``
-     - 50.71, 76.68
+     - the reach of ``u_ring.g_config[39].value[1]``
+     - 54.70, 71.28
    * - 07
-     - the reach of ``u_ring.g_config[22]``
-     - 51.46, 12.96
+     - the reach of ``ring_rst_port_n``
+     - 54.70, 18.63
 
 .. list-table::
    :header-rows: 1
@@ -1376,41 +1376,48 @@ more than the 16 groups that fit in 40 um2 at the top.
      - Lower left corner (um)
    * - 00
      - ring node, its packet and address registers
-     - 98.12, 60.48
+     - 98.01, 59.40
    * - 01
      - ring node, its status copy
-     - 96.44, 75.87
+     - 95.36, 76.14
    * - 02
      - control
-     - 96.55, 103.41
+     - 96.17, 103.14
    * - 03
      - ingress
-     - 91.69, 146.07
+     - 91.69, 145.26
    * - 04
      - digit unit
-     - 97.15, 125.82
+     - 97.47, 125.28
    * - 05
      - group issue
-     - 101.20, 112.59
+     - 99.14, 111.78
    * - 06
      - body MAC
-     - 99.09, 154.98
+     - 99.41, 154.98
    * - 07
      - result mux
-     - 96.82, 17.28
+     - 97.15, 17.82
    * - 08
      - the reach of ``u_body.beat_data[0]``
-     - 95.85, 192.51
+     - 97.09, 193.05
    * - 09
-     - the reach of ``u_ring.ring_out_data[1]``
-     - 131.22, 99.63
+     - the reach of ``u_ring.ring_out_data[2]``
+     - 135.97, 98.28
    * - 10
      - the reach of ``u_ring.node_valid``
      - 66.31, 14.85
+   * - 11
+     - the reach of ``u_ring.ring_out_data[7]``
+     - 102.71, 43.20
+   * - 12
+     - the reach of ``u_ring.ring_out_valid``
+     - 112.05, 5.13
 
-The farthest register lies 24.1 um from a group in the partition and
-25.1 um at the top. Groups 00 and 01 of the top lie 9.4 and 6.2 um from the
-centre of its 100 ring node registers.
+The farthest register lies 24.4 um from a group in the partition and
+21.9 um at the top. Groups 00 and 01 of the top lie 9.9 and 7.0 um from the
+centre of its 100 ring node registers, and no other group lies within 30 um
+of it.
 
 Area
 ~~~~
@@ -1424,7 +1431,46 @@ leaves at most 24.2 um2, ten groups. The partition holds eight:
   (2,366.2 + 561.8 + 19.36) / 5,225.2 = 56.41%
 
 The top's spares may take up to about 40 um2, 16 groups. Its utilization
-is not judged, and it holds eleven groups, 26.6 um2.
+is not judged. It holds 13 groups, 221 cells in 31.46 um2, because groups
+are added until every register lies within reach of one.
+
+Margins of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 left the grade partition two thin margins: 13.9 ps of setup at
+SS from ``res_tready`` into a bank's read enable, and a static drop of
+0.381% against the 0.4% share. The spares disturb the placement, and the
+base must keep at least these margins, so the grade's partition settings
+add four items. Each defaults to the 1.06 GHz grade's behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``accumulator_gates_fixed``
+     - on
+     - The clock tree stage fixes the four bank clock gates once they are
+       tapped beside their macro pins. In release 1.3 the repair moved the
+       read gates 18 and 12 um towards their enable logic, and the extra
+       clock wire delayed ``rclk`` by about 8 ps at every corner.
+   * - ``hold_margin``, ``hold_missed_only``
+     - 7 ps, on
+     - The repair pads only the ends that miss the margin. On a port path
+       1 ps of padding at FF costs about 2.1 ps of setup at SS. Detailed
+       routing then takes up to 6.6 ps from the worst hold, and a margin of
+       5 ps left 1.0 ps, so the margin is 2 ps above the 1.06 GHz grade's.
+   * - ``eco_setup_margin``
+     - 10 ps
+     - The ECO's hold repair keeps 10 ps of setup. Without it, a hold fix
+       sized down the buffer in front of ``ren_in`` and left 5.2 ps.
+   * - ``accumulator_edge_straps``
+     - on
+     - One more strap pair at the start of the rows beside the banks (VSS
+       at 11.72 um, VDD at 11.91 um). The macro grid leaves out the core
+       strap in the banks' halo, so those rows were fed from one end
+       through the M1 and M2 rails.
 
 Repair and the tree
 ~~~~~~~~~~~~~~~~~~~
@@ -1494,8 +1540,9 @@ only, so the patch takes the complement of every register at its cut point:
 
 A group holds one gate of each kind, so the five NAND3 and five OA22 need
 five groups. Only groups 00 and 01 lie within 30 um of the ring node's
-registers, and together they can give at most 11 of the 19 gates. The rest
-come from the next groups out:
+registers, and together they can give at most 11 of the 19 gates. Each
+gate takes the nearest free spare of its kind to the cells on its nets, so
+the patch spreads over six groups:
 
 .. list-table::
    :header-rows: 1
@@ -1503,26 +1550,37 @@ come from the next groups out:
    * - Top group
      - From the centre of the ring registers
      - Gates taken
+     - From the cells on each gate's nets
    * - 01
-     - 6.2 um
-     - NAND3, NOR3, OAI22, OA22, AO22
+     - 7.0 um
+     - NAND3, NOR3, OAI22, OA22
+     - 2.0 to 5.7 um
    * - 00
-     - 9.4 um
+     - 9.9 um
      - NAND3, NOR3, OA22, AO22
+     - 9.7 to 25.0 um
+   * - 11
+     - 30.8 um
+     - NAND3, NOR3, OA22, AO22
+     - 5.7 to 19.7 um
    * - 02
      - 33.8 um
      - NAND3, NOR3, NOR2, OAI22, OA22
+     - 11.0 to 35.5 um
    * - 05
-     - 45.4 um
-     - NAND3, NOR3, OA22
+     - 43.7 um
+     - NAND3
+     - 44.2 um
    * - 07
-     - 52.4 um
-     - NAND3, OA22
+     - 51.6 um
+     - OA22
+     - 27.3 um
 
 The changed logic runs on the 10 ns ring clock, so these distances cost no
 margin worth counting. The patch names 44 nets: 21 cut points, the four old
-next states of ``node_data`` and 19 new nets. The tie nets of the five
-groups change too, which makes 54 changed nets.
+next states of ``node_data`` and 19 new nets. Ten tie nets change too, both
+of groups 00, 01, 02 and 11, the high tie of group 05 and the low tie of
+group 07, which makes 54 changed nets.
 
 The change may alter M1 to M6 and V1 to V5 and must keep V6, M7, V7, M8, V8
 and M9 as the base has them (review finding R1.4-1). An incremental route of
