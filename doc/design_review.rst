@@ -321,7 +321,8 @@ the design, and the test or run that covers it. Bench runs are named by their
      - The group holds its gates at x1, but the kit has no OA22 at x1.
      - note
      - The group takes OA22x2, the smallest OA22 of the kit.
-     - spare check, ``groups complete`` and ``area`` (2.420 um2 a group)
+     - ``make spare-check-partition`` and ``make spare-check-top``, their
+       ``groups complete`` and ``area`` items (2.420 um2 a group)
    * - R1.4-N2
      - Found in the base's first own checks. The spare
        gates are ``dont_touch`` and the spare flops are not, and the
