@@ -417,7 +417,7 @@ Spare cells and ECO 2
 From release 1.4 both levels of the 1.2 GHz grade hold spare cells, so that
 a later change of function can be made in the metal layers alone. The
 partition holds 8 groups of 17 cells, 136 spares in each copy, and the top
-11 groups, 187 spares. The groups stand beside the units where late fixes
+13 groups, 221 spares. The groups stand beside the units where late fixes
 land and wherever a register would otherwise lie beyond 30 um of one. A
 free spare has every input tied within its own group and every output open,
 and a spare flop is never clocked. Your own timer will list the open outputs
@@ -446,22 +446,14 @@ apart over the ring:
      - from the base's final layout
      - from the ECO'd final layout
    * - top spares
-     - 187 free
-     - 19 used, 168 free
+     - 221 free
+     - 19 used, 202 free
    * - partition and its views
      - the grade's partition
      - the same files
    * - sign-off level of the top
      - ``assens_kse_1200``
      - ``assens_kse_1200_eco2``
-
-Each level's folder of the hand-off set also holds a spare list,
-``spares.csv``, with one row a spare: its instance name
-(``spare_gNN_KIND``), cell, lower left corner in um in the level, group
-number and status, ``used`` for a spare that ECO 2 wired into the logic and
-``free`` otherwise. The partition's list holds one copy's spares, which
-every copy has in the same places of its own layout. A later ECO takes its
-cells from the free spares of this list.
 
 ECO 2 changes only the ring node's read path on ``ring_clk``, and the top's
 worst slack moves by less than 1 ps. Time the form that you build in from
@@ -474,6 +466,45 @@ Everything else stays as the base has it:
 - the clocks, the port budgets, drivers and loads, and the resets
 - the scan chains (``chains.txt``) and the test access
 - placement, the clock tree, and the layers from V6 to M9
+
+Release 1.4's hand-off set
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-handoff`` collects release 1.4's set in ``build/eco2/handoff/``,
+the grade's partition and ECO 2's top. Each level's folder holds the files
+of the grade's set under the same names (section Hand-off set), with the
+833 ps constraints, and one more file, ``spares.csv``, with one row a spare.
+The partition's list holds one copy's spares, which every copy has in the
+same places of its own layout. ECO 2 changes the top alone, so every
+partition spare is free. A later ECO takes its cells from the free spares
+of these lists. ``make eco2-handoff-check`` reads the set back as for the
+grade's set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column of ``spares.csv``
+     - Contents
+   * - ``name``
+     - instance name, ``spare_gNN_KIND``
+   * - ``cell``
+     - the spare's cell
+   * - ``x_um``, ``y_um``
+     - lower left corner of the placed cell in the level, in um
+   * - ``group``
+     - the group number ``NN``
+   * - ``status``
+     - ``used``, taken by ECO 2 and wired into the logic, or ``free``, with
+       its inputs on its group's tie cells and its outputs open
+
+``MANIFEST.rst`` names the sign-off report of each level, that of
+``signoff run --release`` on ``kse_partition_1200`` and on
+``assens_kse_1200_eco2``, with its SHA-256 and verdict, and says whether
+sign-off read the same GDS, abstract and timing views as the set holds. Its
+section Spare cells gives each level's groups and its used and free spares,
+and names the used ones. The manifest is written only when each list names
+exactly the ``spare_*`` instances of the level's netlist in the set, each
+with its cell.
 
 Estimates
 ---------
