@@ -6,10 +6,15 @@ grade's top, as a change of the base's final top in the metal layers alone
 (design plan, section Release 1.4: spare cells and ECO 2). ``make eco2``
 patches the base on 19 of its spares, routes the changed nets with every
 other net held, splices their wires into the patched layout, and writes the
-final database, GDS and a picture to ``build/eco2/flow/``. Every stage ran
-on four threads. Flow figures are the flow's own timer on extracted wires.
-Sign-off ran its ``equiv``, ``structure`` and ``frozen`` checks on the
-result.
+final database, GDS and a picture to ``build/eco2/flow/``. This record is
+of the run on the final base (runs record Spared base of the 1.2 GHz grade),
+whose top holds 13 groups and 221 spares. Every stage ran on four threads.
+Flow figures are the flow's own timer on extracted wires. Sign-off ran in
+full on ``assens_kse_1200_eco2`` and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS assens_kse_1200_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Cut points
 ----------
@@ -26,7 +31,7 @@ register's complement.
      - Net
    * - ``valid``
      - the buffer of port ``ring_in_valid``
-     - ``net1725``
+     - ``net1740``
    * - ``ready``
      - ``u_ring.ready_delay[3]``
      - ``_01634_``
@@ -50,8 +55,9 @@ Spares taken
 ------------
 
 Each gate of the patch takes the nearest free spare of its kind to the
-centre of the cells on its nets, in the patch's order. The distance is from
-that centre.
+centre of the cells on its nets, in the patch's order. The place is the
+spare's centre, and the distance is Manhattan from the centre of those
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -64,137 +70,141 @@ that centre.
    * - ``copy_low``
      - ``spare_g01_nand3``
      - NAND3x1
-     - 98.74, 76.01
-     - 1.7
+     - 97.66, 76.28
+     - 2.6
    * - ``copy_mid``
      - ``spare_g00_nand3``
      - NAND3x1
-     - 100.41, 60.62
-     - 20.4
+     - 100.31, 59.53
+     - 25.0
    * - ``copy_high``
      - ``spare_g01_oai22``
      - OAI22x1
-     - 98.06, 76.28
-     - 5.1
+     - 96.98, 76.55
+     - 2.0
    * - ``error_n``
      - ``spare_g01_nor3``
      - NOR3x1
-     - 99.33, 76.01
-     - 5.3
+     - 98.25, 76.28
+     - 5.6
    * - ``read_main``
-     - ``spare_g00_nor3``
+     - ``spare_g11_nor3``
      - NOR3x1
-     - 101.01, 60.62
-     - 18.2
+     - 105.60, 43.34
+     - 5.7
    * - ``read_rest_n``
-     - ``spare_g07_nand3``
+     - ``spare_g11_nand3``
      - NAND3x1
-     - 99.12, 17.42
-     - 30.1
+     - 105.00, 43.34
+     - 6.2
    * - ``high_n``
      - ``spare_g02_nand3``
      - NAND3x1
-     - 98.85, 103.55
-     - 34.7
+     - 98.47, 103.28
+     - 35.5
    * - ``read_low``
-     - ``spare_g02_nor3``
+     - ``spare_g00_nor3``
      - NOR3x1
-     - 99.44, 103.55
-     - 39.8
+     - 100.90, 59.53
+     - 14.2
    * - ``read_any``
-     - ``spare_g01_oa22``
+     - ``spare_g00_oa22``
      - OA22x2
-     - 100.39, 76.28
-     - 6.0
+     - 101.95, 59.80
+     - 9.7
    * - ``status_n``
      - ``spare_g05_nand3``
      - NAND3x1
-     - 103.49, 112.73
-     - 45.1
+     - 101.44, 111.92
+     - 44.2
    * - ``status_error``
      - ``spare_g02_nor2``
      - NOR2x1
-     - 98.39, 103.55
-     - 12.2
+     - 98.01, 103.28
+     - 11.0
    * - ``id_low``
-     - ``spare_g05_nor3``
+     - ``spare_g02_nor3``
      - NOR3x1
-     - 104.09, 112.73
-     - 39.5
+     - 99.06, 103.28
+     - 27.2
    * - ``status_set``
+     - ``spare_g01_oa22``
+     - OA22x2
+     - 99.31, 76.55
+     - 5.7
+   * - ``id_read``
      - ``spare_g02_oa22``
      - OA22x2
-     - 100.49, 103.82
-     - 15.0
-   * - ``id_read``
-     - ``spare_g05_oa22``
-     - OA22x2
-     - 105.14, 113.00
-     - 14.5
+     - 100.12, 103.55
+     - 18.1
    * - ``id_read_n``
      - ``spare_g02_oai22``
      - OAI22x1
-     - 98.17, 103.82
-     - 6.6
+     - 97.79, 103.55
+     - 14.1
    * - ``data3_next``
+     - ``spare_g11_ao22``
+     - AO22x1
+     - 104.84, 43.60
+     - 13.1
+   * - ``data2_next``
      - ``spare_g00_ao22``
      - AO22x1
-     - 100.25, 60.89
-     - 15.8
-   * - ``data2_next``
-     - ``spare_g01_ao22``
-     - AO22x1
-     - 98.58, 76.28
-     - 26.1
+     - 100.14, 59.80
+     - 14.1
    * - ``data1_next``
-     - ``spare_g00_oa22``
+     - ``spare_g11_oa22``
      - OA22x2
-     - 102.06, 60.89
-     - 13.2
+     - 106.65, 43.60
+     - 19.7
    * - ``data0_next``
      - ``spare_g07_oa22``
      - OA22x2
-     - 100.76, 17.69
-     - 31.3
+     - 101.09, 18.23
+     - 27.3
 
-Five groups give the 19 gates: 01 five, 02 five, 00 four, 05 three and 07
-two. Group 07, beside the result mux, gave ``read_rest_n``, whose valid
-input comes from the ring port on the south edge, and ``data0_next``, once
-the OA22s of the four nearer groups were taken.
-The spare check of the ECO'd top passes all seven checks against the base:
+Six groups give the 19 gates: 02 five, 00 four, 01 four, 11 four, 05 one
+and 07 one. Group 11 stands by the ring node's output registers and gave
+``read_main``, ``read_rest_n``, ``data3_next`` and ``data1_next``, each
+within 20 um of the cells on its nets. Groups 05 and 07 gave the fifth
+NAND3 (``status_n``) and the fifth OA22 (``data0_next``), once those of the
+four nearer groups were taken. The spare check of the ECO'd top passes all
+seven checks against the base:
 
 .. code-block:: text
 
-   SPARES PASS taken list: 19 spares taken of 187
-   SPARES PASS places: 187 of 187 spares FIXED on the base's master, place and orientation
+   SPARES PASS taken list: 19 spares taken of 221
+   SPARES PASS present: 221 of 221 spares of the base kept
+   SPARES PASS places: 221 of 221 spares FIXED on the base's master, place and orientation
    SPARES PASS taken: 19 of 19 taken spares with an input off the tie nets and a driven output
-   SPARES PASS free: 168 of 168 spares left fully tied with no output net
-   SPARES PASS unchanged: 168 of 168 spares outside the list, and their tie nets, as in the base
+   SPARES PASS free: 202 of 202 spares left fully tied with no output net
+   SPARES PASS unchanged: 202 of 202 spares outside the list, and their tie nets, as in the base
 
 Nets routed again
 -----------------
 
 The patch changes 54 nets: the 21 cut points, the four old next states, the
-19 new nets and the tie nets of groups 00, 01, 02, 05 and 07. The routing
-session held the other 9,750 routed nets as special wiring (174,895
-shapes) and routed the 54 nets on M2 to M6:
+19 new nets and ten tie nets (both of groups 00, 01, 02 and 11, the high
+tie of group 05 and the low tie of group 07). The routing session held the
+other 9,837 routed nets as special wiring (175,408 shapes) and routed the
+54 nets on M2 to M6:
 
 .. code-block:: text
 
-   eco2: 9750 nets held as special wiring, 174895 shapes
+   eco2: 9837 nets held as special wiring, 175408 shapes
    eco2: 54 changed nets to route
    [INFO GRT-0014] Routed nets: 54
-   Total wire length = 1441 um.
+   Total wire length = 1303 um.
 
-Detailed routing left 7 violations on M2 after its first pass, 1 after the
-second and none after the third. The new wires take 105 um on M2, 411 um
-on M3, 136 um on M4, 771 um on M5 and 15 um on M6, with 858 vias. The
-global router names M7 as its top layer, because the clock layers reach
+Detailed routing left 7 violations on M2 after its first pass and none
+after the second. The new wires take 114 um on M2, 249 um on M3, 148 um on
+M4, 776 um on M5 and 14 um on M6, with 847 vias.
+The global router names M7 as its top layer, because the clock layers reach
 it, but no changed net is a clock net and M7 took no wire.
 
 A comparison of the NETS sections of the base's and the ECO's final DEFs
-finds exactly the 54 changed nets different, and every other net, 9,750 of
-the base's 9,785, as the base has it.
+finds exactly the 54 changed nets different, and every other net, 9,837 of
+the base's 9,872, as the base has it.
 
 Masks
 -----
@@ -217,7 +227,7 @@ Masks
      - kept
      - sign-off ``frozen``, 0 changes on each
 
-Sign-off's ``frozen`` check gives ``nets_rerouted`` 54 against the goal of
+Sign-off's ``goals`` check gives ``nets_rerouted`` 54 against the limit of
 88, and 0 cells added, removed, moved or resized. Its ``equiv`` check proves
 the ECO'd netlist equal to the patched RTL's synthesis: 79 of 79 outputs,
 1,841 of 1,841 register next states, 1,839 clocks and resets, and 294 of 294
@@ -229,7 +239,9 @@ Slack before and after
 ----------------------
 
 The stage times the base on its extracted wires before the patch and the
-spliced layout on its own after it. Slack in ps:
+spliced layout on its own after it, at SS and FF. The TT rows are
+sign-off's, on ``assens_kse_1200`` before and ``assens_kse_1200_eco2``
+after. Slack in ps:
 
 .. list-table::
    :header-rows: 1
@@ -240,29 +252,42 @@ spliced layout on its own after it. Slack in ps:
      - Hold before
      - Hold after
    * - func SS
-     - +22.0
-     - +22.3
-     - +23.7
-     - +23.9
+     - +24.8
+     - +24.4
+     - +25.7
+     - +26.1
+   * - func TT (sign-off)
+     - +107.0
+     - +106.8
+     - +16.0
+     - +16.6
    * - func FF
-     - +156.4
-     - +156.4
-     - +11.2
-     - +10.7
+     - +157.9
+     - +157.7
+     - +10.0
+     - +10.0
    * - shift SS
-     - +420.6
-     - +420.3
-     - +23.7
-     - +23.9
+     - +423.6
+     - +423.9
+     - +25.7
+     - +26.1
+   * - shift TT (sign-off)
+     - +565.3
+     - +565.5
+     - +16.0
+     - +16.6
    * - shift FF
-     - +634.7
-     - +634.6
-     - +11.2
-     - +10.7
+     - +637.0
+     - +637.1
+     - +10.0
+     - +10.0
 
 The changed logic is on the 10 ns ring clock and is not on any worst path,
 so the figures move by less than 1 ps. The final layout has no slew,
-capacitance or fanout violation.
+capacitance or fanout violation. Sign-off gives the ECO'd top +21.6 ps of
+setup at SS (base +22.0 ps) on the same path from ``s_body_tdata[7]``,
++9.6 ps of hold at FF (base +9.6 ps) and 93.63 mW on the sustained workload
+(base 93.62 mW).
 
 What failed on the way
 ----------------------
@@ -288,9 +313,5 @@ The stage's first tries failed on four things before it ran through:
 Not run or open
 ---------------
 
-- Sign-off ran only ``equiv``, ``structure`` and ``frozen`` on
-  ``assens_kse_1200_eco2`` (verdict PARTIAL). Timing, power, static drop,
-  DRC, LVS, antenna and ``record`` are still to run, so the ECO'd top has no
-  sign-off slack or power yet.
-- ECO 2's own checks, its hand-off set and its bench bite check are not
-  part of this run.
+- ECO 2's own checks, its hand-off set and its bench bite check were not
+  run on this layout for this record.
