@@ -227,8 +227,9 @@ Masks
      - kept
      - sign-off ``frozen``, 0 changes on each
 
-Sign-off's ``goals`` check gives ``nets_rerouted`` 54 against the limit of
-88, and 0 cells added, removed, moved or resized. Its ``equiv`` check proves
+Sign-off's ``frozen`` check counts ``nets_rerouted`` 54 and 0 cells added,
+removed, moved or resized, and its ``goals`` check holds the rerouted nets
+to at most 88. Its ``equiv`` check proves
 the ECO'd netlist equal to the patched RTL's synthesis: 79 of 79 outputs,
 1,841 of 1,841 register next states, 1,839 clocks and resets, and 294 of 294
 macro inputs, compared with ``scan_en`` and ``scan_mode`` at 0. The
