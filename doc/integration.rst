@@ -382,22 +382,24 @@ What differs is the timing and the power:
      - 102.0 mW
    * - power, partition and top on the sustained workload
      - 19.92 mW, 86.17 mW (SO)
-     - 21.79 mW, 93.99 mW (SO)
+     - 21.71 mW, 93.62 mW (SO, release 1.4 base)
    * - setup at SS and hold at FF, partition and top
      - +44.7 and +8.3 ps, +82.1 and +8.7 ps (SO)
-     - +13.9 and +5.6 ps, +36.4 and +7.6 ps (SO)
+     - +30.3 and +4.7 ps, +22.0 and +9.6 ps (SO, release 1.4 base)
    * - static drop, partition
      - 0.275% (SO)
-     - 0.381% (SO), of the 0.4% share
+     - 0.339% (SO), of the 0.4% share
    * - static drop, top
      - 0.919% (SO)
-     - 1.004% (SO), of the 1.6% share
+     - 1.001% (SO), of the 1.6% share
    * - sign-off levels
      - ``kse_partition``, ``assens_kse_eco1``
-     - ``kse_partition_1200``, ``assens_kse_1200``
+     - ``kse_partition_1200``, ``assens_kse_1200``, and
+       ``assens_kse_1200_eco2`` after ECO 2
    * - hand-off set
      - ``build/eco1/handoff/``
-     - ``build/grade_1200/handoff/``
+     - ``build/grade_1200/handoff/`` (base), ``build/eco2/handoff/``
+       (ECO 2)
 
 The outside budgets of the streams are your neighbours' delays, so they are
 the same in both grades, and the block keeps less time inside at 833 ps

@@ -417,6 +417,69 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,320.2
+   * - sign-off with --record, spare-only base, partition and top
+     - spares-signoff-1
+     - sign-off
+     - +18.5 / +24.9
+     - 0
+     - +5.6 / +11.0
+     - 0
+     - 0
+     - 2,520.6 / 1,438.0
+   * - sign-off with --record, ECO 2 on the spare-only base
+     - eco2-signoff-1
+     - sign-off
+     - +26.1
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 1,438.0
+   * - sign-off with --record, base with the margin settings, partition and top
+     - spares-signoff-2
+     - sign-off
+     - +30.3 / +22.0
+     - 0
+     - +4.7 / +9.6
+     - 0
+     - 0
+     - 2,502.0 / 1,438.6
+   * - sign-off with --record, ECO 2 on that base
+     - eco2-signoff-2
+     - sign-off
+     - +21.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 1,438.6
+   * - ``signoff run --release`` on a clean clone of commit ``6236750``, base partition
+     - spares-part-release-1
+     - sign-off, release bars
+     - +30.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 2,502.0
+   * - the same clone, base top
+     - spares-top-release-1
+     - sign-off, release bars
+     - +22.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 1,438.6
+   * - the same clone, ECO 2's top
+     - eco2-release-1
+     - sign-off, release bars
+     - +21.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 1,438.6
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -461,3 +524,10 @@ has the partition of grade-layout-5. grade-signoff-3 wrote the grade's rows of
 ``runs/signoff.csv``. grade-part-release-1, grade-top-release-1,
 part-release-4 and eco1-release-2 are release 1.3's release runs
 (``runs/release_1_3.rst``).
+
+spares-signoff-1 and eco2-signoff-1 are the first passes of release 1.4's
+base and ECO 2 (``runs/spares_base.rst``, ``runs/eco2.rst``), which wrote their
+rows of ``runs/signoff.csv``. spares-signoff-2 and eco2-signoff-2 are the final
+base with the partition's margin settings and ECO 2 on it, recorded again
+before the release; spares-part-release-1, spares-top-release-1 and eco2-release-1 are release 1.4's release runs
+(``runs/release_1_4.rst``).
