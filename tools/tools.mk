@@ -172,3 +172,35 @@ $(ECO2_SYNTH_DIR)/files.txt: build/eco2/assens_kse_1200_eco2.json
 $(ECO2_SYNTH_DIR)/synth.v: $(ECO2_SYNTH_DIR)/files.txt constraints/assens_kse_1200.func.sdc $(SYNTH_INPUTS) \
     build/eco2/assens_kse_1200_eco2.json
 	$(call run_synth,assens_kse,$<,constraints/assens_kse_1200.func.sdc,$(addprefix macro ,$(TOP_MACROS)) blackbox kse_partition $(SYNTH_GRADE_ARGS))
+
+# Two-row derivative: both levels at 943 ps from the derivative's patched copy
+ROWS2_SYNTH_DIR := build/synth_rows2
+ROWS2_EQCHECK_DIR := build/eqcheck_rows2
+
+.PHONY: rows2-synth rows2-equivalence
+rows2-synth: $(ROWS2_SYNTH_DIR)/kse_partition/synth.v $(ROWS2_SYNTH_DIR)/assens_kse/synth.v
+rows2-equivalence: $(ROWS2_EQCHECK_DIR)/kse_partition/pass $(ROWS2_EQCHECK_DIR)/assens_kse/pass
+
+$(ROWS2_SYNTH_DIR)/%/files.txt: build/rows2/%.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+$(ROWS2_SYNTH_DIR)/kse_partition/synth.v: $(ROWS2_SYNTH_DIR)/kse_partition/files.txt constraints/kse_partition.func.sdc \
+    $(SYNTH_INPUTS) build/rows2/kse_partition.json
+	$(call run_synth,kse_partition,$<,constraints/kse_partition.func.sdc,$(addprefix macro ,$(PARTITION_MACROS)))
+
+$(ROWS2_SYNTH_DIR)/assens_kse/synth.v: $(ROWS2_SYNTH_DIR)/assens_kse/files.txt constraints/assens_kse.func.sdc $(SYNTH_INPUTS) \
+    build/rows2/assens_kse.json
+	$(call run_synth,assens_kse,$<,constraints/assens_kse.func.sdc,$(addprefix macro ,$(TOP_MACROS)) blackbox kse_partition)
+
+$(ROWS2_EQCHECK_DIR)/kse_partition/pass: $(ROWS2_SYNTH_DIR)/kse_partition/synth.v tools/equivalence.sh
+	rm -f $@
+	LEC='$(LEC)' SYNTH='$(SYNTH)' LIBRARY_DIR='$(LIBRARY_DIR)' \
+	  bash tools/equivalence.sh kse_partition $(ROWS2_SYNTH_DIR)/kse_partition $(ROWS2_EQCHECK_DIR)/kse_partition $(PARTITION_MACROS)
+	touch $@
+
+$(ROWS2_EQCHECK_DIR)/assens_kse/pass: $(ROWS2_SYNTH_DIR)/assens_kse/synth.v tools/equivalence.sh
+	rm -f $@
+	LEC='$(LEC)' SYNTH='$(SYNTH)' LIBRARY_DIR='$(LIBRARY_DIR)' \
+	  bash tools/equivalence.sh assens_kse $(ROWS2_SYNTH_DIR)/assens_kse $(ROWS2_EQCHECK_DIR)/assens_kse $(TOP_MACROS) --blackbox kse_partition
+	touch $@
