@@ -395,6 +395,14 @@ def check_top(design, macros, settings):
     # buffers upright in the spine, pins towards the centre column
     spine = (where[0][1][2], where[3][1][0])
     buffers = instances_of(design, settings["buffer_master"], 2)
+
+    # a core tall enough for the buffers and their halos, which bounds the top's height from below
+    if "die_margin" not in settings:
+        stop("the flow settings have no die_margin")
+    core_height = (uy - ly) - 2 * float(settings["die_margin"])
+    span = macros[settings["buffer_master"]]["height"] + 2 * float(settings["macro_halo_y"])
+    report(core_height >= span - 1e-6, "core height",
+           f"{core_height:.3f} um, the buffers span {span:.3f} um with their halos")
     for item in buffers:
         box = box_of(item, macros)
         upright = box[3] - box[1] > box[2] - box[0]

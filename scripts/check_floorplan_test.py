@@ -118,6 +118,7 @@ def main():
         ("assens_kse", "south-east partition 1 um lower", move_component(top, partition_block, 3, 0, -1000),
          "frozen place"),
         ("assens_kse", "die 2.16 um taller than the frozen outline", resize_die(top, 0, 2160), "outline"),
+        ("assens_kse", "die 32.4 um shorter, a core under the buffers", resize_die(top, 0, -32400), "core height"),
     ]
 
     cases.append(("kse_partition", "missing DEF", None, "missing"))

@@ -93,6 +93,9 @@ if {round($upper_offset * $units) % $step_units} {
 if {round($spine_width * $units) % (2 * [$site_object getWidth])} {
   lappend faults "spine width $spine_width um is not an even number of sites"
 }
+if {$core_height < $buffer_span} {
+  lappend faults "core height $core_height um does not hold the buffers, which span $buffer_span um with their halos"
+}
 if {$spine_width < $spine_fixed + $row_least} {
   lappend faults "spine width $spine_width um does not hold both buffers and the centre column"
 }

@@ -1,0 +1,40 @@
+# Top settings of the two-row derivative
+
+# floorplan
+# The outline is derived by scripts/derive_outline.py from the derivative's partition outline, with the product's
+# margin, spine and alignment step, and frozen with the derivative's RTL patch.
+set die_width 189.000
+set die_height 184.950
+set channel 9.45
+set partition_places {
+  {4.32 4.32 R0}
+  {4.32 97.2 R0}
+  {129.006 97.2 MY}
+  {129.006 4.32 MY}
+}
+
+# pins
+# The ports keep the product's edges and order: each takes its place in the product's top, moved with the spine
+# and, on the north edge, with the die's height.
+source $flow_lib/pins.tcl
+set pin_reference_def build/flow/assens_kse/floorplan.def
+
+# spare cells
+# The ring node holds two groups, one by its packet registers and one by the register copies. More groups are
+# added where a register of the spine is beyond 30 um of one.
+set spare_sites {
+  {ring_node {u_ring.a* u_ring.n* u_ring.p* u_ring.r*}}
+  {register_copies {u_ring.status_copy*}}
+  {control {u_control.*}}
+  {ingress {u_ingress.*}}
+  {digit {u_digit.*}}
+  {group_issue {u_issue.*}}
+  {body_mac {u_body.*}}
+  {result_mux {u_result.*}}
+}
+set spare_max_groups 16
+set spare_reach 30
+set spare_guard 3
+set spare_blocked {}
+set spare_path_ports {}
+lappend untimed_excused spare_*
