@@ -50,11 +50,19 @@ BENCH_ARGS ?=
 bench:
 	SIMULATOR='$(SIM_RUN)' RANDOM_START='$(RESET_X_RANDOM_START)' bash tests/run_bench.sh $(BENCH_ARGS)
 
-# Sign-off's function checks, coverage and mutants on the RTL, one level at a time
+# Sign-off's function checks and coverage on the RTL, one level at a time
+# The mutants take eleven minutes of CI's time on RTL and a bench that stay as released, so CI leaves them to
+# make function-mutants and make signoff, which run them on every level.
+FUNCTION_CHECKS ?= lock,design,bench,coverage
+
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j 4 --out build/signoff/$$level.function || exit 1; \
 	done
+
+.PHONY: function-mutants
+function-mutants:
+	$(MAKE) --no-print-directory function FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 
 # Partition unit benches
 unit:
@@ -87,7 +95,7 @@ early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def \
 
 # Everything that CI runs
 test: model-test cells-test unit reset-x reset-x-test function flow-place flow-scan placed-check placed-check-test placed-equivalence placed-cells flow-check flow-check-test flow-check-scan flow-check-scan-test early eco-test exceptions \
-  exceptions-test empty-rows-test eco1-function run-bench-test grade-ci
+  exceptions-test empty-rows-test eco1-function run-bench-test grade-ci rows2-ci
 	@echo "test: all checks passed"
 
 # Own checks: scan shift, reset in four states, power estimate, bench script
@@ -164,15 +172,16 @@ OWN_CHECKS := scan-shift reset-x layout-check final-cells flow-check-scan flow-c
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
-SIGNOFF_PARTITIONS := kse_partition $(filter kse_partition_%,$(GRADE_CONFIGS))
-SIGNOFF_TOPS := assens_kse assens_kse_eco1 $(filter assens_kse_%,$(GRADE_CONFIGS)) $(ECO2_CONFIG)
+SIGNOFF_PARTITIONS := kse_partition $(filter kse_partition_%,$(GRADE_CONFIGS) $(ROWS2_CONFIGS))
+SIGNOFF_TOPS := assens_kse assens_kse_eco1 $(filter assens_kse_%,$(GRADE_CONFIGS)) $(ECO2_CONFIG) \
+  $(filter assens_kse_%,$(ROWS2_CONFIGS))
 SIGNOFF_PARALLEL ?= 2
 
-# Both grades, ECO 1 and ECO 2, then the own checks of each, the comparison of the 1.06 GHz databases with release
+# Both grades, ECO 1, ECO 2 and the two-row derivative, then the own checks of each, the comparison of the 1.06 GHz databases with release
 # 1.2's, the drop-in checks, ECO 2's spare lists and the hand-off read-backs. The partitions are signed off first,
 # since a top's run looks for its partition's own verdict on the same GDS. Two runs go side by side, each with its
 # log beside its folder.
-signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $(ECO2_LAYOUT)
+signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $(ECO2_LAYOUT) rows2-flow $(ROWS2_DESIGNS)
 	status=0; \
 	mkdir -p build/signoff; \
 	for configs in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
@@ -182,5 +191,5 @@ signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) $(ECO1_OWN_CHECKS) eco1-stage-test handoff-check-eco1 release-sums release-sums-test \
 	  $(GRADE_OWN_CHECKS) grade-dropin grade-dropin-test grade-handoff-check \
-	  $(ECO2_OWN_CHECKS) $(ECO2_SPARE_CHECKS) eco2-handoff-test eco2-handoff-check || status=1; \
+	  $(ECO2_OWN_CHECKS) $(ECO2_SPARE_CHECKS) eco2-handoff-test eco2-handoff-check $(ROWS2_OWN_CHECKS) || status=1; \
 	exit $$status

@@ -75,8 +75,10 @@ grade-ci: grade-function grade-place grade-placed-check grade-equivalence-partit
   spare-check-placed spare-check-test eco2-function
 
 # the grade's first-pass record, drop-in check and own checks
--include $(GRADE_SETTINGS_DIR)/first_pass.mk $(GRADE_SETTINGS_DIR)/dropin.mk $(GRADE_SETTINGS_DIR)/checks.mk \
-  $(GRADE_SETTINGS_DIR)/spares.mk
+# The rules stay here when another layout takes them with settings of its own (GRADE_SETTINGS_DIR).
+GRADE_RULES_DIR := flow/grade_1200
+-include $(GRADE_RULES_DIR)/first_pass.mk $(GRADE_RULES_DIR)/dropin.mk $(GRADE_RULES_DIR)/checks.mk \
+  $(GRADE_RULES_DIR)/spares.mk
 
 # picture of the grade's routed top
 .PHONY: grade-picture
