@@ -168,9 +168,9 @@ SIGNOFF_TOPS := assens_kse assens_kse_eco1 $(filter assens_kse_%,$(GRADE_CONFIGS
 SIGNOFF_PARALLEL ?= 2
 
 # Both grades, ECO 1 and ECO 2, then the own checks of each, the comparison of the 1.06 GHz databases with release
-# 1.2's, the drop-in checks, ECO 2's spare lists and the hand-off read-backs. The partitions are signed off first,
-# since a top's run looks for its partition's own verdict on the same GDS. Two runs go side by side, each with its
-# log beside its folder.
+# 1.2's, the drop-in checks, the spare checks of both base levels and of ECO 2's top, and the hand-off read-backs.
+# The partitions are signed off first, since a top's run looks for its partition's own verdict on the same GDS. Two
+# runs go side by side, each with its log beside its folder.
 signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $(ECO2_LAYOUT)
 	status=0; \
 	mkdir -p build/signoff; \
@@ -180,6 +180,6 @@ signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $
 	     echo "signoff: {}: $$(tail -n 1 build/signoff/{}.log)"; exit $$code' || status=1; \
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) $(ECO1_OWN_CHECKS) eco1-stage-test handoff-check-eco1 release-sums release-sums-test \
-	  $(GRADE_OWN_CHECKS) grade-dropin grade-dropin-test grade-handoff-check \
+	  $(GRADE_OWN_CHECKS) $(GRADE_SPARE_CHECKS) grade-dropin grade-dropin-test grade-handoff-check \
 	  $(ECO2_OWN_CHECKS) $(ECO2_SPARE_CHECKS) eco2-handoff-test eco2-handoff-check || status=1; \
 	exit $$status

@@ -18,6 +18,9 @@ SPARE_AREA_assens_kse ?= 40
 
 SPARE_CHECK = set -o pipefail; $(PYTHON) scripts/check_spares.py
 
+# checks of both base levels, which sign-off runs beside ECO 2's
+GRADE_SPARE_CHECKS := spare-check-partition spare-check-top
+
 .PHONY: spare-check-partition spare-check-top spare-check-eco2 spare-check-test spare-check-placed
 
 # The layouts are left out of the prerequisites, so that these checks never start a flow. A missing layout or
