@@ -37,7 +37,7 @@ ECO2_STAGE_ENV = NUM_CORES=$(FLOW_NUM_CORES) DONT_USE_FILE=$(FLOW_CELL_LIST) \
   ADDITIONAL_LEFS="$(ECO2_LEFS)" ADDITIONAL_LIBS="$(FLOW_LIBS_assens_kse)" GRADE_SETTINGS=$(GRADE_SETTINGS_DIR)/assens_kse.tcl \
   RESULTS_DIR=$(ECO2_FLOW)
 ECO2_STAGE_INPUTS := flow/assens_kse/setup.tcl $(GRADE_SETTINGS_DIR)/assens_kse.tcl $(FLOW_LIB) $(FLOW_ECO_LIB) $(TOP_LIB) \
-  constraints/assens_kse_$(GRADE).func.sdc constraints/assens_kse_$(GRADE).shift.sdc $(ECO1_PLATFORM)/done \
+  constraints/assens_kse_$(GRADE).func.sdc constraints/assens_kse_$(GRADE).shift.sdc $(ECO1_PLATFORM)/done $(ECO2_LEFS) \
   $(foreach corner,$(FLOW_REPAIR_CORNERS),$(GRADE_FLOW_DIR)/kse_partition/kse_partition_$(corner).lib)
 
 define eco2_stage

@@ -30,18 +30,40 @@ GRADE_FLOW_VARIABLES := FLOW_DIR=$(GRADE_FLOW_DIR) \
   FLOW_GRADE_INPUTS_assens_kse=$(GRADE_PIN_REFERENCE)
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_FLOW_VARIABLES)
 
+# Each step waits for the one before, and for the netlists and the pin reference, which this make builds, so that no
+# file is built by two makes at once under make -j.
 .PHONY: grade-place grade-partition grade-top grade-flow
-grade-place:
+grade-place: $(GRADE_SYNTH_DIR)/kse_partition/synth.v
 	$(GRADE_MAKE) $(GRADE_FLOW_DIR)/kse_partition/place.odb
 
-grade-partition:
+grade-partition: grade-place
 	$(GRADE_MAKE) flow-partition
 
-grade-top: grade-partition
-	$(MAKE) --no-print-directory $(GRADE_PIN_REFERENCE)
+grade-top: grade-partition $(GRADE_SYNTH_DIR)/assens_kse/synth.v $(GRADE_PIN_REFERENCE)
 	$(GRADE_MAKE) flow-top
 
 grade-flow: grade-top
+
+# Name the files of a flow that a sub-make runs: folder, then the steps that place the partition, finish it and
+# finish the top
+# The sub-make holds the flow's rules and judges what is out of date. A rule here that reads one of these files
+# waits for its step, and runs again only when the file's date moves. The sub-make, whose FLOW_DIR is the folder,
+# skips these rules and keeps the flow's own.
+SUB_FLOW_PLACE_FILES := floorplan.odb floorplan.def place.odb place.def
+SUB_FLOW_PARTITION_FILES := final.odb final.def final.v final.gds kse_partition.lef chains.txt handoff.spef \
+  $(foreach corner,$(FLOW_CORNERS),kse_partition_$(corner).lib kse_partition_$(corner).spef)
+SUB_FLOW_TOP_FILES := final.odb final.def final.v final.spef final.gds cells.gds chains.txt handoff.spef \
+  $(foreach corner,$(FLOW_CORNERS),assens_kse_$(corner).spef)
+
+define sub_flow_files
+ifneq ($(FLOW_DIR),$(1))
+$(addprefix $(1)/kse_partition/,$(SUB_FLOW_PLACE_FILES)): $(2) ;
+$(addprefix $(1)/kse_partition/,$(SUB_FLOW_PARTITION_FILES)): $(3) ;
+$(addprefix $(1)/assens_kse/,$(SUB_FLOW_TOP_FILES)): $(4) ;
+endif
+endef
+
+$(eval $(call sub_flow_files,$(GRADE_FLOW_DIR),grade-place,grade-partition,grade-top))
 
 # any flow target of the grade, as grade-flow-TARGET
 grade-flow-%:
@@ -65,8 +87,7 @@ $(GRADE_PLACED): $(GRADE_FLOW_DIR)/kse_partition/place.odb constraints/kse_parti
 
 grade-placed-check: $(GRADE_PLACED)
 
-grade-early: $(GRADE_DIR)/kse_partition.json
-	$(GRADE_MAKE) $(GRADE_FLOW_DIR)/kse_partition/place.def
+grade-early: $(GRADE_DIR)/kse_partition.json $(GRADE_FLOW_DIR)/kse_partition/place.def
 	signoff run signoff/kse_partition_$(GRADE).toml --early $(GRADE_FLOW_DIR)/kse_partition/place.def \
 	  --out build/signoff/kse_partition_$(GRADE).early
 
@@ -80,7 +101,7 @@ grade-ci: grade-function grade-place grade-placed-check grade-equivalence-partit
 
 # picture of the grade's routed top
 .PHONY: grade-picture
-grade-picture:
+grade-picture: grade-top
 	$(GRADE_MAKE) $(GRADE_FLOW_DIR)/assens_kse/routed.png
 	@test $$(stat -c %s $(GRADE_FLOW_DIR)/assens_kse/routed.png) -lt 200000 || { echo "grade: the picture is 200 KB or more"; exit 1; }
 	cp $(GRADE_FLOW_DIR)/assens_kse/routed.png doc/img/assens_kse_$(GRADE)_routed.png
