@@ -287,6 +287,22 @@ def flatten(modules, top, spare_cells=None):
     return counts
 
 
+# LEF reading
+
+def read_areas(paths):
+    """Map each LEF macro to its area in um2."""
+    areas = {}
+    for path in map(Path, paths):
+        if not path.is_file():
+            fail(f"no LEF {path}")
+        for match in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", read_text(path), re.S | re.M):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", match.group(2), re.M)
+            if size:
+                areas[match.group(1)] = float(size.group(1)) * float(size.group(2))
+    progress(f"read the sizes of {len(areas)} macros from {len(paths)} LEFs")
+    return areas
+
+
 def report(arguments):
     netlist = Path(arguments.netlist)
     table = Path(arguments.cells)
@@ -304,8 +320,11 @@ def report(arguments):
     if not known:
         fail(f"{table} lists no cells")
 
+    areas = read_areas(arguments.lef) if arguments.lef else None
+    prefix = arguments.spares or arguments.no_spares
+
     progress(f"reading {netlist} for level {arguments.level}")
-    modules, spare_cells = read_netlist(netlist, arguments.spares)
+    modules, spare_cells = read_netlist(netlist, prefix)
     if not modules:
         fail(f"{netlist} holds no module")
     top = arguments.top
@@ -320,61 +339,77 @@ def report(arguments):
     counts = flatten(modules, top)
     if not counts:
         fail(f"module {top} holds no instance")
-    if arguments.spares:
-        spares = flatten(modules, top, spare_cells)
-        if not spares:
-            fail(f"no instance under {top} is named {arguments.spares}*")
+    spares = flatten(modules, top, spare_cells) if prefix else Counter()
+    if arguments.spares and not spares:
+        fail(f"no instance under {top} is named {arguments.spares}*")
+    if areas is not None:
+        unsized = sorted(cell for cell in set(counts) | set(spares) if cell not in areas)
+        if unsized:
+            fail(f"no SIZE in the LEFs for {len(unsized)} cells: {', '.join(unsized[:5])}"
+                 + (" and more" if len(unsized) > 5 else ""))
 
     offenders = Counter()
 
-    # Count by class and Vt
+    # Count by class and Vt, and sum the area of each class
     def tally(cells):
         grid = defaultdict(Counter)
+        area = Counter()
         for cell, number in cells.items():
             if cell in arguments.macro:
-                grid["macro"]["other"] += number
-                continue
-            if cell not in known:
-                grid["other"]["other"] += number
+                cell_class, vt = "macro", "other"
+            elif cell not in known:
+                cell_class, vt = "other", "other"
                 offenders[f"{cell} (not in the library)"] += number
-                continue
-            vt, cell_class, status = known[cell]
+            else:
+                vt, cell_class, status = known[cell]
+                if status != "approved":
+                    offenders[cell] += number
             grid[cell_class][vt] += number
-            if status != "approved":
-                offenders[cell] += number
-        return grid
+            if areas is not None:
+                area[cell_class] += number * areas[cell]
+        return grid, area
 
-    def row_text(label, row):
-        return f"{label:<17}" + "".join(f"{row[vt]:>8}" for vt in VTS) + f"{sum(row.values()):>9}"
+    def summed(grid):
+        return Counter({vt: sum(grid[c][vt] for c in CLASSES) for vt in VTS})
 
-    grid = tally(counts)
+    def row_text(label, row, area):
+        text = f"{label:<17}" + "".join(f"{row[vt]:>8}" for vt in VTS) + f"{sum(row.values()):>9}"
+        return text + (f"{area:>12.3f}" if areas is not None else "")
+
+    grid, area = tally(counts)
     print(f"\nCells of {arguments.level} ({top}, {netlist.name})\n")
-    print(f"{'class':<17}" + "".join(f"{vt:>8}" for vt in VTS) + f"{'total':>9}")
+    print(f"{'class':<17}" + "".join(f"{vt:>8}" for vt in VTS) + f"{'total':>9}"
+          + (f"{'area um2':>12}" if areas is not None else ""))
     for cell_class in CLASSES:
-        print(row_text(cell_class, grid[cell_class]))
-    print(row_text("all", Counter({vt: sum(grid[c][vt] for c in CLASSES) for vt in VTS})))
-
-    # Count the spares apart, then take them into the share with the rest
-    if arguments.spares:
-        spare_grid = tally(spares)
-        spare_row = Counter({vt: sum(spare_grid[c][vt] for c in CLASSES) for vt in VTS})
-        print(row_text(f"{arguments.spares}*", spare_row))
-        for cell_class in CLASSES:
-            grid[cell_class].update(spare_grid[cell_class])
-        counts.update(spares)
-        print(row_text("all with spares", Counter({vt: sum(grid[c][vt] for c in CLASSES) for vt in VTS})))
+        print(row_text(cell_class, grid[cell_class], area[cell_class]))
+    print(row_text("all", summed(grid), sum(area.values())))
 
     # SLVT share of standard cells, leaving out macros, unknown cells and physical cells
-    logic = sum(grid[c][vt] for c in CLASSES if c not in ("macro", "other")
-                for vt in LIBRARY_FLAVOURS)
-    logic -= sum(counts[cell] for cell in counts
-                 if cell in known and PHYSICAL.match(CELL_SUFFIX.match(cell).group("stem")))
-    slvt = sum(counts[cell] for cell in counts
-               if cell in known and known[cell][0] == "SLVT"
-               and not PHYSICAL.match(CELL_SUFFIX.match(cell).group("stem")))
+    def share_base(grid, cells):
+        logic = sum(grid[c][vt] for c in CLASSES if c not in ("macro", "other") for vt in LIBRARY_FLAVOURS)
+        logic -= sum(cells[cell] for cell in cells
+                     if cell in known and PHYSICAL.match(CELL_SUFFIX.match(cell).group("stem")))
+        slvt = sum(cells[cell] for cell in cells
+                   if cell in known and known[cell][0] == "SLVT"
+                   and not PHYSICAL.match(CELL_SUFFIX.match(cell).group("stem")))
+        return logic, slvt
+
+    # Give the spares a row of their own, then the total, and count them in the share with the rest
+    spare_text = ""
+    if prefix:
+        spare_grid, spare_area = tally(spares)
+        print(row_text(f"{prefix}*", summed(spare_grid), sum(spare_area.values())))
+        spare_logic, _ = share_base(spare_grid, spares)
+        for cell_class in CLASSES:
+            grid[cell_class].update(spare_grid[cell_class])
+        area.update(spare_area)
+        counts.update(spares)
+        print(row_text("all with spares", summed(grid), sum(area.values())))
+        spare_text = f", {spare_logic} of them spares" if spares else ", no spares in the level"
+
+    logic, slvt = share_base(grid, counts)
     share = 100.0 * slvt / logic if logic else 0.0
-    included = ", spares included" if arguments.spares else ""
-    print(f"\nSLVT share: {slvt} of {logic} standard cells{included}, {share:.1f}% "
+    print(f"\nSLVT share: {slvt} of {logic} standard cells{spare_text}, {share:.1f}% "
           f"(limit {arguments.slvt_limit:g}%)")
 
     failed = False
@@ -386,6 +421,9 @@ def report(arguments):
     if share > arguments.slvt_limit:
         failed = True
         print(f"\nSLVT share {share:.1f}% is over {arguments.slvt_limit:g}%")
+    if arguments.no_spares and spares:
+        failed = True
+        print(f"\n{sum(spares.values())} instances named {prefix}* in a level without spares")
     print(f"\nCELL LIST {'FAIL' if failed else 'PASS'} {arguments.level}")
     return 1 if failed else 0
 
@@ -407,8 +445,13 @@ def main():
                                help="a macro or hardened block allowed in the netlist")
     report_parser.add_argument("--cells", default="build/cells/cells.tsv")
     report_parser.add_argument("--slvt-limit", type=float, default=28.0)
-    report_parser.add_argument("--spares", metavar="PREFIX",
-                               help="count the instances whose name begins with PREFIX apart in the size figure")
+    spare_options = report_parser.add_mutually_exclusive_group()
+    spare_options.add_argument("--spares", metavar="PREFIX",
+                               help="count the instances whose name begins with PREFIX apart; the level must hold some")
+    spare_options.add_argument("--no-spares", metavar="PREFIX",
+                               help="give the spare row as well in a level that must hold no instance named PREFIX*")
+    report_parser.add_argument("--lef", nargs="+", default=[],
+                               help="cell and macro LEFs, for the area of each row")
 
     words = sys.argv[1:]
     if not words or words[0] not in ("derive", "report", "-h", "--help"):

@@ -70,5 +70,28 @@ expect report_spares_none 2 "no instance under cell_list_good is named spare_*" 
 expect report_spares_barred 1 "FAx1_ASAP7_75t_L" \
   python3 scripts/cell_list.py report tests/cases/cell_list_bad.v --level bad --spares u_a "${cells[@]}"
 
+# Give the spares' area on their row, the other rows without them and the share with them
+lef_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+lefs=(--lef "$lef_dir"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef "$lef_dir"/fakeregfile_128x64.lef)
+expect report_spares_area 0 "spare_*                 0       7       0       0        7       0.846" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_spares.v --level spares "${spares[@]}" "${lefs[@]}"
+expect report_spares_rest 0 "all                     7       0       1       0        8       1.079" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_spares.v --level spares "${spares[@]}" "${lefs[@]}"
+expect report_spares_total 0 "all with spares         7       7       1       0       15       1.925" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_spares.v --level spares "${spares[@]}" "${lefs[@]}"
+expect report_spares_share 0 "SLVT share: 1 of 14 standard cells, 7 of them spares, 7.1%" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_spares.v --level spares "${spares[@]}" "${lefs[@]}"
+
+# Report a level without spares, and fail one that holds them or a cell without a size
+expect report_no_spares 0 "SLVT share: 1 of 9 standard cells, no spares in the level" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_good.v --level good --macro fakeregfile_128x64 \
+  --no-spares spare_ "${cells[@]}" "${lefs[@]}"
+expect report_no_spares_held 1 "7 instances named spare_* in a level without spares" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_spares.v --level spares --no-spares spare_ \
+  "${cells[@]}" "${lefs[@]}"
+expect report_spares_unsized 2 "no SIZE in the LEFs for 6 cells" \
+  python3 scripts/cell_list.py report tests/cases/cell_list_spares.v --level spares "${spares[@]}" \
+  --lef "$lef_dir"/asap7sc7p5t_28_R_1x_220121a.lef
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
