@@ -75,7 +75,8 @@ placed-check-test: build/flow/kse_partition/place.odb
 placed-equivalence: equivalence-placed
 
 placed-cells: build/ci/kse_partition/placed.v
-	$(PYTHON) scripts/cell_list.py report $< --level kse_partition --macro fakeregfile_128x64
+	$(PYTHON) scripts/cell_list.py report $< --level kse_partition --macro fakeregfile_128x64 --no-spares spare_ \
+	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_kse_partition)
 
 # Sign-off's early checks on each placed level
 early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def \
@@ -143,9 +144,10 @@ layout-check: $(PARTITION_DIR)/final.def $(PARTITION_DIR)/floorplan.def $(TOP_DI
 	  --settings flow/assens_kse/setup.tcl --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse)
 
 final-cells: $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v
-	$(PYTHON) scripts/cell_list.py report $(PARTITION_DIR)/final.v --level kse_partition --macro fakeregfile_128x64
+	$(PYTHON) scripts/cell_list.py report $(PARTITION_DIR)/final.v --level kse_partition --macro fakeregfile_128x64 \
+	  --no-spares spare_ --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_kse_partition)
 	$(PYTHON) scripts/cell_list.py report $(TOP_DIR)/final.v --level assens_kse --macro fakeram7_2048x39 \
-	  --macro kse_partition
+	  --macro kse_partition --no-spares spare_ --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse)
 
 # Rows that hold fill and taps alone at the north and south of the final partition
 .PHONY: empty-rows empty-rows-test

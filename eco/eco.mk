@@ -165,7 +165,8 @@ eco1-layout-check: $(ECO1_FLOW)/final.def
 	  --settings flow/assens_kse/setup.tcl --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse)
 
 eco1-final-cells: $(ECO1_FLOW)/final.v
-	$(PYTHON) scripts/cell_list.py report $< --level assens_kse --macro fakeram7_2048x39 --macro kse_partition
+	$(PYTHON) scripts/cell_list.py report $< --level assens_kse --macro fakeram7_2048x39 --macro kse_partition \
+	  --no-spares spare_ --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse)
 
 eco1-check-scan: $(ECO1_FLOW)/chains.txt $(ECO1_FLOW)/final.def
 	$(PYTHON) scripts/check_scan.py $(ECO1_FLOW)/chains.txt $(ECO1_FLOW)/final.def --settings flow/assens_kse/setup.tcl \

@@ -55,7 +55,8 @@ eco2-check-scan: $(ECO2_LEVELS)/done $(call grade_settings,assens_kse)
 eco2-final-cells: $(ECO2_LEVELS)/done $(DONT_USE_TCL)
 	mkdir -p $(ECO2_DIR)/cells
 	set -o pipefail; $(PYTHON) scripts/cell_list.py report $(ECO2_TOP)/final.v --level $(ECO2_CONFIG) \
-	  --macro fakeram7_2048x39 --macro kse_partition --spares spare_ | tee $(ECO2_DIR)/cells/assens_kse.txt
+	  --macro fakeram7_2048x39 --macro kse_partition --spares spare_ --lef $(FLOW_CELL_LEFS) $(ECO2_TOP_LEFS) \
+	  | tee $(ECO2_DIR)/cells/assens_kse.txt
 
 # Time the grade's partitions in the ECO'd top at the grade's period, then the digit broadcast
 eco2-flat-timing: $(ECO2_LEVELS)/done $(HANDOFF_LIBERTY)

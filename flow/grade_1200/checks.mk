@@ -83,13 +83,15 @@ grade-layout-check: $(GRADE_LEVELS)/done $(foreach level,$(FLOW_LEVELS),$(call g
 	$(PYTHON) scripts/check_floorplan.py assens_kse $(GRADE_TOP)/final.def --final \
 	  --settings $(call grade_settings,assens_kse) --lef $(FLOW_CELL_LEFS) $(GRADE_TOP_LEFS)
 
-# Report the final cells and SLVT share of each level
+# Report the final cells and SLVT share of each level, with the spares in a row of their own
 grade-final-cells: $(GRADE_LEVELS)/done $(DONT_USE_TCL)
 	mkdir -p $(GRADE_DIR)/cells
 	set -o pipefail; $(PYTHON) scripts/cell_list.py report $(GRADE_PARTITION)/final.v --level kse_partition \
-	  --macro fakeregfile_128x64 | tee $(GRADE_DIR)/cells/kse_partition.txt
+	  --macro fakeregfile_128x64 --spares spare_ --lef $(FLOW_CELL_LEFS) $(GRADE_PARTITION_LEFS) \
+	  | tee $(GRADE_DIR)/cells/kse_partition.txt
 	set -o pipefail; $(PYTHON) scripts/cell_list.py report $(GRADE_TOP)/final.v --level assens_kse \
-	  --macro fakeram7_2048x39 --macro kse_partition | tee $(GRADE_DIR)/cells/assens_kse.txt
+	  --macro fakeram7_2048x39 --macro kse_partition --spares spare_ --lef $(FLOW_CELL_LEFS) $(GRADE_TOP_LEFS) \
+	  | tee $(GRADE_DIR)/cells/assens_kse.txt
 
 # Class the endpoints of every timing exception as crossing registers
 grade-exceptions: $(GRADE_LEVELS)/done
