@@ -169,10 +169,10 @@ SIGNOFF_PARTITIONS := kse_partition $(filter kse_partition_%,$(GRADE_CONFIGS))
 SIGNOFF_TOPS := assens_kse assens_kse_eco1 $(filter assens_kse_%,$(GRADE_CONFIGS)) $(ECO2_CONFIG)
 SIGNOFF_PARALLEL ?= 2
 
-# Both grades, ECO 1 and ECO 2, then the own checks of each, the comparison of the 1.06 GHz databases with release
-# 1.2's, the drop-in checks, the spare checks of both base levels and of ECO 2's top, and the hand-off read-backs.
-# The partitions are signed off first, since a top's run looks for its partition's own verdict on the same GDS. Two
-# runs go side by side, each with its log beside its folder.
+# Both grades, ECO 1 and ECO 2, then the own checks of each, the comparison of the released databases with the sums
+# of releases 1.2 and 1.4, the drop-in checks, the spare checks of both base levels and of ECO 2's top, and the
+# hand-off read-backs. The partitions are signed off first, since a top's run looks for its partition's own verdict
+# on the same GDS. Two runs go side by side, each with its log beside its folder.
 signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $(ECO2_LAYOUT)
 	status=0; \
 	mkdir -p build/signoff; \

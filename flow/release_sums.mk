@@ -1,20 +1,32 @@
 # Release sums
 
-# Final netlists, DEFs and GDS of the 1.06 GHz grade, relative to the build folder
-RELEASE_SUMS_FILES := $(foreach level,kse_partition assens_kse,$(foreach name,final.v final.def final.gds,flow/$(level)/$(name))) \
-  $(foreach name,final.v final.def final.gds,eco1/flow/$(name))
-RELEASE_SUMS_REFERENCE := runs/release_1_2.sha256
+# Final netlists, DEFs and GDS of each released list, relative to the build folder: release 1.2's 1.06 GHz grade, and
+# release 1.4's 1.2 GHz base and ECO 2
+RELEASE_SUMS_NAMES := final.v final.def final.gds
+RELEASE_SUMS_RELEASES := 1_2 1_4
+RELEASE_SUMS_FILES_1_2 := $(foreach level,kse_partition assens_kse,$(addprefix flow/$(level)/,$(RELEASE_SUMS_NAMES))) \
+  $(addprefix eco1/flow/,$(RELEASE_SUMS_NAMES))
+RELEASE_SUMS_FILES_1_4 := $(foreach level,kse_partition assens_kse,$(addprefix flow_1200/$(level)/,$(RELEASE_SUMS_NAMES))) \
+  $(addprefix eco2/flow/,$(RELEASE_SUMS_NAMES))
+RELEASE_SUMS_REFERENCES := $(foreach release,$(RELEASE_SUMS_RELEASES),runs/release_$(release).sha256)
 RELEASE_SUMS_BUILD ?= build
 
 .PHONY: release-sums release-sums-test
 
-# Compare the rebuilt files with the release byte for byte
-# Sign-off's record allows slack drift, and ECO 1 starts from the rebuilt release 1.1 top, so a change to the
-# shared flow library can move both and still pass there. Only the exact sums show it.
-release-sums: $(RELEASE_SUMS_REFERENCE) scripts/release_sums.py
-	$(PYTHON) scripts/release_sums.py check --build $(RELEASE_SUMS_BUILD) --sums $(RELEASE_SUMS_REFERENCE) \
-	  $(RELEASE_SUMS_FILES)
+# Compare the rebuilt files with each release byte for byte
+# Sign-off's record allows slack drift, and ECO 1 and ECO 2 start from rebuilt tops, so a change to the shared flow
+# library can move a layout and still pass there. Only the exact sums show it. Every list is compared before the
+# target fails.
+release-sums: $(RELEASE_SUMS_REFERENCES) scripts/release_sums.py
+	status=0; \
+	$(foreach release,$(RELEASE_SUMS_RELEASES),$(PYTHON) scripts/release_sums.py check --build $(RELEASE_SUMS_BUILD) \
+	  --sums runs/release_$(release).sha256 $(RELEASE_SUMS_FILES_$(release)) || status=1;) \
+	exit $$status
 
-release-sums-test: $(RELEASE_SUMS_REFERENCE) scripts/release_sums.py scripts/release_sums_test.sh
-	PYTHON=$(PYTHON) bash scripts/release_sums_test.sh $(RELEASE_SUMS_BUILD) $(RELEASE_SUMS_REFERENCE) \
-	  build/release_sums_test $(RELEASE_SUMS_FILES)
+# Each list on a copy of its files, unchanged, with one changed byte and with one file missing
+release-sums-test: $(RELEASE_SUMS_REFERENCES) scripts/release_sums.py scripts/release_sums_test.sh
+	status=0; \
+	$(foreach release,$(RELEASE_SUMS_RELEASES),PYTHON=$(PYTHON) bash scripts/release_sums_test.sh $(RELEASE_SUMS_BUILD) \
+	  runs/release_$(release).sha256 build/release_sums_test/release_$(release) $(RELEASE_SUMS_FILES_$(release)) \
+	  || status=1;) \
+	exit $$status

@@ -12,7 +12,7 @@ passed=0
 failed=0
 
 # Copy the files into a scratch folder, so that no case touches the build
-echo "release sums test: copying ${#files[@]} files from $build to $work"
+echo "release sums test: $sums, copying ${#files[@]} files from $build to $work"
 rm -rf "$work"
 mkdir -p "$work"
 for name in "${files[@]}"; do
