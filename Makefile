@@ -84,7 +84,8 @@ placed-check-test: build/flow/kse_partition/place.odb
 placed-equivalence: equivalence-placed
 
 placed-cells: build/ci/kse_partition/placed.v
-	$(PYTHON) scripts/cell_list.py report $< --level kse_partition --macro fakeregfile_128x64
+	$(PYTHON) scripts/cell_list.py report $< --level kse_partition --macro fakeregfile_128x64 --no-spares spare_ \
+	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_kse_partition)
 
 # Sign-off's early checks on each placed level
 early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def \
@@ -152,9 +153,10 @@ layout-check: $(PARTITION_DIR)/final.def $(PARTITION_DIR)/floorplan.def $(TOP_DI
 	  --settings flow/assens_kse/setup.tcl --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse)
 
 final-cells: $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v
-	$(PYTHON) scripts/cell_list.py report $(PARTITION_DIR)/final.v --level kse_partition --macro fakeregfile_128x64
+	$(PYTHON) scripts/cell_list.py report $(PARTITION_DIR)/final.v --level kse_partition --macro fakeregfile_128x64 \
+	  --no-spares spare_ --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_kse_partition)
 	$(PYTHON) scripts/cell_list.py report $(TOP_DIR)/final.v --level assens_kse --macro fakeram7_2048x39 \
-	  --macro kse_partition
+	  --macro kse_partition --no-spares spare_ --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse)
 
 # Rows that hold fill and taps alone at the north and south of the final partition
 .PHONY: empty-rows empty-rows-test
@@ -177,10 +179,10 @@ SIGNOFF_TOPS := assens_kse assens_kse_eco1 $(filter assens_kse_%,$(GRADE_CONFIGS
   $(filter assens_kse_%,$(ROWS2_CONFIGS))
 SIGNOFF_PARALLEL ?= 2
 
-# Both grades, ECO 1, ECO 2 and the two-row derivative, then the own checks of each, the comparison of the 1.06 GHz databases with release
-# 1.2's, the drop-in checks, ECO 2's spare lists and the hand-off read-backs. The partitions are signed off first,
-# since a top's run looks for its partition's own verdict on the same GDS. Two runs go side by side, each with its
-# log beside its folder.
+# Both grades, ECO 1, ECO 2 and the two-row derivative, then the own checks of each, the comparison of the released
+# databases with the sums of releases 1.2 and 1.4, the drop-in checks, the spare checks of both base levels and of
+# ECO 2's top, and the hand-off read-backs. The partitions are signed off first, since a top's run looks for its
+# partition's own verdict on the same GDS. Two runs go side by side, each with its log beside its folder.
 signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $(ECO2_LAYOUT) rows2-flow $(ROWS2_DESIGNS)
 	status=0; \
 	mkdir -p build/signoff; \
@@ -190,6 +192,6 @@ signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $
 	     echo "signoff: {}: $$(tail -n 1 build/signoff/{}.log)"; exit $$code' || status=1; \
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) $(ECO1_OWN_CHECKS) eco1-stage-test handoff-check-eco1 release-sums release-sums-test \
-	  $(GRADE_OWN_CHECKS) grade-dropin grade-dropin-test grade-handoff-check \
+	  $(GRADE_OWN_CHECKS) $(GRADE_SPARE_CHECKS) grade-dropin grade-dropin-test grade-handoff-check \
 	  $(ECO2_OWN_CHECKS) $(ECO2_SPARE_CHECKS) eco2-handoff-test eco2-handoff-check $(ROWS2_OWN_CHECKS) || status=1; \
 	exit $$status

@@ -27,34 +27,36 @@ rows2-outline: $(ROWS2_SYNTH_DIR)/kse_partition/synth.v
 rows2-outline-check: $(ROWS2_SYNTH_DIR)/kse_partition/synth.v
 	$(PYTHON) scripts/derive_outline.py $(ROWS2_OUTLINE_ARGS) --check
 
-rows2-place:
+# Each step waits for the one before, and for the netlists and the pin reference, which this make builds
+rows2-place: $(ROWS2_SYNTH_DIR)/kse_partition/synth.v
 	$(ROWS2_MAKE) $(ROWS2_FLOW_DIR)/kse_partition/place.odb
 
-rows2-partition:
+rows2-partition: rows2-place
 	$(ROWS2_MAKE) flow-partition
 
-rows2-top: rows2-partition
-	$(MAKE) --no-print-directory $(ROWS2_PIN_REFERENCE)
+rows2-top: rows2-partition $(ROWS2_SYNTH_DIR)/assens_kse/synth.v $(ROWS2_PIN_REFERENCE)
 	$(ROWS2_MAKE) flow-top
 
 rows2-flow: rows2-top
+
+$(eval $(call sub_flow_files,$(ROWS2_FLOW_DIR),rows2-place,rows2-partition,rows2-top))
 
 # any flow target of the derivative, as rows2-flow-TARGET
 rows2-flow-%:
 	$(ROWS2_MAKE) $*
 
 # The bump map of the derivative's top, as its floorplan writes it from the built grid
-rows2-bumps:
+rows2-bumps: rows2-partition $(ROWS2_SYNTH_DIR)/assens_kse/synth.v $(ROWS2_PIN_REFERENCE)
 	$(ROWS2_MAKE) $(ROWS2_FLOW_DIR)/assens_kse/floorplan.odb
 	cp $(ROWS2_FLOW_DIR)/assens_kse/bumps.toml $(ROWS2_BUMPS)
 
-rows2-bumps-check:
+rows2-bumps-check: rows2-partition $(ROWS2_SYNTH_DIR)/assens_kse/synth.v $(ROWS2_PIN_REFERENCE)
 	$(ROWS2_MAKE) $(ROWS2_FLOW_DIR)/assens_kse/floorplan.odb
 	cmp $(ROWS2_FLOW_DIR)/assens_kse/bumps.toml $(ROWS2_BUMPS) && echo "rows2: $(ROWS2_BUMPS) is the floorplan's bump map"
 
 # picture of the derivative's routed top
 .PHONY: rows2-picture
-rows2-picture:
+rows2-picture: rows2-top
 	$(ROWS2_MAKE) $(ROWS2_FLOW_DIR)/assens_kse/routed.png
 	@test $$(stat -c %s $(ROWS2_FLOW_DIR)/assens_kse/routed.png) -lt 200000 || { echo "rows2: the picture is 200 KB or more"; exit 1; }
 	cp $(ROWS2_FLOW_DIR)/assens_kse/routed.png doc/img/assens_kse_$(ROWS2)_routed.png
@@ -65,11 +67,10 @@ rows2-outline-test: $(ROWS2_SYNTH_DIR)/kse_partition/synth.v
 	bash scripts/derive_outline_test.sh build/$(ROWS2)/outline_test $(ROWS2_OUTLINE_INPUTS)
 
 # Own checks of the derivative's layouts, by the speed grade's rules on the derivative's folders and settings
-# The derivative takes the product's constraints, so GRADE_SDC is empty. Its partition needs six spare groups
-# where the grade's needs seven or eight.
-ROWS2_GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(ROWS2) GRADE_SDC= GRADE_SETTINGS_DIR=$(ROWS2_SETTINGS_DIR) \
-  GRADE_DESIGNS="$(ROWS2_DESIGNS)" SPARE_GROUPS_kse_partition="6 8" \
-  FLOW_LEFS_assens_kse="$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(ROWS2_FLOW_DIR)/kse_partition/kse_partition.lef"
+# The derivative takes the product's constraints, so GRADE_SDC is empty, and its flow is its own, which the grade's
+# rules must not start. Its partition needs six spare groups where the grade's needs seven or eight.
+ROWS2_GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(ROWS2) GRADE_SDC= GRADE_SETTINGS_DIR=$(ROWS2_SETTINGS_DIR) GRADE_SUB_FLOW= \
+  GRADE_DESIGNS="$(ROWS2_DESIGNS)" SPARE_GROUPS_kse_partition="6 8"
 ROWS2_GRADE_CHECKS := flat-timing digit-skew clock-tree scan-shift floorplan-check layout-check final-cells exceptions \
   check-scan
 ROWS2_OWN_CHECKS := $(addprefix rows2-,$(ROWS2_GRADE_CHECKS)) rows2-spare-check-partition rows2-spare-check-top \
@@ -90,9 +91,7 @@ rows2-reset-x: $(ROWS2_DESIGNS)
 
 # Sign-off's early checks on both placed derivative levels
 .PHONY: rows2-early rows2-function-top rows2-ci
-rows2-early: $(ROWS2_DESIGNS)
-	$(ROWS2_MAKE) $(ROWS2_FLOW_DIR)/kse_partition/place.def
-	$(MAKE) --no-print-directory $(ROWS2_PIN_REFERENCE)
+rows2-early: $(ROWS2_DESIGNS) rows2-partition $(ROWS2_SYNTH_DIR)/assens_kse/synth.v $(ROWS2_PIN_REFERENCE)
 	$(ROWS2_MAKE) $(ROWS2_FLOW_DIR)/assens_kse/place.def
 	for level in kse_partition assens_kse; do \
 	  signoff run signoff/$${level}_$(ROWS2).toml --early $(ROWS2_FLOW_DIR)/$$level/place.def \
