@@ -105,3 +105,27 @@ rows2-function-top: $(ROWS2_DESIGNS)
 # what CI runs of the derivative: the top's function, both levels placed with sign-off's early checks, the frozen
 # outlines and bump map against their derivations
 rows2-ci: rows2-function-top rows2-early rows2-outline-check rows2-outline-test rows2-bumps-check
+
+# The worst setup path at SS of each path class, by the grade's first-pass session on the derivative's layouts
+.PHONY: rows2-path-classes
+rows2-path-classes: rows2-top
+	$(MAKE) --no-print-directory grade-first-pass FIRST_PASS_DIR=$(ROWS2_DIR)/path_classes FIRST_PASS_RECORD= \
+	  FIRST_PASS_PARTITION_DIR=$(ROWS2_FLOW_DIR)/kse_partition FIRST_PASS_TOP_DIR=$(ROWS2_FLOW_DIR)/assens_kse \
+	  FIRST_PASS_PARTITION_SDC=constraints/kse_partition.func.sdc FIRST_PASS_TOP_SDC=constraints/assens_kse.func.sdc
+
+# The port paths that were thin in the product and the 1.2 GHz grade, setup at SS and hold at FF, with the hold
+# buffers on each
+THIN_PATHS_FLOW_DIR ?= $(ROWS2_FLOW_DIR)
+THIN_PATHS_OUT ?= $(ROWS2_DIR)/thin_paths
+THIN_PATHS_SDC_SUFFIX ?=
+
+.PHONY: rows2-thin-paths
+rows2-thin-paths:
+	@mkdir -p $(THIN_PATHS_OUT)
+	for level in kse_partition assens_kse; do for corner in SS FF; do \
+	  THIN_LEVEL=$$level THIN_CORNER=$$corner THIN_FLOW_DIR=$(abspath $(THIN_PATHS_FLOW_DIR)) \
+	    THIN_SDC=$(abspath constraints/$${level}$(THIN_PATHS_SDC_SUFFIX).func.sdc) THIN_OUT=$(abspath $(THIN_PATHS_OUT)) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) TIMING_THREADS=4 $(PNR) -exit $(abspath scripts/thin_paths.tcl) \
+	    > $(THIN_PATHS_OUT)/$${level}_$$corner.log 2>&1; status=$$?; grep '^thin: ' $(THIN_PATHS_OUT)/$${level}_$$corner.log; \
+	  [ $$status = 0 ] || exit 1; \
+	done; done
