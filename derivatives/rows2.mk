@@ -7,12 +7,14 @@ ROWS2_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard derivatives/$(ROWS2)/*.patch)
 ROWS2_DESIGNS := $(ROWS2_DIR)/kse_partition.json $(ROWS2_DIR)/assens_kse.json
 ROWS2_CONFIGS := kse_partition_$(ROWS2) assens_kse_$(ROWS2)
 
+ROWS2_COPY := $(ROWS2_DIR)/copy.done
+ROWS2_CASES := tests/cases/$(ROWS2)
+ROWS2_GROUP_ROWS := 2
+
 .PHONY: rows2-source rows2-function
 
-# Apply ECO 1's, ECO 2's and the derivative's patches to a copy of the sources, and describe both levels in it
-rows2-source: $(ROWS2_DESIGNS)
-
-$(ROWS2_DESIGNS) &: $(ROWS2_PATCHES) $(ECO1_SOURCES) eco/eco1_design.py
+# Apply ECO 1's, ECO 2's and the derivative's patches to a copy of the sources
+$(ROWS2_COPY): $(ROWS2_PATCHES) $(ECO1_SOURCES)
 	rm -rf $(ROWS2_SRC)
 	mkdir -p $(ROWS2_SRC)
 	cp -r $(ECO1_TREES) $(ROWS2_SRC)/
@@ -20,10 +22,59 @@ $(ROWS2_DESIGNS) &: $(ROWS2_PATCHES) $(ECO1_SOURCES) eco/eco1_design.py
 	  echo "rows2: applying $$patch"; \
 	  patch -d $(ROWS2_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	grep -q 'localparam int GROUP_ROWS = 2;' $(ROWS2_SRC)/rtl/kse_pkg.sv
+	grep -q 'localparam int GROUP_ROWS = $(ROWS2_GROUP_ROWS);' $(ROWS2_SRC)/rtl/kse_pkg.sv
+	touch $@
+
+# Describe both levels in the copy, with every bench run on the derivative's cases
+rows2-source: $(ROWS2_DESIGNS)
+
+$(ROWS2_DESIGNS) &: $(ROWS2_COPY) eco/eco1_design.py derivatives/case_root.py
 	for level in kse_partition assens_kse; do \
+	  $(PYTHON) derivatives/case_root.py $(ROWS2_SRC)/designs/$$level.json $(ROWS2_CASES) || exit 1; \
 	  $(PYTHON) eco/eco1_design.py $(ROWS2_SRC)/designs/$$level.json $(ROWS2_SRC) $(ROWS2_DIR)/$$level.json || exit 1; \
 	done
+
+# Cases at the derivative's G, written by the patched copy's model
+ROWS2_GENERATE := $(PYTHON) $(ROWS2_SRC)/model/gen_cases.py --group-rows $(ROWS2_GROUP_ROWS) --jobs 4
+ROWS2_CASES_BUILT := $(ROWS2_DIR)/cases
+
+.PHONY: rows2-cases rows2-cases-check rows2-cases-check-test
+rows2-cases: $(ROWS2_COPY)
+	$(ROWS2_GENERATE) --output $(ROWS2_CASES)
+
+$(ROWS2_CASES_BUILT)/ecc_test.hex: $(ROWS2_COPY)
+	rm -rf $(ROWS2_CASES_BUILT)
+	$(ROWS2_GENERATE) --output $(ROWS2_CASES_BUILT)
+
+# Compare the committed cases with those just generated, file by file
+rows2_compare_cases = diff -r -q -x README.rst $(1) $(2) \
+  && echo "ROWS2 CASES PASS: $(1) is what the model writes" \
+  || { echo "ROWS2 CASES FAIL: $(1) differs from the model's cases in $(2)"; exit 1; }
+
+rows2-cases-check: $(ROWS2_CASES_BUILT)/ecc_test.hex
+	$(call rows2_compare_cases,$(ROWS2_CASES),$(ROWS2_CASES_BUILT))
+
+# Change one word of a copy of the generated cases, and drop one file from another, and expect the check to fail
+ROWS2_CASES_TEST := $(ROWS2_DIR)/cases_test
+
+rows2-cases-check-test: $(ROWS2_CASES_BUILT)/ecc_test.hex
+	rm -rf $(ROWS2_CASES_TEST)
+	mkdir -p $(ROWS2_CASES_TEST)
+	cp -r $(ROWS2_CASES_BUILT) $(ROWS2_CASES_TEST)/word
+	sed -i '200y/0123456789abcdef/123456789abcdef0/' $(ROWS2_CASES_TEST)/word/sustained/res.hex
+	test "$$(diff $(ROWS2_CASES_TEST)/word/sustained/res.hex $(ROWS2_CASES_BUILT)/sustained/res.hex | grep -c '^>')" = 1
+	if ($(call rows2_compare_cases,$(ROWS2_CASES_TEST)/word,$(ROWS2_CASES_BUILT))) > $(ROWS2_CASES_TEST)/word.log 2>&1; then \
+	  cat $(ROWS2_CASES_TEST)/word.log; echo "ROWS2 CASES TEST FAIL: a changed word passed"; exit 1; \
+	fi
+	grep -q 'sustained/res.hex' $(ROWS2_CASES_TEST)/word.log
+	@echo "ROWS2 CASES TEST PASS: $$(grep -m 1 'differ' $(ROWS2_CASES_TEST)/word.log)"
+	cp -r $(ROWS2_CASES_BUILT) $(ROWS2_CASES_TEST)/file
+	rm $(ROWS2_CASES_TEST)/file/edge/res_ecc.hex
+	if ($(call rows2_compare_cases,$(ROWS2_CASES_TEST)/file,$(ROWS2_CASES_BUILT))) > $(ROWS2_CASES_TEST)/file.log 2>&1; then \
+	  cat $(ROWS2_CASES_TEST)/file.log; echo "ROWS2 CASES TEST FAIL: a missing file passed"; exit 1; \
+	fi
+	grep -q 'Only in .*edge: res_ecc.hex' $(ROWS2_CASES_TEST)/file.log
+	@echo "ROWS2 CASES TEST PASS: $$(grep -m 1 'Only in' $(ROWS2_CASES_TEST)/file.log)"
 
 # Sign-off's lock, design and bench checks on both derivative levels
 rows2-function: $(ROWS2_DESIGNS)

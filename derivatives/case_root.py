@@ -1,0 +1,41 @@
+#!/usr/bin/env python3
+"""Case root of a design description"""
+
+import argparse
+import json
+import pathlib
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Point every bench run of a design description at a case folder.")
+    parser.add_argument("design", type=pathlib.Path, help="design description, rewritten in place")
+    parser.add_argument("root", help="case folder, from the root of the tree that holds the description")
+    arguments = parser.parse_args()
+
+    root = arguments.root.rstrip("/")
+    tree = arguments.design.resolve().parent.parent
+    if not (tree / root / "ecc_test.hex").is_file():
+        sys.exit(f"case root: {tree / root} holds no cases")
+
+    design = json.loads(arguments.design.read_text())
+    bench = design["bench"]
+
+    # Give every run the root once, and the folder as the bench's only data. A description that already
+    # names this root is left as it is, so that the rule can run again on the same copy.
+    runs = []
+    for plusargs in bench["plusargs"]:
+        words = plusargs.split()
+        named = [word for word in words if word.startswith("+case_root=")]
+        if any(word != f"+case_root={root}" for word in named):
+            sys.exit(f"case root: {arguments.design} names another case root in '{plusargs}'")
+        runs.append(" ".join(words if named else words + [f"+case_root={root}"]))
+    bench["plusargs"] = runs
+    bench["data"] = [root]
+
+    arguments.design.write_text(json.dumps(design, indent=2) + "\n")
+    print(f"case root: {len(runs)} bench runs of {arguments.design} take their cases from {root}")
+
+
+if __name__ == "__main__":
+    main()
