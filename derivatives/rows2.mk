@@ -81,3 +81,20 @@ rows2-function: $(ROWS2_DESIGNS)
 	for level in $(ROWS2_CONFIGS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench -j 4 --out build/signoff/$$level.function || exit 1; \
 	done
+
+# Patched bench against ECO 2's RTL (the patched copy with the derivative's RTL patch taken back) and against the
+# mutants in derivatives/rows2/mutants, each of which keeps G = 2 and ID 0x4D. Every run of each copy goes on the
+# simulator. The bench must fail on every one and pass on the patched copy. make test does not run it.
+ROWS2_BITE_DIR := $(ROWS2_DIR)/bite
+ROWS2_MUTANTS := $(sort $(wildcard derivatives/$(ROWS2)/mutants/*.patch))
+
+.PHONY: rows2-bench-bite rows2-bench-bite-test
+rows2-bench-bite: $(ROWS2_DESIGNS)
+	SIMULATOR='$(SIM_RUN)' bash eco/bench_bite.sh --label ROWS2 --source $(ROWS2_SRC) --out $(ROWS2_BITE_DIR) \
+	  --reverse eco2=derivatives/$(ROWS2)/rtl.patch $(ROWS2_MUTANTS)
+
+# Show the check fail on a mutant that changes nothing, the derivative's RTL patch applied a second time, a mutant
+# that does not compile and a missing simulator
+rows2-bench-bite-test: $(ROWS2_DESIGNS)
+	SIMULATOR='$(SIM_RUN)' bash eco/bench_bite_test.sh $(ROWS2_SRC) $(ROWS2_DIR)/bite_test ROWS2 \
+	  derivatives/$(ROWS2)/rtl.patch
