@@ -25,12 +25,16 @@ $(ROWS2_COPY): $(ROWS2_PATCHES) $(ECO1_SOURCES)
 	grep -q 'localparam int GROUP_ROWS = $(ROWS2_GROUP_ROWS);' $(ROWS2_SRC)/rtl/kse_pkg.sv
 	touch $@
 
-# Describe both levels in the copy, with every bench run on the derivative's cases
+# Describe both levels in the copy, with every bench run on the derivative's cases. The twelve runs take about
+# 55 s of processor time together, over the product's 40 s, because every key switch has twice the groups.
+ROWS2_BENCH_SECONDS := 60
+
 rows2-source: $(ROWS2_DESIGNS)
 
-$(ROWS2_DESIGNS) &: $(ROWS2_COPY) eco/eco1_design.py derivatives/case_root.py
+$(ROWS2_DESIGNS) &: $(ROWS2_COPY) eco/eco1_design.py derivatives/bench_runs.py
 	for level in kse_partition assens_kse; do \
-	  $(PYTHON) derivatives/case_root.py $(ROWS2_SRC)/designs/$$level.json $(ROWS2_CASES) || exit 1; \
+	  $(PYTHON) derivatives/bench_runs.py $(ROWS2_SRC)/designs/$$level.json --case-root $(ROWS2_CASES) \
+	    --seconds $(ROWS2_BENCH_SECONDS) || exit 1; \
 	  $(PYTHON) eco/eco1_design.py $(ROWS2_SRC)/designs/$$level.json $(ROWS2_SRC) $(ROWS2_DIR)/$$level.json || exit 1; \
 	done
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Case root of a design description"""
+"""Bench runs of a derivative's design description"""
 
 import argparse
 import json
@@ -10,13 +10,15 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description="Point every bench run of a design description at a case folder.")
     parser.add_argument("design", type=pathlib.Path, help="design description, rewritten in place")
-    parser.add_argument("root", help="case folder, from the root of the tree that holds the description")
+    parser.add_argument("--case-root", required=True,
+                        help="case folder, from the root of the tree that holds the description")
+    parser.add_argument("--seconds", type=int, help="time of all the runs together, if not the description's")
     arguments = parser.parse_args()
 
-    root = arguments.root.rstrip("/")
+    root = arguments.case_root.rstrip("/")
     tree = arguments.design.resolve().parent.parent
     if not (tree / root / "ecc_test.hex").is_file():
-        sys.exit(f"case root: {tree / root} holds no cases")
+        sys.exit(f"bench runs: {tree / root} holds no cases")
 
     design = json.loads(arguments.design.read_text())
     bench = design["bench"]
@@ -28,13 +30,16 @@ def main():
         words = plusargs.split()
         named = [word for word in words if word.startswith("+case_root=")]
         if any(word != f"+case_root={root}" for word in named):
-            sys.exit(f"case root: {arguments.design} names another case root in '{plusargs}'")
+            sys.exit(f"bench runs: {arguments.design} names another case root in '{plusargs}'")
         runs.append(" ".join(words if named else words + [f"+case_root={root}"]))
     bench["plusargs"] = runs
     bench["data"] = [root]
+    if arguments.seconds is not None:
+        bench["seconds"] = arguments.seconds
 
     arguments.design.write_text(json.dumps(design, indent=2) + "\n")
-    print(f"case root: {len(runs)} bench runs of {arguments.design} take their cases from {root}")
+    print(f"bench runs: {len(runs)} runs of {arguments.design} take their cases from {root}, "
+          f"{bench['seconds']} s in all")
 
 
 if __name__ == "__main__":
