@@ -14,7 +14,8 @@ else at the ports or in the views' shape changes: the outline, pins, bumps,
 clocks and budgets are release 1.1's. Release 1.3 adds a 1.2 GHz grade of
 the same block (section 1.2 GHz grade), and release 1.4 puts spare cells
 into it and adds a second form of its top (section Spare cells and ECO 2).
-Elsewhere these notes describe the 1.06 GHz grade.
+Release 1.5 adds a derivative with two rows a group (section Two-row
+derivative). Elsewhere these notes describe the 1.06 GHz grade.
 
 Figures below are marked with their source. ``SO`` is the release 1.2
 sign-off of the partition and of the ECO'd top (``assens_kse_eco1``), on a
@@ -507,6 +508,24 @@ section Spare cells gives each level's groups and its used and free spares,
 and names the used ones. The manifest is written only when each list names
 exactly the ``spare_*`` instances of the level's netlist in the set, each
 with its cell.
+
+Two-row derivative
+------------------
+
+Release 1.5 adds a derivative of ECO 2's function with two rows a group
+(levels ``kse_partition_rows2`` and ``assens_kse_rows2``, at 943 ps) for a
+system that needs half the key-switch rate. A key switch of R = n*l rows
+takes ceil(R/2) groups of 96 cycles instead of ceil(R/4), and each body beat
+serves two groups. The ports, the streams, the packet lengths and the
+registers are ECO 2's, and ID reads 0x4D.
+
+Your software must generate the key bodies for the G of the top that it
+drives, because the masks, and so the bodies, follow G. Read ID over the
+ring once after reset and take G = 4 for 0x4B and 0x4C, and G = 2 for 0x4D
+(``doc/interface.rst``, section Bodies). A packet made for the other G
+raises no error and gives wrong results without a flag. The derivative's
+reference model (``model/`` with ``derivatives/rows2/model.patch``) maps an
+ID to its G in ``id_group_rows`` and writes bodies for either G.
 
 Estimates
 ---------

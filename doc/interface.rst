@@ -15,9 +15,12 @@ It describes release 1.2 and notes where release 1.1 differs. The 1.2 GHz
 grade's top has two forms. The base (``assens_kse_1200``) keeps release
 1.2's function, and ECO 2 (``assens_kse_1200_eco2``) adds an ECC error flag
 to STATUS and a new ID, by which you can tell it over the ring from the base
-and from the 1.06 GHz grade.
-``GROUP_ROWS`` is written G below. The build signed off uses G = 4 (see
-``doc/plan.rst``).
+and from the 1.06 GHz grade. Release 1.5 adds a two-row derivative
+(``assens_kse_rows2``) for a system that needs half the key-switch rate. It
+has ECO 2's function at 943 ps, with two rows a group and an ID of its own.
+Its ports, registers and error handling are those described here for ECO 2.
+``GROUP_ROWS`` is written G below. The grades and their forms use G = 4 (see
+``doc/plan.rst``), and the two-row derivative uses G = 2.
 
 Ports
 -----
@@ -171,6 +174,9 @@ R-1 carry digit 0. A key switch therefore takes NG x 96 core cycles in the
 steady state, and the block starts one group every 96 cycles in every
 partition for as long as ciphertexts, bodies and result space allow.
 
+On the two-row derivative (G = 2) a key switch has NG = ceil(n*l/2) groups
+of 96 cycles, twice as many as at G = 4, so it sustains half the rate.
+
 Masks
 ~~~~~
 
@@ -189,7 +195,15 @@ g = r div G with j = r mod G,
    bit t of mask_r[k] = z_( ((96*g + c)*G + j)*32 + t ),   t = 0 .. 31
 
 so the keystream runs on across groups in the order group, cycle, row, with
-its first bit in bit 0 of each word.
+its first bit in bit 0 of each word. At G = 2 this reads
+
+.. code-block:: none
+
+   bit t of mask_r[k] = z_( ((96*g + c)*2 + j)*32 + t ),   g = r div 2, j = r mod 2
+
+so each expander gives 64 keystream bits a cycle instead of 128, and row r
+takes keystream word 192*g + 2*c + j in cycle c. The same key and IVs
+therefore give other masks at G = 2 than at G = 4.
 
 Kreyvium is used as defined in "Stream ciphers: A Practical Solution for
 Efficient Homomorphic-Ciphertext Compression" (Canteaut et al., FSE 2016),
@@ -235,7 +249,31 @@ The key bodies body_0 .. body_(R-1) arrive on ``s_body`` four to a beat, body
 last beat carries ``s_body_tlast``. Bodies past R-1 in the last beat are
 ignored. The same packet serves every key switch of a configuration, so you
 send it again for each key switch, with no pairing to a ciphertext. The block
-may take body beats ahead of the ciphertexts that use them.
+may take body beats ahead of the ciphertexts that use them. At G = 4 a beat
+serves one group, and at G = 2 it serves two (bodies 4m and 4m+1 group 2m,
+bodies 4m+2 and 4m+3 group 2m+1).
+
+Key bodies must be generated for the G that the top's ID gives, because
+each body is formed from its row's mask and the masks follow G:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Top
+     - G
+   * - 0x4B
+     - the 1.06 GHz grade and the 1.2 GHz grade's base
+     - 4
+   * - 0x4C
+     - the 1.2 GHz grade's ECO 2
+     - 4
+   * - 0x4D
+     - the two-row derivative
+     - 2
+
+A body packet made for the other G has the same length, so it is taken
+without a framing error, and the results under it are wrong and not flagged.
 
 Ciphertext stream
 -----------------
@@ -402,7 +440,8 @@ Top node registers (HOP 0)
      - ID
      - read
      - 0x4C
-     - identification, 0x4B on the base and the 1.06 GHz grade
+     - identification, 0x4B on the base and the 1.06 GHz grade, 0x4D on the
+       two-row derivative
 
 The error counters saturate at 255. STATUS and the counters are a copy that
 the core sends to the ring whenever they change: a read returns the core's
