@@ -102,9 +102,9 @@ rows2-early: $(ROWS2_DESIGNS) rows2-partition $(ROWS2_SYNTH_DIR)/assens_kse/synt
 rows2-function-top: $(ROWS2_DESIGNS)
 	signoff run signoff/assens_kse_$(ROWS2).toml --only lock,design,bench -j 4 --out build/signoff/assens_kse_$(ROWS2).function
 
-# what CI runs of the derivative: the top's function, both levels placed with sign-off's early checks, the frozen
-# outlines and bump map against their derivations
-rows2-ci: rows2-function-top rows2-early rows2-outline-check rows2-outline-test rows2-bumps-check
+# what CI runs of the derivative: its cases against the model, the top's function, both levels placed with
+# sign-off's early checks, the frozen outlines and bump map against their derivations
+rows2-ci: rows2-cases-check rows2-function-top rows2-early rows2-outline-check rows2-outline-test rows2-bumps-check
 
 # The worst setup path at SS of each path class, by the grade's first-pass session on the derivative's layouts
 .PHONY: rows2-path-classes
