@@ -1593,3 +1593,208 @@ their new wires into the patched layout, so that every other net keeps the
 base's wiring exactly. Sign-off's frozen check compares placement, the
 clock tree and the six kept layers with the base's final top, and the ECO
 may route at most 88 nets again, twice the 44 that the patch names.
+
+Release 1.5: two-row derivative
+-------------------------------
+
+An accelerator that runs its key switches at half the product's rate takes a
+derivative of the block at ``GROUP_ROWS`` = 2 and 943 ps. The product (the
+1.06 GHz grade with its ECO 1) and the 1.2 GHz grade stay as released. A
+partition of the derivative has four MAC lanes, and its expanders are half as
+wide, at 64 rounds a cycle. The memories are the same.
+A group of two rows still takes 96 cycles, so a key switch takes twice the
+product's cycles (review finding R1.5-2). ID reads 0x4D, so that software can
+tell the derivative from the product.
+
+The RTL is the product's newest function. ``make rows2-source`` applies ECO
+1's and ECO 2's patches to a copy of the sources, and then the derivative's
+patches in ``derivatives/rows2/``, which set ``GROUP_ROWS`` to 2 and ID to
+0x4D. Sign-off knows the levels as ``kse_partition_rows2`` and
+``assens_kse_rows2``. They take the product's constraints at 943 ps and its
+scan chains, nine core and two ring chains a partition and six at the top, 50
+in all (review finding R1.5-1). The figures below are those of the first
+pass of the layout, before sign-off is complete.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis at G = 2
+     - Cells
+     - Registers
+     - Area
+   * - partition
+     - 11,138
+     - 2,632
+     - 1,855.5 um2 of cells and two banks of 280.9 um2, 2,417.2 um2 in all
+   * - top
+     - 6,015
+     - 1,797
+     - 1,067.0 um2 of its own cells
+
+The estimates were 11,000 and 9,000 cells. The partition takes 2,417.2 um2
+against the product's 2,922.4 um2 at freeze, because the lanes and the
+expanders shrink with the group and the banks do not.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The outline is derived by the rules of section Floorplan, with the spares
+counted as in section Area of release 1.4. ``make rows2-outline`` runs
+``scripts/derive_outline.py`` on the synthesized netlist, and ``make
+rows2-outline-check`` compares its result with the frozen settings in
+``flow/rows2/``. Up to eight spare groups of 2.42 um2 (19.36 um2) are
+counted, so at 56% the core needs
+
+  (2,417.2 + 19.36) / 0.56 = 4,351.1 um2
+
+With an aspect of 1.5 and a core margin of 1.08 um, that is a die of
+55.660 x 83.489 um. The core is then rounded to whole sites (0.054 um) and
+rows (0.27 um), which gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+     - Product
+   * - die
+     - 55.674 x 83.430 um (4,644.9 um2), aspect 1.499
+     - 60.804 x 91.260 um (5,549.0 um2), aspect 1.501
+   * - core
+     - 53.514 x 81.270 um (991 sites, 301 rows)
+     - 58.644 x 89.100 um (1,086 sites, 330 rows)
+   * - netlist utilization at the floorplan
+     - 55.58%, 56.03% with eight spare groups, 55.91% with the six placed
+     - 55.93%, no spares
+
+The die is 16% smaller than the product's. The layout placed six groups
+(14.52 um2), and its 55.91% lies inside the band of 55.5% to 56.5%.
+
+Top outline
+~~~~~~~~~~~
+
+The top keeps the product's die margin of 4.32 um and its 2.16 um alignment
+step, the least length of whole rows and whole M4 pitches. The spine holds
+the two input buffers (20.330 um wide, 166.6 um tall), a 5 um gap to each
+partition and four 1.08 um halos, 54.98 um, and a centre column of 14 um.
+The 68.98 um are rounded up to an even number of sites, 69.012 um as in the
+product. The upper partitions stand 43 steps (92.88 um) above the lower ones,
+the most that leaves a channel of at most 10 um, so the channel is 9.45 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top
+   * - die
+     - 2 x 4.32 + 2 x 55.674 + 69.012 = 189.000 um wide,
+       2 x 4.32 + 83.43 + 92.88 = 184.950 um tall (34,955.5 um2)
+   * - core
+     - 180.360 x 176.310 um
+   * - partition places (x, y, orientation)
+     - ``u_part0`` (4.32, 4.32, R0), ``u_part1`` (4.32, 97.2, R0),
+       ``u_part2`` (129.006, 97.2, MY), ``u_part3`` (129.006, 4.32, MY)
+   * - netlist utilization of the core at the floorplan
+     - 83.09%, of which the spine's rows are 36.19% used
+
+The die is 12% smaller than the product's 39,704.5 um2. The buffers span
+167.68 um with their 0.54 um halos, 8.63 um less than the core, which leaves
+about 4.3 um above and below them. The core's height is about twice the
+partition's, so a partition under about 79 um tall would leave the buffers
+no room. The top's floorplan stage refuses such an outline, and the
+floorplan check fails on it. ``make flow-check-test`` has a case with a top
+32.4 um shorter (review finding R1.5-4).
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The banks are stacked at mid-height on the partition's west edge, 67.2 um
+tall together (8.112 to 75.312 um) in a core of 81.27 um. The 125 signal
+pins are spread over the east edge, eight fewer than the product's 133,
+because ``grp_digit`` is 8 bits at G = 2.
+
+The top's 391 signal pins keep the product's edges and order. The floorplan
+stage takes each from the product's top floorplan (``place_pins_as`` in
+``flow/lib/pins.tcl``) and moves it with the die's centre, by -5.130 um
+rounded to the nearest M5 track at -5.136 um, and on the north edge also
+with the die's height, by -14.31 um. It then writes the bump map
+``signoff/assens_kse_rows2.bumps.toml`` from the built grid. The map has 49
+bumps on the 25 um grid with 15 um pads, fed at 50 VDD and 48 VSS points,
+against the product's 64 bumps.
+
+Grids and trees
+~~~~~~~~~~~~~~~
+
+Both levels keep the product's straps and pitches (section Power grids), M5
+and M6 every 4.32 um in the partition, and M7 every 10.8 um, M8 every
+12.5 um and M9 every 6.25 um at the top. Sign-off judges the derivative's
+static drop against the same shares of 0.4% and 1.6% at both levels.
+
+The trees have the product's aims (section Clock trees), 55 ps of slew at
+SS and 30 ps of skew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Buffers, gates, levels
+     - Sinks
+     - Skew at SS (FF)
+     - Largest sink slew at SS
+     - Insertion at SS
+   * - partition ``clk``
+     - 81, 13, 6
+     - 2,220 registers, 4 bank clock pins
+     - 22.7 (14.4) ps
+     - 50.0 ps
+     - 193.9 to 216.6 ps
+   * - top ``clk``
+     - 142, 12, 10
+     - 1,693 registers, 2 buffer clock pins, 4 partition ports
+     - 15.9 (14.3) ps
+     - 48.4 ps
+     - 335.2 to 351.1 ps
+
+The ring trees have 5.6 ps of skew over the partition's 412 ring registers
+and 4.0 ps at the top.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+The spares follow release 1.4's rules (section Places of release 1.4), and
+``make rows2-spare-check-partition`` and ``make rows2-spare-check-top`` judge
+them. The partition's six groups stand beside the expanders, the lanes and
+adders of each coefficient, the accumulator control and the ring node, and
+they already bring every register within reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Farthest register from a group
+   * - partition
+     - 6, 102 cells in 14.52 um2
+     - 21.76 um
+   * - top
+     - 13, 221 cells in 31.46 um2 of 40 um2
+     - 22.68 um, and 3 groups within 30 um of the ring node's registers
+
+The chains are the product's (Assens-KSE interface, section Test mode), with
+fewer flops in each. A partition's chains 0 to 8 hold 246 to 247 flops and
+its ring chains 9 and 10 hold 206. The top's chains 44 to 48 hold 338 to 339,
+and chain 49 is its ring chain. ``make rows2-scan-shift`` shifts all 50.
+
+What stays
+~~~~~~~~~~
+
+The constraints are the product's 943 ps files, which
+``signoff/*_rows2.toml`` name, and the modes, the ports and the scan map are
+the product's too. The settings of every flow stage are the product's, except the
+outlines, the top's pin places and the spares in ``flow/rows2/``. The drop
+shares stay, and so do the layer limits, M1 to M6 in the partition and M1 to
+M7 at the top, with M8 and M9 for power. The outlines are frozen with the
+patch, and any later change to them needs a written reason.
