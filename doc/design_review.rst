@@ -8,9 +8,10 @@ R1.1-2, the review of the release 1.2 ECO the findings R1.2-1 to R1.2-3
 and the notes R1.2-N1 to R1.2-N3, and the review of the 1.2 GHz grade's plan
 the findings R1.3-1 to R1.3-4 and the note R1.3-N1. The findings R1.4-1 to
 R1.4-4 and the notes R1.4-N1 to R1.4-N3 concern release 1.4's spare cells
-and ECO 2. Each row gives the failing case, its severity, the fix now in
-the design, and the test or run that covers it. Bench runs are named by their
-``+test`` plusarg (``designs/assens_kse.json``).
+and ECO 2. The review of release 1.5's plan added the items R1.5-1 to
+R1.5-4 on the two-row derivative. Each row gives the failing case, its
+severity, the fix now in the design, and the test or run that covers it.
+Bench runs are named by their ``+test`` plusarg (``designs/assens_kse.json``).
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +349,50 @@ the design, and the test or run that covers it. Bench runs are named by their
        them to the approved list like every other cell.
      - the own cell report of ECO 2's top (``make eco2-final-cells``);
        ``make cells-test`` on a small spared netlist
+   * - R1.5-1
+     - The plan let the scan chain count fall with the registers. At G = 2 a
+       partition has 2,632 registers, about 400 of them on the ring, and six
+       core chains of about 372 flops with two ring chains would give 38
+       chains in all. ``scan_in`` and ``scan_out`` would shrink from 50
+       bits, against the rule that the top's ports are unchanged, the
+       interface's scan map and the constraints, which name chains 0 to 8
+       as core and 9 and 10 as ring.
+     - medium
+     - The product's chains are kept, with about 250 flops a core chain.
+     - ``make rows2-scan-shift`` through all 50 chains on both derivative
+       levels; sign-off's port and constraint checks
+   * - R1.5-2
+     - The throughput target, read as written, cannot hold at G = 2. At
+       n = 256 and l = 4 a key switch has 1,024 rows in 512 groups and takes
+       49,152 cycles, 192 cycles for four rows, against one four-row group
+       per 96 cycles.
+     - medium
+     - The rate follows the group depth, one two-row group per 96 cycles
+       per partition, and the goal in the derivative's limits file says so.
+     - the sustained workload on the derivative, with
+       ``bench_group_cycles`` at most 96.0 in sign-off's goals
+   * - R1.5-3
+     - A bite check on the ECO 2 grade's RTL and on the patch's own
+       constants proves little. The bench checks the case's G against
+       ``GROUP_ROWS`` before any traffic, and a wrong ID fails at its first
+       read.
+     - note
+     - The bench is also seen to fail on mutants that keep G = 2 and ID
+       0x4D and break what only G = 2 uses: the K* and IV* phase select,
+       the body MAC's pop across two groups of one beat, and the last
+       group's padding.
+     - ``make rows2-bench-bite``
+   * - R1.5-4
+     - The top's outline was off the 2.16 um step. A die of 2 x 4.32 +
+       2 x 83.2 + 8.1 um put the upper partitions 91.3 um up, 42.27 steps.
+       The input buffers also set a floor under the partition's height.
+     - note
+     - The top is derived from the step (``scripts/derive_outline.py``),
+       and its floorplan stage and the floorplan check confirm that the
+       core holds the buffers.
+     - the top's floorplan stage, ``make rows2-layout-check``, ``make
+       rows2-outline-check`` and the failing case in ``make
+       flow-check-test``
 
 The review of the 1.2 GHz grade's plan also worked the following through
 and found them sound:
