@@ -8,8 +8,9 @@ mean clock arrival and then bounds the clock crossings. Each file stands
 alone, because flows copy the constraint file into their own folders. The same
 files serve synthesis, the layout flow and sign-off. Times are in ps and
 capacitances in fF, the units of the ASAP7 Liberty. The files below are
-those of the 1.06 GHz grade. The 1.2 GHz grade has files of its own (section
-1.2 GHz grade).
+those of the 1.06 GHz grade, which the two-row derivative reads too
+(section Two-row derivative). The 1.2 GHz grade has files of its own
+(section 1.2 GHz grade).
 
 .. list-table::
    :header-rows: 1
@@ -606,3 +607,18 @@ own netlists: 3,828 in the partition and 268 at the top, as in the 1.06 GHz
 grade. ``make grade-exceptions`` classes each of them against the grade's
 constraints and final netlists, as ``make exceptions`` does for the 1.06 GHz
 grade, and passes on both levels.
+
+Two-row derivative
+------------------
+
+The derivative's levels, ``kse_partition_rows2`` and ``assens_kse_rows2``,
+read the four files of the 1.06 GHz grade unchanged, and their sign-off
+configurations name them. The derivative runs ``clk`` at the same 943 ps and
+keeps the product's ports, modes and scan chains, so the clocks, the port
+budgets, the exceptions and the chain names above all apply to it. Only
+``grp_digit`` narrows, to 8 bits, and the partition's files take it as
+``grp_digit[*]``. The budgets also stay valid on the smaller outlines. The
+derivative's top is smaller than the product's in both directions and keeps
+its spine, so the wires from the spine to the partitions' ports and from
+them to the south edge are no longer than those from which section
+Partition budgets derives the budgets.
