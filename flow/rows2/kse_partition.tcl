@@ -23,3 +23,9 @@ set spare_guard 3
 set spare_blocked {}
 set spare_path_ports {res_tready}
 lappend untimed_excused spare_*
+
+# power grid
+# Add a strap pair at the start of the rows beside the banks, as the 1.2 GHz grade does. The macro grid takes out
+# the core strap that falls in the banks' halo, and in the first pass a clock leaf buffer at the west end of such a
+# row, fed through the rails from one end, gave a static drop of 0.417 % on VDD, over the 0.4 % share.
+set accumulator_edge_straps 1
