@@ -12,7 +12,7 @@ ROWS2_FLOW_VARIABLES := FLOW_DIR=$(ROWS2_FLOW_DIR) \
   FLOW_GRADE_INPUTS_assens_kse=$(ROWS2_PIN_REFERENCE) FLOW_PICTURE_BUMPS_assens_kse=$(ROWS2_BUMPS)
 ROWS2_MAKE = $(MAKE) --no-print-directory $(ROWS2_FLOW_VARIABLES)
 
-.PHONY: rows2-outline rows2-outline-check rows2-outline-test rows2-place rows2-partition rows2-top rows2-flow rows2-bumps rows2-bumps-check
+.PHONY: rows2-outline rows2-outline-check rows2-outline-test rows2-place rows2-partition rows2-partition-views rows2-top rows2-flow rows2-bumps rows2-bumps-check
 
 # Derive both outlines from the partition's synthesized netlist, and compare them with the frozen settings
 ROWS2_OUTLINE_INPUTS = --netlist $(ROWS2_SYNTH_DIR)/kse_partition/synth.v \
@@ -34,6 +34,13 @@ rows2-place: $(ROWS2_SYNTH_DIR)/kse_partition/synth.v
 rows2-partition: rows2-place
 	$(ROWS2_MAKE) flow-partition
 
+# The partition's timing views alone, which the top's floorplan and placement read. CI stops here, without the
+# GDS merge, which needs the layout viewer's Python.
+ROWS2_PARTITION_VIEWS := $(foreach corner,$(FLOW_CORNERS),$(ROWS2_FLOW_DIR)/kse_partition/kse_partition_$(corner).lib)
+
+rows2-partition-views: rows2-place
+	$(ROWS2_MAKE) $(ROWS2_PARTITION_VIEWS)
+
 rows2-top: rows2-partition $(ROWS2_SYNTH_DIR)/assens_kse/synth.v $(ROWS2_PIN_REFERENCE)
 	$(ROWS2_MAKE) flow-top
 
@@ -46,11 +53,11 @@ rows2-flow-%:
 	$(ROWS2_MAKE) $*
 
 # The bump map of the derivative's top, as its floorplan writes it from the built grid
-rows2-bumps: rows2-partition $(ROWS2_SYNTH_DIR)/assens_kse/synth.v $(ROWS2_PIN_REFERENCE)
+rows2-bumps: rows2-partition-views $(ROWS2_SYNTH_DIR)/assens_kse/synth.v $(ROWS2_PIN_REFERENCE)
 	$(ROWS2_MAKE) $(ROWS2_FLOW_DIR)/assens_kse/floorplan.odb
 	cp $(ROWS2_FLOW_DIR)/assens_kse/bumps.toml $(ROWS2_BUMPS)
 
-rows2-bumps-check: rows2-partition $(ROWS2_SYNTH_DIR)/assens_kse/synth.v $(ROWS2_PIN_REFERENCE)
+rows2-bumps-check: rows2-partition-views $(ROWS2_SYNTH_DIR)/assens_kse/synth.v $(ROWS2_PIN_REFERENCE)
 	$(ROWS2_MAKE) $(ROWS2_FLOW_DIR)/assens_kse/floorplan.odb
 	cmp $(ROWS2_FLOW_DIR)/assens_kse/bumps.toml $(ROWS2_BUMPS) && echo "rows2: $(ROWS2_BUMPS) is the floorplan's bump map"
 
@@ -91,7 +98,7 @@ rows2-reset-x: $(ROWS2_DESIGNS)
 
 # Sign-off's early checks on both placed derivative levels
 .PHONY: rows2-early rows2-function-top rows2-ci
-rows2-early: $(ROWS2_DESIGNS) rows2-partition $(ROWS2_SYNTH_DIR)/assens_kse/synth.v $(ROWS2_PIN_REFERENCE)
+rows2-early: $(ROWS2_DESIGNS) rows2-partition-views $(ROWS2_SYNTH_DIR)/assens_kse/synth.v $(ROWS2_PIN_REFERENCE)
 	$(ROWS2_MAKE) $(ROWS2_FLOW_DIR)/assens_kse/place.def
 	for level in kse_partition assens_kse; do \
 	  signoff run signoff/$${level}_$(ROWS2).toml --early $(ROWS2_FLOW_DIR)/$$level/place.def \
