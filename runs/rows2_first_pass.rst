@@ -37,6 +37,16 @@ Runs
      - ``signoff run --only ir`` on the partition laid out again with a strap
        pair beside the banks, in a folder of its own
      - ``845ffa1``
+   * - rows2-layout-2
+     - ``make rows2-flow`` with the strap pair, both levels laid out again
+     - ``845ffa1``
+   * - rows2-checks-2
+     - ``make rows2-checks`` on rows2-layout-2
+     - ``aa28bb8``
+   * - rows2-signoff-3
+     - ``signoff run --record`` on both levels of rows2-layout-2, which wrote
+       their rows of ``runs/signoff.csv``
+     - ``aa28bb8``
 
 Cells and outlines
 ------------------
@@ -275,11 +285,55 @@ the product's straps and via counts (checked layer by layer in the final
 DEF), and each bump feeds two M9 straps of its net on both nets. The cause
 was not found in this pass.
 
-Next fixes
-----------
+Fix and second layout
+---------------------
 
-- The strap pair beside the banks (``accumulator_edge_straps``, as the
-  1.2 GHz grade sets it) is in the partition's settings. The trial read
-  0.260% on VDD, and the flow's setup at SS went from +44.4 to +39.7 ps.
-- Both levels are then laid out again, recorded with ``signoff run
-  --record``, and signed off in ``make signoff``.
+The strap pair beside the banks (``accumulator_edge_straps``, as the
+1.2 GHz grade sets it) went into the partition's settings, and both levels
+were laid out again (rows2-layout-2). rows2-signoff-3 gave SIGNOFF PASS on
+both levels and recorded their figures:
+
+.. code-block:: none
+
+   SIGNOFF PASS kse_partition_rows2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS assens_kse_rows2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (rows2-signoff-3)
+     - Partition
+     - Top
+   * - setup func SS / TT / FF
+     - +40.6 / +144.2 / +176.9
+     - +96.7 / +201.7 / +253.6
+   * - setup shift SS / TT / FF
+     - +631.1 / +739.6 / +794.8
+     - +541.4 / +677.9 / +742.5
+   * - hold SS / TT / FF
+     - +26.9 / +15.0 / +9.2
+     - +31.2 / +21.0 / +11.2
+   * - power, goal
+     - 18.10 mW, 20.0
+     - 78.78 mW, 90.0
+   * - static drop VDD and VSS, share
+     - 0.260% and 0.243%, 0.4%
+     - 1.476% and 0.984%, 1.6%
+   * - placed cells, spares counted
+     - 12,103 (102 spares)
+     - 9,122 (221 spares), 50,502 in all levels
+
+The partition's worst setup path at SS is now ``res_tready`` into bank 1's
+read gate, +40.6 ps, as in the product. The top's worst is ``s_body_tdata``
+into the body beat registers, +96.7 ps. rows2-checks-2 passed every own check
+again: flat timing +48.9 ps setup at SS and +7.5 ps hold at FF in func,
++541.4 ps setup in shift, clock trees with skew 22.4 and 23.7 ps at SS
+(largest sink slew 51.2 and 46.2 ps), SLVT shares of 0.6% and 0.3%.
+
+Open after the pass
+-------------------
+
+- The top's VDD drop (1.476% of 1.6%) and its 3 mV offset above the bumps,
+  above.
+- The derivative has no hand-off set and no ``--release`` run yet, and its
+  outlines are not yet among the locked limits as goals.

@@ -480,6 +480,51 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,438.6
+   * - two-row derivative, both levels to GDS on the derived outlines, flow's figures after routing
+     - rows2-layout-1
+     - GDS
+     - +44.4 / +50.1
+     - 0
+     - +10.6 / +10.8
+     - 0
+     - 0
+     - 1,985.1 / 1,419.7
+   * - sign-off of rows2-layout-1 with the product's cases at G = 4
+     - rows2-signoff-1
+     - sign-off
+     - +49.9 / +68.2
+     - 0
+     - +9.1 / +10.3
+     - 0
+     - 0
+     - 1,962.4 / 1,375
+   * - sign-off of rows2-layout-1 with the derivative's cases
+     - rows2-signoff-2
+     - sign-off
+     - +49.9 / +68.2
+     - 0
+     - +9.1 / +10.3
+     - 0
+     - 0
+     - 1,962.4 / 1,375
+   * - the partition's strap pair beside the banks, both levels laid out again
+     - rows2-layout-2
+     - GDS
+     - +39.7 / +97.2
+     - 0
+     - +10.1 / +11.4
+     - 0
+     - 0
+     - 1,985.4 / 1,425.3
+   * - sign-off with --record of rows2-layout-2
+     - rows2-signoff-3
+     - sign-off
+     - +40.6 / +96.7
+     - 0
+     - +9.2 / +11.2
+     - 0
+     - 0
+     - 1,962.7 / 1,380.7
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -531,3 +576,6 @@ rows of ``runs/signoff.csv``. spares-signoff-2 and eco2-signoff-2 are the final
 base with the partition's margin settings and ECO 2 on it, recorded again
 before the release; spares-part-release-1, spares-top-release-1 and eco2-release-1 are release 1.4's release runs
 (``runs/release_1_4.rst``).
+
+rows2-layout-1 to rows2-signoff-3 are the first pass of release 1.5's two-row derivative
+(``runs/rows2_first_pass.rst``). rows2-signoff-3 wrote the derivative's rows of ``runs/signoff.csv``.

@@ -55,6 +55,20 @@ assens_kse_eco1,setup_slack_ns,0.082086
 assens_kse_eco1,synth_cells,6217
 assens_kse_eco1,timed_endpoints,8190
 assens_kse_eco1,wire_length_um,100050
+assens_kse_rows2,bench_group_cycles,96
+assens_kse_rows2,cell_area_um2,1380.7
+assens_kse_rows2,core_area_um2,31799.3
+assens_kse_rows2,die_area_um2,34955.6
+assens_kse_rows2,excepted_endpoints,268
+assens_kse_rows2,exceptions,14
+assens_kse_rows2,hold_slack_ns,0.011229
+assens_kse_rows2,max_delays_ns,0.943
+assens_kse_rows2,period_ns,0.943
+assens_kse_rows2,power_mw,78.7767
+assens_kse_rows2,setup_slack_ns,0.096684
+assens_kse_rows2,synth_cells,6009
+assens_kse_rows2,timed_endpoints,7958
+assens_kse_rows2,wire_length_um,94721.7
 kse_partition,bench_group_cycles,96
 kse_partition,cell_area_um2,2469.33
 kse_partition,core_area_um2,5225.18
@@ -83,3 +97,17 @@ kse_partition_1200,setup_slack_ns,0.030318
 kse_partition_1200,synth_cells,14748
 kse_partition_1200,timed_endpoints,11766
 kse_partition_1200,wire_length_um,101825
+kse_partition_rows2,bench_group_cycles,96
+kse_partition_rows2,cell_area_um2,1962.67
+kse_partition_rows2,core_area_um2,4349.08
+kse_partition_rows2,die_area_um2,4644.88
+kse_partition_rows2,excepted_endpoints,3828
+kse_partition_rows2,exceptions,12
+kse_partition_rows2,hold_slack_ns,0.009152
+kse_partition_rows2,max_delays_ns,0.943
+kse_partition_rows2,period_ns,0.943
+kse_partition_rows2,power_mw,18.0978
+kse_partition_rows2,setup_slack_ns,0.040583
+kse_partition_rows2,synth_cells,11138
+kse_partition_rows2,timed_endpoints,11134
+kse_partition_rows2,wire_length_um,67345.3

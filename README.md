@@ -26,6 +26,14 @@ layouts of the block:
 All three drop into the same place (outline, pins, pin order, bumps).
 Release 1.3's grade layouts still rebuild from its commit.
 
+Release 1.5 is under way, and not released: a derivative at `GROUP_ROWS` =
+2 for an accelerator that needs half the key-switch rate (`kse_partition_rows2`,
+`assens_kse_rows2`), release 1.4's newest function with ID 0x4D, laid out at
+943 ps (doc/plan.rst, section Release 1.5). Its first full pass is in
+[runs/rows2_first_pass.rst](runs/rows2_first_pass.rst). Its patch
+(`derivatives/rows2/`) and its outlines, 55.674 x 83.430 um and
+189.000 x 184.950 um, are frozen.
+
 The RTL and the outlines are frozen; a change needs a reason from a report,
 a review or a failing test. The design is described in
 [doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst),
@@ -66,6 +74,22 @@ base top's and ECO 2's, in ps. Own checks are make targets, in their `eco1-`,
 | DRC, routing | no marker beyond a stock block's | none | none | sign-off `drc`, `routing` |
 | Sign-off | SIGNOFF PASS under `--release` | PASS at both levels | PASS at all three levels | [excerpts](runs/excerpts/release_1_4/) |
 
+The two-row derivative's figures come from `signoff run --record` on both
+levels at commit `aa28bb8` (run rows2-signoff-3) and its own checks
+(`make rows2-checks`, run rows2-checks-2), partition first, then top:
+
+| Target | Required | Two-row derivative (943 ps) | Run |
+|---|---|---|---|
+| Throughput | one two-row group per 96 cycles a partition | 96.00 cycles | bench run `workload` |
+| Setup at SS in func and shift, hold at FF | no negative slack | +40.6, +631.1, +9.2 / +96.7, +541.4, +11.2 | sign-off `slack` |
+| Flat timing, setup at SS in func and shift, hold at FF | no negative slack | +48.9, +541.4, +7.5 | `rows2-flat-timing` |
+| Power on the sustained workload | 20.0 and 90.0 mW | 18.10 mW, 78.78 mW | sign-off `power`, `goals` |
+| Static IR drop | 0.4%, 1.6% | 0.260%, 1.476% (VDD) | sign-off `ir` |
+| Placed cells, spares apart | about 11,000, 9,000 | 12,001 and 102 spares, 8,901 and 221 spares, 50,502 in all | sign-off `placement`, `rows2-final-cells` |
+| Outlines | 56% at aspect 1.5, channels 10 um, buffers inside the core | 55.674 x 83.430 um (55.91% with spares), 189.000 x 184.950 um, 9.45 um | `rows2-outline-check`, `rows2-layout-check` |
+| Scan, spares, reset, trees | as the product | 50 chains (longest 339), 6 and 13 spare groups, pass, skew 22.4 and 23.7 ps | `rows2-checks` |
+| Sign-off | SIGNOFF PASS | PASS at both levels, not yet under `--release` | [record](runs/rows2_first_pass.rst) |
+
 Each macro counts its view's power plus the specification's figure, so power
 is an estimate. `GROUP_ROWS` =
 4 is the top of the accepted range (doc/plan.rst, section Size). Release
@@ -101,6 +125,14 @@ is an estimate. `GROUP_ROWS` =
   of both ECO benches (`make eco1-bench-bite`, `make eco2-bench-bite`, 70 s and
   three minutes) are not in CI.
 
+- Two-row derivative: the top's VDD drop reads 1.476% of its 1.6% share,
+  against 0.984% on VSS, because the whole VDD grid sits about 3 mV above its
+  bumps; the cause was not found. Its bench's twelve runs take about 55 s of
+  processor time, over the product's 40 s, so its design descriptions allow
+  60 s. It has no hand-off set or `--release` run yet.
+- CI leaves the mutants of the product's RTL, which is unchanged since
+  release 1.1, to `make signoff` and `make function-mutants` (eleven minutes).
+
 ## Releases
 
 | Release | Commit | Record | What it holds | Build |
@@ -132,9 +164,10 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make test` | every check that CI runs (the test command) |
-| `make signoff` | both grades to GDS and both ECOs, sign-off of each level, the own checks and hand-off read-backs (`SIGNOFF_ARGS=--record` records the figures) |
+| `make signoff` | both grades, both ECOs and the derivative to GDS, sign-off of each level, the own checks and hand-off read-backs (`SIGNOFF_ARGS=--record` records the figures) |
 | `make grade-flow` | the 1.2 GHz grade's base layouts, with spares, in `build/flow_1200` |
 | `make eco2` | ECO 2's metal-only stage on the base top, in `build/eco2/flow` |
+| `make rows2-flow`, `make rows2-checks` | the two-row derivative's layouts in `build/flow_rows2`, and its own checks |
 
 Sign-off is run one level at a time, partition first:
 
@@ -144,3 +177,5 @@ Sign-off is run one level at a time, partition first:
     signoff run signoff/kse_partition_1200.toml -j 4
     signoff run signoff/assens_kse_1200.toml -j 4
     signoff run signoff/assens_kse_1200_eco2.toml -j 4
+    signoff run signoff/kse_partition_rows2.toml -j 4
+    signoff run signoff/assens_kse_rows2.toml -j 4
