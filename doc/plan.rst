@@ -1733,8 +1733,17 @@ and M6 every 4.32 um in the partition, and M7 every 10.8 um, M8 every
 12.5 um and M9 every 6.25 um at the top. Sign-off judges the derivative's
 static drop against the same shares of 0.4% and 1.6% at both levels.
 
+The partition also takes the 1.2 GHz grade's strap pair at the start of the
+rows beside the banks (``accumulator_edge_straps``). Without it, a clock leaf
+buffer at the west end of such a row, fed through the rails from one end,
+read 0.417% on VDD in the first pass, and with it the partition reads 0.260%
+(VDD) and 0.243% (VSS). The top reads 1.476% (VDD) and 0.984% (VSS), so the
+two levels add to 1.74% at most, within the 2%
+(``runs/rows2_first_pass.rst``).
+
 The trees have the product's aims (section Clock trees), 55 ps of slew at
-SS and 30 ps of skew:
+SS and 30 ps of skew. The figures are those of the first layout; the second,
+with the strap pair, has 22.4 and 23.7 ps of skew at SS:
 
 .. list-table::
    :header-rows: 1
