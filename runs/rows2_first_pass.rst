@@ -63,7 +63,7 @@ Cells and outlines
    * - placed cells, spares counted
      - 12,090, of which 102 spares
      - 8,999, of which 221 spares
-   * - cells in all levels
+   * - logic cells in all levels (sign-off ``all_levels_cells``)
      - 50,502 (four partitions and the top)
      -
    * - die
@@ -321,7 +321,7 @@ both levels and recorded their figures:
      - 1.476% and 0.984%, 1.6%
    * - placed cells, spares counted
      - 12,103 (102 spares)
-     - 9,122 (221 spares), 50,502 in all levels
+     - 9,122 (221 spares); 57,534 placed in all levels, 629 of them spares
 
 The partition's worst setup path at SS is now ``res_tready`` into bank 1's
 read gate, +40.6 ps, as in the product. The top's worst is ``s_body_tdata``
