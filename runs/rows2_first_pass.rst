@@ -323,6 +323,10 @@ both levels and recorded their figures:
      - 12,103 (102 spares)
      - 9,122 (221 spares); 57,534 placed in all levels, 629 of them spares
 
+rows2-signoff-4, the same runs without ``--record`` at ``ca91e12``, passed on
+both levels with ``record`` compared (30 and 31 checks passed). The verdict
+lines are in ``runs/excerpts/release_1_5/rows2_signoff.txt``.
+
 The partition's worst setup path at SS is now ``res_tready`` into bank 1's
 read gate, +40.6 ps, as in the product. The top's worst is ``s_body_tdata``
 into the body beat registers, +96.7 ps. rows2-checks-2 passed every own check

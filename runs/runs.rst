@@ -525,6 +525,15 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,962.7 / 1,380.7
+   * - sign-off of rows2-layout-2 against the recorded figures
+     - rows2-signoff-4
+     - sign-off
+     - +40.6 / +96.7
+     - 0
+     - +9.2 / +11.2
+     - 0
+     - 0
+     - 1,962.7 / 1,380.7
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -578,4 +587,5 @@ before the release; spares-part-release-1, spares-top-release-1 and eco2-release
 (``runs/release_1_4.rst``).
 
 rows2-layout-1 to rows2-signoff-3 are the first pass of release 1.5's two-row derivative
-(``runs/rows2_first_pass.rst``). rows2-signoff-3 wrote the derivative's rows of ``runs/signoff.csv``.
+(``runs/rows2_first_pass.rst``). rows2-signoff-3 wrote the derivative's rows of ``runs/signoff.csv``, and
+rows2-signoff-4 passed against them.

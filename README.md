@@ -88,7 +88,7 @@ levels at commit `aa28bb8` (run rows2-signoff-3) and its own checks
 | Placed cells, spares apart | about 11,000, 9,000 | 12,001 and 102 spares, 8,901 and 221 spares, 56,905 and 629 spares in all | sign-off `placement`, `rows2-final-cells` |
 | Outlines | 56% at aspect 1.5, channels 10 um, buffers inside the core | 55.674 x 83.430 um (55.91% with spares), 189.000 x 184.950 um, 9.45 um | `rows2-outline-check`, `rows2-layout-check` |
 | Scan, spares, reset, trees | as the product | 50 chains (longest 339), 6 and 13 spare groups, pass, skew 22.4 and 23.7 ps | `rows2-checks` |
-| Sign-off | SIGNOFF PASS | PASS at both levels, not yet under `--release` | [record](runs/rows2_first_pass.rst) |
+| Sign-off | SIGNOFF PASS | PASS at both levels, again against the recorded figures at `ca91e12`, not yet under `--release` | [excerpts](runs/excerpts/release_1_5/rows2_signoff.txt) |
 
 Each macro counts its view's power plus the specification's figure, so power
 is an estimate. `GROUP_ROWS` =
