@@ -100,3 +100,8 @@ macro_mw.fakeram7_2048x39 = 2.0
 [[goal]]
 figure = "bench_group_cycles"
 max = 96.0
+
+# outline at the derivative's freeze: 189.000 x 184.950 um, four partitions at 56% utilization, channels and spine
+[[goal]]
+figure = "die_area_um2"
+max = 34956.0

@@ -33,3 +33,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
+
+# outline at the derivative's freeze: 55.674 x 83.430 um, sized for 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4645.0
