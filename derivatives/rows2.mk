@@ -102,3 +102,21 @@ rows2-bench-bite: $(ROWS2_DESIGNS)
 rows2-bench-bite-test: $(ROWS2_DESIGNS)
 	SIMULATOR='$(SIM_RUN)' bash eco/bench_bite_test.sh $(ROWS2_SRC) $(ROWS2_DIR)/bite_test ROWS2 \
 	  derivatives/$(ROWS2)/rtl.patch
+
+# Partition power by group, the product's sign-off run beside the derivative's, from sign-off's tables alone. A
+# missing table stops make here rather than at a rebuild, because no rule of this make writes one.
+POWER_GROUPS_LEVELS := kse_partition kse_partition_$(ROWS2)
+POWER_GROUPS_TABLES := $(foreach level,$(POWER_GROUPS_LEVELS),build/signoff/$(level)/power/instances.tsv)
+POWER_GROUPS_LEFS := $(filter-out %asap7_tech_1x_201209.lef,$(FLOW_CELL_LEFS)) $(FLOW_LEFS_kse_partition)
+
+.PHONY: power-groups power-groups-test
+power-groups: $(POWER_GROUPS_TABLES)
+	$(PYTHON) scripts/power_groups.py --map scripts/power_groups.map --lef $(POWER_GROUPS_LEFS) \
+	  --run product build/signoff/kse_partition/power/instances.tsv signoff/kse_partition.toml \
+	  --run $(ROWS2) build/signoff/kse_partition_$(ROWS2)/power/instances.tsv signoff/kse_partition_$(ROWS2).toml
+
+$(POWER_GROUPS_TABLES):
+	@echo "POWER GROUPS FAIL: $@ is missing; sign-off's power check of $(word 3,$(subst /, ,$@)) writes it"; exit 1
+
+power-groups-test:
+	$(PYTHON) scripts/power_groups_test.py --work build/verify/power_groups_test
