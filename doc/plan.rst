@@ -1797,6 +1797,132 @@ fewer flops in each. A partition's chains 0 to 8 hold 246 to 247 flops and
 its ring chains 9 and 10 hold 206. The top's chains 44 to 48 hold 338 to 339,
 and chain 49 is its ring chain. ``make rows2-scan-shift`` shifts all 50.
 
+Power
+~~~~~
+
+The derivative's partition draws 18.10 mW on the sustained workload at TT
+against the product's 19.92 mW, 9% less. The derivative's figures come from
+sign-off run rows2-signoff-3 at commit aa28bb8, compared again as
+rows2-signoff-4, and the product's from the product partition's latest
+sign-off run in this build. Both runs simulate the case ``sustained``, five
+key switches back to back of n = 256 and l = 4 with the same Kreyvium key,
+IVs and ciphertexts. The bodies and results differ, because G sets how the
+keystream is laid over the rows. A key switch takes 256 groups (24,576
+cycles, 23.18 us) in the product and 512 groups (49,152 cycles, 46.35 us) in
+the derivative, so the derivative's run is 240.8 us long against 124.9 us.
+The runs are therefore compared by energy a key switch, each group's power
+times the key-switch time. Both powers are averages over the whole run,
+whose first 8,424 cycles of reset and configuration are 6.4% of the
+product's run and 3.3% of the derivative's.
+
+``make power-groups`` prints the table from sign-off's
+``power/instances.tsv`` of both levels. Named cells are placed by their
+hierarchy, clock buffers by name. Synthesis flattens the logic between
+registers, so each unnamed cell, hold buffer and repair buffer is split over
+the groups of the registers and macros that it drives. The banks include the
+3.0 mW that sign-off adds to each ``fakeregfile_128x64`` (section Currents).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Product
+     - Derivative
+     - Product, a key switch
+     - Derivative, a key switch
+   * - clock tree
+     - 0.74 mW (3.7%)
+     - 0.67 mW (3.7%)
+     - 17.1 nJ
+     - 31.0 nJ
+   * - expanders
+     - 5.31 mW (26.6%)
+     - 3.91 mW (21.6%)
+     - 123.0 nJ
+     - 181.4 nJ
+   * - lanes and adders
+     - 1.88 mW (9.4%)
+     - 1.31 mW (7.2%)
+     - 43.6 nJ
+     - 60.5 nJ
+   * - banks
+     - 11.83 mW (59.4%)
+     - 12.03 mW (66.5%)
+     - 274.2 nJ
+     - 557.8 nJ
+   * - accumulator control
+     - 0.15 mW (0.8%)
+     - 0.16 mW (0.9%)
+     - 3.5 nJ
+     - 7.5 nJ
+   * - ring node
+     - 0.01 mW
+     - 0.01 mW
+     - 0.2 nJ
+     - 0.4 nJ
+   * - rest
+     - 0.01 mW
+     - 0.01 mW
+     - 0.1 nJ
+     - 0.2 nJ
+   * - total
+     - 19.92 mW
+     - 18.10 mW
+     - 461.7 nJ
+     - 838.8 nJ
+
+Only the logic that scales with the rows of a group shrinks. The
+derivative's partition still reads and writes one accumulator word a
+coefficient every cycle, so its cycles cost nearly what the product's do,
+and it needs twice as many of them for a key switch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Product
+     - Derivative
+   * - keystream registers (256 and 128 bits)
+     - 0.58 mW
+     - 0.27 mW
+   * - Kreyvium rounds (128 and 64 a step) and their load muxes
+     - 3.00 mW
+     - 1.93 mW
+   * - lane registers, digit registers, lane selects and carry-save trees
+     - 1.35 mW
+     - 0.79 mW
+   * - expander state and restart registers (576 bits each)
+     - 1.70 mW
+     - 1.68 mW
+   * - adders' sum, carry, accumulator-word and result registers
+     - 0.53 mW
+     - 0.52 mW
+   * - banks, fixed 3.0 mW each
+     - 6.00 mW
+     - 6.00 mW
+   * - banks, Liberty views
+     - 5.59 mW
+     - 5.79 mW
+
+The first three rows lose 1.94 mW, the rest of the partition stays within
+0.2 mW, and the clock tree follows the registers (2,790 and 2,632). The
+state registers hold the 288 bits of Kreyvium whatever the rounds a step,
+and the adders work on 32-bit words whatever the lanes. The banks' views draw
+0.2 mW more in the derivative only because its run spends a smaller share in
+configuration. Without the fixed 6 mW the partition draws 13.92 and
+12.10 mW, 13% less. A key switch costs the derivative 838.8 nJ, 82% more than
+the product's 461.7 nJ. Note that two thirds of the derivative's power are
+the banks, of which half is the fixed estimate, so a macro model with real
+access energy would move these figures more than any change to the logic.
+
+Every cell of the derivative's partition serves G = 2. It has four lanes, 64
+keystream bits an expander, an 8-bit digit port and the one phase register
+that G = 2 adds to each expander. The registers that hold a value through the
+workload (key, IVs and parts of the restart state) hold loaded data, and
+every cell has a load. The adders' ``carry[1:0]`` registers hold a tied 0 in
+both levels (four registers, 5 uW), which synthesis keeps from the RTL of
+either G.
+
 What stays
 ~~~~~~~~~~
 
