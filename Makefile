@@ -96,7 +96,7 @@ early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def \
 
 # Everything that CI runs
 test: model-test cells-test unit reset-x reset-x-test function flow-place flow-scan placed-check placed-check-test placed-equivalence placed-cells flow-check flow-check-test flow-check-scan flow-check-scan-test early eco-test exceptions \
-  exceptions-test empty-rows-test eco1-function run-bench-test grade-ci rows2-ci
+  exceptions-test empty-rows-test eco1-function run-bench-test bumps-check ir-sources-check ir-sources-test grade-ci rows2-ci
 	@echo "test: all checks passed"
 
 # Own checks: scan shift, reset in four states, power estimate, bench script
@@ -169,7 +169,8 @@ empty-rows-test:
 # Full sign-off: every level from the sources to GDS, partition first, then the own checks and the hand-off set's
 # read-back, which compares with the sign-off runs
 OWN_CHECKS := scan-shift reset-x layout-check final-cells flow-check-scan flow-check-top-scan flat-timing digit-skew \
-  power-estimate exceptions clock-tree clock-tree-test handoff-check
+  power-estimate exceptions clock-tree clock-tree-test handoff-check bumps-check grade-flow-bumps-check ir-sources-check \
+  ir-sources-test
 
 SIGNOFF_ARGS ?=
 

@@ -398,6 +398,24 @@ Added, the two levels' worst drops come to 6.68 mV (0.95%) on VDD and
 8.36 mV (1.19%) on VSS, within the 2%. No breakdown of the drop by part of
 the grid is given, because the project has no kept tool that computes it.
 
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+The top is fed from micro-bumps on a 25 um grid with 15 um pads, VDD and VSS
+alternating. The floorplan writes the bump map from the built grid. Each pad
+covers two or three M9 straps of its net, and each of them gets a row of
+nine feed points one strap width (1.6 um) apart, over 14.4 um of the pad.
+Every such row overlaps the via stack where an M8 strap of the same net
+crosses the strap under the pad, which ``make ir-sources-check`` checks on
+the floorplan's grid.
+
+Up to release 1.4 the map gave one point a strap at the pad's centre. The
+sign-off solver joins each centre-line piece of an M9 strap between two via
+stacks to the grid at its upper end only, so such a point drove all its
+current up the strap to the stack above it, and the drop of a net followed
+its pads' places against the M8 straps (``runs/supply_feed_points.rst``).
+The layouts did not change with the map.
+
 Currents
 ~~~~~~~~
 
@@ -1722,8 +1740,9 @@ stage takes each from the product's top floorplan (``place_pins_as`` in
 rounded to the nearest M5 track at -5.136 um, and on the north edge also
 with the die's height, by -14.31 um. It then writes the bump map
 ``signoff/assens_kse_rows2.bumps.toml`` from the built grid. The map has 49
-bumps on the 25 um grid with 15 um pads, fed at 50 VDD and 48 VSS points,
-against the product's 64 bumps.
+bumps on the 25 um grid with 15 um pads (25 VDD, 24 VSS), fed at 450 VDD and
+432 VSS points (section Bumps and feed points), against the product's 64
+bumps.
 
 Grids and trees
 ~~~~~~~~~~~~~~~

@@ -249,6 +249,30 @@ flow-top-gds: $(TOP_DIR)/final.gds
 flow-top-views: $(foreach corner,$(FLOW_CORNERS),$(TOP_DIR)/assens_kse_$(corner).spef)
 flow-top: flow-top-gds flow-top-views
 
+# the product's bump map, as the top's floorplan writes it from the built grid
+# The grades share one outline and grid, so each grade's floorplan must write the same map.
+FLOW_BUMPS := signoff/assens_kse.bumps.toml
+
+.PHONY: bumps bumps-check
+bumps: $(TOP_DIR)/floorplan.odb
+	cp $(TOP_DIR)/bumps.toml $(FLOW_BUMPS)
+
+bumps-check: $(TOP_DIR)/floorplan.odb
+	cmp $(TOP_DIR)/bumps.toml $(FLOW_BUMPS) && echo "flow: $(FLOW_BUMPS) is the floorplan's bump map in $(TOP_DIR)"
+
+# each pad's feed points against the via stacks of its net, on the grid that the floorplan built
+.PHONY: ir-sources-check ir-sources-test
+ir-sources-check: $(TOP_DIR)/floorplan.odb scripts/ir_sources.py
+	$(PYTHON) scripts/ir_sources.py check --def $(TOP_DIR)/floorplan.def --bumps $(FLOW_BUMPS)
+
+ir-sources-test: $(TOP_DIR)/floorplan.odb scripts/ir_sources.py scripts/ir_sources_test.sh
+	bash scripts/ir_sources_test.sh $(TOP_DIR)/floorplan.def $(FLOW_BUMPS) build/verify/ir_sources_test
+
+# the solver's currents at the feed points of a top's sign-off run, as ir-trace-LEVEL
+ir-trace-%: scripts/ir_sources.py
+	$(PYTHON) scripts/ir_sources.py trace --def build/signoff/$*/layout/final.def \
+	  --bumps $(or $(IR_TRACE_BUMPS_$*),$(FLOW_BUMPS)) --ir-dir build/signoff/$*/ir
+
 # the top's own chains against its stitched layout, the final one unless another is named
 FLOW_TOP_SCAN_DEF ?= $(TOP_DIR)/final.def
 

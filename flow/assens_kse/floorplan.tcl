@@ -229,6 +229,9 @@ pdngen
 
 # write the bump sites as sign-off's supply sources
 # VDD and VSS alternate on the bump grid, and each bump feeds the M9 straps of its net under its pad.
+# A pad feeds each strap over its whole length under the pad, so the strap gets a row of feed points one strap width
+# apart there. With one point at the pad's centre, sign-off's solver fed each strap piece from one via stack only,
+# and the drop followed the pad's place against the M8 straps.
 set columns [expr {int(floor(($die_width - $bump_pad) / $bump_pitch)) + 1}]
 set rows [expr {int(floor(($die_height - $bump_pad) / $bump_pitch)) + 1}]
 set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
@@ -256,8 +259,14 @@ for {set column 0} {$column < $columns} {incr column} {
     foreach box [dict get $strap_boxes $net_name] {
       lassign $box x_min x_max y_min y_max
       set centre [expr {($x_min + $x_max) / 2.0 / $units}]
-      if {abs($centre - $x) <= $bump_pad / 2 && $y * $units >= $y_min && $y * $units <= $y_max} {
-        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre $y]
+      set width [expr {double($x_max - $x_min) / $units}]
+      set points [expr {int(floor($bump_pad / $width))}]
+      set first [expr {$y - ($points - 1) * $width / 2}]
+      set last [expr {$y + ($points - 1) * $width / 2}]
+      if {abs($centre - $x) <= $bump_pad / 2 && $first * $units >= $y_min && $last * $units <= $y_max} {
+        for {set point 0} {$point < $points} {incr point} {
+          dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre [expr {$first + $point * $width}]]
+        }
         incr fed
       }
     }

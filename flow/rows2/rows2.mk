@@ -61,6 +61,13 @@ rows2-bumps-check: rows2-partition-views $(ROWS2_SYNTH_DIR)/assens_kse/synth.v $
 	$(ROWS2_MAKE) $(ROWS2_FLOW_DIR)/assens_kse/floorplan.odb
 	cmp $(ROWS2_FLOW_DIR)/assens_kse/bumps.toml $(ROWS2_BUMPS) && echo "rows2: $(ROWS2_BUMPS) is the floorplan's bump map"
 
+# the derivative's feed points against its grid's via stacks
+IR_TRACE_BUMPS_assens_kse_$(ROWS2) := $(ROWS2_BUMPS)
+
+.PHONY: rows2-ir-sources-check
+rows2-ir-sources-check: rows2-bumps-check scripts/ir_sources.py
+	$(PYTHON) scripts/ir_sources.py check --def $(ROWS2_FLOW_DIR)/assens_kse/floorplan.def --bumps $(ROWS2_BUMPS)
+
 # picture of the derivative's routed top
 .PHONY: rows2-picture
 rows2-picture: rows2-top
@@ -81,7 +88,7 @@ ROWS2_GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(ROWS2) GRADE_SDC= GRADE_
 ROWS2_GRADE_CHECKS := flat-timing digit-skew clock-tree scan-shift floorplan-check layout-check final-cells exceptions \
   check-scan
 ROWS2_OWN_CHECKS := $(addprefix rows2-,$(ROWS2_GRADE_CHECKS)) rows2-spare-check-partition rows2-spare-check-top \
-  rows2-reset-x rows2-bumps-check rows2-outline-check
+  rows2-reset-x rows2-bumps-check rows2-ir-sources-check rows2-outline-check
 .PHONY: rows2-checks $(ROWS2_OWN_CHECKS)
 
 rows2-checks: $(ROWS2_OWN_CHECKS)
@@ -111,7 +118,8 @@ rows2-function-top: $(ROWS2_DESIGNS)
 
 # what CI runs of the derivative: its cases against the model, the top's function, both levels placed with
 # sign-off's early checks, the frozen outlines and bump map against their derivations
-rows2-ci: rows2-cases-check rows2-function-top rows2-early rows2-outline-check rows2-outline-test rows2-bumps-check
+rows2-ci: rows2-cases-check rows2-function-top rows2-early rows2-outline-check rows2-outline-test rows2-bumps-check \
+  rows2-ir-sources-check
 
 # The worst setup path at SS of each path class, by the grade's first-pass session on the derivative's layouts
 .PHONY: rows2-path-classes
