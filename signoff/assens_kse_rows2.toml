@@ -71,3 +71,8 @@ keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 [[goal]]
 figure = "power_mw"
 max = 90.0
+
+# the bump map that the repository holds, against the one that the floorplan just wrote
+[[rebuilt]]
+committed = "signoff/assens_kse_rows2.bumps.toml"
+built = "build/flow_rows2/assens_kse/bumps.toml"

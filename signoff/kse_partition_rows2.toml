@@ -140,3 +140,12 @@ keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 [[goal]]
 figure = "power_mw"
 max = 20.0
+
+# views that the repository holds, against the ones just built
+[[rebuilt]]
+committed = "derivatives/rows2/views/kse_partition.lef"
+built = "build/rows2/views/kse_partition.lef"
+
+[[rebuilt]]
+committed = "derivatives/rows2/views/kse_partition_*.lib"
+built = "build/rows2/views/kse_partition_*.lib"

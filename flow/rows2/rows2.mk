@@ -52,6 +52,20 @@ $(eval $(call sub_flow_files,$(ROWS2_FLOW_DIR),rows2-place,rows2-partition,rows2
 rows2-flow-%:
 	$(ROWS2_MAKE) $*
 
+# The partition's abstract and timing views as committed, which sign-off compares with the ones just built. The
+# writer's stamp line gives way to the project's note.
+ROWS2_VIEWS_DIR := derivatives/$(ROWS2)/views
+ROWS2_VIEW_NAMES := kse_partition.lef $(foreach corner,$(FLOW_CORNERS),kse_partition_$(corner).lib)
+ROWS2_BUILT_VIEWS := $(addprefix $(ROWS2_DIR)/views/,$(ROWS2_VIEW_NAMES))
+
+$(ROWS2_BUILT_VIEWS): $(ROWS2_DIR)/views/%: $(ROWS2_FLOW_DIR)/kse_partition/% scripts/committed_view.py
+	$(PYTHON) scripts/committed_view.py $< $@ rows2-views
+
+.PHONY: rows2-views
+rows2-views: $(ROWS2_BUILT_VIEWS)
+	mkdir -p $(ROWS2_VIEWS_DIR)
+	cp $(ROWS2_BUILT_VIEWS) $(ROWS2_VIEWS_DIR)/
+
 # The bump map of the derivative's top, as its floorplan writes it from the built grid
 rows2-bumps: rows2-partition-views $(ROWS2_SYNTH_DIR)/assens_kse/synth.v $(ROWS2_PIN_REFERENCE)
 	$(ROWS2_MAKE) $(ROWS2_FLOW_DIR)/assens_kse/floorplan.odb
