@@ -175,21 +175,27 @@ OWN_CHECKS := scan-shift reset-x layout-check final-cells flow-check-scan flow-c
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
-SIGNOFF_PARTITIONS := kse_partition $(filter kse_partition_%,$(GRADE_CONFIGS) $(ROWS2_CONFIGS))
-SIGNOFF_TOPS := assens_kse assens_kse_eco1 $(filter assens_kse_%,$(GRADE_CONFIGS)) $(ECO2_CONFIG) \
-  $(filter assens_kse_%,$(ROWS2_CONFIGS))
+SIGNOFF_PARTITIONS := $(filter kse_partition_%,$(ROWS2_CONFIGS)) kse_partition $(filter kse_partition_%,$(GRADE_CONFIGS))
+SIGNOFF_TOPS := $(filter assens_kse_%,$(ROWS2_CONFIGS)) assens_kse assens_kse_eco1 $(filter assens_kse_%,$(GRADE_CONFIGS)) \
+  $(ECO2_CONFIG)
 SIGNOFF_PARALLEL ?= 2
+
+# Levels whose run takes the release bars, as a release names them
+SIGNOFF_RELEASE_LEVELS ?=
 
 # Both grades, ECO 1, ECO 2 and the two-row derivative, then the own checks of each, the comparison of the released
 # databases with the sums of releases 1.2 and 1.4, the drop-in checks, the spare checks of both base levels and of
 # ECO 2's top, and the hand-off read-backs. The partitions are signed off first, since a top's run looks for its
-# partition's own verdict on the same GDS. Two runs go side by side, each with its log beside its folder.
-signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $(ECO2_LAYOUT) rows2-flow $(ROWS2_DESIGNS)
+# partition's own verdict on the same GDS. Two runs go side by side, each with its log beside its folder, the
+# derivative's first, since a release run of it takes the longest.
+signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $(ECO2_LAYOUT) rows2-flow $(ROWS2_DESIGNS) \
+    $(ROWS2_BUILT_VIEWS)
 	status=0; \
 	mkdir -p build/signoff; \
 	for configs in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
 	  printf '%s\n' $$configs | xargs -P $(SIGNOFF_PARALLEL) -I{} sh -c \
-	    'signoff run signoff/{}.toml -j 4 $(SIGNOFF_ARGS) > build/signoff/{}.log 2>&1; code=$$?; \
+	    'case " $(SIGNOFF_RELEASE_LEVELS) " in *" {} "*) release=--release;; *) release=;; esac; \
+	     signoff run signoff/{}.toml -j 4 $(SIGNOFF_ARGS) $$release > build/signoff/{}.log 2>&1; code=$$?; \
 	     echo "signoff: {}: $$(tail -n 1 build/signoff/{}.log)"; exit $$code' || status=1; \
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) $(ECO1_OWN_CHECKS) eco1-stage-test handoff-check-eco1 release-sums release-sums-test \
