@@ -50,19 +50,17 @@ BENCH_ARGS ?=
 bench:
 	SIMULATOR='$(SIM_RUN)' RANDOM_START='$(RESET_X_RANDOM_START)' bash tests/run_bench.sh $(BENCH_ARGS)
 
-# Sign-off's function checks and coverage on the RTL, one level at a time
-# The mutants take eleven minutes of CI's time on RTL and a bench that stay as released, so CI leaves them to
-# make function-mutants and make signoff, which run them on every level.
-FUNCTION_CHECKS ?= lock,design,bench,coverage
+# Sign-off's function checks, coverage and mutants on the RTL, one level at a time
+# Run the mutants on eight cores, since each core simulates a mutant of its own: the partition's take 155 s on
+# eight against 208 s on four.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_CORES ?= 8
 
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j 4 --out build/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
+	    --out build/signoff/$$level.function || exit 1; \
 	done
-
-.PHONY: function-mutants
-function-mutants:
-	$(MAKE) --no-print-directory function FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 
 # Partition unit benches
 unit:

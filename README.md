@@ -130,8 +130,6 @@ is an estimate. `GROUP_ROWS` =
   bumps; the cause was not found. Its bench's twelve runs take about 55 s of
   processor time, over the product's 40 s, so its design descriptions allow
   60 s. It has no hand-off set or `--release` run yet.
-- CI leaves the mutants of the product's RTL, which is unchanged since
-  release 1.1, to `make signoff` and `make function-mutants` (eleven minutes).
 
 ## Releases
 
