@@ -25,9 +25,11 @@ $(ROWS2_COPY): $(ROWS2_PATCHES) $(ECO1_SOURCES)
 	grep -q 'localparam int GROUP_ROWS = $(ROWS2_GROUP_ROWS);' $(ROWS2_SRC)/rtl/kse_pkg.sv
 	touch $@
 
-# Describe both levels in the copy, with every bench run on the derivative's cases. The twelve runs take about
-# 55 s of processor time together, over the product's 40 s, because every key switch has twice the groups.
-ROWS2_BENCH_SECONDS := 60
+# Describe both levels in the copy, with every bench run on the derivative's cases. The twelve runs took 48.8 to
+# 64.2 s of processor time together beside a CI run, over the product's 40 s, because every key switch has twice
+# the groups. State 75 s, the largest total with about 15% to spare for a busier machine. Sign-off notes a total
+# over its 40 s aim but stops no run at the stated value.
+ROWS2_BENCH_SECONDS := 75
 
 rows2-source: $(ROWS2_DESIGNS)
 

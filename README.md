@@ -127,9 +127,9 @@ is an estimate. `GROUP_ROWS` =
 
 - Two-row derivative: the top's VDD drop reads 1.476% of its 1.6% share,
   against 0.984% on VSS, because the whole VDD grid sits about 3 mV above its
-  bumps; the cause was not found. Its bench's twelve runs take about 55 s of
-  processor time, over the product's 40 s, so its design descriptions allow
-  60 s. It has no hand-off set or `--release` run yet.
+  bumps; the cause was not found. Its bench's twelve runs took 49 to 64 s of
+  processor time beside a CI run, over the product's 40 s, so its design
+  descriptions state 75 s. It has no hand-off set or `--release` run yet.
 
 ## Releases
 
