@@ -1797,6 +1797,32 @@ fewer flops in each. A partition's chains 0 to 8 hold 246 to 247 flops and
 its ring chains 9 and 10 hold 206. The top's chains 44 to 48 hold 338 to 339,
 and chain 49 is its ring chain. ``make rows2-scan-shift`` shifts all 50.
 
+Bench time
+~~~~~~~~~~
+
+At G = 2 every key switch has twice the groups, so the bench's twelve runs
+take more than the 40 s that the product's design descriptions state, and
+more than sign-off's own 40 s aim, which it only notes. The stated time
+stops no run, and none is shortened or dropped. Beside a whole CI run, five
+bench checks at each level measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs together, processor time
+     - Slowest run
+   * - partition
+     - 50.0 to 60.8 s
+     - 11.8 s
+   * - top
+     - 48.8 to 64.2 s
+     - 10.8 s
+
+The derivative's descriptions state 75 s, the largest total with about 15%
+to spare for a busier machine (``derivatives/rows2/README.rst``, section
+Function).
+
 What stays
 ~~~~~~~~~~
 
