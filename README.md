@@ -121,9 +121,12 @@ is an estimate. `GROUP_ROWS` =
   high in the open timer; the own timing checks and the ECO stages read
   corrected copies (`scripts/handoff_liberty.py`).
 - The digit-broadcast spread and the routed utilization are not judged.
-- ECO 1 is an all-layer ECO (release 1.1 has no spare cells). The bite checks
-  of both ECO benches (`make eco1-bench-bite`, `make eco2-bench-bite`, 70 s and
-  three minutes) are not in CI.
+- ECO 1 is an all-layer ECO (release 1.1 has no spare cells).
+- CI takes about 26 minutes on a clean clone, of which the product's mutants
+  take eight. The bite checks of both ECO benches and of the derivative's
+  bench (`make eco1-bench-bite`, `make eco2-bench-bite`,
+  `make rows2-bench-bite`, 70 s, three minutes and three minutes) are not in
+  CI.
 
 - Two-row derivative: the top's VDD drop reads 1.476% of its 1.6% share,
   against 0.984% on VSS, because the whole VDD grid sits about 3 mV above its
