@@ -76,3 +76,8 @@ max = 90.0
 [[rebuilt]]
 committed = "signoff/assens_kse_rows2.bumps.toml"
 built = "build/flow_rows2/assens_kse/bumps.toml"
+
+# throughput as the design claims it: one two-row group per 96 cycles a partition
+[[goal]]
+figure = "bench_group_cycles"
+max = 96.0

@@ -149,3 +149,8 @@ built = "build/rows2/views/kse_partition.lef"
 [[rebuilt]]
 committed = "derivatives/rows2/views/kse_partition_*.lib"
 built = "build/rows2/views/kse_partition_*.lib"
+
+# throughput as the design claims it: one two-row group per 96 cycles a partition
+[[goal]]
+figure = "bench_group_cycles"
+max = 96.0
