@@ -43,6 +43,11 @@ model-test:
 cells-test:
 	bash scripts/test_cell_list.sh
 
+# Source date record, written by several makes at once
+.PHONY: keep-dates-test
+keep-dates-test:
+	$(PYTHON) scripts/keep_dates_test.py --work build/keep_dates_test
+
 # Testbench built and run in Verilator, as sign-off runs it, every run
 # BENCH_ARGS=--simulator runs it on the four-state simulator of tools/ instead.
 BENCH_ARGS ?=

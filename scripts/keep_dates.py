@@ -52,10 +52,17 @@ def main():
         record[name] = {"sha256": content, "mtime_ns": status.st_mtime_ns, "size": status.st_size}
 
     # Write the record beside the build
+    # Each run writes a file named after its process and renames it over the record, because sub-makes parse the
+    # Makefile at the same time, and with one shared name a run could move or truncate another's unfinished file.
     os.makedirs(os.path.dirname(RECORD), exist_ok=True)
-    with open(RECORD + ".new", "w") as handle:
-        json.dump(record, handle, indent=0, sort_keys=True)
-    os.replace(RECORD + ".new", RECORD)
+    written = f"{RECORD}.{os.getpid()}.new"
+    try:
+        with open(written, "w") as handle:
+            json.dump(record, handle, indent=0, sort_keys=True)
+        os.replace(written, RECORD)
+    finally:
+        if os.path.exists(written):
+            os.unlink(written)
     if restored:
         print(f"keep_dates: {restored} unchanged sources took their recorded dates back")
     return 0
