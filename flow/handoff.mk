@@ -60,13 +60,21 @@ $(FLOW_DIR)/%/handoff.spef: $(FLOW_DIR)/%/final.def scripts/handoff_extract.tcl
 
 $(TOP_DIR)/handoff.spef: $(FLOW_LEFS_assens_kse)
 
-# final netlists' cell reports
+# final netlists' cell reports, with the spares in a row of their own
+# A layout with spare cells gives its levels' prefix in HANDOFF_SPARES_<level>. Every other level must hold no
+# instance of that name, which its report checks.
+HANDOFF_SPARE_PREFIX := spare_
+HANDOFF_SPARES_kse_partition ?=
+HANDOFF_SPARES_assens_kse ?=
+handoff_spares = $(if $(HANDOFF_SPARES_$(1)),--spares $(HANDOFF_SPARES_$(1)),--no-spares $(HANDOFF_SPARE_PREFIX))
+
 $(PARTITION_DIR)/final_cells.txt: $(PARTITION_DIR)/final.v scripts/cell_list.py $(DONT_USE_TCL)
-	$(PYTHON) scripts/cell_list.py report $< --level kse_partition --macro fakeregfile_128x64 > $@ || { cat $@; rm $@; exit 1; }
+	$(PYTHON) scripts/cell_list.py report $< --level kse_partition --macro fakeregfile_128x64 \
+	  $(call handoff_spares,kse_partition) > $@ || { cat $@; rm $@; exit 1; }
 
 $(TOP_DIR)/final_cells.txt: $(TOP_DIR)/final.v scripts/cell_list.py $(DONT_USE_TCL)
 	$(PYTHON) scripts/cell_list.py report $< --level assens_kse --macro fakeram7_2048x39 --macro kse_partition \
-	  > $@ || { cat $@; rm $@; exit 1; }
+	  $(call handoff_spares,assens_kse) > $@ || { cat $@; rm $@; exit 1; }
 
 # collect the set under the names that integration reads
 define handoff_copy

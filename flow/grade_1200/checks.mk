@@ -131,7 +131,7 @@ GRADE_HANDOFF_SIGNED ?= kse_partition/kse_partition.gds=$(GRADE_FLOW_DIR)/kse_pa
 GRADE_HANDOFF_VARIABLES := FLOW_DIR=$(GRADE_LEVELS) \
   $(filter-out FLOW_DIR=% FLOW_SDC_% FLOW_SHIFT_SDC_%,$(GRADE_FLOW_VARIABLES)) \
   $(foreach level,$(FLOW_LEVELS),FLOW_SDC_$(level)=$(call grade_sdc,$(level),func) \
-    FLOW_SHIFT_SDC_$(level)=$(call grade_sdc,$(level),shift))
+    FLOW_SHIFT_SDC_$(level)=$(call grade_sdc,$(level),shift) HANDOFF_SPARES_$(level)=$(HANDOFF_SPARE_PREFIX))
 GRADE_HANDOFF_MAKE = $(MAKE) --no-print-directory $(GRADE_HANDOFF_VARIABLES) HANDOFF_DIR=$(GRADE_DIR)/handoff \
   HANDOFF_REPORTS="$(foreach level,$(FLOW_LEVELS),$(level)=$(GRADE_SIGNOFF_$(level))/report.json)" \
   HANDOFF_SIGNED="$(GRADE_HANDOFF_SIGNED)" \
