@@ -85,10 +85,12 @@ $(HANDOFF_DIR)/$(1): $(2)
 HANDOFF_FILES += $(HANDOFF_DIR)/$(1)
 endef
 
+# A layout on another die gives its own bump map in HANDOFF_BUMPS.
+HANDOFF_BUMPS ?= signoff/assens_kse.bumps.toml
 HANDOFF_FILES :=
 HANDOFF_SOURCES := kse_partition/kse_partition.gds=$(PARTITION_DIR)/final.gds \
   kse_partition/kse_partition.v=$(PARTITION_DIR)/final.v assens_kse/assens_kse.gds=$(TOP_DIR)/final.gds \
-  assens_kse/assens_kse.v=$(TOP_DIR)/final.v assens_kse/bumps.toml=signoff/assens_kse.bumps.toml \
+  assens_kse/assens_kse.v=$(TOP_DIR)/final.v assens_kse/bumps.toml=$(HANDOFF_BUMPS) \
   cells/cell_list.py=scripts/cell_list.py \
   $(foreach name,approved.txt dont_use.txt cells.tsv,cells/$(name)=$(CELLS_DIR)/$(name))
 $(foreach level,$(FLOW_LEVELS),$(eval HANDOFF_SOURCES += \
