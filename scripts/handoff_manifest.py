@@ -131,6 +131,18 @@ def read_spares(path, netlist):
     return spares
 
 
+# The kind of sign-off run and the checks that it left out, as its report gives them
+def run_text(report):
+    release = report.get("release")
+    kind = {True: "release run", False: "not a release run"}.get(release, "release not stated")
+    skipped = report.get("not_run")
+    if skipped is None:
+        return f"{kind}, checks not run not stated"
+    if not skipped:
+        return f"{kind}, every check run"
+    return f"{kind}, not run: {', '.join(str(name) for name in skipped)}"
+
+
 def table(header, rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -214,10 +226,10 @@ def main():
                 same.append(f"``{name}`` not among its inputs")
             elif signed[signed_name] != digests.get(name):
                 same.append(f"``{name}`` differs")
-        rows.append([level, f"``{path}``", f"SIGNOFF {report['verdict']}", f"``{report_digest}``",
+        rows.append([level, f"``{path}``", f"SIGNOFF {report['verdict']}", run_text(report), f"``{report_digest}``",
                      "; ".join(same) or "the same GDS" + (", abstract and timing views of the partition"
                                                           if level == "assens_kse" else "")])
-    lines += table(["Level", "Report", "Verdict", "Report SHA-256", "Files that sign-off read"], rows)
+    lines += table(["Level", "Report", "Verdict", "Run", "Report SHA-256", "Files that sign-off read"], rows)
 
     # Estimates behind the figures
     lines += ["Estimates", "---------", ""]
