@@ -81,7 +81,7 @@ ROWS2_GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(ROWS2) GRADE_SDC= GRADE_
 ROWS2_GRADE_CHECKS := flat-timing digit-skew clock-tree scan-shift floorplan-check layout-check final-cells exceptions \
   check-scan
 ROWS2_OWN_CHECKS := $(addprefix rows2-,$(ROWS2_GRADE_CHECKS)) rows2-spare-check-partition rows2-spare-check-top \
-  rows2-reset-x rows2-bumps-check rows2-outline-check
+  rows2-reset-x rows2-bumps-check rows2-outline-check rows2-handoff-check
 .PHONY: rows2-checks $(ROWS2_OWN_CHECKS)
 
 rows2-checks: $(ROWS2_OWN_CHECKS)
@@ -136,3 +136,5 @@ rows2-thin-paths:
 	    > $(THIN_PATHS_OUT)/$${level}_$$corner.log 2>&1; status=$$?; grep '^thin: ' $(THIN_PATHS_OUT)/$${level}_$$corner.log; \
 	  [ $$status = 0 ] || exit 1; \
 	done; done
+
+-include flow/$(ROWS2)/handoff.mk
