@@ -47,14 +47,15 @@ rows2-handoff: rows2-levels $(ROWS2_SPARE_LISTS)
 	$(ROWS2_HANDOFF_MAKE) handoff
 
 # Read the set back against the derivative's sign-off runs and its own flat timing
-# Flat timing is the figures that rows2-flat-timing leaves. A missing or unreadable figure fails the comparison.
+# Flat timing is timed again first, in under half a minute, so that the comparison never reads figures of an
+# earlier layout. A missing or unreadable figure fails the comparison.
 $(ROWS2_SIGNOFF_LEVELS)/done: rows2-levels
 	rm -rf $(ROWS2_SIGNOFF_LEVELS)
 	mkdir -p $(ROWS2_SIGNOFF_LEVELS)
 	$(foreach level,$(FLOW_LEVELS),ln -s $(abspath $(ROWS2_SIGNOFF_$(level))) $(ROWS2_SIGNOFF_LEVELS)/$(level);)
 	touch $@
 
-rows2-handoff-check: rows2-levels $(ROWS2_SPARE_LISTS) $(ROWS2_SIGNOFF_LEVELS)/done $(ROWS2_DESIGNS)
+rows2-handoff-check: rows2-levels rows2-flat-timing $(ROWS2_SPARE_LISTS) $(ROWS2_SIGNOFF_LEVELS)/done $(ROWS2_DESIGNS)
 	$(ROWS2_HANDOFF_MAKE) handoff-check
 
 # Show the read-back fail on broken copies of the set: a port budget dropped, the top's FF view missing, a
