@@ -527,6 +527,113 @@ raises no error and gives wrong results without a flag. The derivative's
 reference model (``model/`` with ``derivatives/rows2/model.patch``) maps an
 ID to its G in ``id_group_rows`` and writes bodies for either G.
 
+The derivative does not drop into the product's place on your chip. Its
+outline, bumps and pin positions differ from the 1.06 GHz and 1.2 GHz tops,
+its ID is 0x4D, and a body beat serves two groups (G = 2), so the software
+that drives it must know it is there. Plan it as a block of its own.
+
+Outline and places
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Pins
+   * - ``kse_partition``
+     - 55.674 x 83.430 um
+     - every signal pin on the east edge, on M4, as in the product;
+       supply pins on M6
+   * - ``assens_kse``
+     - 189.000 x 184.950 um
+     - every signal port on the north and south edges of the spine, on M5;
+       supply pins on M9
+
+The four copies of the partition are placed as follows, in um from the
+top's lower left corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left corner
+     - Orientation
+   * - ``u_part0``
+     - (4.32, 4.32)
+     - R0
+   * - ``u_part1``
+     - (4.32, 97.2)
+     - R0
+   * - ``u_part2``
+     - (129.006, 97.2)
+     - MY
+   * - ``u_part3``
+     - (129.006, 4.32)
+     - MY
+
+The channel between the upper and lower copies is 9.45 um.
+
+The top's ports keep the product's edges and order. Each pin takes its
+place in the product's top and moves with the die's centre, 5.13 um west
+to the nearest track of its layer. The pins on the north edge also move
+14.31 um south with that edge. Take the positions from the derivative's
+own ``assens_kse.lef`` rather than from the product's.
+
+Bumps
+~~~~~
+
+The derivative's top is fed from 49 flip-chip micro-bumps, alternating VDD
+and VSS on the product's 25 um grid, each with a 15 um pad. The map of the
+sites and of the points at which each bump meets the M9 straps is
+``signoff/assens_kse_rows2.bumps.toml``, which sign-off reads and the
+hand-off set carries as ``assens_kse/bumps.toml``. Take the feed points from
+the set that you receive, because the set is packed from the map as it
+stands at that time.
+
+The derivative's hand-off set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rows2-handoff`` collects the derivative's set in
+``build/grade_rows2/handoff/``, and ``make rows2-handoff-check`` reads it
+back. Each level's folder holds the files of the product's set under the
+same names (section Hand-off set), at 943 ps, with the spare list of
+release 1.4's set (section Release 1.4's hand-off set):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+   * - ``kse_partition/``
+     - ``kse_partition.gds``, ``kse_partition.lef``,
+       ``kse_partition_SS.lib``, ``kse_partition_TT.lib``,
+       ``kse_partition_FF.lib``, ``kse_partition.v``,
+       ``kse_partition_SS.spef``, ``kse_partition_TT.spef``,
+       ``kse_partition_FF.spef``, ``kse_partition.func.sdc``,
+       ``kse_partition.shift.sdc``, ``chains.txt``, ``final_cells.txt``,
+       ``spares.csv``
+   * - ``assens_kse/``
+     - ``assens_kse.gds``, ``assens_kse.lef``, ``assens_kse_SS.lib``,
+       ``assens_kse_TT.lib``, ``assens_kse_FF.lib``, ``assens_kse.v``,
+       ``assens_kse_SS.spef``, ``assens_kse_TT.spef``,
+       ``assens_kse_FF.spef``, ``assens_kse.func.sdc``,
+       ``assens_kse.shift.sdc``, ``chains.txt``, ``final_cells.txt``,
+       ``spares.csv``, ``bumps.toml``
+   * - ``cells/``
+     - ``cell_list.py``, ``approved.txt``, ``dont_use.txt``, ``cells.tsv``
+   * - (top)
+     - ``MANIFEST.rst``
+
+Both levels hold spare cells, the partition 6 groups (102 spares in each
+copy) and the top 13 groups (221 spares), all free. ``final_cells.txt``
+gives them a row of their own. ``MANIFEST.rst`` names the sign-off report of
+``kse_partition_rows2`` and of ``assens_kse_rows2`` and says, as each report
+does, whether it was a release run and which checks it left out. The
+read-back compares the top on the partition's views with the derivative's
+own flat timing (``make rows2-flat-timing``) within the product's 12 ps for
+setup and 21 ps for hold.
+
 Estimates
 ---------
 
