@@ -68,7 +68,9 @@ reads the set back. ``make handoff`` and ``make handoff-check`` give release
      - the stitch of the layout flow
    * - Cell report
      - ``final_cells.txt``
-     - ``scripts/cell_list.py report`` on the final netlist
+     - ``scripts/cell_list.py report`` on the final netlist, with the
+       ``spare_*`` cells in a row of their own, which is empty in a level
+       without spares
    * - Bump sites (top only)
      - ``bumps.toml``
      - the top's floorplan
@@ -632,7 +634,9 @@ gives them a row of their own. ``MANIFEST.rst`` names the sign-off report of
 does, whether it was a release run and which checks it left out. The
 read-back compares the top on the partition's views with the derivative's
 own flat timing (``make rows2-flat-timing``) within the product's 12 ps for
-setup and 21 ps for hold.
+setup and 21 ps for hold. ``make rows2-handoff-check-test`` shows it failing
+on broken copies of the set, with the partition's SDCs at the 1.2 GHz
+grade's 833 ps.
 
 Estimates
 ---------
