@@ -11,16 +11,16 @@ ROWS2_HANDOFF := $(ROWS2_GRADE_DIR)/handoff
 rows2-levels:
 	$(ROWS2_GRADE_MAKE) $(ROWS2_LEVELS)/done
 
-# Take each level's spare list from the spare checks, which write them only when they pass
-ROWS2_SPARES_kse_partition ?= $(ROWS2_GRADE_DIR)/spares/kse_partition_$(ROWS2).csv
-ROWS2_SPARES_assens_kse ?= $(ROWS2_GRADE_DIR)/spares/assens_kse_$(ROWS2).csv
+# Take each level's spare list from its spare check, run again first, which writes the list only when it passes
 ROWS2_SPARE_LISTS := $(foreach level,$(FLOW_LEVELS),$(ROWS2_HANDOFF)/$(level)/spares.csv)
 
-$(ROWS2_HANDOFF)/kse_partition/spares.csv: $(ROWS2_SPARES_kse_partition) rows2-levels
-$(ROWS2_HANDOFF)/assens_kse/spares.csv: $(ROWS2_SPARES_assens_kse) rows2-levels
-$(ROWS2_SPARE_LISTS):
+$(ROWS2_HANDOFF)/kse_partition/spares.csv: rows2-spare-check-partition rows2-levels
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(ROWS2_GRADE_DIR)/spares/kse_partition_$(ROWS2).csv $@
+
+$(ROWS2_HANDOFF)/assens_kse/spares.csv: rows2-spare-check-top rows2-levels
+	@mkdir -p $(@D)
+	cp $(ROWS2_GRADE_DIR)/spares/assens_kse_$(ROWS2).csv $@
 
 # Pack the set in a sub-make on the linked layouts, which it never remakes
 # Both levels hold spares, and the top takes the derivative's own bump map. A release run sets the sign-off
