@@ -60,13 +60,21 @@ $(FLOW_DIR)/%/handoff.spef: $(FLOW_DIR)/%/final.def scripts/handoff_extract.tcl
 
 $(TOP_DIR)/handoff.spef: $(FLOW_LEFS_assens_kse)
 
-# final netlists' cell reports
+# final netlists' cell reports, with the spares in a row of their own
+# A layout with spare cells gives its levels' prefix in HANDOFF_SPARES_<level>. Every other level must hold no
+# instance of that name, which its report checks.
+HANDOFF_SPARE_PREFIX := spare_
+HANDOFF_SPARES_kse_partition ?=
+HANDOFF_SPARES_assens_kse ?=
+handoff_spares = $(if $(HANDOFF_SPARES_$(1)),--spares $(HANDOFF_SPARES_$(1)),--no-spares $(HANDOFF_SPARE_PREFIX))
+
 $(PARTITION_DIR)/final_cells.txt: $(PARTITION_DIR)/final.v scripts/cell_list.py $(DONT_USE_TCL)
-	$(PYTHON) scripts/cell_list.py report $< --level kse_partition --macro fakeregfile_128x64 > $@ || { cat $@; rm $@; exit 1; }
+	$(PYTHON) scripts/cell_list.py report $< --level kse_partition --macro fakeregfile_128x64 \
+	  $(call handoff_spares,kse_partition) > $@ || { cat $@; rm $@; exit 1; }
 
 $(TOP_DIR)/final_cells.txt: $(TOP_DIR)/final.v scripts/cell_list.py $(DONT_USE_TCL)
 	$(PYTHON) scripts/cell_list.py report $< --level assens_kse --macro fakeram7_2048x39 --macro kse_partition \
-	  > $@ || { cat $@; rm $@; exit 1; }
+	  $(call handoff_spares,assens_kse) > $@ || { cat $@; rm $@; exit 1; }
 
 # collect the set under the names that integration reads
 define handoff_copy
@@ -77,10 +85,12 @@ $(HANDOFF_DIR)/$(1): $(2)
 HANDOFF_FILES += $(HANDOFF_DIR)/$(1)
 endef
 
+# A layout on another die gives its own bump map in HANDOFF_BUMPS.
+HANDOFF_BUMPS ?= signoff/assens_kse.bumps.toml
 HANDOFF_FILES :=
 HANDOFF_SOURCES := kse_partition/kse_partition.gds=$(PARTITION_DIR)/final.gds \
   kse_partition/kse_partition.v=$(PARTITION_DIR)/final.v assens_kse/assens_kse.gds=$(TOP_DIR)/final.gds \
-  assens_kse/assens_kse.v=$(TOP_DIR)/final.v assens_kse/bumps.toml=signoff/assens_kse.bumps.toml \
+  assens_kse/assens_kse.v=$(TOP_DIR)/final.v assens_kse/bumps.toml=$(HANDOFF_BUMPS) \
   cells/cell_list.py=scripts/cell_list.py \
   $(foreach name,approved.txt dont_use.txt cells.tsv,cells/$(name)=$(CELLS_DIR)/$(name))
 $(foreach level,$(FLOW_LEVELS),$(eval HANDOFF_SOURCES += \
