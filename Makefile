@@ -99,7 +99,8 @@ early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def \
 
 # Everything that CI runs
 test: model-test cells-test unit reset-x reset-x-test function flow-place flow-scan placed-check placed-check-test placed-equivalence placed-cells flow-check flow-check-test flow-check-scan flow-check-scan-test early eco-test exceptions \
-  exceptions-test empty-rows-test eco1-function run-bench-test bumps-check ir-sources-check ir-sources-test grade-ci rows2-ci
+  exceptions-test empty-rows-test eco1-function run-bench-test bumps-check ir-sources-check ir-sources-test keep-dates-test \
+  grade-ci rows2-ci
 	@echo "test: all checks passed"
 
 # Own checks: scan shift, reset in four states, power estimate, bench script
