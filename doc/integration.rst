@@ -245,7 +245,9 @@ The top is fed from 64 flip-chip micro-bumps, 32 VDD and 32 VSS, alternating
 on a 25 um grid. Each bump feeds the M9 straps under its 15 um pad, and the
 M7 to M9 mesh feeds the partitions over their M6 straps. ``bumps.toml`` of
 the set gives the points at which each bump meets the straps, as sign-off
-reads them.
+reads them: a row of nine points, 1.6 um apart, on each strap under a pad.
+From release 1.5 on, the map has these rows in place of one point at each
+pad's centre, and the bump sites are unchanged.
 
 Of the 2% static drop, the top takes 1.6% and each partition 0.4%.
 
@@ -589,7 +591,9 @@ The derivative's top is fed from 49 flip-chip micro-bumps, alternating VDD
 and VSS on the product's 25 um grid, each with a 15 um pad. The map of the
 sites and of the points at which each bump meets the M9 straps is
 ``signoff/assens_kse_rows2.bumps.toml``, which sign-off reads and the
-hand-off set carries as ``assens_kse/bumps.toml``. Take the feed points from
+hand-off set carries as ``assens_kse/bumps.toml``. Each pad feeds every M9
+strap of its net under it at a row of nine points, as in the product's map
+(Assens-KSE plan, section Bumps and feed points). Take the feed points from
 the set that you receive, because the set is packed from the map as it
 stands at that time.
 

@@ -534,6 +534,33 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,962.7 / 1,380.7
+   * - derivative top, sign-off's power and ir checks with a row of feed points on each strap under a pad
+     - bumps-trial-1
+     - power and ir only
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 1,380.7
+   * - 1.2 GHz base top, the same with its new map
+     - bumps-trial-2
+     - power and ir only
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - the base's
+   * - ``--release`` on both derivative levels in the project's folder, on rows2-layout-2 with the new map
+     - rows2-release-0
+     - sign-off
+     - +40.6 / +96.7
+     - 0
+     - +9.2 / +11.2
+     - 0
+     - 0
+     - 1,962.7 / 1,380.7
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -589,3 +616,10 @@ before the release; spares-part-release-1, spares-top-release-1 and eco2-release
 rows2-layout-1 to rows2-signoff-3 are the first pass of release 1.5's two-row derivative
 (``runs/rows2_first_pass.rst``). rows2-signoff-3 wrote the derivative's rows of ``runs/signoff.csv``, and
 rows2-signoff-4 passed against them.
+
+bumps-trial-1 and bumps-trial-2 ran only sign-off's power and ir checks, on
+unchanged layouts, with bump maps that feed each strap along the pad
+(``runs/supply_feed_points.rst``). rows2-release-0 ran ``--release`` on both
+derivative levels in the project's folder before the release, partition at
+commit ``fd10837`` and top with the throughput goal of ``336b03e``: SIGNOFF
+PASS on both, ``rebuilt`` and every goal passed.
