@@ -1756,9 +1756,11 @@ The partition also takes the 1.2 GHz grade's strap pair at the start of the
 rows beside the banks (``accumulator_edge_straps``). Without it, a clock leaf
 buffer at the west end of such a row, fed through the rails from one end,
 read 0.417% on VDD in the first pass, and with it the partition reads 0.260%
-(VDD) and 0.243% (VSS). The top reads 1.476% (VDD) and 0.984% (VSS), so the
-two levels add to 1.74% at most, within the 2%
-(``runs/rows2_first_pass.rst``).
+(VDD) and 0.243% (VSS). The top read 1.476% (VDD) and 0.984% (VSS) in the
+first pass, with one feed point a strap at each pad's centre, and reads
+0.61% and 0.79% with a row of points on each strap under a pad (section
+Bumps and feed points), so the two levels add to 1.03% at most, within the
+2% (``runs/release_1_5.rst``).
 
 The trees have the product's aims (section Clock trees), 55 ps of slew at
 SS and 30 ps of skew. The figures are those of the first layout; the second,
@@ -1820,10 +1822,9 @@ Power
 ~~~~~
 
 The derivative's partition draws 18.10 mW on the sustained workload at TT
-against the product's 19.92 mW, 9% less. The derivative's figures come from
-sign-off run rows2-signoff-3 at commit aa28bb8, compared again as
-rows2-signoff-4, and the product's from the product partition's latest
-sign-off run in this build. Both runs simulate the case ``sustained``, five
+against the product's 19.92 mW, 9% less. Both figures come from release
+1.5's run (``runs/release_1_5.rst``), and equal those of rows2-signoff-3 and
+of release 1.2. Both runs simulate the case ``sustained``, five
 key switches back to back of n = 256 and l = 4 with the same Kreyvium key,
 IVs and ciphertexts. The bodies and results differ, because G sets how the
 keystream is laid over the rows. A key switch takes 256 groups (24,576
