@@ -561,6 +561,15 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,962.7 / 1,380.7
+   * - release 1.5: ``--release`` on both derivative levels in ``make signoff`` on a clean clone of 845b56e
+     - rows2-release-1
+     - sign-off
+     - +40.6 / +96.7
+     - 0
+     - +9.2 / +11.2
+     - 0
+     - 0
+     - 1,962.7 / 1,380.7
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -623,3 +632,6 @@ unchanged layouts, with bump maps that feed each strap along the pad
 derivative levels in the project's folder before the release, partition at
 commit ``fd10837`` and top with the throughput goal of ``336b03e``: SIGNOFF
 PASS on both, ``rebuilt`` and every goal passed.
+rows2-release-1 is release 1.5's release run of both derivative levels, in
+the same ``make signoff`` that signed off the grades' six levels again
+(``runs/release_1_5.rst``).
