@@ -9,8 +9,9 @@ and the notes R1.2-N1 to R1.2-N3, and the review of the 1.2 GHz grade's plan
 the findings R1.3-1 to R1.3-4 and the note R1.3-N1. The findings R1.4-1 to
 R1.4-4 and the notes R1.4-N1 to R1.4-N3 concern release 1.4's spare cells
 and ECO 2. The review of release 1.5's plan added the items R1.5-1 to
-R1.5-4 on the two-row derivative. Each row gives the failing case, its
-severity, the fix now in the design, and the test or run that covers it.
+R1.5-4 on the two-row derivative, and the review of its first pass R1.5-5.
+Each row gives the failing case, its severity, the fix now in the design,
+and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg (``designs/assens_kse.json``).
 
 .. list-table::
@@ -393,6 +394,19 @@ Bench runs are named by their ``+test`` plusarg (``designs/assens_kse.json``).
      - the top's floorplan stage, ``make rows2-layout-check``, ``make
        rows2-outline-check`` and the failing case in ``make
        flow-check-test``
+   * - R1.5-5
+     - The derivative's top read 1.476% of static drop on VDD against
+       0.984% on VSS on a grid that is alike for both nets. Each bump fed
+       its straps at one point at the pad's centre, and sign-off's solver
+       joins each M9 strap piece between two via stacks to the grid at one
+       end only, so the drop followed the pads' places against the M8
+       straps.
+     - medium
+     - Every pad feeds each strap under it along a row of points that
+       covers the via stack under the pad (0.61% and 0.79%). The solver's
+       one-sided join stays as a ``tool:`` row in ``signoff/pending``.
+     - ``make ir-sources-check``, ``make rows2-ir-sources-check``, the
+       failing cases in ``make ir-sources-test``, sign-off ``ir``
 
 The review of the 1.2 GHz grade's plan also worked the following through
 and found them sound:
