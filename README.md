@@ -93,6 +93,9 @@ so power and drop are estimates. Older releases' figures are in their records.
 - CI takes 26 minutes against its 20-minute aim. The bite checks of the ECO
   and derivative benches (`make eco1-bench-bite`, `eco2-bench-bite`,
   `rows2-bench-bite`) are not in CI.
+- The kit's sequential Liberty drops the clock gates' clock arc with
+  `scan_en` high in the open timer; the own timing checks and the hand-off
+  read-backs use corrected copies (`scripts/handoff_liberty.py`).
 - ECO 1 is an all-layer ECO (release 1.1 has no spare cells).
 
 ## Releases
