@@ -244,6 +244,7 @@ What was not run or is open
 - The bite checks of the ECO and derivative benches did not run in this
   release run or in CI; ``make rows2-bench-bite`` ran in the project's
   folder in the first pass (``rows2_bench_bite.txt``).
-- CI took 26.3 min beside the release run, against its 20-minute aim.
+- CI took 26.3 min beside the release run and 27.0 min alone on the
+  record's commit ``44a33bd``, against its 20-minute aim.
 - ``make power-estimate`` (the plan's own estimate) ran on the product's
   partition only; the derivative's power is sign-off's.

@@ -65,7 +65,7 @@ so power and drop are estimates. Older releases' figures are in their records.
   one point at the pad's centre, the drop followed the pads' places against
   the M8 straps: the derivative's top read 1.476% on VDD and now 0.61%
   ([runs/supply_feed_points.rst](runs/supply_feed_points.rst)).
-- CI runs the product's mutants again (26 minutes with an empty HOME).
+- CI runs the product's mutants again (26 to 27 minutes with an empty HOME).
 - The derivative partition's power is given by group (doc/plan.rst, section
   Release 1.5): a key switch costs 838.8 nJ against the product's 461.7 nJ,
   since the banks and state registers draw as much at G = 2.
@@ -90,7 +90,7 @@ so power and drop are estimates. Older releases' figures are in their records.
 - The benches' twelve runs take over sign-off's 40 s aim: up to 64 s in the
   derivative (its descriptions state 75 s) and about 42 s in the product.
   The stated time stops no run.
-- CI takes 26 minutes against its 20-minute aim. The bite checks of the ECO
+- CI takes 26 to 27 minutes against its 20-minute aim. The bite checks of the ECO
   and derivative benches (`make eco1-bench-bite`, `eco2-bench-bite`,
   `rows2-bench-bite`) are not in CI.
 - The kit's sequential Liberty drops the clock gates' clock arc with
