@@ -224,7 +224,7 @@ Findings of the first pass's review
        every hand-off cell report gives the spares a row of their own
    * - README
      - 13,455 characters
-     - 9,785 characters: the design, the picture, the release's targets against
+     - 9,797 characters: the design, the picture, the release's targets against
        results for every layout, what is closed and open, the releases and
        the commands
 
