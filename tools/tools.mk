@@ -204,3 +204,25 @@ $(ROWS2_EQCHECK_DIR)/assens_kse/pass: $(ROWS2_SYNTH_DIR)/assens_kse/synth.v tool
 	LEC='$(LEC)' SYNTH='$(SYNTH)' LIBRARY_DIR='$(LIBRARY_DIR)' \
 	  bash tools/equivalence.sh assens_kse $(ROWS2_SYNTH_DIR)/assens_kse $(ROWS2_EQCHECK_DIR)/assens_kse $(TOP_MACROS) --blackbox kse_partition
 	touch $@
+
+# One-buffer derivative: the top at 943 ps from the derivative's patched copy
+ONEBUFFER_SYNTH_DIR := build/synth_onebuffer
+ONEBUFFER_EQCHECK_DIR := build/eqcheck_onebuffer
+
+.PHONY: onebuffer-synth onebuffer-equivalence
+onebuffer-synth: $(ONEBUFFER_SYNTH_DIR)/assens_kse/synth.v
+onebuffer-equivalence: $(ONEBUFFER_EQCHECK_DIR)/assens_kse/pass
+
+$(ONEBUFFER_SYNTH_DIR)/assens_kse/files.txt: build/onebuffer/assens_kse.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+$(ONEBUFFER_SYNTH_DIR)/assens_kse/synth.v: $(ONEBUFFER_SYNTH_DIR)/assens_kse/files.txt constraints/assens_kse.func.sdc \
+    $(SYNTH_INPUTS) build/onebuffer/assens_kse.json
+	$(call run_synth,assens_kse,$<,constraints/assens_kse.func.sdc,$(addprefix macro ,$(TOP_MACROS)) blackbox kse_partition)
+
+$(ONEBUFFER_EQCHECK_DIR)/assens_kse/pass: $(ONEBUFFER_SYNTH_DIR)/assens_kse/synth.v tools/equivalence.sh
+	rm -f $@
+	LEC='$(LEC)' SYNTH='$(SYNTH)' LIBRARY_DIR='$(LIBRARY_DIR)' \
+	  bash tools/equivalence.sh assens_kse $(ONEBUFFER_SYNTH_DIR)/assens_kse $(ONEBUFFER_EQCHECK_DIR)/assens_kse $(TOP_MACROS) --blackbox kse_partition
+	touch $@
