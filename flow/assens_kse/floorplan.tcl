@@ -42,8 +42,8 @@ foreach inst [$block getInsts] {
 set by_name {apply {{x y} {string compare [$x getName] [$y getName]}}}
 set partitions [lsort -command $by_name $partitions]
 set buffers [lsort -command $by_name $buffers]
-if {[llength $partitions] != 4 || [llength $buffers] != 2} {
-  error "expected 4 $partition_master and 2 $buffer_master, found [llength $partitions] and [llength $buffers]"
+if {[llength $partitions] != 4 || [llength $buffers] != [llength $buffer_sides]} {
+  error "expected 4 $partition_master and [llength $buffer_sides] $buffer_master, found [llength $partitions] and [llength $buffers]"
 }
 set partition_width [expr {[[[lindex $partitions 0] getMaster] getWidth] / double($units)}]
 set partition_height [expr {[[[lindex $partitions 0] getMaster] getHeight] / double($units)}]
@@ -76,7 +76,7 @@ set east [expr {$m + $partition_width + $spine_width}]
 set expected [list [list $m $m R0] [list $m [expr {$m + $upper_offset}] R0] \
   [list $east [expr {$m + $upper_offset}] MY] [list $east $m MY]]
 set buffer_span [expr {$buffer_height + 2 * $macro_halo_y}]
-set spine_fixed [expr {2 * $buffer_gap + 2 * $buffer_width + 4 * $macro_halo_x}]
+set spine_fixed [expr {2 * $buffer_gap + [llength $buffers] * ($buffer_width + 2 * $macro_halo_x)}]
 set faults {}
 if {abs($die_width - (2 * $m + 2 * $partition_width + $spine_width)) > 1e-6} {
   lappend faults "die width $die_width um is not the margins, two partitions and the spine"
@@ -97,7 +97,10 @@ if {$core_height < $buffer_span} {
   lappend faults "core height $core_height um does not hold the buffers, which span $buffer_span um with their halos"
 }
 if {$spine_width < $spine_fixed + $row_least} {
-  lappend faults "spine width $spine_width um does not hold both buffers and the centre column"
+  lappend faults "spine width $spine_width um does not hold the buffers and the logic column"
+}
+if {$spine_width >= $spine_fixed + $row_least + 2 * $site_width} {
+  lappend faults "spine width $spine_width um is wider than the least even number of sites that holds the buffers and the logic column"
 }
 foreach place $partition_places want $expected {
   lassign $place x y orientation
@@ -110,7 +113,7 @@ if {[llength $faults]} {
   error "the frozen outline does not fit: [join $faults {; }]"
 }
 set core_area [expr {($die_width - 2 * $m) * $core_height}]
-set macro_area [expr {4 * $partition_width * $partition_height + 2 * $buffer_width * $buffer_height}]
+set macro_area [expr {4 * $partition_width * $partition_height + [llength $buffers] * $buffer_width * $buffer_height}]
 puts [format "outline: die %.3f x %.3f um, spine %.3f um, channel %.3f um" $die_width $die_height $spine_width $channel]
 puts [format "outline: netlist utilization %.2f %% of the core, spine rows %.2f %% (planned %.0f %%)" \
   [expr {100 * ($cell_area + $macro_area) / $core_area}] \
@@ -128,8 +131,8 @@ foreach inst $partitions place $partition_places {
   $inst setPlacementStatus FIRM
 }
 
-# stand the buffers in the spine with their pins towards the centre column
-# The first in name order goes west, mirrored.
+# stand the buffers in the spine with their pins towards the logic column
+# They take the settings' sides in name order, and a west buffer is mirrored.
 set spine_left [expr {$m + $partition_width}]
 set spine_right [expr {$spine_left + $spine_width}]
 set buffer_bottom [expr {$m + $row_height * round(($core_height - $buffer_height) / 2 / $row_height)}]
@@ -160,10 +163,16 @@ foreach offset $offsets {
 }
 set buffer_bottom [expr {$bottom / double($units)}]
 
-set west_x [expr {$site_width * round(($spine_left + $buffer_gap) / $site_width)}]
-set east_x [expr {$site_width * round(($spine_right - $buffer_gap - $buffer_width) / $site_width)}]
-place_macro -macro_name [[lindex $buffers 0] getName] -location [list $west_x $buffer_bottom] -orientation MY -exact
-place_macro -macro_name [[lindex $buffers 1] getName] -location [list $east_x $buffer_bottom] -orientation R0 -exact
+set side_places [dict create \
+  west [list [expr {$site_width * round(($spine_left + $buffer_gap) / $site_width)}] MY] \
+  east [list [expr {$site_width * round(($spine_right - $buffer_gap - $buffer_width) / $site_width)}] R0]]
+foreach inst $buffers side $buffer_sides {
+  if {![dict exists $side_places $side]} {
+    error "buffer side $side is neither west nor east"
+  }
+  lassign [dict get $side_places $side] x orientation
+  place_macro -macro_name [$inst getName] -location [list $x $buffer_bottom] -orientation $orientation -exact
+}
 foreach inst $buffers {
   $inst setPlacementStatus FIRM
 }
@@ -176,6 +185,74 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 # place the ports on the spine's north and south edges, or where the settings' reference layout has them
 if {[info exists pin_reference_def]} {
   place_pins_as $pin_reference_def
+
+  # fit an edge's pins into the spine where the reference's spine was wider
+  # The pins keep the reference's order and its gaps scaled down, each gap on whole tracks and at least the
+  # reference edge's least spacing. The scale is the largest at which the edge fits, found by halving.
+  set die [$block getDieArea]
+  set left [expr {round($spine_left * $units)}]
+  set right [expr {round($spine_right * $units)}]
+  foreach edge {north south} {
+    set edge_pins {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$bterm getBBox]
+      if {($edge eq "north" && [$box yMax] == [$die yMax]) || ($edge eq "south" && [$box yMin] == [$die yMin])} {
+        lappend edge_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $bterm]
+      }
+    }
+    set edge_pins [lsort -integer -index 0 $edge_pins]
+    set low [lindex $edge_pins 0 0]
+    set high [lindex $edge_pins end 0]
+    if {[llength $edge_pins] < 2 || ($low >= $left && $high <= $right)} {
+      continue
+    }
+    set gaps [lmap this [lrange $edge_pins 1 end] before [lrange $edge_pins 0 end-1] {
+      expr {[lindex $this 0] - [lindex $before 0]}
+    }]
+    set least [tcl::mathfunc::min {*}$gaps]
+    set layers [lsort -unique [lmap entry $edge_pins {
+      [lindex [[lindex [[lindex $entry 1] getBPins] 0] getBoxes] 0] getTechLayer
+    }]]
+    if {[llength $layers] != 1} {
+      error "the $edge pins lie on [llength $layers] layers"
+    }
+    lassign [[$block findTrackGrid $layers] getGridPatternX 0] origin - pitch
+    set first [expr {$origin + $pitch * int(ceil(double($left + $pitch - $origin) / $pitch))}]
+    set places {}
+    set fitted_scale {}
+    set scale_low 0.0
+    set scale_high 1.0
+    for {set halving 0} {$halving < 30} {incr halving} {
+      set scale [expr {($scale_low + $scale_high) / 2}]
+      set trial [list $first]
+      foreach gap $gaps {
+        lappend trial [expr {[lindex $trial end] + max($least, $pitch * round($gap * $scale / $pitch))}]
+      }
+      if {[lindex $trial end] <= $right - $pitch} {
+        set places $trial
+        set fitted_scale $scale
+        set scale_low $scale
+      } else {
+        set scale_high $scale
+      }
+    }
+    if {![llength $places]} {
+      error "the $edge pins do not fit in the spine at [format %.3f [expr {$least / double($units)}]] um spacing"
+    }
+    foreach entry $edge_pins x $places {
+      set bterm [lindex $entry 1]
+      set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      place_pin -pin_name [$bterm getName] -layer [$layers getName] \
+        -location [list [expr {$x / double($units)}] [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $units}]] \
+        -pin_size [list [expr {[$shape getDX] / double($units)}] [expr {[$shape getDY] / double($units)}]]
+    }
+    puts [format "pins: %d %s pins fitted in order from %.3f to %.3f um, the reference's gaps at %.3f, least %.3f um" \
+      [llength $edge_pins] $edge [expr {[lindex $places 0] / double($units)}] [expr {[lindex $places end] / double($units)}] \
+      $fitted_scale [expr {$least / double($units)}]]
+  }
 } else {
   foreach {edge groups} [list top $north_groups bottom $south_groups] {
     set count 0

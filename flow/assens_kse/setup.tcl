@@ -46,6 +46,7 @@ set partition_places {
   {134.136 4.32 MY}
 }
 set buffer_gap 5.0
+set buffer_sides {west east}
 set spine_utilization 0.5
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
