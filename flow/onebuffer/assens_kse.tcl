@@ -1,0 +1,41 @@
+# Top settings of the one-buffer derivative
+
+# floorplan
+# The partitions keep the product's outline, places in y and orientations. The spine holds the one buffer on
+# its west side, mirrored so that its pins face the logic column to the east, and is the least even number of
+# sites that holds the two gaps, the buffer with its halos and the 14 um column (doc/plan.rst).
+set die_width 176.796
+set spine_width 46.548
+set buffer_sides {west}
+set partition_places {
+  {4.32 4.32 R0}
+  {4.32 103.68 R0}
+  {111.672 103.68 MY}
+  {111.672 4.32 MY}
+}
+
+# pins
+# The ports keep the product's edges and order. The north edge's pins fit in the narrower spine as they stand,
+# moved with the die's centre, and the south edge's, which spanned the product's whole spine, are spread over it.
+source $flow_lib/pins.tcl
+set pin_reference_def build/flow/assens_kse/floorplan.def
+
+# spare cells
+# The release 1.4 rules: two groups in the ring node, one by its packet registers and one by the register copies,
+# one beside each unit where late fixes land, and more where a register of the spine is beyond 30 um of one.
+set spare_sites {
+  {ring_node {u_ring.a* u_ring.n* u_ring.p* u_ring.r*}}
+  {register_copies {u_ring.status_copy*}}
+  {control {u_control.*}}
+  {ingress {u_ingress.*}}
+  {digit {u_digit.*}}
+  {group_issue {u_issue.*}}
+  {body_mac {u_body.*}}
+  {result_mux {u_result.*}}
+}
+set spare_max_groups 16
+set spare_reach 30
+set spare_guard 3
+set spare_blocked {}
+set spare_path_ports {}
+lappend untimed_excused spare_*
