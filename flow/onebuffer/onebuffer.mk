@@ -18,7 +18,7 @@ ONEBUFFER_FLOW_VARIABLES := FLOW_DIR=$(ONEBUFFER_FLOW_DIR) PARTITION_DIR=$(ONEBU
 ONEBUFFER_MAKE = $(MAKE) --no-print-directory $(ONEBUFFER_FLOW_VARIABLES)
 
 .PHONY: onebuffer-place onebuffer-top onebuffer-flow onebuffer-bumps onebuffer-bumps-check onebuffer-ir-sources-check \
-  onebuffer-picture onebuffer-early
+  onebuffer-ir-sources-test onebuffer-picture onebuffer-early
 
 # Each step waits for the partition's views, the netlist and the pin reference, which this make builds
 ONEBUFFER_TOP_INPUTS := $(ONEBUFFER_PARTITION_VIEWS) $(ONEBUFFER_PARTITION_DIR)/kse_partition.lef \
@@ -59,6 +59,11 @@ IR_TRACE_BUMPS_assens_kse_$(ONEBUFFER) := $(ONEBUFFER_BUMPS)
 
 onebuffer-ir-sources-check: onebuffer-bumps-check scripts/ir_sources.py
 	$(PYTHON) scripts/ir_sources.py check --def $(ONEBUFFER_FLOW_DIR)/assens_kse/floorplan.def --bumps $(ONEBUFFER_BUMPS)
+
+# the same check seen to fail on bad copies of the derivative's map
+onebuffer-ir-sources-test: onebuffer-bumps-check scripts/ir_sources.py scripts/ir_sources_test.sh
+	bash scripts/ir_sources_test.sh $(ONEBUFFER_FLOW_DIR)/assens_kse/floorplan.def $(ONEBUFFER_BUMPS) \
+	  build/$(ONEBUFFER)/ir_sources_test
 
 # picture of the derivative's routed top
 onebuffer-picture: onebuffer-top
