@@ -177,6 +177,55 @@ foreach inst $buffers {
   $inst setPlacementStatus FIRM
 }
 
+# fence the group issue registers at mid-height in the logic column, where the settings name them
+# The fence spans the column beside the buffers and is as tall as the broadcast pins on a partition's edge, in
+# whole rows, so that the bus leaves it as wide as it reaches each partition.
+if {[info exists issue_fence]} {
+  lassign $issue_fence register_pattern pin_pattern
+  set column_left [expr {round($spine_left * $units)}]
+  set column_right [expr {round($spine_right * $units)}]
+  foreach inst $buffers side $buffer_sides {
+    set box [$inst getBBox]
+    if {$side eq "west"} {
+      set column_left [expr {[$box xMax] + round($macro_halo_x * $units)}]
+    } else {
+      set column_right [expr {[$box xMin] - round($macro_halo_x * $units)}]
+    }
+  }
+  set pin_ys {}
+  foreach mterm [[[lindex $partitions 0] getMaster] getMTerms] {
+    if {[string match $pin_pattern [$mterm getName]]} {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          lappend pin_ys [$shape yMin] [$shape yMax]
+        }
+      }
+    }
+  }
+  if {![llength $pin_ys]} {
+    error "$partition_master has no pin that matches $pin_pattern"
+  }
+  set fence_rows [expr {int(ceil(double([tcl::mathfunc::max {*}$pin_ys] - [tcl::mathfunc::min {*}$pin_ys]) / $row_units))}]
+  set middle_row [expr {round(($core_height / 2) * $units / $row_units)}]
+  set fence_bottom [expr {round($m * $units) + ($middle_row - $fence_rows / 2) * $row_units}]
+  set fence_top [expr {$fence_bottom + $fence_rows * $row_units}]
+  set region [odb::dbRegion_create $block group_issue]
+  odb::dbBox_create $region $column_left $fence_bottom $column_right $fence_top
+  set fenced 0
+  foreach inst [$block getInsts] {
+    if {[string match $register_pattern [$inst getName]]} {
+      $region addInst $inst
+      incr fenced
+    }
+  }
+  if {!$fenced} {
+    error "no instance matches the issue fence's $register_pattern"
+  }
+  puts [format "fence: %d instances of %s in %.3f %.3f to %.3f %.3f um, %d rows" $fenced $register_pattern \
+    [expr {$column_left / double($units)}] [expr {$fence_bottom / double($units)}] \
+    [expr {$column_right / double($units)}] [expr {$fence_top / double($units)}] $fence_rows]
+}
+
 # cut rows and place taps
 # Row pieces under row_least between a macro and its neighbour get no tap, so they are dropped.
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \

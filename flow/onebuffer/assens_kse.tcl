@@ -14,6 +14,12 @@ set partition_places {
   {111.672 4.32 MY}
 }
 
+# group issue
+# The registers that broadcast each group to the four partitions stand in a fence at mid-height in the logic
+# column. Left free, placement drew them up to the digit unit, 32 um above mid-height and beside the upper
+# partitions' broadcast pins.
+set issue_fence {u_issue.* grp_*}
+
 # pins
 # The ports keep the product's edges and order. The north edge's pins fit in the narrower spine as they stand,
 # moved with the die's centre, and the south edge's, which spanned the product's whole spine, are spread over it.
