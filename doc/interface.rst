@@ -18,7 +18,11 @@ to STATUS and a new ID, by which you can tell it over the ring from the base
 and from the 1.06 GHz grade. Release 1.5 adds a two-row derivative
 (``assens_kse_rows2``) for a system that needs half the key-switch rate. It
 has ECO 2's function at 943 ps, with two rows a group and an ID of its own.
-Its ports, registers and error handling are those described here for ECO 2.
+Release 1.6 adds a one-buffer derivative (``assens_kse_onebuffer``) with
+ECO 2's function at 943 ps and four rows a group, which holds both resident
+ciphertexts in one input buffer and has an ID of its own. The derivatives'
+ports, registers and error handling are those described here for ECO 2, and
+so are their results and counts.
 ``GROUP_ROWS`` is written G below. The grades and their forms use G = 4 (see
 ``doc/plan.rst``), and the two-row derivative uses G = 2.
 
@@ -271,6 +275,9 @@ each body is formed from its row's mask and the masks follow G:
    * - 0x4D
      - the two-row derivative
      - 2
+   * - 0x4E
+     - the one-buffer derivative
+     - 4
 
 A body packet made for the other G has the same length, so it is taken
 without a framing error, and the results under it are wrong and not flagged.
@@ -284,6 +291,22 @@ beat m. ``s_ct_tlast`` is set on the last beat only. When n+1 is odd, bits
 63:32 of the last beat are ignored. The block takes at most one beat every
 two cycles. It holds two ciphertexts: while one is being switched, the next
 can be loaded.
+
+The one-buffer derivative holds both in one buffer of 2,048 words at
+circular addresses. A ciphertext claims the n words that follow the
+previous one's, modulo 2,048, starting from word 0 after a core reset, and
+at most two ciphertexts are resident. The key switch reads a ciphertext's
+words once, in order, and a word of the next ciphertext is written into its
+word only after that word's earlier content has been read. At n up to
+1,024 both ciphertexts fit whole. Above 1,024 the second ciphertext's tail
+waits for the first key switch's reads, and ``s_ct_tready`` stays low while
+it waits. Each buffer read takes the buffer for a cycle, so at every n
+``s_ct_tready`` may stay low for one more cycle per read than on the other
+tops. Words that an early ``s_ct_tlast`` leaves unwritten stay claimed until
+the key switch has read past them, so the next ciphertext's place never
+moves. A ciphertext whose first beat was taken is taken whole, also after a
+ring reset alone or once EN is cleared, so that a second ciphertext held
+behind the first one's reads always completes.
 
 Result stream
 -------------
@@ -441,7 +464,7 @@ Top node registers (HOP 0)
      - read
      - 0x4C
      - identification, 0x4B on the base and the 1.06 GHz grade, 0x4D on the
-       two-row derivative
+       two-row derivative, 0x4E on the one-buffer derivative
 
 The error counters saturate at 255. STATUS and the counters are a copy that
 the core sends to the ring whenever they change: a read returns the core's
@@ -551,6 +574,10 @@ Ordering where requests meet
    * - Bodies stalled against groups
      - groups wait until the body path can store their digits; no digit or
        body is lost
+   * - Ciphertext word write against the running key switch's read of the
+       same word (one-buffer derivative)
+     - the read goes first and the write waits for it; a read and a write in
+       the same cycle likewise give the cycle to the read
    * - Ring access against ring reset
      - ``ring_in_ready`` is low during reset; a byte in flight inside the ring
        is lost
@@ -787,7 +814,8 @@ their keys again.
 A ring reset alone clears every ring register, so every EN is cleared. The
 core finishes the ciphertexts that it has taken, sends their results, and
 then takes no more. The partitions keep their loaded keys for those key
-switches. Bytes inside the ring are lost. The reset also clears the ring's
+switches. A ciphertext whose first beat was taken before the reset is taken
+whole. Bytes inside the ring are lost. The reset also clears the ring's
 status copy, so STATUS and the counters read 0 until the copy takes the
 core's values again within the same bound. ECC_ERR then reads 1 again if
 the core's ECC_UNCORRECTABLE is non-zero.
