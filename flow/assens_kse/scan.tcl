@@ -49,6 +49,27 @@ foreach port {rst_n ring_rst_n} {
 }
 repair_design -slew_margin 20
 
+# keep every port's own buffer, where the settings ask for it
+# The clock tree stage's timing repair can take a port's buffer out while it rebuffers the port's net, and leave
+# the port wired to a logic pin, which sign-off refuses. A kept buffer can still be rebuffered behind.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set kept 0
+  set others {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set terms [[[$block findBTerm [get_full_name $port]] getNet] getITerms]
+    set inst [[lindex $terms 0] getInst]
+    if {[llength $terms] == 1 && [get_property [get_cells [$inst getName]] is_buffer]} {
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    } else {
+      lappend others [get_full_name $port]
+    }
+  }
+  puts "scan: kept $kept port buffers; [llength $others] ports meet other pins: $others"
+}
+
 # legalize
 detailed_placement
 optimize_mirroring

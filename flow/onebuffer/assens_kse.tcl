@@ -45,3 +45,8 @@ set spare_guard 3
 set spare_blocked {}
 set spare_path_ports {}
 lappend untimed_excused spare_*
+
+# ports
+# In the first layout of the top with its write queue, the clock tree stage's timing repair rebuffered
+# ring_in_data[0] and left the port on a logic pin.
+set keep_port_buffers 1
