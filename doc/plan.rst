@@ -1979,3 +1979,147 @@ outlines, the top's pin places and the spares in ``flow/rows2/``. The drop
 shares stay, and so do the layer limits, M1 to M6 in the partition and M1 to
 M7 at the top, with M8 and M9 for power. The outlines are frozen with the
 patch, and any later change to them needs a written reason.
+
+Release 1.6: one-buffer derivative
+----------------------------------
+
+The derivative ``assens_kse_onebuffer`` replaces the top's two input buffers
+with one ``fakeram7_2048x39`` (``u_ibuf``) and keeps the released
+``kse_partition``, its abstract, views and GDS as they are in
+``build/flow/kse_partition``. The top runs the product's newest function
+with the derivative's patches (``derivatives/onebuffer/``) at 943 ps, and
+takes the product's constraints, modes, ports and scan map. Its layout runs
+the product's flow stages on its own netlist with the settings in
+``flow/onebuffer/assens_kse.tcl`` (``make onebuffer-flow``), in
+``build/flow_onebuffer``.
+
+Outline
+~~~~~~~
+
+The partitions keep the product's outline (60.804 x 91.26 um), margin,
+orientations and places in y, so the die stays 199.26 um tall with the
+8.1 um channel. Only the spine changes. It holds the buffer (20.33 um wide,
+166.6 um tall) with a 1.08 um halo on each side, a 5 um routing gap to the
+port edges of the partitions on each side, and a logic column of at least
+14 um on the buffer's pin side, where the rows keep their taps:
+
+  2 x 5 + 20.33 + 2 x 1.08 + 14 = 46.49 um
+
+Rounded up to an even number of sites (0.108 um), as in the product, that
+is 431 site pairs, 46.548 um. The floorplan stage refuses a spine that does
+not hold these parts, and one that is a site pair or more wider than it
+needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+     - Product
+   * - spine
+     - 46.548 um
+     - 69.012 um
+   * - die
+     - 2 x 4.32 + 2 x 60.804 + 46.548 = 176.796 x 199.26 um
+       (35,228.4 um2)
+     - 199.26 x 199.26 um (39,704.5 um2)
+   * - core
+     - 168.156 x 190.62 um
+     - 190.62 x 190.62 um
+   * - partition places (x, y, orientation)
+     - ``u_part0`` (4.32, 4.32, R0), ``u_part1`` (4.32, 103.68, R0),
+       ``u_part2`` (111.672, 103.68, MY), ``u_part3`` (111.672, 4.32, MY)
+     - ``u_part2`` and ``u_part3`` at x = 134.136
+   * - netlist utilization of the core at the floorplan
+     - 83.60%, of which the spine's rows are 35.41% used
+     - 82.73% and 27.7%
+
+The die is 11.3% smaller than the product's and 505.6 um2 under the goal of
+35,734 um2, which leaves 2.5 um of spine to spare. The top's own cells
+(1,212.7 um2 at synthesis) would fit in a narrower spine, so the buffer and
+the gaps set its width, as the two buffers did in the product.
+
+Buffer and logic column
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer stands on the spine's west side, 5 um from the west partitions'
+port edges, mirrored so that its pins face east (70.146 to 90.476 um in x,
+16.176 to 182.776 um in y). The logic column runs from its halo at
+91.556 um to the east partitions' port edges at 111.672 um, 20.1 um wide
+with the east gap's rows. The top's settings name the buffer's side
+(``buffer_sides``), and the product's name both.
+
+The group issue registers drive the broadcast into all four partitions. On
+each partition the broadcast pins lie 22.32 to 31.944 um above its lower
+edge, so the upper and lower partitions' pins stand about 99 um apart.
+Left to placement, the registers followed the digit unit up to 109 to
+141 um, beside the upper partitions' pins. The floorplan therefore fences
+them (``issue_fence``) across the logic column at mid-height, in as many
+rows as the broadcast pins span on a partition's edge: 36 rows, from 94.77
+to 104.49 um. The broadcast reaches the west partitions over the buffer,
+whose blockage ends at M4: in the routed top, the 42 broadcast nets into
+``u_part0`` and ``u_part1`` cross it in 854 um of M6, with their vias on
+M5 and M7.
+
+The ingress and the body MAC take the column's upper half and the rows north
+of the buffer, next to the stream pins, and the result mux and the ring node
+take its lower half and the rows south of the buffer, next to the result and
+ring pins.
+
+Pins
+~~~~
+
+The 391 signal pins keep the product's edges and order. The floorplan takes
+each from the product's top floorplan (``place_pins_as``) and moves it with
+the die's centre, by -11.232 um, a whole number of M5 tracks. The 198 north
+pins then lie from 70.86 to 100.43 um, inside the spine (65.124 to
+111.672 um). The 193 south pins spanned the product's whole spine and would
+overrun the narrower one by 11 um at each end, so the floorplan spreads that
+edge over the spine in the same order: each gap is the product's, scaled by
+the largest factor at which the edge fits (0.582), rounded to whole tracks
+and kept at least at the product's least gap of 0.096 um. The south pins
+then lie from 65.196 to 111.612 um. An edge that fits as it stands, as in
+the product's grades and the two-row derivative, is left alone.
+
+Grid and bumps
+~~~~~~~~~~~~~~
+
+The top keeps the product's straps and pitches (section Power grids) and
+the shares of 0.4% at a partition and 1.6% at the top. The floorplan writes
+the bump map ``signoff/assens_kse_onebuffer.bumps.toml`` from the built
+grid. On the 25 um grid with 15 um pads, the die holds
+
+  floor((176.796 - 15) / 25) + 1 = 7 columns and floor((199.26 - 15) / 25) + 1 = 8 rows
+
+of bumps, 56 in all (28 VDD, 28 VSS) against the product's 64, with the
+first column at 13.398 um and the first row at 12.13 um. Each pad feeds two
+M9 straps of its net with a row of nine points, 504 points a net (section
+Bumps and feed points), and ``make onebuffer-ir-sources-check`` finds every
+row on a via stack of its net.
+
+Clock tree
+~~~~~~~~~~
+
+The tree has the product's aims (section Clock trees), 55 ps of slew and
+30 ps of skew at SS. ``clk`` reaches 1,958 registers (954 of them behind
+the 15 register clock gates), the buffer's gate and the four partitions'
+clock ports through ten levels, and ``ring_clk`` reaches 104 registers and
+the four partitions. The buffer's clock gate is tapped by arrival as in the
+product. The routing stage balances the partitions' clock pins against the
+group issue registers, each behind one delay buffer.
+
+Scan
+~~~~
+
+The top keeps the product's six chains (44 to 48 on ``clk``, 49 on
+``ring_clk``), stitched by location. The write queue and the slot records
+give the top 2,062 scan flops against the product's 1,835, so chains 44 to
+48 hold 391 or 392 flops and chain 49 holds 104, within the limit of 400
+(Assens-KSE interface, section Test mode).
+
+Spares
+~~~~~~
+
+The spares follow release 1.4's rules (section Places of release 1.4) with
+the product's eight sites. Two groups more bring every register of the
+spine within reach: 10 groups, 170 cells in 24.2 um2.
