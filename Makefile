@@ -23,6 +23,7 @@ include tools/timing.mk
 -include flow/rows2/rows2.mk
 -include derivatives/onebuffer.mk
 -include flow/release_sums.mk
+-include tests/tail771.mk
 
 .PHONY: help cases model-test cells-test bench function early test signoff
 
