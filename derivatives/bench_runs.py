@@ -13,9 +13,12 @@ def main():
     parser.add_argument("--case-root", required=True,
                         help="case folder, from the root of the tree that holds the description")
     parser.add_argument("--seconds", type=int, help="time of all the runs together, if not the description's")
+    parser.add_argument("--case", action="append", default=[], metavar="FROM=TO",
+                        help="give a run of case FROM the case TO instead, for a case the folder does not hold")
     arguments = parser.parse_args()
 
     root = arguments.case_root.rstrip("/")
+    swaps = dict(pair.split("=", 1) for pair in arguments.case)
     tree = arguments.design.resolve().parent.parent
     if not (tree / root / "ecc_test.hex").is_file():
         sys.exit(f"bench runs: {tree / root} holds no cases")
@@ -27,7 +30,8 @@ def main():
     # names this root is left as it is, so that the rule can run again on the same copy.
     runs = []
     for plusargs in bench["plusargs"]:
-        words = plusargs.split()
+        words = [f"+case={swaps[word[6:]]}" if word.startswith("+case=") and word[6:] in swaps else word
+                 for word in plusargs.split()]
         named = [word for word in words if word.startswith("+case_root=")]
         if any(word != f"+case_root={root}" for word in named):
             sys.exit(f"bench runs: {arguments.design} names another case root in '{plusargs}'")

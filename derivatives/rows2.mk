@@ -31,12 +31,16 @@ $(ROWS2_COPY): $(ROWS2_PATCHES) $(ECO1_SOURCES)
 # over its 40 s aim but stops no run at the stated value.
 ROWS2_BENCH_SECONDS := 75
 
+# Give the smoke run back its own case, because tail771 is made for G = 4 alone, so that the derivative keeps its
+# released bench
+ROWS2_CASE_SWAPS := --case tail771=smoke
+
 rows2-source: $(ROWS2_DESIGNS)
 
 $(ROWS2_DESIGNS) &: $(ROWS2_COPY) eco/eco1_design.py derivatives/bench_runs.py
 	for level in kse_partition assens_kse; do \
 	  $(PYTHON) derivatives/bench_runs.py $(ROWS2_SRC)/designs/$$level.json --case-root $(ROWS2_CASES) \
-	    --seconds $(ROWS2_BENCH_SECONDS) || exit 1; \
+	    --seconds $(ROWS2_BENCH_SECONDS) $(ROWS2_CASE_SWAPS) || exit 1; \
 	  $(PYTHON) eco/eco1_design.py $(ROWS2_SRC)/designs/$$level.json $(ROWS2_SRC) $(ROWS2_DIR)/$$level.json || exit 1; \
 	done
 

@@ -60,7 +60,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke +case=smoke",
+      "+test=smoke +case=tail771",
       "+test=random +case=rand_a +seed=1",
       "+test=random2 +case=rand_b +seed=2",
       "+test=workload +case=sustained",

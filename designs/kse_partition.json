@@ -61,7 +61,7 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=smoke +case=smoke",
+      "+test=smoke +case=tail771",
       "+test=random +case=rand_a +seed=1",
       "+test=random2 +case=rand_b +seed=2",
       "+test=workload +case=sustained",
