@@ -24,6 +24,7 @@ include tools/timing.mk
 -include derivatives/onebuffer.mk
 -include flow/release_sums.mk
 -include tests/tail771.mk
+include ci.mk
 
 .PHONY: help cases model-test cells-test bench function early test signoff
 
@@ -63,11 +64,13 @@ bench:
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_CORES ?= 8
 
-function:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
-	    --out build/signoff/$$level.function || exit 1; \
-	done
+FUNCTION_LEVELS := $(addprefix function-,$(LEVELS))
+.PHONY: $(FUNCTION_LEVELS)
+
+function: $(FUNCTION_LEVELS)
+
+$(FUNCTION_LEVELS): function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) --out build/signoff/$*.function
 
 # Partition unit benches
 unit:
@@ -99,10 +102,8 @@ early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def \
 	  signoff run signoff/$$level.toml --early build/flow/$$level/place.def --out build/signoff/$$level.early || exit 1; \
 	done
 
-# Everything that CI runs
-test: model-test cells-test unit reset-x reset-x-test function flow-place flow-scan placed-check placed-check-test placed-equivalence placed-cells flow-check flow-check-test flow-check-scan flow-check-scan-test early eco-test exceptions \
-  exceptions-test empty-rows-test eco1-function run-bench-test bumps-check ir-sources-check ir-sources-test keep-dates-test \
-  grade-ci rows2-ci
+# Everything that CI runs, group by group (ci.mk)
+test: $(addprefix ci-,$(CI_GROUPS))
 	@echo "test: all checks passed"
 
 # Own checks: scan shift, reset in four states, power estimate, bench script

@@ -1,0 +1,48 @@
+# CI groups
+
+# Each group is one make that .ci/run starts beside the others, once the groups that it waits for have passed.
+# make test runs every group in this order, one at a time.
+
+# Build the files that several groups read, before any group starts, so that no two makes write them at once
+CI_SHARED := $(DONT_USE_TCL) $(VIEWS_DIR)/done $(SYNTH_DIR)/kse_partition/files.txt $(SYNTH_DIR)/assens_kse/files.txt \
+  $(ECO1_DIR)/assens_kse_eco1.json $(GRADE_DESIGNS)
+
+# Model, cell list, unit benches, reset, bench script, source dates, the short-tail case and ECO 1's bench
+CI_CHECKS := model-test cells-test unit reset-x reset-x-test run-bench-test keep-dates-test empty-rows-test \
+  tail771-check tail771-check-test eco1-function
+
+# Product synthesis, the partition through its timing views and the top through placement
+CI_FLOW_PLACE := flow-place
+
+# Checks on the placed levels, the scan chains, the bump map and sign-off's early checks
+CI_FLOW_CHECKS := flow-scan placed-check placed-check-test placed-equivalence placed-cells flow-check flow-check-test \
+  flow-check-scan flow-check-scan-test bumps-check ir-sources-check ir-sources-test early eco-test
+
+# Timing exceptions, which need the top's back end
+CI_FLOW_TOP := exceptions exceptions-test
+
+# 1.2 GHz grade: function of both levels and of ECO 2, then the partition placed with its spares
+CI_GRADE_FUNCTION := grade-function eco2-function
+CI_GRADE_PLACE := grade-place grade-placed-check grade-equivalence-partition grade-equivalence-placed grade-early \
+  spare-check-placed spare-check-test
+
+# Two-row derivative: cases, function, partition views and outlines, then the top placed on the product's pins
+CI_ROWS2 := rows2-cases-check rows2-function-top rows2-partition-views $(ROWS2_SYNTH_DIR)/assens_kse/synth.v \
+  rows2-outline-check rows2-outline-test
+CI_ROWS2_TOP := rows2-early rows2-bumps-check rows2-ir-sources-check
+
+CI_GROUPS := shared checks function-kse_partition function-assens_kse flow-place flow-checks flow-top grade-function \
+  grade-place rows2 rows2-top
+
+.PHONY: $(addprefix ci-,$(CI_GROUPS))
+ci-shared: $(CI_SHARED)
+ci-checks: $(CI_CHECKS)
+ci-function-kse_partition: function-kse_partition
+ci-function-assens_kse: function-assens_kse
+ci-flow-place: $(CI_FLOW_PLACE)
+ci-flow-checks: $(CI_FLOW_CHECKS)
+ci-flow-top: $(CI_FLOW_TOP)
+ci-grade-function: $(CI_GRADE_FUNCTION)
+ci-grade-place: $(CI_GRADE_PLACE)
+ci-rows2: $(CI_ROWS2)
+ci-rows2-top: $(CI_ROWS2_TOP)
