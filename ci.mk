@@ -12,7 +12,7 @@ CI_CHECKS := model-test cells-test unit reset-x reset-x-test run-bench-test keep
   tail771-check tail771-check-test eco1-function
 
 # Product synthesis, the partition through its timing views and the top through placement
-CI_FLOW_PLACE := flow-place
+CI_FLOW_PLACE := flow-place $(foreach corner,$(FLOW_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).lib)
 
 # Checks on the placed levels, the scan chains, the bump map and sign-off's early checks
 CI_FLOW_CHECKS := flow-scan placed-check placed-check-test placed-equivalence placed-cells flow-check flow-check-test \
