@@ -3,13 +3,13 @@
 # Each group is one make that .ci/run starts beside the others, once the groups that it waits for have passed.
 # make test runs every group in this order, one at a time.
 
-# Build the files that several groups read, before any group starts, so that no two makes write them at once
+# Files that several groups read, built before those groups start
 CI_SHARED := $(DONT_USE_TCL) $(VIEWS_DIR)/done $(SYNTH_DIR)/kse_partition/files.txt $(SYNTH_DIR)/assens_kse/files.txt \
   $(ECO1_DIR)/assens_kse_eco1.json $(GRADE_DESIGNS)
 
-# Model, cell list, unit benches, reset, bench script, source dates, the short-tail case and ECO 1's bench
+# Model, cell list, unit benches, reset, bench script, source dates and the short-tail case
 CI_CHECKS := model-test cells-test unit reset-x reset-x-test run-bench-test keep-dates-test empty-rows-test \
-  tail771-check tail771-check-test eco1-function
+  tail771-check tail771-check-test
 
 # Product synthesis, the partition through its timing views and the top through placement
 CI_FLOW_PLACE := flow-place $(foreach corner,$(FLOW_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).lib)
@@ -21,8 +21,8 @@ CI_FLOW_CHECKS := flow-scan placed-check placed-check-test placed-equivalence pl
 # Timing exceptions, which need the top's back end
 CI_FLOW_TOP := exceptions exceptions-test
 
-# 1.2 GHz grade: function of both levels and of ECO 2, then the partition placed with its spares
-CI_GRADE_FUNCTION := grade-function eco2-function
+# Function of ECO 1, of both 1.2 GHz grade levels and of ECO 2, then the grade's partition placed with its spares
+CI_GRADE_FUNCTION := eco1-function grade-function eco2-function
 CI_GRADE_PLACE := grade-place grade-placed-check grade-equivalence-partition grade-equivalence-placed grade-early \
   spare-check-placed spare-check-test
 
