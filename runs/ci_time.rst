@@ -1,0 +1,182 @@
+CI time
+=======
+
+CI (``.ci/run``) took 26 to 27 minutes against its 20-minute aim, because
+``make test`` ran every check in one make, one target at a time, on a
+machine of 15 cores. It now runs the checks in groups (``ci.mk``), each a
+make of its own with its log in ``build/ci_logs``, side by side. Every
+trial below ran on a clean clone of the branch with an empty environment and
+HOME (``env -i PATH=/usr/local/bin:/usr/bin:/bin HOME= bash .ci/run``). The
+machine was shared with other layout runs during each trial, so the load
+average before and after each trial is given with it.
+
+Where the time went
+-------------------
+
+Each target of the old ``make test`` was run alone, in the old order, with
+its wall time taken (commit ``6d9077b``, load average 0.01 at the start and
+9.04 at the end). The twelve longest of the 29 targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Seconds
+     - What takes the time
+   * - ``function``
+     - 493
+     - sign-off's bench, coverage and mutants, one level after the other
+   * - ``rows2-ci``
+     - 299
+     - the derivative's copy and cases, its partition to timing views, its
+       top placed, early checks
+   * - ``grade-ci``
+     - 227
+     - three bench-only sign-off runs, the grade's partition placed
+   * - ``flow-place``
+     - 180
+     - synthesis, the partition through its timing views, the top placed
+   * - ``unit``
+     - 125
+     - the unit benches on both simulators
+   * - ``early``
+     - 88
+     - both levels, one after the other
+   * - ``exceptions``
+     - 68
+     - the top's back end, which no other target needs
+   * - ``cells-test``
+     - 59
+     - reading every Liberty file of the kit
+   * - ``eco1-function``
+     - 52
+     - a bench-only sign-off run
+   * - ``exceptions-test``
+     - 23
+     -
+   * - ``eco-test``
+     - 22
+     -
+   * - ``run-bench-test``
+     - 19
+     -
+
+The 29 targets took 1,708 s together. The mutants alone took 199 s on the
+partition and 290 s on the top, on eight cores each, so no split of the other
+targets could bring CI near 20 minutes while the two levels' mutants ran one
+after the other.
+
+Groups
+------
+
+The groups and the groups that each waits for are listed in ``.ci/run``,
+which starts each group once those have passed, waits for all, prints the
+last lines of each log and fails if any group failed. ``make test`` still
+runs every group in one make, one after the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Waits for
+     - Seconds
+   * - ``shared``: cell list, scan flop views, source lists, ECO 1's copy,
+       the grade's design descriptions
+     - none
+     - 66
+   * - ``checks``: model, cell list, unit benches, reset, bench script,
+       source dates, case ``tail771``
+     - none
+     - 370
+   * - ``function-assens_kse``, on six cores
+     - none
+     - 581
+   * - ``function-kse_partition``, on four cores
+     - none
+     - 504
+   * - ``flow-place``: synthesis, the partition through its three timing
+       views, the top placed
+     - shared
+     - 267
+   * - ``rows2``: the derivative's cases, top function, partition views and
+       outlines
+     - shared
+     - 408
+   * - ``grade-function``: ECO 1, both grade levels and ECO 2
+     - shared
+     - 387
+   * - ``flow-top``: the top's back end and the timing exceptions
+     - flow-place
+     - 189
+   * - ``flow-checks``: placed checks, scan, bumps, early checks, ECO test
+     - flow-place
+     - 240
+   * - ``grade-place``: the grade's partition placed, its spares
+     - rows2
+     - 92
+   * - ``rows2-top``: the derivative's top placed, early checks, bumps
+     - rows2, flow-place
+     - 99
+
+The ``shared`` group builds the files that several groups read, so that no
+two makes write them at once. A dry run of each group after it
+(``make -n --debug=b``) showed one more file that two groups would build,
+the partition's FF view, which the top's back end and the early checks both
+read. ``flow-place`` now builds all three views. Every other file that two
+groups name is built by a group that both wait for. Each sign-off run writes
+its own folder (``build/signoff/<level>.<run>``).
+
+Thread counts stay pinned: each function group runs as many mutants at once
+as its ``FUNCTION_CORES``, and the layout, simulator and sign-off runs of the
+other groups take four threads at most. A ``onebuffer`` row runs
+``make onebuffer-ci`` after ``flow-place`` once a rule defines that target.
+Until then ``.ci/run`` prints that it left the group out.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Commit
+     - Load average, start and end
+     - Time
+   * - every target alone, in the old order
+     - ``6d9077b``
+     - 0.01, 9.04
+     - 1,708 s (28.5 min)
+   * - five lanes of groups
+     - ``3aea842``
+     - 7.38, 8.88
+     - 758 s (12.6 min)
+   * - each group when its inputs are built
+     - ``542f38c``
+     - 6.95, 13.70
+     - 580 s (9.7 min)
+
+The last trial ended with these lines:
+
+.. code-block:: none
+
+   ci:  581 s  function-assens_kse passed in 581 s
+   ci:  581 s  all groups done
+   11 passed, 0 failed
+
+It used 5,943 s of processor time (5,718 s user, 226 s system), 10.2 cores
+on average. The load average, sampled every 10 s, had a median of 23.4 and
+a peak of 29.5, of which the other runs on the machine made about 7. The
+top's mutants on six cores are now the longest group. The lanes of the
+second trial kept the load lower (median 18.8), but ran the top's back end,
+the early checks and the derivative's top one after the other.
+
+What was not checked
+--------------------
+
+- No trial ran on an idle machine. CI has the machine to itself, so its
+  time should not exceed these.
+- The group lists in ``ci.mk`` name the targets of ``grade-ci`` and
+  ``rows2-ci`` one by one, so a target added to either must also be added
+  to a group.
+- The one-buffer derivative's group did not run, because no rule defines
+  ``onebuffer-ci`` yet.

@@ -90,9 +90,9 @@ so power and drop are estimates. Older releases' figures are in their records.
 - The benches' twelve runs take over sign-off's 40 s aim: up to 64 s in the
   derivative (its descriptions state 75 s) and about 42 s in the product.
   The stated time stops no run.
-- CI takes 26 to 27 minutes against its 20-minute aim. The bite checks of the ECO
-  and derivative benches (`make eco1-bench-bite`, `eco2-bench-bite`,
-  `rows2-bench-bite`) are not in CI.
+- The bite checks of the ECO and derivative benches (`make eco1-bench-bite`,
+  `eco2-bench-bite`, `rows2-bench-bite`) are not in CI, which takes about
+  10 minutes with an empty HOME ([runs/ci_time.rst](runs/ci_time.rst)).
 - The kit's sequential Liberty drops the clock gates' clock arc with
   `scan_en` high in the open timer; the own timing checks and the hand-off
   read-backs use corrected copies (`scripts/handoff_liberty.py`).
@@ -126,7 +126,7 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make test` | every check that CI runs (the test command) |
+| `make test` | every check that CI runs, one group of `ci.mk` after another (`.ci/run` runs them side by side) |
 | `make signoff` | every layout to GDS, sign-off of each level, the own checks and the hand-off read-backs (`SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_RELEASE_LEVELS` names levels run with `--release`) |
 | `make grade-flow`, `make eco2`, `make rows2-flow` | the 1.2 GHz grade's layouts, ECO 2's stage, the derivative's layouts |
 | `make rows2-checks`, `make rows2-handoff rows2-handoff-check` | the derivative's own checks, and its hand-off set with its read-back |
