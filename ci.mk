@@ -7,9 +7,9 @@
 CI_SHARED := $(DONT_USE_TCL) $(VIEWS_DIR)/done $(SYNTH_DIR)/kse_partition/files.txt $(SYNTH_DIR)/assens_kse/files.txt \
   $(ECO1_DIR)/assens_kse_eco1.json $(GRADE_DESIGNS)
 
-# Model, cell list, unit benches, reset, bench script, source dates and the short-tail case
+# Model, cell list, unit benches, reset, bench script, source dates, the short-tail case and the CI entry itself
 CI_CHECKS := model-test cells-test unit reset-x reset-x-test run-bench-test keep-dates-test empty-rows-test \
-  tail771-check tail771-check-test
+  tail771-check tail771-check-test ci-run-test
 
 # Product synthesis, the partition through its timing views and the top through placement
 CI_FLOW_PLACE := flow-place $(foreach corner,$(FLOW_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).lib)
@@ -34,7 +34,7 @@ CI_ROWS2_TOP := rows2-early rows2-bumps-check rows2-ir-sources-check
 CI_GROUPS := shared checks function-kse_partition function-assens_kse flow-place flow-checks flow-top grade-function \
   grade-place rows2 rows2-top
 
-.PHONY: $(addprefix ci-,$(CI_GROUPS))
+.PHONY: $(addprefix ci-,$(CI_GROUPS)) ci-run-test
 ci-shared: $(CI_SHARED)
 ci-checks: $(CI_CHECKS)
 ci-function-kse_partition: function-kse_partition
@@ -46,3 +46,7 @@ ci-grade-function: $(CI_GRADE_FUNCTION)
 ci-grade-place: $(CI_GRADE_PLACE)
 ci-rows2: $(CI_ROWS2)
 ci-rows2-top: $(CI_ROWS2_TOP)
+
+# Run .ci/run on a stand-in make that passes every group, fails one, fails the shared group, and knows onebuffer-ci
+ci-run-test:
+	bash tests/ci_run_test.sh build/verify/ci_run_test
