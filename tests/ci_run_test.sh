@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 work=${1:-$root/build/verify/ci_run_test}
 rm -rf "$work"
 mkdir -p "$work/bin"
+work=$(cd "$work" && pwd)
 
 # Stand in for make: fail the targets named in FAIL_TARGETS, and know onebuffer-ci only when ONEBUFFER is set
 cat > "$work/bin/make" <<'EOF'
