@@ -71,8 +71,11 @@ Groups
 
 The groups and the groups that each waits for are listed in ``.ci/run``,
 which starts each group once those have passed, waits for all, prints the
-last lines of each log and fails if any group failed. ``make test`` still
-runs every group in one make, one after the other.
+last lines of each log and fails if any group failed. ``make ci-run-test``
+shows it fail, on a stand-in make, when a group or the shared group fails,
+and leave out the groups that wait for it. ``make test`` still runs every
+group in one make, one after the other. The times below are those of the
+last trial.
 
 .. list-table::
    :header-rows: 1
@@ -83,40 +86,40 @@ runs every group in one make, one after the other.
    * - ``shared``: cell list, scan flop views, source lists, ECO 1's copy,
        the grade's design descriptions
      - none
-     - 66
+     - 65
    * - ``checks``: model, cell list, unit benches, reset, bench script,
-       source dates, case ``tail771``
+       source dates, case ``tail771``, the CI entry (``make ci-run-test``)
      - none
-     - 370
+     - 334
    * - ``function-assens_kse``, on six cores
      - none
-     - 581
+     - 490
    * - ``function-kse_partition``, on four cores
      - none
-     - 504
+     - 422
    * - ``flow-place``: synthesis, the partition through its three timing
        views, the top placed
      - shared
-     - 267
+     - 240
    * - ``rows2``: the derivative's cases, top function, partition views and
        outlines
      - shared
-     - 408
+     - 312
    * - ``grade-function``: ECO 1, both grade levels and ECO 2
      - shared
-     - 387
+     - 290
    * - ``flow-top``: the top's back end and the timing exceptions
      - flow-place
-     - 189
+     - 141
    * - ``flow-checks``: placed checks, scan, bumps, early checks, ECO test
      - flow-place
-     - 240
+     - 182
    * - ``grade-place``: the grade's partition placed, its spares
      - rows2
-     - 92
+     - 91
    * - ``rows2-top``: the derivative's top placed, early checks, bumps
      - rows2, flow-place
-     - 99
+     - 97
 
 The ``shared`` group builds the files that several groups read, so that no
 two makes write them at once. A dry run of each group after it
@@ -154,21 +157,28 @@ Results
      - ``542f38c``
      - 6.95, 13.70
      - 580 s (9.7 min)
+   * - the same, with ``make ci-run-test``
+     - ``e18c618``
+     - 1.12, 12.27
+     - 490 s (8.2 min)
 
 The last trial ended with these lines:
 
 .. code-block:: none
 
-   ci:  581 s  function-assens_kse passed in 581 s
-   ci:  581 s  all groups done
+   ci:  489 s  flow-checks passed in 182 s
+   ci:  490 s  function-assens_kse passed in 490 s
+   ci:  490 s  all groups done
    11 passed, 0 failed
 
-It used 5,943 s of processor time (5,718 s user, 226 s system), 10.2 cores
-on average. The load average, sampled every 10 s, had a median of 23.4 and
-a peak of 29.5, of which the other runs on the machine made about 7. The
-top's mutants on six cores are now the longest group. The lanes of the
-second trial kept the load lower (median 18.8), but ran the top's back end,
-the early checks and the derivative's top one after the other.
+It used 5,850 s of processor time (5,635 s user, 216 s system), 12.0 cores
+on average. The load average, sampled every 10 s, had a median of 18.5 and
+a peak of 22.3, so at times more threads were ready than the machine has
+cores. The top's mutants on six cores are the longest group. The third
+trial ran beside about 7 threads of other work and took 90 s longer. The
+lanes of the second trial kept the load lower (median 18.8 with that other
+work), but ran the top's back end, the early checks and the derivative's
+top one after the other.
 
 What was not checked
 --------------------
