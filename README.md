@@ -91,7 +91,7 @@ so power and drop are estimates. Older releases' figures are in their records.
   derivative (its descriptions state 75 s) and about 42 s in the product.
   The stated time stops no run.
 - The bite checks of the ECO and derivative benches (`make eco1-bench-bite`,
-  `eco2-bench-bite`, `rows2-bench-bite`) are not in CI, which takes about
+  `eco2-bench-bite`, `rows2-bench-bite`) are not in CI, which takes 8 to
   10 minutes with an empty HOME ([runs/ci_time.rst](runs/ci_time.rst)).
 - The kit's sequential Liberty drops the clock gates' clock arc with
   `scan_en` high in the open timer; the own timing checks and the hand-off
