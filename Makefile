@@ -22,6 +22,7 @@ include tools/timing.mk
 -include derivatives/rows2.mk
 -include flow/rows2/rows2.mk
 -include derivatives/onebuffer.mk
+-include derivatives/onebuffer_bench.mk
 -include flow/release_sums.mk
 
 .PHONY: help cases model-test cells-test bench function early test signoff
