@@ -1,4 +1,4 @@
-# One-buffer derivative's cases
+# One-buffer derivative's cases and bench bite check
 
 # Cases at G = 4, written by the patched copy's model into a folder of their own
 ONEBUFFER_GROUP_ROWS := 4
@@ -45,3 +45,22 @@ onebuffer-cases-check-test: $(ONEBUFFER_CASES_BUILT)/ecc_test.hex
 	fi
 	grep -q 'Only in .*wrap1501: res_ecc.hex' $(ONEBUFFER_CASES_TEST)/file.log
 	@echo "ONEBUFFER CASES TEST PASS: $$(grep -m 1 'Only in' $(ONEBUFFER_CASES_TEST)/file.log)"
+
+# Patched bench against ECO 2's RTL (the patched copy with the derivative's RTL patch taken back) and against the
+# mutants in derivatives/onebuffer/mutants, every run of each copy on the simulator. The bench must fail on every
+# one and pass on the patched copy. The output goes to the terminal and to $(ONEBUFFER_BITE_DIR).txt, and make
+# test does not run it.
+ONEBUFFER_BITE_DIR := $(ONEBUFFER_DIR)/bite
+ONEBUFFER_MUTANTS := $(sort $(wildcard derivatives/$(ONEBUFFER)/mutants/*.patch))
+
+.PHONY: onebuffer-bench-bite onebuffer-bench-bite-test
+onebuffer-bench-bite: $(ONEBUFFER_DESIGN)
+	set -o pipefail; SIMULATOR='$(SIM_RUN)' bash eco/bench_bite.sh --label ONEBUFFER --source $(ONEBUFFER_SRC) \
+	  --out $(ONEBUFFER_BITE_DIR) --reverse eco2=derivatives/$(ONEBUFFER)/rtl.patch $(ONEBUFFER_MUTANTS) \
+	  | tee $(ONEBUFFER_BITE_DIR).txt
+
+# Show the check fail on a mutant that changes nothing, the derivative's RTL patch applied a second time, a mutant
+# that does not compile and a missing simulator
+onebuffer-bench-bite-test: $(ONEBUFFER_DESIGN)
+	SIMULATOR='$(SIM_RUN)' bash eco/bench_bite_test.sh $(ONEBUFFER_SRC) $(ONEBUFFER_DIR)/bite_test ONEBUFFER \
+	  derivatives/$(ONEBUFFER)/rtl.patch
