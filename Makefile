@@ -23,6 +23,7 @@ include tools/timing.mk
 -include flow/rows2/rows2.mk
 -include derivatives/onebuffer.mk
 -include flow/onebuffer/onebuffer.mk
+-include derivatives/onebuffer_bench.mk
 -include flow/release_sums.mk
 -include tests/tail771.mk
 include ci.mk
