@@ -570,6 +570,87 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,962.7 / 1,380.7
+   * - one-buffer top on a stand-in netlist (the product's with ``u_ibuf1`` taken out), floorplan to routing
+     - onebuffer-standin-1
+     - routing; the ECO stage stopped on drivers left without loads
+     - +68.0
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - not recorded
+   * - one-buffer top to GDS, first RTL patch
+     - onebuffer-layout-1
+     - GDS
+     - +47.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 1,606.9
+   * - sign-off of onebuffer-layout-1 with the product's bench
+     - onebuffer-signoff-1
+     - sign-off
+     - +63.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 1,560.9
+   * - write queue gated, group issue registers fenced at mid-height
+     - onebuffer-layout-2
+     - GDS
+     - +29.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1,509.5
+   * - sign-off of onebuffer-layout-2, logic, layout, decks and timing
+     - onebuffer-signoff-2
+     - sign-off, some checks
+     - +41.6
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 1,463.4
+   * - port buffers kept from the scan stage on
+     - onebuffer-layout-3
+     - GDS
+     - +89.3
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 1,534.9
+   * - sign-off of onebuffer-layout-3, slack, electrical and clocks
+     - onebuffer-signoff-3
+     - sign-off, some checks
+     - +103.3
+     - 0
+     - +11.6
+     - not run
+     - not run
+     - not measured
+   * - power and drop of onebuffer-layout-3, bench expecting ID 0x4E in the build's copy
+     - onebuffer-power-trial-1
+     - power and ir only
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not measured
+   * - sign-off with --record of onebuffer-layout-3, rebuilt byte-equal after the bench patch
+     - onebuffer-signoff-4
+     - sign-off
+     - +103.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 1,488.9
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -635,3 +716,8 @@ PASS on both, ``rebuilt`` and every goal passed.
 rows2-release-1 is release 1.5's release run of both derivative levels, in
 the same ``make signoff`` that signed off the grades' six levels again
 (``runs/release_1_5.rst``).
+
+onebuffer-standin-1 to onebuffer-signoff-4 are the first pass of release 1.6's
+one-buffer top (``runs/onebuffer_first_pass.rst``). Its rows give the top
+alone, on the released partition. onebuffer-signoff-4 wrote the top's rows of
+``runs/signoff.csv``.
