@@ -2123,3 +2123,21 @@ Spares
 The spares follow release 1.4's rules (section Places of release 1.4) with
 the product's eight sites. Two groups more bring every register of the
 spine within reach: 10 groups, 170 cells in 24.2 um2.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The top's goal is 84.5 mW on the sustained workload at TT: the product top's
+86.17 mW less the 2.0 mW that sign-off adds for the removed buffer, with
+0.3 mW for the spares. Sign-off measures 84.2 mW. It counts each partition
+with its own run's 19.92 mW (79.68 mW) and the buffer with its 2.0 mW and
+its view's share (81.88 mW of blocks in all), and the top's own cells take
+the other 2.32 mW, of which the clock tree's buffers take 0.88 mW.
+
+The static drop at the top reads 0.625% on VDD (4.38 mV) and 0.497% on VSS
+(3.48 mV), both at ``u_part0``'s supply pins, within the 1.6% share. With the
+released partition's 0.273% and 0.275% (section Power grids) the two levels
+add to 0.90% at most, within the 2%.
+
+The figures are those of the sign-off run that recorded the top's rows of
+``runs/signoff.csv`` (``runs/onebuffer_first_pass.rst``).
