@@ -3,7 +3,7 @@
 # floorplan
 # The partitions keep the product's outline, places in y and orientations. The spine holds the one buffer on
 # its west side, mirrored so that its pins face the logic column to the east, and is the least even number of
-# sites that holds the two gaps, the buffer with its halos and the 14 um column (doc/plan.rst).
+# sites that holds the two gaps, the buffer with its halos and the 14 um column.
 set die_width 176.796
 set spine_width 46.548
 set buffer_sides {west}
