@@ -47,6 +47,13 @@ Runs
        bench's expected ID set to 0x4E in the build's copy, since the
        derivative's bench patch had not landed
      - ``c567a01``
+   * - onebuffer-signoff-4
+     - ``signoff run --record`` on the layout rebuilt after the derivative's
+       model and bench patches, byte-equal to onebuffer-layout-3
+     - ``efbd7db``
+   * - onebuffer-signoff-5
+     - ``signoff run`` on the same layout against the recorded figures
+     - ``961043c``
 
 Each layout took under 90 s from synthesis to GDS at four threads.
 
@@ -146,6 +153,11 @@ figures are setup at SS and hold at FF in mode ``func``, in ps.
      - +11.6
      - not measured
      - not run
+   * - onebuffer-signoff-4
+     - +103.3
+     - +11.6
+     - 6,729 synthesized (1,488.9 um2)
+     - 0, deck clean
 
 In onebuffer-signoff-3 the worst setup path at SS runs from
 ``u_ingress.discarding`` into the ingress word count (+103.3 ps), and the
@@ -159,17 +171,88 @@ Power and drop
 --------------
 
 onebuffer-power-trial-1 read 84.2 mW on the sustained workload at TT
-against the goal of 84.5 mW. The four partitions count 79.68 mW and the
-buffer 2.0 mW with its view's share, 81.88 mW of blocks. The top's own cells
-take 2.32 mW, of which the clock tree's buffers are 0.83 mW, the body MAC
-0.44 mW and the digit unit 0.25 mW. The static drop read 0.625% on VDD and
-0.497% on VSS against the 1.6% share, both at ``u_part0``'s pins.
+against the goal of 84.5 mW, and the static drop 0.625% on VDD and 0.497% on
+VSS against the 1.6% share, both at ``u_part0``'s pins. The four partitions
+count 79.68 mW and the buffer 2.0 mW with its view's share, 81.88 mW of
+blocks. The top's own cells take 2.32 mW, of which the clock tree's buffers
+are 0.83 mW, the body MAC 0.44 mW and the digit unit 0.25 mW, by sign-off's
+instance table. onebuffer-signoff-4 measured the same figures with the
+derivative's bench.
+
+Sign-off
+--------
+
+After the derivative's model and bench patches were merged, the netlist was
+synthesized again and came out byte-equal, and the layout, run again from
+the floorplan, equalled onebuffer-layout-3 byte for byte in its final
+netlist, DEF and GDS. onebuffer-signoff-4 passed every check and wrote the
+top's rows of ``runs/signoff.csv``:
+
+.. code-block:: none
+
+   PASS  bench        16 of 16 items passed, 504 s
+   PASS  power        4 of 4 items passed, 568 s
+   PASS  ir           2 of 2 items passed, 706 s
+   PASS  drc          3 of 3 items passed, 1488 s
+   PASS  mutants      2 of 2 items passed, 1766 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_group_cycles=96 synth_cells=6729 die_area_um2=35228 core_area_um2=32054 cell_area_um2=1488.9 wire_length_um=93714 power_mw=84.2 period_ns=0.943 setup_slack_ns=0.1033 hold_slack_ns=0.011618 timed_endpoints=8984 exceptions=14 excepted_endpoints=268 max_delays_ns=0.943
+   SIGNOFF PASS assens_kse_onebuffer: 30 passed; not applicable: lock, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (onebuffer-signoff-4)
+     - Value
+     - Goal or limit
+   * - die area
+     - 35,228 um2
+     - at most 35,734 um2
+   * - power on the sustained workload at TT
+     - 84.2 mW
+     - at most 84.5 mW
+   * - group cycles on the sustained workload
+     - 96
+     - at most 96
+   * - setup func SS / TT / FF
+     - +103.3 / +228.6 / +270.4 ps
+     -
+   * - setup shift SS / TT / FF
+     - +491.8 / +646.3 / +721.8 ps
+     -
+   * - hold SS / TT / FF
+     - +39.3 / +23.4 / +11.6 ps
+     -
+   * - static drop VDD and VSS
+     - 0.625% and 0.497%
+     - 1.6%
+   * - clock skew at SS, largest sink slew at TT
+     - 12.4 ps, 27.9 ps
+     - 60 ps slew
+   * - cells placed, spares counted; in all levels
+     - 9,354; 66,790
+     -
+
+onebuffer-signoff-5, the same run without ``--record``, compared the
+figures with ``runs/signoff.csv`` and passed:
+
+.. code-block:: none
+
+   SIGNOFF PASS assens_kse_onebuffer: 31 passed; not applicable: lock, antenna, faults
+
+The layout was run again at ``0c202df``, whose settings differ only in a
+comment, and its final netlist, DEF, GDS and bump map came out byte-equal.
+
+The mutants check caught 28 of 30 mutants over all modules and 19 of 20 in
+control logic. The survivors are the ring node's status acknowledge into the
+register copy, the body counter's reset and an expander gate's reset in a
+partition, none of them in the lines that the derivative's patch changes.
+The run took 29.5 minutes at four
+threads, most of it in the deck's DRC and the mutants.
 
 What failed or was not checked
 ------------------------------
 
-- The bench, coverage, mutants, gatesim and the goals need the derivative's
-  bench patch, which had not landed by onebuffer-signoff-2.
 - The own checks on the derivative's layout (scan shift, flat timing, digit
   skew, the clock tree, floorplan and layout, spares, final cells) are not
   yet written for this level; ``scripts/check_floorplan.py`` expects two
@@ -177,3 +260,5 @@ What failed or was not checked
 - The plan's six top chains of about 267 flops assumed fewer registers; with
   the write queue the chains hold 391 or 392 flops and 104, within the
   limit of 400.
+- ``lock`` was not applicable: this folder has no locked copy to compare.
+- No ``--release`` run was made.

@@ -651,6 +651,15 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,488.9
+   * - sign-off of the same layout against the recorded figures
+     - onebuffer-signoff-5
+     - sign-off
+     - +103.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 1,488.9
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -720,4 +729,4 @@ the same ``make signoff`` that signed off the grades' six levels again
 onebuffer-standin-1 to onebuffer-signoff-4 are the first pass of release 1.6's
 one-buffer top (``runs/onebuffer_first_pass.rst``). Its rows give the top
 alone, on the released partition. onebuffer-signoff-4 wrote the top's rows of
-``runs/signoff.csv``.
+``runs/signoff.csv``, and onebuffer-signoff-5 passed against them.
