@@ -250,6 +250,18 @@ partition, none of them in the lines that the derivative's patch changes.
 The run took 29.5 minutes at four
 threads, most of it in the deck's DRC and the mutants.
 
+Released tops
+-------------
+
+The floorplan, the top's settings and its scan stage changed for the
+derivative: the buffer count and sides, the pin fit, the issue fence and the
+kept port buffers, each of which acts only where a level's settings or its
+spine ask for it. The 1.06 GHz top, the 1.2 GHz base top and the two-row
+derivative's top were laid out again from the floorplan on their released
+netlists and partitions, each in a folder of its own, and their final
+netlists, DEFs and GDS equal the sums of releases 1.2, 1.4 and 1.5. The
+partitions and the ECO tops were not rebuilt.
+
 What failed or was not checked
 ------------------------------
 
