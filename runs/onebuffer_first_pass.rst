@@ -60,7 +60,7 @@ Each layout took under 90 s from synthesis to GDS at four threads.
 Stand-in
 --------
 
-The floorplan's first version refused to fit the south pins: moved with the
+The floorplan's first version refused to fit the south pins. Moved with the
 die's centre, the product's 193 south pins overran the spine by 11.2 um at
 each end, and pushing them apart one by one at the least gap ran 36 nm past
 the spine's east end. The fit now scales the product's gaps by the largest
@@ -72,8 +72,8 @@ netlist does not have. Nothing else was taken from this run.
 First layout and sign-off
 -------------------------
 
-onebuffer-layout-1 routed with no violation, and the ECO stage found nothing to repair. Sign-off passed every
-check of the layout, among them ``slack``, ``drc``, ``lvs``, ``routing``,
+onebuffer-layout-1 routed with no violation, and the ECO stage found
+nothing to repair. Sign-off passed every check of the layout, among them ``slack``, ``drc``, ``lvs``, ``routing``,
 ``grid``, ``placement``, ``frozen``, ``equiv``, ``rtl`` and ``levels``, and
 measured a die of 35,228 um2. It failed the bench and every check that needs
 it, because the product's bench expects the product's ID:
@@ -104,7 +104,7 @@ item:
 The placed netlist had the port on one buffer (``rebuffer13``). The clock
 tree stage's timing repair rebuffered the port's net, took that buffer out
 and wired the port to an ``AO331`` input beside a new buffer. The scan stage
-now keeps every port's lone buffer (``keep_port_buffers``), 386 of them;
+now keeps every port's lone buffer (``keep_port_buffers``), 386 of them.
 ``scan_mode``, which meets the four reset bypass cells and the partitions
 and never switches, is left as it is. onebuffer-layout-3 then passed
 ``electrical``, ``slack`` and ``clocks`` (onebuffer-signoff-3).
@@ -229,8 +229,8 @@ top's rows of ``runs/signoff.csv``:
    * - clock skew at SS, largest sink slew at TT
      - 12.4 ps, 27.9 ps
      - 60 ps slew
-   * - cells placed, spares counted; in all levels
-     - 9,354; 66,790
+   * - cells placed, spares counted, and in all levels
+     - 9,354 and 66,790
      -
 
 onebuffer-signoff-5, the same run without ``--record``, compared the
@@ -267,9 +267,9 @@ What failed or was not checked
 
 - The own checks on the derivative's layout (scan shift, flat timing, digit
   skew, the clock tree, floorplan and layout, spares, final cells) are not
-  yet written for this level; ``scripts/check_floorplan.py`` expects two
-  buffers.
-- The plan's six top chains of about 267 flops assumed fewer registers; with
+  yet written for this level, and ``scripts/check_floorplan.py`` expects
+  two buffers.
+- The plan's six top chains of about 267 flops assumed fewer registers. With
   the write queue the chains hold 391 or 392 flops and 104, within the
   limit of 400.
 - ``lock`` was not applicable: this folder has no locked copy to compare.
