@@ -247,8 +247,8 @@ The mutants check caught 28 of 30 mutants over all modules and 19 of 20 in
 control logic. The survivors are the ring node's status acknowledge into the
 register copy, the body counter's reset and an expander gate's reset in a
 partition, none of them in the lines that the derivative's patch changes.
-The run took 29.5 minutes at four
-threads, most of it in the deck's DRC and the mutants.
+The run took 29.5 minutes at four threads, most of it in the deck's DRC and
+the mutants.
 
 Released tops
 -------------
