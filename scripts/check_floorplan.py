@@ -392,9 +392,13 @@ def check_top(design, macros, settings):
         report(0 <= channel <= CHANNEL_MAX_UM, f"channel {where[lower][0]['name']}",
                f"{channel:.3f} um to {where[upper][0]['name']}, at most {CHANNEL_MAX_UM}")
 
-    # buffers upright in the spine, pins towards the centre column
+    # buffers upright in the spine, pins towards the logic column
+    # Each takes the side that the settings name for it in name order, the product's two one a side.
     spine = (where[0][1][2], where[3][1][0])
-    buffers = instances_of(design, settings["buffer_master"], 2)
+    sides = settings.get("buffer_sides", "west east").strip("{}").split()
+    if not sides or any(side not in ("west", "east") for side in sides):
+        stop(f"the flow settings' buffer_sides is not a list of west and east: {settings['buffer_sides']}")
+    buffers = instances_of(design, settings["buffer_master"], len(sides))
 
     # a core tall enough for the buffers and their halos, which bounds the top's height from below
     if "die_margin" not in settings:
@@ -403,15 +407,16 @@ def check_top(design, macros, settings):
     span = macros[settings["buffer_master"]]["height"] + 2 * float(settings["macro_halo_y"])
     report(core_height >= span - 1e-6, "core height",
            f"{core_height:.3f} um, the buffers span {span:.3f} um with their halos")
-    for item in buffers:
+    for item, target in zip(buffers, sides):
         box = box_of(item, macros)
         upright = box[3] - box[1] > box[2] - box[0]
         inside = spine[0] <= box[0] and box[2] <= spine[1]
         side = pin_side(item, macros)
-        towards = "E" if (box[0] + box[2]) / 2 < middle_x else "W"
-        report(upright and inside and side == towards, f"buffer {item['name']}",
+        half = "west" if (box[0] + box[2]) / 2 < middle_x else "east"
+        towards = "E" if target == "west" else "W"
+        report(upright and inside and side == towards and half == target, f"buffer {item['name']}",
                f"{item['orient']}, {'upright' if upright else 'lying'}, {'in' if inside else 'outside'} the spine, "
-               f"pins face {side}, target {towards}")
+               f"pins face {side}, target {towards}" + ("" if half == target else f", on the {half} side, target {target}"))
     check_keepouts(design, macros, [where[index][0] for index in range(4)] + buffers,
                    float(settings["macro_halo_x"]), float(settings["macro_halo_y"]))
 

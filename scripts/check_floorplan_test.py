@@ -138,6 +138,14 @@ def main():
          "grade_band_high.tcl"),
     ]
 
+    # the top's buffer sides, as a derivative's settings name them
+    (work / "grade_one_buffer.tcl").write_text("set buffer_sides {west}\n")
+    (work / "grade_buffers_swapped.tcl").write_text("set buffer_sides {east west}\n")
+    cases += [
+        ("assens_kse", "placed top with settings for one buffer", top, "expected 1 instances", "grade_one_buffer.tcl"),
+        ("assens_kse", "placed top with the buffer sides swapped", top, "buffer", "grade_buffers_swapped.tcl"),
+    ]
+
     # spare groups, which count in the utilization at the floorplan; a setup copy without the band replaces the
     # level's own
     setup = Path("flow/kse_partition/setup.tcl").read_text()
