@@ -22,6 +22,9 @@ include tools/timing.mk
 -include derivatives/rows2.mk
 -include flow/rows2/rows2.mk
 -include derivatives/onebuffer.mk
+-include flow/onebuffer/onebuffer.mk
+-include flow/onebuffer/checks.mk
+-include flow/onebuffer/handoff.mk
 -include flow/release_sums.mk
 
 .PHONY: help cases model-test cells-test bench function early test signoff
