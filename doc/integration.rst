@@ -15,7 +15,8 @@ clocks and budgets are release 1.1's. Release 1.3 adds a 1.2 GHz grade of
 the same block (section 1.2 GHz grade), and release 1.4 puts spare cells
 into it and adds a second form of its top (section Spare cells and ECO 2).
 Release 1.5 adds a derivative with two rows a group (section Two-row
-derivative). Elsewhere these notes describe the 1.06 GHz grade.
+derivative), and release 1.6 one with a single input buffer (section
+One-buffer derivative). Elsewhere these notes describe the 1.06 GHz grade.
 
 Figures below are marked with their source. ``SO`` is the release 1.2
 sign-off of the partition and of the ECO'd top (``assens_kse_eco1``), on a
@@ -641,6 +642,139 @@ own flat timing (``make rows2-flat-timing``) within the product's 12 ps for
 setup and 21 ps for hold. ``make rows2-handoff-check-test`` shows it failing
 on broken copies of the set, with the partition's SDCs at the 1.2 GHz
 grade's 833 ps.
+
+One-buffer derivative
+---------------------
+
+Release 1.6 adds a derivative of the top with one input buffer of 2,048
+words in place of two (level ``assens_kse_onebuffer``, at 943 ps). It has
+ECO 2's function with four rows a group, and ID reads 0x4E. Its four
+partitions are the released ``kse_partition``, with the same layout,
+abstract and timing views as the product's set. The ports, the streams, the
+packet lengths, the registers and the results are ECO 2's. The one
+difference at the ports is that ``s_ct_tready`` may stay low for one more
+cycle per buffer read (``doc/interface.rst``, section Ciphertext stream).
+
+The derivative does not drop into the product's place on your chip. Its
+die is 22.464 um narrower than the product's, its bumps stand at other
+sites and are fewer, its south edge's pins lie at other positions, and its
+ID is 0x4E. Plan it as a block of its own.
+
+Outline and places
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Pins
+   * - ``kse_partition``
+     - 60.804 x 91.260 um, the released partition
+     - every signal pin on the east edge, on M4; supply pins on M6
+   * - ``assens_kse``
+     - 176.796 x 199.260 um
+     - every signal port on the north and south edges of the spine, on M5;
+       supply pins on M9
+
+The spine between the west and east copies is 46.548 um wide, against the
+product's 69.012 um, and holds the one buffer on its west side with its pins
+towards the logic to the east. The copies keep the product's heights and
+orientations, in um from the top's lower left corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left corner
+     - Orientation
+   * - ``u_part0``
+     - (4.32, 4.32)
+     - R0
+   * - ``u_part1``
+     - (4.32, 103.68)
+     - R0
+   * - ``u_part2``
+     - (111.672, 103.68)
+     - MY
+   * - ``u_part3``
+     - (111.672, 4.32)
+     - MY
+
+The channel between the upper and lower copies is 8.1 um, as in the
+product.
+
+The top's ports keep the product's edges and order. The 198 pins of the
+north edge keep their spacing and move 11.232 um west with the die's
+centre, so that they run from 70.860 to 100.428 um. The 193 pins of the
+south edge spanned the product's whole spine. They are spread over the
+narrower spine in the same order, with the gaps scaled down on the track
+grid, from 65.196 to 111.612 um. Take every position from the derivative's
+own ``assens_kse.lef``.
+
+Bumps
+~~~~~
+
+The derivative's top is fed from 56 flip-chip micro-bumps, 28 VDD and 28
+VSS, on the product's 25 um grid with 15 um pads. The sites form 7 columns
+and 8 rows centred on the die, the first at (13.398, 12.13) um. VDD stands
+where the column and row numbers, counted from 0, add up to an even number,
+and VSS where they add up to an odd one. The map of the sites and of the
+points at which each bump meets the M9 straps is
+``signoff/assens_kse_onebuffer.bumps.toml``, which sign-off reads and the
+hand-off set carries as ``assens_kse/bumps.toml``. Each pad feeds the two
+M9 straps of its net under it at a row of nine points, as in the product's
+map.
+
+The derivative's hand-off set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make onebuffer-handoff`` collects the derivative's set in
+``build/onebuffer/checks/handoff/``, and ``make onebuffer-handoff-check``
+reads it back. Each level's folder holds the files of the product's set
+under the same names (section Hand-off set), at 943 ps. The partition's
+GDS, abstract and timing views are the released files, byte for byte, and
+its netlist, parasitics and chains are the released layout's. The top's
+folder also holds the spare list of release 1.4's set (section Release
+1.4's hand-off set):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+   * - ``kse_partition/``
+     - ``kse_partition.gds``, ``kse_partition.lef``,
+       ``kse_partition_SS.lib``, ``kse_partition_TT.lib``,
+       ``kse_partition_FF.lib``, ``kse_partition.v``,
+       ``kse_partition_SS.spef``, ``kse_partition_TT.spef``,
+       ``kse_partition_FF.spef``, ``kse_partition.func.sdc``,
+       ``kse_partition.shift.sdc``, ``chains.txt``, ``final_cells.txt``
+   * - ``assens_kse/``
+     - ``assens_kse.gds``, ``assens_kse.lef``, ``assens_kse_SS.lib``,
+       ``assens_kse_TT.lib``, ``assens_kse_FF.lib``, ``assens_kse.v``,
+       ``assens_kse_SS.spef``, ``assens_kse_TT.spef``,
+       ``assens_kse_FF.spef``, ``assens_kse.func.sdc``,
+       ``assens_kse.shift.sdc``, ``chains.txt``, ``final_cells.txt``,
+       ``spares.csv``, ``bumps.toml``
+   * - ``cells/``
+     - ``cell_list.py``, ``approved.txt``, ``dont_use.txt``, ``cells.tsv``
+   * - (top)
+     - ``MANIFEST.rst``
+
+The released partition holds no spare cells, and its ``final_cells.txt``
+shows none. The top holds 12 groups of 17 cells, 204 spares, all free, in a
+row of their own in its ``final_cells.txt``. ``MANIFEST.rst`` names the
+sign-off report of ``kse_partition`` and of ``assens_kse_onebuffer`` and
+says, as each report does, whether it was a release run and which checks it
+left out. A release run gives its own report folders in
+``ONEBUFFER_SIGNOFF_kse_partition`` and ``ONEBUFFER_SIGNOFF_assens_kse``.
+The read-back compares the top on the partition's views with the
+derivative's own flat timing (``make onebuffer-flat-timing``) within the
+product's 12 ps for setup and 21 ps for hold. ``make
+onebuffer-handoff-check-test`` shows it failing on broken copies of the set,
+among them the top's netlist with a spare flop clocked from its group's high
+tie.
 
 Estimates
 ---------
