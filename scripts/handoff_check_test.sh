@@ -8,6 +8,7 @@ out=$root/build/handoff_check_test
 kit_liberty_dir=
 other_config=
 spare_flop=
+spare_level=kse_partition
 forward=()
 while (($#)); do
   case $1 in
@@ -17,6 +18,7 @@ while (($#)); do
     --kit-liberty-dir) kit_liberty_dir=$2; shift 2 ;;
     --other-config) other_config=$2; shift 2 ;;
     --spare-flop) spare_flop=$2; shift 2 ;;
+    --spare-level) spare_level=$2; shift 2 ;;
     *) echo "handoff test: unknown argument $1"; echo "HANDOFF CHECK TEST FAIL (cannot run)"; exit 1 ;;
   esac
 done
@@ -89,18 +91,24 @@ missing=$(scratch_set missing_file)
 rm "$missing/assens_kse/assens_kse_FF.lib"
 expect_fail missing_file "$missing" "assens_kse_FF.lib not found" --
 
-# Partition's netlist with a spare flop clocked from its group's high tie, which must count as unclocked
+# A level's netlist, the partition's unless another is named, with a spare flop clocked from its group's high
+# tie, which must count as unclocked
 if [[ -n $spare_flop ]]; then
+  case $spare_level in
+    kse_partition) spare_holder=partition ;;
+    assens_kse) spare_holder=top ;;
+    *) echo "handoff test: --spare-level $spare_level is no level"; echo "HANDOFF CHECK TEST FAIL (cannot run)"; exit 1 ;;
+  esac
   untied=$(scratch_set untied_spare)
-  netlist=$untied/kse_partition/kse_partition.v
+  netlist=$untied/$spare_level/$spare_level.v
   group=${spare_flop%_*}
   rm "$netlist"
   sed "s/^\( *[A-Za-z0-9_]* $spare_flop (\.CLK(\)${group}_lo)/\1${group}_hi)/" \
-    "$handoff_dir/kse_partition/kse_partition.v" > "$netlist"
+    "$handoff_dir/$spare_level/$spare_level.v" > "$netlist"
   grep -q "$spare_flop (.CLK(${group}_hi)" "$netlist" || {
-    echo "handoff test: the set's partition has no $spare_flop clocked from ${group}_lo";
+    echo "handoff test: the set's $spare_holder has no $spare_flop clocked from ${group}_lo";
     echo "HANDOFF CHECK TEST FAIL (cannot run)"; exit 1; }
-  expect_fail untied_spare "$untied" "kse_partition_func_SS FAIL: 1 registers have no clock" --
+  expect_fail untied_spare "$untied" "${spare_level}_func_SS FAIL: 1 registers have no clock" --
 fi
 
 # Kit's own sequential libraries, on which scan_en at 1 stops the clock at every gate

@@ -12,10 +12,10 @@ from pathlib import Path
 
 LEVELS = ("kse_partition", "assens_kse")
 
-# Macros whose kit views are typical only, by level
+# Macros whose kit views are typical only, by level, each named in the singular
 TYPICAL_ONLY = {
-    "kse_partition": ("fakeregfile_128x64", "the accumulator register files"),
-    "assens_kse": ("fakeram7_2048x39", "the input-buffer SRAMs"),
+    "kse_partition": ("fakeregfile_128x64", "the accumulator register file"),
+    "assens_kse": ("fakeram7_2048x39", "the input-buffer SRAM"),
 }
 
 # Files of the set that sign-off read, by level: hand-off name and the name in sign-off's inputs
@@ -235,13 +235,21 @@ def main():
     lines += ["Estimates", "---------", ""]
     for level in LEVELS:
         macro, role = TYPICAL_ONLY[level]
+        netlist = root / level / f"{level}.v"
+        if not netlist.is_file():
+            fail(f"{netlist} not found")
+        count = len(re.findall(rf"^\s*{macro}\s", netlist.read_text(), re.MULTILINE))
+        if not count:
+            fail(f"{netlist} holds no {macro}")
+        subject = f"{role}s (``{macro}``) have" if count > 1 else f"{role} (``{macro}``) has"
+        their, them = ("their", "them") if count > 1 else ("its", "it")
         figures = reports[level][1].get("figures", {})
         power = figures.get("macro_power_mw")
         power_text = f" Of the level's {figures['power_mw']:.1f} mW, {power:.1f} mW is the macros' power." \
             if power is not None and "power_mw" in figures else ""
-        lines += [f"In ``{level}``, {role} (``{macro}``) have a typical Liberty view only, which serves at SS and FF "
-                  f"too. Sign-off derates their cell delays by 10% (0.90 early, 1.10 late), so every slack through "
-                  f"them and their power are estimates.{power_text}", ""]
+        lines += [f"In ``{level}``, {subject} a typical Liberty view only, which serves at SS and FF "
+                  f"too. Sign-off derates {their} cell delays by 10% (0.90 early, 1.10 late), so every slack through "
+                  f"{them} and {their} power are estimates.{power_text}", ""]
     lines += ["The kit's SRAM and register-file macros have no layout. Each GDS keeps them as empty cells of their "
               "own name, for the macro's layout to be placed in:", ""]
     lines += [f"- ``{level}/{level}.gds``: {', '.join(f'``{name}``' for name in empties[level]) or 'none'}"
