@@ -46,10 +46,12 @@ onebuffer-levels:
 	  echo "onebuffer: linked the top of $(ONEBUFFER_TOP_SOURCE) and the partition of $(ONEBUFFER_PARTITION_SOURCE)"; \
 	fi
 
-ONEBUFFER_OWN_CHECKS := onebuffer-scan-shift onebuffer-reset-x onebuffer-flat-timing onebuffer-digit-skew \
+# The bump map and drop-source checks belong to the layout's rules, and fail here where those are missing.
+ONEBUFFER_CHECKS := onebuffer-scan-shift onebuffer-reset-x onebuffer-flat-timing onebuffer-digit-skew \
   onebuffer-clock-tree onebuffer-floorplan-check onebuffer-layout-check onebuffer-check-scan onebuffer-spare-check \
-  onebuffer-ir-sources-check onebuffer-final-cells onebuffer-bumps-check onebuffer-exceptions onebuffer-handoff-check
-.PHONY: onebuffer-checks $(ONEBUFFER_OWN_CHECKS)
+  onebuffer-final-cells onebuffer-exceptions
+ONEBUFFER_OWN_CHECKS := $(ONEBUFFER_CHECKS) onebuffer-bumps-check onebuffer-ir-sources-check onebuffer-handoff-check
+.PHONY: onebuffer-checks $(ONEBUFFER_CHECKS)
 
 onebuffer-checks: $(ONEBUFFER_OWN_CHECKS)
 
