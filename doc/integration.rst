@@ -763,7 +763,7 @@ folder also holds the spare list of release 1.4's set (section Release
      - ``MANIFEST.rst``
 
 The released partition holds no spare cells, and its ``final_cells.txt``
-shows none. The top holds 12 groups of 17 cells, 204 spares, all free, in a
+shows none. The top holds 10 groups of 17 cells, 170 spares, all free, in a
 row of their own in its ``final_cells.txt``. ``MANIFEST.rst`` names the
 sign-off report of ``kse_partition`` and of ``assens_kse_onebuffer`` and
 says, as each report does, whether it was a release run and which checks it
