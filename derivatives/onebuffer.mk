@@ -32,3 +32,12 @@ $(ONEBUFFER_DESIGN): $(ONEBUFFER_COPY) eco/eco1_design.py
 # Sign-off's lock, design and bench checks on the derivative's top
 onebuffer-function: $(ONEBUFFER_DESIGN)
 	signoff run signoff/$(ONEBUFFER_CONFIG).toml --only lock,design,bench -j 4 --out build/signoff/$(ONEBUFFER_CONFIG).function
+
+# What CI runs on the derivative: its cases, sign-off's lock, design and bench on the top, the netlist's
+# equivalence, the top placed on the released partition with sign-off's early checks, and the bump map with its
+# feed points. make test takes it after the product's groups.
+.PHONY: onebuffer-ci
+onebuffer-ci: onebuffer-cases-check onebuffer-cases-check-test onebuffer-function onebuffer-equivalence onebuffer-early \
+  onebuffer-bumps-check onebuffer-ir-sources-check onebuffer-ir-sources-test
+
+test: onebuffer-ci
