@@ -10,6 +10,8 @@ the findings R1.3-1 to R1.3-4 and the note R1.3-N1. The findings R1.4-1 to
 R1.4-4 and the notes R1.4-N1 to R1.4-N3 concern release 1.4's spare cells
 and ECO 2. The review of release 1.5's plan added the items R1.5-1 to
 R1.5-4 on the two-row derivative, and the review of its first pass R1.5-5.
+The review of release 1.6's plan added the items R1.6-1 to R1.6-4 on the
+one-buffer derivative, and the review of release 1.5 the item R1.6-5.
 Each row gives the failing case, its severity, the fix now in the design,
 and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg (``designs/assens_kse.json``).
@@ -407,6 +409,64 @@ Bench runs are named by their ``+test`` plusarg (``designs/assens_kse.json``).
        one-sided join stays as a ``tool:`` row in ``signoff/pending``.
      - ``make ir-sources-check``, ``make rows2-ir-sources-check``, the
        failing cases in ``make ir-sources-test``, sign-off ``ir``
+   * - R1.6-1
+     - The plan said the ports of the one-buffer derivative behave as the
+       product's at n up to 1,024, but every buffer read takes a write
+       cycle. At n = 1,024, l = 1 about 43 reads fall in the 1,024 write
+       cycles of the second ciphertext, each pushes a write back, and
+       ``s_ct_tready`` is low in about 43 cycles in which the product's is
+       high.
+     - medium
+     - At every n ``s_ct_tready`` may stay low for one more cycle per buffer
+       read (``doc/interface.rst``, Ciphertext stream). The ingress offers
+       ready only while its write queue can take a beat's two words.
+     - the derivative bench's port rule in every run, the n = 1,024
+       back-to-back case (``+then=back``, 52 extra low cycles against 52
+       reads), the bite check's ``ready_late`` mutant
+   * - R1.6-2
+     - A second ciphertext held behind the first one's reads lives almost a
+       whole key switch (about 196,000 cycles at n = 2,048, l = 4). If a
+       ring reset alone or an enable clear made the ingress refuse the rest
+       of it, it would never complete, the core would never go idle and
+       the upstream would stop mid-packet.
+     - medium
+     - A ciphertext whose first beat was taken is taken whole, also after a
+       ring reset alone or an enable clear (``doc/interface.rst``,
+       Ciphertext stream and Resets). Only the start of a packet waits for
+       the run state and a free record.
+     - the derivative's ``+then=held`` test: a ring reset alone and an
+       enable clear with a 2,048-coefficient second ciphertext held, each
+       followed by its completion and run
+   * - R1.6-3
+     - Write priority at the one buffer survives every case the plan
+       listed. At n = 2,048, l = 1 it only stretches the digit unit's
+       bursts, and at n = 256, l = 4 the read-ahead hides it.
+     - medium
+     - A back-to-back case at n = 1,024, l = 1 with the second ciphertext at
+       full rate, with the cadence measured through both key switches. The
+       bench also follows every buffer access against its own model of the
+       slots.
+     - ``+then=back`` on cases ``back1024`` and ``back2048``; the bite
+       check's ``write_priority`` mutant fails it by its cadence
+   * - R1.6-4
+     - A power goal of 86.0 mW for the one-buffer top was 1.8 mW looser than
+       its own reasoning, and would pass a buffer clock gate left open in
+       60% of cycles.
+     - medium
+     - The goal is 84.5 mW: the product top's 86.17 mW less the removed
+       buffer's 2.0 mW, with 0.3 mW for the spares.
+     - sign-off ``power`` against the goal in
+       ``signoff/assens_kse_onebuffer.toml``
+   * - R1.6-5
+     - The review of release 1.5 found no G = 4 case made for a key switch
+       whose last group holds fewer than four rows. Case ``rand_a`` (n = 37,
+       l = 3, R = 111) does end in a group of three rows, but only by its
+       random draw, and nothing stated it.
+     - low
+     - Case ``tail771`` (n = 257, l = 3, R = 771, last group of three rows)
+       runs in the product's smoke run on both levels' benches and first in
+       the derivative's. Every released level passes it.
+     - ``make tail771-check``; the ``smoke`` run of every level
 
 The review of the 1.2 GHz grade's plan also worked the following through
 and found them sound:
