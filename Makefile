@@ -184,20 +184,20 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 SIGNOFF_PARTITIONS := $(filter kse_partition_%,$(ROWS2_CONFIGS)) kse_partition $(filter kse_partition_%,$(GRADE_CONFIGS))
-SIGNOFF_TOPS := $(filter assens_kse_%,$(ROWS2_CONFIGS)) assens_kse assens_kse_eco1 $(filter assens_kse_%,$(GRADE_CONFIGS)) \
-  $(ECO2_CONFIG)
+SIGNOFF_TOPS := $(ONEBUFFER_CONFIG) $(filter assens_kse_%,$(ROWS2_CONFIGS)) assens_kse assens_kse_eco1 \
+  $(filter assens_kse_%,$(GRADE_CONFIGS)) $(ECO2_CONFIG)
 SIGNOFF_PARALLEL ?= 2
 
 # Levels whose run takes the release bars, as a release names them
 SIGNOFF_RELEASE_LEVELS ?=
 
-# Both grades, ECO 1, ECO 2 and the two-row derivative, then the own checks of each, the comparison of the released
-# databases with the sums of releases 1.2 and 1.4, the drop-in checks, the spare checks of both base levels and of
-# ECO 2's top, and the hand-off read-backs. The partitions are signed off first, since a top's run looks for its
+# Both grades, ECO 1, ECO 2 and both derivatives, then the own checks of each, the comparison of the released
+# databases with the sums of releases 1.2, 1.4 and 1.5, the drop-in checks, the spare checks of both base levels and
+# of ECO 2's top, and the hand-off read-backs. The partitions are signed off first, since a top's run looks for its
 # partition's own verdict on the same GDS. Two runs go side by side, each with its log beside its folder, the
-# derivative's first, since a release run of it takes the longest.
+# derivatives' first, since a release run of one takes the longest.
 signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $(ECO2_LAYOUT) rows2-flow $(ROWS2_DESIGNS) \
-    $(ROWS2_BUILT_VIEWS)
+    $(ROWS2_BUILT_VIEWS) onebuffer-flow $(ONEBUFFER_DESIGN)
 	status=0; \
 	mkdir -p build/signoff; \
 	for configs in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
@@ -208,5 +208,6 @@ signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) $(ECO1_OWN_CHECKS) eco1-stage-test handoff-check-eco1 release-sums release-sums-test \
 	  $(GRADE_OWN_CHECKS) $(GRADE_SPARE_CHECKS) grade-dropin grade-dropin-test grade-handoff-check \
-	  $(ECO2_OWN_CHECKS) $(ECO2_SPARE_CHECKS) eco2-handoff-test eco2-handoff-check $(ROWS2_OWN_CHECKS) || status=1; \
+	  $(ECO2_OWN_CHECKS) $(ECO2_SPARE_CHECKS) eco2-handoff-test eco2-handoff-check $(ROWS2_OWN_CHECKS) \
+	  $(ONEBUFFER_OWN_CHECKS) || status=1; \
 	exit $$status
