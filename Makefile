@@ -22,7 +22,6 @@ include tools/timing.mk
 -include derivatives/rows2.mk
 -include flow/rows2/rows2.mk
 -include derivatives/onebuffer.mk
--include flow/onebuffer/onebuffer.mk
 -include derivatives/onebuffer_bench.mk
 -include flow/onebuffer/onebuffer.mk
 -include flow/onebuffer/checks.mk
