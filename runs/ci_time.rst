@@ -75,7 +75,7 @@ last lines of each log and fails if any group failed. ``make ci-run-test``
 shows it fail, on a stand-in make, when a group or the shared group fails,
 and leave out the groups that wait for it. ``make test`` still runs every
 group in one make, one after the other. The times below are those of the
-last trial.
+last trial, and the one-buffer group's that of the trial after it.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +120,11 @@ last trial.
    * - ``rows2-top``: the derivative's top placed, early checks, bumps
      - rows2, flow-place
      - 97
+   * - ``onebuffer``: the one-buffer derivative's cases, top function,
+       netlist equivalence, the top placed on the released partition, early
+       checks, bumps and feed points (``make onebuffer-ci``)
+     - flow-place
+     - 218
 
 The ``shared`` group builds the files that several groups read, so that no
 two makes write them at once. A dry run of each group after it
@@ -131,9 +136,9 @@ its own folder (``build/signoff/<level>.<run>``).
 
 Thread counts stay pinned: each function group runs as many mutants at once
 as its ``FUNCTION_CORES``, and the layout, simulator and sign-off runs of the
-other groups take four threads at most. A ``onebuffer`` row runs
-``make onebuffer-ci`` after ``flow-place`` once a rule defines that target.
-Until then ``.ci/run`` prints that it left the group out.
+other groups take four threads at most. The ``onebuffer`` row runs
+``make onebuffer-ci`` after ``flow-place``, and ``.ci/run`` leaves the group
+out, saying so, on a commit whose make has no such rule.
 
 Results
 -------
@@ -161,6 +166,10 @@ Results
      - ``e18c618``
      - 1.12, 12.27
      - 490 s (8.2 min)
+   * - the same, with the one-buffer derivative's group
+     - ``43e7c37``
+     - 5.4, about 12
+     - 528 s (8.8 min), 12 groups passed
 
 The last trial ended with these lines:
 
@@ -188,5 +197,5 @@ What was not checked
 - The group lists in ``ci.mk`` name the targets of ``grade-ci`` and
   ``rows2-ci`` one by one, so a target added to either must also be added
   to a group.
-- The one-buffer derivative's group did not run, because no rule defines
-  ``onebuffer-ci`` yet.
+- The one-buffer derivative's group adds 218 s beside the others, and the
+  top's mutants (528 s) stay the longest group.
