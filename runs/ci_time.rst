@@ -168,7 +168,7 @@ Results
      - 490 s (8.2 min)
    * - the same, with the one-buffer derivative's group
      - ``43e7c37``
-     - 5.4, about 12
+     - 5.45 at the start, not taken at the end
      - 528 s (8.8 min), 12 groups passed
 
 The last trial ended with these lines:
