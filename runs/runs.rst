@@ -660,6 +660,15 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,488.9
+   * - release 1.6: ``--release`` on the one-buffer top in ``make signoff`` on a clean clone of 33dc7ce
+     - onebuffer-release-1
+     - sign-off
+     - +103.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 1,488.9
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -730,3 +739,6 @@ onebuffer-standin-1 to onebuffer-signoff-4 are the first pass of release 1.6's
 one-buffer top (``runs/onebuffer_first_pass.rst``). Its rows give the top
 alone, on the released partition. onebuffer-signoff-4 wrote the top's rows of
 ``runs/signoff.csv``, and onebuffer-signoff-5 passed against them.
+onebuffer-release-1 is release 1.6's release run of the one-buffer top, in
+the same ``make signoff`` that signed off the eight released levels again
+(``runs/release_1_6.rst``).
