@@ -170,6 +170,10 @@ Results
      - ``43e7c37``
      - 5.45 at the start, not taken at the end
      - 528 s (8.8 min), 12 groups passed
+   * - the same, on an otherwise idle machine after release 1.6's run
+     - ``10066c8``
+     - 0.62, 11.87
+     - 314 s (5.2 min), 12 groups passed
 
 The last trial ended with these lines:
 
@@ -192,8 +196,9 @@ top one after the other.
 What was not checked
 --------------------
 
-- No trial ran on an idle machine. CI has the machine to itself, so its
-  time should not exceed these.
+- Only the last trial ran on an otherwise idle machine. There every group
+  took about 40% less time than beside other work (the top's mutants 314 s
+  against 528 s).
 - The group lists in ``ci.mk`` name the targets of ``grade-ci`` and
   ``rows2-ci`` one by one, so a target added to either must also be added
   to a group.
