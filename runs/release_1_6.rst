@@ -41,6 +41,10 @@ What was run
      - the set packed; the read-back equals sign-off within 0.48 ps, and fails
        one figure against flat timing (below)
      - 1.7 min
+   * - ``.ci/run`` with an empty environment and HOME, on a clean clone of
+       ``10066c8`` (the release commit and CI records) after the release run
+     - 12 groups passed
+     - 314 s
    * - ``make ir-trace-assens_kse_onebuffer`` on the release run's report
      - 504 feed points a net; the solver joins all 864 VDD strap pieces
        between via stacks at one end only, as in release 1.5
@@ -118,6 +122,11 @@ the run (ports included), setup at SS in shift, hold at SS, TT and FF.
      - 103.3
      - 491.8
      - 39.3 / 23.4 / 11.6
+
+Each level's sign-off summary is in ``runs/excerpts/release_1_6/``, the
+one-buffer top's with its notes (``assens_kse_onebuffer_release.txt``),
+with the hand-off comparison (``onebuffer_handoff_check.txt``) and the
+feed point trace (``ir_trace.txt``).
 
 Power and drop on the sustained workload (shares 0.4% a partition, 1.6% a
 top) are those of release 1.5 on every released level. The one-buffer top
