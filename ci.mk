@@ -3,9 +3,9 @@
 # Each group is one make that .ci/run starts beside the others, once the groups that it waits for have passed.
 # make test runs every group in this order, one at a time.
 
-# Files that several groups read, built before those groups start
+# Files that several groups read, built before those groups start, the patched copies among them
 CI_SHARED := $(DONT_USE_TCL) $(VIEWS_DIR)/done $(SYNTH_DIR)/kse_partition/files.txt $(SYNTH_DIR)/assens_kse/files.txt \
-  $(ECO1_DIR)/assens_kse_eco1.json $(GRADE_DESIGNS)
+  $(ECO1_DIR)/assens_kse_eco1.json $(GRADE_DESIGNS) $(ECO2_DESIGN) $(ROWS2_DESIGNS) $(ONEBUFFER_DESIGN)
 
 # Model, cell list, unit benches, reset, bench script, source dates, the short-tail case and the CI entry itself
 CI_CHECKS := model-test cells-test unit reset-x reset-x-test run-bench-test keep-dates-test empty-rows-test \
@@ -31,8 +31,17 @@ CI_ROWS2 := rows2-cases-check rows2-function-top rows2-partition-views $(ROWS2_S
   rows2-outline-check rows2-outline-test
 CI_ROWS2_TOP := rows2-early rows2-bumps-check rows2-ir-sources-check
 
+# One-buffer derivative, whose own list stays in its rules
+CI_ONEBUFFER := onebuffer-ci
+
+# Bite checks of each patched bench, with their tests
+CI_ECO1_BITE := eco1-bench-bite eco1-bench-bite-test
+CI_ECO2_BITE := eco2-bench-bite eco2-bench-bite-test
+CI_ROWS2_BITE := rows2-bench-bite rows2-bench-bite-test
+CI_ONEBUFFER_BITE := onebuffer-bench-bite onebuffer-bench-bite-test
+
 CI_GROUPS := shared checks function-kse_partition function-assens_kse flow-place flow-checks flow-top grade-function \
-  grade-place rows2 rows2-top
+  grade-place rows2 rows2-top onebuffer eco1-bite eco2-bite rows2-bite onebuffer-bite
 
 .PHONY: $(addprefix ci-,$(CI_GROUPS)) ci-run-test
 ci-shared: $(CI_SHARED)
@@ -46,7 +55,13 @@ ci-grade-function: $(CI_GRADE_FUNCTION)
 ci-grade-place: $(CI_GRADE_PLACE)
 ci-rows2: $(CI_ROWS2)
 ci-rows2-top: $(CI_ROWS2_TOP)
+ci-onebuffer: $(CI_ONEBUFFER)
+ci-eco1-bite: $(CI_ECO1_BITE)
+ci-eco2-bite: $(CI_ECO2_BITE)
+ci-rows2-bite: $(CI_ROWS2_BITE)
+ci-onebuffer-bite: $(CI_ONEBUFFER_BITE)
 
-# Run .ci/run on a stand-in make that passes every group, fails one, fails the shared group, and knows onebuffer-ci
+# Run .ci/run on a stand-in make that passes every group, on fewer processors, and fails one group and the shared one
 ci-run-test:
 	bash tests/ci_run_test.sh build/verify/ci_run_test
+

@@ -8,33 +8,57 @@ rm -rf "$work"
 mkdir -p "$work/bin"
 work=$(cd "$work" && pwd)
 
-# Stand in for make: fail the targets named in FAIL_TARGETS, and know onebuffer-ci only when ONEBUFFER is set
-cat > "$work/bin/make" <<'EOF'
+# Stand in for make: hold every processor of the group for a moment, fail where another group holds one or where
+# FUNCTION_CORES differs from nproc, and fail the targets named in FAIL_TARGETS
+cat > "$work/bin/make" <<'EOF_MAKE'
 #!/bin/bash
 [ "$1" = --no-print-directory ] && shift
-if [ "$1" = -q ]; then
-  [ -n "${ONEBUFFER:-}" ] && exit 1
-  echo "make: *** No rule to make target '$2'.  Stop."
-  exit 2
-fi
-echo "stand-in make: $*"
+target=$1
+shift
+echo "stand-in make: $target $* on $(nproc) processors"
+allowed=$(sed -n 's/^Cpus_allowed_list:[[:space:]]*//p' /proc/self/status)
+held=()
+for range in ${allowed//,/ }; do
+  for ((cpu = ${range%-*}; cpu <= ${range#*-}; cpu++)); do
+    if ! mkdir "$HELD/$cpu" 2>/dev/null; then
+      echo "stand-in make: processor $cpu is held by $(cat "$HELD/$cpu/group")"
+      exit 3
+    fi
+    echo "$target" > "$HELD/$cpu/group"
+    held+=("$cpu")
+  done
+done
+for word in "$@"; do
+  if [[ $word == FUNCTION_CORES=* ]] && [ "${word#*=}" != "$(nproc)" ]; then
+    echo "stand-in make: $word on $(nproc) processors"
+    exit 4
+  fi
+done
+sleep 0.5
+for cpu in "${held[@]}"; do
+  rm -r "${HELD:?}/$cpu"
+done
 case " ${FAIL_TARGETS:-} " in
-  *" $1 "*) echo "stand-in make: $1 failed"; exit 2;;
+  *" $target "*) echo "stand-in make: $target failed"; exit 2;;
 esac
-EOF
+EOF_MAKE
 chmod +x "$work/bin/make"
 
+groups=$(bash "$root/.ci/run" --list | wc -l)
 failures=0
+count=0
 
-# Run the entry in a tree of its own and compare its exit code and lines
+# Run the entry in a tree of its own, on the processors given, and compare its exit code and lines
 check() {
-  local name=$1 expected_code=$2 fail_targets=$3 onebuffer=$4
+  local name=$1 cpus=$2 expected_code=$3 fail_targets=$4
   shift 4
   local tree=$work/$name code line
-  mkdir -p "$tree/.ci"
+  count=$((count + 1))
+  mkdir -p "$tree/.ci" "$work/$name.held"
   cp "$root/.ci/run" "$tree/.ci/run"
-  echo "ci_run_test: $name"
-  PATH="$work/bin:$PATH" FAIL_TARGETS="$fail_targets" ONEBUFFER="$onebuffer" bash "$tree/.ci/run" > "$tree.log" 2>&1
+  echo "ci_run_test: $name on processors $cpus"
+  PATH="$work/bin:$PATH" HELD="$work/$name.held" FAIL_TARGETS="$fail_targets" \
+    taskset -c "$cpus" bash "$tree/.ci/run" > "$tree.log" 2>&1
   code=$?
   if [ "$code" != "$expected_code" ]; then
     echo "FAIL $name: exit $code, expected $expected_code"
@@ -50,15 +74,31 @@ check() {
       return
     fi
   done
-  echo "ok   $name (exit $code)"
+  echo "ok   $name (exit $code, $(grep -c ' started on ' "$tree.log") groups started)"
 }
 
-check all_pass 0 "" "" '^11 passed, 0 failed$' 'onebuffer left out: no rule makes onebuffer-ci yet'
-check onebuffer_rule 0 "" yes '^12 passed, 0 failed$' 'onebuffer passed in'
-check flow_place_fails 1 ci-flow-place "" '^7 passed, 4 failed$' '==== flow-place: failed' \
-  '==== flow-top: not run' '==== rows2-top: not run' 'group flow-checks not run: flow-place did not pass'
-check shared_fails 1 ci-shared "" '^3 passed, 8 failed$' '==== grade-function: not run' '==== checks: passed'
-check onebuffer_fails 1 onebuffer-ci yes '^11 passed, 1 failed$' '==== onebuffer: failed'
+check all_pass 0-14 0 "" "^$groups passed, 0 failed$" 'ci:.* 15 processors (0 1 2 3 4 5 6 7 8 9 10 11 12 13 14)' \
+  'function-assens_kse started on 6 processors' 'function-kse_partition started on 4 processors' \
+  'eco1-bite started on 2 processors' 'running threads of the groups median'
+check few_processors 2-4 0 "" "^$groups passed, 0 failed$" 'ci:.* 3 processors (2 3 4)' \
+  'function-assens_kse started on 1 processor (.)' 'flow-place started on 3 processors (2,3,4)'
+check flow_place_fails 0-14 1 ci-flow-place "^$((groups - 5)) passed, 5 failed$" '==== flow-place: failed' \
+  '==== flow-top: not run' '==== rows2-top: not run' '==== onebuffer: not run' \
+  'group flow-checks not run: flow-place did not pass'
+check shared_fails 0-14 1 ci-shared '^3 passed, 13 failed$' '==== grade-function: not run' '==== checks: passed' \
+  '==== eco1-bite: not run'
+check bite_fails 0-14 1 ci-onebuffer-bite "^$((groups - 1)) passed, 1 failed$" '==== onebuffer-bite: failed'
 
-echo "$((5 - failures)) passed, $failures failed"
+# Name each group and its target in the list
+count=$((count + 1))
+echo "ci_run_test: list"
+listed=$(bash "$root/.ci/run" --list)
+if grep -qx 'eco2-bite ci-eco2-bite' <<< "$listed"; then
+  echo "ok   list ($groups groups)"
+else
+  echo "FAIL list: no line 'eco2-bite ci-eco2-bite'"
+  failures=$((failures + 1))
+fi
+
+echo "$((count - failures)) passed, $failures failed"
 [ "$failures" = 0 ]
