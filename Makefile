@@ -106,8 +106,9 @@ early: build/flow/kse_partition/place.def build/flow/assens_kse/place.def \
 	  signoff run signoff/$$level.toml --early build/flow/$$level/place.def --out build/signoff/$$level.early || exit 1; \
 	done
 
-# Everything that CI runs, group by group (ci.mk)
-test: $(addprefix ci-,$(CI_GROUPS))
+# Everything that CI runs, group by group (ci.mk), and the lists of the grade and the two-row derivative, which
+# the groups must hold between them
+test: $(addprefix ci-,$(CI_GROUPS)) grade-ci rows2-ci
 	@echo "test: all checks passed"
 
 # Own checks: scan shift, reset in four states, power estimate, bench script

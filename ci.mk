@@ -7,9 +7,10 @@
 CI_SHARED := $(DONT_USE_TCL) $(VIEWS_DIR)/done $(SYNTH_DIR)/kse_partition/files.txt $(SYNTH_DIR)/assens_kse/files.txt \
   $(ECO1_DIR)/assens_kse_eco1.json $(GRADE_DESIGNS) $(ECO2_DESIGN) $(ROWS2_DESIGNS) $(ONEBUFFER_DESIGN)
 
-# Model, cell list, unit benches, reset, bench script, source dates, the short-tail case and the CI entry itself
+# Model, cell list, unit benches, reset, bench script, source dates, the short-tail case, the CI entry itself and
+# its groups
 CI_CHECKS := model-test cells-test unit reset-x reset-x-test run-bench-test keep-dates-test empty-rows-test \
-  tail771-check tail771-check-test ci-run-test
+  tail771-check tail771-check-test ci-run-test ci-groups-check ci-groups-check-test
 
 # Product synthesis, the partition through its timing views and the top through placement
 CI_FLOW_PLACE := flow-place $(foreach corner,$(FLOW_CORNERS),$(PARTITION_DIR)/kse_partition_$(corner).lib)
@@ -43,7 +44,7 @@ CI_ONEBUFFER_BITE := onebuffer-bench-bite onebuffer-bench-bite-test
 CI_GROUPS := shared checks function-kse_partition function-assens_kse flow-place flow-checks flow-top grade-function \
   grade-place rows2 rows2-top onebuffer eco1-bite eco2-bite rows2-bite onebuffer-bite
 
-.PHONY: $(addprefix ci-,$(CI_GROUPS)) ci-run-test
+.PHONY: $(addprefix ci-,$(CI_GROUPS)) ci-run-test ci-groups-check ci-groups-check-test
 ci-shared: $(CI_SHARED)
 ci-checks: $(CI_CHECKS)
 ci-function-kse_partition: function-kse_partition
@@ -65,3 +66,11 @@ ci-onebuffer-bite: $(CI_ONEBUFFER_BITE)
 ci-run-test:
 	bash tests/ci_run_test.sh build/verify/ci_run_test
 
+# Every target of make test in exactly one group, and every group in .ci/run
+ci-groups-check:
+	$(PYTHON) scripts/check_ci_groups.py
+
+# Leave a target out of its group, put one in two groups, give make test a target and an aggregate of no group,
+# drop a group from the CI entry and break the make files, and expect the check to fail on each
+ci-groups-check-test:
+	bash tests/ci_groups_test.sh build/verify/ci_groups_test
