@@ -66,11 +66,12 @@ ci-onebuffer-bite: $(CI_ONEBUFFER_BITE)
 ci-run-test:
 	bash tests/ci_run_test.sh build/verify/ci_run_test
 
-# Every target of make test in exactly one group, and every group in .ci/run
+# Every target of make test in exactly one group, and every group in the table of .ci/run
 ci-groups-check:
 	$(PYTHON) scripts/check_ci_groups.py
 
 # Leave a target out of its group, put one in two groups, give make test a target and an aggregate of no group,
-# drop a group from the CI entry and break the make files, and expect the check to fail on each
+# drop a group from the CI entry and a column from one of its rows, break the make files, and expect the check to
+# fail on each
 ci-groups-check-test:
 	bash tests/ci_groups_test.sh build/verify/ci_groups_test

@@ -83,28 +83,32 @@ def read_database(root, make_arguments):
     return groups, rules
 
 
-def read_entry(root, entry):
-    """Group names and targets that the CI entry runs."""
-    command = ["bash", entry, "--list"]
-    result = subprocess.run(command, cwd=root, capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout + result.stderr)
-        fail(f"{entry} --list exited {result.returncode}")
+def read_entry(root, entry, problems):
+    """Group names and targets of the CI entry's table, read as text, since running an older entry would start CI."""
+    path = root / entry
+    if not path.is_file():
+        fail(f"{entry} not found")
+    text = path.read_text()
+    table = re.search(r"^group_table=\(\n(.*?)^\)$", text, re.M | re.S)
+    if not table:
+        fail(f"{entry} holds no group_table")
     listed = {}
-    for line in result.stdout.splitlines():
-        words = line.split()
-        if len(words) != 2:
-            fail(f"unparsed line of {entry} --list: {line}")
-        listed[words[0]] = words[1]
+    for line in table[1].splitlines():
+        row = re.match(r'^\s*"([^"]*)"\s*$', line)
+        words = row[1].split() if row else []
+        if len(words) < 4:
+            problems.append(f"unparsed row of the table in {entry}: {line.strip()}")
+            continue
+        listed[words[0]] = words[3]
     if not listed:
-        fail(f"{entry} --list names no group")
+        fail(f"the table in {entry} names no group")
     return listed
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=".", help="folder of the Makefile")
-    parser.add_argument("--entry", default=".ci/run", help="CI entry, run with --list")
+    parser.add_argument("--entry", default=".ci/run", help="CI entry, whose group_table is read")
     parser.add_argument("make_arguments", nargs="*", help="more arguments for make, after --")
     arguments = parser.parse_args()
     root = Path(arguments.root)
@@ -168,7 +172,7 @@ def main():
             problems.append(f"{leaf} (from {named}) is in {count} groups: {', '.join(holders[leaf])}")
 
     # The CI entry runs every group and nothing else
-    listed = read_entry(root, arguments.entry)
+    listed = read_entry(root, arguments.entry, problems)
     print(f"ci groups: {arguments.entry} runs {len(listed)} groups")
     for name in groups:
         if name not in listed:

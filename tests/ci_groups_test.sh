@@ -52,9 +52,11 @@ if [[ " $place " != *" spare-check-test "* ]] || [ -z "$top" ]; then
 fi
 left_out=$(sed 's/ *\bspare-check-test\b//' <<< "$place")
 
-# Write an entry that leaves out one group
+# Write an entry that leaves out one group, and one whose row of that group lacks a column
 sed '/^  "eco1-bite /d' .ci/run > "$work/run"
 grep -q '"eco2-bite ' "$work/run" && ! grep -q '"eco1-bite ' "$work/run" || { echo "FAIL: no entry without eco1-bite"; exit 1; }
+sed 's/^  "eco1-bite .*/  "eco1-bite shared ci-eco1-bite"/' .ci/run > "$work/short_row"
+grep -q '^  "eco1-bite shared ci-eco1-bite"$' "$work/short_row" || { echo "FAIL: no entry with a short row"; exit 1; }
 
 check own 0 '^CI GROUPS PASS'
 check left_out 1 'spare-check-test (from grade-ci) is in no group' -- "CI_GRADE_PLACE=$left_out"
@@ -67,6 +69,7 @@ check outside_groups 1 'stray-check (from test) is in no group' \
 check stray_aggregate 1 'aggregate stray-ci is not a prerequisite of make test' \
   -- $(extra aggregate '.PHONY: stray-ci' 'stray-ci: model-test')
 check entry_without_group 1 "$work/run does not run group eco1-bite" --entry "$work/run"
+check entry_short_row 1 'unparsed row of the table in .*short_row: "eco1-bite shared ci-eco1-bite"' --entry "$work/short_row"
 # shellcheck disable=SC2046
 check broken_make 1 "cannot read make's database" -- $(extra broken '$(error broken on purpose)')
 

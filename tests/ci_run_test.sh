@@ -44,7 +44,7 @@ esac
 EOF_MAKE
 chmod +x "$work/bin/make"
 
-groups=$(bash "$root/.ci/run" --list | wc -l)
+groups=$(sed -n '/^group_table=(/,/^)/p' "$root/.ci/run" | grep -c '^  "')
 failures=0
 count=0
 
@@ -88,17 +88,6 @@ check flow_place_fails 0-14 1 ci-flow-place "^$((groups - 5)) passed, 5 failed$"
 check shared_fails 0-14 1 ci-shared '^3 passed, 13 failed$' '==== grade-function: not run' '==== checks: passed' \
   '==== eco1-bite: not run'
 check bite_fails 0-14 1 ci-onebuffer-bite "^$((groups - 1)) passed, 1 failed$" '==== onebuffer-bite: failed'
-
-# Name each group and its target in the list
-count=$((count + 1))
-echo "ci_run_test: list"
-listed=$(bash "$root/.ci/run" --list)
-if grep -qx 'eco2-bite ci-eco2-bite' <<< "$listed"; then
-  echo "ok   list ($groups groups)"
-else
-  echo "FAIL list: no line 'eco2-bite ci-eco2-bite'"
-  failures=$((failures + 1))
-fi
 
 echo "$((count - failures)) passed, $failures failed"
 [ "$failures" = 0 ]
