@@ -77,17 +77,41 @@ check() {
   echo "ok   $name (exit $code, $(grep -c ' started on ' "$tree.log") groups started)"
 }
 
-check all_pass 0-14 0 "" "^$groups passed, 0 failed$" 'ci:.* 15 processors (0 1 2 3 4 5 6 7 8 9 10 11 12 13 14)' \
-  'function-assens_kse started on 6 processors' 'function-kse_partition started on 4 processors' \
+# Take every processor that the test may use, and the first three of them
+allowed=$(sed -n 's/^Cpus_allowed_list:[[:space:]]*//p' /proc/self/status)
+cpus=()
+for range in ${allowed//,/ }; do
+  for ((cpu = ${range%-*}; cpu <= ${range#*-}; cpu++)); do
+    cpus+=("$cpu")
+  done
+done
+all=$(IFS=,; echo "${cpus[*]}")
+three=$(IFS=,; echo "${cpus[*]:0:3}")
+if [ ${#cpus[@]} -lt 3 ]; then
+  echo "FAIL: the test needs three processors, and only $allowed are allowed"
+  exit 1
+fi
+
+# Give the counts that the entry should hand out on all of them
+share() {
+  local count=$((${#cpus[@]} * $1 / 100))
+  [ $count -ge 1 ] || count=1
+  echo $count
+}
+top_cores=$(share 40)
+partition_cores=$(share 27)
+
+check all_pass "$all" 0 "" "^$groups passed, 0 failed$" "ci:.* ${#cpus[@]} processors (${cpus[*]})" \
+  "function-assens_kse started on $top_cores processor" "function-kse_partition started on $partition_cores processor" \
   'eco1-bite started on 2 processors' 'running threads of the groups median'
-check few_processors 2-4 0 "" "^$groups passed, 0 failed$" 'ci:.* 3 processors (2 3 4)' \
-  'function-assens_kse started on 1 processor (.)' 'flow-place started on 3 processors (2,3,4)'
-check flow_place_fails 0-14 1 ci-flow-place "^$((groups - 5)) passed, 5 failed$" '==== flow-place: failed' \
+check few_processors "$three" 0 "" "^$groups passed, 0 failed$" "ci:.* 3 processors (${cpus[*]:0:3})" \
+  'function-assens_kse started on 1 processor (.)' "flow-place started on 3 processors ($three)"
+check flow_place_fails "$all" 1 ci-flow-place "^$((groups - 5)) passed, 5 failed$" '==== flow-place: failed' \
   '==== flow-top: not run' '==== rows2-top: not run' '==== onebuffer: not run' \
   'group flow-checks not run: flow-place did not pass'
-check shared_fails 0-14 1 ci-shared '^3 passed, 13 failed$' '==== grade-function: not run' '==== checks: passed' \
+check shared_fails "$all" 1 ci-shared '^3 passed, 13 failed$' '==== grade-function: not run' '==== checks: passed' \
   '==== eco1-bite: not run'
-check bite_fails 0-14 1 ci-onebuffer-bite "^$((groups - 1)) passed, 1 failed$" '==== onebuffer-bite: failed'
+check bite_fails "$all" 1 ci-onebuffer-bite "^$((groups - 1)) passed, 1 failed$" '==== onebuffer-bite: failed'
 
 echo "$((count - failures)) passed, $failures failed"
 [ "$failures" = 0 ]
