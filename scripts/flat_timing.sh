@@ -3,11 +3,12 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: flat_timing.sh flat|skew [--flow-dir DIR] [--sdc-dir DIR] [--grade GRADE] [--out DIR]"
+usage="usage: flat_timing.sh flat|skew|balance [--flow-dir DIR] [--sdc-dir DIR] [--grade GRADE] [--out DIR]"
 check=${1:-}
 case $check in
   flat) title="FLAT TIMING"; script=$root/scripts/flat_timing.tcl; modes="func shift" ;;
   skew) title="DIGIT SKEW"; script=$root/scripts/digit_skew.tcl; modes="func" ;;
+  balance) title="CLOCK BALANCE"; script=$root/scripts/clock_balance.tcl; modes="func" ;;
   *) echo "$usage"; echo "FLAT TIMING FAIL (cannot run)"; exit 1 ;;
 esac
 shift
@@ -130,6 +131,28 @@ summary=$out/summary.txt
         session=${mode}_$corner
         echo "- $mode $corner: clk from $(figure $session reference_clk), ring_clk from $(figure $session reference_ring_clk)"
       done
+    done
+  elif [[ $check == balance ]]; then
+    echo "Clock arrival of clk at every rising-edge register of the flat design, functional mode, 5% OCV, midway"
+    echo "between early and late, as the constraints' mean-arrival reference measures it. Times in ps. The top's"
+    echo "registers are the ones that timing on the partitions' views sees, and the issue registers are among them."
+    echo
+    echo "| Corner | Group | Registers | Mean | Lowest | Highest | Deviation |"
+    echo "|---|---|---|---|---|---|---|"
+    for corner in $corners; do
+      session=func_$corner
+      for group in all top issue top_other u_part0 u_part1 u_part2 u_part3; do
+        echo "| $corner | $group | $(figure $session ${group}_count) | $(figure $session ${group}_mean) |" \
+          "$(figure $session ${group}_low) | $(figure $session ${group}_high) | $(figure $session ${group}_deviation) |"
+      done
+    done
+    echo
+    echo "| Corner | Top's mean after the flat mean | Flat reference | Its arrival | Reference on the views | Its arrival |"
+    echo "|---|---|---|---|---|---|"
+    for corner in $corners; do
+      session=func_$corner
+      echo "| $corner | $(figure $session gap) | $(figure $session reference_flat) | $(figure $session reference_flat_arrival) |" \
+        "$(figure $session reference_views) | $(figure $session reference_views_arrival) |"
     done
   else
     echo "Group broadcast from the top's issue registers to the port registers of u_part0 to u_part3, functional"

@@ -112,3 +112,25 @@ onebuffer-final-cells: onebuffer-levels $(DONT_USE_TCL)
 # Class the endpoints of every timing exception as crossing registers
 onebuffer-exceptions: onebuffer-levels
 	$(EXCEPTIONS_ENV) bash scripts/exceptions.sh --flow-dir $(ONEBUFFER_LEVELS) --out $(ONEBUFFER_CHECK_DIR)/exceptions
+
+# Port slack on the views against flat timing, and the clock arrival by register group
+# The layout's rules are no prerequisites, as for every check here. The global-route stage is read from the
+# flow folder, where the routing step keeps it, to judge a change before detailed routing.
+PORT_GAP_ENV = $(TIMING_ENV) STA='$(HANDOFF_STA)'
+.PHONY: onebuffer-port-gap onebuffer-port-gap-global-route port-gap port-gap-test
+onebuffer-port-gap: onebuffer-levels $(HANDOFF_LIBERTY)
+	$(PORT_GAP_ENV) bash scripts/port_gap.sh --top-dir $(ONEBUFFER_TOP) --partition-dir $(ONEBUFFER_PARTITION) \
+	  --out $(ONEBUFFER_CHECK_DIR)/port_gap
+
+onebuffer-port-gap-global-route: $(HANDOFF_LIBERTY)
+	$(PORT_GAP_ENV) bash scripts/port_gap.sh --top-dir $(ONEBUFFER_FLOW_DIR)/assens_kse \
+	  --partition-dir $(ONEBUFFER_PARTITION_DIR) --stage global_route --out $(ONEBUFFER_CHECK_DIR)/port_gap_global_route
+
+# the same on the product's top, for comparison
+port-gap: $(HANDOFF_LIBERTY)
+	$(PORT_GAP_ENV) bash scripts/port_gap.sh --top-dir build/flow/assens_kse --partition-dir build/flow/kse_partition \
+	  --out build/timing/port_gap
+
+# Show the comparison fail where a stage's netlist or a partition's view is missing
+port-gap-test: $(HANDOFF_LIBERTY)
+	$(PORT_GAP_ENV) bash scripts/port_gap_test.sh build/flow/assens_kse build/flow/kse_partition build/verify/port_gap_test
