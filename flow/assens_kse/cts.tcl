@@ -52,7 +52,9 @@ report_block_clocks $partition_master clk $partition_views clk $broadcast_regist
 report_block_clocks $partition_master ring_clk $partition_views ring_clk $ring_registers
 
 # repair setup and hold at both corners and in both modes
+read_repair_constraints
 repair_timing -setup -hold -hold_margin $hold_margin
+read_constraints_as_written
 
 # legalize
 detailed_placement

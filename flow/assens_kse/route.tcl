@@ -23,11 +23,18 @@ report_block_clocks $partition_master clk $partition_views clk $broadcast_regist
 
 # repair timing on the global routes
 global_route -start_incremental
+read_repair_constraints
 repair_timing -setup -hold -hold_margin $hold_margin
+read_constraints_as_written
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage global_route_repaired
+
+# keep the repaired global routes, to judge a change before detailed routing
+write_db $::env(RESULTS_DIR)/global_route.odb
+write_verilog $::env(RESULTS_DIR)/global_route.v
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/global_route.spef
 
 # check antennas
 # The kit's LEF has no antenna rules, so none are found and no diodes are placed; stop if that changes.

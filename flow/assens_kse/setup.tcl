@@ -6,6 +6,7 @@ source $flow_lib/stage.tcl
 source $flow_lib/clock_tree.tcl
 source $flow_lib/scan.tcl
 source $flow_lib/top_clock.tcl
+source $flow_lib/top_repair.tcl
 
 set design assens_kse
 set partition_master kse_partition
