@@ -300,13 +300,17 @@ words once, in order, and a word of the next ciphertext is written into its
 word only after that word's earlier content has been read. At n up to
 1,024 both ciphertexts fit whole. Above 1,024 the second ciphertext's tail
 waits for the first key switch's reads, and ``s_ct_tready`` stays low while
-it waits. Each buffer read takes the buffer for a cycle, so at every n
-``s_ct_tready`` may stay low for one more cycle per read than on the other
-tops. Words that an early ``s_ct_tlast`` leaves unwritten stay claimed until
-the key switch has read past them, so the next ciphertext's place never
-moves. A ciphertext whose first beat was taken is taken whole, also after a
-ring reset alone or once EN is cleared, so that a second ciphertext held
-behind the first one's reads always completes.
+it waits. At most four of its words wait to be written at a time, so from
+beat 2 on, beat m waits for the slot of word 2m-3 (the second word of beat
+m-2). Counting the ``clk`` edge on which the buffer reads the word held in
+that slot as edge 0, beat m is taken at the latest on edge 2. Each buffer
+read takes the buffer for a cycle, so at every n ``s_ct_tready`` may stay
+low for one more cycle per read than on the other tops. Words that an
+early ``s_ct_tlast`` leaves unwritten stay claimed until the key switch has
+read past them, so the next ciphertext's place never moves. A ciphertext
+whose first beat was taken is taken whole, also after a ring reset alone or
+once EN is cleared, so that a second ciphertext held behind the first one's
+reads always completes.
 
 Result stream
 -------------
