@@ -105,7 +105,7 @@ check all_pass "$all" 0 "" "^$groups passed, 0 failed$" "ci:.* ${#cpus[@]} proce
   "function-assens_kse started on $top_cores processor" "function-kse_partition started on $partition_cores processor" \
   'eco1-bite started on 2 processors' 'running threads of the groups median'
 check few_processors "$three" 0 "" "^$groups passed, 0 failed$" "ci:.* 3 processors (${cpus[*]:0:3})" \
-  'function-assens_kse started on 1 processor (.)' "flow-place started on 3 processors ($three)"
+  'function-assens_kse started on 1 processor ([0-9]*)' "flow-place started on 3 processors ($three)"
 check flow_place_fails "$all" 1 ci-flow-place "^$((groups - 5)) passed, 5 failed$" '==== flow-place: failed' \
   '==== flow-top: not run' '==== rows2-top: not run' '==== onebuffer: not run' \
   'group flow-checks not run: flow-place did not pass'
