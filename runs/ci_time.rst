@@ -1,147 +1,160 @@
 CI time
 =======
 
-CI (``.ci/run``) took 26 to 27 minutes against its 20-minute aim, because
-``make test`` ran every check in one make, one target at a time, on a
-machine of 15 cores. It now runs the checks in groups (``ci.mk``), each a
-make of its own with its log in ``build/ci_logs``, side by side. Every
-trial below ran on a clean clone of the branch with an empty environment and
-HOME (``env -i PATH=/usr/local/bin:/usr/bin:/bin HOME= bash .ci/run``). The
-machine was shared with other layout runs during each trial, so the load
-average before and after each trial is given with it.
+CI (``.ci/run``) runs the checks of ``make test`` in groups (``ci.mk``),
+each a make of its own with its log in ``build/ci_logs``, side by side on a
+machine of 15 cores, and must finish within 20 minutes. Each group runs on
+processors of its own, and the groups that run at once never hold more
+processors than ``nproc`` gives. CI now also runs the bite checks of the
+four patched benches and a check that every target of ``make test`` is in
+exactly one group.
 
-Where the time went
--------------------
+Every trial below ran on a clean clone of the branch with an empty
+``build/``, environment and HOME
+(``env -i PATH=/usr/local/bin:/usr/bin:/bin HOME= bash .ci/run``). The
+machine was shared with other layout and sign-off runs during each trial, so
+the load at the start and end and what else ran are given with it.
 
-Each target of the old ``make test`` was run alone, in the old order, with
-its wall time taken (commit ``6d9077b``, load average 0.01 at the start and
-9.04 at the end). The twelve longest of the 29 targets:
+Processors
+----------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Seconds
-     - What takes the time
-   * - ``function``
-     - 493
-     - sign-off's bench, coverage and mutants, one level after the other
-   * - ``rows2-ci``
-     - 299
-     - the derivative's copy and cases, its partition to timing views, its
-       top placed, early checks
-   * - ``grade-ci``
-     - 227
-     - three bench-only sign-off runs, the grade's partition placed
-   * - ``flow-place``
-     - 180
-     - synthesis, the partition through its timing views, the top placed
-   * - ``unit``
-     - 125
-     - the unit benches on both simulators
-   * - ``early``
-     - 88
-     - both levels, one after the other
-   * - ``exceptions``
-     - 68
-     - the top's back end, which no other target needs
-   * - ``cells-test``
-     - 59
-     - reading every Liberty file of the kit
-   * - ``eco1-function``
-     - 52
-     - a bench-only sign-off run
-   * - ``exceptions-test``
-     - 23
-     -
-   * - ``eco-test``
-     - 22
-     -
-   * - ``run-bench-test``
-     - 19
-     -
-
-The 29 targets took 1,708 s together. The mutants alone took 199 s on the
-partition and 290 s on the top, on eight cores each, so no split of the other
-targets could bring CI near 20 minutes while the two levels' mutants ran one
-after the other.
-
-Groups
-------
-
-The groups and the groups that each waits for are listed in ``.ci/run``,
-which starts each group once those have passed, waits for all, prints the
-last lines of each log and fails if any group failed. ``make ci-run-test``
-shows it fail, on a stand-in make, when a group or the shared group fails,
-and leave out the groups that wait for it. ``make test`` still runs every
-group in one make, one after the other. The times below are those of the
-last trial, and the one-buffer group's that of the trial after it.
+``.ci/run`` reads ``nproc`` when it starts and hands each group a set of
+processors, bound with ``taskset``. A group's count is either fixed or a
+share of ``nproc``:
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Waits for
+     - Processors
+     - Why
+   * - ``function-assens_kse``
+     - 40% of ``nproc`` (6 of 15), its ``FUNCTION_CORES``
+     - one mutant a processor
+   * - ``function-kse_partition``
+     - 27% of ``nproc`` (4 of 15), its ``FUNCTION_CORES``
+     - one mutant a processor
+   * - the four bite groups
+     - 2
+     - one simulator run at a time
+   * - ``shared``
+     - 1
+     - scripts on one thread
+   * - every other group
+     - 4
+     - the thread pins of its rules (layout, timer, sign-off ``-j 4``)
+
+A group starts once the groups that it waits for have passed and its count
+of processors is free, and it gives them back when it ends. The table in
+``.ci/run`` is in order of priority. A count above ``nproc`` is cut to
+``nproc``, so CI also runs on a smaller machine, with fewer groups at once.
+``make ci-run-test`` runs the entry on a stand-in make that holds every
+processor of its group and fails where another group holds one, on every
+processor that it may use and on three of them.
+
+The groups are bound rather than only counted, because the simulator builds
+each bench on as many threads as there are processors it may use, and the
+rules pin only its simulation threads. Four runs of ECO 1's bench (smoke,
+random2, errors, workload) took the same time bound to two processors and
+about a third of the processor time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulator run
+     - Wall time
+     - Processor time
+   * - unbound, on a machine of 15 cores
+     - 4.59 s
+     - 21.7 s
+   * - bound to two processors
+     - 4.47 s
+     - 7.8 s
+
+In the trial of ``e18c618`` the groups ran unbound, and the load average
+had a median of 18.5 and a peak of 22.3 on the 15 cores.
+
+Bench bite checks
+-----------------
+
+The bite checks run the patched bench of each ECO or derivative on every
+run of its patched copy and of each mutant, on the simulator, and the tests
+show each check fail on a mutant that changes nothing, a patch that does
+not apply, a mutant that does not compile and a missing simulator. Each
+pair is a group of its own, after ``shared``, which now also builds the
+patched copies of ECO 2 and both derivatives so that no two groups write
+them at once. All four run in CI. Their times in the last trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (targets)
+     - Copies
+     - Result
      - Seconds
-   * - ``shared``: cell list, scan flop views, source lists, ECO 1's copy,
-       the grade's design descriptions
-     - none
-     - 65
-   * - ``checks``: model, cell list, unit benches, reset, bench script,
-       source dates, case ``tail771``, the CI entry (``make ci-run-test``)
-     - none
-     - 334
-   * - ``function-assens_kse``, on six cores
-     - none
-     - 490
-   * - ``function-kse_partition``, on four cores
-     - none
-     - 422
-   * - ``flow-place``: synthesis, the partition through its three timing
-       views, the top placed
-     - shared
-     - 240
-   * - ``rows2``: the derivative's cases, top function, partition views and
-       outlines
-     - shared
-     - 312
-   * - ``grade-function``: ECO 1, both grade levels and ECO 2
-     - shared
-     - 290
-   * - ``flow-top``: the top's back end and the timing exceptions
-     - flow-place
-     - 141
-   * - ``flow-checks``: placed checks, scan, bumps, early checks, ECO test
-     - flow-place
-     - 182
-   * - ``grade-place``: the grade's partition placed, its spares
-     - rows2
-     - 91
-   * - ``rows2-top``: the derivative's top placed, early checks, bumps
-     - rows2, flow-place
-     - 97
-   * - ``onebuffer``: the one-buffer derivative's cases, top function,
-       netlist equivalence, the top placed on the released partition, early
-       checks, bumps and feed points (``make onebuffer-ci``)
-     - flow-place
-     - 218
+   * - ``eco1-bite`` (``eco1-bench-bite``, ``-test``)
+     - 7
+     - 6 of 6 mutants caught
+     - 92
+   * - ``eco2-bite`` (``eco2-bench-bite``, ``-test``)
+     - 11
+     - 10 of 10 mutants caught
+     - 153
+   * - ``rows2-bite`` (``rows2-bench-bite``, ``-test``)
+     - 12
+     - 11 of 11 mutants caught
+     - 127
+   * - ``onebuffer-bite`` (``onebuffer-bench-bite``, ``-test``)
+     - 9
+     - 8 of 8 mutants caught
+     - 147
 
-The ``shared`` group builds the files that several groups read, so that no
-two makes write them at once. A dry run of each group after it
-(``make -n --debug=b``) showed one more file that two groups would build,
-the partition's FF view, which the top's back end and the early checks both
-read. ``flow-place`` now builds all three views. Every other file that two
-groups name is built by a group that both wait for. Each sign-off run writes
-its own folder (``build/signoff/<level>.<run>``).
+Each count of mutants includes the copy with the RTL patch of the ECO or
+derivative reversed: release 1.1's RTL for ECO 1, the base's for ECO 2 and
+ECO 2's for both derivatives. The one-buffer check has its new mutant
+``ready_freed_late`` from main, which it caught in 6 of 12 runs.
 
-Thread counts stay pinned: each function group runs as many mutants at once
-as its ``FUNCTION_CORES``, and the layout, simulator and sign-off runs of the
-other groups take four threads at most. The ``onebuffer`` row runs
-``make onebuffer-ci`` after ``flow-place``, and ``.ci/run`` leaves the group
-out, saying so, on a commit whose make has no such rule.
+Group check
+-----------
+
+``make ci-groups-check`` (``scripts/check_ci_groups.py``, in the
+``checks`` group) reads make's own database (``make -qp __none__``) and
+takes the prerequisites of ``test`` apart: each group target ``ci-NAME`` of
+``CI_GROUPS``, and each aggregate (a phony target named ``*-ci`` without a
+recipe: ``grade-ci``, ``rows2-ci``, ``onebuffer-ci``), is replaced by its
+own prerequisites. ``make test`` names ``grade-ci`` and ``rows2-ci`` beside
+its groups for this, and ``derivatives/onebuffer.mk`` adds
+``onebuffer-ci``. Every target so found must be in exactly one group, a
+group that names an aggregate (``CI_ONEBUFFER := onebuffer-ci``) holding
+each of its targets once. Every aggregate must be reached from ``test``,
+and the table of ``.ci/run``, read as text, must run every group of
+``CI_GROUPS`` and nothing else. The check passes with 81 targets in 16
+groups. On release 1.6's files, with ``grade-ci`` and ``rows2-ci`` added to
+``test``, it fails on the eight targets of ``onebuffer-ci``, which no group
+held, since ``.ci/run`` ran the aggregate on its own, and on the older
+table, whose rows have no processor column.
+
+``make ci-groups-check-test`` shows the check pass on the project's files
+and fail on seven bad inputs: a
+target left out of its group, a target in two groups, a target of ``test``
+in no group, an aggregate outside ``test``, a group missing from the
+entry's table, a row of the table without its processor column, and make
+files that do not parse. With ``spare-check-test`` left out of
+``CI_GRADE_PLACE`` it reports:
+
+.. code-block:: none
+
+   ci groups: 16 groups, 81 targets of make test, aggregates grade-ci, onebuffer-ci, rows2-ci
+   ci groups: .ci/run runs 16 groups
+   ci groups: spare-check-test (from grade-ci) is in no group
+   CI GROUPS FAIL: 1 problem
 
 Results
 -------
+
+The load average was sampled every five seconds from ``/proc/loadavg``
+(``build/ci_logs/load.txt``), with the running threads of CI's own
+processes beside it.
 
 .. list-table::
    :header-rows: 1
@@ -149,58 +162,185 @@ Results
    * - Trial
      - Commit
      - Load average, start and end
+     - Load average, median and peak
      - Time
    * - every target alone, in the old order
      - ``6d9077b``
      - 0.01, 9.04
+     - not taken
      - 1,708 s (28.5 min)
-   * - five lanes of groups
-     - ``3aea842``
-     - 7.38, 8.88
-     - 758 s (12.6 min)
-   * - each group when its inputs are built
-     - ``542f38c``
-     - 6.95, 13.70
-     - 580 s (9.7 min)
-   * - the same, with ``make ci-run-test``
+   * - groups unbound, with ``make ci-run-test``
      - ``e18c618``
      - 1.12, 12.27
+     - 18.5, 22.3
      - 490 s (8.2 min)
-   * - the same, with the one-buffer derivative's group
-     - ``43e7c37``
-     - 5.45 at the start, not taken at the end
-     - 528 s (8.8 min), 12 groups passed
-   * - the same, on an otherwise idle machine after release 1.6's run
+   * - the same, with the one-buffer group, on an otherwise idle machine
      - ``10066c8``
      - 0.62, 11.87
-     - 314 s (5.2 min), 12 groups passed
+     - not taken
+     - 314 s (5.2 min), 12 groups
+   * - bound groups, with the bite checks and the group check
+     - ``8816858``
+     - 3.56, 9.11
+     - 11.6, 14.6
+     - 596 s (9.9 min), 16 groups
+   * - the same, after merging main
+     - ``6df7757``
+     - 0.21, 13.24
+     - 15.5, 18.6
+     - 574 s (9.6 min), 15 of 16 groups
 
-The last trial ended with these lines:
+The last trial failed in one group. In ``checks``, the CI entry's own test
+(``make ci-run-test``) looked for one digit where the group's processors
+were numbered 11 to 14, and the first bound trial had passed only because
+that test still named processors 0 to 14, outside its group. The pattern
+was fixed (``6697d25``). The ``checks`` group alone, bound to processors
+11 to 14 on a clean clone of that commit with an empty environment, then
+passed in 187 s beside the other sign-off run (load average 7.00
+at the start), with the group check and its test, which the failure had
+left unrun. No full trial ran after the fix.
 
-.. code-block:: none
+The groups of the last trial, in the order they started:
 
-   ci:  489 s  flow-checks passed in 182 s
-   ci:  490 s  function-assens_kse passed in 490 s
-   ci:  490 s  all groups done
-   11 passed, 0 failed
+.. list-table::
+   :header-rows: 1
 
-It used 5,850 s of processor time (5,635 s user, 216 s system), 12.0 cores
-on average. The load average, sampled every 10 s, had a median of 18.5 and
-a peak of 22.3, so at times more threads were ready than the machine has
-cores. The top's mutants on six cores are the longest group. The third
-trial ran beside about 7 threads of other work and took 90 s longer. The
-lanes of the second trial kept the load lower (median 18.8 with that other
-work), but ran the top's back end, the early checks and the derivative's
-top one after the other.
+   * - Group
+     - Waits for
+     - Processors
+     - Start (s)
+     - Seconds
+     - Processor time (s)
+   * - ``shared``
+     - none
+     - 1
+     - 0
+     - 42
+     - 40
+   * - ``function-assens_kse``
+     - none
+     - 6
+     - 0
+     - 290
+     - 1,035
+   * - ``function-kse_partition``
+     - none
+     - 4
+     - 0
+     - 236
+     - 714
+   * - ``checks``
+     - none
+     - 4
+     - 0
+     - 219
+     - 279
+   * - ``flow-place``
+     - shared
+     - 4
+     - 220
+     - 83
+     - 141
+   * - ``rows2``
+     - shared
+     - 4
+     - 237
+     - 146
+     - 291
+   * - ``rows2-bite``
+     - shared
+     - 2
+     - 291
+     - 127
+     - 172
+   * - ``onebuffer-bite``
+     - shared
+     - 2
+     - 291
+     - 147
+     - 212
+   * - ``eco2-bite``
+     - shared
+     - 2
+     - 291
+     - 153
+     - 223
+   * - ``onebuffer``
+     - flow-place
+     - 4
+     - 303
+     - 110
+     - 307
+   * - ``grade-function``
+     - shared
+     - 4
+     - 384
+     - 129
+     - 349
+   * - ``flow-checks``
+     - flow-place
+     - 4
+     - 414
+     - 117
+     - 232
+   * - ``eco1-bite``
+     - shared
+     - 2
+     - 419
+     - 92
+     - 142
+   * - ``flow-top``
+     - flow-place
+     - 4
+     - 445
+     - 66
+     - 89
+   * - ``rows2-top``
+     - rows2, flow-place
+     - 4
+     - 511
+     - 63
+     - 153
+   * - ``grade-place``
+     - rows2
+     - 4
+     - 514
+     - 55
+     - 118
+
+The groups used 4,497 s of processor time, 7.8 processors on average,
+against 5,850 s (12.0 processors) for the unbound groups of ``e18c618``
+without the bite checks. Their running threads, sampled with the load, had
+a median of 10 and a peak of 19, and were above 15 in one sample of 115,
+while
+a group's threads queued on its own processors. The load average at the end
+(13.2) was mostly another full sign-off run of the one-buffer top, which
+started with the trial and ran beside it. In the first bound
+trial the running threads had a median of 9 and a peak of 15, beside a
+bench run on four jobs.
+
+The processor sets leave free processors idle while a group of four waits
+for four. ``flow-place`` waited from 42 s to 220 s behind ``checks`` and
+the two function groups, which had taken 14 of the 15 at the start, so the
+longest chain (``shared``, ``flow-place``, ``onebuffer``) ended at 413 s and
+the last group at 569 s. The groups held 7,716 processor-seconds, about
+90% of the 15 processors over 574 s, so another order could save little.
 
 What was not checked
 --------------------
 
-- Only the last trial ran on an otherwise idle machine. There every group
-  took about 40% less time than beside other work (the top's mutants 314 s
-  against 528 s).
-- The group lists in ``ci.mk`` name the targets of ``grade-ci`` and
-  ``rows2-ci`` one by one, so a target added to either must also be added
-  to a group.
-- The one-buffer derivative's group adds 218 s beside the others, and the
-  top's mutants (528 s) stay the longest group.
+- Every bound trial ran beside other runs on the machine (a bench run on
+  four jobs and a layout script in the first, a full sign-off run in the
+  second), so part of each load average is theirs. The running threads of
+  CI's own processes are the better measure of its own load.
+- No full trial passed after the fix of the CI entry's test. The last
+  trial's other 15 groups passed, and its ``checks`` group passed alone
+  afterwards.
+- A count of four is the largest thread pin of a group's rules, not its
+  mean use (1.2 to 2.7 processors in the last trial), so processors stand
+  idle at times.
+- The release 1.6 trials took 314 to 528 s without the bite checks, whose
+  four groups take 519 s together on two processors each.
+- The comments of the bite rules in ``eco/eco.mk``, ``eco/eco2_bench.mk``,
+  ``derivatives/rows2.mk`` and ``derivatives/onebuffer_bench.mk`` still say
+  that ``make test`` does not run them.
