@@ -57,19 +57,22 @@ for check in flat balance; do
   tail -1 "$out/$check.log"
 done
 
-# Time the top on the partitions' views, in sign-off's timer
-for corner in $corners; do
-  log=$out/views_func_$corner.log
-  echo "port gap: func_$corner on the views, log in $log"
-  GAP_CORNER=$corner GAP_OUT=$out TOP_NETLIST=$levels/assens_kse/final.v \
-    TOP_SPEF=$levels/assens_kse/assens_kse_$corner.spef PARTITION_VIEW=$partition_dir/kse_partition_$corner.lib \
-    GAP_SDC=$root/constraints/assens_kse.func.sdc \
-    timeout 900 $STA -no_splash -threads ${TIMING_THREADS:-4} -exit "$root/scripts/port_gap_views.tcl" > "$log" 2>&1
-  status=$?
-  grep "^port gap: func_$corner " "$log" | tail -1
-  if [[ $status != 0 ]] || ! grep -q "^port gap: func_$corner PASS$" "$log" || grep -qE '^\[ERROR|^Error' "$log"; then
-    failed+=("views_func_$corner")
-  fi
+# Time the top on the partitions' views and flat, in sign-off's timer
+for how in views flat; do
+  for corner in $corners; do
+    log=$out/${how}_func_$corner.log
+    echo "port gap: func_$corner, partition $how, in sign-off's timer, log in $log"
+    GAP_CORNER=$corner GAP_OUT=$out GAP_HOW=$how TOP_NETLIST=$levels/assens_kse/final.v \
+      TOP_SPEF=$levels/assens_kse/assens_kse_$corner.spef PARTITION_VIEW=$partition_dir/kse_partition_$corner.lib \
+      PARTITION_NETLIST=$partition_dir/final.v PARTITION_SPEF=$partition_dir/kse_partition_$corner.spef \
+      GAP_SDC=$root/constraints/assens_kse.func.sdc \
+      timeout 900 $STA -no_splash -threads ${TIMING_THREADS:-4} -exit "$root/scripts/port_gap_views.tcl" > "$log" 2>&1
+    status=$?
+    grep "^port gap: func_$corner " "$log" | tail -1
+    if [[ $status != 0 ]] || ! grep -q "^port gap: func_$corner PASS$" "$log" || grep -qE '^\[ERROR|^Error' "$log"; then
+      failed+=("${how}_func_$corner")
+    fi
+  done
 done
 
 # Write the summary
@@ -83,20 +86,22 @@ difference() {
 }
 summary=$out/summary.txt
 {
-  echo "Worst setup slack in ps of the $stage stage of $top_dir, functional mode: the top on the partitions' views"
-  echo "in sign-off's timer, and flat in the router's timer, by group of core clock ports."
+  echo "Worst setup slack in ps of the $stage stage of $top_dir, functional mode, by group of core clock ports:"
+  echo "the top on the partitions' views and flat in sign-off's timer, and flat in the router's timer. The views"
+  echo "leave out the paths between the partition's own registers."
   echo
-  echo "| Corner | Paths | On views | Flat | Flat less views |"
-  echo "|---|---|---|---|---|"
+  echo "| Corner | Paths | On views | Flat, sign-off's timer | Flat, router's timer | Router's less views |"
+  echo "|---|---|---|---|---|---|"
   for corner in $corners; do
     views=$out/views_func_$corner.figures
+    flat_sta=$out/flat_func_$corner.figures
     flat_figures=$out/flat/func_$corner.figures
     balance=$out/balance/func_$corner.figures
     a=$(figure "$views" setup_wns); b=$(figure "$flat_figures" setup_wns)
-    echo "| $corner | all | $a | $b | $(difference "$a" "$b") |"
+    echo "| $corner | all | $a | $(figure "$flat_sta" setup_wns) | $b | $(difference "$a" "$b") |"
     for group in $groups; do
       a=$(figure "$views" port_$group); b=$(figure "$balance" port_$group)
-      echo "| $corner | $group | $a | $b | $(difference "$a" "$b") |"
+      echo "| $corner | $group | $a | $(figure "$flat_sta" port_$group) | $b | $(difference "$a" "$b") |"
     done
   done
   echo
