@@ -56,19 +56,19 @@ assens_kse_eco1,synth_cells,6217
 assens_kse_eco1,timed_endpoints,8190
 assens_kse_eco1,wire_length_um,100050
 assens_kse_onebuffer,bench_group_cycles,96
-assens_kse_onebuffer,cell_area_um2,1488.85
+assens_kse_onebuffer,cell_area_um2,1490.64
 assens_kse_onebuffer,core_area_um2,32053.9
 assens_kse_onebuffer,die_area_um2,35228.4
 assens_kse_onebuffer,excepted_endpoints,268
 assens_kse_onebuffer,exceptions,14
-assens_kse_onebuffer,hold_slack_ns,0.011618
+assens_kse_onebuffer,hold_slack_ns,0.011516
 assens_kse_onebuffer,max_delays_ns,0.943
 assens_kse_onebuffer,period_ns,0.943
-assens_kse_onebuffer,power_mw,84.1998
-assens_kse_onebuffer,setup_slack_ns,0.103301
+assens_kse_onebuffer,power_mw,84.201
+assens_kse_onebuffer,setup_slack_ns,0.083078
 assens_kse_onebuffer,synth_cells,6729
 assens_kse_onebuffer,timed_endpoints,8984
-assens_kse_onebuffer,wire_length_um,93714
+assens_kse_onebuffer,wire_length_um,93676.2
 assens_kse_rows2,bench_group_cycles,96
 assens_kse_rows2,cell_area_um2,1380.7
 assens_kse_rows2,core_area_um2,31799.3
