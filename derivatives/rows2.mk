@@ -94,7 +94,7 @@ rows2-function: $(ROWS2_DESIGNS)
 
 # Patched bench against ECO 2's RTL (the patched copy with the derivative's RTL patch taken back) and against the
 # mutants in derivatives/rows2/mutants, each of which keeps G = 2 and ID 0x4D. Every run of each copy goes on the
-# simulator. The bench must fail on every one and pass on the patched copy. make test does not run it.
+# simulator. The bench must fail on every one and pass on the patched copy. CI runs it in a group of its own.
 ROWS2_BITE_DIR := $(ROWS2_DIR)/bite
 ROWS2_MUTANTS := $(sort $(wildcard derivatives/$(ROWS2)/mutants/*.patch))
 

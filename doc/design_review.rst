@@ -12,6 +12,7 @@ and ECO 2. The review of release 1.5's plan added the items R1.5-1 to
 R1.5-4 on the two-row derivative, and the review of its first pass R1.5-5.
 The review of release 1.6's plan added the items R1.6-1 to R1.6-4 on the
 one-buffer derivative, and the review of release 1.5 the item R1.6-5.
+The review of release 1.6 added the items R1.7-1 to R1.7-3.
 Each row gives the failing case, its severity, the fix now in the design,
 and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg (``designs/assens_kse.json``).
@@ -467,6 +468,44 @@ Bench runs are named by their ``+test`` plusarg (``designs/assens_kse.json``).
        runs in the product's smoke run on both levels' benches and first in
        the derivative's. Every released level passes it.
      - ``make tail771-check``; the ``smoke`` run of every level
+   * - R1.7-1
+     - The one-buffer top's hand-off read-back missed its 12 ps bar at func
+       FF setup: the top on the partitions' views read +270.88 ps and flat
+       timing +254.61 ps. Flat timing's port reference is a partition
+       register, whose clock shares only the tree's first 60 ps with the
+       top's registers, and the router's timer captures an output at that
+       register's early clock, where sign-off's timer takes its late one.
+       Every core clock output reads 22 ps lower at FF, and
+       ``s_body_tready`` stood 6.4 ps above the worst path on the views.
+     - medium
+     - The tree and route stages repair the top's core clock outputs against
+       output delays 46 ps larger, the timers' difference at SS
+       (``flow/onebuffer/assens_kse.tcl``, ``repair_constraints``). Checks
+       and written files keep the constraints as written. The gap is 5.14 ps
+       (``runs/onebuffer_clock_balance.rst``).
+     - ``make onebuffer-handoff-check``, ``make onebuffer-port-gap``
+   * - R1.7-2
+     - The one-buffer bench allowed 4 cycles from the read that frees a slot
+       to the transfer of the waiting beat, counted from the beat's own
+       slots. Those are still held when a waiting beat is taken, so no
+       waiting beat was judged, and the interface gave no figure.
+     - low
+     - Beat m waits for the slot of word 2m-3 and is taken at the latest on
+       the 2nd ``clk`` edge after the read of that slot
+       (``doc/interface.rst``, Ciphertext stream). The bench holds the
+       design to exactly that figure.
+     - the bench's port rule in every run, the bite check's
+       ``ready_freed_late`` copy (caught in 6 of 12 runs)
+   * - R1.7-3
+     - ``ci.mk`` listed the targets of ``grade-ci`` and ``rows2-ci`` one by
+       one, so a target added to either could miss every CI group. CI's
+       groups together ran more threads than the machine has cores.
+     - low
+     - ``make ci-groups-check`` finds every target of ``make test`` in
+       exactly one group. ``.ci/run`` binds each group to processors of its
+       own, as many as ``nproc`` gives, and runs the four bench bite checks.
+     - ``make ci-groups-check-test``, ``make ci-run-test``,
+       ``runs/ci_time.rst``
 
 The review of the 1.2 GHz grade's plan also worked the following through
 and found them sound:

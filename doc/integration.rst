@@ -771,7 +771,12 @@ left out. A release run gives its own report folders in
 ``ONEBUFFER_SIGNOFF_kse_partition`` and ``ONEBUFFER_SIGNOFF_assens_kse``.
 The read-back compares the top on the partition's views with the
 derivative's own flat timing (``make onebuffer-flat-timing``) within the
-product's 12 ps for setup and 21 ps for hold. ``make
+product's 12 ps for setup and 21 ps for hold. Flat timing runs in the
+router's timer, which reads this top's core clock outputs 22 ps lower at FF
+than sign-off's timer does, because its port reference is a partition
+register. In sign-off's timer the views and flat timing agree within 3.3 ps
+on every port group (``make onebuffer-port-gap``). If you time the top flat
+in another timer, check how it clocks an output's reference register. ``make
 onebuffer-handoff-check-test`` shows it failing on broken copies of the set,
 among them the top's netlist with a spare flop clocked from its group's high
 tie.

@@ -214,7 +214,7 @@ handoff-check-eco1: $(ECO1_LEVELS)/done $(ECO1_SIGNOFF_LEVELS)/done $(ECO1_FLOW)
 # Patched bench against release 1.1's RTL and against the mutants of the RTL patch in eco/eco1/mutants, each in a
 # copy of the patched tree, on the simulator. The bench must fail on every one and pass on the patched copy. Every
 # run of the design description is used, because the whole bench takes about 12 s on each copy. The target takes
-# about a minute and a half, and make test does not run it.
+# about a minute and a half, and CI runs it in a group of its own.
 ECO1_BITE_DIR := $(ECO1_DIR)/bite
 ECO1_MUTANTS := $(sort $(wildcard eco/eco1/mutants/*.patch))
 

@@ -2,7 +2,7 @@
 
 # Patched bench against the base's RTL (the patched copy with ECO 2's RTL patch taken back) and against the mutants
 # in eco/eco2/mutants, every run of each copy on the simulator. The bench must fail on every one and pass on the
-# patched copy. The target takes about three minutes, and make test does not run it.
+# patched copy. The target takes about three minutes, and CI runs it in a group of its own.
 ECO2_BITE_DIR := $(ECO2_DIR)/bite
 ECO2_MUTANTS := $(sort $(wildcard eco/eco2/mutants/*.patch))
 

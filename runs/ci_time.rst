@@ -83,7 +83,7 @@ show each check fail on a mutant that changes nothing, a patch that does
 not apply, a mutant that does not compile and a missing simulator. Each
 pair is a group of its own, after ``shared``, which now also builds the
 patched copies of ECO 2 and both derivatives so that no two groups write
-them at once. All four run in CI. Their times in the last trial:
+them at once. All four run in CI. Their times in the second trial:
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ processes beside it.
      - 15.5, 18.6
      - 574 s (9.6 min), 15 of 16 groups
 
-The last trial failed in one group. In ``checks``, the CI entry's own test
+The second trial failed in one group. In ``checks``, the CI entry's own test
 (``make ci-run-test``) looked for one digit where the group's processors
 were numbered 11 to 14, and the first bound trial had passed only because
 that test still named processors 0 to 14, outside its group. The pattern
@@ -198,9 +198,9 @@ was fixed (``6697d25``). The ``checks`` group alone, bound to processors
 11 to 14 on a clean clone of that commit with an empty environment, then
 passed in 187 s beside the other sign-off run (load average 7.00
 at the start), with the group check and its test, which the failure had
-left unrun. No full trial ran after the fix.
+left unrun. The next full trial passed (section Trial on the release candidate).
 
-The groups of the last trial, in the order they started:
+The groups of the second trial, in the order they started:
 
 .. list-table::
    :header-rows: 1
@@ -326,6 +326,89 @@ longest chain (``shared``, ``flow-place``, ``onebuffer``) ended at 413 s and
 the last group at 569 s. The groups held 7,716 processor-seconds, about
 90% of the 15 processors over 574 s, so another order could save little.
 
+Trial on the release candidate
+------------------------------
+
+The third full trial ran on a clean clone of ``4965244`` on main, with the
+CI entry's test fixed, from 17:32 to 17:40 UTC. All 16 groups passed in
+503 s (8.4 min), with 4,445 s of processor time (8.8 processors on
+average). The load average had a median of 9.4 and a peak of 13.0, and the
+groups' running threads a median of 9 and a peak of 17. The load at the
+start was 4.4, the tail of a sign-off run of the one-buffer top that ended
+during the trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ended at (s)
+     - Wall (s)
+     - Processor (s)
+   * - ``shared``
+     - 41
+     - 40
+     - 39
+   * - ``checks``
+     - 192
+     - 192
+     - 263
+   * - ``function-kse_partition``
+     - 210
+     - 209
+     - 691
+   * - ``function-assens_kse``
+     - 251
+     - 250
+     - 974
+   * - ``flow-place``
+     - 266
+     - 74
+     - 142
+   * - ``rows2``
+     - 329
+     - 118
+     - 295
+   * - ``rows2-bite``
+     - 360
+     - 108
+     - 180
+   * - ``onebuffer``
+     - 364
+     - 98
+     - 304
+   * - ``onebuffer-bite``
+     - 376
+     - 124
+     - 215
+   * - ``eco2-bite``
+     - 383
+     - 132
+     - 227
+   * - ``flow-top``
+     - 435
+     - 51
+     - 95
+   * - ``eco1-bite``
+     - 443
+     - 83
+     - 143
+   * - ``grade-function``
+     - 448
+     - 119
+     - 345
+   * - ``flow-checks``
+     - 472
+     - 108
+     - 235
+   * - ``rows2-top``
+     - 499
+     - 64
+     - 156
+   * - ``grade-place``
+     - 503
+     - 54
+     - 123
+
 What was not checked
 --------------------
 
@@ -333,14 +416,13 @@ What was not checked
   four jobs and a layout script in the first, a full sign-off run in the
   second), so part of each load average is theirs. The running threads of
   CI's own processes are the better measure of its own load.
-- No full trial passed after the fix of the CI entry's test. The last
-  trial's other 15 groups passed, and its ``checks`` group passed alone
-  afterwards.
+- The running threads peaked at 17 in one sample of the release
+  candidate's trial, above the 15 processors, while a group's threads
+  queued on its own processors.
 - A count of four is the largest thread pin of a group's rules, not its
-  mean use (1.2 to 2.7 processors in the last trial), so processors stand
+  mean use (1.2 to 2.7 processors in the second trial), so processors stand
   idle at times.
 - The release 1.6 trials took 314 to 528 s without the bite checks, whose
   four groups take 519 s together on two processors each.
-- The comments of the bite rules in ``eco/eco.mk``, ``eco/eco2_bench.mk``,
-  ``derivatives/rows2.mk`` and ``derivatives/onebuffer_bench.mk`` still say
-  that ``make test`` does not run them.
+- The bite rules' comments said that ``make test`` does not run them, and
+  now say that CI runs them.
