@@ -1,15 +1,16 @@
 # Release sums
 
 # Final netlists, DEFs and GDS of each released list, relative to the build folder: release 1.2's 1.06 GHz grade,
-# release 1.4's 1.2 GHz base and ECO 2 and release 1.5's two-row derivative
-# Release 1.7 lays the one-buffer top out again, so release 1.6's list of it stays in its record and is not compared.
+# release 1.4's 1.2 GHz base and ECO 2, release 1.5's two-row derivative and release 1.7's one-buffer top
+# Release 1.7 laid the one-buffer top out again, so release 1.6's list of it stays in its record and is not compared.
 RELEASE_SUMS_NAMES := final.v final.def final.gds
-RELEASE_SUMS_RELEASES := 1_2 1_4 1_5
+RELEASE_SUMS_RELEASES := 1_2 1_4 1_5 1_7
 RELEASE_SUMS_FILES_1_2 := $(foreach level,kse_partition assens_kse,$(addprefix flow/$(level)/,$(RELEASE_SUMS_NAMES))) \
   $(addprefix eco1/flow/,$(RELEASE_SUMS_NAMES))
 RELEASE_SUMS_FILES_1_4 := $(foreach level,kse_partition assens_kse,$(addprefix flow_1200/$(level)/,$(RELEASE_SUMS_NAMES))) \
   $(addprefix eco2/flow/,$(RELEASE_SUMS_NAMES))
 RELEASE_SUMS_FILES_1_5 := $(foreach level,kse_partition assens_kse,$(addprefix flow_rows2/$(level)/,$(RELEASE_SUMS_NAMES)))
+RELEASE_SUMS_FILES_1_7 := $(addprefix flow_onebuffer/assens_kse/,$(RELEASE_SUMS_NAMES))
 RELEASE_SUMS_REFERENCES := $(foreach release,$(RELEASE_SUMS_RELEASES),runs/release_$(release).sha256)
 RELEASE_SUMS_BUILD ?= build
 
