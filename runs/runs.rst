@@ -669,6 +669,51 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,488.9
+   * - one-buffer top with a repair budget of 130 ps on ``s_body_tready`` alone, not committed
+     - onebuffer-budget-1
+     - final
+     - +73.1
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,540.9
+   * - one-buffer top with repair budgets of 46 ps on every core clock output, at 9a8c30f
+     - onebuffer-budget-2
+     - final
+     - +76.2
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,536.7
+   * - sign-off of onebuffer-budget-2, failing ``record`` alone against release 1.6's figures
+     - onebuffer-signoff-6
+     - sign-off
+     - +83.1
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,490.6
+   * - sign-off ``--only layout,timing --record`` of onebuffer-budget-2
+     - onebuffer-signoff-7
+     - sign-off
+     - +83.1
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,490.6
+   * - release 1.7: ``--release`` on the one-buffer top in ``make signoff`` on a clean clone of 4310b2a
+     - onebuffer-release-2
+     - sign-off
+     - +83.1
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,490.6
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -742,3 +787,9 @@ alone, on the released partition. onebuffer-signoff-4 wrote the top's rows of
 onebuffer-release-1 is release 1.6's release run of the one-buffer top, in
 the same ``make signoff`` that signed off the eight released levels again
 (``runs/release_1_6.rst``).
+onebuffer-budget-1 and onebuffer-budget-2 lay the one-buffer top out again
+with repair budgets on its outputs, so that its hand-off read-back meets its
+bar (``runs/onebuffer_clock_balance.rst``). Their rows are the flow's final
+stage. onebuffer-signoff-7 wrote the top's new rows of ``runs/signoff.csv``.
+onebuffer-release-2 is release 1.7's release run of the top
+(``runs/release_1_7.rst``).
