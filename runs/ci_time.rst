@@ -409,6 +409,15 @@ during the trial.
      - 54
      - 123
 
+Trial after the release
+-----------------------
+
+A fourth trial ran on a clean clone of ``6173a0d`` on main, the release
+commit with its records, from 19:21 to 19:29 UTC on an otherwise idle
+machine (load average 0.12 at the start). All 16 groups passed in 489 s
+(8.1 min). The load average had a median of 9.2 and a peak of 10.7, and the
+groups' running threads a median of 9 and a peak of 16.
+
 What was not checked
 --------------------
 

@@ -142,12 +142,11 @@ for the one-buffer bench, among them ``ready_freed_late``, which release
 CI
 --
 
-``.ci/run`` on a clean clone of ``4965244`` with an empty environment and
-HOME took 503 s with all 16 groups passing, with a load average median of
-9.4 and peak of 13.0 (``runs/ci_time.rst``). The commits after ``4965244``
-up to the release commit change the one-buffer top's rows of
-``runs/signoff.csv``, the documents and the bite rules' comments, none of
-which CI reads.
+``.ci/run`` with an empty environment and HOME passed all 16 groups on a
+clean clone of ``4965244`` before the release run, in 503 s with a load
+average median of 9.4 and peak of 13.0, and on a clean clone of ``6173a0d``
+(the release commit and its records) after it, in 489 s with a median of
+9.2 and peak of 10.7 on an idle machine (``runs/ci_time.rst``).
 
 What was not run
 ----------------

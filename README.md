@@ -71,8 +71,8 @@ so power and drop are estimates. Older releases' figures are in their records.
 - CI binds each group to processors of its own, as many as `nproc` gives,
   runs the bite checks of the ECO 1, ECO 2, two-row and one-buffer benches
   with their tests, and checks that every target of `make test` is in
-  exactly one group: 503 s on a clean clone with an empty HOME, load
-  average peak 13.0 ([runs/ci_time.rst](runs/ci_time.rst)).
+  exactly one group: 489 s on a clean clone with an empty HOME, load
+  average peak 10.7 ([runs/ci_time.rst](runs/ci_time.rst)).
 
 ## Open items and weaknesses
 
