@@ -48,6 +48,7 @@ module assens_kse (
   logic [1:0]  ring_ecc_test;
   logic        status_request;
   logic [42:0] status_bus;
+  logic        status_valid;
   logic        status_ack;
   logic        run;
   logic        stopped_idle;
@@ -61,6 +62,7 @@ module assens_kse (
   logic [10:0] body_last_beat;
 
   // Events
+  logic ct_arriving;
   logic ct_taken;
   logic rows_done;
   logic result_sent;
@@ -162,6 +164,7 @@ module assens_kse (
     .ecc_test       (ring_ecc_test),
     .status_request (status_request),
     .status_bus     (status_bus),
+    .status_valid   (status_valid),
     .status_ack     (status_ack)
   );
 
@@ -175,6 +178,8 @@ module assens_kse (
     .ring_status_ack   (status_ack),
     .status_request    (status_request),
     .status_bus        (status_bus),
+    .status_valid      (status_valid),
+    .ct_arriving       (ct_arriving),
     .ct_taken          (ct_taken),
     .rows_done         (rows_done),
     .result_sent       (result_sent),
@@ -213,6 +218,7 @@ module assens_kse (
     .b_word0        (b_word0),
     .b_word1        (b_word1),
     .buffer_release (buffer_release),
+    .ct_arriving    (ct_arriving),
     .ct_taken       (ct_taken),
     .ct_frame_error (ct_frame_error)
   );

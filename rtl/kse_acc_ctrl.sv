@@ -13,6 +13,7 @@ module kse_acc_ctrl #(
   input  logic              group_last,
   input  logic              group_load,
   input  logic              enable,
+  input  logic              ring_up,
   output logic              group_ready,
   output logic              loaded,
 
@@ -99,8 +100,11 @@ module kse_acc_ctrl #(
   assign first_group = group_valid & group_first;
 
   // Load the key, initialize and save the restart state
+
+  // Drop a load still waiting when the ring is reset, since the reset cleared the key bytes that it would read
+  // The partition then keeps its loaded key for the key switches already taken.
   assign start_load = (load_state == IDLE) && load_pending && enable && !in_switch;
-  assign load_pending_next = group_load || (load_pending && !start_load);
+  assign load_pending_next = group_load || (load_pending && !start_load && ring_up);
   assign loaded_next = !start_load && (loaded || load_state == SAVE);
 
   always_ff @(posedge clk) begin

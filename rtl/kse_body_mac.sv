@@ -48,6 +48,7 @@ module kse_body_mac #(
 
   // Receiver
   logic         discarding;
+  logic         last_seen;
   logic [10:0]  beat_index;
   logic         beat_keep;
   logic         beat_at_end;
@@ -153,12 +154,22 @@ module kse_body_mac #(
   assign frame_missing = beat_keep && !beat_last && beat_at_end;
   assign body_push = beat_keep;
 
+  // Note whether the last beat taken ended a packet, so that a capture at a packet boundary discards nothing
+  // The position is unknown after a core reset, so the first capture then discards up to the next last beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_seen <= 1'b0;
+    end else if (beat_valid) begin
+      last_seen <= beat_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discarding <= 1'b1;
       beat_index <= '0;
     end else if (realign) begin
-      discarding <= !(beat_valid && beat_last);
+      discarding <= beat_valid ? !beat_last : !last_seen;
       beat_index <= '0;
     end else if (beat_valid && !stopped_idle && discarding) begin
       discarding <= !beat_last;
@@ -211,8 +222,9 @@ module kse_body_mac #(
 
   assign body_head = body_store[body_read];
 
+  // Empty the store while stopped and idle, so that a beat taken then without room never lands on a held entry
   always_ff @(posedge clk) begin
-    if (!rst_n || realign) begin
+    if (!rst_n || stopped_idle) begin
       body_write <= '0;
       body_read <= '0;
       body_count <= '0;

@@ -11,7 +11,9 @@ module kse_control (
   input  logic        ring_status_ack,
   output logic        status_request,
   output logic [42:0] status_bus,
+  output logic        status_valid,
 
+  input  logic        ct_arriving,
   input  logic        ct_taken,
   input  logic        rows_done,
   input  logic        result_sent,
@@ -138,7 +140,8 @@ module kse_control (
     body_last_beat <= 11'((row_count - 14'd1) >> 2);
   end
 
-  assign stopped_idle = !run && (outstanding == '0);
+  // Count as idle only once no first beat can still be taken or is still on its way to the count
+  assign stopped_idle = !run && (outstanding == '0) && !ct_arriving;
 
   // Count errors, saturating, and results modulo 256
   always_ff @(posedge clk) begin
@@ -169,6 +172,15 @@ module kse_control (
 
   assign status_live = {result_count, body_frame_count, uncorrectable_count, corrected_count,
                         ct_frame_count, (busy_count != '0), config_error, run};
+
+  // Tell the ring that the core is out of reset, so that its copy reads 0 during a core reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_valid <= 1'b0;
+    end else begin
+      status_valid <= 1'b1;
+    end
+  end
 
   // Send the status round and round by four-phase handshake
   always_ff @(posedge clk) begin

@@ -26,6 +26,7 @@ module kse_ct_ingress
   output logic [38:0] b_word1,
   input  logic [1:0]  buffer_release,
 
+  output logic        ct_arriving,
   output logic        ct_taken,
   output logic        ct_frame_error
 );
@@ -139,6 +140,9 @@ module kse_ct_ingress
       end
     end
   end
+
+  // Flag a first beat that may be taken at the next edge or has been taken and is not yet counted
+  assign ct_arriving = (ready && take_new) || (beat_valid && take_new) || ct_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

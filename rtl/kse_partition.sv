@@ -48,6 +48,8 @@ module kse_partition (
 
   logic                        config_enable;
   logic                        enable;
+  logic                        node_up;
+  logic                        ring_up;
   logic                        loaded;
   logic [127:0]                key;
   logic [1:0][127:0]           iv;
@@ -114,6 +116,7 @@ module kse_partition (
     .ring_out_data  (ring_out_data),
     .ready          (grp_ready),
     .loaded         (loaded),
+    .node_up        (node_up),
     .enable         (config_enable),
     .key            (key),
     .iv0            (iv[0]),
@@ -130,6 +133,17 @@ module kse_partition (
     .q     (enable)
   );
 
+  // Follow the ring's reset through a core reset too, so that a load asked for just after one still sees it
+  kse_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_ring_up_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (node_up),
+    .q     (ring_up)
+  );
+
   // Group sequencing, banks and drain
   kse_acc_ctrl #(
     .ROWS (ROWS)
@@ -142,6 +156,7 @@ module kse_partition (
     .group_last       (group_last),
     .group_load       (group_load),
     .enable           (enable),
+    .ring_up          (ring_up),
     .group_ready      (grp_ready),
     .loaded           (loaded),
     .expander_load    (expander_load),

@@ -16,6 +16,7 @@ module kse_ring_part (
   input  logic         loaded,
 
   // Configuration
+  output logic         node_up,
   output logic         enable,
   output logic [127:0] key,
   output logic [127:0] iv0,
@@ -141,6 +142,15 @@ module kse_ring_part (
                       && !packet_refused && packet_address == 8'h00;
   assign write_config = ring_in_valid && position == DATA && packet_mine && packet_write
                         && !packet_refused && packet_address != 8'h00;
+
+  // Tell the core clock that the ring is out of reset
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      node_up <= 1'b0;
+    end else begin
+      node_up <= 1'b1;
+    end
+  end
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin

@@ -23,6 +23,7 @@ module kse_ring_top (
 
   input  logic        status_request,
   input  logic [42:0] status_bus,
+  input  logic        status_valid,
   output logic        status_ack
 );
 
@@ -63,6 +64,8 @@ module kse_ring_top (
   logic [7:0]  n_low;
   logic [3:0]  n_high;
   logic        status_seen;
+  logic        status_armed;
+  logic        core_seen;
   logic [42:0] status_copy;
 
   // Raise ready a few cycles after the partitions, which register this reset once more
@@ -208,13 +211,29 @@ module kse_ring_top (
     .q     (status_seen)
   );
 
+  kse_sync u_valid_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (status_valid),
+    .q     (core_seen)
+  );
+
+  // Read 0 while the core is in reset
+  // After a ring reset the first request may hold a bus loaded before the reset, so it is acknowledged without a
+  // copy and the copy waits for the next one.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       status_ack <= 1'b0;
+      status_armed <= 1'b0;
       status_copy <= '0;
     end else begin
       status_ack <= status_seen;
-      if (status_seen && !status_ack) begin
+      if (!status_seen && status_ack) begin
+        status_armed <= 1'b1;
+      end
+      if (!core_seen) begin
+        status_copy <= '0;
+      end else if (status_seen && !status_ack && status_armed) begin
         status_copy <= status_bus;
       end
     end

@@ -23,8 +23,8 @@ lib = { slow = "build/flow_1200/kse_partition/kse_partition_SS.lib", typical = "
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.status_request", "u_ring.enable", "u_ring.status_ack"]
-reason = "status request to the ring, the top's enable and the status acknowledge to the core, each through kse_sync"
+from = ["u_control.status_request", "u_control.status_valid", "u_ring.enable", "u_ring.status_ack"]
+reason = "status request and the core's out-of-reset flag to the ring, the top's enable and the status acknowledge to the core, each through kse_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -18,8 +18,8 @@ model = ["build/rows2/src/sim/fakeram7_2048x39.sv"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl.group_ready", "u_ctrl.loaded", "u_ring.enable"]
-reason = "status to the ring node and the node's enable to the core, each through kse_sync"
+from = ["u_ctrl.group_ready", "u_ctrl.loaded", "u_ring.enable", "u_ring.node_up"]
+reason = "status to the ring node, and the node's enable and out-of-reset flag to the core, each through kse_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -9,8 +9,8 @@ diff -ru a/rtl/assens_kse.sv b/rtl/assens_kse.sv
 +  logic [3:0]  ring_ecc_test;
    logic        status_request;
    logic [42:0] status_bus;
-   logic        status_ack;
-@@ -56,7 +56,7 @@
+   logic        status_valid;
+@@ -57,7 +57,7 @@
    logic [11:0] coeff_count;
    logic [10:0] coeff_last;
    logic [2:0]  levels;
@@ -31,7 +31,7 @@ diff -ru a/rtl/kse_control.sv b/rtl/kse_control.sv
    input  logic        ring_status_ack,
    output logic        status_request,
    output logic [42:0] status_bus,
-@@ -27,7 +27,7 @@
+@@ -29,7 +29,7 @@
    output logic [11:0] coeff_count,
    output logic [10:0] coeff_last,
    output logic [2:0]  levels,
@@ -52,7 +52,7 @@ diff -ru a/rtl/kse_ct_ingress.sv b/rtl/kse_ct_ingress.sv
  
    output logic [1:0]  write_enable,
    output logic [10:0] write_address,
-@@ -69,6 +69,7 @@
+@@ -70,6 +70,7 @@
    logic [31:0] word;
    logic [11:0] word_index;
    logic        word_target;
@@ -60,7 +60,7 @@ diff -ru a/rtl/kse_ct_ingress.sv b/rtl/kse_ct_ingress.sv
    logic [38:0] word_code;
    logic        b_write;
    logic        b0_clk;
-@@ -174,8 +175,10 @@
+@@ -178,8 +179,10 @@
    assign word_index = second_valid ? {second_index, 1'b1} : {index, 1'b0};
    assign word_target = second_valid ? second_target : target;
  
@@ -85,7 +85,7 @@ diff -ru a/rtl/kse_ring_top.sv b/rtl/kse_ring_top.sv
  
    input  logic        status_request,
    input  logic [42:0] status_bus,
-@@ -127,7 +127,7 @@
+@@ -130,7 +130,7 @@
        ADDRESS_N_LO:          read_value = n_low;
        ADDRESS_N_HI:          read_value = {4'd0, n_high};
        ADDRESS_LEVELS:        read_value = {5'd0, levels};
@@ -94,7 +94,7 @@ diff -ru a/rtl/kse_ring_top.sv b/rtl/kse_ring_top.sv
        ADDRESS_CT_FRAME:      read_value = status_copy[10:3];
        ADDRESS_CORRECTED:     read_value = status_copy[18:11];
        ADDRESS_UNCORRECTABLE: read_value = status_copy[26:19];
-@@ -193,7 +193,7 @@
+@@ -196,7 +196,7 @@
          levels <= ring_in_data[2:0];
        end
        if (write_allowed && (address == ADDRESS_ECC_TEST)) begin

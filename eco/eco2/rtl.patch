@@ -1,7 +1,7 @@
 diff -ru a/rtl/kse_ring_top.sv b/rtl/kse_ring_top.sv
 --- a/rtl/kse_ring_top.sv
 +++ b/rtl/kse_ring_top.sv
-@@ -38,7 +38,7 @@
+@@ -39,7 +39,7 @@
    localparam logic [6:0] ADDRESS_BODY_FRAME = 7'h0B;
    localparam logic [6:0] ADDRESS_RESULTS = 7'h0C;
    localparam logic [6:0] ADDRESS_ID = 7'h0F;
@@ -10,15 +10,15 @@ diff -ru a/rtl/kse_ring_top.sv b/rtl/kse_ring_top.sv
  
    // Reset release
    logic [3:0]  ready_delay;
-@@ -64,6 +64,7 @@
-   logic [3:0]  n_high;
-   logic        status_seen;
+@@ -67,6 +67,7 @@
+   logic        status_armed;
+   logic        core_seen;
    logic [42:0] status_copy;
 +  logic        ecc_error;
  
    // Raise ready a few cycles after the partitions, which register this reset once more
    always_ff @(posedge ring_clk) begin
-@@ -119,11 +120,14 @@
+@@ -122,11 +123,14 @@
      end
    end
  
