@@ -16,6 +16,7 @@ include tools/timing.mk
 -include flow/handoff.mk
 -include eco/eco.mk
 -include flow/grade_1200/grade.mk
+-include flow/eco1/eco1.mk
 -include eco/eco2.mk
 -include eco/eco2_checks.mk
 -include eco/eco2_bench.mk
@@ -210,7 +211,7 @@ signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $
 	     signoff run signoff/{}.toml -j 4 $(SIGNOFF_ARGS) $$release > build/signoff/{}.log 2>&1; code=$$?; \
 	     echo "signoff: {}: $$(tail -n 1 build/signoff/{}.log)"; exit $$code' || status=1; \
 	done; \
-	$(MAKE) -k $(OWN_CHECKS) $(ECO1_OWN_CHECKS) eco1-stage-test handoff-check-eco1 release-sums release-sums-test \
+	$(MAKE) -k $(OWN_CHECKS) $(ECO1_OWN_CHECKS) handoff-check-eco1 release-sums release-sums-test \
 	  $(GRADE_OWN_CHECKS) $(GRADE_SPARE_CHECKS) grade-dropin grade-dropin-test grade-handoff-check \
 	  $(ECO2_OWN_CHECKS) $(ECO2_SPARE_CHECKS) eco2-handoff-test eco2-handoff-check $(ROWS2_OWN_CHECKS) \
 	  $(ONEBUFFER_OWN_CHECKS) || status=1; \

@@ -1,4 +1,4 @@
-# Functional ECO 1: check-bit error injection on release 1.1's top
+# ECO 1: check-bit error injection on release 1.1's top
 
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
@@ -38,7 +38,7 @@ $(ECO1_SYNTH)/synth.v: $(ECO1_SYNTH)/files.txt constraints/assens_kse.func.sdc $
 .PHONY: eco1-synth
 eco1-synth: $(ECO1_SYNTH)/synth.v
 
-# Platform folder for the ECO stage, with the sequential libraries whose clock gates pass the clock in shift
+# Platform folder for ECO 2's stage, with the sequential libraries whose clock gates pass the clock in shift
 ECO1_PLATFORM := $(ECO1_DIR)/platform
 ECO1_SEQUENTIAL := $(HANDOFF_LIBERTY)
 
@@ -50,88 +50,12 @@ $(ECO1_PLATFORM)/done: $(ECO1_SEQUENTIAL)
 	for file in $(abspath $(ECO1_SEQUENTIAL)); do ln -sf $$file $(ECO1_PLATFORM)/lib/NLDM/; done
 	touch $@
 
-# ECO stage on release 1.1's final top database, which the frozen flow rebuilds when it is absent
-ECO1_FLOW := $(ECO1_DIR)/flow
-ECO1_STAGE_INPUTS := flow/assens_kse/eco1.tcl $(FLOW_ECO_LIB) $(TOP_REPAIR_INPUTS) $(TOP_DIR)/final.odb $(TOP_DIR)/chains.txt \
-  $(ECO1_SYNTH)/synth.v $(ECO1_PLATFORM)/done
-
-ECO1_STAGE_ENV = NUM_CORES=$(FLOW_NUM_CORES) CORNER="$(FLOW_REPAIR_CORNERS)" \
-  SDC_FILE=$(FLOW_SDC_assens_kse) SHIFT_SDC_FILE=$(FLOW_SHIFT_SDC_assens_kse) DONT_USE_FILE=$(FLOW_CELL_LIST) \
-  ADDITIONAL_LEFS="$(FLOW_LEFS_assens_kse)" ADDITIONAL_LIBS="$(FLOW_LIBS_assens_kse)" \
-  SEQUENTIAL_LIBERTY_DIR=$(HANDOFF_LIBERTY_DIR) ECO_START_DB=$(TOP_DIR)/final.odb ECO_CHAINS=$(TOP_DIR)/chains.txt \
-  ECO_REFERENCE_NETLIST=$(ECO1_SYNTH)/synth.v
-
-$(ECO1_FLOW)/final.odb $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.spef $(ECO1_FLOW)/chains.txt \
-    $(ECO1_FLOW)/eco1_cells.txt &: \
-    $(ECO1_STAGE_INPUTS)
-	@mkdir -p $(ECO1_FLOW)
-	@echo "eco1: ECO stage on $(TOP_DIR)/final.odb, log in $(ECO1_FLOW)/eco1.log"
-	@$(ECO1_STAGE_ENV) PLATFORM_DIR=$(ECO1_PLATFORM) RESULTS_DIR=$(ECO1_FLOW) \
-	  $(PNR) -exit flow/assens_kse/eco1.tcl > $(ECO1_FLOW)/eco1.log 2>&1 \
-	  || { tail -n 30 $(ECO1_FLOW)/eco1.log; echo "eco1: ECO stage failed"; exit 1; }
-	@sed -n '/^eco1: patch of/,/^$$/p' $(ECO1_FLOW)/eco1.log
-
-.PHONY: eco1-stage eco1-stage-test
-eco1-stage: $(ECO1_FLOW)/final.odb
-
-# Run the stage on the kit's own platform folder, whose sequential libraries it must refuse
-eco1-stage-test: $(ECO1_STAGE_INPUTS)
-	rm -rf $(ECO1_DIR)/stage_test
-	mkdir -p $(ECO1_DIR)/stage_test
-	if $(ECO1_STAGE_ENV) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO1_DIR)/stage_test \
-	    $(PNR) -exit flow/assens_kse/eco1.tcl > $(ECO1_DIR)/stage_test/eco1.log 2>&1; then \
-	  echo "ECO1 STAGE TEST FAIL: the stage ran on the kit's sequential libraries"; exit 1; \
-	fi
-	grep -q "is not the corrected copy" $(ECO1_DIR)/stage_test/eco1.log \
-	  || { tail -n 5 $(ECO1_DIR)/stage_test/eco1.log; echo "ECO1 STAGE TEST FAIL: the stage stopped for another reason"; exit 1; }
-	@echo "ECO1 STAGE TEST PASS: the stage stops on the kit's sequential libraries"
-	sed 's/^set clk_period 943$$/set clk_period 843/' $(FLOW_SDC_assens_kse) > $(ECO1_DIR)/stage_test/tight.sdc
-	grep -q '^set clk_period 843$$' $(ECO1_DIR)/stage_test/tight.sdc
-	if $(ECO1_STAGE_ENV) SDC_FILE=$(ECO1_DIR)/stage_test/tight.sdc ECO_ROUNDS=0 PLATFORM_DIR=$(ECO1_PLATFORM) \
-	    RESULTS_DIR=$(ECO1_DIR)/stage_test $(PNR) -exit flow/assens_kse/eco1.tcl > $(ECO1_DIR)/stage_test/open.log 2>&1; then \
-	  echo "ECO1 STAGE TEST FAIL: the stage ended with setup missed at 843 ps and no repair round"; exit 1; \
-	fi
-	grep -q "still open after 0 repair rounds: setup" $(ECO1_DIR)/stage_test/open.log \
-	  || { tail -n 5 $(ECO1_DIR)/stage_test/open.log; echo "ECO1 STAGE TEST FAIL: the stage stopped for another reason"; exit 1; }
-	@echo "ECO1 STAGE TEST PASS: the stage stops on setup left open at 843 ps"
-	if $(ECO1_STAGE_ENV) SDC_FILE=$(ECO1_DIR)/stage_test/tight.sdc ECO_ROUNDS=1 ECO_RELEASE_HOLD=0 \
-	    PLATFORM_DIR=$(ECO1_PLATFORM) RESULTS_DIR=$(ECO1_DIR)/stage_test \
-	    $(PNR) -exit flow/assens_kse/eco1.tcl > $(ECO1_DIR)/stage_test/released.log 2>&1; then \
-	  echo "ECO1 STAGE TEST FAIL: the stage ended with released cells free to repair"; exit 1; \
-	fi
-	grep -q "the repair changed released cells" $(ECO1_DIR)/stage_test/released.log \
-	  || { tail -n 5 $(ECO1_DIR)/stage_test/released.log; echo "ECO1 STAGE TEST FAIL: the stage stopped for another reason"; exit 1; }
-	@echo "ECO1 STAGE TEST PASS: the stage stops when its repair changes released cells"
-
-$(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.def $(TOP_DIR)/cells.gds flow/lib/gds.py
-	@echo "eco1: gds, log in $(ECO1_FLOW)/gds.log"
-	$(FLOW_GDS_PYTHON) flow/lib/gds.py --def $< --out $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse) --gds $(TOP_DIR)/cells.gds \
-	  --allow-empty 'fake.*' > $(ECO1_FLOW)/gds.log 2>&1 || { tail -n 20 $(ECO1_FLOW)/gds.log; exit 1; }
-	@tail -n 3 $(ECO1_FLOW)/gds.log
-
-# Picture of the ECO'd top with the new cells ringed
-$(ECO1_FLOW)/routed.png: $(ECO1_FLOW)/final.def $(ECO1_FLOW)/eco1_cells.txt flow/lib/picture.py $(FLOW_PICTURE_BUMPS_assens_kse)
-	QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_PYTHON) flow/lib/picture.py --def $< --out $@ \
-	  --lef $(FLOW_CELL_LEFS) $(FLOW_LEFS_assens_kse) --layers OUTLINE M5.PIN M6 M7 --width $(FLOW_PICTURE_WIDTH) \
-	  --bumps $(FLOW_PICTURE_BUMPS_assens_kse) --mark $(ECO1_FLOW)/eco1_cells.txt
+# Layout of the patched top from its own netlist, in a folder of its own (flow/eco1/eco1.mk)
+ECO1_FLOW_DIR := build/flow_eco1
+ECO1_FLOW := $(ECO1_FLOW_DIR)/assens_kse
 
 doc/img/assens_kse_eco1_routed.png: $(ECO1_FLOW)/routed.png
 	@test $$(stat -c %s $<) -lt 200000 || { echo "eco1: $< is 200 KB or more"; exit 1; }
-	cp $< $@
-
-.PHONY: eco1
-eco1: $(ECO1_FLOW)/final.gds $(ECO1_FLOW)/routed.png
-
-# Parasitics of the ECO'd top, extracted as sign-off extracts them, for the own checks and the hand-off set
-$(ECO1_FLOW)/handoff.spef: $(ECO1_FLOW)/final.def scripts/handoff_extract.tcl $(FLOW_LEFS_assens_kse)
-	@echo "eco1: parasitics, log in $(ECO1_FLOW)/handoff_spef.log"
-	@PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_NUM_CORES) ADDITIONAL_LEFS="$(FLOW_LEFS_assens_kse)" DEF_FILE=$< SPEF_FILE=$@ \
-	  $(HANDOFF_OPENROAD) -exit -no_splash scripts/handoff_extract.tcl > $(ECO1_FLOW)/handoff_spef.log 2>&1 \
-	  || { tail -n 20 $(ECO1_FLOW)/handoff_spef.log; echo "eco1: parasitics failed"; exit 1; }
-	@grep -h 'RCX-0443' $(ECO1_FLOW)/handoff_spef.log
-
-$(foreach corner,$(FLOW_CORNERS),$(ECO1_FLOW)/assens_kse_$(corner).spef): $(ECO1_FLOW)/assens_kse_%.spef: $(ECO1_FLOW)/handoff.spef
 	cp $< $@
 
 # Levels folder for the own checks: the released partition beside the ECO'd top
@@ -144,7 +68,7 @@ $(ECO1_LEVELS)/done: $(ECO1_LEVEL_FILES)
 	rm -rf $(ECO1_LEVELS)
 	mkdir -p $(ECO1_LEVELS)
 	ln -s ../../flow/kse_partition $(ECO1_LEVELS)/kse_partition
-	ln -s ../flow $(ECO1_LEVELS)/assens_kse
+	ln -s ../../flow_eco1/assens_kse $(ECO1_LEVELS)/assens_kse
 	touch $@
 
 # Own checks on the ECO'd top

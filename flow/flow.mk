@@ -219,6 +219,7 @@ $(foreach corner,$(FLOW_CORNERS),$(TOP_DIR)/assens_kse_$(corner).spef): $(TOP_DI
 
 # merge the top's cells with the partition's layout, one child cell for all four instances
 $(TOP_DIR)/cells.gds: $(PARTITION_DIR)/final.gds flow/assens_kse/gds_cells.py
+	@mkdir -p $(@D)
 	$(FLOW_GDS_PYTHON) flow/assens_kse/gds_cells.py --out $@ --gds $(PARTITION_GDS) $(PARTITION_DIR)/final.gds
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/cells.gds flow/lib/gds.py

@@ -3,8 +3,8 @@ design = "build/eco1/assens_kse_eco1.json"
 
 [files]
 synth = "build/eco1/synth/synth.v"
-def = "build/eco1/flow/final.def"
-gds = "build/eco1/flow/final.gds"
+def = "build/flow_eco1/assens_kse/final.def"
+gds = "build/flow_eco1/assens_kse/final.gds"
 
 [[macro]]
 name = "fakeram7_2048x39"

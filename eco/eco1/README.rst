@@ -3,9 +3,9 @@ ECO 1: check-bit error injection
 
 ECO 1 widens ``ECC_TEST`` from two bits to four, so that bits 2 and 3 invert
 check bits 0 and 6 of every word written to the input buffers and of b
-(``doc/interface.rst``). It is made on release 1.1's final top. Release 1.1's
-sources stay as they are, so that ``make`` still rebuilds release 1.1, and
-the change lives here as patches for ``patch -p1`` from the project's root:
+(``doc/interface.rst``). Release 1.1's sources stay as they are, so that
+``make`` still builds release 1.1's top, and the change lives here as patches
+for ``patch -p1`` from the project's root:
 
 .. list-table::
    :header-rows: 1
@@ -27,11 +27,16 @@ the change lives here as patches for ``patch -p1`` from the project's root:
 copy of ``rtl``, ``tb``, ``sim``, ``model``, ``tests`` and ``designs`` in
 ``build/eco1/src``, and writes ``build/eco1/assens_kse_eco1.json``, the
 design description that ``signoff/assens_kse_eco1.toml`` reads. ``make
-eco1`` then synthesizes the patched top with release 1.1's settings and runs
-the ECO stage (``flow/assens_kse/eco1.tcl``) on release 1.1's final top
-database, which make rebuilds from the frozen scripts when it is absent.
-The plan describes the cut points (``doc/plan.rst``, section Release 1.2
-ECO).
+eco1`` then synthesizes the patched top with release 1.1's settings and lays
+it out with the product's top flow and the product's pins, on the product's
+partition, in ``build/flow_eco1/assens_kse`` (``flow/eco1/``).
+
+Releases 1.2 to 1.7 made this top instead by a functional ECO on release
+1.1's final top (``flow/assens_kse/eco1.tcl``, described in ``doc/plan.rst``,
+section Release 1.2 ECO). That stage is kept in the tree but is no longer
+built or tested, because it reads the synthesized shape of release 1.1's ring
+node, and the repaired sources synthesize it differently. It runs at commit
+``4310b2a`` (release 1.7).
 
 To change a patch, edit the copy in ``build/eco1/src`` and write the patch
 again with ``diff -ru`` against a clean copy, file names from the project's

@@ -226,6 +226,27 @@ if {[info exists issue_fence]} {
     [expr {$column_right / double($units)}] [expr {$fence_top / double($units)}] $fence_rows]
 }
 
+# fence the registers that the settings give a box of their own, in um
+if {[info exists register_fences]} {
+  foreach fence $register_fences {
+    lassign $fence name pattern left bottom right top
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($left * $units)}] [expr {round($bottom * $units)}] \
+      [expr {round($right * $units)}] [expr {round($top * $units)}]
+    set fenced 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr fenced
+      }
+    }
+    if {!$fenced} {
+      error "no instance matches the $name fence's $pattern"
+    }
+    puts [format "fence: %d instances of %s in %.3f %.3f to %.3f %.3f um" $fenced $pattern $left $bottom $right $top]
+  }
+}
+
 # cut rows and place taps
 # Row pieces under row_least between a macro and its neighbour get no tap, so they are dropped.
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \

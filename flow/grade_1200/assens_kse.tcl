@@ -23,5 +23,12 @@ set spare_max_groups 16
 set spare_reach 30
 set spare_guard 3
 set spare_blocked {}
+
+# The ring's output stage stands in a fence below the east input buffer, beside its port. Its registers lie on a
+# path from partition 3's ring pins to the port of equal length wherever they sit along it, and the placer can leave
+# them on partition 3's west edge, by the 5 um channel that holds no rows, where no spare group reaches them.
+set register_fences {
+  {ring_output {u_ring.ring_out*} 110.0 4.32 130.0 14.04}
+}
 set spare_path_ports {}
 lappend untimed_excused spare_*
