@@ -196,14 +196,15 @@ SIGNOFF_PARALLEL ?= 2
 # Levels whose run takes the release bars, as a release names them
 SIGNOFF_RELEASE_LEVELS ?=
 
-# Both grades, ECO 1, ECO 2 and both derivatives, then the own checks of each, the comparison of the released
-# databases with the sums of releases 1.2, 1.4 and 1.5, the drop-in checks, the spare checks of both base levels and
+# Both grades, ECO 1, ECO 2 and both derivatives, then the own checks of each, the comparison of the built databases
+# with the sums of the release whose list matches these sources, when there is one, the drop-in checks, the spare checks of both base levels and
 # of ECO 2's top, and the hand-off read-backs. The partitions are signed off first, since a top's run looks for its
 # partition's own verdict on the same GDS. Two runs go side by side, each with its log beside its folder, the
 # derivatives' first, since a release run of one takes the longest.
 signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $(ECO2_LAYOUT) rows2-flow $(ROWS2_DESIGNS) \
     $(ROWS2_BUILT_VIEWS) onebuffer-flow $(ONEBUFFER_DESIGN)
 	status=0; \
+	$(if $(RELEASE_SUMS_RELEASES),,echo "signoff: release-sums skipped, no released list matches these sources";) \
 	mkdir -p build/signoff; \
 	for configs in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
 	  printf '%s\n' $$configs | xargs -P $(SIGNOFF_PARALLEL) -I{} sh -c \
@@ -211,7 +212,7 @@ signoff: flow-partition flow-top eco1 grade-flow grade-designs eco2-synth eco2 $
 	     signoff run signoff/{}.toml -j 4 $(SIGNOFF_ARGS) $$release > build/signoff/{}.log 2>&1; code=$$?; \
 	     echo "signoff: {}: $$(tail -n 1 build/signoff/{}.log)"; exit $$code' || status=1; \
 	done; \
-	$(MAKE) -k $(OWN_CHECKS) $(ECO1_OWN_CHECKS) handoff-check-eco1 release-sums release-sums-test \
+	$(MAKE) -k $(OWN_CHECKS) $(ECO1_OWN_CHECKS) handoff-check-eco1 $(if $(RELEASE_SUMS_RELEASES),release-sums release-sums-test) \
 	  $(GRADE_OWN_CHECKS) $(GRADE_SPARE_CHECKS) grade-dropin grade-dropin-test grade-handoff-check \
 	  $(ECO2_OWN_CHECKS) $(ECO2_SPARE_CHECKS) eco2-handoff-test eco2-handoff-check $(ROWS2_OWN_CHECKS) \
 	  $(ONEBUFFER_OWN_CHECKS) || status=1; \
