@@ -28,10 +28,11 @@ stitch_scan_chains $scan_chains scan_in scan_out scan_en $scan_max_length [expr 
   $::env(RESULTS_DIR)/chains.txt
 
 # buffer the ports and the scan enable
-# The branches to the ring's 48 clock gates came within 10 % of the slew limit, so a fifth of it is kept in hand.
+# The branches to the ring's 48 clock gates come close to the slew limit once routed, and sign-off's extraction
+# read 0.4 ps over it with a fifth kept in hand here, so 30 % is kept.
 estimate_parasitics -placement
 buffer_ports
-repair_design -slew_margin 20
+repair_design -slew_margin 30
 
 # legalize
 detailed_placement
