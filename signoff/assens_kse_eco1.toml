@@ -59,33 +59,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
-# The ECO keeps release 1.1's final top: its ports, pins, outline, every placed cell and the clock tree. The four
-# ECC_TEST registers are the clock tree's only change. The patch removes no start cell, since every gate at its cut
-# points keeps a load.
+# The top drops into the product's place: it keeps the product top's ports, pins, their order and the outline
 [frozen]
 start = "build/flow/assens_kse/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_control.ecc_test[2]$_DFFE_PP_", "u_control.ecc_test[3]$_DFFE_PP_", "u_ring.ecc_test[2]$_SDFFE_PP0P_",
-  "u_ring.ecc_test[3]$_SDFFE_PP0P_"]
-reason = "ECC_TEST bits 2 and 3, added on ring_clk in the ring node and on clk in the core, are new sinks of their clock trees"
-
-# The patch as made: 16 cells added, none removed or moved, and at most twice its 40 changed nets routed again
-[[goal]]
-figure = "cells_added"
-min = 16
-max = 16
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 80
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.06 GHz grade's top with ECO 1 is laid out with the product top's pins and outline, so that it drops into the same place"
 
 # Power on the sustained workload, release 1.1 target
 [[goal]]
