@@ -12,7 +12,8 @@ and ECO 2. The review of release 1.5's plan added the items R1.5-1 to
 R1.5-4 on the two-row derivative, and the review of its first pass R1.5-5.
 The review of release 1.6's plan added the items R1.6-1 to R1.6-4 on the
 one-buffer derivative, and the review of release 1.5 the item R1.6-5.
-The review of release 1.6 added the items R1.7-1 to R1.7-3.
+The review of release 1.6 added the items R1.7-1 to R1.7-3, and four
+faults found at the ports of release 1.7 the items R1.8-1 to R1.8-4.
 Each row gives the failing case, its severity, the fix now in the design,
 and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg (``designs/assens_kse.json``).
@@ -41,9 +42,10 @@ Bench runs are named by their ``+test`` plusarg (``designs/assens_kse.json``).
      - n = 256, l = 4: a core reset after 100 body beats leaves 156 in
        flight, and every later result is 100 rows off without a flag.
      - high
-     - After a core reset, a capture or a missing ``s_body_tlast`` the body
-       path discards through the next ``s_body_tlast``; the result is
-       flagged, and no result beat leaves before the body MAC has finished.
+     - After a core reset or a missing ``s_body_tlast`` the body path
+       discards through the next ``s_body_tlast``, and a capture discards
+       the rest of a packet under way; the result is flagged, and no result
+       beat leaves before the body MAC has finished.
      - bench run ``r2``
    * - R3
      - At about 3 W/mm2 in the partitions, bumps 50 um apart per rail drop
@@ -110,9 +112,9 @@ Bench runs are named by their ``+test`` plusarg (``designs/assens_kse.json``).
        body packet that it had started, and the first K2 key switch uses K1
        bodies without a flag.
      - high
-     - Every capture empties the body path and discards through the next
-       ``s_body_tlast``; while stopped and idle the top takes and discards
-       body beats.
+     - Every capture empties the body path and discards the rest of a
+       packet under way, through its ``s_body_tlast``; beats that come while
+       the top is stopped are discarded.
      - bench run ``review``, case (b)
    * - S3
      - A body framing error at n = 2,048 discards up to 2,048 beats while the
@@ -506,6 +508,49 @@ Bench runs are named by their ``+test`` plusarg (``designs/assens_kse.json``).
        own, as many as ``nproc`` gives, and runs the four bench bite checks.
      - ``make ci-groups-check-test``, ``make ci-run-test``,
        ``runs/ci_time.rst``
+   * - R1.8-1
+     - n = 64, l = 2: the fabric ends a body packet before the top's EN is
+       set and sends three whole packets after RUN reads 1. The capture
+       discarded the first, the first two results used packets 2 and 3, and
+       the third ciphertext waited for bodies for ever.
+     - high
+     - The body path notes whether the last beat that it took ended a
+       packet, and a capture discards only the rest of a packet under way.
+       After a core reset the position is unknown and the first capture
+       discards up to the next last beat.
+     - bench run ``review``, capture at a packet boundary
+   * - R1.8-2
+     - n = 10, l = 2: EN cleared 1 to 3 ``clk`` cycles before a ciphertext's
+       first beat. For up to three cycles the core counted as stopped and
+       idle while it took the ciphertext, the body path took a beat into
+       its full store, and b_out used the wrong bodies, in some runs
+       unflagged.
+     - high
+     - The core counts as stopped and idle only once no first beat can
+       still be taken or is on its way to the count, and the body store is
+       emptied while the core is stopped and idle.
+     - bench run ``review``, EN cleared at a first beat, 7 offsets
+   * - R1.8-3
+     - A ring reset 4 to 8 ``clk`` cycles after the first beat of a
+       ciphertext taken after a capture that came during a key switch. The
+       partitions kept the capture's key load pending with READY low, so the
+       ciphertext waited for ever, or ran under the cleared key once EN was
+       set again.
+     - high
+     - A partition cancels a load that has not begun while its ring node is
+       in reset, keeps its loaded key and raises READY for the key switches
+       already taken.
+     - bench run ``resets``, ring reset 0.2 and 10 ns after the capture
+   * - R1.8-4
+     - A core reset of 2 us: STATUS and the counters read their values from
+       before the reset until ``rst_n`` rose. A ring reset of 200 to 380 ns:
+       the first STATUS read showed RUN set.
+     - medium
+     - The core tells the ring that it is out of reset, and the ring's copy
+       reads 0 while it is not. After a ring reset the ring takes the
+       second request's bus, which the core loaded after the reset.
+     - bench run ``resets``, status through a core reset and after ring
+       resets of 200 and 330 ns
 
 The review of the 1.2 GHz grade's plan also worked the following through
 and found them sound:

@@ -176,7 +176,9 @@ Rows are taken G at a time in row order. Group g holds rows gG to gG+G-1; the
 key switch has NG = ceil(R/G) groups, and the rows of the last group past
 R-1 carry digit 0. A key switch therefore takes NG x 96 core cycles in the
 steady state, and the block starts one group every 96 cycles in every
-partition for as long as ciphertexts, bodies and result space allow.
+partition for as long as ciphertexts, bodies and result space allow. Below
+five groups the 385-beat result sets the pace instead, at most 400 cycles a
+result.
 
 On the two-row derivative (G = 2) a key switch has NG = ceil(n*l/2) groups
 of 96 cycles, twice as many as at G = 4, so it sustains half the rate.
@@ -290,7 +292,8 @@ ceil((n+1)/2) beats, word 2m in bits 31:0 and word 2m+1 in bits 63:32 of
 beat m. ``s_ct_tlast`` is set on the last beat only. When n+1 is odd, bits
 63:32 of the last beat are ignored. The block takes at most one beat every
 two cycles. It holds two ciphertexts: while one is being switched, the next
-can be loaded.
+can be loaded. A ciphertext whose first beat was taken is taken whole, also
+after a ring reset alone or once EN is cleared.
 
 The one-buffer derivative holds both in one buffer of 2,048 words at
 circular addresses. A ciphertext claims the n words that follow the
@@ -307,10 +310,8 @@ that slot as edge 0, beat m is taken at the latest on edge 2. Each buffer
 read takes the buffer for a cycle, so at every n ``s_ct_tready`` may stay
 low for one more cycle per read than on the other tops. Words that an
 early ``s_ct_tlast`` leaves unwritten stay claimed until the key switch has
-read past them, so the next ciphertext's place never moves. A ciphertext
-whose first beat was taken is taken whole, also after a ring reset alone or
-once EN is cleared, so that a second ciphertext held behind the first one's
-reads always completes.
+read past them, so the next ciphertext's place never moves. A second
+ciphertext held behind the first one's reads therefore always completes.
 
 Result stream
 -------------
@@ -347,9 +348,9 @@ on ``ring_out`` with ``ring_out_valid`` high for the one cycle that ends at
 edge E+6. Bytes keep their order and are never dropped or stalled inside the
 ring. You must take every returning byte, since ``ring_out`` has no ready.
 
-``ring_in_ready`` is low while any node is in reset, and rises no more than
-16 ``ring_clk`` cycles after ``ring_rst_n`` is released. While it is high,
-every offered byte is taken.
+``ring_in_ready`` is low while any node is in reset, rises no more than 16
+``ring_clk`` cycles after ``ring_rst_n`` is released, and then stays high
+until the next ring reset. While it is high, every offered byte is taken.
 
 Packets
 ~~~~~~~
@@ -475,11 +476,17 @@ the core sends to the ring whenever they change: a read returns the core's
 value of at most 16 ``ring_clk`` cycles earlier. RUN is set while the core
 holds a valid configuration and takes ciphertexts. CFG_ERR is set when the
 last configuration captured had n outside 1 to 2,048 or l outside 1 to 4.
-BUSY is set while a ciphertext has been taken and its result has not yet
+BUSY is set from a ciphertext's first beat until its result's last beat has
 left. ECC_ERR is set while ECC_UNCORRECTABLE reads non-zero. It is taken
 from the ring's copy of that counter, so a STATUS read and an
 ECC_UNCORRECTABLE read of the same copy always agree, and ECC_ERR stays set
 until a reset clears the counter or the copy.
+
+Each count and BUSY change in the core within 4 ``clk`` cycles of the beat
+that they count (a ciphertext's first beat, the beat that breaks framing, a
+result's last beat). ECC counts change between the ciphertext's first beat
+and its result's first beat. The copy's bound of 16 ``ring_clk`` cycles
+comes on top of this.
 
 Partition node registers (HOP 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -519,7 +526,9 @@ Partition node registers (HOP 1 to 4)
      - IV byte of expander 1
 
 LOADED is set once the partition has captured its key and IVs and finished
-the Kreyvium initialization. READY is set while the partition can begin a
+the Kreyvium initialization. It clears when a load begins and on a core
+reset. A partition sets LOADED within 150 ``clk`` cycles of the capture, or
+of its EN being set if that comes later. READY is set while the partition can begin a
 key switch. Both are synchronized from ``clk`` and lag by up to 4
 ``ring_clk`` cycles.
 
@@ -537,24 +546,29 @@ You configure the block in this order:
 The top captures the configuration when its EN is set and it holds no
 ciphertext that it has taken and not finished (its last group issued and all
 its bodies used), so a configuration never reaches a key switch under way.
-While EN is clear it finishes the ciphertexts that it has taken and takes no
-more. A write of a configuration register while its node's EN is set is
+Writing 1 to EN while it is set changes nothing. Set EN again before BUSY
+clears only to resume the same configuration and keys. For new keys, n or l,
+follow the steps above.
+
+While EN is clear the core finishes the ciphertexts that it has taken and
+takes no more. It takes no new ciphertext, and drops RUN, from 5 ``clk``
+cycles after the ``ring_clk`` edge that takes the data byte of the write
+that clears EN. A write of a configuration register while its node's EN is set is
 refused, so the order of writes along the ring never matters.
 
 When the top captures n and l it checks them. Outside 1 to 2,048 and 1 to 4
 it sets CFG_ERR and stays stopped until EN is cleared and set again. Inside
 them it clears CFG_ERR, sets RUN, and tells every partition to load its key.
 A partition loads its key and IVs at that strobe if its EN is set, or else
-as soon as its EN is set; it keeps its old key until then. It then runs the
+as soon as its EN is set, and it keeps its old key until then. It then runs the
 initialization and sets LOADED. The top issues the first group of a key
 switch only when every partition is READY, so a ciphertext waits until the
 new keys are in place.
 
-Each capture also realigns the body stream: the body path empties itself and
-discards beats up to and including the next ``s_body_tlast``. While the top
-is stopped and idle it takes and discards every body beat, so that the
-fabric can finish a packet. Switch the fabric to the new configuration's
-bodies before you set the top's EN.
+Each capture also realigns the body stream. The body path empties itself and
+discards the rest of a packet under way, up to and including its
+``s_body_tlast``. Beats that come while the top is stopped are discarded, so
+begin the new configuration's packets once STATUS.RUN reads 1.
 
 Ordering where requests meet
 ----------------------------
@@ -600,8 +614,9 @@ Errors
    * - ciphertext framing
      - ``s_ct_tlast`` on a beat before beat ceil((n+1)/2) - 1, or missing on
        that beat
-     - result flagged, CT_FRAME_ERRORS + 1; after a missing last, beats are
-       discarded up to and including the next ``s_ct_tlast``
+     - result flagged, CT_FRAME_ERRORS + 1, and the key switch still uses one
+       body packet; after a missing last, beats are discarded up to and
+       including the next ``s_ct_tlast``
    * - single-bit ECC error
      - a word read from an input buffer (or b) for its key switch has one
        bit in error
@@ -622,7 +637,8 @@ Errors
      - CFG_ERR set, no ciphertext taken
 
 A flagged ciphertext still gives a result of 385 beats, and the results that
-follow are correct. The ECC counters leave out the words of a ciphertext
+follow are correct. Body beats that the block discards are not checked, so
+they raise no BODY_FRAME_ERRORS. The ECC counters leave out the words of a ciphertext
 with a framing error, since some of them were never written.
 
 ECC test
@@ -818,7 +834,8 @@ their keys again.
 A ring reset alone clears every ring register, so every EN is cleared. The
 core finishes the ciphertexts that it has taken, sends their results, and
 then takes no more. The partitions keep their loaded keys for those key
-switches. A ciphertext whose first beat was taken before the reset is taken
+switches, and a load that a capture asked for and that has not begun is
+cancelled. A ciphertext whose first beat was taken before the reset is taken
 whole. Bytes inside the ring are lost. The reset also clears the ring's
 status copy, so STATUS and the counters read 0 until the copy takes the
 core's values again within the same bound. ECC_ERR then reads 1 again if
@@ -833,7 +850,7 @@ Test mode
 ---------
 
 With ``scan_mode`` high, every internal reset is taken straight from its
-port, and with ``scan_en`` high every register shifts along its chain and
+port and acts at the next rising edge of its clock, and with ``scan_en`` high every register shifts along its chain and
 every clock gate is open. Bits 10:0 of ``scan_in`` and ``scan_out`` belong to
 partition 0, 21:11 to partition 1, 32:22 to partition 2 and 43:33 to
 partition 3 (in each, chains 0 to 8 on ``clk`` and 9 and 10 on
