@@ -245,6 +245,10 @@ module assens_kse_tb;
   bit body_align_known = 1'b0;
   int ks_since_align = 0;
 
+  // The top knows where the body stream stands once it has taken a last
+  // after its most recent core reset
+  bit body_place_known = 1'b0;
+
   // Result stream
   typedef struct {
     int slot;
@@ -712,6 +716,9 @@ module assens_kse_tb;
       end
       if (take) begin
         if (s_body_tlast) begin
+          if (rst_n === 1'b1 && !core_in_reset()) begin
+            body_place_known = 1'b1;
+          end
           if (body_error_kind.exists(body_chunk)) begin
             model_body_frame_errors = saturate(model_body_frame_errors + 1);
             model_change_ns = $realtime;
@@ -1080,6 +1087,7 @@ module assens_kse_tb;
     result_active = 1'b0;
     model_clear();
     body_align_known = 1'b0;
+    body_place_known = 1'b0;
     ks_since_align = 0;
     ct_first_take_cycle = -1;
   endtask
@@ -1426,8 +1434,9 @@ module assens_kse_tb;
       wait_status(TOP, STATUS_RUN | STATUS_BUSY, 0);
     endtask
 
-    // Set the top's EN with the body stream paused on a packet boundary, so
-    // that the packet after the capture's discard is known
+    // Set the top's EN with the body stream paused on a packet boundary. The
+    // capture then discards no packet, unless a core reset has left the top
+    // without a last since, and it discards up to the next one.
     static task automatic start_top(int slot, int ecc);
       ring_write(TOP, ADDR_CTRL, 1);
       wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_RUN);
@@ -1438,7 +1447,7 @@ module assens_kse_tb;
       body_slot_old = body_slot_new;
       body_slot_new = slot;
       body_switch_chunk = body_chunk;
-      body_align_chunk = body_chunk + 1;
+      body_align_chunk = body_place_known && body_beat == 0 ? body_chunk : body_chunk + 1;
       body_align_known = 1'b1;
       ks_since_align = 0;
       ecc_test_active = ecc;
@@ -1760,7 +1769,7 @@ module assens_kse_tb;
       drain();
       check_counters();
 
-      // Body framing: packets 1 and 3 after the capture's discard
+      // Body framing: packets 1 and 3 after the capture
       note("body framing: last one beat early, then one beat late");
       configure(0, 0, 1'b0);
       body_error_kind[body_align_chunk + 1] = BODY_EARLY;
@@ -2107,7 +2116,7 @@ module assens_kse_tb;
         fail("C1 finished before the reconfiguration was written");
       end
 
-      // Later packets carry the new bodies; the capture discards one of them
+      // Later packets carry the new bodies; the capture discards the rest of any packet under way
       body_slot_old = slot_a;
       body_slot_new = slot_b;
       body_switch_chunk = align + 2;
