@@ -283,6 +283,12 @@ module assens_kse_tb;
   int ecc_test_active = 0;
   realtime model_change_ns = 0.0;
 
+  // Top reads across a reset, with the values expected before and after it
+  int reset_read_id [$];
+  int reset_read_address [$];
+  int reset_old [int];
+  int reset_new [int];
+
   // Ring host
   typedef struct {
     logic [7:0] header;
@@ -299,6 +305,7 @@ module assens_kse_tb;
   longint ring_tx_cycle [$];
   logic [7:0] ring_rx [$];
   int ring_reply [int];
+  longint ring_reply_sample [int];
   int ring_next_id = 0;
   int ring_gap_pct = 0;
   bit ring_ready_wait = 1'b0;
@@ -975,7 +982,9 @@ module assens_kse_tb;
 
   function automatic void ring_receive(logic [7:0] value);
     ring_access_t access;
+    longint taken;
     ring_rx.push_back(value);
+    taken = ring_tx_cycle.size() > 0 ? ring_tx_cycle[0] : -1;
     if (ring_tx_cycle.size() == 0) begin
       fail($sformatf("ring: byte %02h returned with none in flight", value));
     end else if (ring_cycle != ring_tx_cycle[0] + 6) begin
@@ -1004,6 +1013,9 @@ module assens_kse_tb;
     end
     if (!access.header[7]) begin
       ring_reply[access.id] = int'(ring_rx[2]);
+
+      // The addressed node samples a read on the edge that takes its data byte
+      ring_reply_sample[access.id] = taken;
     end
     ring_rx.delete();
   endfunction
@@ -2035,6 +2047,259 @@ module assens_kse_tb;
       check_counters();
     endtask
 
+    static function automatic string register_name(int address);
+      case (address)
+        ADDR_STATUS: return "STATUS";
+        ADDR_CT_FRAME_ERRORS: return "CT_FRAME_ERRORS";
+        ADDR_ECC_CORRECTED: return "ECC_CORRECTED";
+        ADDR_RESULTS: return "RESULTS";
+        default: return $sformatf("register %02h", address);
+      endcase
+    endfunction
+
+    // Post top reads of four registers in turn, back to back
+    static function automatic void post_reset_reads(int rounds, int first, int second, int third, int fourth);
+      int addresses [4];
+      addresses = '{first, second, third, fourth};
+      for (int round = 0; round < rounds; round++) begin
+        foreach (addresses[index]) begin
+          reset_read_address.push_back(addresses[index]);
+          reset_read_id.push_back(ring_post(1'b0, TOP, addresses[index], 0, 1'b0, -1));
+        end
+      end
+    endfunction
+
+    // A read sampled 17 ring edges or more after the edge on which a reset
+    // acted must give the value after it under the mask, and one sampled
+    // earlier the value before or after, never a mixture. Reads sampled after
+    // last_edge (unless -1) are left out.
+    static task automatic judge_reset_reads(string what, longint act_edge, longint last_edge, int mask);
+      int id;
+      int address;
+      int value;
+      int judged;
+      int held;
+      int wrong;
+      string first_wrong;
+      longint sample;
+      ring_sync();
+      judged = 0;
+      held = 0;
+      wrong = 0;
+      first_wrong = "";
+      foreach (reset_read_id[index]) begin
+        id = reset_read_id[index];
+        address = reset_read_address[index];
+        if (!ring_reply.exists(id)) begin
+          fail($sformatf("%s: a read of %s never returned", what, register_name(address)));
+          continue;
+        end
+        value = ring_reply[id];
+        sample = ring_reply_sample[id];
+        ring_reply.delete(id);
+        ring_reply_sample.delete(id);
+        if (last_edge >= 0 && sample > last_edge) begin
+          continue;
+        end
+        judged++;
+        if (sample >= act_edge + 17) begin
+          held++;
+          if ((value & mask) != (reset_new[address] & mask)) begin
+            wrong++;
+            if (first_wrong == "") begin
+              first_wrong = $sformatf("%s read %02h on ring edge %0d after the reset acted, expected %02h", 
+                                      register_name(address), value, sample - act_edge, reset_new[address]);
+            end
+          end
+        end else if ((value & mask) != (reset_old[address] & mask) && (value & mask) != (reset_new[address] & mask)) begin
+          wrong++;
+          if (first_wrong == "") begin
+            first_wrong = $sformatf("%s read %02h on ring edge %0d after the reset acted, expected %02h or %02h",
+                                    register_name(address), value, sample - act_edge, reset_old[address],
+                                    reset_new[address]);
+          end
+        end
+      end
+      reset_read_id.delete();
+      reset_read_address.delete();
+      if (held == 0) begin
+        fail($sformatf("%s: none of %0d reads was sampled 17 ring edges after the reset acted", what, judged));
+      end
+      if (wrong > 0) begin
+        fail($sformatf("%s: %0d of %0d reads wrong, the first: %s", what, wrong, judged, first_wrong));
+      end
+      note($sformatf("%s: %0d reads, %0d of them from ring edge 17 after the reset acted", what, judged, held));
+    endtask
+
+    // STATUS and the counters while the core is held in reset for 2 us, with
+    // one ciphertext framing error, two results out, ECC_CORRECTED counting,
+    // and two ciphertexts held behind a stalled result
+    static task automatic status_through_core_reset(int slot);
+      int value;
+      longint act_edge;
+      longint last_edge;
+      note("STATUS and the counters through a core reset of 2 us");
+      configure(slot, 1);
+      send(slot, 0, CT_EARLY);
+      send(slot, 1 % case_k[slot]);
+      wait_results(results_done + 2);
+
+      // Hold the next result at its first beat; the key switch after it runs to its end
+      ready_stall_result = results_done;
+      ready_stall_beat = 0;
+      ready_stall_cycles = 2 * 96 * case_groups[slot] + 4000;
+      ready_stall_done = 1'b0;
+      send(slot, 0);
+      send(slot, 1 % case_k[slot]);
+      wait_taken(ct_jobs_finished + 2);
+      wait_core(2 * 96 * case_groups[slot] + 300);
+      settle_status();
+      reset_old.delete();
+      reset_new.delete();
+      reset_old[ADDR_STATUS] = STATUS_RUN | STATUS_BUSY;
+      reset_old[ADDR_RESULTS] = model_results;
+      reset_old[ADDR_CT_FRAME_ERRORS] = model_ct_frame_errors;
+      ring_check(TOP, ADDR_STATUS, reset_old[ADDR_STATUS]);
+      ring_check(TOP, ADDR_RESULTS, reset_old[ADDR_RESULTS]);
+      ring_check(TOP, ADDR_CT_FRAME_ERRORS, reset_old[ADDR_CT_FRAME_ERRORS]);
+      ring_read(TOP, ADDR_ECC_CORRECTED, value);
+      reset_old[ADDR_ECC_CORRECTED] = value;
+      ring_sync();
+      if (value == 0) begin
+        fail("ECC_CORRECTED still 0 before the core reset");
+      end
+      foreach (reset_old[address]) begin
+        reset_new[address] = 0;
+      end
+      note($sformatf("before the reset: STATUS %02h, RESULTS %0d, CT_FRAME_ERRORS %0d, ECC_CORRECTED %0d",
+                     reset_old[ADDR_STATUS], reset_old[ADDR_RESULTS], reset_old[ADDR_CT_FRAME_ERRORS], value));
+
+      // Read back to back while the reset is held
+      @(posedge ring_clk);
+      #(0.2);
+      post_reset_reads(16, ADDR_STATUS, ADDR_RESULTS, ADDR_CT_FRAME_ERRORS, ADDR_ECC_CORRECTED);
+      act_edge = -1;
+      fork
+        core_reset(2000.0);
+        begin
+          repeat (5) @(posedge clk);
+          act_edge = ring_cycle;
+        end
+      join
+      last_edge = ring_cycle;
+      judge_reset_reads("core reset of 2 us", act_edge, last_edge, 'hFF);
+      ring_check(TOP, ADDR_CTRL, 1);
+      drain();
+      check_counters();
+      wait_status(TOP, STATUS_RUN | STATUS_BUSY | STATUS_CFG_ERR, STATUS_RUN);
+    endtask
+
+    // STATUS and the counters after a ring reset with the top running and
+    // idle, read from the first edge on which ring_in_ready is high
+    static task automatic status_after_ring_reset(int slot, realtime length);
+      longint act_edge;
+      note($sformatf("STATUS and the counters after a ring reset of %0.1f ns, the top idle", length));
+      configure(slot);
+      settle_status();
+      reset_old.delete();
+      reset_new.delete();
+      reset_old[ADDR_STATUS] = STATUS_RUN;
+      reset_old[ADDR_RESULTS] = model_results;
+      reset_old[ADDR_CT_FRAME_ERRORS] = model_ct_frame_errors;
+      ring_check(TOP, ADDR_STATUS, reset_old[ADDR_STATUS]);
+      ring_sync();
+      reset_new[ADDR_STATUS] = 0;
+      reset_new[ADDR_RESULTS] = model_results;
+      reset_new[ADDR_CT_FRAME_ERRORS] = model_ct_frame_errors;
+
+      // Queue the reads during the reset, so that they go on the first ready edge
+      @(posedge ring_clk);
+      #(0.2);
+      ring_reset_begin();
+      act_edge = ring_cycle + 5;
+      post_reset_reads(6, ADDR_STATUS, ADDR_RESULTS, ADDR_STATUS, ADDR_CT_FRAME_ERRORS);
+      #(length);
+      ring_reset_end();
+      wait_ring_ready();
+      judge_reset_reads($sformatf("ring reset of %0.1f ns", length), act_edge, -1, 'hFF);
+      ring_check(TOP, ADDR_CTRL, 0);
+      ring_sync();
+    endtask
+
+    // Top EN written 0 and 1 while C1 runs and C2 waits, so that the capture
+    // comes as C2's last group is issued and C3 goes in just after it. A ring
+    // reset then clears every EN before the partitions have loaded the key
+    // that the capture asked for: they keep their keys, C3 gives its result,
+    // and READY comes back.
+    static task automatic ring_reset_after_capture(int slot, realtime delay);
+      int first;
+      int taken;
+      int errors_before;
+      int waited;
+      longint act_edge;
+      bit ready_all;
+      int status;
+      note($sformatf("ring reset %0.1f ns after C3's first beat, which follows a capture held back by C2", delay));
+      configure(slot);
+      first = results_done;
+      send(slot, 0);
+      send(slot, 1 % case_k[slot]);
+      wait_taken(ct_jobs_finished + 2);
+      ring_write(TOP, ADDR_CTRL, 0);
+      ring_write(TOP, ADDR_CTRL, 1);
+      ring_sync();
+      if (results_done != first || result_active) begin
+        fail("C1's result left before EN was written 0 and 1");
+      end
+
+      // Start the ring reset just after C3's first beat
+      taken = ct_beats_taken;
+      send(slot, 2 % case_k[slot]);
+      waited = 0;
+      while (ct_beats_taken == taken && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (ct_beats_taken == taken) begin
+        fail("C3 was never taken after the capture");
+      end
+      #(delay);
+      note("ring reset for 80.0 ns");
+      ring_reset_begin();
+      act_edge = ring_cycle + 5;
+      reset_old.delete();
+      reset_new.delete();
+      reset_old[ADDR_STATUS] = STATUS_RUN;
+      reset_new[ADDR_STATUS] = 0;
+      post_reset_reads(2, ADDR_STATUS, ADDR_STATUS, ADDR_STATUS, ADDR_STATUS);
+      #(RESET_NS);
+      ring_reset_end();
+      wait_ring_ready();
+      judge_reset_reads("STATUS.RUN after the ring reset", act_edge, -1, STATUS_RUN);
+
+      // Every ciphertext taken gives its result
+      errors_before = error_count;
+      wait_results(first + 3, 3 * (96 * case_groups[slot] + RESULT_BEATS) + 3000);
+      ready_all = 1'b1;
+      for (int partition = 0; partition < 4; partition++) begin
+        ring_read(partition + 1, ADDR_STATUS, status);
+        ready_all = ready_all && (status & PART_READY) != 0;
+      end
+      if (!ready_all) begin
+        fail("a partition is not READY after the ring reset");
+      end
+      wait_status(TOP, STATUS_RUN | STATUS_BUSY, 0, 100);
+
+      // Let a load left pending run from the same keys, so that the run can go on
+      if (error_count != errors_before) begin
+        note("C3 stranded: partition keys written and EN set again");
+        write_partitions(slot);
+        ring_sync();
+        wait_results(first + 3);
+      end
+      check_counters();
+    endtask
+
     static task automatic test_resets();
       load_case(0, primary_case);
       startup();
@@ -2061,6 +2326,13 @@ module assens_kse_tb;
       send_all(0);
       drain();
       check_counters();
+
+      // Ring reset after a capture that a key switch held back, then the status copy across resets
+      ring_reset_after_capture(0, 0.2);
+      ring_reset_after_capture(0, 10.0);
+      status_after_ring_reset(0, 200.0);
+      status_after_ring_reset(0, 330.0);
+      status_through_core_reset(0);
     endtask
 
     // Stall the body stream in the middle of the first packet not yet sent
