@@ -2683,12 +2683,95 @@ module assens_kse_tb;
       end
     endtask
 
+    // Configure by the procedure with the body stream stopped after a last,
+    // then send three ciphertexts and exactly three body packets, the first
+    // after RUN reads 1. Each key switch takes its own packet.
+    static task automatic capture_at_boundary(int slot);
+      int first;
+      note($sformatf("capture with the body stream stopped after a last, then three packets for three %s ciphertexts",
+                     case_name[slot]));
+      stop_top();
+      body_pause_boundary();
+      write_partitions(slot);
+      write_top(case_n[slot], case_l[slot], 0);
+      body_stall_chunk = body_chunk + 3;
+      body_stall_beat = 0;
+      start_top(slot, 0);
+      if (body_align_chunk != body_chunk) begin
+        fail("capture_at_boundary needs a top that knows where the body stream stands");
+      end
+      first = results_done;
+      for (int index = 0; index < 3; index++) begin
+        send(slot, index % case_k[slot]);
+      end
+      wait_results(first + 3, 3 * (96 * case_groups[slot] + RESULT_BEATS) + 3000);
+      wait_status(TOP, STATUS_BUSY, 0, 100);
+
+      // Send more bodies, so that a ciphertext left waiting can finish
+      release_body();
+      drain();
+      check_counters();
+    endtask
+
+    // Clear the top's EN as a ciphertext's first beat is taken, with two beats
+    // of the next body packet held. The release of the ciphertext moves by a
+    // clk period a step across the edge that takes the write's data byte. A
+    // ciphertext taken is taken whole and switched with its own bodies in order.
+    static task automatic en_clear_at_first_beat(int slot, int steps);
+      realtime data_edge_ns;
+      realtime take_ns;
+      int taken;
+      note($sformatf("top's EN cleared as a ciphertext's first beat is taken, %0d steps", steps));
+      set_gaps(0, 0, 0);
+      for (int step = 0; step < steps; step++) begin
+        configure(slot, 0, 1'b0);
+        drain();
+        wait_core(200);
+        ct_hold = 1'b1;
+        send(slot, step % case_k[slot]);
+        taken = ct_beats_taken;
+        ring_write(TOP, ADDR_CTRL, 0);
+
+        // Find the edge that takes the header; the data byte follows two edges later
+        data_edge_ns = 0.0;
+        while (ring_tx.size() > 2) begin
+          @(posedge ring_clk);
+          data_edge_ns = $realtime + 2 * RING_PERIOD_NS;
+          #(0.01);
+        end
+        #(data_edge_ns + (step - 3) * clk_period_ns - $realtime);
+        ct_hold = 1'b0;
+        take_ns = -1.0;
+        for (int cycle = 0; cycle < 12 && take_ns < 0.0; cycle++) begin
+          @(posedge clk);
+          #(0.01);
+          if (ct_beats_taken != taken) begin
+            take_ns = $realtime - 0.01;
+          end
+        end
+        if (take_ns < 0.0) begin
+          note("first beat not taken: the ciphertext waits for the next capture");
+        end else begin
+          note($sformatf("first beat taken %0.1f clk periods after the edge that took EN's data byte",
+                         (take_ns - data_edge_ns) / clk_period_ns));
+        end
+        ring_sync();
+        wait_quiet();
+      end
+      configure(slot, 0, 1'b0);
+      drain();
+    endtask
+
     static task automatic test_review();
       int first;
       load_case(0, primary_case);
       load_case(1, "cfg_b");
       startup();
       configure(0);
+
+      // Capture at a packet boundary, and EN cleared as a first beat is taken
+      capture_at_boundary(0);
+      en_clear_at_first_beat(0, 7);
 
       // (a) reconfiguration written while C1 runs and C2 waits
       reconfigure_under_way(0, 1, 1'b0);
