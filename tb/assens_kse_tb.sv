@@ -1450,12 +1450,9 @@ module assens_kse_tb;
     // capture then discards no packet, unless a core reset has left the top
     // without a last since, and it discards up to the next one.
     static task automatic start_top(int slot, int ecc);
-      ring_write(TOP, ADDR_CTRL, 1);
-      wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_RUN);
-      wait_ring(20);
-      for (int partition = 0; partition < 4; partition++) begin
-        wait_status(partition + 1, PART_READY | PART_LOADED, PART_READY | PART_LOADED);
-      end
+
+      // Take the new configuration from the EN write on, since a ciphertext
+      // offered while the top was stopped goes in as soon as the capture is done
       body_slot_old = body_slot_new;
       body_slot_new = slot;
       body_switch_chunk = body_chunk;
@@ -1463,6 +1460,12 @@ module assens_kse_tb;
       body_align_known = 1'b1;
       ks_since_align = 0;
       ecc_test_active = ecc;
+      ring_write(TOP, ADDR_CTRL, 1);
+      wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_RUN);
+      wait_ring(20);
+      for (int partition = 0; partition < 4; partition++) begin
+        wait_status(partition + 1, PART_READY | PART_LOADED, PART_READY | PART_LOADED);
+      end
       body_resume();
     endtask
 
