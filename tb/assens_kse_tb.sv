@@ -2110,11 +2110,12 @@ module assens_kse_tb;
           if ((value & mask) != (reset_new[address] & mask)) begin
             wrong++;
             if (first_wrong == "") begin
-              first_wrong = $sformatf("%s read %02h on ring edge %0d after the reset acted, expected %02h", 
+              first_wrong = $sformatf("%s read %02h on ring edge %0d after the reset acted, expected %02h",
                                       register_name(address), value, sample - act_edge, reset_new[address]);
             end
           end
-        end else if ((value & mask) != (reset_old[address] & mask) && (value & mask) != (reset_new[address] & mask)) begin
+        end else if ((value & mask) != (reset_old[address] & mask)
+                     && (value & mask) != (reset_new[address] & mask)) begin
           wrong++;
           if (first_wrong == "") begin
             first_wrong = $sformatf("%s read %02h on ring edge %0d after the reset acted, expected %02h or %02h",
@@ -2252,7 +2253,7 @@ module assens_kse_tb;
       ring_write(TOP, ADDR_CTRL, 1);
       ring_sync();
       if (results_done != first || result_active) begin
-        fail("C1's result left before EN was written 0 and 1");
+        fail("C1's result began before EN was written 0 and 1");
       end
 
       // Start the ring reset just after C3's first beat
@@ -2727,6 +2728,8 @@ module assens_kse_tb;
       note($sformatf("top's EN cleared as a ciphertext's first beat is taken, %0d steps", steps));
       set_gaps(0, 0, 0);
       for (int step = 0; step < steps; step++) begin
+
+        // Take a ciphertext left from the step before, then let the body path fill
         configure(slot, 0, 1'b0);
         drain();
         wait_core(200);
