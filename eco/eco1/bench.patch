@@ -47,7 +47,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
  
    // Cycle counts and judging
    longint core_cycle = 0;
-@@ -388,6 +406,31 @@
+@@ -399,6 +417,31 @@
      return slot == 0 ? result_words0[address] : result_words1[address];
    endfunction
  
@@ -79,7 +79,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
    // Byte b of the key (group 0), IV0 (1) or IV1 (2) of partition p
    function automatic logic [7:0] key_byte(int slot, int partition, int group, int b);
      logic [31:0] word;
-@@ -428,11 +471,26 @@
+@@ -439,11 +482,26 @@
      return 1'b1;
    endfunction
  
@@ -107,7 +107,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
      case_name[slot] = name;
      if (!check_file({folder, "config.hex"}, CONFIG_WORDS)) begin
        finish_bench();
-@@ -474,10 +532,66 @@
+@@ -485,10 +543,66 @@
        $readmemh({folder, "ct.hex"}, ct_words1, 0, case_k[slot] * case_ct_beats[slot] - 1);
        $readmemh({folder, "res.hex"}, result_words1, 0, case_k[slot] * RESULT_BEATS - 1);
      end
@@ -176,7 +176,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
    // Clocks
    task automatic run_core_clock();
      forever begin
-@@ -550,7 +664,7 @@
+@@ -561,7 +675,7 @@
      body_flag = next_ks_body_flag(job.slot);
      result.slot = job.slot;
      result.index = job.index;
@@ -185,7 +185,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
      result.ecc_kind = job.kind != CT_GOOD ? 0 : ecc_test_active;
      expected.push_back(result);
      if (job.kind != CT_GOOD) begin
-@@ -561,10 +675,10 @@
+@@ -572,10 +686,10 @@
  
    // ECC errors are counted as the words are read, so count them once the result has left
    function automatic void ecc_counted(result_t result);
@@ -198,7 +198,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
        model_ecc_uncorr_n += case_n[result.slot];
        model_ecc_uncorr_n1 += case_n[result.slot] + 1;
      end
-@@ -810,13 +924,19 @@
+@@ -824,13 +938,19 @@
                         results_done, case_name[current_result.slot], current_result.index, result_beat));
        end
      end else begin
@@ -221,7 +221,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
        end
      end
      result_beat++;
-@@ -832,8 +952,10 @@
+@@ -846,8 +966,10 @@
        model_results = (model_results + 1) % 256;
        ecc_counted(current_result);
        model_change_ns = $realtime;
@@ -234,7 +234,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
      end
    endtask
  
-@@ -1190,14 +1312,14 @@
+@@ -1210,14 +1332,14 @@
        pending_n = 0;
        pending_n1 = 0;
        foreach (expected[i]) begin
@@ -253,7 +253,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
          pending_n += case_n[current_result.slot];
          pending_n1 += case_n[current_result.slot] + 1;
        end
-@@ -1227,17 +1349,18 @@
+@@ -1247,17 +1369,18 @@
  
      static task automatic check_counters();
        int value;
@@ -276,26 +276,17 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
      endtask
  
      // Ciphertexts and results
-@@ -1429,6 +1552,13 @@
-     // Set the top's EN with the body stream paused on a packet boundary, so
-     // that the packet after the capture's discard is known
+@@ -1450,6 +1573,9 @@
+     // capture then discards no packet, unless a core reset has left the top
+     // without a last since, and it discards up to the next one.
      static task automatic start_top(int slot, int ecc);
 +      if (ecc_wrong(ecc) && !case_ecc[slot]) begin
 +        fail($sformatf("bench schedule: case %s has no results under ECC_TEST 0x%0h", case_name[slot], ecc));
 +      end
-+
-+      // Take the new ECC_TEST from the EN write on, since a ciphertext offered
-+      // while the top was stopped can go in as soon as the capture is done
-+      ecc_test_active = ecc;
-       ring_write(TOP, ADDR_CTRL, 1);
-       wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR, STATUS_RUN);
-       wait_ring(20);
-@@ -1441,12 +1571,11 @@
-       body_align_chunk = body_chunk + 1;
-       body_align_known = 1'b1;
-       ks_since_align = 0;
--      ecc_test_active = ecc;
-       body_resume();
+ 
+       // Take the new configuration from the EN write on, since a ciphertext
+       // offered while the top was stopped goes in as soon as the capture is done
+@@ -1470,7 +1596,7 @@
      endtask
  
      static task automatic configure(int slot, int ecc = 0, bit keys = 1'b1);
@@ -304,7 +295,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
        stop_top();
        body_pause_boundary();
        if (keys) begin
-@@ -1527,6 +1656,8 @@
+@@ -1551,6 +1677,8 @@
        ring_check(TOP, ADDR_N_LO, 'hA5);
        ring_write(TOP, ADDR_CTRL, 'hFE);
        ring_check(TOP, ADDR_CTRL, 'h00);
@@ -313,7 +304,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
        ring_write(3, ADDR_CTRL, 'hFE);
        ring_check(3, ADDR_CTRL, 'h00);
  
-@@ -1636,6 +1767,17 @@
+@@ -1660,6 +1788,17 @@
        send_all(0);
        drain();
        check_counters();
@@ -331,7 +322,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
      endtask
  
      static task automatic test_workload();
-@@ -1715,6 +1857,7 @@
+@@ -1739,6 +1878,7 @@
        end else begin
          fail("the errors run needs +ecc_test_walk, or the buffers' errors stay on data bits 0 and 1");
        end
@@ -339,7 +330,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
        startup();
        configure(0);
        set_gaps(20, 20, 20);
-@@ -1819,6 +1962,41 @@
+@@ -1843,6 +1983,41 @@
        drain();
        check_counters();
        wait_status(TOP, STATUS_RUN | STATUS_CFG_ERR | STATUS_BUSY, STATUS_RUN);
@@ -381,7 +372,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
      endtask
  
      // Core reset in mid traffic, with the next accesses offered during it
-@@ -1840,6 +2018,7 @@
+@@ -1864,6 +2039,7 @@
        ring_check(TOP, ADDR_RESULTS, 0);
        ring_check(TOP, ADDR_CT_FRAME_ERRORS, 0);
        ring_check(TOP, ADDR_CTRL, 1);
@@ -389,7 +380,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
        ring_read(TOP, ADDR_STATUS, status);
        if ((status & (STATUS_RUN | STATUS_CFG_ERR)) != STATUS_RUN) begin
          fail($sformatf("STATUS %02h after a core reset with EN set: RUN expected", status));
-@@ -1915,6 +2094,7 @@
+@@ -1939,6 +2115,7 @@
        ring_reset_begin();
        ring_check(TOP, ADDR_CTRL, 0);
        ring_check(TOP, ADDR_N_LO, 0);
@@ -397,7 +388,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
        ring_check(1, ADDR_KEY, 0);
        #(RESET_NS);
        ring_reset_end();
-@@ -2487,6 +2667,9 @@
+@@ -2857,6 +3034,9 @@
      if ($test$plusargs("watchdog_ns")) begin
        void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
      end

@@ -14,7 +14,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
    localparam int PART_READY = 1;
    localparam int PART_LOADED = 2;
  
-@@ -306,6 +307,8 @@
+@@ -316,6 +317,8 @@
      logic [7:0] reply_address;
      int expect_value;
      int id;
@@ -23,15 +23,15 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
    } ring_access_t;
  
    ring_access_t ring_pending [$];
-@@ -313,6 +316,7 @@
-   longint ring_tx_cycle [$];
+@@ -324,6 +327,7 @@
    logic [7:0] ring_rx [$];
    int ring_reply [int];
+   longint ring_reply_sample [int];
 +  longint ring_reply_edge [int];
    int ring_next_id = 0;
    int ring_gap_pct = 0;
    bit ring_ready_wait = 1'b0;
-@@ -321,6 +325,24 @@
+@@ -332,6 +336,24 @@
    longint ring_first_take_cycle = -1;
    int ring_ready_delay = -1;
  
@@ -56,7 +56,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
    // Pick a string; a ?: of two literals pads the shorter one
    function automatic string choose(bit condition, string when_true, string when_false);
      if (condition) begin
-@@ -354,6 +376,8 @@
+@@ -365,6 +387,8 @@
      end
      note($sformatf("%0d results (%0d good, %0d flagged), %0d ring accesses",
                     results_good + results_flagged, results_good, results_flagged, ring_next_id));
@@ -65,7 +65,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
      if (error_count == 0) begin
        $display("BENCH PASS");
        $finish;
-@@ -1021,6 +1045,80 @@
+@@ -1035,6 +1059,80 @@
      end
    endtask
  
@@ -146,7 +146,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
    // Ring host
    function automatic logic [7:0] reply_header(logic [7:0] header, bit refused);
      int hop;
-@@ -1042,6 +1140,8 @@
+@@ -1056,6 +1154,8 @@
      access.reply_header = reply_header(access.header, refused);
      access.reply_address = (refused && hop <= 4) ? (access.address | 8'h80) : access.address;
      access.expect_value = write || hop > 4 ? int'(access.data) : expect_value;
@@ -155,7 +155,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
      ring_pending.push_back(access);
      ring_tx.push_back(access.header);
      ring_tx.push_back(access.address);
-@@ -1086,6 +1186,7 @@
+@@ -1100,6 +1200,7 @@
      end
      value = ring_reply[id];
      ring_reply.delete(id);
@@ -163,10 +163,10 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
    endtask
  
    function automatic void ring_receive(logic [7:0] value);
-@@ -1119,6 +1220,11 @@
-     end
-     if (!access.header[7]) begin
-       ring_reply[access.id] = int'(ring_rx[2]);
+@@ -1138,6 +1239,11 @@
+ 
+       // The addressed node samples a read on the edge that takes its data byte
+       ring_reply_sample[access.id] = taken;
 +      ring_reply_edge[access.id] = ring_cycle - 6;
 +      if (access.header[2:0] == 3'd0 && !access.address[7]
 +          && (access.address[6:0] == ADDR_STATUS || access.address[6:0] == ADDR_ECC_UNCORRECTABLE)) begin
@@ -175,7 +175,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
      end
      ring_rx.delete();
    endfunction
-@@ -1217,6 +1323,7 @@
+@@ -1237,6 +1343,7 @@
      ring_ready_up = 1'b0;
      ring_ready_wait = 1'b0;
      ring_first_take_cycle = -1;
@@ -183,17 +183,17 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
    endtask
  
    task automatic ring_reset_end();
-@@ -1552,6 +1659,7 @@
-     // Set the top's EN with the body stream paused on a packet boundary, so
-     // that the packet after the capture's discard is known
+@@ -1573,6 +1680,7 @@
+     // capture then discards no packet, unless a core reset has left the top
+     // without a last since, and it discards up to the next one.
      static task automatic start_top(int slot, int ecc);
 +      int errors_before;
        if (ecc_wrong(ecc) && !case_ecc[slot]) begin
          fail($sformatf("bench schedule: case %s has no results under ECC_TEST 0x%0h", case_name[slot], ecc));
        end
-@@ -1559,8 +1667,15 @@
-       // Take the new ECC_TEST from the EN write on, since a ciphertext offered
-       // while the top was stopped can go in as soon as the capture is done
+@@ -1586,8 +1694,15 @@
+       body_align_known = 1'b1;
+       ks_since_align = 0;
        ecc_test_active = ecc;
 +      errors_before = error_count;
        ring_write(TOP, ADDR_CTRL, 1);
@@ -207,7 +207,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
        wait_ring(20);
        for (int partition = 0; partition < 4; partition++) begin
          wait_status(partition + 1, PART_READY | PART_LOADED, PART_READY | PART_LOADED);
-@@ -2424,6 +2539,7 @@
+@@ -2706,6 +2821,7 @@
      static task automatic test_r5();
        realtime phases [6] = '{0.02, 0.5, 2.5, 5.0, 9.5, 9.98};
        load_case(0, primary_case);
@@ -215,7 +215,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
        startup();
        for (int step = 0; step < 12; step++) begin
          bit both;
-@@ -2506,6 +2622,223 @@
+@@ -2788,6 +2904,223 @@
        send_all(0);
        drain();
        check_counters();
