@@ -2718,34 +2718,49 @@ module assens_kse_tb;
     endtask
 
     // Clear the top's EN as a ciphertext's first beat is taken, with two beats
-    // of the next body packet held. The release of the ciphertext moves by a
-    // clk period a step across the edge that takes the write's data byte. A
-    // ciphertext taken is taken whole and switched with its own bodies in order.
-    static task automatic en_clear_at_first_beat(int slot, int steps);
-      realtime data_edge_ns;
+    // of the next body packet held, by a write of CTRL or by a ring reset
+    // alone. The release of the ciphertext moves by a clk period a step across
+    // the ring edge that clears EN. A ciphertext taken is taken whole and
+    // switched with its own bodies in order.
+    static task automatic en_clear_at_first_beat(int slot, int steps, bit use_ring_reset);
+      realtime clear_edge_ns;
+      realtime fall_ns;
       realtime take_ns;
       int taken;
-      note($sformatf("top's EN cleared as a ciphertext's first beat is taken, %0d steps", steps));
+      string cause;
+      cause = choose(use_ring_reset, "a ring reset", "a write of CTRL");
+      note($sformatf("top's EN cleared by %s as a ciphertext's first beat is taken, %0d steps", cause, steps));
       set_gaps(0, 0, 0);
       for (int step = 0; step < steps; step++) begin
 
         // Take a ciphertext left from the step before, then let the body path fill
-        configure(slot, 0, 1'b0);
+        configure(slot, 0, use_ring_reset);
         drain();
         wait_core(200);
         ct_hold = 1'b1;
         send(slot, step % case_k[slot]);
         taken = ct_beats_taken;
-        ring_write(TOP, ADDR_CTRL, 0);
 
-        // Find the edge that takes the header; the data byte follows two edges later
-        data_edge_ns = 0.0;
-        while (ring_tx.size() > 2) begin
+        // Find the edge that clears EN: a write's data byte follows its header
+        // by two edges, and a ring reset acts on the fifth edge after its fall
+        clear_edge_ns = 0.0;
+        fall_ns = 0.0;
+        if (use_ring_reset) begin
+          ring_sync();
           @(posedge ring_clk);
-          data_edge_ns = $realtime + 2 * RING_PERIOD_NS;
-          #(0.01);
+          #(0.2);
+          fall_ns = $realtime;
+          ring_reset_begin();
+          clear_edge_ns = fall_ns - 0.2 + 5 * RING_PERIOD_NS;
+        end else begin
+          ring_write(TOP, ADDR_CTRL, 0);
+          while (ring_tx.size() > 2) begin
+            @(posedge ring_clk);
+            clear_edge_ns = $realtime + 2 * RING_PERIOD_NS;
+            #(0.01);
+          end
         end
-        #(data_edge_ns + (step - 3) * clk_period_ns - $realtime);
+        #(clear_edge_ns + (step - 3) * clk_period_ns - $realtime);
         ct_hold = 1'b0;
         take_ns = -1.0;
         for (int cycle = 0; cycle < 12 && take_ns < 0.0; cycle++) begin
@@ -2758,13 +2773,18 @@ module assens_kse_tb;
         if (take_ns < 0.0) begin
           note("first beat not taken: the ciphertext waits for the next capture");
         end else begin
-          note($sformatf("first beat taken %0.1f clk periods after the edge that took EN's data byte",
-                         (take_ns - data_edge_ns) / clk_period_ns));
+          note($sformatf("first beat taken %0.1f clk periods after the edge on which %s cleared EN",
+                         (take_ns - clear_edge_ns) / clk_period_ns, cause));
+        end
+        if (use_ring_reset) begin
+          #(fall_ns + RESET_NS - $realtime);
+          ring_reset_end();
+          wait_ring_ready();
         end
         ring_sync();
         wait_quiet();
       end
-      configure(slot, 0, 1'b0);
+      configure(slot, 0, use_ring_reset);
       drain();
     endtask
 
@@ -2777,7 +2797,8 @@ module assens_kse_tb;
 
       // Capture at a packet boundary, and EN cleared as a first beat is taken
       capture_at_boundary(0);
-      en_clear_at_first_beat(0, 7);
+      en_clear_at_first_beat(0, 7, 1'b0);
+      en_clear_at_first_beat(0, 7, 1'b1);
 
       // (a) reconfiguration written while C1 runs and C2 waits
       reconfigure_under_way(0, 1, 1'b0);
