@@ -2234,8 +2234,9 @@ module assens_kse_tb;
     // comes as C2's last group is issued and C3 goes in just after it. A ring
     // reset then clears every EN before the partitions have loaded the key
     // that the capture asked for: they keep their keys, C3 gives its result,
-    // and READY comes back.
-    static task automatic ring_reset_after_capture(int slot, realtime delay);
+    // and READY comes back. With another slot given, its keys are written and
+    // every EN set again at once, and C3 must still use the keys of before.
+    static task automatic ring_reset_after_capture(int slot, realtime delay, int new_slot = -1);
       int first;
       int taken;
       int errors_before;
@@ -2280,6 +2281,10 @@ module assens_kse_tb;
       ring_reset_end();
       wait_ring_ready();
       judge_reset_reads("STATUS.RUN after the ring reset", act_edge, -1, STATUS_RUN);
+      if (new_slot >= 0) begin
+        ring_reset_rekey(slot, new_slot, first);
+        return;
+      end
 
       // Every ciphertext taken gives its result
       errors_before = error_count;
@@ -2301,6 +2306,23 @@ module assens_kse_tb;
         ring_sync();
         wait_results(first + 3);
       end
+      check_counters();
+    endtask
+
+    // Write the keys of another case over the cleared ones while C3 may still
+    // wait, set every EN, and run the new case after C3
+    static task automatic ring_reset_rekey(int slot, int new_slot, int first);
+      if (case_n[new_slot] != case_n[slot] || case_l[new_slot] != case_l[slot]) begin
+        fail("ring_reset_rekey needs a second case with the same n and l");
+      end
+      note($sformatf("%s keys written and every EN set after the ring reset", case_name[new_slot]));
+      write_partitions(new_slot);
+      write_top(case_n[new_slot], case_l[new_slot], 0);
+      body_pause_boundary();
+      start_top(new_slot, 0);
+      wait_results(first + 3, 3 * (96 * case_groups[slot] + RESULT_BEATS) + 3000);
+      send_all(new_slot);
+      drain();
       check_counters();
     endtask
 
@@ -2799,6 +2821,10 @@ module assens_kse_tb;
       capture_at_boundary(0);
       en_clear_at_first_beat(0, 7, 1'b0);
       en_clear_at_first_beat(0, 7, 1'b1);
+
+      // Ring reset after a held-back capture, then other keys
+      ring_reset_after_capture(0, 0.2, 1);
+      configure(0);
 
       // (a) reconfiguration written while C1 runs and C2 waits
       reconfigure_under_way(0, 1, 1'b0);
