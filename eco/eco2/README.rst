@@ -25,7 +25,9 @@ project's root, applied after ECO 1's:
    * - ``bench.patch``
      - the testbench reads ID as 0x4C, checks ECC_ERR against the counter on
        every top STATUS read, and reads both registers edge by edge across a
-       core reset, a ring reset and both together at the minimum length
+       core reset, a ring reset and both together at the minimum length, and
+       through a core reset held for 600 ns, in which both read 0 from the
+       17th ring edge after the reset acts
 
 ``make eco2-source`` copies ``rtl``, ``tb``, ``sim``, ``model``, ``tests``
 and ``designs`` to ``build/eco2/src``, applies every patch of ``eco/eco1/``

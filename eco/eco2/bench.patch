@@ -31,7 +31,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
    int ring_next_id = 0;
    int ring_gap_pct = 0;
    bit ring_ready_wait = 1'b0;
-@@ -332,6 +336,24 @@
+@@ -332,6 +336,25 @@
    longint ring_first_take_cycle = -1;
    int ring_ready_delay = -1;
  
@@ -46,6 +46,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
 +  int status_settle_left = 0;
 +  int status_reads = 0;
 +  int status_reads_judged = 0;
++  int reads_in_reset = 0;
 +
 +  // Reads of a reset step by the edge that sampled them, relative to the first edge after the release
 +  int step_flag [int];
@@ -56,7 +57,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
    // Pick a string; a ?: of two literals pads the shorter one
    function automatic string choose(bit condition, string when_true, string when_false);
      if (condition) begin
-@@ -365,6 +387,8 @@
+@@ -365,6 +388,8 @@
      end
      note($sformatf("%0d results (%0d good, %0d flagged), %0d ring accesses",
                     results_good + results_flagged, results_good, results_flagged, ring_next_id));
@@ -65,7 +66,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
      if (error_count == 0) begin
        $display("BENCH PASS");
        $finish;
-@@ -1035,6 +1059,80 @@
+@@ -1035,6 +1060,106 @@
      end
    endtask
  
@@ -79,10 +80,23 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
 +    end
 +  end
 +
++  // Count ring edges from the one on which a core reset acts
++  int core_reset_ring_edges = 0;
++  always @(posedge ring_clk) begin
++    core_reset_ring_edges <= core_in_reset() ? core_reset_ring_edges + 1 : 0;
++  end
++
 +  // ECC_ERR that a STATUS read must show, or -1 while a reset settles or while
-+  // uncorrectable words may still be counted
++  // uncorrectable words may still be counted. From 17 ring edges after a core
++  // reset acts until its release, the status copy reads 0.
 +  function automatic int ecc_error_expected();
-+    if (rst_n !== 1'b1 || ring_rst_n !== 1'b1 || status_settle_left > 0) begin
++    if (ring_rst_n !== 1'b1) begin
++      return -1;
++    end
++    if (rst_n !== 1'b1 || core_in_reset()) begin
++      return core_reset_ring_edges >= 17 ? 0 : -1;
++    end
++    if (status_settle_left > 0) begin
 +      return -1;
 +    end
 +    if (model_ecc_uncorr_n > 0) begin
@@ -108,6 +122,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
 +    flag_read_t middle;
 +    string name;
 +    int want;
++    bit in_reset;
 +    read.status = access.address[6:0] == ADDR_STATUS;
 +    read.flag = read.status ? value[3] : value != 0;
 +    read.cycle = sample_cycle;
@@ -116,11 +131,23 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
 +      if (value[7:4] != 0) begin
 +        fail($sformatf("STATUS %02h: bits 7:4 set", value));
 +      end
-+      want = ecc_error_expected();
-+      if (access.ecc_error >= 0 && want == access.ecc_error
-+          && access.reset_mark == core_reset_count + ring_reset_count) begin
++    end
++
++    // Judge ECC_ERR, and inside a core reset the whole of either register
++    want = ecc_error_expected();
++    in_reset = rst_n !== 1'b1 || core_in_reset();
++    if (access.ecc_error >= 0 && want == access.ecc_error
++        && access.reset_mark == core_reset_count + ring_reset_count) begin
++      if (in_reset) begin
++        reads_in_reset++;
++        if (value != 0) begin
++          fail($sformatf("%s %02h read about %0d ring edges after a core reset acted, expected 0",
++                         choose(read.status, "STATUS", "ECC_UNCORRECTABLE"), value, core_reset_ring_edges - 4));
++        end
++      end
++      if (read.status) begin
 +        status_reads_judged++;
-+        if (value[3] != want[0]) begin
++        if (!in_reset && value[3] != want[0]) begin
 +          fail($sformatf("STATUS %02h: ECC_ERR %0d, expected %0d with %0d uncorrectable words counted", value,
 +                         value[3], want, saturate(model_ecc_uncorr_n1)));
 +        end
@@ -146,7 +173,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
    // Ring host
    function automatic logic [7:0] reply_header(logic [7:0] header, bit refused);
      int hop;
-@@ -1056,6 +1154,8 @@
+@@ -1056,6 +1181,8 @@
      access.reply_header = reply_header(access.header, refused);
      access.reply_address = (refused && hop <= 4) ? (access.address | 8'h80) : access.address;
      access.expect_value = write || hop > 4 ? int'(access.data) : expect_value;
@@ -155,7 +182,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
      ring_pending.push_back(access);
      ring_tx.push_back(access.header);
      ring_tx.push_back(access.address);
-@@ -1100,6 +1200,7 @@
+@@ -1100,6 +1227,7 @@
      end
      value = ring_reply[id];
      ring_reply.delete(id);
@@ -163,7 +190,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
    endtask
  
    function automatic void ring_receive(logic [7:0] value);
-@@ -1138,6 +1239,11 @@
+@@ -1138,6 +1266,11 @@
  
        // The addressed node samples a read on the edge that takes its data byte
        ring_reply_sample[access.id] = taken;
@@ -175,7 +202,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
      end
      ring_rx.delete();
    endfunction
-@@ -1237,6 +1343,7 @@
+@@ -1237,6 +1370,7 @@
      ring_ready_up = 1'b0;
      ring_ready_wait = 1'b0;
      ring_first_take_cycle = -1;
@@ -183,7 +210,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
    endtask
  
    task automatic ring_reset_end();
-@@ -1573,6 +1680,7 @@
+@@ -1573,6 +1707,7 @@
      // capture then discards no packet, unless a core reset has left the top
      // without a last since, and it discards up to the next one.
      static task automatic start_top(int slot, int ecc);
@@ -191,7 +218,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
        if (ecc_wrong(ecc) && !case_ecc[slot]) begin
          fail($sformatf("bench schedule: case %s has no results under ECC_TEST 0x%0h", case_name[slot], ecc));
        end
-@@ -1586,8 +1694,15 @@
+@@ -1586,8 +1721,15 @@
        body_align_known = 1'b1;
        ks_since_align = 0;
        ecc_test_active = ecc;
@@ -207,7 +234,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
        wait_ring(20);
        for (int partition = 0; partition < 4; partition++) begin
          wait_status(partition + 1, PART_READY | PART_LOADED, PART_READY | PART_LOADED);
-@@ -2706,6 +2821,7 @@
+@@ -2728,6 +2870,7 @@
      static task automatic test_r5();
        realtime phases [6] = '{0.02, 0.5, 2.5, 5.0, 9.5, 9.98};
        load_case(0, primary_case);
@@ -215,7 +242,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
        startup();
        for (int step = 0; step < 12; step++) begin
          bit both;
-@@ -2788,6 +2904,223 @@
+@@ -2810,6 +2953,260 @@
        send_all(0);
        drain();
        check_counters();
@@ -331,6 +358,29 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
 +      end
 +    endtask
 +
++    // Core reset held for length, with flag reads through it from its 20th ring edge
++    static task automatic core_reset_held_flag_reads(realtime length, bit status_first);
++      longint reset_edge;
++      int status;
++      int count;
++      @(posedge ring_clk);
++      #(0.2);
++      reset_edge = ring_cycle;
++      fork
++        core_reset(length);
++        begin
++          wait_ring(20);
++          #(0.2);
++          post_flag_reads(12, status_first);
++        end
++      join
++      file_flag_reads(reset_edge + int'(length / RING_PERIOD_NS) + 1, status, count);
++      if (count != 0 || status < 0 || (status & STATUS_ECC_ERR) != 0) begin
++        fail($sformatf("after a core reset: ECC_UNCORRECTABLE %0d and STATUS %02h at the end, 0 and ECC_ERR 0 expected",
++                       count, status));
++      end
++    endtask
++
 +    // Ring reset, alone or with the core reset, with flag reads queued during it
 +    static task automatic ring_reset_flag_reads(bit both, bit status_first, int count_before);
 +      int status;
@@ -377,6 +427,7 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
 +    // STATUS.ECC_ERR as ECC_UNCORRECTABLE rises from 0, and around each reset
 +    static task automatic test_ecc_error(int slot);
 +      int count;
++      int judged;
 +      note($sformatf("STATUS.ECC_ERR while ECC_UNCORRECTABLE rises under ECC_TEST 0x3, case %s", case_name[slot]));
 +      set_gaps(0, 0, 0);
 +      configure(slot, 3);
@@ -418,6 +469,19 @@ diff -ru a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
 +        core_reset_flag_reads(shift);
 +      end
 +      compare_flag_reads("core reset");
++
++      // Core reset held for 600 ns, whose status copy reads 0 from 16 ring cycles after it acts
++      note("core reset for 600.0 ns with a non-zero ECC_UNCORRECTABLE, reads through it");
++      judged = reads_in_reset;
++      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
++        make_uncorrectable(slot, count);
++        core_reset_held_flag_reads(600.0, repeat_index == 0);
++      end
++      compare_flag_reads("held core reset");
++      if (reads_in_reset == judged) begin
++        fail("no read was judged inside the held core reset");
++      end
++      note($sformatf("held core reset: %0d reads judged from its 17th ring edge", reads_in_reset - judged));
 +
 +      // Ring reset alone, which leaves the core's count as it was
 +      make_uncorrectable(slot, count);
