@@ -388,7 +388,7 @@ diff -ruN a/tb/assens_kse_tb.sv b/tb/assens_kse_tb.sv
        ring_check(1, ADDR_KEY, 0);
        #(RESET_NS);
        ring_reset_end();
-@@ -2857,6 +3034,9 @@
+@@ -2904,6 +3081,9 @@
      if ($test$plusargs("watchdog_ns")) begin
        void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
      end
