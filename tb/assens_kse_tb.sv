@@ -2234,8 +2234,9 @@ module assens_kse_tb;
     // comes as C2's last group is issued and C3 goes in just after it. A ring
     // reset then clears every EN before the partitions have loaded the key
     // that the capture asked for: they keep their keys, C3 gives its result,
-    // and READY comes back.
-    static task automatic ring_reset_after_capture(int slot, realtime delay);
+    // and READY comes back. With another slot given, its keys are written and
+    // every EN set again at once, and C3 must still use the keys of before.
+    static task automatic ring_reset_after_capture(int slot, realtime delay, int new_slot = -1);
       int first;
       int taken;
       int errors_before;
@@ -2280,6 +2281,10 @@ module assens_kse_tb;
       ring_reset_end();
       wait_ring_ready();
       judge_reset_reads("STATUS.RUN after the ring reset", act_edge, -1, STATUS_RUN);
+      if (new_slot >= 0) begin
+        ring_reset_rekey(slot, new_slot, first);
+        return;
+      end
 
       // Every ciphertext taken gives its result
       errors_before = error_count;
@@ -2301,6 +2306,23 @@ module assens_kse_tb;
         ring_sync();
         wait_results(first + 3);
       end
+      check_counters();
+    endtask
+
+    // Write the keys of another case over the cleared ones while C3 may still
+    // wait, set every EN, and run the new case after C3
+    static task automatic ring_reset_rekey(int slot, int new_slot, int first);
+      if (case_n[new_slot] != case_n[slot] || case_l[new_slot] != case_l[slot]) begin
+        fail("ring_reset_rekey needs a second case with the same n and l");
+      end
+      note($sformatf("%s keys written and every EN set after the ring reset", case_name[new_slot]));
+      write_partitions(new_slot);
+      write_top(case_n[new_slot], case_l[new_slot], 0);
+      body_pause_boundary();
+      start_top(new_slot, 0);
+      wait_results(first + 3, 3 * (96 * case_groups[slot] + RESULT_BEATS) + 3000);
+      send_all(new_slot);
+      drain();
       check_counters();
     endtask
 
@@ -2718,34 +2740,49 @@ module assens_kse_tb;
     endtask
 
     // Clear the top's EN as a ciphertext's first beat is taken, with two beats
-    // of the next body packet held. The release of the ciphertext moves by a
-    // clk period a step across the edge that takes the write's data byte. A
-    // ciphertext taken is taken whole and switched with its own bodies in order.
-    static task automatic en_clear_at_first_beat(int slot, int steps);
-      realtime data_edge_ns;
+    // of the next body packet held, by a write of CTRL or by a ring reset
+    // alone. The release of the ciphertext moves by a clk period a step across
+    // the ring edge that clears EN. A ciphertext taken is taken whole and
+    // switched with its own bodies in order.
+    static task automatic en_clear_at_first_beat(int slot, int steps, bit use_ring_reset);
+      realtime clear_edge_ns;
+      realtime fall_ns;
       realtime take_ns;
       int taken;
-      note($sformatf("top's EN cleared as a ciphertext's first beat is taken, %0d steps", steps));
+      string cause;
+      cause = choose(use_ring_reset, "a ring reset", "a write of CTRL");
+      note($sformatf("top's EN cleared by %s as a ciphertext's first beat is taken, %0d steps", cause, steps));
       set_gaps(0, 0, 0);
       for (int step = 0; step < steps; step++) begin
 
         // Take a ciphertext left from the step before, then let the body path fill
-        configure(slot, 0, 1'b0);
+        configure(slot, 0, use_ring_reset);
         drain();
         wait_core(200);
         ct_hold = 1'b1;
         send(slot, step % case_k[slot]);
         taken = ct_beats_taken;
-        ring_write(TOP, ADDR_CTRL, 0);
 
-        // Find the edge that takes the header; the data byte follows two edges later
-        data_edge_ns = 0.0;
-        while (ring_tx.size() > 2) begin
+        // Find the edge that clears EN: a write's data byte follows its header
+        // by two edges, and a ring reset acts on the fifth edge after its fall
+        clear_edge_ns = 0.0;
+        fall_ns = 0.0;
+        if (use_ring_reset) begin
+          ring_sync();
           @(posedge ring_clk);
-          data_edge_ns = $realtime + 2 * RING_PERIOD_NS;
-          #(0.01);
+          #(0.2);
+          fall_ns = $realtime;
+          ring_reset_begin();
+          clear_edge_ns = fall_ns - 0.2 + 5 * RING_PERIOD_NS;
+        end else begin
+          ring_write(TOP, ADDR_CTRL, 0);
+          while (ring_tx.size() > 2) begin
+            @(posedge ring_clk);
+            clear_edge_ns = $realtime + 2 * RING_PERIOD_NS;
+            #(0.01);
+          end
         end
-        #(data_edge_ns + (step - 3) * clk_period_ns - $realtime);
+        #(clear_edge_ns + (step - 3) * clk_period_ns - $realtime);
         ct_hold = 1'b0;
         take_ns = -1.0;
         for (int cycle = 0; cycle < 12 && take_ns < 0.0; cycle++) begin
@@ -2758,13 +2795,18 @@ module assens_kse_tb;
         if (take_ns < 0.0) begin
           note("first beat not taken: the ciphertext waits for the next capture");
         end else begin
-          note($sformatf("first beat taken %0.1f clk periods after the edge that took EN's data byte",
-                         (take_ns - data_edge_ns) / clk_period_ns));
+          note($sformatf("first beat taken %0.1f clk periods after the edge on which %s cleared EN",
+                         (take_ns - clear_edge_ns) / clk_period_ns, cause));
+        end
+        if (use_ring_reset) begin
+          #(fall_ns + RESET_NS - $realtime);
+          ring_reset_end();
+          wait_ring_ready();
         end
         ring_sync();
         wait_quiet();
       end
-      configure(slot, 0, 1'b0);
+      configure(slot, 0, use_ring_reset);
       drain();
     endtask
 
@@ -2777,7 +2819,12 @@ module assens_kse_tb;
 
       // Capture at a packet boundary, and EN cleared as a first beat is taken
       capture_at_boundary(0);
-      en_clear_at_first_beat(0, 7);
+      en_clear_at_first_beat(0, 7, 1'b0);
+      en_clear_at_first_beat(0, 7, 1'b1);
+
+      // Ring reset after a held-back capture, then other keys
+      ring_reset_after_capture(0, 0.2, 1);
+      configure(0);
 
       // (a) reconfiguration written while C1 runs and C2 waits
       reconfigure_under_way(0, 1, 1'b0);
