@@ -547,11 +547,11 @@ Outline and places
      - Outline
      - Pins
    * - ``kse_partition``
-     - 55.674 x 83.430 um
+     - 55.512 x 83.160 um
      - every signal pin on the east edge, on M4, as in the product;
        supply pins on M6
    * - ``assens_kse``
-     - 189.000 x 184.950 um
+     - 188.676 x 184.680 um
      - every signal port on the north and south edges of the spine, on M5;
        supply pins on M9
 
@@ -571,13 +571,13 @@ top's lower left corner:
      - (4.32, 97.2)
      - R0
    * - ``u_part2``
-     - (129.006, 97.2)
+     - (128.844, 97.2)
      - MY
    * - ``u_part3``
-     - (129.006, 4.32)
+     - (128.844, 4.32)
      - MY
 
-The channel between the upper and lower copies is 9.45 um.
+The channel between the upper and lower copies is 9.72 um.
 
 The top's ports keep the product's edges and order. Each pin takes its
 place in the product's top and moves with the die's centre, 5.13 um west

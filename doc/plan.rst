@@ -1675,10 +1675,10 @@ rows2-outline-check`` compares its result with the frozen settings in
 ``flow/rows2/``. Up to eight spare groups of 2.42 um2 (19.36 um2) are
 counted, so at 56% the core needs
 
-  (2,417.2 + 19.36) / 0.56 = 4,351.1 um2
+  (2,404.3 + 19.36) / 0.56 = 4,327.9 um2
 
-With an aspect of 1.5 and a core margin of 1.08 um, that is a die of
-55.660 x 83.489 um. The core is then rounded to whole sites (0.054 um) and
+for the netlist of release 1.8's repaired sources. With an aspect of 1.5 and
+a core margin of 1.08 um, that is a die of 55.516 x 83.274 um. The core is then rounded to whole sites (0.054 um) and
 rows (0.27 um), which gives:
 
 .. list-table::
@@ -1688,17 +1688,20 @@ rows (0.27 um), which gives:
      - Derivative
      - Product
    * - die
-     - 55.674 x 83.430 um (4,644.9 um2), aspect 1.499
+     - 55.512 x 83.160 um (4,616.4 um2), aspect 1.498
      - 60.804 x 91.260 um (5,549.0 um2), aspect 1.501
    * - core
-     - 53.514 x 81.270 um (991 sites, 301 rows)
+     - 53.352 x 81.000 um (988 sites, 300 rows)
      - 58.644 x 89.100 um (1,086 sites, 330 rows)
    * - netlist utilization at the floorplan
-     - 55.58%, 56.03% with eight spare groups, 55.91% with the six placed
-     - 55.93%, no spares
+     - 55.63%, 56.08% with eight spare groups, 55.97% with the six placed
+     - 55.88%, no spares
 
-The die is 16% smaller than the product's. The layout placed six groups
-(14.52 um2), and its 55.91% lies inside the band of 55.5% to 56.5%.
+The die is 17% smaller than the product's. The layout placed six groups
+(14.52 um2), and its 55.97% lies inside the band of 55.5% to 56.5%.
+Release 1.5 derived 55.674 x 83.430 um from its own netlist, 12 um2
+larger; release 1.8 derives the outline again, as ``make
+rows2-outline-check`` requires.
 
 Top outline
 ~~~~~~~~~~~
@@ -1709,7 +1712,7 @@ the two input buffers (20.330 um wide, 166.6 um tall), a 5 um gap to each
 partition and four 1.08 um halos, 54.98 um, and a centre column of 14 um.
 The 68.98 um are rounded up to an even number of sites, 69.012 um as in the
 product. The upper partitions stand 43 steps (92.88 um) above the lower ones,
-the most that leaves a channel of at most 10 um, so the channel is 9.45 um.
+the most that leaves a channel of at most 10 um, so the channel is 9.72 um.
 
 .. list-table::
    :header-rows: 1
@@ -1717,15 +1720,15 @@ the most that leaves a channel of at most 10 um, so the channel is 9.45 um.
    * - Figure
      - Top
    * - die
-     - 2 x 4.32 + 2 x 55.674 + 69.012 = 189.000 um wide,
-       2 x 4.32 + 83.43 + 92.88 = 184.950 um tall (34,955.5 um2)
+     - 2 x 4.32 + 2 x 55.512 + 69.012 = 188.676 um wide,
+       2 x 4.32 + 83.16 + 92.88 = 184.680 um tall (34,844.7 um2)
    * - core
-     - 180.360 x 176.310 um
+     - 180.036 x 176.040 um
    * - partition places (x, y, orientation)
      - ``u_part0`` (4.32, 4.32, R0), ``u_part1`` (4.32, 97.2, R0),
-       ``u_part2`` (129.006, 97.2, MY), ``u_part3`` (129.006, 4.32, MY)
+       ``u_part2`` (128.844, 97.2, MY), ``u_part3`` (128.844, 4.32, MY)
    * - netlist utilization of the core at the floorplan
-     - 83.09%, of which the spine's rows are 36.19% used
+     - 83.01%, of which the spine's rows are 36.53% used
 
 The die is 12% smaller than the product's 39,704.5 um2. The buffers span
 167.68 um with their 0.54 um halos, 8.63 um less than the core, which leaves
@@ -2221,3 +2224,7 @@ its release, with these changes:
 - The partition's scan stage keeps 30% of the slew limit in hand on the
   scan enable (20% before), because sign-off read 0.4 ps over the limit at
   the ring node's clock-gate enables with 20%.
+- The two-row derivative's outlines are derived again from its repaired
+  netlist (section Release 1.5: two-row derivative), one site and one row
+  smaller, and its top fences the ring's output stage below the east input
+  buffer as the 1.2 GHz grade's top does.

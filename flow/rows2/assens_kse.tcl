@@ -3,14 +3,14 @@
 # floorplan
 # The outline is derived by scripts/derive_outline.py from the derivative's partition outline, with the product's
 # margin, spine and alignment step, and frozen with the derivative's RTL patch.
-set die_width 189.000
-set die_height 184.950
-set channel 9.45
+set die_width 188.676
+set die_height 184.680
+set channel 9.72
 set partition_places {
   {4.32 4.32 R0}
   {4.32 97.2 R0}
-  {129.006 97.2 MY}
-  {129.006 4.32 MY}
+  {128.844 97.2 MY}
+  {128.844 4.32 MY}
 }
 
 # pins
@@ -36,5 +36,12 @@ set spare_max_groups 16
 set spare_reach 30
 set spare_guard 3
 set spare_blocked {}
+
+# The ring's output stage stands in a fence below the east input buffer, beside its port. Its registers lie on a
+# path from partition 3's ring pins to the port of equal length wherever they sit along it, and the placer can leave
+# them on partition 3's west edge, by the 5 um channel that holds no rows, where no spare group reaches them.
+set register_fences {
+  {ring_output {u_ring.ring_out*} 105.0 4.32 123.0 8.37}
+}
 set spare_path_ports {}
 lappend untimed_excused spare_*

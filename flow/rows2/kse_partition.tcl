@@ -3,8 +3,8 @@
 # floorplan
 # The outline is derived by scripts/derive_outline.py from the derivative's synthesized netlist with its spare
 # groups at 56 % and an aspect of 1.5, as the product's was, and frozen with the derivative's RTL patch.
-set die_width 55.674
-set die_height 83.430
+set die_width 55.512
+set die_height 83.160
 
 # spare cells
 # The release 1.4 rules: groups beside the units where late fixes land, more where a register is beyond 30 um of
