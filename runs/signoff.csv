@@ -70,19 +70,19 @@ assens_kse_onebuffer,synth_cells,6755
 assens_kse_onebuffer,timed_endpoints,9004
 assens_kse_onebuffer,wire_length_um,94260
 assens_kse_rows2,bench_group_cycles,96
-assens_kse_rows2,cell_area_um2,1442.15
-assens_kse_rows2,core_area_um2,31799.3
-assens_kse_rows2,die_area_um2,34955.6
+assens_kse_rows2,cell_area_um2,1354.89
+assens_kse_rows2,core_area_um2,31693.5
+assens_kse_rows2,die_area_um2,34844.7
 assens_kse_rows2,excepted_endpoints,272
 assens_kse_rows2,exceptions,14
-assens_kse_rows2,hold_slack_ns,0.011299
+assens_kse_rows2,hold_slack_ns,0.0074
 assens_kse_rows2,max_delays_ns,0.943
 assens_kse_rows2,period_ns,0.943
-assens_kse_rows2,power_mw,78.8554
-assens_kse_rows2,setup_slack_ns,0.050321
+assens_kse_rows2,power_mw,78.792
+assens_kse_rows2,setup_slack_ns,0.117501
 assens_kse_rows2,synth_cells,6037
 assens_kse_rows2,timed_endpoints,7978
-assens_kse_rows2,wire_length_um,97851.6
+assens_kse_rows2,wire_length_um,93746.4
 kse_partition,bench_group_cycles,96
 kse_partition,cell_area_um2,2474.37
 kse_partition,core_area_um2,5225.18
@@ -112,16 +112,16 @@ kse_partition_1200,synth_cells,14639
 kse_partition_1200,timed_endpoints,11778
 kse_partition_1200,wire_length_um,101550
 kse_partition_rows2,bench_group_cycles,96
-kse_partition_rows2,cell_area_um2,1953.98
-kse_partition_rows2,core_area_um2,4349.08
-kse_partition_rows2,die_area_um2,4644.88
+kse_partition_rows2,cell_area_um2,1957.1
+kse_partition_rows2,core_area_um2,4321.51
+kse_partition_rows2,die_area_um2,4616.38
 kse_partition_rows2,excepted_endpoints,3832
 kse_partition_rows2,exceptions,12
-kse_partition_rows2,hold_slack_ns,0.007467
+kse_partition_rows2,hold_slack_ns,0.00616
 kse_partition_rows2,max_delays_ns,0.943
 kse_partition_rows2,period_ns,0.943
-kse_partition_rows2,power_mw,18.0943
-kse_partition_rows2,setup_slack_ns,0.05211
+kse_partition_rows2,power_mw,18.0967
+kse_partition_rows2,setup_slack_ns,0.059201
 kse_partition_rows2,synth_cells,10765
 kse_partition_rows2,timed_endpoints,11146
-kse_partition_rows2,wire_length_um,66947.5
+kse_partition_rows2,wire_length_um,67518.1
