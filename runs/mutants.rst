@@ -2,12 +2,12 @@ Surviving mutants
 =================
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at
-each level, with a fixed seed, and runs the whole bench against each. The
-bench catches 90% and 95% of them in the partition and 93.3% and 95% at
-the top, over bars of 85% and 70% (``make signoff`` on a clean checkout of
-``8145e0e``). Each survivor below was given a better
-test where some legal stimulus can show it at the ports. The seven that
-remain change nothing that the specification fixes at the ports. Their
+each level, with a fixed seed, and runs the whole bench against each, over
+bars of 85% and 70%. In the draw of release 1.6's RTL the bench caught 90%
+and 95% of them in the partition and 93.3% and 95% at the top (``make
+signoff`` on a clean checkout of ``8145e0e``). Each survivor was given a
+better test where some legal stimulus can show it at the ports. The seven
+that remained then change nothing that the specification fixes at the ports. Their
 reasons were checked with assertions bound into the RTL from a scratch
 file, over all twelve bench runs from a zero start, from random starts 1
 and 2 and from all ones (48 runs, no failure). Each assertion was also seen
@@ -45,6 +45,17 @@ Caught after this round
 Still surviving
 ---------------
 
+Release 1.8's draw on the repaired sources (``make signoff`` on a clean
+clone of the release commit, ``runs/release_1_8.rst``) leaves the survivors
+below: 27 of 30 and 18 of 20 caught in each partition, 28 of 30 and 19 of 20
+at the 1.06 GHz, 1.2 GHz and two-row tops, 29 of 30 and 19 of 20 at the
+one-buffer top. The level numbers are those of the product's levels; the
+two-row levels draw the same mutants under other numbers. The checks named
+in the last column were made with assertions for release 1.6's RTL, where
+the same mutants survived at other line numbers. The reasons for partition
+92 and for top 30 on the repaired RTL are by reasoning alone: no assertion
+was run for them.
+
 .. list-table::
    :header-rows: 1
 
@@ -52,20 +63,20 @@ Still surviving
      - Mutant
      - Why no port shows it, and what was checked
    * - top 2
-     - ``kse_ring_top.sv:217``, ``!status_ack`` stuck at 1 in the status
+     - ``kse_ring_top.sv:236``, ``!status_ack`` stuck at 1 in the status
        copy's load
      - The core changes the status bus only once its synchronized
        acknowledge is low, and holds it through a core reset, so the bus
        never changes while the copy would load. Checked: bus equal to the
        copy whenever the request is seen and the acknowledge is high, over
        35,549 ring cycles.
-   * - top 29
-     - ``kse_body_mac.sv:215``, ``!rst_n`` stuck at 0 for ``body_count``
-     - After a core reset the body FIFO pointers are cleared by the
-       realignment at the next capture instead, and nothing is pushed or
-       popped in between. The only port effect is ``s_body_tready`` low for
-       one more cycle after the realignment, which the specification leaves
-       free. Checked: shadow pointers differ only while the FIFO is idle.
+   * - top 30
+     - ``kse_body_mac.sv:227``, ``!rst_n`` stuck at 0 for ``body_count``
+     - The body store is emptied whenever the core is stopped and idle, and
+       the core is stopped and idle from the second edge of a core reset on,
+       since RUN, the count of ciphertexts and the ingress's flags are
+       cleared by it. Every reset is held far longer than two edges, so the
+       mutant changes nothing after a reset.
    * - top 109, partition 28
      - ``kse_expander.sv:42``, the state's clock gate shut during reset;
        ``kse_expander.sv:131``, bit 89 of the state's reset value inverted
@@ -79,17 +90,26 @@ Still surviving
        where the gated and the free-running register hold the same value.
        Checked over 2,559,664 such cycles.
    * - partition 9
-     - ``kse_acc_ctrl.sv:179``, ``w_active`` reset to 1
+     - ``kse_acc_ctrl.sv:183``, ``w_active`` reset to 1
      - The extra write lands in bank 0 during and just after the reset, and
        the first group of every key switch writes all 96 words before any is
        read. Checked: 2,502,776 reads, each of a word written since the
        reset.
-   * - partition 99
-     - ``kse_acc_ctrl.sv:303``, ``w_active`` stuck at 1 in bank 1's write
+   * - partition 101
+     - ``kse_acc_ctrl.sv:307``, ``w_active`` stuck at 1 in bank 1's write
        enable
      - The extra writes all go to address 96, which is never read. Checked
        over 394,320 idle cycles.
+   * - partition 92
+     - ``kse_sync.sv:28``, the synchronizer of the ring node's out-of-reset
+       flag cut to one stage
+     - The flag then reaches the core clock one cycle earlier. It falls
+       only in a ring reset and rises at its release, and no capture, and so
+       no key load, can come within a cycle of either, because a ring reset
+       clears every EN and a capture needs the top's EN to be written
+       again. The second stage is there for metastability, which the
+       simulator does not model.
 
-Mutant 29 is the weakest of these: it changes ``s_body_tready`` in one
-cycle, and it survives only because the specification does not fix that
-cycle.
+Mutant 30 is the weakest of these: it is only as safe as the rule that
+every reset lasts at least 8 ``ring_clk`` periods (Assens-KSE interface,
+section Resets).

@@ -714,6 +714,78 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,490.6
+   * - partition on the repaired sources, scan enable repaired with 20% of the slew limit in hand
+     - r18-part-1
+     - sign-off, layout checks only
+     - +50.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,474.1
+   * - partition with 30% in hand on the scan enable
+     - r18-part-2
+     - sign-off, layout checks only
+     - +51.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 2,474.4
+   * - 1.2 GHz top on the repaired sources
+     - r18-grade-top-1
+     - placement, stopped: 3 ring output registers beyond reach of 16 spare groups
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - 1.2 GHz top with the ring output stage fenced by its port
+     - r18-grade-top-2
+     - sign-off, layout checks only
+     - +34.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 1,373.9
+   * - ECO 1's stage on the repaired product top
+     - r18-eco1-1
+     - ECO, stopped: bit 1's load gate has a shape that the stage does not copy
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - ECO 1's top laid out from its own netlist
+     - r18-eco1-2
+     - sign-off, layout checks only
+     - +78.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 1,319.1
+   * - every level, --record
+     - r18-record-1
+     - sign-off, nine levels, then rows2-outline-check failed
+     - +8.7 (1.2 GHz partition)
+     - 0
+     - +4.9 (1.2 GHz partition)
+     - 0
+     - 0
+     - see runs/signoff.csv
+   * - two-row levels on the derived outlines, --record
+     - r18-rows2-1
+     - sign-off, both levels
+     - +59.2, +117.5
+     - 0
+     - +6.2, +7.4
+     - 0
+     - 0
+     - 1,957.1, 1,354.9
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -793,3 +865,10 @@ bar (``runs/onebuffer_clock_balance.rst``). Their rows are the flow's final
 stage. onebuffer-signoff-7 wrote the top's new rows of ``runs/signoff.csv``.
 onebuffer-release-2 is release 1.7's release run of the top
 (``runs/release_1_7.rst``).
+
+r18-part-1 to r18-rows2-1 lay every level out anew on release 1.8's repaired
+sources (``doc/plan.rst``, section Release 1.8). Rows marked "layout checks
+only" are sign-off runs without the bench, coverage, mutants and gate-level
+checks, whose figures come from the extracted layout. r18-record-1 wrote every
+level's rows of ``runs/signoff.csv``, and r18-rows2-1 the two-row levels'
+rows again after their outlines were derived anew.
