@@ -67,7 +67,7 @@
       "+test=workload +case=sustained",
       "+test=backpressure +case=smoke +seed=3",
       "+test=errors +case=errors +seed=4 +ecc_test_walk",
-      "+test=resets +case=smoke +seed=5",
+      "+test=resets +case=smoke +seed=5 +watchdog_ns=800000",
       "+test=r1 +case=cfg_a +seed=6",
       "+test=r2 +case=rand_a +seed=7",
       "+test=r5 +case=smoke +seed=8",

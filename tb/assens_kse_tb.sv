@@ -2326,6 +2326,109 @@ module assens_kse_tb;
       check_counters();
     endtask
 
+    // Ring reset swept across the key load that a capture held back by C2
+    // asks for, with the same keys throughout, from last_entry down to
+    // first_entry clk cycles between C3's first beat and the top's node
+    // entering reset. The partitions either cancel the load or take the bytes
+    // of before the reset, so C3 must give the result of those keys. Every
+    // step writes the keys and sets every EN again.
+    static task automatic ring_reset_load_sweep(int slot, int first_entry, int last_entry);
+      int first;
+      int taken;
+      int shift;
+      int reset_edges;
+      longint first_beat;
+      longint entry;
+      realtime start_ns;
+      realtime entry_ns;
+      note($sformatf("ring reset swept across the held-back key load, %0d to %0d clk cycles after C3's first beat",
+                     last_entry, first_entry));
+      configure(slot);
+      shift = 0;
+      reset_edges = 0;
+      for (int step = 0; step <= last_entry - first_entry; step++) begin
+
+        // Start the traffic one clk cycle later against the ring clock at each
+        // step, and reset the ring on the same ring edge counted from the
+        // start. The node enters reset only on a ring edge, so moving the
+        // reset itself would step it by a whole ring cycle.
+        @(posedge ring_clk);
+        start_ns = $realtime;
+        wait_core(shift);
+
+        // Take C1 and C2, then clear and set the top's EN while C1 runs
+        first = results_done;
+        send(slot, 0);
+        send(slot, 1 % case_k[slot]);
+        wait_taken(ct_jobs_finished + 2);
+        ring_write(TOP, ADDR_CTRL, 0);
+        ring_write(TOP, ADDR_CTRL, 1);
+        ring_sync();
+        if (results_done != first || result_active) begin
+          fail("C1's result began before EN was written 0 and 1");
+        end
+
+        // Offer C3 with C1's result, and reset the ring while it goes in
+        while (!result_active && results_done == first) begin
+          @(posedge clk);
+        end
+        taken = ct_beats_taken;
+        send(slot, 2 % case_k[slot]);
+        first_beat = -1;
+        fork
+          begin
+            for (int waited = 0; ct_beats_taken == taken && waited < 20000; waited++) begin
+              @(posedge clk);
+              #(clk_high_ns / 2);
+            end
+            first_beat = core_cycle;
+          end
+          begin
+
+            // Place the first step from its own first beat, the others from their start
+            if (step == 0) begin
+              wait (first_beat >= 0);
+              reset_edges = int'($ceil(($realtime - start_ns + last_entry * clk_period_ns) / RING_PERIOD_NS));
+            end
+            entry_ns = start_ns + reset_edges * RING_PERIOD_NS;
+            #(entry_ns - 4.5 * RING_PERIOD_NS - $realtime);
+            ring_reset_begin();
+
+            // Count the clk edges up to the ring edge on which the node enters reset
+            #(4.5 * RING_PERIOD_NS + 0.01);
+            entry = core_cycle;
+            #(RESET_NS - 4.5 * RING_PERIOD_NS - 0.01);
+            ring_reset_end();
+          end
+        join
+        if (ct_beats_taken == taken) begin
+          fail("C3 was never taken after the capture");
+        end
+        entry -= first_beat;
+        note($sformatf("step %0d: top node in ring reset %0d clk cycles after C3's first beat", step, entry));
+        if (step == 0) begin
+          shift = int'(entry) - last_entry;
+        end
+        shift++;
+        wait_ring_ready();
+
+        // C1, C2 and C3 give their results, then BUSY clears
+        wait_results(first + 3, 3 * (96 * case_groups[slot] + RESULT_BEATS) + 3000);
+        wait_status(TOP, STATUS_RUN | STATUS_BUSY, 0, 100);
+
+        // Write the keys and set every EN again
+        write_partitions(slot);
+        write_top(case_n[slot], case_l[slot], 0);
+        body_pause_boundary();
+        start_top(slot, 0);
+      end
+
+      // A later ciphertext under the keys written last
+      send(slot, 0);
+      drain();
+      check_counters();
+    endtask
+
     static task automatic test_resets();
       load_case(0, primary_case);
       startup();
@@ -2356,6 +2459,7 @@ module assens_kse_tb;
       // Ring reset after a capture that a key switch held back, then the status copy across resets
       ring_reset_after_capture(0, 0.2);
       ring_reset_after_capture(0, 10.0);
+      ring_reset_load_sweep(0, 68, 85);
       status_after_ring_reset(0, 200.0);
       status_after_ring_reset(0, 330.0);
       status_through_core_reset(0);
