@@ -44,6 +44,8 @@ module kse_ring_part (
   logic [7:0]                  out_byte;
   logic [1:0]                  status;
   logic [CONFIG_BYTES-1:0][7:0] config_bytes;
+  logic                        reset_seen_n;
+  logic                        config_rst_n;
 
   // Count header, address and data bytes
   always_ff @(posedge ring_clk) begin
@@ -152,6 +154,15 @@ module kse_ring_part (
     end
   end
 
+  // Clear the configuration one cycle after node_up falls. A key load that
+  // the core began while it still saw the node up takes its bytes within
+  // four clk cycles of the fall, well inside the 10 ns ring cycle.
+  always_ff @(posedge ring_clk) begin
+    reset_seen_n <= rst_n;
+  end
+
+  assign config_rst_n = rst_n || reset_seen_n;
+
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       enable <= 1'b0;
@@ -166,13 +177,13 @@ module kse_ring_part (
 
     kse_clock_gate u_gate (
       .clk       (ring_clk),
-      .enable    ((write_config && packet_address[5:0] == 6'(16 + i)) || !rst_n),
+      .enable    ((write_config && packet_address[5:0] == 6'(16 + i)) || !config_rst_n),
       .scan_en   (scan_en),
       .gated_clk (byte_clk)
     );
 
     always_ff @(posedge byte_clk) begin
-      if (!rst_n) begin
+      if (!config_rst_n) begin
         value <= '0;
       end else begin
         value <= ring_in_data;
