@@ -2165,56 +2165,24 @@ add to 0.90% at most, within the 2%.
 The figures are those of the sign-off run that recorded the top's rows of
 ``runs/signoff.csv`` (``runs/onebuffer_first_pass.rst``).
 
-Release 1.8: repairs at the ports
----------------------------------
+Release 1.8: synchronized flags and layout
+------------------------------------------
 
-Release 1.8 repairs four faults at the ports in the sources from which every
-level is built, and in the patches of ECO 1, ECO 2 and both derivatives that
-carry the same code. Each repair keeps the interface's rules as they stand
-(Assens-KSE interface, sections Configuration, Top node registers and
-Resets).
+Two flags cross between the clocks through ``kse_sync``: ``status_valid``
+from the core to the top's ring node, and ``node_up`` from each partition's
+ring node to its core clock. Both are declared to sign-off as synchronizer
+crossings.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Fault
-     - Repair
-   * - A capture with the body stream at a packet boundary discarded the
-       next whole packet
-     - the body path notes whether the last beat it took ended a packet, and
-       a capture discards only the rest of a packet under way; the position
-       is unknown after a core reset, so the first capture then discards up
-       to the next last beat
-   * - EN falling as a ciphertext's first beat was taken let the body path
-       take a beat into its full store
-     - the core counts as stopped and idle only once no first beat can
-       still be taken or is on its way to the count (``ct_arriving`` from
-       the ingress), and the body store is emptied while the core is stopped
-       and idle
-   * - A ring reset after a capture during a key switch left the partitions'
-       key load pending for ever
-     - a partition cancels a load that has not begun while its ring node is
-       in reset (section Partition interface)
-   * - The ring's status copy stayed stale through a reset of either domain
-     - the core tells the ring that it is out of reset, and the ring's copy
-       reads 0 while it is not; after a ring reset the ring acknowledges the
-       first request without a copy (section Clocks and resets)
-
-Each repair adds one synchronized flag or none: ``status_valid`` from the
-core to the top's ring node, and ``node_up`` from each partition's ring node
-to its core clock, both through ``kse_sync`` and both declared to sign-off
-as synchronizer crossings.
-
-Every level is laid out anew from the repaired sources with the settings of
-its release, with these changes:
+Every level is laid out with the settings of its release, with these
+changes:
 
 - ECO 1's top is laid out from its own netlist by the product's top flow,
   with the product's pins and partition, in ``build/flow_eco1``. The ECO
   stage of release 1.2 reads the synthesized shape of release 1.1's ring
-  node, and the repaired sources synthesize ECC_TEST's load through another
+  node, and the present sources synthesize ECC_TEST's load through another
   gate, so the stage no longer applies (``eco/eco1/README.rst``).
-- ECO 2 stays a metal-only change in the spare cells of the 1.2 GHz grade's
-  new base.
+- ECO 2 is a metal-only change in the spare cells of the 1.2 GHz grade's
+  base.
 - The 1.2 GHz grade's top fences the ring's output stage (9 registers) below
   the east input buffer by its port (``flow/grade_1200/assens_kse.tcl``).
   Its registers lie on a path of equal length from partition 3's ring pins
@@ -2222,9 +2190,8 @@ its release, with these changes:
   left them on partition 3's west edge, by a 5 um channel with no rows,
   where no spare group could reach them.
 - The partition's scan stage keeps 30% of the slew limit in hand on the
-  scan enable (20% before), because sign-off read 0.4 ps over the limit at
-  the ring node's clock-gate enables with 20%.
-- The two-row derivative's outlines are derived again from its repaired
-  netlist (section Release 1.5: two-row derivative), one site and one row
-  smaller, and its top fences the ring's output stage below the east input
+  scan enable, because with 20% sign-off read the ring node's clock-gate
+  enables 0.4 ps over the limit.
+- The two-row derivative's outlines are derived from its own netlist
+  (section Release 1.5: two-row derivative), and its top fences the ring's output stage below the east input
   buffer as the 1.2 GHz grade's top does.

@@ -56,29 +56,6 @@ The figures come from release 1.8's run on a clean clone of `0bbbb0c`
 Each memory counts its typical view's power plus the specification's figure,
 so power and drop are estimates. Older releases' figures are in their records.
 
-## Closed in release 1.8
-
-Four faults at the ports were repaired in the sources of every level and in
-the patches that carry the same code (R1.8-1 to R1.8-4 in the
-[design review](doc/design_review.rst)). Each has a bench step that fails
-on release 1.7's RTL and passes now, in the bench of every top
-([excerpts](runs/excerpts/release_1_8/)):
-
-- A capture with the body stream at a packet boundary no longer discards
-  the next whole packet.
-- EN falling as a ciphertext's first beat is taken, by a write or a ring
-  reset, no longer lets the body path overwrite a stored body.
-- A ring reset after a capture during a key switch no longer strands the
-  next ciphertext. The partitions cancel the pending key load and switch it
-  under the keys that they hold, also when new keys are written after the
-  reset.
-- The ring's status copy reads 0 during a core reset, and after a ring
-  reset it shows the core's state from after the reset.
-
-The interface now states the realignment, EN set again, when the core
-stops, BUSY, count timing, LOADED, `ring_in_ready`, the result pace below
-five groups, framing and test-mode resets.
-
 ## Open items and weaknesses
 
 - Thin margins: the 1.2 GHz partition's setup at SS (+8.7 ps, +30.3 in
@@ -92,8 +69,7 @@ five groups, framing and test-mode resets.
   when flat timing's reference is a partition register
   ([record](runs/onebuffer_clock_balance.rst)); the one-buffer top keeps its
   repair budgets.
-- Not tested: a ring reset while a partition's load waits for its EN. The
-  load then still waits, as the plan's partition rule states.
+- Not tested: a ring reset cancels a load that waits for a partition's EN.
 - The benches' twelve runs take over sign-off's 40 s aim: about 27 s of
   simulation in the product and up to 55 s in the one-buffer top. The
   stated time stops no run.
