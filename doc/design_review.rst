@@ -551,6 +551,20 @@ Bench runs are named by their ``+test`` plusarg (``designs/assens_kse.json``).
        second request's bus, which the core loaded after the reset.
      - bench run ``resets``, status through a core reset and after ring
        resets of 200 and 330 ns
+   * - R1.9-1
+     - A ring reset reaching the partitions' nodes within a cycle of the
+       start of a key load that a capture asked for during a key switch.
+       The bytes cleared on the same ring edge as ``node_up`` fell, the core
+       still saw the node up for two to three ``clk`` cycles, and the load
+       took an all-zero key and IVs. The next ciphertext's mask was wrong
+       and not flagged.
+     - high
+     - A partition begins a load only while it sees its node up, and the
+       node clears its key and IV bytes one ``ring_clk`` cycle after
+       ``node_up`` falls, so a load that has begun reads the bytes of before
+       the reset.
+     - bench run ``resets``, ring reset swept in one-``clk`` steps across
+       the partitions' load start
 
 The review of the 1.2 GHz grade's plan also worked the following through
 and found them sound:

@@ -835,7 +835,10 @@ A ring reset alone clears every ring register, so every EN is cleared. The
 core finishes the ciphertexts that it has taken, sends their results, and
 then takes no more. The partitions keep their loaded keys for those key
 switches, and a load that a capture asked for and that has not begun is
-cancelled. A ciphertext whose first beat was taken before the reset is taken
+cancelled. A partition clears its key and IV bytes one ``ring_clk`` cycle
+after its node enters reset, and a load that has begun by then takes the
+bytes of before the reset, so a ciphertext is never switched under cleared
+bytes. A ciphertext whose first beat was taken before the reset is taken
 whole. Bytes inside the ring are lost. The reset also clears the ring's
 status copy, so STATUS and the counters read 0 until the copy takes the
 core's values again within the same bound. ECC_ERR then reads 1 again if
