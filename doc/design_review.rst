@@ -559,10 +559,10 @@ Bench runs are named by their ``+test`` plusarg (``designs/assens_kse.json``).
        took an all-zero key and IVs. The next ciphertext's mask was wrong
        and not flagged.
      - high
-     - A partition begins a load only while it sees its node up, and the
-       node clears its key and IV bytes one ``ring_clk`` cycle after
-       ``node_up`` falls, so a load that has begun reads the bytes of before
-       the reset.
+     - The node clears its key and IV bytes one ``ring_clk`` cycle after
+       ``node_up`` falls, and a load that begins before the core sees the
+       fall takes its key within five ``clk`` cycles, so it reads the bytes
+       of before the reset.
      - bench run ``resets``, ring reset swept in one-``clk`` steps across
        the partitions' load start
 

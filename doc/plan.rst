@@ -155,10 +155,10 @@ Rules at this boundary:
   would read, so the partition keeps its loaded key and ``grp_ready`` comes
   back for the key switches already taken. The partition sees its ring node
   out of reset through ``kse_sync`` on ``clk``, left running through a core
-  reset, and begins a load only while that flag is high. The node clears
-  its key and IV bytes one ``ring_clk`` cycle (10 ns) after the flag falls,
-  and a load takes its key at most four ``clk`` cycles after the fall, so a
-  load that has begun reads the bytes of before the reset.
+  reset. The node clears its key and IV bytes one ``ring_clk`` cycle
+  (10 ns) after the flag falls. A load that begins before the core sees the
+  fall takes its key at most five ``clk`` cycles (4.7 ns) after it, so it
+  reads the bytes of before the reset.
 - ``res_t*`` follows AXI4-Stream rules. A key switch's 96 words are offered
   in order once its last group has been accumulated.
 

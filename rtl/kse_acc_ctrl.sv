@@ -102,9 +102,8 @@ module kse_acc_ctrl #(
   // Load the key, initialize and save the restart state
 
   // Drop a load still waiting when the ring is reset, since the reset clears the key bytes that it would read
-  // The partition then keeps its loaded key for the key switches already taken. A load begins only while
-  // ring_up is high, so that it takes its key before the node clears the bytes, one ring cycle after node_up.
-  assign start_load = (load_state == IDLE) && load_pending && enable && ring_up && !in_switch;
+  // The partition then keeps its loaded key for the key switches already taken.
+  assign start_load = (load_state == IDLE) && load_pending && enable && !in_switch;
   assign load_pending_next = group_load || (load_pending && !start_load && ring_up);
   assign loaded_next = !start_load && (loaded || load_state == SAVE);
 

@@ -156,7 +156,7 @@ module kse_ring_part (
 
   // Clear the configuration one cycle after node_up falls. A key load that
   // the core began while it still saw the node up takes its bytes within
-  // four clk cycles of the fall, well inside the 10 ns ring cycle.
+  // five clk cycles of the fall, well inside the 10 ns ring cycle.
   always_ff @(posedge ring_clk) begin
     reset_seen_n <= rst_n;
   end

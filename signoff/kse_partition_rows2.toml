@@ -26,7 +26,7 @@ scheme = "qualified"
 from = ["u_ring.g_config[*].value"]
 to = ["g_coeff[*].u_expander.iv_held", "g_coeff[*].u_expander.key_held", "g_coeff[*].u_expander.state"]
 gated_by = ["u_enable_sync.stage[1]", "u_ring_up_sync.stage[1]"]
-reason = "key and IVs are held while the node's enable is set and for one ring cycle after its out-of-reset flag falls, and captured only while both synchronized flags are high"
+reason = "key and IVs are held while the node's enable is set and for one ring cycle after its out-of-reset flag falls, and a load begins only from both synchronized flags"
 
 [[mode]]
 name = "func"
