@@ -44,7 +44,6 @@ module kse_ring_part (
   logic [7:0]                  out_byte;
   logic [1:0]                  status;
   logic [CONFIG_BYTES-1:0][7:0] config_bytes;
-  logic                        reset_seen_n;
   logic                        config_rst_n;
 
   // Count header, address and data bytes
@@ -157,11 +156,7 @@ module kse_ring_part (
   // Clear the configuration one cycle after node_up falls. A key load that
   // the core began while it still saw the node up takes its bytes within
   // five clk cycles of the fall, well inside the 10 ns ring cycle.
-  always_ff @(posedge ring_clk) begin
-    reset_seen_n <= rst_n;
-  end
-
-  assign config_rst_n = rst_n || reset_seen_n;
+  assign config_rst_n = rst_n || node_up;
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
