@@ -2429,6 +2429,82 @@ module assens_kse_tb;
       check_counters();
     endtask
 
+    // Non-zero and different at every configuration address of the four partitions
+    static function automatic int config_pattern(int partition, int b);
+      return 1 + 48 * partition + b;
+    endfunction
+
+    // Read EN and the 48 configuration bytes of every partition, all posted
+    // back to back, and report the wrong ones by partition
+    static task automatic check_partition_config(string what, bit kept);
+      int ids [4][49];
+      int address;
+      int expected_value;
+      int value;
+      int wrong;
+      string list;
+      for (int partition = 0; partition < 4; partition++) begin
+        ids[partition][0] = ring_post(1'b0, partition + 1, ADDR_CTRL, 0, 1'b0, -1);
+        for (int b = 0; b < 48; b++) begin
+          ids[partition][b + 1] = ring_post(1'b0, partition + 1, ADDR_KEY + b, 0, 1'b0, -1);
+        end
+      end
+      ring_sync();
+      for (int partition = 0; partition < 4; partition++) begin
+        wrong = 0;
+        list = "";
+        for (int index = 0; index < 49; index++) begin
+          address = index == 0 ? ADDR_CTRL : ADDR_KEY + index - 1;
+          if (index == 0) begin
+            expected_value = kept ? 1 : 0;
+          end else begin
+            expected_value = kept ? config_pattern(partition, index - 1) : 0;
+          end
+          if (!ring_reply.exists(ids[partition][index])) begin
+            fail($sformatf("%s: read of partition %0d address %02h never returned", what, partition + 1, address));
+            continue;
+          end
+          value = ring_reply[ids[partition][index]];
+          ring_reply.delete(ids[partition][index]);
+          ring_reply_sample.delete(ids[partition][index]);
+          if (value != expected_value) begin
+            wrong++;
+            list = {list, $sformatf(" %02h:%02h", address, value)};
+          end
+        end
+        if (wrong > 0) begin
+          fail($sformatf("%s: partition %0d reads %0d of EN and its 48 bytes wrong, expected %s (address:value)%s",
+                         what, partition + 1, wrong, choose(kept, "the written values", "0"), list));
+        end
+      end
+      note($sformatf("%s: EN and 48 configuration bytes read in every partition", what));
+    endtask
+
+    // A core reset alone keeps every partition's EN and configuration bytes,
+    // and a ring reset clears them. The top is left stopped, and the next step
+    // writes the keys again.
+    static task automatic ring_reset_clears_config();
+      note("partition configuration through a core reset, then a ring reset");
+      stop_top();
+      body_pause_boundary();
+
+      // Write every configuration byte, then set EN
+      for (int partition = 0; partition < 4; partition++) begin
+        ring_write(partition + 1, ADDR_CTRL, 0);
+        for (int b = 0; b < 48; b++) begin
+          ring_write(partition + 1, ADDR_KEY + b, config_pattern(partition, b));
+        end
+        ring_write(partition + 1, ADDR_CTRL, 1);
+      end
+      ring_sync();
+
+      core_reset();
+      check_partition_config("after a core reset", 1'b1);
+      ring_reset();
+      wait_ring_ready();
+      check_partition_config("after a ring reset", 1'b0);
+    endtask
+
     static task automatic test_resets();
       load_case(0, primary_case);
       startup();
@@ -2456,10 +2532,15 @@ module assens_kse_tb;
       drain();
       check_counters();
 
-      // Ring reset after a capture that a key switch held back, then the status copy across resets
+      // Ring reset after a capture that a key switch held back
       ring_reset_after_capture(0, 0.2);
       ring_reset_after_capture(0, 10.0);
       ring_reset_load_sweep(0, 68, 85);
+
+      // Partition configuration through a core reset and a ring reset
+      ring_reset_clears_config();
+
+      // Status copy across resets
       status_after_ring_reset(0, 200.0);
       status_after_ring_reset(0, 330.0);
       status_through_core_reset(0);
