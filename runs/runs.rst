@@ -786,6 +786,69 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,957.1, 1,354.9
+   * - partition with the key bytes cleared one ring cycle after node_up, from a second register (48ee1ca)
+     - r19-part-1
+     - sign-off, --record; failed goals: power 20.037 of 20.0 mW
+     - +43.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 2,476.0
+   * - r19-part-1 with power recovery on the global routes
+     - r19-part-2
+     - global route; recovery changed no cell, not used
+     - +31.4 (flow)
+     - 0
+     - +7.2 (flow)
+     - 0
+     - not routed
+     - not recorded
+   * - r19-part-1 with 40 um clock clusters
+     - r19-part-3
+     - clock tree; 86 clock buffers against 88, six levels, not used
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - r19-part-1 padding only the ends that miss hold
+     - r19-part-4
+     - sign-off, power and slack only; 20.015 mW, not used
+     - +42.4
+     - 0
+     - +2.5
+     - 0
+     - not checked
+     - not recorded
+   * - partition with the key bytes cleared from node_up itself (6bbdf05)
+     - r19-part-5
+     - sign-off, power and slack only; 19.993 mW
+     - +71.6
+     - 0
+     - +6.8
+     - 0
+     - not checked
+     - not recorded
+   * - r19-part-5 with node_up alone as the bytes' reset
+     - r19-part-6
+     - sign-off, power and slack only; 20.003 mW, not used
+     - +46.9
+     - 0
+     - +7.3
+     - 0
+     - not checked
+     - not recorded
+   * - two-row partition on 48ee1ca
+     - r19-rows2-1
+     - sign-off, --record; failed mutants (25 of 30) and rebuilt views
+     - +81.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 1,953.4
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -872,3 +935,18 @@ only" are sign-off runs without the bench, coverage, mutants and gate-level
 checks, whose figures come from the extracted layout. r18-record-1 wrote every
 level's rows of ``runs/signoff.csv``, and r18-rows2-1 the two-row levels'
 rows again after their outlines were derived anew.
+
+r19-part-1 to r19-rows2-1 lay the partitions out on release 1.9's sources,
+in which a ring reset clears a partition's key bytes one ring cycle after
+its out-of-reset flag. r19-part-1's netlist came out with a clock tree one
+level deeper than release 1.8's (88 buffers on ``clk`` against 75, latency
+226 to 234 ps against 190 to 204) and more wire on the expanders' state and
+keystream nets, 0.1 mW over release 1.8's partition and 0.037 mW over the
+limit. Neither power recovery, wider clock clusters nor padding only the
+misses of hold (r19-part-2 to r19-part-4) took back enough of it.
+r19-part-5 takes the bytes' reset from ``node_up`` itself, which already
+holds the ring reset one cycle late, and drops the second register. Its
+layout meets the limit by 0.007 mW, and r19-part-6 shows that another
+netlist of the same function lands on the other side of it. r19-rows2-1
+left four mutants of the bytes' reset alive, so the resets run now reads
+every configuration byte back after a ring reset.
