@@ -1,11 +1,10 @@
 # Release sums
 
-# Final netlists, DEFs and GDS of each released list, relative to the build folder. The repaired partition RTL
-# rebuilds none of release 1.8's layouts, so no list is compared until the next release writes its own; the lists
-# of releases 1.2 to 1.8 stay in their records.
+# Final netlists, DEFs and GDS of each released list, relative to the build folder: release 1.9's nine levels. The
+# lists of releases 1.2 to 1.8 stay in their records, since release 1.9 lays every level out anew.
 RELEASE_SUMS_NAMES := final.v final.def final.gds
-RELEASE_SUMS_RELEASES :=
-RELEASE_SUMS_FILES_1_8 := $(foreach dir,flow/kse_partition flow/assens_kse flow_eco1/assens_kse flow_1200/kse_partition \
+RELEASE_SUMS_RELEASES := 1_9
+RELEASE_SUMS_FILES_1_9 := $(foreach dir,flow/kse_partition flow/assens_kse flow_eco1/assens_kse flow_1200/kse_partition \
     flow_1200/assens_kse eco2/flow flow_rows2/kse_partition flow_rows2/assens_kse flow_onebuffer/assens_kse,\
   $(addprefix $(dir)/,$(RELEASE_SUMS_NAMES)))
 RELEASE_SUMS_REFERENCES := $(foreach release,$(RELEASE_SUMS_RELEASES),runs/release_$(release).sha256)

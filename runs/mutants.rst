@@ -45,16 +45,25 @@ Caught after this round
 Still surviving
 ---------------
 
-Release 1.8's draw on the repaired sources (``make signoff`` on a clean
-clone of the release commit, ``runs/release_1_8.rst``) leaves the survivors
-below: 27 of 30 and 18 of 20 caught in each partition, 28 of 30 and 19 of 20
-at the 1.06 GHz, 1.2 GHz and two-row tops, 29 of 30 and 19 of 20 at the
-one-buffer top. The level numbers are those of the product's levels; the
-two-row levels draw the same mutants under other numbers. The checks named
-in the last column were made with assertions for release 1.6's RTL, where
-the same mutants survived at other line numbers. The reasons for partition
-92 and for top 30 on the repaired RTL are by reasoning alone: no assertion
-was run for them.
+Release 1.9's draw (``make signoff`` on a clean clone of the release
+commit, ``runs/release_1_9.rst``) leaves the survivors below: 28 of 30 and
+18 of 20 caught in the 1.06 GHz and 1.2 GHz partitions, 27 of 30 and 18 of
+20 in the two-row partition, 29 of 30 and 19 of 20 at the 1.06 GHz, 1.2 GHz
+and one-buffer tops, 28 of 30 and 19 of 20 at the two-row top. The level
+numbers are those of the product's levels; the two-row levels draw the same
+mutants under other numbers (partition 3 and 26 for 4 and 28, top 3 and
+107 for 2 and 110). Top 30 survives at the two-row top alone, and
+partition 28 in the two-row partition alone. The checks named in the last column were
+made with assertions for release 1.6's RTL, where the same mutants survived
+at other line numbers. The reasons for partition 92 and for top 30 on the
+present RTL are by reasoning alone: no assertion was run for them.
+
+The draw of release 1.9's first layout pass left four more alive in the
+two-row partition: the ring node's configuration byte clock gates with their
+reset term stuck (bytes 21, 27, 31 and 32). The resets run now reads every
+partition's EN and 48 configuration bytes back after a core reset and after
+a ring reset, and catches all four
+(``runs/excerpts/release_1_9/bench_config_clear.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +86,7 @@ was run for them.
        since RUN, the count of ciphertexts and the ingress's flags are
        cleared by it. Every reset is held far longer than two edges, so the
        mutant changes nothing after a reset.
-   * - top 109, partition 28
+   * - top 110, partition 28
      - ``kse_expander.sv:42``, the state's clock gate shut during reset;
        ``kse_expander.sv:131``, bit 89 of the state's reset value inverted
      - The expander state's reset value is never used: every step, emit or
@@ -95,7 +104,7 @@ was run for them.
        the first group of every key switch writes all 96 words before any is
        read. Checked: 2,502,776 reads, each of a word written since the
        reset.
-   * - partition 101
+   * - partition 102
      - ``kse_acc_ctrl.sv:307``, ``w_active`` stuck at 1 in bank 1's write
        enable
      - The extra writes all go to address 96, which is never read. Checked
@@ -103,12 +112,14 @@ was run for them.
    * - partition 92
      - ``kse_sync.sv:28``, the synchronizer of the ring node's out-of-reset
        flag cut to one stage
-     - The flag then reaches the core clock one cycle earlier. It falls
-       only in a ring reset and rises at its release, and no capture, and so
-       no key load, can come within a cycle of either, because a ring reset
-       clears every EN and a capture needs the top's EN to be written
-       again. The second stage is there for metastability, which the
-       simulator does not model.
+     - The flag then reaches the core clock one cycle earlier. It rises
+       only at a ring reset's release, and no capture, and so no key load,
+       can come within a cycle of it, because a ring reset clears every EN
+       and a capture needs the top's EN to be written again. When it falls,
+       one cycle earlier only cancels a waiting load sooner, and a load that
+       has begun still takes its key well before the bytes clear, one ring
+       cycle after the fall. The second stage is there for metastability,
+       which the simulator does not model.
 
 Mutant 30 is the weakest of these: it is only as safe as the rule that
 every reset lasts at least 8 ``ring_clk`` periods (Assens-KSE interface,

@@ -849,6 +849,24 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - 1,953.4
+   * - every level on 336c9d9's sources, ``make signoff`` with --record
+     - r19-record-1
+     - sign-off, nine levels PASS; own checks: hand-off read-back missed at three tops
+     - +20.6 (1.2 GHz partition)
+     - 0
+     - +2.0 (1.2 GHz partition)
+     - 0
+     - 0
+     - see runs/signoff.csv
+   * - release 1.9: ``make signoff`` with --release on every level, clean clone of 336c9d9
+     - r19-release-1
+     - sign-off, nine levels PASS; the same hand-off read-back miss
+     - +20.6 (1.2 GHz partition)
+     - 0
+     - +2.0 (1.2 GHz partition)
+     - 0
+     - 0
+     - see runs/release_1_9.rst
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -950,3 +968,5 @@ layout meets the limit by 0.007 mW, and r19-part-6 shows that another
 netlist of the same function lands on the other side of it. r19-rows2-1
 left four mutants of the bytes' reset alive, so the resets run now reads
 every configuration byte back after a ring reset.
+r19-record-1 wrote every level's rows of ``runs/signoff.csv``, and
+r19-release-1 is release 1.9's run (``runs/release_1_9.rst``).
