@@ -126,15 +126,28 @@ def main():
     # a speed grade's settings, read after the level's setup
     (work / "grade_empty.tcl").write_text("# Partition settings of a speed grade\n")
     (work / "grade_aspect.tcl").write_text("set aspect_ratio 1.6\n")
-    (work / "grade_band_low.tcl").write_text("set utilization_band {0.559 0.565}\n")
-    (work / "grade_band_high.tcl").write_text("set utilization 0.555\nset utilization_band {0.550 0.558}\n")
+
+    # place the grade's bands just beside the partition's own utilization, as the check reads it
+    measure = work / "measure.def"
+    measure.write_text(partition)
+    code, output = run("kse_partition", measure, ["flow/kse_partition/setup.tcl"], args.lef, work / "floorplan.def")
+    found = re.search(r"^PASS utilization: (\d+\.\d+) %", output, re.M)
+    if code != 0 or not found:
+        print(output)
+        sys.exit("test: the placed partition's utilization could not be read")
+    share = float(found[1]) / 100
+    low, high = share + 0.0005, share - 0.0005
+    print(f"test: the placed partition's utilization is {found[1]} %")
+    (work / "grade_band_low.tcl").write_text(f"set utilization_band {{{low:.4f} {low + 0.006:.4f}}}\n")
+    (work / "grade_band_high.tcl").write_text(
+        f"set utilization 0.555\nset utilization_band {{{high - 0.008:.4f} {high:.4f}}}\n")
     cases += [
         ("kse_partition", "placed partition with an empty grade's settings", partition, None, "grade_empty.tcl"),
         ("kse_partition", "placed partition with a grade's aspect of 1.6", partition, "setting aspect_ratio",
          "grade_aspect.tcl"),
-        ("kse_partition", "placed partition with a grade's band from 55.9 %", partition, "utilization",
+        ("kse_partition", f"placed partition with a grade's band from {100 * low:.2f} %", partition, "utilization",
          "grade_band_low.tcl"),
-        ("kse_partition", "placed partition with a grade's band up to 55.8 %", partition, "utilization",
+        ("kse_partition", f"placed partition with a grade's band up to {100 * high:.2f} %", partition, "utilization",
          "grade_band_high.tcl"),
     ]
 
