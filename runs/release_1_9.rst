@@ -216,4 +216,14 @@ Open
 CI
 --
 
-CI_TEXT
+``.ci/run`` on a clean clone of the release record's first commit
+(``598017e``), with an empty environment and HOME, failed one group of 16:
+the floorplan check's test placed a grade's utilization band from 55.9 %,
+fixed around release 1.8's partition, and release 1.9's partition reads
+55.90 %, so the band took it. The test now places its bands just beside the
+partition's measured utilization (``647cf68``, a test of CI alone, not run
+by ``make signoff``), and ``.ci/run`` on a clean clone of ``647cf68`` passed
+all 16 groups in 626 s (``runs/excerpts/release_1_9/ci.txt``).
+
+The pictures in ``doc/img`` were all drawn from the working build, whose
+27 final files equal the release's sums.
