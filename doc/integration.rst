@@ -18,10 +18,11 @@ Release 1.5 adds a derivative with two rows a group (section Two-row
 derivative), and release 1.6 one with a single input buffer (section
 One-buffer derivative). Elsewhere these notes describe the 1.06 GHz grade.
 
-Figures below are marked with their source. ``SO`` is the release 1.2
-sign-off of the partition and of the ECO'd top (``assens_kse_eco1``), on a
-clean clone of commit ``4671e22`` (``runs/release_1_2.rst``, recorded in
-``runs/signoff.csv``), and ``HO`` is the hand-off check of that run.
+Figures below are marked with their source. ``SO`` is release 1.9's
+sign-off of each level, on a clean clone of commit ``336c9d9``
+(``runs/release_1_9.rst``, recorded in ``runs/signoff.csv``), and ``HO`` is
+the hand-off check of that run. The 1.06 GHz grade's figures are those of
+the partition and of the ECO'd top (``assens_kse_eco1``).
 
 Hand-off set
 ------------
@@ -126,10 +127,10 @@ grade's set, with the partition's SDCs at 943 ps.
      - Worst gap to sign-off
      - Source
    * - ``kse_partition``
-     - 0.16 ps (hold at FF)
+     - 0.07 ps (setup at FF)
      - HO
    * - ``assens_kse``
-     - 1.11 ps (setup at SS)
+     - 0.44 ps (setup at FF)
      - HO
 
 Outline and pins
@@ -237,7 +238,7 @@ expected to be driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with
 
 ``doc/constraints.rst`` derives the partition's own budgets. The hand-off
 SDC names each reference register by its pin, such as
-``u_ingress.beat_data[5]$_DFFE_PP_/CLK`` at the top.
+``u_digit.coeff[10]$_SDFFE_PP0P_/CLK`` at the top.
 
 Power
 -----
@@ -260,15 +261,15 @@ Of the 2% static drop, the top takes 1.6% and each partition 0.4%.
      - Limit
      - Source
    * - ``assens_kse``
-     - 0.919% (6.43 mV, VSS at ``u_part0``), 0.682% VDD
+     - 0.641% (4.49 mV, VDD at ``u_part3``), 0.425% VSS
      - 1.6%
      - SO
    * - ``kse_partition``
-     - 0.275% (1.92 mV, VSS), 0.273% VDD
+     - 0.329% (2.30 mV, VDD), 0.271% VSS
      - 0.4%
      - SO
 
-The top's analysis takes each partition at its own power of 19.92 mW.
+The top's analysis takes each partition at its own power of 19.99 mW.
 
 Scan
 ----
@@ -291,21 +292,21 @@ The block has 50 chains, each on one clock and at most 400 flops long.
    * - 9 and 10, 20 and 21, 31 and 32, 42 and 43
      - ``u_part0`` to ``u_part3``, two each
      - ``ring_clk``
-     - 206
+     - 206 or 207
      - ``chains.txt``
    * - 44 to 48
      - top
      - ``clk``
-     - 346 to 349
+     - 347 or 348
      - ``chains.txt``
    * - 49
      - top
      - ``ring_clk``
-     - 104
+     - 107
      - ``chains.txt``
 
-The longest chain is 45 at 349 flops, with the ECO's two core
-``ECC_TEST`` registers in it; chain 49 holds the two ring ones. Every scan flop passes its
+The longest chains are 44 and 45 at 348 flops, with the ECO's two core
+``ECC_TEST`` registers in 45; chain 49 holds the two ring ones. Every scan flop passes its
 scan input to its inverted output, so a chain of odd length inverts the
 shifted data. ``chains.txt`` gives the order of each chain.
 
@@ -313,13 +314,13 @@ The shift SDC holds ``scan_en`` and ``scan_mode`` at 1. Note that OpenSTA,
 reading the kit's sequential Liberty as it stands, then disables the clock
 arc of every ``ICG*`` cell (``report_disabled_edges`` shows
 ``CLK GCLK constant SE=1``), so every register behind a clock gate goes
-untimed without a warning: in release 1.0's partition 4,876 of its 5,879 hold
-endpoints. Sign-off reads copies of those libraries in which the gates'
-conditional clock arc has no ``when``, and times every register, and so does ``make
-handoff-check`` (``scripts/handoff_liberty.py`` derives its copies from the
-kit's files). Time shift the same way, or check that your timer still clocks
-the gated registers.
-The worst shift hold at FF is then +8.3 ps in the partition and +8.7 ps at
+untimed without a warning. Sign-off reads copies of those libraries in
+which the gates' conditional clock arc has no ``when``, and times every
+register, and so does ``make handoff-check``
+(``scripts/handoff_liberty.py`` derives its copies from the kit's files).
+Time shift the same way, or check that your timer still clocks the gated
+registers.
+The worst shift hold at FF is then +6.8 ps in the partition and +7.9 ps at
 the top (SO).
 
 1.2 GHz grade
@@ -387,17 +388,17 @@ What differs is the timing and the power:
      - 90.0 mW
      - 102.0 mW
    * - power, partition and top on the sustained workload
-     - 19.92 mW, 86.17 mW (SO)
-     - 21.71 mW, 93.62 mW (SO, release 1.4 base)
+     - 19.99 mW, 86.45 mW (SO)
+     - 21.74 mW, 93.85 mW (SO, base)
    * - setup at SS and hold at FF, partition and top
-     - +44.7 and +8.3 ps, +82.1 and +8.7 ps (SO)
-     - +30.3 and +4.7 ps, +22.0 and +9.6 ps (SO, release 1.4 base)
+     - +71.6 and +6.8 ps, +57.7 and +7.9 ps (SO)
+     - +20.6 and +2.0 ps, +36.3 and +9.8 ps (SO, base)
    * - static drop, partition
-     - 0.275% (SO)
-     - 0.339% (SO), of the 0.4% share
+     - 0.329% (SO)
+     - 0.320% (SO), of the 0.4% share
    * - static drop, top
-     - 0.919% (SO)
-     - 1.001% (SO), of the 1.6% share
+     - 0.641% (SO)
+     - 0.697% (SO), of the 1.6% share
    * - sign-off levels
      - ``kse_partition``, ``assens_kse_eco1``
      - ``kse_partition_1200``, ``assens_kse_1200``, and
@@ -425,7 +426,7 @@ Spare cells and ECO 2
 From release 1.4 both levels of the 1.2 GHz grade hold spare cells, so that
 a later change of function can be made in the metal layers alone. The
 partition holds 8 groups of 17 cells, 136 spares in each copy, and the top
-13 groups, 221 spares. The groups stand beside the units where late fixes
+10 groups, 170 spares. The groups stand beside the units where late fixes
 land and wherever a register would otherwise lie beyond 30 um of one. A
 free spare has every input tied within its own group and every output open,
 and a spare flop is never clocked. Your own timer will list the open outputs
@@ -454,8 +455,8 @@ apart over the ring:
      - from the base's final layout
      - from the ECO'd final layout
    * - top spares
-     - 221 free
-     - 19 used, 202 free
+     - 170 free
+     - 19 used, 151 free
    * - partition and its views
      - the grade's partition
      - the same files
@@ -580,9 +581,9 @@ top's lower left corner:
 The channel between the upper and lower copies is 9.72 um.
 
 The top's ports keep the product's edges and order. Each pin takes its
-place in the product's top and moves with the die's centre, 5.13 um west
+place in the product's top and moves with the die's centre, 5.28 um west
 to the nearest track of its layer. The pins on the north edge also move
-14.31 um south with that edge. Take the positions from the derivative's
+14.58 um south with that edge. Take the positions from the derivative's
 own ``assens_kse.lef`` rather than from the product's.
 
 Bumps
@@ -633,7 +634,7 @@ release 1.4's set (section Release 1.4's hand-off set):
      - ``MANIFEST.rst``
 
 Both levels hold spare cells, the partition 6 groups (102 spares in each
-copy) and the top 13 groups (221 spares), all free. ``final_cells.txt``
+copy) and the top 12 groups (204 spares), all free. ``final_cells.txt``
 gives them a row of their own. ``MANIFEST.rst`` names the sign-off report of
 ``kse_partition_rows2`` and of ``assens_kse_rows2`` and says, as each report
 does, whether it was a release run and which checks it left out. The
@@ -706,10 +707,10 @@ product.
 
 The top's ports keep the product's edges and order. The 198 pins of the
 north edge keep their spacing and move 11.232 um west with the die's
-centre, so that they run from 70.860 to 100.428 um. The 193 pins of the
+centre, so that they run from 70.860 to 100.908 um. The 193 pins of the
 south edge spanned the product's whole spine. They are spread over the
 narrower spine in the same order, with the gaps scaled down on the track
-grid, from 65.196 to 111.612 um. Take every position from the derivative's
+grid, from 65.196 to 111.564 um. Take every position from the derivative's
 own ``assens_kse.lef``.
 
 Bumps
@@ -763,7 +764,7 @@ folder also holds the spare list of release 1.4's set (section Release
      - ``MANIFEST.rst``
 
 The released partition holds no spare cells, and its ``final_cells.txt``
-shows none. The top holds 10 groups of 17 cells, 170 spares, all free, in a
+shows none. The top holds 13 groups of 17 cells, 221 spares, all free, in a
 row of their own in its ``final_cells.txt``. ``MANIFEST.rst`` names the
 sign-off report of ``kse_partition`` and of ``assens_kse_onebuffer`` and
 says, as each report does, whether it was a release run and which checks it
@@ -797,19 +798,19 @@ estimate, and so is their power.
      - Of it, the macros' views
      - Source
    * - Partition power
-     - 19.92 mW
-     - 11.59 mW
+     - 19.99 mW
+     - 11.58 mW
      - SO
    * - Top power, partitions included
-     - 86.17 mW
-     - 84.01 mW
+     - 86.45 mW
+     - 84.29 mW
      - SO
    * - Partition setup at SS, hold at FF
-     - +44.7 ps, +8.3 ps
+     - +71.6 ps, +6.8 ps
      -
      - SO
    * - Top setup at SS, hold at FF
-     - +82.1 ps, +9.0 ps
+     - +57.7 ps, +7.9 ps
      -
      - SO
 
@@ -819,18 +820,19 @@ charge internal power at every clock edge, and each macro's clock is gated
 by its access enable (``doc/plan.rst``, section Memories), so the idle
 cycles cost nothing in these figures. A memory that gates its own clock
 would save less than its view shows. The partition's own estimate of its
-cells and macros is 14.93 mW at TT (``make power-estimate``; the method is
+cells and macros is 15.01 mW at TT (``make power-estimate``; the method is
 in ``runs/power_estimate.rst``).
 
 Known weaknesses
 ----------------
 
 - A few mutants survive: at the top, the status copy taken while the
-  acknowledge is high, the body count's reset and an expander clock gate's
-  enable during reset; in the partition, a clock-gate enable during reset,
-  two reset values of registers that are loaded before use, and one
-  accumulator write enable. ``runs/mutants.rst`` gives each reason.
+  acknowledge is high and an expander clock gate's enable during reset; in
+  the partition, a clock-gate enable during reset, the reset value of the
+  accumulator's write flag, one accumulator write enable and the ring
+  node's out-of-reset synchronizer cut to one stage. ``runs/mutants.rst``
+  gives each reason.
 - The memories' timing views are typical only, as above.
-- The routed partition's utilization (58.5%) is above the floorplan's 56%,
+- The routed partition's utilization (58.7%) is above the floorplan's 56%,
   because of the clock tree, repair and hold buffers. Routing is clean.
-- The partition's power (19.92 mW) lies close to its 20.0 mW goal.
+- The partition's power (19.99 mW) lies close to its 20.0 mW goal.
