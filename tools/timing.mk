@@ -1,8 +1,8 @@
-# Flat timing and digit skew in laypnr's timer
+# Flat timing, the digit skew and the clock trees, in laypnr's timer and in sign-off's
 
 TIMING_DIR ?= build/timing
 TIMING_FLOW_DIR ?= build/flow
-TIMING_ENV = PNR='$(PNR)' PLATFORM_DIR=$(PLATFORM_DIR) TIMING_THREADS=4 FLOW_DIR=$(TIMING_FLOW_DIR) \
+TIMING_ENV = PNR='$(PNR)' STA='$(HANDOFF_STA)' PLATFORM_DIR=$(PLATFORM_DIR) TIMING_THREADS=4 FLOW_DIR=$(TIMING_FLOW_DIR) \
   SEQUENTIAL_LIBERTY_DIR=$(CURDIR)/build/handoff_liberty
 TIMING_INPUTS := $(foreach level,kse_partition assens_kse,$(TIMING_FLOW_DIR)/$(level)/final.v \
   $(foreach corner,SS FF,$(TIMING_FLOW_DIR)/$(level)/$(level)_$(corner).spef))
