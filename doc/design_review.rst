@@ -565,6 +565,18 @@ Bench runs are named by their ``+test`` plusarg (``designs/assens_kse.json``).
        of before the reset.
      - bench run ``resets``, ring reset swept in one-``clk`` steps across
        the partitions' load start
+   * - R1.10-1
+     - The hand-off read-back compared the top on the partitions' views,
+       timed in sign-off's timer, with flat timing in the router's timer.
+       Where flat timing's port reference is a partition register, the
+       router's timer captures each core clock output at that register's
+       early clock, where sign-off's timer takes its late one, so the two
+       sides differed by the timers and not by the views alone. Three tops
+       missed the 12 ps setup bar.
+     - medium
+     - Flat timing runs in sign-off's timer. The bars stay at 12 and 21 ps.
+     - ``make handoff-check`` and the read-backs of every top; ``make
+       port-gap`` compares both timers on the flat design
 
 The review of the 1.2 GHz grade's plan also worked the following through
 and found them sound:

@@ -113,7 +113,13 @@ on any register that has no clock or on fewer timed endpoints than
 registers. The top on the partitions'
 views must also agree with flat timing of both netlists, within 12 ps for
 setup and 21 ps for hold, for the reasons that
-``runs/handoff_first_run.rst`` gives. Each functional session reports the
+``runs/handoff_first_run.rst`` gives. Flat timing runs in sign-off's timer,
+as the read-back does. The flat design's port reference can be a partition
+register, and a timer that captures an output at that register's early
+clock, where sign-off's timer takes its late one, reads the top's core clock
+outputs 15 to 18 ps lower at FF (``make port-gap``). If you time the top
+flat in another timer, check how it clocks an output's reference register.
+Each functional session reports the
 clock periods as the timer read them, and they must be the level's too.
 ``make handoff-check-test`` shows the check failing on an SDC without one
 port budget, on a missing view, and on the partition's SDCs at the 1.2 GHz
@@ -772,12 +778,11 @@ left out. A release run gives its own report folders in
 ``ONEBUFFER_SIGNOFF_kse_partition`` and ``ONEBUFFER_SIGNOFF_assens_kse``.
 The read-back compares the top on the partition's views with the
 derivative's own flat timing (``make onebuffer-flat-timing``) within the
-product's 12 ps for setup and 21 ps for hold. Flat timing runs in the
-router's timer, which reads this top's core clock outputs 22 ps lower at FF
-than sign-off's timer does, because its port reference is a partition
-register. In sign-off's timer the views and flat timing agree within 3.3 ps
-on every port group (``make onebuffer-port-gap``). If you time the top flat
-in another timer, check how it clocks an output's reference register. ``make
+product's 12 ps for setup and 21 ps for hold. The views and flat timing
+agree within 10.8 ps on every port group (``make onebuffer-port-gap``). The
+top's core clock outputs are repaired against output delays 46 ps larger
+than its SDC gives, which covers a timer that captures them at the
+reference register's early clock. ``make
 onebuffer-handoff-check-test`` shows it failing on broken copies of the set,
 among them the top's netlist with a spare flop clocked from its group's high
 tie.

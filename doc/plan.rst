@@ -2128,11 +2128,12 @@ flat timing counts the port delays from a partition register, whose clock
 shares only the tree's first 60 ps with the top's registers. The router's
 timer captures an output there at the register's early clock, where
 sign-off's timer takes its late one, and reads every core clock output
-45.5 ps lower at SS and 22 ps lower at FF. The tree and route stages of
-release 1.7 therefore repair ``s_ct_tready``, ``s_body_tready`` and the
-result outputs against output delays 46 ps larger
-(``flow/onebuffer/assens_kse.tcl``), so that at FF none of them is flat
-timing's worst path (``runs/onebuffer_clock_balance.rst``).
+45.5 ps lower at SS and 22 ps lower at FF. Flat timing runs in sign-off's
+timer, as the hand-off read-back does. The tree and route stages repair
+``s_ct_tready``, ``s_body_tready`` and the result outputs against output
+delays 46 ps larger (``flow/onebuffer/assens_kse.tcl``), so that the
+outputs also meet the router's reading
+(``runs/onebuffer_clock_balance.rst``).
 
 Scan
 ~~~~

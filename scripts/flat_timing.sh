@@ -3,12 +3,15 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: flat_timing.sh flat|skew|balance [--flow-dir DIR] [--sdc-dir DIR] [--grade GRADE] [--out DIR]"
+usage="usage: flat_timing.sh flat|skew|balance [--flow-dir DIR] [--sdc-dir DIR] [--grade GRADE] [--timer router|signoff]
+  [--out DIR]"
 check=${1:-}
+# Flat timing runs in sign-off's timer, as the read-back of the partitions' views does, so that the two differ
+# by the views alone. The router's timer captures an output at its reference register's early clock.
 case $check in
-  flat) title="FLAT TIMING"; script=$root/scripts/flat_timing.tcl; modes="func shift" ;;
-  skew) title="DIGIT SKEW"; script=$root/scripts/digit_skew.tcl; modes="func" ;;
-  balance) title="CLOCK BALANCE"; script=$root/scripts/clock_balance.tcl; modes="func" ;;
+  flat) title="FLAT TIMING"; script=$root/scripts/flat_timing.tcl; modes="func shift"; timer=signoff ;;
+  skew) title="DIGIT SKEW"; script=$root/scripts/digit_skew.tcl; modes="func"; timer=router ;;
+  balance) title="CLOCK BALANCE"; script=$root/scripts/clock_balance.tcl; modes="func"; timer=router ;;
   *) echo "$usage"; echo "FLAT TIMING FAIL (cannot run)"; exit 1 ;;
 esac
 shift
@@ -29,14 +32,23 @@ while (($#)); do
     --flow-dir) flow_dir=$2; shift 2 ;;
     --sdc-dir) sdc_dir=$2; shift 2 ;;
     --grade) grade=$2; shift 2 ;;
+    --timer) timer=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     *) echo "$usage"; stop "unknown argument $1" ;;
   esac
 done
 
 # Check the tool and the inputs
-[[ -n ${PNR:-} ]] || stop "set PNR to the place-and-route command, as tools/tools.mk gives it"
-command -v "${PNR%% *}" > /dev/null || stop "${PNR%% *} not found"
+case $timer in
+  router)
+    [[ -n ${PNR:-} ]] || stop "set PNR to the place-and-route command, as tools/tools.mk gives it"
+    tool="$PNR -exit" ;;
+  signoff)
+    [[ -n ${STA:-} ]] || stop "set STA to the static timing command"
+    tool="$STA -no_splash -threads ${TIMING_THREADS:-4} -exit" ;;
+  *) echo "$usage"; stop "unknown timer $timer" ;;
+esac
+command -v "${tool%% *}" > /dev/null || stop "${tool%% *} not found"
 [[ -d ${PLATFORM_DIR:-} ]] || stop "set PLATFORM_DIR to the ASAP7 platform"
 top_netlist=$flow_dir/assens_kse/final.v
 partition_netlist=$flow_dir/kse_partition/final.v
@@ -53,43 +65,59 @@ for file in "${inputs[@]}"; do
   [[ -f $file ]] || stop "$file not found"
 done
 mkdir -p "$out"
-rm -f "$out"/*.log "$out"/*.figures "$out"/*.rpt "$out"/*.unannotated.txt "$out"/summary.txt
+rm -f "$out"/*.log "$out"/*.status "$out"/*.progress "$out"/*.figures "$out"/*.rpt "$out"/*.unannotated.txt \
+  "$out"/summary.txt
 
-# Run one session a mode and corner
-failed=()
+# Run one session a mode and corner, all side by side
+run_session() {
+  local mode=$1 corner=$2 session=${1}_$2 start=$SECONDS status
+  TIMING_MODE=$mode TIMING_CORNER=$corner TIMING_OUT=$out TIMING_THREADS=${TIMING_THREADS:-4} TIMING_TIMER=$timer \
+    TOP_NETLIST=$top_netlist TOP_SPEF=$flow_dir/assens_kse/assens_kse_$corner.spef \
+    PARTITION_NETLIST=$partition_netlist PARTITION_SPEF=$flow_dir/kse_partition/kse_partition_$corner.spef \
+    TIMING_SDC=$sdc_dir/$sdc_name.$mode.sdc \
+    timeout 900 $tool "$script" > "$out/$session.log" 2>&1
+  status=$?
+  echo "$status" > "$out/$session.status"
+  grep "^$check: $session " "$out/$session.log" | grep -v ' reading '
+  echo "$check: $session took $((SECONDS - start)) s, exit $status"
+}
+
+sessions=()
 for mode in $modes; do
   for corner in $corners; do
-    session=${mode}_$corner
-    log=$out/$session.log
-    echo "$check: $session, log in $log"
-    start=$SECONDS
-    TIMING_MODE=$mode TIMING_CORNER=$corner TIMING_OUT=$out TIMING_THREADS=${TIMING_THREADS:-4} \
-      TOP_NETLIST=$top_netlist TOP_SPEF=$flow_dir/assens_kse/assens_kse_$corner.spef \
-      PARTITION_NETLIST=$partition_netlist PARTITION_SPEF=$flow_dir/kse_partition/kse_partition_$corner.spef \
-      TIMING_SDC=$sdc_dir/$sdc_name.$mode.sdc \
-      timeout 900 $PNR -exit "$script" 2>&1 | tee "$log" | grep --line-buffered "^$check: $session "
-    status=${PIPESTATUS[0]}
-    echo "$check: $session took $((SECONDS - start)) s, exit $status"
-
-    # Judge the session by its exit, its verdict and its log
-    # Every warning fails but the one for the tap cell, which has no timing. A port that the two netlists
-    # disagree on, a net that nothing drives or parasitics that miss the netlist are only warnings, and each
-    # leaves paths untimed.
-    errors=$(grep -E '^\[ERROR|^Error' "$log")
-    warnings=$(grep -E '^\[WARNING|^Warning' "$log" | grep -v '^\[WARNING ORD-2011\] LEF master TAPCELL_ASAP7_75t_R ')
-    if [[ -n $errors ]]; then
-      echo "$errors" | head -10
-      echo "$check: $session FAIL: $(echo "$errors" | wc -l) errors"
-    fi
-    if [[ -n $warnings ]]; then
-      echo "$warnings" | head -10
-      echo "$check: $session FAIL: $(echo "$warnings" | wc -l) warnings"
-    fi
-    if [[ $status != 0 || -n $errors || -n $warnings ]] || ! grep -q "^$check: $session PASS$" "$log" \
-        || [[ ! -f $out/$session.figures ]]; then
-      failed+=("$session")
-    fi
+    sessions+=("${mode}_$corner")
+    echo "$check: ${mode}_$corner, log in $out/${mode}_$corner.log"
+    run_session "$mode" "$corner" > "$out/${mode}_$corner.progress" &
   done
+done
+wait
+
+failed=()
+for session in "${sessions[@]}"; do
+  log=$out/$session.log
+  cat "$out/$session.progress"
+  status=$(cat "$out/$session.status" 2> /dev/null || echo none)
+
+  # Judge the session by its exit, its verdict and its log
+  # Every warning fails but the one for the tap cell, which has no timing, and two of sign-off's timer's:
+  # the kit's Liberty gives some cells a timing group from an output, and a search between ports or cells
+  # meets paths between clk and ring_clk, which have no common period and which the constraints bound by
+  # set_max_delay both ways. A port that the two netlists disagree on, a net that nothing drives or
+  # parasitics that miss the netlist are only warnings, and each leaves paths untimed.
+  errors=$(grep -E '^\[ERROR|^Error' "$log")
+  warnings=$(grep -E '^\[WARNING|^Warning' "$log" | grep -vE '^\[WARNING ORD-2011\] LEF master TAPCELL_ASAP7_75t_R |^Warning 198: .*, module TAPCELL_ASAP7_75t_R not found\. |^Warning 1212: .*, timing group from output port\.$|^Warning 1010: No common period was found between clocks clk and ring_clk\.$')
+  if [[ -n $errors ]]; then
+    echo "$errors" | head -10
+    echo "$check: $session FAIL: $(echo "$errors" | wc -l) errors"
+  fi
+  if [[ -n $warnings ]]; then
+    echo "$warnings" | head -10
+    echo "$check: $session FAIL: $(echo "$warnings" | wc -l) warnings"
+  fi
+  if [[ $status != 0 || -n $errors || -n $warnings ]] || ! grep -q "^$check: $session PASS$" "$log" \
+      || [[ ! -f $out/$session.figures ]]; then
+    failed+=("$session")
+  fi
 done
 
 # Write the summary

@@ -7,8 +7,13 @@ set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
 set out $::env(TIMING_OUT)
 set session ${mode}_$corner
+set timer $::env(TIMING_TIMER)
 set failures {}
-set_thread_count $::env(TIMING_THREADS)
+
+# Sign-off's timer takes its threads on the command line
+if {$timer eq "router"} {
+  set_thread_count $::env(TIMING_THREADS)
+}
 source [file normalize [file join [file dirname [info script]] .. flow lib timer_checks.tcl]]
 
 # Stop the session where it cannot go on
@@ -61,6 +66,11 @@ set top_spef $::env(TOP_SPEF)
 set partition_netlist $::env(PARTITION_NETLIST)
 set partition_spef $::env(PARTITION_SPEF)
 set sdc $::env(TIMING_SDC)
+# The router builds a layout database and needs the LEFs, where sign-off's timer links from Liberty alone
+if {$timer ne "router"} {
+  set cell_lefs {}
+  set macro_lefs {}
+}
 foreach file [concat $cell_lefs $macro_lefs $libraries $top_netlist $top_spef $partition_netlist $partition_spef $sdc] {
   if {![file readable $file]} {
     stop "$file not found"
@@ -79,7 +89,11 @@ foreach library $libraries {
 puts "$check: $session reading $partition_netlist and $top_netlist"
 read_verilog $partition_netlist
 read_verilog $top_netlist
-link_design -hier assens_kse
+if {$timer eq "router"} {
+  link_design -hier assens_kse
+} else {
+  link_design assens_kse
+}
 
 # Check the partition copies
 # The linker gives every copy but the first a module of its own, named after the copy.
@@ -187,11 +201,13 @@ foreach clock [all_clocks] {
 }
 
 # Find the copies' pins and the top's own cells
+# The clock inputs are known by name: sign-off's timer stops on the clock property of a hierarchical pin.
+set partition_clock_ports {clk ring_clk}
 set copy_inputs {}
 set copy_outputs {}
 foreach copy $partition_copies {
   foreach pin [get_pins $copy/*] {
-    if {[get_property $pin is_clock]} {
+    if {[file tail [get_full_name $pin]] in $partition_clock_ports} {
       continue
     }
     if {[get_property $pin direction] eq "input"} {
@@ -203,7 +219,7 @@ foreach copy $partition_copies {
 }
 set top_cells {}
 set copy_cells {}
-foreach cell [get_cells * -filter "is_hierarchical == 0"] {
+foreach cell [get_cells -hierarchical * -filter "is_hierarchical == 0"] {
   if {[string first / [get_full_name $cell]] < 0} {
     lappend top_cells $cell
   } else {
@@ -235,7 +251,7 @@ foreach {kind label filters} $crossings {
     }
     dict set figures ${kind}_$name [picoseconds [$worst slack]]
     puts "$check: $session $name $label the partitions [dict get $figures ${kind}_$name] ps,\
-      [get_full_name [$worst startpoint]] to [get_full_name [$worst endpoint]]"
+      [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
     if {[$worst slack] < 0} {
       lappend failures "$name slack $label the partitions [dict get $figures ${kind}_$name] ps"
     }

@@ -22,11 +22,9 @@ SIGNOFF_TOLERANCE = 2.0
 PERIOD_TOLERANCE = 0.005
 
 # The top on the partitions' views against flat timing, in ps
-# Flat timing and the views now read the same extraction, so what is left is the timers and the views. The
-# router's timer keeps the clock path that a port's reference register shares with the capturing register,
-# which took 15.2 ps off the hold slack of the ring inputs at SS (23.0 there against 38.2 here), and read the
-# top's setup up to 6.4 ps away from sign-off's (shift, FF). The views add their own error, 4 to 6 ps of hold
-# inside a block. Each margin is the larger measured cause plus 5 ps, rounded up.
+# Both sides read the same extraction in the same timer, so the gap is the views' own. They leave out the
+# partition registers' clock arrivals, which move the flat design's port reference, and lose 4 to 6 ps of
+# hold inside a block.
 FLAT_MARGIN = {"setup": 12.0, "hold": 21.0}
 
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", re.MULTILINE)

@@ -52,7 +52,7 @@ done
 failed=()
 for check in flat balance; do
   echo "port gap: $check timing of the $stage stage"
-  bash "$root/scripts/flat_timing.sh" $check --flow-dir "$levels" --out "$out/$check" > "$out/$check.log" 2>&1 \
+  bash "$root/scripts/flat_timing.sh" $check --timer router --flow-dir "$levels" --out "$out/$check" > "$out/$check.log" 2>&1 \
     || failed+=("$check")
   tail -1 "$out/$check.log"
 done

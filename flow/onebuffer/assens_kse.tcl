@@ -52,10 +52,9 @@ lappend untimed_excused spare_*
 set keep_port_buffers 1
 
 # repair budgets
-# Flat timing takes this top's port reference on a partition register, whose clock shares only the first 60 ps
-# of the tree with the top's, and the router's timer then captures each core clock output 45.5 ps earlier at SS
-# and 22 ps at FF than sign-off's timer does. The repair gives the outputs those 46 ps, so that s_body_tready,
-# 6 ps above the worst path at FF on the views, is no longer flat timing's worst path.
+# The flat design's port reference is a partition register, whose clock shares only the first 60 ps of the tree
+# with the top's, and the router's timer captures each core clock output there 45.5 ps earlier at SS and 22 ps
+# at FF than sign-off's timer does. The repair gives the outputs those 46 ps, so that they meet either reading.
 set repair_constraints {
   set_output_delay {*}$clk_outside -max [expr {380 + 46}] [get_ports s_ct_tready]
   set_output_delay {*}$clk_outside -max [expr {515 + 46}] [get_ports s_body_tready]
