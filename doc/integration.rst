@@ -18,10 +18,11 @@ Release 1.5 adds a derivative with two rows a group (section Two-row
 derivative), and release 1.6 one with a single input buffer (section
 One-buffer derivative). Elsewhere these notes describe the 1.06 GHz grade.
 
-Figures below are marked with their source. ``SO`` is release 1.9's
-sign-off of each level, on a clean clone of commit ``336c9d9``
-(``runs/release_1_9.rst``, recorded in ``runs/signoff.csv``), and ``HO`` is
-the hand-off check of that run. The 1.06 GHz grade's figures are those of
+Figures below are marked with their source. ``SO`` is release 1.10's
+sign-off of each level, on a clean clone of commit ``1974ff4``
+(``runs/release_1_10.rst``), whose layouts and sign-off figures are release
+1.9's (``runs/release_1_9.rst``, recorded in ``runs/signoff.csv``), and
+``HO`` is the hand-off check of that run. The 1.06 GHz grade's figures are those of
 the partition and of the ECO'd top (``assens_kse_eco1``).
 
 Hand-off set

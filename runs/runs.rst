@@ -867,6 +867,24 @@ without the markers that stock blocks also show.
      - 0
      - 0
      - see runs/release_1_9.rst
+   * - flat timing in sign-off's timer and every top's read-back, on release 1.9's layouts (working build)
+     - r110-flat-1
+     - own checks: six tops' flat timing and read-backs pass; ``make flat-timing-test`` 8 of 8
+     - +20.6 (1.2 GHz top, flat)
+     - 0
+     - +5.5 (1.2 GHz top, flat)
+     - 0
+     - 0
+     - unchanged
+   * - release 1.10: ``make signoff`` with --release on every level, clean clone of 1974ff4
+     - r110-release-1
+     - sign-off, nine levels PASS; every own check passes
+     - +20.6 (1.2 GHz partition)
+     - 0
+     - +2.0 (1.2 GHz partition)
+     - 0
+     - 0
+     - see runs/release_1_10.rst
 
 The run record "Partition first pass" describes the partition rows up to
 part-signoff-3, and "Top first pass" the top rows. part-signoff-4 is the
@@ -970,3 +988,9 @@ left four mutants of the bytes' reset alive, so the resets run now reads
 every configuration byte back after a ring reset.
 r19-record-1 wrote every level's rows of ``runs/signoff.csv``, and
 r19-release-1 is release 1.9's run (``runs/release_1_9.rst``).
+
+r110-flat-1 times the flat design of every top in sign-off's timer on the
+working build, whose layouts are release 1.9's, and reads each top back
+against it: the three read-backs that missed 12 ps with the router's flat
+figures (16.96, 14.83 and 13.46 ps) come within 8.24, 5.13 and 8.01 ps.
+r110-release-1 is release 1.10's run (``runs/release_1_10.rst``).

@@ -10,9 +10,10 @@ buffers, digit unit, body MAC and result stream).
 
 <img src="doc/img/assens_kse_eco1_routed.png" alt="Routed top of the 1.06 GHz grade" width="320">
 
-The current release is **release 1.9** (commit `336c9d9`). It repairs a ring
-reset at the partitions' key-load start and lays every level out anew. It
-holds five layouts of the block:
+The current release is **release 1.10** (commit `1974ff4`). It times the
+flat design in sign-off's timer, so that the hand-off read-back compares the
+views with flat timing in one timer. Its layouts are release 1.9's, byte for
+byte. It holds five layouts of the block:
 
 | Layout | Levels | Period | ID |
 |---|---|---|---|
@@ -34,17 +35,16 @@ failing test.
 
 ## Targets and results
 
-The figures come from release 1.9's run on a clean clone of `336c9d9`
+The figures come from release 1.10's run on a clean clone of `1974ff4`
 (`make signoff`, with `--release` on every level;
-[record](runs/release_1_9.rst)). Partition first, then top, slack in ps.
-Every level gives SIGNOFF PASS, but one own check misses its bar, so the
-release is not signed off in full (hand-off read-back, below).
+[record](runs/release_1_10.rst)). Partition first, then top, slack in ps.
+Every level gives SIGNOFF PASS, and every own check passes.
 
 | Target | Required | 1.06 GHz grade | 1.2 GHz base / ECO 2 | Two-row | One-buffer top | Run |
 |---|---|---|---|---|---|---|
 | Throughput | one group per 96 cycles a partition | 96.00 | 96.00 | 96.00 (goal) | 96.00 (goal) | bench `workload` |
 | Setup at SS in func and shift, hold at FF | no negative slack | +71.6, +583.1, +6.8 / +57.7, +537.8, +7.9 | +20.6, +495.1, +2.0 / +36.3, +441.4, +9.8 / +35.9, +441.2, +9.8 | +68.7, +638.1, +6.9 / +76.5, +546.2, +8.3 | +59.0, +552.4, +8.1 | sign-off `slack` |
-| Flat timing, the same three | no negative slack | +48.9, +537.9, +7.0 | +20.5, +441.4, +5.5 / +20.5, +441.2, +5.5 | +66.8, +546.2, +6.9 | +52.2, +552.4, +7.0 | `flat-timing` |
+| Flat timing, the same three | no negative slack | +49.6, +537.8, +6.8 | +20.6, +441.4, +5.5 / +20.6, +441.2, +5.5 | +73.0, +546.2, +6.9 | +59.0, +552.4, +6.8 | `flat-timing` |
 | Power, sustained workload | 20.0 and 90.0 mW at 943 ps (one-buffer top 84.5), 23.0 and 102.0 at 833 ps | 19.99, 86.45 mW | 21.74, 93.85 / 93.85 | 18.13, 78.93 | 84.41 mW (goal) | sign-off `power` |
 | Static drop, worst net | 0.4% and 1.6% | 0.33%, 0.64% | 0.32%, 0.70% / 0.70% | 0.28%, 0.78% | 0.63% | sign-off `ir` |
 | Placed cells, spares apart | about 22,000 and 9,000 | 16,076, 8,423 | 15,601 + 136, 8,975 + 170 | 11,701 + 102, 8,577 + 204 | 9,536 + 221 | `final-cells` |
@@ -52,25 +52,14 @@ release is not signed off in full (hand-off read-back, below).
 | Outline | partition at 56%, aspect 1.5 | 60.804 x 91.260, 199.26 x 199.26 um | the same | 4,616.4, 34,844.7 um2 (goals) | 176.796 x 199.26 um, 35,228 um2 (goal 35,734) | sign-off `goals` |
 | Coverage, mutants caught | 90%, 26 of 30 and 14 of 20 | 100%, 28 and 18 / 99.6%, 29 and 19 | the same | 100%, 27 and 18 / 99.6%, 28 and 19 | 99.6%, 29 and 19 | sign-off |
 | Scan, reset, trees, spares | every chain shifts, slew 55 ps, skew 30 ps, 30 um to a spare | pass | pass, 8 and 10 groups | pass, 6 and 12 groups | pass, 13 groups | own checks |
-| Hand-off read-back | 2 ps of sign-off, views within 12 / 21 ps of flat | **miss**: func FF setup 17.0 ps from flat (14.8 at release 1.1's top) | pass | pass | **miss**: func FF setup 13.5 ps from flat | `*handoff-check` |
-| Sign-off | SIGNOFF PASS, `--release` | PASS | PASS | PASS | PASS | [excerpts](runs/excerpts/release_1_9/) |
+| Hand-off read-back | 2 ps of sign-off, views within 12 / 21 ps of flat | pass, 8.2 ps from flat (5.1 at release 1.1's top) | pass, 2.4 / 2.8 ps | pass, 6.2 ps | pass, 8.0 ps | `*handoff-check` |
+| Sign-off | SIGNOFF PASS, `--release` | PASS | PASS | PASS | PASS | [excerpts](runs/excerpts/release_1_10/) |
 
 Each memory counts its typical view's power plus the specification's figure,
 so power and drop are estimates. Older releases' figures are in their records.
 
 ## Open items and weaknesses
 
-- The hand-off read-back misses its 12 ps bar at func FF setup on the
-  1.06 GHz grade's top (17.0 ps), release 1.1's top (14.8 ps) and the
-  one-buffer top (13.5 ps). Flat timing's reference register is now a
-  partition register, and the router's timer, which flat timing runs in,
-  reads every core clock output 15 to 18 ps low against it. Sign-off's
-  timer on the same flat design reads the views within 8.8 ps on every
-  port group ([port gaps](runs/excerpts/release_1_9/)). The miss stands in
-  `signoff/pending` as `handoff-check`, so the release is not signed off in
-  full. The next step is to repair the core clock outputs of those tops
-  against the router's reading, as the one-buffer top's layout already
-  does, or to time flat in sign-off's timer.
 - Thin margins: the 1.06 GHz partition's power (19.993 of 20.0 mW), the
   one-buffer top's (84.41 of 84.5 mW), and the 1.2 GHz partition's setup at
   SS and hold at FF (+20.6 and +2.0 ps). A change of a few cells in the
@@ -79,18 +68,19 @@ so power and drop are estimates. Older releases' figures are in their records.
   to the grid at one end only, so every top's drop reads high. It stands in
   `signoff/pending` as a `tool:` row, and `make ir-sources-check` keeps each
   pad's feed points on a via stack.
-- The router's timer reads core clock outputs lower than sign-off's timer
-  when flat timing's reference is a partition register
-  ([record](runs/onebuffer_clock_balance.rst)); the one-buffer top keeps its
-  repair budgets.
+- The router's timer reads core clock outputs 15 to 18 ps lower at FF
+  than sign-off's timer when the flat design's port reference is a
+  partition register, so flat timing runs in sign-off's timer, as the
+  read-back does ([record](runs/release_1_10.rst)). The one-buffer top keeps
+  its repair budgets, which cover the router's reading.
 - Not tested: a ring reset cancels a load that waits for a partition's EN.
 - The ring reset sweep at the partitions' key-load start runs with the
   resets run's own case (n = 16, l = 2), not at n = 36 to 62 and l = 1,
   and steps the reset's entry by about one `clk` cycle with some values
   repeated or skipped, since the reset acts on a ring edge.
-- The benches' twelve runs take over sign-off's 40 s aim: about 27 s of
-  simulation in the product and 63 s in the one-buffer top in release 1.9's
-  sign-off. The stated time stops no run.
+- The one-buffer top's twelve bench runs take over sign-off's 40 s aim:
+  65 s of simulation in release 1.10's sign-off, against 38 s in the
+  product's top. The stated time stops no run.
 - The surviving mutants are argued in [runs/mutants.rst](runs/mutants.rst).
   The memories have typical views only.
 - ECO 1's stage on release 1.1's top (`flow/assens_kse/eco1.tcl`) is kept
@@ -104,6 +94,7 @@ so power and drop are estimates. Older releases' figures are in their records.
 
 | Release | Commit | Record | What it holds |
 |---|---|---|---|
+| 1.10 | `1974ff4` | [release_1_10](runs/release_1_10.rst) | flat timing in sign-off's timer, release 1.9's layouts |
 | 1.9 | `336c9d9` | [release_1_9](runs/release_1_9.rst) | ring reset at the partitions' key-load start repaired, every level laid out anew |
 | 1.8 | `0bbbb0c` | [release_1_8](runs/release_1_8.rst) | four faults at the ports repaired, every level laid out anew |
 | 1.7 | `4310b2a` | [release_1_7](runs/release_1_7.rst) | one-buffer top laid out again with repair budgets, beside releases 1.2, 1.4 and 1.5 rebuilt |
@@ -119,7 +110,7 @@ Each release was signed off from a clean clone of its commit beside the
 project's folder, so that sign-off compared the locked limits. To rebuild a
 release, clone its commit, link `build/` to an empty folder and run the
 commands in its record. `make release-sums` compares the rebuilt layouts
-with the SHA-256 sums of release 1.9. The earlier releases rebuild from
+with the SHA-256 sums of release 1.9, whose layouts release 1.10 carries. The earlier releases rebuild from
 their own commits, and their sums stay in their records.
 
 ## Tools and commands
