@@ -135,6 +135,13 @@ FF, in ps.
      - +52.2, +552.4, +7.0
      - +59.0, +552.4, +6.8
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``4f9b894`` (this record), with an empty
+environment and HOME: 16 of 16 groups passed in 774 s
+(``runs/excerpts/release_1_10/ci.txt``).
+
 Left open
 ---------
 
